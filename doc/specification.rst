@@ -1,0 +1,360 @@
+Specification of the quota enforcement engine
+=============================================
+
+The quota enforcement engine of the user-plane router counts the volume and
+packets of every descriptor against two usage-reporting rules, and reports
+threshold, quota and inactivity crossings to the report DMA. The chip holds
+eight engines, one for each packet pipeline. Each engine keeps 4,096 rules.
+
+The engine is built at two levels. ``qee_slice`` is a hardened partition that
+holds four bank pipelines with their counter and limit memories, and is placed
+four times (``u_slice0`` to ``u_slice3``). ``qee_top`` holds the descriptor
+input, the dispatcher, the timing wheel, the merger with its reorder buffer
+and report queue, the configuration block, the ring node, and the four
+slices. The ports, records and visible behaviour are given in the interface
+manual (Interface of the quota enforcement engine). This document gives the
+structure that produces them, with the sizes and margins that follow from the
+targets.
+
+Targets
+-------
+
+==============================  ==============================================
+item                            target
+==============================  ==============================================
+core clock ``clk``              943 ps (1.06 GHz), setup uncertainty 28 ps, hold 8 ps
+ring clock ``ring_clk``         10 ns, asynchronous to ``clk``
+corners                         SS (0.63 V, 100 C) for setup and hold, FF for hold, 5% OCV
+modes                           ``func``; ``shift`` with both clocks at 10 ns
+throughput                      one descriptor a cycle on a uniform rule mix
+latency                         at most 12 cycles from acceptance to report
+slice                           53% utilization, 1.4:1 portrait, M1 to M6
+top                             1.6:1 portrait, channels at most 12 um, signals up to M7
+Vt mix                          SLVT at most 28% of cells
+static IR drop                  2% in all, 0.5% in the slice and 1.5% in the top
+==============================  ==============================================
+
+Configuration
+-------------
+
+``BANKS`` sets the banks of a slice. It is a parameter of ``qee_top`` and
+``qee_slice`` with the same default, and the top instantiates the slices
+without overriding it. The build uses ``BANKS`` = 4, which gives 16 banks of
+256 rules, 4,096 rules, and 37 macros: 32 of 256x128 for counters and limits,
+one of 256x128 for the report queue, and four of 256x64 for the wheel.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything except the ring node, which runs on ``ring_clk``.
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer (``qee_reset_sync``) in its own domain. Every other flop has
+a synchronous reset or none, since no scan flop of the kit has an asynchronous
+reset. The core reset reaches each slice through one register stage in the
+top and one at the slice's pin.
+
+A reset that enters the other domain goes through a synchronizer whose
+assertion is synchronous too (``qee_sync``, two stages), so that every flop
+that it clears sees a clean level. The ring node's request toggle takes one
+stage more into the core than the ring reset does, so the core always sees
+the reset first and never reads the toggle's clearing as a request. The
+minimum reset length of 50 ns covers three ``ring_clk`` edges for the crossing
+copy of each reset and the core's reset pipeline of four cycles.
+
+Clock gates (``qee_clock_gate``, the kit's ICG cell) hold the clocks of the
+wide registers in the bank pipelines, the write buffers, the reorder buffer
+and the wheel. Their test enable is ``scan_en``, and ``scan_mode`` holds them
+open. ``scan_mode`` also bypasses the reset synchronizers. Every flop except
+the reset synchronizers' is a scan flop. Each slice has six chains and the top
+eight of its own, seven on ``clk`` and one on ``ring_clk``.
+
+Data path
+---------
+
+Pipeline
+~~~~~~~~
+
+The edge that accepts a descriptor is edge 0. A request that waits in no
+queue goes through these registers:
+
+=====  ===================================================  ==================
+edge   register                                             place
+=====  ===================================================  ==================
+0      input register (``qee_input``)                       top, west end
+1      dispatch register: tag, lanes, bubbles               top, hub
+2      slice input register                                 slice, pin edge
+3      bank issue register; drives the macro address        bank
+4      macro read data; pipeline register A                 bank
+5      sum register S (forward select and 48-bit add)       bank
+6      completion and event registers at the slice's edge   slice, pin edge
+7      merger input registers                               top, hub
+8      output register ``report_valid``, ``report_data``    top, south-east
+=====  ===================================================  ==================
+
+The compare against threshold and quota runs in the cycle after edge 5 and
+writes the slice's completion and event registers directly, through the
+bank's final register C, which is loaded at the same edge. The event leaves
+the engine at edge 8 after acceptance when it waits nowhere, so four cycles of
+the 12 are left for waiting in the input's skid buffer and in the bank queue.
+
+Descriptor input
+~~~~~~~~~~~~~~~~
+
+``desc_valid`` and ``desc_data`` go straight into the input register at the
+west edge. The register and a skid FIFO of four entries form one queue in
+front of the dispatcher. ``desc_ready`` comes from a flop ANDed with the
+output of the core reset synchronizer. The flop is cleared in the cycle after
+the dispatcher refuses to pop, and while the queue would hold two or more
+descriptors after the cycle. The queue therefore never holds more than two.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher keeps a virtual depth V for each of the 16 banks: requests and
+bubbles sent to the bank that the bank has not yet taken, as if the bank took
+one in every cycle. Each cycle it lowers every nonzero V by one, then adds one
+for each request or bubble that it sends. The bank queue in the slice is the
+same queue three cycles later, because a bank takes one entry of its queue in
+every cycle and takes no other cycle for itself.
+
+The head descriptor is popped when all of these hold:
+
+- V is at most 2 for each bank that one of its references names;
+- the reorder buffer has a free entry (16 in all);
+- each slice named keeps at most 12 outstanding events and completions after
+  the pop (see the event lane);
+- the report queue keeps room for two events for every descriptor in flight,
+  this one included, beside the wheel's credits.
+
+A popped descriptor gets the next sequence number, whose low four bits are its
+tag and its reorder-buffer entry. Reference 0 goes on lane 0 and reference 1
+on lane 1, each with its bank, index, tag, length and direction. A disabled or
+out-of-range reference sends nothing, and an out-of-range one counts in
+``RANGE_ERRORS``.
+
+Bank cycles not used by requests (probes, configuration accesses and write
+buffer drains) come from the bank's idle cycles, or from bubbles. A bank asks
+for a bubble with ``bubble_req``. The dispatcher sends a bubble to a bank that
+asks, at most one every four cycles, when V of the bank is 1 or 2. A bubble
+counts in V like a request and reaches the bank queue three cycles later in
+the same order. Because every cycle that a bank takes from its requests is
+charged in V when it is granted, V never falls behind the real queue.
+
+Latency bound. A request that is popped with V at most 2 has at most three
+entries ahead of it in its bank queue, its own descriptor's reference 0
+included, so it issues at most three cycles late. ``desc_ready`` falls in the
+cycle after a refused pop, so a descriptor waits in the skid queue only
+behind one that was refused, and a refusal on V lasts at most one cycle
+longer than the V of that bank needs to fall to 2. A cycle-by-cycle model of
+the input queue, V and the bank queues (``tests/cases/admission_model.py``)
+runs every pattern of up to eight descriptors over two banks and random
+traffic, and finds at most four cycles of waiting in all, so an event leaves
+at most 12 cycles after acceptance.
+
+Slice
+~~~~~
+
+The slice registers every input and output next to its pin. It writes each
+lane's request into the queue of the addressed bank, lane 0 first, then any
+bubble. The bank returns a completion token for each request in the cycle of
+its compare (tag, lane, and whether an event follows), and the slice drives
+one token a bank a cycle straight to its output register.
+
+Events leave the slice on one event lane. The banks' events are written into
+a 16-entry FIFO, up to four a cycle in bank order, and the FIFO sends one
+event a cycle. The dispatcher counts for each slice the requests sent minus
+the completions without an event and the events that the merger has taken,
+and holds this count at 12, so the FIFO and the holding registers never
+overflow. The one probe that can be outstanding uses the last places.
+
+The configuration chain (``cfg_``) runs from the top through the four slices
+and back, with 32 bits and a valid on ``clk``. It carries the same five-beat
+frames as the ring. The addressed slice takes the request, passes it to the
+bank, and sends the response when its output is idle.
+
+Bank
+~~~~
+
+A bank (``qee_bank``) owns a counter macro and a limit macro of 256x128 and
+serves one operation a cycle from its queue (eight entries). Operations are
+hits, bubbles, probes and configuration accesses (counter read, counter
+clear, limit read, limit write).
+
+Issue (edge 3). The head of the queue, or a request that arrives into an empty
+queue, is loaded into the issue register I, which drives the counter macro's
+address. A bubble in I, or a cycle with nothing to issue, gives the cycle to
+a waiting probe or configuration access, else to a write-buffer drain.
+
+Read skip. When the rule in I matches an operation in A, S or C, or an entry
+of the write buffer, its counter word will come from the forward path, so the
+macro is not read and a write-buffer entry is drained into it instead. The
+compares are made against the queue head one cycle early and registered.
+
+Forward and add (edge 4 to 5). The counter word for the rule in A is the
+newest of: S, C, the matching write-buffer entry, or the macro's read data.
+The selects are registered one-hot with A. The adder adds the length to the
+total and uplink volumes, one to the packets, saturates, stores the tick and
+clears the inactivity-reported bit. The sum register S holds the new word.
+
+Limits. The limit macro is read with the address of A, so its data arrives
+with S. A limit write is written into the limit macro when it is in A.
+
+Compare (edge 5 to 6). The threshold and quota compares of S against the
+limit data, the crossing bits, and the reported bits make the final word C.
+The reported and armed bits that S carries can be one operation old when S
+was forwarded from the operation just ahead, so they are taken from C when C
+holds the same rule. A probe decides inactivity here and returns its result
+to the wheel. C writes the write buffer and drives the completion token and
+the event.
+
+Write buffer. Eight entries, one for each rule, each a rule index and a
+counter word. C merges into the entry of its rule, or takes a free one. An
+entry is drained into the macro in a cycle without a macro read, never the
+entry of a rule that the forward path will read from the buffer in the next
+cycle. The bank asks for bubbles while four or more entries are in use, and
+holds issue only if all eight are in use, which admission keeps from
+happening.
+
+Merger and report output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger registers each slice's completion tokens and event lane at the hub
+(edge 7). The reorder buffer has 16 entries indexed by tag. An entry records,
+for each lane, whether a request was sent, whether its completion came, and
+whether an event follows; the event's fields are stored when the event
+arrives. The release stage retires up to two complete entries a cycle in
+sequence order and sends at most one event a cycle, lane 0 before lane 1.
+
+A released event goes straight into the output stage when the report queue is
+empty and no queue read is in flight, and is written into the queue otherwise.
+The queue is a single-port 256x128 macro: a read has priority when the output
+stage has room, and a release waits a cycle for it. The output stage is the
+output register with a two-entry skid buffer. ``report_ready`` drives the
+output register's load enable and the skid select directly, through a buffer
+tree, and ``report_valid`` is ANDed with the core reset synchronizer's output.
+
+An inactivity event goes into a one-entry probe register in the merger and is
+sent in a cycle in which the release stage sends nothing.
+
+Timing wheel
+~~~~~~~~~~~~
+
+``tick`` is captured at the north edge and pipelined down to the wheel, which
+keeps the tick count and a count of ticks not yet processed. Each slot is one
+word at one address in each of four 256x64 macros, four entries of 16 bits a
+macro (rule 13, valid 1, two bits zero).
+
+Processing a slot takes one cycle to read the slot from all four macros and
+one to clear it. The wheel then sends the valid entries one at a time on the
+probe lane to the addressed slice, and waits for the probe's result before the
+next, and if the probe raised an event, for the merger to send it. So at
+most one probe event is anywhere in the engine. Each probe takes a report-queue credit, which the merger returns when
+the probe's event is sent, or the wheel returns when the probe raises none.
+The wheel starts a slot only while the report queue has 16 or more free words.
+
+A probe's result is a re-arm tick, or none when the rule left the wheel. A
+re-arm, like an arm from a limit write, is an insertion: read the target slot
+from all four macros, write the entry into the first free place, or try the
+next slot. Insertions are served before the next probe. The longest slot takes
+2 cycles, plus 16 probes of about 12 cycles, plus 16 insertions of 2 cycles,
+about 230 cycles, so the wheel keeps up with a tick every 1,024 cycles with
+margin.
+
+Configuration
+~~~~~~~~~~~~~
+
+The ring node (``qee_ring_node``, on ``ring_clk``) decrements hop counts,
+passes frames, takes frames for this engine into a held request register,
+and hands them to the core through a toggle handshake. The core's
+configuration block (``qee_config``) serves the request, from its registers,
+from the wheel, or from a bank over the configuration chain, and returns a
+held response with a toggle of its own. The ring node sends the response
+frame when its output is free, and frames that arrive meanwhile wait in a
+five-beat buffer.
+
+The toggles, their synchronized copies and the held data are cleared by
+either reset. The core refuses every request while it is in reset or
+clearing, and the ring node refuses requests to this engine until the core's
+ready status has crossed back. A limit write that sets the inactivity enable
+is served as a limit read, a check of the enabled-rule count (at most 4,096),
+and the write. When the write arms the rule, the response tells the wheel to
+insert it.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After the core reset a sweep writes zero into every address of every macro,
+256 cycles, while ``desc_ready`` is low and ring requests are refused.
+
+Slice ports
+-----------
+
+Every input is registered at the slice's pin, and every output comes from a
+register at the pin. Lane l of a two-lane bus sits at the l-th field.
+
+=====================  ====  ===========  ==========================================
+port                   dir   width        function
+=====================  ====  ===========  ==========================================
+``clk``                in    1            core clock
+``rst_n``              in    1            core reset, synchronous, from the top's reset register
+``scan_en``            in    1            scan shift enable
+``scan_mode``          in    1            test mode
+``scan_in``            in    6            scan chain inputs
+``scan_out``           out   6            scan chain outputs
+``tick_count``         in    9            current tick count
+``req_valid``          in    2            request on lane l for this slice
+``req_bank``           in    6            bank, 3 bits a lane
+``req_index``          in    16           rule index, 8 bits a lane
+``req_tag``            in    8            reorder-buffer tag, 4 bits a lane
+``req_length``         in    16           byte length, both lanes
+``req_uplink``         in    1            uplink, both lanes
+``bubble``             in    ``BANKS``    bubble for bank b
+``bubble_req``         out   ``BANKS``    bank b asks for a bubble
+``done_valid``         out   ``BANKS``    completion token of bank b
+``done_tag``           out   4 ``BANKS``  its tag
+``done_lane``          out   ``BANKS``    its lane
+``done_event``         out   ``BANKS``    an event follows on the event lane
+``event_valid``        out   1            event lane
+``event_data``         out   76           event, see below
+``probe_valid``        in    1            probe for this slice
+``probe_bank``         in    3            its bank
+``probe_index``        in    8            its rule index
+``probe_done``         out   1            the probe is decided
+``probe_event``        out   1            it sent an inactivity event on the event lane
+``probe_rearm``        out   1            the rule stays in the wheel
+``probe_rearm_tick``   out   9            at this tick count
+``cfg_in_valid``       in    1            configuration chain input
+``cfg_in_data``        in    32
+``cfg_out_valid``      out   1            configuration chain output
+``cfg_out_data``       out   32
+=====================  ====  ===========  ==========================================
+
+Event lane word:
+
+=======  ======  ==============================================
+bits     field   meaning
+=======  ======  ==============================================
+47:0     total   total volume after the update
+56:48    tick    tick count at the update
+57       lane    lane of the request
+61:58    tag     tag of the request
+69:62    index   rule index
+72:70    bank    bank
+75:73    kind    bit 0 threshold, bit 1 quota, bit 2 inactivity
+=======  ======  ==============================================
+
+Configuration chain header beat (the four data beats follow as on the ring):
+
+=======  =========  ==========================================================
+bits     field      meaning
+=======  =========  ==========================================================
+1:0                 zero
+10:2     arm tick   in a response: tick of the wheel entry to insert
+11       arm        in a response: the limit write armed the rule
+14:12    status     in a response: 0 done, 2 error
+22:15    index      rule index
+25:23    bank       bank
+27:26    slice      slices still to pass: a slice takes a request at 0 and lowers it otherwise
+30:28    opcode     0 counter read, 1 counter clear, 2 limit read, 3 limit write
+31       response   set in a response
+=======  =========  ==========================================================
