@@ -8,7 +8,7 @@ seen at the ports and in the registers, with the outcome wherever two
 requests can meet on one rule or resource. It is complete enough to build a
 testbench and a reference model from.
 
-All figures are for the built configuration ``BANKS`` = 4, which gives 4,096
+All figures are for the built configuration ``BANKS`` = 3, which gives 3,072
 rules. Core-clock cycles are counted at rising edges of ``clk``.
 
 Ports
@@ -34,13 +34,13 @@ port                    dir   width  clock     function
 ``ring_out_data``       out   32     ring_clk  ring beat
 ``scan_en``             in    1                scan shift enable, low in functional mode
 ``scan_mode``           in    1                test mode, low in functional mode
-``scan_in``             in    32     both      scan chain inputs
-``scan_out``            out   32     both      scan chain outputs
+``scan_in``             in    40     both      scan chain inputs
+``scan_out``            out   40     both      scan chain outputs
 ======================  ====  =====  ========  ==========================================
 
-Scan chains 0 to 30 are clocked by ``clk`` and chain 31 by ``ring_clk``.
-Chains 0 to 5 belong to ``u_slice0``, 6 to 11 to ``u_slice1``, 12 to 17 to
-``u_slice2`` and 18 to 23 to ``u_slice3``. ``scan_en`` and ``scan_mode`` must
+Scan chains 0 to 38 are clocked by ``clk`` and chain 39 by ``ring_clk``.
+Chains 8s to 8s+7 belong to slice s (``u_slice0`` to ``u_slice3``), and chains
+32 to 38 to the top's own logic. ``scan_en`` and ``scan_mode`` must
 be held low in functional mode.
 
 Both handshakes on ``clk`` are of the usual valid/ready kind. A transfer takes
@@ -65,7 +65,7 @@ bits     field  meaning
 =======  =====  =========================================================
 
 A rule reference is ``{bank[2:0], slice[1:0], index[7:0]}``, which is also
-the rule number. Rules 0 to 4,095 exist. A reference with ``bank`` of 4 or
+the rule number. Rules 0 to 3,071 exist. A reference with ``bank`` of 3 or
 more is out of range: it is counted in the ``RANGE_ERRORS`` register and
 makes no access and no event. Every accepted descriptor takes the next
 sequence number, whether or not it has an enabled reference in range.
@@ -237,9 +237,10 @@ slots are processed later in order. The wheel holds its probes while the
 report queue has fewer than 16 free words. Probes then run late, and their
 inactivity events carry the tick count at which the probe ran.
 
-At most 4,096 rules may have the inactivity enable set. A limit write that
-would set it on one more rule is refused with the error status and changes
-nothing.
+At most 4,096 rules may have the inactivity enable set, the wheel's
+capacity. A limit write that would set it on one more rule is refused with
+the error status and changes nothing. With ``BANKS`` = 3 every rule can have
+it set, so the refusal is never seen.
 
 A probe and a hit on the same rule may come in either order. Each sees the
 other's effect, so no counter update and no reported bit is lost.
@@ -289,7 +290,7 @@ opcode    access             data
 7         reserved           error status
 ========  =================  ===================================================
 
-A rule access to a rule number of 4,096 or more, an unknown register, and an
+A rule access to a rule number of 3,072 or more, an unknown register, and an
 opcode of 7 return the error status and change nothing.
 
 A counter read, clear or limit write may meet hits on the same rule. Their

@@ -4,7 +4,8 @@ Specification of the quota enforcement engine
 The quota enforcement engine of the user-plane router counts the volume and
 packets of every descriptor against two usage-reporting rules, and reports
 threshold, quota and inactivity crossings to the report DMA. The chip holds
-eight engines, one for each packet pipeline. Each engine keeps 4,096 rules.
+eight engines, one for each packet pipeline. Each engine keeps 1,024 rules
+for each bank of a slice, 3,072 in the built configuration.
 
 The engine is built at two levels. ``qee_slice`` is a hardened partition that
 holds four bank pipelines with their counter and limit memories, and is placed
@@ -39,8 +40,8 @@ Configuration
 
 ``BANKS`` sets the banks of a slice. It is a parameter of ``qee_top`` and
 ``qee_slice`` with the same default, and the top instantiates the slices
-without overriding it. The build uses ``BANKS`` = 4, which gives 16 banks of
-256 rules, 4,096 rules, and 37 macros: 32 of 256x128 for counters and limits,
+without overriding it. The build uses ``BANKS`` = 3, which gives 12 banks of
+256 rules, 3,072 rules, and 29 macros: 24 of 256x128 for counters and limits,
 one of 256x128 for the report queue, and four of 256x64 for the wheel.
 
 Clocks, resets and test
@@ -65,7 +66,7 @@ Clock gates (``qee_clock_gate``, the kit's ICG cell) hold the clocks of the
 wide registers in the bank pipelines, the write buffers, the reorder buffer
 and the wheel. Their test enable is ``scan_en``, and ``scan_mode`` holds them
 open. ``scan_mode`` also bypasses the reset synchronizers. Every flop except
-the reset synchronizers' is a scan flop. Each slice has six chains and the top
+the reset synchronizers' is a scan flop. Each slice has eight chains and the top
 eight of its own, seven on ``clk`` and one on ``ring_clk``.
 
 Data path
@@ -110,7 +111,7 @@ descriptors after the cycle. The queue therefore never holds more than two.
 Dispatcher
 ~~~~~~~~~~
 
-The dispatcher keeps a virtual depth V for each of the 16 banks: requests and
+The dispatcher keeps a virtual depth V for each of the 12 banks: requests and
 bubbles sent to the bank that the bank has not yet taken, as if the bank took
 one in every cycle. Each cycle it lowers every nonzero V by one, then adds one
 for each request or bubble that it sends. The bank queue in the slice is the
@@ -119,7 +120,9 @@ every cycle and takes no other cycle for itself.
 
 The head descriptor is popped when all of these hold:
 
-- V is at most 2 for each bank that one of its references names;
+- for each bank that its references name, V is at most 2, or V is 3 when
+  only one reference names the bank and the descriptor was accepted at the
+  last edge (it has not waited);
 - the reorder buffer has a free entry (16 in all);
 - each slice named keeps at most 12 outstanding events and completions after
   the pop (see the event lane);
@@ -142,7 +145,10 @@ charged in V when it is granted, V never falls behind the real queue.
 
 Latency bound. A request that is popped with V at most 2 has at most three
 entries ahead of it in its bank queue, its own descriptor's reference 0
-included, so it issues at most three cycles late. ``desc_ready`` falls in the
+included, so it issues at most three cycles late. The exception for a
+descriptor that has not waited uses the cycle of skid waiting that it did not
+need, and cuts the refusals on a uniform mix of 12 banks from about one in
+10,000 cycles to one in 150,000. ``desc_ready`` falls in the
 cycle after a refused pop, so a descriptor waits in the skid queue only
 behind one that was refused, and a refusal on V lasts at most one cycle
 longer than the V of that bank needs to fall to 2. A cycle-by-cycle model of
@@ -299,8 +305,8 @@ port                   dir   width        function
 ``rst_n``              in    1            core reset, synchronous, from the top's reset register
 ``scan_en``            in    1            scan shift enable
 ``scan_mode``          in    1            test mode
-``scan_in``            in    6            scan chain inputs
-``scan_out``           out   6            scan chain outputs
+``scan_in``            in    8            scan chain inputs
+``scan_out``           out   8            scan chain outputs
 ``tick_count``         in    9            current tick count
 ``req_valid``          in    2            request on lane l for this slice
 ``req_bank``           in    6            bank, 3 bits a lane

@@ -1,0 +1,67 @@
+module qee_ring_buffer (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_enable,
+    input  wire        push,
+    input  wire [31:0] push_data,
+    input  wire        pop,
+    output wire [31:0] pop_data,
+    output wire        empty
+);
+
+    localparam DEPTH = 5;
+
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
+    reg [2:0] count;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer  <= 3'd0;
+            count         <= 3'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+            end
+            if (push && !pop) begin
+                count <= count + 3'd1;
+            end else if (pop && !push) begin
+                count <= count - 3'd1;
+            end
+        end
+    end
+
+    assign empty = count == 3'd0;
+
+    // entries
+    wire [31:0] entry [0:DEPTH-1];
+
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire       write = push & (write_pointer == i);
+            wire       entry_clk;
+            reg [31:0] word;
+
+            qee_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= push_data;
+            end
+
+            assign entry[i] = word;
+        end
+    endgenerate
+
+    assign pop_data = entry[read_pointer];
+
+endmodule
