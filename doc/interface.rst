@@ -125,16 +125,18 @@ Latency
 ~~~~~~~
 
 The latency of a hit event is the number of ``clk`` edges from the edge that
-accepts the descriptor to the edge at which the event leaves the engine
-(``report_valid`` and ``report_ready`` high). Write t\ :sub:`acc` and
-t\ :sub:`out` for these edges, and t\ :sub:`prev` for the edge at which the
-event before it on the report interface left. While ``report_ready`` is high
-from t\ :sub:`acc` to t\ :sub:`out`::
+accepts the descriptor (t\ :sub:`acc`) to the edge that loads the event into
+the output register, after which ``report_valid`` is high with it. When
+``report_ready`` is high, the event is taken at the following edge
+(t\ :sub:`out`). An event is loaded no sooner than 8 edges after its
+descriptor is accepted, and at most 12 edges after it unless it waits behind
+earlier events. Write t\ :sub:`prev` for the edge at which the event before it
+on the report interface was taken. While ``report_ready`` is high from
+t\ :sub:`acc` to t\ :sub:`out`::
 
-    t_out <= max(t_acc + 12, t_prev + 2)
+    t_out <= max(t_acc + 13, t_prev + 2)
 
-The second term covers an event that waits behind earlier ones. An event can
-leave no sooner than 8 edges after its descriptor is accepted.
+The second term covers an event that waits behind earlier ones.
 
 Throughput
 ~~~~~~~~~~

@@ -22,10 +22,8 @@ module qee_top #(
     output wire [39:0]  scan_out
 );
 
-    localparam SLICE_CHAINS = 8;
-
-    // chains are stitched after synthesis
-    assign scan_out = 40'd0;
+    // the top's own chains are stitched after synthesis
+    assign scan_out[39:32] = 8'd0;
 
     // resets
     wire core_rst_n;
@@ -350,8 +348,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          ({SLICE_CHAINS{1'b0}}),
-        .scan_out         (),
+        .scan_in          (scan_in[7:0]),
+        .scan_out         (scan_out[7:0]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 0 +: 2]),
         .req_bank         (req_bank),
@@ -385,8 +383,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          ({SLICE_CHAINS{1'b0}}),
-        .scan_out         (),
+        .scan_in          (scan_in[15:8]),
+        .scan_out         (scan_out[15:8]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 1 +: 2]),
         .req_bank         (req_bank),
@@ -420,8 +418,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          ({SLICE_CHAINS{1'b0}}),
-        .scan_out         (),
+        .scan_in          (scan_in[23:16]),
+        .scan_out         (scan_out[23:16]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 2 +: 2]),
         .req_bank         (req_bank),
@@ -455,8 +453,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          ({SLICE_CHAINS{1'b0}}),
-        .scan_out         (),
+        .scan_in          (scan_in[31:24]),
+        .scan_out         (scan_out[31:24]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 3 +: 2]),
         .req_bank         (req_bank),

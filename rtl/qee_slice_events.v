@@ -1,0 +1,117 @@
+module qee_slice_events #(
+    parameter BANKS = 3
+) (
+    input  wire                clk,
+    input  wire                rst_n,
+    input  wire                test_enable,
+    input  wire [BANKS-1:0]    bank_active,
+    input  wire [BANKS-1:0]    bank_event,
+    input  wire [76*BANKS-1:0] bank_word,
+    input  wire [76*BANKS-1:0] bank_held_word,
+    output wire                out_valid,
+    output wire                out_load,
+    output wire [75:0]         out_word
+);
+
+    reg  [3:0]       write_pointer;
+    reg  [3:0]       read_pointer;
+    reg  [BANKS-1:0] held;
+    wire             empty = write_pointer == read_pointer;
+
+    // oldest first: the queue, then events held from the last compare, then new ones
+    wire             any_held = |held;
+    wire             send_held = empty & any_held;
+    wire             send_new = empty & ~any_held;
+    wire [BANKS-1:0] held_first = held & ~(held - 1'b1);
+    wire [BANKS-1:0] new_first = bank_event & ~(bank_event - 1'b1);
+    wire [BANKS-1:0] store = held & ~({BANKS{send_held}} & held_first);
+
+    reg [75:0] held_word;
+    reg [75:0] new_word;
+    integer f;
+
+    always @(*) begin
+        held_word = 76'd0;
+        new_word = 76'd0;
+        for (f = 0; f < BANKS; f = f + 1) begin
+            held_word = held_word | ({76{held_first[f]}} & bank_held_word[76*f +: 76]);
+            new_word = new_word | ({76{new_first[f]}} & bank_word[76*f +: 76]);
+        end
+    end
+
+    // held events that were not sent take consecutive places in bank order
+    reg [3*BANKS-1:0] place;
+    reg [2:0]         store_count;
+    integer b;
+
+    always @(*) begin
+        store_count = 3'd0;
+        for (b = 0; b < BANKS; b = b + 1) begin
+            place[3*b +: 3] = store_count;
+            store_count = store_count + {2'd0, store[b]};
+        end
+    end
+
+    localparam COLUMNS = (BANKS <= 4) ? 4 : 8;
+
+    reg [76*COLUMNS-1:0] column_word;
+    reg [3:0]            position;
+    integer c;
+    integer j;
+
+    always @(*) begin
+        column_word = {(76*COLUMNS){1'b0}};
+        for (c = 0; c < COLUMNS; c = c + 1) begin
+            for (j = 0; j < BANKS; j = j + 1) begin
+                position = write_pointer + {1'b0, place[3*j +: 3]};
+                if (store[j] && (position % COLUMNS) == c) begin
+                    column_word[76*c +: 76] = column_word[76*c +: 76] | bank_held_word[76*j +: 76];
+                end
+            end
+        end
+    end
+
+    wire [16*76-1:0] entries;
+
+    genvar k;
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : entry_loop
+            localparam [3:0] INDEX = k;
+            wire [3:0] offset = INDEX - write_pointer;
+            wire       write = {1'b0, offset} < {2'b00, store_count};
+            wire       entry_clk;
+            reg  [75:0] entry;
+
+            qee_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (test_enable),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= column_word[76*(k % COLUMNS) +: 76];
+            end
+
+            assign entries[76*k +: 76] = entry;
+        end
+    endgenerate
+
+    assign out_valid = ~empty | any_held | (|bank_event);
+    assign out_load = ~empty | any_held | (|bank_active);
+    assign out_word = ~empty ? entries[76*read_pointer +: 76] : (any_held ? held_word : new_word);
+
+    // the outstanding limit of 12 keeps the queue and the held events within 16 places
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= 4'd0;
+            read_pointer <= 4'd0;
+            held <= {BANKS{1'b0}};
+        end else begin
+            write_pointer <= write_pointer + {1'b0, store_count};
+            read_pointer <= read_pointer + {3'd0, ~empty};
+            held <= bank_event & ~({BANKS{send_new}} & new_first);
+        end
+    end
+
+endmodule
