@@ -138,7 +138,14 @@ out-of-range reference sends nothing, and an out-of-range one counts in
 Bank cycles not used by requests (probes, configuration accesses and write
 buffer drains) come from the bank's idle cycles, or from bubbles. A bank asks
 for a bubble with ``bubble_req``. The dispatcher sends a bubble to a bank that
-asks, at most one every four cycles, when V of the bank is 1 or 2. A bubble
+asks, at most one every two cycles, when V of the bank is 1 or 2, and not at
+V of 2 when the head names the bank twice. While a bank asks, the dispatcher
+also pops no descriptor that names it. Without this hold, a stream of hits on
+different rules of one bank fills the write buffer, since each such hit needs
+a macro read and a macro write and a bubble arrives about seven cycles after
+it is asked for. The hold costs latency: a descriptor that waits in the input
+queue behind a held one can exceed the bound, which is why a bank asks for a
+bubble for a probe or configuration access only after three busy cycles. A bubble
 counts in V like a request and reaches the bank queue three cycles later in
 the same order. Because every cycle that a bank takes from its requests is
 charged in V when it is granted, V never falls behind the real queue.
@@ -217,8 +224,9 @@ Write buffer. Eight entries, one for each rule, each a rule index and a
 counter word. C merges into the entry of its rule, or takes a free one. An
 entry is drained into the macro in a cycle without a macro read, never the
 entry of a rule that the forward path will read from the buffer in the next
-cycle. The bank asks for bubbles while four or more entries are in use, and
-holds issue only if all eight are in use, which admission keeps from
+cycle. The bank asks for bubbles while the entries in use, with the
+operations in flight that will take one, number four or more, and holds issue
+only if all eight are in use, which the dispatcher's hold keeps from
 happening.
 
 Merger and report output
@@ -364,3 +372,123 @@ bits     field      meaning
 30:28    opcode     0 counter read, 1 counter clear, 2 limit read, 3 limit write
 31       response   set in a response
 =======  =========  ==========================================================
+
+Slice port budgets
+------------------
+
+Every path between the top and a slice runs from a register to a register:
+the dispatch and merger input registers at the hub on the top's side, and the
+input and output registers at the slice's pins on the other. Each slice port
+is given 566 ps outside the slice, 60% of the period, and the slice keeps the
+remaining 349 ps after the 28 ps of setup uncertainty. Both levels count from
+the mean clock arrival at their registers, so the split holds once each tree
+is balanced to its timing view.
+
+The split favours the top because the top's part of the path is long. The
+request bus runs from the hub to the pin clusters of all four slices. The
+upper slices' clusters lie about 240 um north of the hub and up to 70 um to
+either side of the spine, so the net reaches about 310 um on M7, with
+branches to the lower slices on the way. Buffered, such a run costs about
+200 ps, and the register's clock-to-output about 60 ps, which leaves the top
+about 300 ps of its 566 ps for clock skew between the levels and for
+repair. Inside the slice the path is a few microns from the pin to a
+register that is placed beside it, about 60 ps with setup, well inside 349 ps.
+
+=========================  =======  ================================================
+port group                 budget   counted from
+=========================  =======  ================================================
+slice inputs               566 ps   the top register's clock edge to the slice pin
+slice outputs              566 ps   the slice pin to the top register's setup
+=========================  =======  ================================================
+
+The scan ports take half the period, as at the top, and in ``shift`` every
+slice port takes 5 ns.
+
+Top floorplan
+-------------
+
+The top is a 1.6:1 portrait rectangle. The four slices stand in two rows of
+two in its northern part, with a 12 um spine between the columns and a 12 um
+channel between the rows. The left column (``u_slice0`` south, ``u_slice1``
+north) is placed R0 and the right column (``u_slice3`` south, ``u_slice2``
+north) MY, so that the pin cluster on the south edge of every slice faces the
+spine, and the configuration chain runs up the left column and down the right.
+A strip 92 um tall across the south edge holds the top's own logic and its
+five macros, and a band along the north edge holds the ring node.
+
+The height is twice the slice's height plus the channel, the strip and 10 um
+for the north band. The width is that height divided by 1.6, rounded up to a
+whole 2.7 um so that both sides fall on whole sites and rows, and the height
+is then 1.6 times the width. The side margins take what is left. For the
+slice's outline of 154.2 x 216.0 um:
+
+=====================  ======================================  ========
+size                   derivation                              um
+=====================  ======================================  ========
+height before rounding 2 x 216.0 + 12 + 92 + 10                546.0
+width                  546.0 / 1.6 = 341.3, rounded up         342.9
+height                 1.6 x 342.9                             548.6
+side margins           (342.9 - 2 x 154.2 - 12) / 2            11.2
+north band             548.6 - 92 - 2 x 216.0 - 12             12.6
+=====================  ======================================  ========
+
+The strip holds, from west to east:
+
+========================  ===================================  ================================================
+unit                      place                                held by
+========================  ===================================  ================================================
+input register, skid FIFO west end, beside the descriptor pins the descriptor pins
+dispatcher                west of the wheel                    the input register and the hub
+wheel macros and logic    two stacked pairs, 15 um apart       macros placed by the floorplan, pins facing inward
+hub                       foot of the spine                    the four slices' pin clusters
+reorder buffer            east of the hub                      the hub and the report queue
+report queue macro        40 um from the east edge, MY         macro placed by the floorplan, pins facing east
+output stage              south-east corner                    the report pins and the report queue's pins
+========================  ===================================  ================================================
+
+The ring node's flops on ``ring_clk``, with the tick's capture flop, are kept
+at the north edge beside their pins by a placement region of two boxes, each
+50 um wide, either side of the head of the spine. The head itself is left
+free for the repeaters of the nets that run down the spine. The tick's middle
+pipeline stage is kept in a small region in the spine at the height of the row
+channel, and its last stage sits in the wheel. The ring node's crossings to
+the configuration block run down the spine to the hub, bounded to one core
+period. The detailed placer keeps every other cell out of a region and moves a
+cell by at most 27 um, so regions are used only here; the strip's units are
+held by their pins, macros and the slices' pin clusters, which the floorplan
+check confirms.
+
+Pins, bus bits in ascending order along each edge:
+
+==============================================  ========  ==================================
+ports                                           edge      span
+==============================================  ========  ==================================
+``desc_valid``, ``desc_data``, ``desc_ready``   west      8 to 88 um from the south
+``report_valid``, ``report_data``,              south     east of the report queue macro
+``report_ready``
+``clk``, ``rst_n``                              south     6 um at the centre
+``scan_en``, ``scan_mode``, ``scan_in``,        south     from 6 um to the wheel macros
+``scan_out``
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    north     50 um west of the centre
+``tick``
+``ring_out_*``                                  north     50 um east of the centre
+==============================================  ========  ==================================
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges),
+and top signals route on M2 to M7, with the clock on M4 to M7.
+
+The top's power grid has M1 and M2 rails and M5 and M6 straps (0.12 um every
+5.4 um, and 0.288 um every 5.4 um) in the cell rows. Over the whole die it has
+M7 straps of 0.544 um every 10.8 um, which land on the slices' M6 supply pins,
+M8 straps of 1.6 um every 16 um, and M9 straps of 1.6 um every 8 um for each
+rail. The fakeram supply bars on M4 are taken by the M5 straps that cross the
+macros. The grid is fed at the chip's bumps, one for each rail every 50 um,
+and every 16 um pad covers two M9 straps of its rail. Vias between M6 and M7
+are cut at a pitch of 0.078 um and between M8 and M9 at 0.114 um, since
+the generator's default spacing breaks the kit's rules there.
+
+For the static drop, each fakeram counts at its full-load power, 3 mW for a
+256x128 and 1.5 mW for a 256x64. The kit's fakeram views give about 2.9 mW
+from the clock pin alone at 1.06 GHz, so sign-off reads a copy of them with
+energy and leakage set to zero, and the full-load figure is added to each
+macro on its own.

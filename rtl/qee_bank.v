@@ -483,8 +483,20 @@ module qee_bank (
                      + {3'd0, final_write_back & final_fresh};
     wire [4:0] buffer_demand = {1'b0, buffer_used} + {1'b0, fresh};
 
-    // a waiting probe or access needs a bubble only while requests hold the bank
-    assign bubble_request = (buffer_demand >= 5'd4) | ((probe_pending | config_pending) & head_valid & ~head_bubble);
+    // a waiting probe or access asks for a bubble only after three busy cycles, since the request holds the bank's traffic
+    reg [1:0] side_wait;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            side_wait <= 2'd0;
+        end else if (~(probe_pending | config_pending) | take_probe | take_config) begin
+            side_wait <= 2'd0;
+        end else if (side_wait != 2'd3) begin
+            side_wait <= side_wait + 2'd1;
+        end
+    end
+
+    assign bubble_request = (buffer_demand >= 5'd4) | ((side_wait == 2'd3) & head_valid & ~head_bubble);
 
     // results of the compare cycle
     assign done_valid = sum_hit;

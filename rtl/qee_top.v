@@ -74,6 +74,7 @@ module qee_top #(
     wire                 head_enable1;
     wire [15:0]          head_length;
     wire                 head_uplink;
+    wire                 head_fresh;
     wire                 head_pop;
     wire [7:0]           slice_req_valid;
     wire [5:0]           req_bank;
@@ -110,6 +111,7 @@ module qee_top #(
         .head_enable1 (head_enable1),
         .head_length  (head_length),
         .head_uplink  (head_uplink),
+        .head_fresh   (head_fresh),
         .head_pop     (head_pop)
     );
 
@@ -128,6 +130,7 @@ module qee_top #(
         .head_enable1       (head_enable1),
         .head_length        (head_length),
         .head_uplink        (head_uplink),
+        .head_fresh         (head_fresh),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
         .slice_release      (slice_release),
