@@ -139,13 +139,14 @@ Bank cycles not used by requests (probes, configuration accesses and write
 buffer drains) come from the bank's idle cycles, or from bubbles. A bank asks
 for a bubble with ``bubble_req``. The dispatcher sends a bubble to a bank that
 asks, at most one every two cycles, when V of the bank is 1 or 2, and not at
-V of 2 when the head names the bank twice. While a bank asks, the dispatcher
-also pops no descriptor that names it. Without this hold, a stream of hits on
-different rules of one bank fills the write buffer, since each such hit needs
-a macro read and a macro write and a bubble arrives about seven cycles after
-it is asked for. The hold costs latency: a descriptor that waits in the input
-queue behind a held one can exceed the bound, which is why a bank asks for a
-bubble for a probe or configuration access only after three busy cycles. A bubble
+V of 2 when the head names the bank twice. A bank whose write buffer is nearly
+full raises ``bank_hold``, and the dispatcher then pops no descriptor that
+names it. Without this hold, a stream of hits on different rules of one bank
+fills the write buffer, since each such hit needs a macro read and a macro
+write, and a bubble arrives about seven cycles after it is asked for. The hold
+costs latency: a descriptor that waits in the input queue behind a held one
+can exceed the bound. A bank asks for a bubble for a probe or configuration
+access only after three busy cycles. A bubble
 counts in V like a request and reaches the bank queue three cycles later in
 the same order. Because every cycle that a bank takes from its requests is
 charged in V when it is granted, V never falls behind the real queue.
@@ -225,9 +226,9 @@ counter word. C merges into the entry of its rule, or takes a free one. An
 entry is drained into the macro in a cycle without a macro read, never the
 entry of a rule that the forward path will read from the buffer in the next
 cycle. The bank asks for bubbles while the entries in use, with the
-operations in flight that will take one, number four or more, and holds issue
-only if all eight are in use, which the dispatcher's hold keeps from
-happening.
+operations in flight that will take one, number four or more, raises
+``bank_hold`` at seven, and holds issue at eight, so no entry is ever needed
+that does not exist. A hold of issue is a bank cycle that V does not count.
 
 Merger and report output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +325,7 @@ port                   dir   width        function
 ``req_uplink``         in    1            uplink, both lanes
 ``bubble``             in    ``BANKS``    bubble for bank b
 ``bubble_req``         out   ``BANKS``    bank b asks for a bubble
+``bank_hold``          out   ``BANKS``    bank b takes no new request
 ``done_valid``         out   ``BANKS``    completion token of bank b
 ``done_tag``           out   4 ``BANKS``  its tag
 ``done_lane``          out   ``BANKS``    its lane
@@ -376,8 +378,8 @@ bits     field      meaning
 Slice port budgets
 ------------------
 
-Every path between the top and a slice runs from a register to a register:
-the dispatch and merger input registers at the hub on the top's side, and the
+Every path between the top and a slice runs from a register to a register: the
+dispatch and merger input registers at the hub on the top's side, and the
 input and output registers at the slice's pins on the other. Each slice port
 is given 566 ps outside the slice, 60% of the period, and the slice keeps the
 remaining 349 ps after the 28 ps of setup uncertainty. Both levels count from
@@ -387,12 +389,12 @@ is balanced to its timing view.
 The split favours the top because the top's part of the path is long. The
 request bus runs from the hub to the pin clusters of all four slices. The
 upper slices' clusters lie about 240 um north of the hub and up to 70 um to
-either side of the spine, so the net reaches about 310 um on M7, with
-branches to the lower slices on the way. Buffered, such a run costs about
-200 ps, and the register's clock-to-output about 60 ps, which leaves the top
-about 300 ps of its 566 ps for clock skew between the levels and for
-repair. Inside the slice the path is a few microns from the pin to a
-register that is placed beside it, about 60 ps with setup, well inside 349 ps.
+either side of the spine, so the net reaches about 310 um on M7, with branches
+to the lower slices on the way. Buffered, such a run costs about 200 ps, and
+the register's clock-to-output about 60 ps, which leaves the top about 300 ps
+of its 566 ps for clock skew between the levels and for repair. Inside the
+slice the path is a few microns from the pin to a register that is placed
+beside it, about 60 ps with setup, well inside 349 ps.
 
 =========================  =======  ================================================
 port group                 budget   counted from
@@ -414,13 +416,13 @@ north) is placed R0 and the right column (``u_slice3`` south, ``u_slice2``
 north) MY, so that the pin cluster on the south edge of every slice faces the
 spine, and the configuration chain runs up the left column and down the right.
 A strip 92 um tall across the south edge holds the top's own logic and its
-five macros, and a band along the north edge holds the ring node.
+five macros, and a band along the north edge holds the tick's capture flop.
 
 The height is twice the slice's height plus the channel, the strip and 10 um
-for the north band. The width is that height divided by 1.6, rounded up to a
-whole 2.7 um so that both sides fall on whole sites and rows, and the height
-is then 1.6 times the width. The side margins take what is left. For the
-slice's outline of 154.2 x 216.0 um:
+for the north band, where the ring and tick pins arrive. The width is that
+height divided by 1.6, rounded up to a whole 2.7 um so that both sides fall on
+whole sites and rows, and the height is then 1.6 times the width. The side
+margins take what is left. For the slice's outline of 154.2 x 216.0 um:
 
 =====================  ======================================  ========
 size                   derivation                              um
@@ -446,17 +448,22 @@ report queue macro        40 um from the east edge, MY         macro placed by t
 output stage              south-east corner                    the report pins and the report queue's pins
 ========================  ===================================  ================================================
 
-The ring node's flops on ``ring_clk``, with the tick's capture flop, are kept
-at the north edge beside their pins by a placement region of two boxes, each
-50 um wide, either side of the head of the spine. The head itself is left
-free for the repeaters of the nets that run down the spine. The tick's middle
-pipeline stage is kept in a small region in the spine at the height of the row
-channel, and its last stage sits in the wheel. The ring node's crossings to
-the configuration block run down the spine to the hub, bounded to one core
-period. The detailed placer keeps every other cell out of a region and moves a
-cell by at most 27 um, so regions are used only here; the strip's units are
-held by their pins, macros and the slices' pin clusters, which the floorplan
-check confirms.
+The ring node stands at the hub with the configuration block, at the foot of
+the spine. Only the ring pins' 66 nets, with budgets of 5 ns, then run the
+length of the spine, while the 260 bits of held request and response data
+between the two domains stay short. The tick is captured at the north edge
+beside its pin, its middle pipeline stage stands in the spine at the row
+channel, and its last stage in the wheel, each stage within one core period of
+the next. The spine and the row channel carry every net between the hub and
+the upper slices, so the placer may fill them only to 20%, which leaves room
+for their repeaters and pipeline flops.
+
+The units in the strip are held by their pins, their macros and the slices'
+pin clusters, not by placement regions. The detailed placer keeps every other
+cell out of a region and moves a cell by at most 27 um, so a region would push
+a unit's own logic and repair buffers away from its flops. Regions are used
+only for the two tick stages, one flop each. The floorplan check confirms the
+west-to-east order of the units.
 
 Pins, bus bits in ascending order along each edge:
 
@@ -484,8 +491,8 @@ M8 straps of 1.6 um every 16 um, and M9 straps of 1.6 um every 8 um for each
 rail. The fakeram supply bars on M4 are taken by the M5 straps that cross the
 macros. The grid is fed at the chip's bumps, one for each rail every 50 um,
 and every 16 um pad covers two M9 straps of its rail. Vias between M6 and M7
-are cut at a pitch of 0.078 um and between M8 and M9 at 0.114 um, since
-the generator's default spacing breaks the kit's rules there.
+are cut at a pitch of 0.078 um and between M8 and M9 at 0.114 um, since the
+generator's default spacing breaks the kit's rules there.
 
 For the static drop, each fakeram counts at its full-load power, 3 mW for a
 256x128 and 1.5 mW for a 256x64. The kit's fakeram views give about 2.9 mW

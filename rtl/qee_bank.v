@@ -21,6 +21,7 @@ module qee_bank (
     input  wire [7:0]   config_index,
     input  wire [127:0] config_data,
     output wire         bubble_request,
+    output wire         hold_request,
     output wire         done_valid,
     output wire [3:0]   done_tag,
     output wire         done_lane,
@@ -103,8 +104,9 @@ module qee_bank (
     wire take_probe = side_allowed & probe_pending;
     wire take_config = side_allowed & ~probe_pending & config_pending;
 
-    // a full buffer stops issue until a drain frees an entry, which admission must prevent
-    wire issue_hold = buffer_full & head_valid & ~head_bubble;
+    // issue waits while every entry is in use or promised, which the top's hold keeps rare
+    wire [4:0] buffer_demand;
+    wire issue_hold = (buffer_demand >= 5'd8) & head_valid & ~head_bubble;
     wire take_hit = head_valid & ~head_bubble & ~issue_hold;
 
     assign pop = head_valid & ~issue_hold;
@@ -481,7 +483,10 @@ module qee_bank (
                      + {3'd0, access_valid & (select_memory | select_taken)}
                      + {3'd0, sum_valid & sum_fresh}
                      + {3'd0, final_write_back & final_fresh};
-    wire [4:0] buffer_demand = {1'b0, buffer_used} + {1'b0, fresh};
+    assign buffer_demand = {1'b0, buffer_used} + {1'b0, fresh};
+
+    // the top stops sending while seven entries are in use or promised
+    assign hold_request = buffer_demand >= 5'd7;
 
     // a waiting probe or access asks for a bubble only after three busy cycles, since the request holds the bank's traffic
     reg [1:0] side_wait;

@@ -16,6 +16,7 @@ module qee_dispatch #(
     input  wire               head_fresh,
     output wire               head_pop,
     input  wire [4*BANKS-1:0] bubble_req_seen,
+    input  wire [4*BANKS-1:0] bank_hold_seen,
     input  wire [11:0]        slice_release,
     input  wire [1:0]         rob_retire,
     input  wire [8:0]         queue_used,
@@ -79,9 +80,9 @@ module qee_dispatch #(
     wire same_bank = lane_valid0 & lane_valid1 & (head_rule0[12:8] == head_rule1[12:8]);
     wire single_fresh = head_fresh & ~same_bank;
 
-    // a bank that asks for a bubble takes no new request until its buffer has drained
-    wire bank_held0 = |(target0 & bubble_req_seen);
-    wire bank_held1 = |(target1 & bubble_req_seen);
+    // a bank whose write buffer is nearly full takes no new request until it has drained
+    wire bank_held0 = |(target0 & bank_hold_seen);
+    wire bank_held1 = |(target1 & bank_hold_seen);
     wire bank_clear0 = ~lane_valid0 | ((single_fresh | |(target0 & bank_open)) & ~bank_held0);
     wire bank_clear1 = ~lane_valid1 | ((single_fresh | |(target1 & bank_open)) & ~bank_held1);
 

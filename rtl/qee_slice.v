@@ -16,6 +16,7 @@ module qee_slice #(
     input  wire               req_uplink,
     input  wire [BANKS-1:0]   bubble,
     output reg  [BANKS-1:0]   bubble_req,
+    output reg  [BANKS-1:0]   bank_hold,
     output reg  [BANKS-1:0]   done_valid,
     output reg  [4*BANKS-1:0] done_tag,
     output reg  [BANKS-1:0]   done_lane,
@@ -152,6 +153,7 @@ module qee_slice #(
 
     // bank pipelines
     wire [BANKS-1:0]     bank_bubble_request;
+    wire [BANKS-1:0]     bank_hold_request;
     wire [BANKS-1:0]     bank_done_valid;
     wire [4*BANKS-1:0]   bank_done_tag;
     wire [BANKS-1:0]     bank_done_lane;
@@ -194,6 +196,7 @@ module qee_slice #(
                 .config_index     (config_index),
                 .config_data      (config_data),
                 .bubble_request   (bank_bubble_request[b]),
+                .hold_request     (bank_hold_request[b]),
                 .done_valid       (bank_done_valid[b]),
                 .done_tag         (bank_done_tag[4*b +: 4]),
                 .done_lane        (bank_done_lane[b]),
@@ -268,6 +271,7 @@ module qee_slice #(
     always @(posedge clk) begin
         if (!reset_n) begin
             bubble_req <= {BANKS{1'b0}};
+            bank_hold <= {BANKS{1'b0}};
             done_valid <= {BANKS{1'b0}};
             done_event <= {BANKS{1'b0}};
             event_valid <= 1'b0;
@@ -277,6 +281,7 @@ module qee_slice #(
             cfg_out_valid <= 1'b0;
         end else begin
             bubble_req <= bank_bubble_request;
+            bank_hold <= bank_hold_request;
             done_valid <= bank_done_valid;
             done_event <= bank_done_valid & bank_event_valid;
             event_valid <= event_valid_next;

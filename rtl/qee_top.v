@@ -90,6 +90,7 @@ module qee_top #(
     wire [31:0]          range_errors_value;
     wire [15:0]          next_sequence;
     wire [4*BANKS-1:0]   bubble_req_seen;
+    wire [4*BANKS-1:0]   bank_hold_seen;
     wire [11:0]          slice_release;
     wire [1:0]           rob_retire;
     wire [8:0]           queue_used;
@@ -133,6 +134,7 @@ module qee_top #(
         .head_fresh         (head_fresh),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
+        .bank_hold_seen     (bank_hold_seen),
         .slice_release      (slice_release),
         .rob_retire         (rob_retire),
         .queue_used         (queue_used),
@@ -154,6 +156,7 @@ module qee_top #(
 
     // merger and report output
     wire [4*BANKS-1:0]   bubble_req;
+    wire [4*BANKS-1:0]   bank_hold;
     wire [4*BANKS-1:0]   done_valid;
     wire [16*BANKS-1:0]  done_tag;
     wire [4*BANKS-1:0]   done_lane;
@@ -183,6 +186,8 @@ module qee_top #(
         .event_data       (event_data),
         .bubble_req       (bubble_req),
         .bubble_req_seen  (bubble_req_seen),
+        .bank_hold        (bank_hold),
+        .bank_hold_seen   (bank_hold_seen),
         .slice_release    (slice_release),
         .rob_retire       (rob_retire),
         .probe_event_sent (probe_event_sent),
@@ -362,6 +367,7 @@ module qee_top #(
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 0 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 0 +: BANKS]),
+        .bank_hold        (bank_hold[BANKS * 0 +: BANKS]),
         .done_valid       (done_valid[BANKS * 0 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 0 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 0 +: BANKS]),
@@ -397,6 +403,7 @@ module qee_top #(
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 1 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 1 +: BANKS]),
+        .bank_hold        (bank_hold[BANKS * 1 +: BANKS]),
         .done_valid       (done_valid[BANKS * 1 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 1 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 1 +: BANKS]),
@@ -432,6 +439,7 @@ module qee_top #(
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 2 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 2 +: BANKS]),
+        .bank_hold        (bank_hold[BANKS * 2 +: BANKS]),
         .done_valid       (done_valid[BANKS * 2 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 2 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 2 +: BANKS]),
@@ -467,6 +475,7 @@ module qee_top #(
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 3 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 3 +: BANKS]),
+        .bank_hold        (bank_hold[BANKS * 3 +: BANKS]),
         .done_valid       (done_valid[BANKS * 3 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 3 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 3 +: BANKS]),

@@ -26,6 +26,7 @@ module slice_tb;
     logic               req_uplink;
     logic [BANKS-1:0]   bubble;
     logic [BANKS-1:0]   bubble_req;
+    logic [BANKS-1:0]   bank_hold;
     logic [BANKS-1:0]   done_valid;
     logic [4*BANKS-1:0] done_tag;
     logic [BANKS-1:0]   done_lane;
@@ -63,6 +64,7 @@ module slice_tb;
         .req_uplink       (req_uplink),
         .bubble           (bubble),
         .bubble_req       (bubble_req),
+        .bank_hold        (bank_hold),
         .done_valid       (done_valid),
         .done_tag         (done_tag),
         .done_lane        (done_lane),
@@ -249,7 +251,7 @@ module slice_tb;
     frame_t      expected_frames[$];
     probe_t      probes_to_send[$];
 
-    // settings of the emulated top; hold_on_request stops descriptors to a bank while it asks for bubbles
+    // settings of the emulated top; hold_on_request stops descriptors to a bank while it asks for a hold
     int  bubble_spacing = 4;
     int  hold_on_request = 0;
     int  tick_now = 0;
@@ -281,6 +283,7 @@ module slice_tb;
     int     depth [BANKS];
     longint last_bubble [BANKS];
     bit     bubble_seen [BANKS];
+    bit     hold_seen [BANKS];
     int     outstanding = 0;
     int     tag_busy [16];
     int     sequence_number = 0;
@@ -324,8 +327,8 @@ module slice_tb;
             fits = tag_busy[sequence_number % 16] == 0 && outstanding + refs <= 12;
             if (d.enable0 && depth[d.rule0 / 256] > 2) fits = 0;
             if (d.enable1 && depth[d.rule1 / 256] > 2) fits = 0;
-            if (hold_on_request != 0 && d.enable0 && bubble_seen[d.rule0 / 256]) fits = 0;
-            if (hold_on_request != 0 && d.enable1 && bubble_seen[d.rule1 / 256]) fits = 0;
+            if (hold_on_request != 0 && d.enable0 && hold_seen[d.rule0 / 256]) fits = 0;
+            if (hold_on_request != 0 && d.enable1 && hold_seen[d.rule1 / 256]) fits = 0;
             if (fits) begin
                 request_t q;
                 void'(descriptors.pop_front());
@@ -370,6 +373,7 @@ module slice_tb;
         for (int b = 0; b < BANKS; b++) begin
             depth[b] = (depth[b] > 0 ? depth[b] - 1 : 0) + adds[b];
             bubble_seen[b] = bubble_req[b];
+            hold_seen[b] = bank_hold[b];
         end
 
         req_valid <= valid;
@@ -735,6 +739,7 @@ module slice_tb;
             depth[b] = 0;
             last_bubble[b] = 0;
             bubble_seen[b] = 0;
+            hold_seen[b] = 0;
             request_head[b] = 0;
             request_count[b] = 0;
         end
