@@ -1,0 +1,137 @@
+Verification of the quota enforcement engine
+============================================
+
+The top-level testbench ``qee_tb`` drives ``qee_top`` at its ports only and
+checks every output against the reference model ``qee_model``. Both are
+written from the interface manual (Interface of the quota enforcement engine)
+and do not look inside the design. The model keeps the counter and limit
+words of every rule and applies each accepted descriptor at once, in
+descriptor order, so it predicts every hit event with its content and its
+place in the report stream. Inactivity events may take any free slot, so they
+are matched as a set: each must belong to an idle period of its rule that no
+earlier event has reported, must not be early, and must arrive within the
+bound of the interface manual.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` and ``ring_clk`` at 10 ns
+with a phase drawn from the seed. Inputs change at falling edges, and outputs
+are sampled 1 ps before rising edges, so that the order in which a model of
+the design updates its flops cannot matter. Reset edges keep 20 ps away from
+clock edges. Stimulus comes from the bench's own generator,
+seeded by ``+seed``, so a run repeats under any simulator seed. A run starts
+with both resets held low for 100 ns, waits for ``desc_ready`` and for a
+STATUS read that reports the core ready, and ends with a drain in which
+``report_ready`` is held high, ticks stop and STATUS must read ready and not
+behind. The last line is ``BENCH PASS``, or ``BENCH FAIL`` after the first
+error. A watchdog of 400 us of simulated time, a limit of 6,000 cycles on a
+waiting descriptor and on an overdue hit event, and a response time-out on
+every ring access keep a stuck design from passing.
+
+The following checks apply in every run:
+
+- every hit event equals the predicted one in rule, lane, kind, total and
+  sequence number, and arrives in order;
+- its tick lies between the tick count 12 cycles before acceptance and the
+  count at its release, and the bench keeps the exact tick for later checks;
+- it is taken at least 9 edges after acceptance, and, while ``report_ready``
+  has been high since acceptance, no later than max(t_acc + 13, t_prev + 2);
+- an inactivity event has kind 4, lane 0 and sequence 0, the total of the
+  idle period that it reports, a tick at least the last hit tick plus the
+  inactivity time, and a tick above that of the rule's previous event;
+- with ticks at least 1,024 cycles apart and ``report_ready`` high, an idle
+  rule is reported within 1,088 cycles of the tick at which it became due,
+  plus the slots that a run allows for displacement, and by the end of the
+  run in any case;
+- counter reads match the word after some prefix of the hits in descriptor
+  order that the access could have seen, including the reported, armed and
+  inactivity-reported bits wherever their value is certain;
+- ``desc_ready`` and ``report_valid`` are low 1 ps after ``rst_n`` falls and
+  at every edge while it is low, and ``desc_ready`` rises 256 to 301 edges
+  after the release;
+- ``ring_out_valid`` is low 1 ps after ``ring_rst_n`` falls and while it is
+  low;
+- every frame for another engine leaves whole, in order, with its hop count
+  lowered by one (a response frame unchanged), two ring edges after it
+  arrived, or later only while the output is busy;
+- every request to this engine gets one response with its opcode and
+  address, and no other frame appears.
+
+The bench reads the interface manual as follows where it leaves room:
+
+======================================  ===============================================
+question                                reading
+======================================  ===============================================
+delay from ``tick`` to the tick count   at most 12 cycles
+second request before a response        never sent; the bench waits for each response
+disabled reference out of range         not counted in ``RANGE_ERRORS``
+sequence number after a core reset      starts at zero
+request before the core is ready        refused, STATUS included
+======================================  ===============================================
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs. The runs simulate about
+17,000 ``clk`` cycles a second on the RTL and take about 23 s together. The
+workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
+each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
+the largest number of edges from acceptance to the load of the output
+register over its hit events, one less than to their transfer. The last
+column of the table names the rows of the design review that a run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 40 8
+
+   * - run
+     - drives
+     - checks
+     - findings
+   * - workload
+     - uniform references over all rules, 20% of descriptors with one reference, 16 rules with limits and inactivity written during traffic, ticks every 1,100 cycles
+     - ``FIGURE desc_per_kcycle`` over an 8,192-cycle window with ``desc_valid`` and ``report_ready`` high, ``FIGURE report_latency_max``, events and counters
+     - R3
+   * - hotspot
+     - 1,200 hits on one rule, 1,000 hits on two rules of one bank in turn, 1,000 hits on one rule while the wheel probes it, the same rule beside uniform references
+     - no stall in the first three bursts, crossings inside the runs, counters
+     - R2, R4
+   * - banks
+     - both references on one rule with a threshold crossing on lane 0 and a quota crossing on lane 1, one hit past both limits, both references on one bank, every reference to one bank of 16 rules with limits
+     - one event per crossing, an event with both kind bits, latency of every event
+     - R2, R3
+   * - crossings
+     - threshold, quota and inactivity crossings, an idle rule hit and idle again, a rewrite of an armed rule, a disable, hits 0 to 71 cycles after 36 ticks on 12 rules of one slot
+     - each crossing once, one wheel entry and the same ``INACTIVE_RULES`` after the rewrite, the disabled rule disarmed, racing rules still armed and each idle period reported once
+     - R2, R8
+   * - wheel
+     - 36 rules armed on one tick with inactivity time 255 and hit on one tick, ticks every 24 cycles with double ticks, then every 1,100 cycles, and 20 rules with time 3 under fast ticks
+     - ``WHEEL_DISPLACED`` of 20 before and after two rewrites, the slot contents, no report early, repeated or late by more than two slots, all 20 rules with time 3 reported, ``TICK``
+     - R8
+   * - ring
+     - register reads and writes, error statuses, limit round trips, frames for other engines, reads and clears racing hits on 8 rules, limit writes during traffic, out-of-range references
+     - register values and windows, ``RANGE_ERRORS`` counting and saturation, prefix reads, clears that remove exactly the hits before them, frames passed
+     - R6
+   * - backpressure
+     - 124 rules raising 248 events with ``report_ready`` low for 4,000 cycles while 16 idle rules expire, then ``report_ready`` random, in single-cycle high pulses and in single-cycle low pulses, and a rise swept over the cycles in which the queue empties as new events arrive
+     - no event lost, repeated or out of order, held probes reported after the release, every idle period reported once
+     - R1, R5, R7
+   * - reset_core
+     - ``rst_n`` for 50 ns at 0 to 13 cycles after a descriptor with events, at four phases of the clock and once inside the clearing sweep, then in each ring cycle of a limit write
+     - outputs low at once and during reset, start time, a request in the first ring cycle after the release refused or ignored, limits and counters cleared, no replayed write, traffic after the reset counted
+     - R6, R9
+   * - reset_ring
+     - ``ring_rst_n`` for 50 ns in each ring cycle of a counter clear with traffic running and hits at the release, then both resets in every third ring cycle of a limit write
+     - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
+     - R6
+
+Not covered
+-----------
+
+The saturation of the total volume and packet counts needs 2\ :sup:`48`
+bytes or 2\ :sup:`28` hits and is not reached. The refusal of an inactivity
+enable beyond 4,096 rules cannot occur with ``BANKS`` = 3. Ticks come every
+24 to 1,100 cycles, not every 1 ms, and no rule stays idle for more than 512
+ticks. Scan shift and test mode are outside this testbench, which holds
+``scan_en``, ``scan_mode`` and ``scan_in`` low.

@@ -1,0 +1,1925 @@
+module qee_tb;
+
+  import qee_model_pkg::*;
+
+  localparam int STATUS = 0;
+  localparam int RANGE_ERRORS = 1;
+  localparam int INACTIVE_RULES = 2;
+  localparam int TICK = 3;
+  localparam int SEQUENCE = 4;
+  localparam int WHEEL_DISPLACED = 5;
+  localparam int BUILD = 6;
+
+  localparam int REGISTER_READ = 0;
+  localparam int REGISTER_WRITE = 1;
+  localparam int COUNTER_READ = 2;
+  localparam int COUNTER_CLEAR = 3;
+  localparam int LIMIT_READ = 4;
+  localparam int LIMIT_WRITE = 5;
+  localparam int WHEEL_READ = 6;
+
+  localparam int DONE = 0;
+  localparam int REFUSED = 1;
+  localparam int ERROR = 2;
+
+  localparam real RESET_NS = 50.0;
+
+  logic        clk = 0;
+  logic        ring_clk = 0;
+  logic        rst_n = 1;
+  logic        ring_rst_n = 1;
+  logic        desc_valid = 0;
+  logic [63:0] desc_data = 0;
+  logic        report_ready = 1;
+  logic        tick = 0;
+  logic        ring_in_valid = 0;
+  logic [31:0] ring_in_data = 0;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
+  logic [39:0] scan_in = 0;
+  wire         desc_ready;
+  wire         report_valid;
+  wire [95:0]  report_data;
+  wire         ring_out_valid;
+  wire [31:0]  ring_out_data;
+  wire [39:0]  scan_out;
+
+  qee_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .desc_valid     (desc_valid),
+    .desc_data      (desc_data),
+    .desc_ready     (desc_ready),
+    .report_valid   (report_valid),
+    .report_data    (report_data),
+    .report_ready   (report_ready),
+    .tick           (tick),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  qee_model model = new();
+
+  string  test_name = "";
+  real    period_ns = 0.0;
+  real    clock_high_ns = 0.0;
+  real    clock_low_ns = 0.0;
+  real    ring_phase_ns = 0.0;
+  longint watchdog_ns = 0;
+  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  // own generator, so that a run repeats under any simulator seed
+  function automatic bit [31:0] random32();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic int rule_of(int bank, int slice, int index);
+    return bank * 1024 + slice * 256 + index;
+  endfunction
+
+  // distinct rules spread over banks and slices
+  function automatic int spread(int index, int base);
+    return rule_of(index % BANKS, (index / BANKS) % 4, base + index / (4 * BANKS));
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = random_below(100);
+    if (pick < 30)
+      return random_range(64, 127);
+    if (pick < 50)
+      return random_range(128, 599);
+    if (pick < 70)
+      return random_range(600, 1399);
+    if (pick < 95)
+      return random_range(1400, 1500);
+    return random_range(1501, 9000);
+  endfunction
+
+  function automatic bit [63:0] descriptor(int rule0, bit enable0, int rule1, bit enable1, int length, bit uplink);
+    bit [63:0] value;
+    value = 0;
+    value[12:0] = 13'(rule0);
+    value[13] = enable0;
+    value[28:16] = 13'(rule1);
+    value[29] = enable1;
+    value[47:32] = 16'(length);
+    value[48] = uplink;
+    value[15:14] = 2'(random32());
+    value[31:30] = 2'(random32());
+    value[63:49] = 15'(random32());
+    return value;
+  endfunction
+
+  function automatic bit uses_rule(bit [63:0] value, int rule);
+    return (value[13] && value[12:0] == 13'(rule)) || (value[29] && value[28:16] == 13'(rule));
+  endfunction
+
+  function automatic bit [127:0] limit_value(longint threshold, longint quota, int period,
+                                             bit threshold_on, bit quota_on, bit inactive_on);
+    bit [127:0] word;
+    word = 0;
+    word[47:0] = threshold[47:0];
+    word[95:48] = quota[47:0];
+    word[103:96] = 8'(period);
+    word[104] = threshold_on;
+    word[105] = quota_on;
+    word[106] = inactive_on;
+    word[127:107] = 21'(random32());
+    return word;
+  endfunction
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // clocks
+
+  // monitors sample 1 ps before each rising edge, so that no model of the
+  // design, however it orders its flops, can change an output under them.
+  event clk_sample;
+  event ring_sample;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 0.1) begin
+      $display("ERROR: no +period_ns");
+      $display("BENCH FAIL");
+      $finish;
+    end else begin
+      clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+      clock_low_ns = period_ns - clock_high_ns;
+      forever begin
+        #(clock_low_ns - 0.001);
+        -> clk_sample;
+        #0.001;
+        clk = 1;
+        #(clock_high_ns);
+        clk = 0;
+      end
+    end
+  end
+
+  initial begin
+    #(ring_phase_ns + 0.001);
+    forever begin
+      #4.999;
+      -> ring_sample;
+      #0.001;
+      ring_clk = 1;
+      #5.0;
+      ring_clk = 0;
+    end
+  end
+
+  // core monitor
+
+  longint cycle = 0;
+  bit     judging = 0;
+  bit     core_ready = 0;
+  bit     core_starting = 0;
+  int     start_edges = 0;
+  longint accepted = 0;
+  longint stall_cycles = 0;
+  longint stall_log [$];
+  longint idle_offers = 0;
+  longint stuck_cycles = 0;
+  bit     offer_taken = 0;
+  int     released_ready_min = 256;
+  int     released_ready_max = 301;
+
+  always @(clk_sample) begin
+    cycle = cycle + 1;
+    model.now = cycle;
+    if (judging) begin
+      if (!rst_n) begin
+        if (desc_ready)
+          fail("desc_ready high during core reset");
+        if (report_valid)
+          fail("report_valid high during core reset");
+      end else begin
+        if (tick)
+          model.tick_edge(cycle);
+        if (!report_ready)
+          model.ready_low(cycle);
+        if (report_valid && report_ready) begin
+          if (!core_ready)
+            fail("report event sent before the core finished its reset");
+          model.report(cycle, report_data);
+        end
+        if (core_starting) begin
+          start_edges++;
+          if (desc_ready) begin
+            core_starting = 0;
+            core_ready = 1;
+            if (start_edges < released_ready_min || start_edges > released_ready_max)
+              fail($sformatf("desc_ready rose %0d cycles after the core reset", start_edges));
+          end else if (start_edges > released_ready_max) begin
+            fail("desc_ready did not rise after the core reset");
+            core_starting = 0;
+          end
+        end
+        if (desc_valid && desc_ready) begin
+          if (!core_ready)
+            fail("descriptor taken before the core finished its reset");
+          model.accept(cycle, desc_data);
+          offer_taken = 1;
+          accepted++;
+          stuck_cycles = 0;
+        end else if (desc_valid && core_ready) begin
+          stall_cycles++;
+          if (stall_log.size() < 8)
+            stall_log.push_back(cycle);
+          stuck_cycles++;
+          if (stuck_cycles > 6000)
+            fail("descriptor input stuck");
+        end
+        if (core_ready && !desc_valid)
+          idle_offers++;
+        if (model.expected.size() != 0 && cycle - model.expected[0].accepted > 6000
+            && cycle - model.ready_low_last > 2000)
+          fail($sformatf("hit event of sequence %0d overdue", model.expected[0].sequence_number));
+        if ((cycle & 15) == 0)
+          model.check_due(cycle, 0);
+      end
+    end
+    if (model.errors != 0) begin
+      repeat (2) @(negedge clk);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // descriptor driver
+
+  bit [63:0] directed_queue [$];
+  longint    directed_time [$];
+  int        traffic_mode = 0;
+  int        traffic_gap = 0;
+  int        hot_rules [$];
+  int        hot_percent = 0;
+  int        range_percent = 0;
+  int        single_percent = 20;
+  bit        garbage_disabled = 0;
+  bit        rule_locked [RULE_SPACE];
+
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_UNIFORM = 1;
+
+  function automatic int pick_rule();
+    int rule;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      if (hot_rules.size() != 0 && random_below(100) < hot_percent)
+        rule = hot_rules[random_below(hot_rules.size())];
+      else
+        rule = random_below(RULES);
+      if (!rule_locked[rule])
+        return rule;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [63:0] random_descriptor();
+    int rule0;
+    int rule1;
+    bit enable0;
+    bit enable1;
+    rule0 = pick_rule();
+    rule1 = pick_rule();
+    enable0 = rule0 >= 0;
+    enable1 = rule1 >= 0 && random_below(100) >= single_percent;
+    if (rule0 < 0)
+      rule0 = random_below(RULES);
+    if (rule1 < 0 || !enable1)
+      rule1 = garbage_disabled ? random_below(8192) : random_below(RULES);
+    if (enable0 && random_below(1000) < range_percent * 10)
+      rule0 = rule_of(random_range(BANKS, 7), random_below(4), random_below(256));
+    if (enable1 && random_below(1000) < range_percent * 10)
+      rule1 = rule_of(random_range(BANKS, 7), random_below(4), random_below(256));
+    return descriptor(rule0, enable0, rule1, enable1, random_length(), random32() % 2 == 1);
+  endfunction
+
+  always @(negedge clk) begin
+    if (offer_taken || !desc_valid) begin
+      offer_taken = 0;
+      if (directed_queue.size() != 0) begin
+        if (directed_time[0] <= cycle) begin
+          desc_valid <= 1;
+          desc_data <= directed_queue.pop_front();
+          void'(directed_time.pop_front());
+        end else begin
+          desc_valid <= 0;
+        end
+      end else if (traffic_mode != TRAFFIC_OFF && random_below(100) >= traffic_gap) begin
+        desc_valid <= 1;
+        desc_data <= random_descriptor();
+      end else begin
+        desc_valid <= 0;
+      end
+    end
+  end
+
+  task automatic send(bit [63:0] value);
+    directed_queue.push_back(value);
+    directed_time.push_back(0);
+  endtask
+
+  task automatic send_at(bit [63:0] value, longint when);
+    directed_queue.push_back(value);
+    directed_time.push_back(when);
+  endtask
+
+  task automatic wait_sent();
+    while (directed_queue.size() != 0 || (desc_valid && !offer_taken))
+      @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // tick and report_ready drivers
+
+  int     tick_interval = 0;
+  int     tick_burst = 0;
+  int     tick_double_percent = 0;
+  longint next_tick = 0;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_PULSE_HIGH = 3;
+  localparam int READY_PULSE_LOW = 4;
+
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+
+  always @(negedge clk) begin
+    if (tick_burst > 0) begin
+      tick <= 1;
+      tick_burst--;
+    end else if (tick_interval > 0 && cycle >= next_tick) begin
+      tick <= 1;
+      if (tick_double_percent > 0 && random_below(100) < tick_double_percent)
+        tick_burst = random_range(1, 2);
+      next_tick = cycle + tick_interval;
+    end else begin
+      tick <= 0;
+    end
+    case (ready_mode)
+      READY_HIGH: report_ready <= 1;
+      READY_LOW: report_ready <= 0;
+      READY_RANDOM: report_ready <= random_below(100) < ready_percent;
+      READY_PULSE_HIGH: report_ready <= !report_ready && random_below(100) < ready_percent;
+      READY_PULSE_LOW: report_ready <= report_ready ? random_below(100) >= ready_percent : 1'b1;
+      default: report_ready <= 1;
+    endcase
+  end
+
+  task automatic start_ticks(int interval);
+    tick_interval = interval;
+    next_tick = cycle + interval;
+  endtask
+
+  task automatic tick_pulse(int count);
+    @(negedge clk);
+    tick_burst = count;
+    @(posedge clk);
+    while (tick_burst != 0 || tick)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ticks(int count);
+    int target;
+    target = model.tick_count() + count;
+    while (model.tick_count() < target)
+      @(posedge clk);
+  endtask
+
+  // ring sender
+
+  bit         local_waiting = 0;
+  bit         local_started = 0;
+  bit         local_abandon = 0;
+  bit         local_received = 0;
+  bit         local_answered = 0;
+  bit [159:0] local_response = 0;
+  longint     local_answer_cycle = 0;
+  longint     local_sent = 0;
+  int         local_opcode = 0;
+  int         local_address = 0;
+  bit         stray_allowed = 0;
+
+  bit [159:0] tx_queue [$];
+  int         tx_gap_queue [$];
+  int         tx_tag_queue [$];
+  bit [159:0] tx_frame = 0;
+  int         tx_beat = -1;
+  int         tx_idle = 0;
+  int         tx_tag = 0;
+  int         tx_done_tag = 0;
+  int         tag_counter = 0;
+  int         passthrough_percent = 0;
+  longint     ring_cycle = 0;
+
+  function automatic bit [159:0] passthrough_frame();
+    bit [159:0] frame;
+    frame[31:0] = random32();
+    frame[63:32] = random32();
+    frame[95:64] = random32();
+    frame[127:96] = random32();
+    frame[159:128] = random32();
+    if (random_below(3) == 0) begin
+      frame[31] = 1;
+      frame[15] = 1;
+    end else begin
+      frame[31] = 0;
+      frame[30:27] = 4'(random_range(1, 15));
+    end
+    return frame;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (tx_beat < 0) begin
+      if (tx_queue.size() == 0 && passthrough_percent > 0 && random_below(100) < passthrough_percent) begin
+        tx_queue.push_back(passthrough_frame());
+        tx_gap_queue.push_back(random_below(3));
+        tx_tag_queue.push_back(0);
+      end
+      if (tx_queue.size() != 0) begin
+        tx_frame = tx_queue.pop_front();
+        tx_idle = tx_gap_queue.pop_front();
+        tx_tag = tx_tag_queue.pop_front();
+        tx_beat = 0;
+      end
+    end
+    if (tx_beat >= 0 && tx_idle > 0) begin
+      tx_idle--;
+      ring_in_valid <= 0;
+    end else if (tx_beat >= 0) begin
+      ring_in_valid <= 1;
+      ring_in_data <= tx_frame[32 * tx_beat +: 32];
+      if (tx_beat == 0 && tx_tag != 0) begin
+        local_sent = cycle;
+        local_started = 1;
+      end
+      tx_beat++;
+      if (tx_beat == 5) begin
+        tx_beat = -1;
+        if (tx_tag != 0)
+          tx_done_tag = tx_tag;
+      end
+    end else begin
+      ring_in_valid <= 0;
+    end
+  end
+
+  // ring input monitor
+
+  typedef struct {
+    bit [159:0] frame;
+    longint     header;
+    bit         optional;
+  } forward_t;
+
+  forward_t   forward_queue [$];
+  bit [159:0] input_frame = 0;
+  int         input_beat = 0;
+  bit         input_taking = 0;
+  longint     input_header = 0;
+  longint     ring_release = -100;
+  bit         input_optional = 0;
+  longint     input_idle = 0;
+
+  always @(ring_sample) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      input_beat = 0;
+      input_taking = 0;
+      ring_release = ring_cycle;
+    end else if (!ring_in_valid) begin
+      if (input_beat != 0)
+        fail("bench: ring frame cut on input");
+      input_beat = 0;
+      input_taking = 1;
+      input_idle = ring_cycle;
+    end else if (input_taking || input_beat != 0) begin
+
+      // the release passes a synchronizer, so an idle cycle just after it
+      // may come too early for the node to see.
+      if (input_beat == 0) begin
+        input_frame = 0;
+        input_header = ring_cycle;
+        input_optional = input_idle - ring_release <= 4;
+      end
+      input_frame[32 * input_beat +: 32] = ring_in_data;
+      input_beat++;
+      if (input_beat == 5) begin
+        input_beat = 0;
+        frame_in(input_frame, input_header, input_optional);
+      end
+    end
+  end
+
+  function automatic void frame_in(bit [159:0] frame, longint header, bit optional);
+    forward_t item;
+    item.header = header;
+    item.optional = optional;
+    item.frame = frame;
+    if (frame[31]) begin
+      forward_queue.push_back(item);
+    end else if (frame[30:27] != 0) begin
+      item.frame[30:27] = frame[30:27] - 1;
+      forward_queue.push_back(item);
+    end else begin
+      local_received = 1;
+    end
+  endfunction
+
+  // ring output monitor
+
+  bit [159:0] output_frame = 0;
+  int         output_beat = 0;
+  longint     output_header = 0;
+  bit         output_busy [256];
+  longint     forwarded = 0;
+
+  always @(ring_sample) begin
+    if (judging && !ring_rst_n) begin
+      if (ring_out_valid)
+        fail("ring_out_valid high during ring reset");
+      output_beat = 0;
+    end else if (judging) begin
+      output_busy[ring_cycle & 255] = ring_out_valid;
+      if (ring_out_valid) begin
+        if (output_beat == 0) begin
+          output_frame = 0;
+          output_header = ring_cycle;
+        end
+        output_frame[32 * output_beat +: 32] = ring_out_data;
+        output_beat++;
+        if (output_beat == 5) begin
+          output_beat = 0;
+          frame_out(output_frame, output_header);
+        end
+      end else if (output_beat != 0) begin
+        fail($sformatf("ring output frame cut after %0d beats", output_beat));
+        output_beat = 0;
+      end
+    end
+  end
+
+  function automatic void frame_out(bit [159:0] frame, longint header);
+    int match;
+    match = -1;
+    foreach (forward_queue[position]) begin
+      if (forward_queue[position].frame == frame) begin
+        match = position;
+        break;
+      end
+      if (!forward_queue[position].optional)
+        break;
+    end
+    for (int skipped = 0; skipped < match; skipped++)
+      void'(forward_queue.pop_front());
+    if (match >= 0) begin
+      longint due;
+      due = forward_queue[0].header + 2;
+      if (header < due)
+        fail($sformatf("ring frame %h passed %0d cycles after it arrived", frame[31:0], header - forward_queue[0].header));
+      for (longint slot = due; slot < header; slot++)
+        if (!output_busy[slot & 255]) begin
+          fail($sformatf("ring frame %h held %0d cycles while the output was free",
+                         frame[31:0], header - forward_queue[0].header));
+          break;
+        end
+      void'(forward_queue.pop_front());
+      forwarded++;
+      return;
+    end
+    if (!local_waiting || local_answered || frame[31] != 1 || frame[30:27] != 0
+        || frame[26:24] != 3'(local_opcode) || frame[15:0] != 16'(local_address) || frame[20:16] != 0) begin
+      if (!stray_allowed)
+        fail($sformatf("ring frame %h on the output is neither passed on nor the response awaited (opcode %0d address %0d)",
+                       frame[31:0], local_opcode, local_address));
+      return;
+    end
+    local_answered = 1;
+    local_response = frame;
+    local_answer_cycle = cycle;
+  endfunction
+
+  task automatic ring_flush();
+    forward_queue.delete();
+    output_beat = 0;
+  endtask
+
+  // ring access: one request at a time, answered or timed out
+
+  int response_wait = 400;
+
+  task automatic ring_access(input int opcode, input int address, input bit [127:0] data, input bit may_vanish,
+                             output bit answered, output int status, output bit [127:0] answer,
+                             output longint sent, output longint answered_at, input int gap = -1);
+    bit [159:0] frame;
+    int tag;
+    longint start;
+    while (local_waiting)
+      @(posedge ring_clk);
+    frame = 0;
+    frame[15:0] = 16'(address);
+    frame[26:24] = 3'(opcode);
+    frame[159:32] = data;
+    local_waiting = 1;
+    local_started = 0;
+    local_abandon = 0;
+    local_answered = 0;
+    local_received = 0;
+    local_opcode = opcode;
+    local_address = address;
+    tag_counter++;
+    tag = tag_counter;
+    tx_queue.push_back(frame);
+    tx_gap_queue.push_back(gap >= 0 ? gap : random_range(1, 2));
+    tx_tag_queue.push_back(tag);
+    while (tx_done_tag != tag)
+      @(posedge ring_clk);
+    sent = local_sent;
+    start = ring_cycle;
+    while (!local_answered && !(may_vanish && local_abandon)
+           && ring_cycle - start < (may_vanish ? response_wait / 4 : response_wait))
+      @(posedge ring_clk);
+    answered = local_answered;
+    status = local_response[23:21];
+    answer = local_response[159:32];
+    answered_at = local_answer_cycle;
+    local_waiting = 0;
+    if (!answered && !may_vanish)
+      fail($sformatf("no response to opcode %0d address %0d", opcode, address));
+  endtask
+
+  task automatic access(input int opcode, input int address, input bit [127:0] data,
+                        output int status, output bit [127:0] answer, output longint sent, output longint answered_at);
+    bit answered;
+    ring_access(opcode, address, data, 0, answered, status, answer, sent, answered_at);
+  endtask
+
+  task automatic expect_status(int opcode, int address, bit [127:0] data, int wanted);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    access(opcode, address, data, status, answer, sent, answered_at);
+    if (status != wanted)
+      fail($sformatf("opcode %0d address %0d answered status %0d, expected %0d", opcode, address, status, wanted));
+  endtask
+
+  task automatic lock(int rule);
+    rule_locked[rule] = 1;
+    @(posedge clk);
+    while (desc_valid && !offer_taken && uses_rule(desc_data, rule))
+      @(posedge clk);
+    @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic write_limit(int rule, bit [127:0] word);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    bit was_locked;
+    was_locked = rule_locked[rule];
+    lock(rule);
+    model.begin_write(rule, word);
+    access(LIMIT_WRITE, rule, word, status, answer, sent, answered_at);
+    model.end_op(rule);
+    if (status != DONE)
+      fail($sformatf("limit write of rule %0d answered status %0d", rule, status));
+    else
+      model.limit_written(rule, word, answered_at);
+    rule_locked[rule] = was_locked;
+  endtask
+
+  task automatic read_limit(int rule);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    access(LIMIT_READ, rule, 0, status, answer, sent, answered_at);
+    if (status != DONE)
+      fail($sformatf("limit read of rule %0d answered status %0d", rule, status));
+    else
+      model.limit_read(rule, answer);
+  endtask
+
+  task automatic read_counter(int rule, output bit [127:0] answer);
+    int status;
+    longint sent;
+    longint answered_at;
+    access(COUNTER_READ, rule, 0, status, answer, sent, answered_at);
+    if (status != DONE)
+      fail($sformatf("counter read of rule %0d answered status %0d", rule, status));
+    else
+      model.counter_read(rule, answer, sent, answered_at);
+  endtask
+
+  task automatic check_counter(int rule);
+    bit [127:0] answer;
+    read_counter(rule, answer);
+  endtask
+
+  // a racing clear may meet hits; a quiet one locks the rule
+  task automatic clear_counter(int rule, bit racing);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    bit was_locked;
+    was_locked = rule_locked[rule];
+    if (!racing)
+      lock(rule);
+    model.begin_op(rule, racing ? OP_RACING_CLEAR : OP_CLEAR);
+    access(COUNTER_CLEAR, rule, 0, status, answer, sent, answered_at);
+    model.end_op(rule);
+    if (status != DONE)
+      fail($sformatf("counter clear of rule %0d answered status %0d", rule, status));
+    else
+      model.counter_cleared(rule, answer, sent, answered_at);
+    rule_locked[rule] = was_locked;
+  endtask
+
+  task automatic read_register(int address, output bit [31:0] value, output longint sent, output longint answered_at);
+    int status;
+    bit [127:0] answer;
+    access(REGISTER_READ, address, 0, status, answer, sent, answered_at);
+    if (status != DONE)
+      fail($sformatf("register %0d read answered status %0d", address, status));
+    value = answer[31:0];
+  endtask
+
+  task automatic expect_register(int address, bit [31:0] mask, bit [31:0] wanted);
+    bit [31:0] value;
+    longint sent;
+    longint answered_at;
+    read_register(address, value, sent, answered_at);
+    if ((value & mask) != (wanted & mask))
+      fail($sformatf("register %0d reads %h, expected %h under mask %h", address, value, wanted, mask));
+  endtask
+
+  task automatic write_register(int address, bit [31:0] value);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    access(REGISTER_WRITE, address, {96'd0, value}, status, answer, sent, answered_at);
+    if (status != DONE)
+      fail($sformatf("register %0d write answered status %0d", address, status));
+  endtask
+
+  task automatic check_tick_register();
+    bit [31:0] value;
+    longint sent;
+    longint answered_at;
+    read_register(TICK, value, sent, answered_at);
+    if (!model.in_window(int'(value[8:0]), model.tick_at(sent - TICK_LAG), model.tick_at(answered_at)))
+      fail($sformatf("TICK reads %0d, expected %0d to %0d", value[8:0],
+                     model.tick_at(sent - TICK_LAG) & 511, model.tick_at(answered_at) & 511));
+  endtask
+
+  task automatic check_sequence_register();
+    bit [31:0] value;
+    longint sent;
+    longint answered_at;
+    int first;
+    int last;
+    first = model.next_sequence;
+    read_register(SEQUENCE, value, sent, answered_at);
+    last = model.next_sequence;
+    if (((int'(value[15:0]) - first) & 16'hffff) > ((last - first) & 16'hffff))
+      fail($sformatf("SEQUENCE reads %0d, expected %0d to %0d", value[15:0], first, last));
+  endtask
+
+  task automatic check_range_register();
+    bit [31:0] value;
+    longint sent;
+    longint answered_at;
+    longint first;
+    longint last;
+    first = model.range_errors;
+    read_register(RANGE_ERRORS, value, sent, answered_at);
+    last = model.range_errors;
+    if (model.range_known && (longint'(value) < first || longint'(value) > last))
+      fail($sformatf("RANGE_ERRORS reads %0d, expected %0d to %0d", value, first, last));
+  endtask
+
+  task automatic set_range_register(bit [31:0] value);
+    write_register(RANGE_ERRORS, value);
+    model.range_errors = value;
+    model.range_known = 1;
+  endtask
+
+  // waits until the core answers accesses again
+  task automatic wait_status_ready();
+    bit answered;
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_access(REGISTER_READ, STATUS, 0, 0, answered, status, answer, sent, answered_at);
+      if (status == DONE && answer[0])
+        return;
+      if (status != REFUSED && status != DONE)
+        fail($sformatf("STATUS read answered status %0d", status));
+      repeat (20) @(posedge ring_clk);
+    end
+    fail("core never reported ready on the ring");
+  endtask
+
+  // resets
+
+  // keep reset edges 20 ps away from clock edges, since a reset that falls
+  // in the same time step as a rising edge is a simulation race.
+  realtime clk_rise = 0;
+  realtime ring_rise = 0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
+
+  task automatic clear_of_edges();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if ($realtime - clk_rise < 0.02 || clk_rise + period_ns - $realtime < 0.02
+          || $realtime - ring_rise < 0.02 || ring_rise + 10.0 - $realtime < 0.02)
+        #0.03;
+    end
+  endtask
+
+  task automatic core_reset_begin();
+    clear_of_edges();
+    rst_n = 0;
+    core_ready = 0;
+    core_starting = 0;
+    model.reset();
+    #0.001;
+    if (judging && (desc_ready || report_valid))
+      fail("desc_ready or report_valid still high just after the core reset fell");
+  endtask
+
+  task automatic core_reset_end();
+    clear_of_edges();
+    rst_n = 1;
+    start_edges = 0;
+    core_starting = 1;
+  endtask
+
+  task automatic ring_reset_begin();
+    clear_of_edges();
+    ring_rst_n = 0;
+    ring_flush();
+    local_abandon = 1;
+    #0.001;
+    if (judging && ring_out_valid)
+      fail("ring_out_valid still high just after the ring reset fell");
+  endtask
+
+  task automatic wait_core_started();
+    while (core_starting)
+      @(posedge clk);
+    if (!core_ready)
+      fail("core did not start");
+  endtask
+
+  task automatic start_engine();
+    tick_interval = 0;
+    #1.0;
+    judging = 1;
+    ring_reset_begin();
+    core_reset_begin();
+    #(2.0 * RESET_NS);
+    clear_of_edges();
+    ring_rst_n = 1;
+    core_reset_end();
+    wait_core_started();
+    measure_response();
+    wait_status_ready();
+  endtask
+
+  // response time of a quiet access sets the time-outs
+  task automatic measure_response();
+    bit answered;
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    longint start;
+    start = ring_cycle;
+    ring_access(REGISTER_READ, BUILD, 0, 1, answered, status, answer, sent, answered_at);
+    if (answered)
+      response_wait = 4 * int'(ring_cycle - start) + 80;
+    $display("register read answered after %0d ring cycles", ring_cycle - start);
+  endtask
+
+  // drain and final checks
+
+  task automatic drain();
+    bit [31:0] value;
+    longint sent;
+    longint answered_at;
+    traffic_mode = TRAFFIC_OFF;
+    wait_sent();
+    tick_interval = 0;
+    ready_mode = READY_HIGH;
+    repeat (40) @(posedge clk);
+    for (int attempt = 0; attempt < 200 && model.expected.size() != 0; attempt++)
+      repeat (20) @(posedge clk);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      read_register(STATUS, value, sent, answered_at);
+      if (!value[1])
+        break;
+      repeat (200) @(posedge clk);
+    end
+    if (value[1:0] != 2'b01)
+      fail($sformatf("STATUS reads %b after the drain", value[1:0]));
+    repeat (600) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    model.final_checks(cycle);
+    repeat (4) @(posedge clk);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("run %s: %0d cycles, %0d descriptors, %0d hit events, %0d inactivity events, %0d frames passed",
+               test_name, cycle, accepted, model.hit_events, model.inactive_events, forwarded);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // workload: uniform references over all rules
+
+  task automatic run_workload();
+    int rules [$];
+    longint window_start;
+    longint window_accepted;
+    longint window_stalls;
+    longint window_idle;
+    longint window_ns;
+    int window = 8192;
+    start_engine();
+    start_ticks(1100);
+    model.strict = 1;
+    model.strict_from = cycle;
+    model.wheel_late = 1;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 0;
+    garbage_disabled = 1;
+    single_percent = 20;
+    for (int count = 0; count < 16; count++) begin
+      int rule;
+      longint threshold;
+      rule = random_below(RULES);
+      while (rule_locked[rule] || model.inactive_enable(rule))
+        rule = random_below(RULES);
+      threshold = random_range(1500, 6000);
+      rules.push_back(rule);
+      write_limit(rule, limit_value(threshold, threshold + random_range(1000, 5000), random_range(2, 3), 1, 1, 1));
+    end
+    repeat (500) @(posedge clk);
+    window_start = cycle;
+    window_accepted = accepted;
+    window_stalls = stall_cycles;
+    window_idle = idle_offers;
+    window_ns = longint'($realtime);
+    repeat (window) @(posedge clk);
+    window_accepted = accepted - window_accepted;
+    window_stalls = stall_cycles - window_stalls;
+    window_idle = idle_offers - window_idle;
+    if (window_idle != 0)
+      fail("bench: desc_valid fell inside the measured window");
+    if (model.ready_low_last >= window_start)
+      fail("bench: report_ready fell inside the measured window");
+    $display("FIGURE desc_per_kcycle %0d", window_accepted * 1000 / window);
+    $display("FIGURE window_start_ns %0d", window_ns);
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    $display("workload window: %0d descriptors in %0d cycles, %0d stall cycles", window_accepted, window, window_stalls);
+    drain();
+    for (int position = 0; position < 6; position++)
+      check_counter(rules[position]);
+    if (model.hit_events < 10)
+      fail($sformatf("workload raised only %0d hit events", model.hit_events));
+    $display("FIGURE report_latency_max %0d", model.latency_max);
+  endtask
+
+  // hot rules and banks
+
+  task automatic burst_no_stall(string name);
+    longint stalls;
+    longint start;
+    stalls = stall_cycles;
+    start = cycle;
+    stall_log.delete();
+    wait_sent();
+    repeat (2) @(posedge clk);
+    if (stall_cycles != stalls)
+      fail($sformatf("%s: %0d stall cycles in a run that must take one descriptor a cycle, first %0d cycles after its start, tick count %0d",
+                     name, stall_cycles - stalls, stall_log[0] - start, model.tick_count()));
+  endtask
+
+  task automatic run_hotspot();
+    int hot;
+    int first;
+    int second;
+    start_engine();
+    hot = rule_of(1, 2, 17);
+    first = rule_of(2, 0, 5);
+    second = rule_of(2, 0, 200);
+    write_limit(hot, limit_value(300000, 1200000, 2, 1, 1, 1));
+    write_limit(first, limit_value(100000, 300000, 0, 1, 1, 0));
+    write_limit(second, limit_value(150000, 320000, 0, 1, 1, 0));
+
+    // one rule, one hit a cycle
+    for (int count = 0; count < 1200; count++)
+      send(descriptor(hot, 1, random_below(RULES), 0, random_length(), random32() % 2 == 1));
+    burst_no_stall("one rule");
+
+    // two rules of one bank in turn
+    for (int count = 0; count < 1000; count++)
+      send(descriptor((count % 2 == 1) ? second : first, 1, 0, 0, random_length(), random32() % 2 == 1));
+    burst_no_stall("two rules of one bank");
+
+    // one rule again, with probes of it arriving meanwhile
+    start_ticks(300);
+    repeat (20) @(posedge clk);
+    for (int count = 0; count < 1000; count++)
+      send(descriptor(hot, 1, random_below(RULES), 0, random_length(), random32() % 2 == 1));
+    burst_no_stall("one rule with probes");
+
+    // the hot rule beside uniform references, more than its bank can take
+    for (int count = 0; count < 500; count++)
+      send(descriptor(hot, 1, random_below(RULES), 1, random_length(), random32() % 2 == 1));
+    wait_sent();
+    drain();
+    check_counter(hot);
+    check_counter(first);
+    check_counter(second);
+  endtask
+
+  task automatic run_banks();
+    int twice;
+    int both;
+    int pair0;
+    int pair1;
+    int stress [$];
+    longint start_cycle;
+    longint start_accepted;
+    start_engine();
+    twice = rule_of(0, 1, 33);
+    both = rule_of(2, 3, 250);
+    pair0 = rule_of(1, 1, 10);
+    pair1 = rule_of(1, 1, 11);
+    write_limit(twice, limit_value(1000, 1100, 0, 1, 1, 0));
+    write_limit(both, limit_value(1000, 1200, 0, 1, 1, 0));
+    write_limit(pair0, limit_value(5000, 20000, 0, 1, 1, 0));
+    write_limit(pair1, limit_value(7000, 30000, 0, 1, 1, 0));
+    for (int index = 0; index < 16; index++) begin
+      longint threshold;
+      stress.push_back(rule_of(0, 3, index * 10));
+      threshold = random_range(500, 3000);
+      write_limit(stress[index], limit_value(threshold, threshold + random_range(1000, 5000), 0, 1, 1, 0));
+    end
+
+    // both references of one descriptor on one rule, crossing threshold then quota
+    send(descriptor(twice, 1, 0, 0, 900, 0));
+    send(descriptor(twice, 1, twice, 1, 150, 1));
+    for (int count = 0; count < 100; count++)
+      send(descriptor(twice, 1, twice, 1, random_length(), random32() % 2 == 1));
+
+    // one hit past threshold and quota together
+    send(descriptor(both, 1, 0, 0, 1300, 1));
+
+    // both references on one bank
+    for (int count = 0; count < 300; count++)
+      send(descriptor(pair0, 1, pair1, 1, random_length(), random32() % 2 == 1));
+    wait_sent();
+
+    // every reference to one bank
+    start_cycle = cycle;
+    start_accepted = accepted;
+    for (int count = 0; count < 1500; count++) begin
+      int rule0;
+      int rule1;
+      rule0 = random_below(2) == 0 ? stress[random_below(16)] : rule_of(0, 3, random_below(256));
+      rule1 = random_below(2) == 0 ? stress[random_below(16)] : rule_of(0, 3, random_below(256));
+      send(descriptor(rule0, 1, rule1, 1, random_length(), random32() % 2 == 1));
+    end
+    wait_sent();
+    $display("one bank: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+    drain();
+    check_counter(twice);
+    check_counter(both);
+    check_counter(pair0);
+    check_counter(pair1);
+    for (int position = 0; position < 4; position++)
+      check_counter(stress[position]);
+  endtask
+
+  // crossings, probes meeting hits, limit rewrites
+
+  task automatic wheel_slot(int slot, output int rules [$]);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    rules.delete();
+    for (int macro = 0; macro < 4; macro++) begin
+      access(WHEEL_READ, macro * 256 + (slot & 255), 0, status, answer, sent, answered_at);
+      if (status != DONE)
+        fail($sformatf("wheel read of slot %0d answered status %0d", slot & 255, status));
+      for (int entry = 0; entry < 4; entry++)
+        if (answer[16 * entry + 13])
+          rules.push_back(int'(answer[16 * entry +: 13]));
+    end
+  endtask
+
+  function automatic int occurrences(int rules [$], int rule);
+    int count;
+    count = 0;
+    foreach (rules[position])
+      if (rules[position] == rule)
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_crossings();
+    int threshold_rule;
+    int quota_rule;
+    int idle_rule;
+    int rewrite_rule;
+    int disable_rule;
+    int racers [$];
+    int entries [$];
+    int slot;
+    start_engine();
+    start_ticks(1100);
+    model.strict = 1;
+    model.strict_from = cycle;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 70;
+    threshold_rule = rule_of(0, 0, 1);
+    quota_rule = rule_of(1, 1, 2);
+    idle_rule = rule_of(2, 2, 3);
+    rewrite_rule = rule_of(2, 3, 4);
+    disable_rule = rule_of(0, 2, 5);
+    rule_locked[threshold_rule] = 1;
+    rule_locked[quota_rule] = 1;
+    rule_locked[idle_rule] = 1;
+    rule_locked[rewrite_rule] = 1;
+    rule_locked[disable_rule] = 1;
+    write_limit(threshold_rule, limit_value(3000, 0, 0, 1, 0, 0));
+    write_limit(quota_rule, limit_value(0, 5000, 0, 0, 1, 0));
+    write_limit(idle_rule, limit_value(0, 0, 1, 0, 0, 1));
+    write_limit(disable_rule, limit_value(0, 0, 4, 0, 0, 1));
+
+    // threshold and quota crossings, each once
+    for (int count = 0; count < 5; count++)
+      send(descriptor(threshold_rule, 1, 0, 0, 1000, 0));
+    for (int count = 0; count < 6; count++)
+      send(descriptor(quota_rule, 1, 0, 0, 1000, 1));
+    send(descriptor(disable_rule, 1, 0, 0, 100, 0));
+    wait_sent();
+
+    // an idle rule reports, is hit, and reports again
+    wait_ticks(3);
+    send(descriptor(idle_rule, 1, 0, 0, 500, 0));
+    wait_sent();
+    write_limit(disable_rule, limit_value(0, 0, 4, 0, 0, 0));
+    wait_ticks(2);
+
+    // rewrite an armed rule right after its report
+    write_limit(rewrite_rule, limit_value(0, 0, 3, 0, 0, 1));
+    while (model.idle_pending(rewrite_rule))
+      @(posedge clk);
+    tick_interval = 0;
+    slot = model.last_inactive_tick[rewrite_rule] + 3;
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, model.inactive_rules);
+    write_limit(rewrite_rule, limit_value(123456, 0, 3, 1, 0, 1));
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, model.inactive_rules);
+    wheel_slot(slot, entries);
+    if (occurrences(entries, rewrite_rule) != 1)
+      fail($sformatf("rule %0d has %0d entries in slot %0d after a rewrite",
+                     rewrite_rule, occurrences(entries, rewrite_rule), slot & 255));
+    model.disarmed(disable_rule);
+    check_counter(disable_rule);
+    check_counter(idle_rule);
+    check_counter(rewrite_rule);
+    check_counter(threshold_rule);
+    check_counter(quota_rule);
+    start_ticks(1100);
+    wait_ticks(2);
+    send(descriptor(rewrite_rule, 1, 0, 0, 700, 1));
+    wait_sent();
+    wait_ticks(5);
+    model.strict = 0;
+
+    // probes meeting hits a few cycles apart
+    tick_interval = 0;
+    for (int index = 0; index < 12; index++) begin
+      racers.push_back(spread(index, 100));
+      rule_locked[racers[index]] = 1;
+      write_limit(racers[index], limit_value(2000, 4000, 2, 1, 1, 1));
+    end
+    traffic_gap = 90;
+    for (int round = 0; round < 36; round++) begin
+      longint pulse;
+      int offsets [$];
+      int order [$];
+      tick_pulse(1);
+      pulse = cycle;
+      for (int index = 0; index < 12; index++)
+        if (random_below(100) < 60) begin
+          offsets.push_back((round * 11 + index * 13) % 72);
+          order.push_back(index);
+        end
+      for (int first = 0; first < offsets.size(); first++)
+        for (int later = first + 1; later < offsets.size(); later++)
+          if (offsets[later] < offsets[first]) begin
+            int swap;
+            swap = offsets[first];
+            offsets[first] = offsets[later];
+            offsets[later] = swap;
+            swap = order[first];
+            order[first] = order[later];
+            order[later] = swap;
+          end
+      foreach (offsets[position])
+        send_at(descriptor(racers[order[position]], 1, 0, 0, random_range(100, 900), 0), pulse + offsets[position]);
+      repeat (420) @(posedge clk);
+    end
+    for (int round = 0; round < 6; round++) begin
+      tick_pulse(1);
+      repeat (420) @(posedge clk);
+    end
+    foreach (racers[position])
+      check_counter(racers[position]);
+  endtask
+
+  // wheel overflow and fast ticks
+
+  task automatic run_wheel();
+    int slow [$];
+    int fast [$];
+    int entries [$];
+    int base;
+    int count;
+    longint pulse;
+    start_engine();
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 80;
+    for (int index = 0; index < 10; index++)
+      tick_pulse(1);
+    write_register(WHEEL_DISPLACED, 0);
+    for (int index = 0; index < 36; index++) begin
+      slow.push_back(spread(index, 10));
+      rule_locked[slow[index]] = 1;
+    end
+    for (int index = 0; index < 20; index++) begin
+      fast.push_back(spread(index, 60));
+      rule_locked[fast[index]] = 1;
+    end
+
+    // 36 rules armed on one tick fill two slots and spill into a third
+    base = model.tick_count();
+    foreach (slow[position])
+      write_limit(slow[position], limit_value(0, 0, 255, 0, 0, 1));
+    expect_register(WHEEL_DISPLACED, 32'hffff_ffff, 20);
+    write_limit(slow[0], limit_value(64'd1 << 40, 0, 255, 1, 0, 1));
+    write_limit(slow[20], limit_value(0, 0, 255, 0, 0, 1));
+    expect_register(WHEEL_DISPLACED, 32'hffff_ffff, 20);
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, 36);
+    for (int part = 0; part < 3; part++) begin
+      int first;
+      int last;
+      first = 16 * part;
+      last = (part == 2) ? 35 : 16 * part + 15;
+      wheel_slot(base + 255 + part, entries);
+      if (entries.size() != last - first + 1)
+        fail($sformatf("slot %0d holds %0d entries, expected %0d", (base + 255 + part) & 255,
+                       entries.size(), last - first + 1));
+      for (int position = first; position <= last; position++)
+        if (occurrences(entries, slow[position]) != 1)
+          fail($sformatf("rule %0d has %0d entries in slot %0d", slow[position],
+                         occurrences(entries, slow[position]), (base + 255 + part) & 255));
+    end
+
+    // all of them hit on one tick, then fast ticks up to their expiry
+    repeat (5) tick_pulse(1);
+    pulse = cycle;
+    for (int index = 0; index < 18; index++)
+      send_at(descriptor(slow[2 * index], 1, slow[2 * index + 1], 1, random_range(64, 1500), 1), pulse + 20);
+    wait_sent();
+    repeat (80) @(posedge clk);
+    tick_double_percent = 10;
+    start_ticks(24);
+    while (model.tick_count() < base + 5 + 250)
+      @(posedge clk);
+    tick_interval = 0;
+    tick_double_percent = 0;
+    while (model.tick_count() < base + 5 + 252)
+      tick_pulse(1);
+    repeat (2000) @(posedge clk);
+    model.wheel_late = 2;
+    model.strict = 1;
+    model.strict_from = cycle;
+    start_ticks(1100);
+    wait_ticks(6);
+    model.strict = 0;
+    tick_interval = 0;
+    foreach (slow[position])
+      if (model.last_inactive_tick[slow[position]] < 0)
+        fail($sformatf("rule %0d was not reported after its expiry", slow[position]));
+
+    // a short inactivity time with fast ticks
+    foreach (fast[position])
+      write_limit(fast[position], limit_value(0, 0, 3, 0, 0, 1));
+    tick_pulse(1);
+    pulse = cycle;
+    for (int index = 0; index < 10; index++)
+      send_at(descriptor(fast[2 * index], 1, fast[2 * index + 1], 1, random_range(64, 1500), 0), pulse + 20);
+    wait_sent();
+    repeat (60) @(posedge clk);
+    model.wheel_late = 1;
+    tick_double_percent = 20;
+    start_ticks(30);
+    wait_ticks(12);
+    tick_interval = 0;
+    tick_double_percent = 0;
+    repeat (2000) @(posedge clk);
+    check_tick_register();
+    count = 0;
+    foreach (fast[position])
+      if (model.last_inactive_tick[fast[position]] >= 0)
+        count++;
+    if (count != 20)
+      fail($sformatf("%0d of 20 rules with inactivity time 3 were reported", count));
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, 56);
+    check_counter(slow[0]);
+    check_counter(fast[0]);
+  endtask
+
+  // registers, errors, passing frames and accesses during traffic
+
+  function automatic bit is_hot(int rule);
+    foreach (hot_rules[position])
+      if (hot_rules[position] == rule)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_ring();
+    int hot [$];
+    bit [31:0] value;
+    longint finish;
+    start_engine();
+    passthrough_percent = 25;
+    expect_register(BUILD, 32'h7, BANKS);
+    expect_register(STATUS, 32'h3, 1);
+    expect_register(TICK, 32'h1ff, 0);
+    expect_register(SEQUENCE, 32'hffff, 0);
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, 0);
+    value = random32();
+    write_register(RANGE_ERRORS, value);
+    expect_register(RANGE_ERRORS, 32'hffff_ffff, value);
+    value = random32();
+    write_register(WHEEL_DISPLACED, value);
+    expect_register(WHEEL_DISPLACED, 32'hffff_ffff, value);
+    write_register(WHEEL_DISPLACED, 0);
+    set_range_register(0);
+
+    // errors change nothing
+    expect_status(REGISTER_READ, 7, 0, ERROR);
+    expect_status(REGISTER_READ, 16'h1234, 0, ERROR);
+    expect_status(REGISTER_WRITE, 9, 0, ERROR);
+    expect_status(COUNTER_READ, RULES, 0, ERROR);
+    expect_status(COUNTER_READ, 4096, 0, ERROR);
+    expect_status(COUNTER_CLEAR, 5000, 0, ERROR);
+    expect_status(LIMIT_WRITE, 16'hffff, limit_value(1, 1, 1, 1, 1, 1), ERROR);
+    expect_status(LIMIT_READ, 4100, 0, ERROR);
+    expect_status(LIMIT_WRITE, RULES + 255, limit_value(1, 1, 1, 1, 1, 1), ERROR);
+    expect_status(7, 0, 0, ERROR);
+    expect_status(7, 300, 0, ERROR);
+    expect_register(INACTIVE_RULES, 32'hffff_ffff, 0);
+    expect_register(WHEEL_DISPLACED, 32'hffff_ffff, 0);
+
+    // limit words round trip with their reserved bits
+    for (int count = 0; count < 8; count++) begin
+      int rule;
+      rule = random_below(RULES);
+      write_limit(rule, limit_value(random_range(1000, 60000), random_range(1000, 90000), 0,
+                                    random32() % 2 == 1, random32() % 2 == 1, 0));
+      read_limit(rule);
+    end
+    check_counter(rule_of(2, 2, 1));
+    read_limit(rule_of(1, 0, 255));
+
+    // traffic meeting reads and clears on its own rules
+    for (int count = 0; count < 8; count++)
+      hot.push_back(rule_of(count % BANKS, 3 - count % 4, 40 + count));
+    hot_rules = hot;
+    hot_percent = 40;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 30;
+    range_percent = 3;
+    start_ticks(700);
+    finish = cycle + 8000;
+    while (cycle < finish) begin
+      int rule;
+      rule = hot[random_below(8)];
+      case (random_below(10))
+        0, 1, 2: check_counter(rule);
+        3, 4: clear_counter(rule, 1);
+        5: check_counter(random_below(RULES));
+        6: begin
+          rule = random_below(RULES);
+          while (is_hot(rule) || rule_locked[rule])
+            rule = random_below(RULES);
+          write_limit(rule, limit_value(random_range(2000, 9000), random_range(9000, 20000), 0, 1, 1, 0));
+          read_limit(rule);
+        end
+        7: check_tick_register();
+        8: check_sequence_register();
+        default: check_range_register();
+      endcase
+    end
+    traffic_mode = TRAFFIC_OFF;
+    range_percent = 0;
+    hot_rules.delete();
+    wait_sent();
+    repeat (40) @(posedge clk);
+
+    // RANGE_ERRORS counts and saturates
+    set_range_register(32'hffff_fffd);
+    for (int count = 0; count < 3; count++)
+      send(descriptor(rule_of(BANKS + count, count, 7), 1, rule_of(7, 3, 255), 1, 100, 0));
+    send(descriptor(rule_of(5, 0, 0), 0, rule_of(6, 0, 0), 0, 100, 0));
+    wait_sent();
+    repeat (40) @(posedge clk);
+    expect_register(RANGE_ERRORS, 32'hffff_ffff, 32'hffff_ffff);
+    set_range_register(0);
+    for (int count = 0; count < 7; count++)
+      send(descriptor(rule_of(4, 1, count), 1, rule_of(1, 1, count), 1, 64, 1));
+    wait_sent();
+    repeat (40) @(posedge clk);
+    expect_register(RANGE_ERRORS, 32'hffff_ffff, 7);
+    check_sequence_register();
+    check_tick_register();
+    foreach (hot[position])
+      check_counter(hot[position]);
+  endtask
+
+  // report back-pressure
+
+  task automatic run_backpressure();
+    int fill [$];
+    int idle [$];
+    int refill [$];
+    longint finish;
+    start_engine();
+    for (int index = 0; index < 124; index++)
+      fill.push_back(spread(index, 20));
+    for (int index = 0; index < 16; index++)
+      idle.push_back(spread(index, 120));
+    for (int index = 0; index < 24; index++)
+      refill.push_back(spread(index, 200));
+    foreach (fill[position])
+      rule_locked[fill[position]] = 1;
+    foreach (refill[position])
+      rule_locked[refill[position]] = 1;
+    foreach (idle[position])
+      write_limit(idle[position], limit_value(0, 0, 1, 0, 0, 1));
+    foreach (fill[position])
+      write_limit(fill[position], limit_value(50, 150, 0, 1, 1, 0));
+    foreach (refill[position])
+      write_limit(refill[position], limit_value(50, 150, 0, 1, 1, 0));
+    hot_rules = idle;
+    hot_percent = 10;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 80;
+    start_ticks(300);
+    model.wheel_late = 1;
+
+    // more events than the engine can hold, while idle rules expire
+    repeat (1000) @(posedge clk);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 124; index++)
+      send(descriptor(fill[index], 1, fill[(index + 1) % 124], 1, 100, 0));
+    for (int index = 0; index < 12; index++)
+      send(descriptor(refill[index], 1, refill[index + 12], 1, 100, 1));
+    finish = cycle + 4000;
+    while (cycle < finish)
+      @(posedge clk);
+    $display("back-pressure: %0d descriptors waiting when report_ready rose", directed_queue.size());
+
+    // random ready with single-cycle pulses while events keep coming
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    repeat (2000) @(posedge clk);
+    wait_sent();
+    for (int index = 0; index < 12; index++)
+      send(descriptor(refill[index + 12], 1, refill[index], 1, 100, 1));
+    ready_mode = READY_PULSE_HIGH;
+    ready_percent = 40;
+    repeat (1500) @(posedge clk);
+    ready_mode = READY_PULSE_LOW;
+    ready_percent = 30;
+    repeat (1500) @(posedge clk);
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    repeat (1000) @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_sent();
+    repeat (400) @(posedge clk);
+
+    // ready returns as the queue empties while new events arrive
+    for (int point = 0; point < 6; point++) begin
+      longint rise;
+      for (int index = 0; index < 4; index++)
+        clear_counter(refill[point * 4 + index], 0);
+      ready_mode = READY_LOW;
+      send(descriptor(refill[point * 4], 1, refill[point * 4 + 1], 1, 100, 0));
+      send(descriptor(refill[point * 4 + 2], 1, refill[point * 4 + 3], 1, 100, 0));
+      wait_sent();
+      repeat (30) @(posedge clk);
+      @(negedge clk);
+      ready_mode = READY_HIGH;
+      rise = cycle + 1;
+      send_at(descriptor(refill[point * 4], 1, refill[point * 4 + 1], 1, 100, 1), rise + point - 5);
+      send_at(descriptor(refill[point * 4 + 2], 1, refill[point * 4 + 3], 1, 100, 1), rise + point - 4);
+      wait_sent();
+      repeat (60) @(posedge clk);
+    end
+    hot_rules.delete();
+  endtask
+
+  // resets: an event source and a wheel entry stand before each reset
+
+  task automatic reset_sources(output int source, output int idle);
+    source = rule_of(random_below(BANKS), random_below(4), random_below(128));
+    idle = rule_of(random_below(BANKS), random_below(4), 128 + random_below(64));
+    rule_locked[source] = 1;
+    rule_locked[idle] = 1;
+    write_limit(source, limit_value(1, 1600, 0, 1, 1, 0));
+    write_limit(idle, limit_value(0, 0, 1, 0, 0, 1));
+  endtask
+
+  task automatic unlock_sources(int source, int idle);
+    rule_locked[source] = 0;
+    rule_locked[idle] = 0;
+  endtask
+
+  // a request whose header is sampled at the first ring edge after the
+  // release. it is queued 4.99 ns before the release, so that the sender
+  // drives its header at the falling edge just before that rising edge.
+  bit         early_busy = 0;
+  bit         early_answered = 0;
+  int         early_status = 0;
+  bit [127:0] early_answer = 0;
+
+  task automatic early_request(int opcode, int address, bit [127:0] data, real release_at);
+    longint sent;
+    longint answered_at;
+    early_busy = 1;
+    if (release_at - 4.99 > $realtime)
+      #(release_at - 4.99 - $realtime);
+    ring_access(opcode, address, data, 1, early_answered, early_status, early_answer, sent, answered_at, 0);
+    early_busy = 0;
+  endtask
+
+  int transfer_cycles = 20;
+
+  task automatic measure_transfer();
+    bit [127:0] answer;
+    longint start;
+    longint sent;
+    longint answered_at;
+    int status;
+    start = ring_cycle;
+    access(COUNTER_READ, rule_of(0, 0, 0), 0, status, answer, sent, answered_at);
+    transfer_cycles = int'(ring_cycle - start);
+    $display("counter read answered after %0d ring cycles", transfer_cycles);
+  endtask
+
+  task automatic wait_local_header();
+    while (!(local_waiting && local_started))
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // core reset at each cycle after a descriptor and in each cycle of a transfer
+
+  task automatic run_reset_core();
+    int source;
+    int idle;
+    int target;
+    real fractions [4] = '{0.02, 0.35, 0.65, 0.95};
+    start_engine();
+    passthrough_percent = 15;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 40;
+    start_ticks(200);
+    reset_sources(source, idle);
+
+    for (int phase = 0; phase < 14; phase++) begin
+      longint taken;
+      real release_at;
+      repeat (100 + random_below(100)) @(posedge clk);
+      send(descriptor(source, 1, source, 1, random_range(900, 1500), phase % 2 == 1));
+      wait_sent();
+      taken = cycle;
+      while (cycle < taken + phase)
+        @(posedge clk);
+      #(fractions[phase % 4] * period_ns);
+      tick_interval = 0;
+      core_reset_begin();
+      unlock_sources(source, idle);
+      release_at = $realtime + RESET_NS - 0.001;
+      stray_allowed = 1;
+      fork
+        early_request(REGISTER_READ, STATUS, 0, release_at);
+      join_none
+      #(RESET_NS - 0.001);
+      core_reset_end();
+
+      // a second reset inside the clearing sweep
+      if (phase == 5) begin
+        repeat (100) @(posedge clk);
+        #0.3;
+        core_reset_begin();
+        #(RESET_NS - 0.001);
+        core_reset_end();
+      end
+      while (early_busy)
+        @(posedge ring_clk);
+      if (early_answered && early_status != REFUSED)
+        fail($sformatf("access in the first ring cycle after the core reset answered status %0d", early_status));
+      wait_core_started();
+      wait_status_ready();
+      stray_allowed = 0;
+      read_limit(source);
+      if (phase % 4 == 0)
+        check_tick_register();
+      start_ticks(200);
+      reset_sources(source, idle);
+    end
+
+    // core reset in each ring cycle of a limit write
+    traffic_gap = 60;
+    measure_transfer();
+    target = rule_of(1, 2, 77);
+    rule_locked[target] = 1;
+    for (int step = 0; step < transfer_cycles + 2; step++) begin
+      bit answered;
+      int status;
+      bit [127:0] answer;
+      longint sent;
+      longint answered_at;
+      for (int count = 0; count < 3; count++)
+        send(descriptor(target, 1, 0, 0, 200 + count, 0));
+      wait_sent();
+      repeat (30) @(posedge clk);
+      fork
+        ring_access(LIMIT_WRITE, target, limit_value(500, 900, 0, 1, 1, 0), 0,
+                    answered, status, answer, sent, answered_at);
+        begin
+          wait_local_header();
+          repeat (step) @(posedge ring_clk);
+          #(0.25 + 9.5 * random_below(100) / 100.0);
+          tick_interval = 0;
+          core_reset_begin();
+          unlock_sources(source, idle);
+          #(RESET_NS - 0.001);
+          core_reset_end();
+        end
+      join
+      if (status != DONE && status != REFUSED)
+        fail($sformatf("limit write met by a core reset answered status %0d", status));
+      wait_core_started();
+      wait_status_ready();
+
+      // a replayed write would show here
+      read_limit(target);
+      for (int count = 0; count < 3; count++)
+        send(descriptor(target, 1, 0, 0, 300, 1));
+      wait_sent();
+      repeat (30) @(posedge clk);
+      check_counter(target);
+    end
+    rule_locked[target] = 0;
+    reset_sources(source, idle);
+    start_ticks(200);
+    repeat (1000) @(posedge clk);
+  endtask
+
+  // ring reset alone in each ring cycle of a clear, then both resets
+
+  task automatic run_reset_ring();
+    int source;
+    int idle;
+    int target;
+    int spare;
+    int steps;
+    start_engine();
+    passthrough_percent = 15;
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap = 40;
+    start_ticks(250);
+    reset_sources(source, idle);
+    measure_transfer();
+    target = rule_of(2, 1, 99);
+    spare = rule_of(2, 0, 98);
+    rule_locked[target] = 1;
+    rule_locked[spare] = 1;
+    steps = transfer_cycles + 2;
+    for (int step = 0; step < steps + steps / 3; step++) begin
+      bit answered;
+      int status;
+      bit [127:0] answer;
+      bit [127:0] previous;
+      bit [127:0] spare_word;
+      bit [127:0] spare_before;
+      bit [127:0] after;
+      longint sent;
+      longint answered_at;
+      bit received;
+      bit together;
+      int hits;
+      int delay;
+      real release_at;
+      together = step >= steps;
+      delay = together ? 3 * (step - steps) + random_below(3) : step;
+      hits = 2 + random_below(3);
+      for (int count = 0; count < 2; count++)
+        send(descriptor(target, 1, 0, 0, 100 + count, 0));
+      send(descriptor(source, 1, source, 1, random_range(900, 1500), 1));
+      wait_sent();
+      repeat (30) @(posedge clk);
+      if (!together)
+        read_counter(target, previous);
+      spare_before = model.limit_word[spare];
+      spare_word = limit_value(random_range(1, 1000), 5000, 0, 0, 0, 0);
+      fork
+        begin
+          if (together)
+            ring_access(LIMIT_WRITE, target, limit_value(random_range(1, 1000), 7000, 0, 0, 0, 0), 1,
+                        answered, status, answer, sent, answered_at);
+          else
+            ring_access(COUNTER_CLEAR, target, 0, 1, answered, status, answer, sent, answered_at);
+          received = local_received;
+        end
+        begin
+          wait_local_header();
+          repeat (delay) @(posedge ring_clk);
+          #(0.25 + 9.5 * random_below(100) / 100.0);
+          stray_allowed = 1;
+          ring_reset_begin();
+          if (together) begin
+            tick_interval = 0;
+            core_reset_begin();
+            unlock_sources(source, idle);
+          end
+          release_at = $realtime + RESET_NS - 0.001;
+          fork
+            early_request(LIMIT_WRITE, spare, spare_word, release_at);
+          join_none
+          #(RESET_NS - 0.001);
+          clear_of_edges();
+          ring_rst_n = 1;
+          if (together)
+            core_reset_end();
+
+          // hits right at the release show a clear that is served late
+          if (!together)
+            for (int count = 0; count < hits; count++)
+              send(descriptor(target, 1, 0, 0, 80 + count, 0));
+        end
+      join
+      while (early_busy)
+        @(posedge ring_clk);
+      if (answered && status != DONE)
+        fail($sformatf("access answered status %0d before the ring reset", status));
+      if (early_answered && early_status != (together ? REFUSED : DONE))
+        fail($sformatf("limit write in the first ring cycle after the reset answered status %0d", early_status));
+      repeat (40) @(posedge ring_clk);
+      stray_allowed = 0;
+      if (together) begin
+
+        // a replayed write would show here
+        wait_core_started();
+        wait_status_ready();
+        read_limit(target);
+        start_ticks(250);
+        reset_sources(source, idle);
+      end else begin
+        int read_status;
+        longint read_sent;
+        longint read_answered;
+
+        // a request after the release is served whole or not at all
+        access(LIMIT_READ, spare, 0, read_status, after, read_sent, read_answered);
+        if (early_answered && after != spare_word)
+          fail("limit write answered after the ring reset did not take effect");
+        if (!early_answered && after != spare_before)
+          fail("limit write ignored after the ring reset changed the limit word");
+        model.limit_word[spare] = after;
+
+        // the clear met by the reset is served once or not at all
+        wait_sent();
+        repeat (40) @(posedge clk);
+        access(COUNTER_READ, target, 0, read_status, after, read_sent, read_answered);
+        if (answered && after[114:87] != hits)
+          fail("counter clear answered before the ring reset was not applied");
+        if (!received && after[114:87] != previous[114:87] + hits)
+          fail("counter clear cut by the ring reset was applied");
+        if (after[114:87] != hits && after[114:87] != previous[114:87] + hits)
+          fail($sformatf("rule %0d shows %0d packets after a clear and %0d hits, expected %0d or %0d",
+                         target, after[114:87], hits, hits, previous[114:87] + hits));
+        model.force_counter(target, after, cycle);
+      end
+
+      // later hits count once
+      for (int count = 0; count < hits; count++)
+        send(descriptor(target, 1, 0, 0, 64 + count, 1));
+      wait_sent();
+      repeat (40) @(posedge clk);
+      check_counter(target);
+    end
+    rule_locked[target] = 0;
+    rule_locked[spare] = 0;
+  endtask
+
+  // run selection
+
+  initial begin
+    int seed;
+    foreach (rule_locked[rule])
+      rule_locked[rule] = 0;
+    foreach (output_busy[slot])
+      output_busy[slot] = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h1000_0000_01b3);
+    void'(random32());
+    ring_phase_ns = 0.1 + random_below(9000) / 1000.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    watchdog_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        $display("ERROR: watchdog after %0d ns", watchdog_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    #0.01;
+    case (test_name)
+      "workload": run_workload();
+      "hotspot": run_hotspot();
+      "banks": run_banks();
+      "crossings": run_crossings();
+      "wheel": run_wheel();
+      "ring": run_ring();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      default: begin
+        $display("ERROR: unknown run '%s'", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
