@@ -416,7 +416,7 @@ north) is placed R0 and the right column (``u_slice3`` south, ``u_slice2``
 north) MY, so that the pin cluster on the south edge of every slice faces the
 spine, and the configuration chain runs up the left column and down the right.
 A strip 92 um tall across the south edge holds the top's own logic and its
-five macros, and a band along the north edge holds the tick's capture flop.
+five macros.
 
 The height is twice the slice's height plus the channel, the strip and 10 um
 for the north band, where the ring and tick pins arrive. The width is that
@@ -451,19 +451,17 @@ output stage              south-east corner                    the report pins a
 The ring node stands at the hub with the configuration block, at the foot of
 the spine. Only the ring pins' 66 nets, with budgets of 5 ns, then run the
 length of the spine, while the 260 bits of held request and response data
-between the two domains stay short. The tick is captured at the north edge
-beside its pin, its middle pipeline stage stands in the spine at the row
-channel, and its last stage in the wheel, each stage within one core period of
-the next. The spine and the row channel carry every net between the hub and
+between the two domains stay short. The tick is captured near its pin at the
+north edge, and its middle pipeline stage stands in the spine on the way to
+the wheel. The spine and the row channel carry every net between the hub and
 the upper slices, so the placer may fill them only to 20%, which leaves room
-for their repeaters and pipeline flops.
+for their repeaters and the tick's pipeline.
 
 The units in the strip are held by their pins, their macros and the slices'
-pin clusters, not by placement regions. The detailed placer keeps every other
-cell out of a region and moves a cell by at most 27 um, so a region would push
-a unit's own logic and repair buffers away from its flops. Regions are used
-only for the two tick stages, one flop each. The floorplan check confirms the
-west-to-east order of the units.
+pin clusters, not by placement regions. The detailed placer keeps every cell
+that is not a region's member out of it, repair buffers included, and moves a
+cell by at most 27 um, so a region would push a unit's own logic away from its
+flops. The floorplan check confirms the west-to-east order of the units.
 
 Pins, bus bits in ascending order along each edge:
 

@@ -1,0 +1,9 @@
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include flow/common.mk
+include flow/slice.mk
+include flow/top.mk
+
+.PHONY: all
+all: slice-abstract top-place

@@ -1,0 +1,69 @@
+{
+  "top": "qee_slice",
+  "files": [
+    "rtl/qee_slice.v",
+    "rtl/qee_slice_cfg.v",
+    "rtl/qee_slice_events.v",
+    "rtl/qee_bank.v",
+    "rtl/qee_bank_queue.v",
+    "rtl/qee_write_buffer.v",
+    "rtl/qee_saturating_add.v",
+    "rtl/qee_sram_256x128.v",
+    "rtl/qee_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qee_tb",
+    "files": [
+      "rtl/qee_top.v",
+      "rtl/qee_input.v",
+      "rtl/qee_dispatch.v",
+      "rtl/qee_merger.v",
+      "rtl/qee_report_out.v",
+      "rtl/qee_wheel.v",
+      "rtl/qee_config.v",
+      "rtl/qee_ring_node.v",
+      "rtl/qee_ring_buffer.v",
+      "rtl/qee_sram_256x64.v",
+      "rtl/qee_sync.v",
+      "rtl/qee_reset_sync.v",
+      "tb/qee_model.sv",
+      "tb/qee_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice.mk",
+    "sdc": [
+      "flow/sdc/qee_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

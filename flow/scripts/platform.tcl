@@ -1,0 +1,41 @@
+set_thread_count $::env(THREADS)
+
+# kit noise: arcs from output pins in the SIMPLE views, extra non-unate XOR arcs in the FF RVT view,
+# and the macro views that both corners share
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+
+# corners
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env(LIB_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+    # the fakeram views are typical only; the SDC derates them
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# parasitic estimates
+source $::env(PLATFORM_RC)
+# the platform gives clock wires 51 ohm/um; a tree routed on M5 sees about 19
+set_wire_rc -clock -layer M5
+
+set_dont_use $::env(DONT_USE)
+
+# Warnings while the SDC is read are errors, so that a constraint that matches nothing stops the flow.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set log [utl::teeStringEnd]
+    set warnings [regexp -all -line {^\[WARNING STA-\d+\]} $log]
+    if {$warnings} {
+        error "$file: $warnings warnings while reading the constraints"
+    }
+}

@@ -1,0 +1,36 @@
+# Every DFFHQN becomes the SDFH of its drive and Vt, with SE on scan_en; SI is wired when the chains
+# are stitched. The reset synchronizers keep their asynchronous flops, since no scan flop has a reset.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+        continue
+    }
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+global_connect
+puts "scan swap: $swapped flops"
+
+# only the synchronizers' asynchronous flops may stay out of scan
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![string match DFFASRHQN* $master] && ![string match ICG* $master]} {
+        error "flop [$inst getName] ($master) has no scan twin"
+    }
+}

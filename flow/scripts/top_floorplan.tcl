@@ -1,0 +1,176 @@
+set out $::env(LEVEL_DIR)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# the Liberty views come after the link
+suppress_message ORD 2011
+read_verilog $out/synth.v
+link_design $::env(LEVEL)
+source flow/scripts/platform.tcl
+read_constraints $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# outline
+# Two rows of two slices over a strip of 92 um for the top's own logic and
+# macros, with a 12 um spine between the columns and a 12 um channel between
+# the rows. The height follows from the slice, the width from the 1.6:1
+# ratio, and the side margins take what is left.
+set slice_master [[ord::get_db] findMaster qee_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set gap 12.0
+set strip 92.0
+set north 10.0
+set height [expr {2 * $slice_height + $gap + $strip + $north}]
+# a width of whole 2.7 um steps keeps 1.6 times it on whole rows
+set width [expr {ceil($height / 1.6 / 2.7) * 2.7}]
+set height [expr {1.6 * $width}]
+set side [expr {($width - 2 * $slice_width - $gap) / 2}]
+if {$side < 2} {
+    error "a slice of $slice_width x $slice_height um leaves no side margin on a die $width um wide"
+}
+
+set inset 1.08
+set core_left $inset
+set core_bottom $inset
+set core_right [expr {$width - $inset}]
+set core_top [expr {$height - $inset}]
+initialize_floorplan -site $::env(SITE) -die_area "0 0 $width $height" \
+    -core_area "$core_left $core_bottom $core_right $core_top"
+source $::env(PLATFORM_TRACKS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# slices
+# The left column is placed R0 and the right column MY, so that the pin
+# cluster on each slice's south edge faces the spine. The configuration chain
+# runs up the left column and down the right one.
+# place_macro moves a macro onto the track grid by up to half a track, so the
+# right column aims 50 nm inside the spine's limit
+set row_y [list $strip [expr {$strip + $slice_height + $gap}]]
+set column_x [list $side [expr {$side + $slice_width + $gap - 0.05}]]
+foreach {name column row orient} {
+    u_slice0 0 0 R0
+    u_slice1 0 1 R0
+    u_slice2 1 1 MY
+    u_slice3 1 0 MY
+} {
+    place_macro -macro_name $name -orientation $orient \
+        -location [list [lindex $column_x $column] [lindex $row_y $row]]
+}
+set spine_center [expr {$width / 2}]
+
+# strip macros
+set wheel_macros {}
+set queue_macros {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x64 { lappend wheel_macros [$inst getName] }
+        fakeram_256x128 { lappend queue_macros [$inst getName] }
+    }
+}
+if {[llength $wheel_macros] != 4 || [llength $queue_macros] != 1} {
+    error "expected four wheel macros and one report queue macro, found '$wheel_macros' and '$queue_macros'"
+}
+set ram_master [[ord::get_db] findMaster fakeram_256x64]
+set ram_width [microns [$ram_master getWidth]]
+set ram_height [microns [$ram_master getHeight]]
+
+# The wheel's macros stand in two stacked pairs, west of the hub, with their
+# pin edges facing the wheel logic between them.
+set hub_half 24.0
+set wheel_channel 15.0
+set wheel_east [expr {$spine_center - $hub_half}]
+set wheel_west [expr {$wheel_east - 2 * $ram_width - $wheel_channel}]
+set wheel_places [list \
+    $wheel_west $core_bottom MY \
+    $wheel_west [expr {$core_bottom + $ram_height}] MY \
+    [expr {$wheel_east - $ram_width}] $core_bottom R0 \
+    [expr {$wheel_east - $ram_width}] [expr {$core_bottom + $ram_height}] R0]
+foreach name [lsort -dictionary $wheel_macros] {x y orient} $wheel_places {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# The report queue stands between the reorder buffer and the output stage,
+# its pins facing east to the output stage. Writes reach it over the macro.
+set output_width 40.0
+set queue_x [expr {$core_right - $output_width - $ram_width}]
+place_macro -macro_name [lindex $queue_macros 0] -location [list $queue_x $core_bottom] -orientation MY
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# rows and taps
+# rows stop 2 um short of every macro
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x 2 -halo_width_y 2
+
+# slice chains
+# chain c of slice s is chain 8s+c of the top, straight from the top's ports
+set slice_chains 8
+foreach slice {0 1 2 3} {
+    set inst [$block findInst u_slice$slice]
+    for {set chain 0} {$chain < $slice_chains} {incr chain} {
+        set top_chain [expr {$slice_chains * $slice + $chain}]
+        foreach way {scan_in scan_out} {
+            set port [$block findBTerm "$way\[$top_chain\]"]
+            set pin [$inst findITerm "$way\[$chain\]"]
+            if {$port eq "NULL" || $pin eq "NULL" || [$port getNet] eq "NULL" || [$port getNet] ne [$pin getNet]} {
+                error "$way\[$top_chain\] does not reach u_slice$slice/$way\[$chain\]"
+            }
+        }
+    }
+}
+
+# spine and channel
+# The spine and the row channel carry the nets between the hub and the slices,
+# so they are kept from the global placer and left to repair buffers. No unit
+# gets a region or a dense blockage: the detailed placer keeps every cell out
+# of those that is not their member, repair buffers included.
+set spine_left [expr {$side + $slice_width}]
+set spine_right [expr {$spine_left + $gap}]
+set channel_bottom [expr {$strip + $slice_height}]
+set channel_top [expr {$channel_bottom + $gap}]
+create_blockage -region [list $spine_left $strip $spine_right [expr {$height - $north}]] -soft
+create_blockage -region [list $side $channel_bottom $spine_left $channel_top] -soft
+create_blockage -region [list $spine_right $channel_bottom [expr {$width - $side}] $channel_top] -soft
+
+# pins
+# Descriptor pins on the west edge beside the strip, report pins at the east
+# end of the south edge, ring and tick on the north edge, clock and reset at
+# the south centre, scan on the west part of the south edge. Buses keep bit
+# order.
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach port [get_ports $pattern] {
+            lappend matched [get_full_name $port]
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+foreach {patterns edge from to} [list \
+    {desc_valid desc_data[*] desc_ready} left 8 88 \
+    {report_valid report_data[*] report_ready} bottom [expr {$queue_x + $ram_width + 1}] [expr {$width - 4}] \
+    {clk rst_n} bottom [expr {$spine_center - 3}] [expr {$spine_center + 3}] \
+    {scan_en scan_mode scan_in[*] scan_out[*]} bottom 6 [expr {$wheel_west - 4}] \
+    {ring_clk ring_rst_n ring_in_valid ring_in_data[*] tick} top [expr {$spine_center - 50}] [expr {$spine_center - 2}] \
+    {ring_out_valid ring_out_data[*]} top [expr {$spine_center + 2}] [expr {$spine_center + 50}]] {
+    set region [format "%s:%.2f-%.2f" $edge $from $to]
+    set_io_pin_constraint -pin_names [ports $patterns] -region $region -group -order
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_db $out/1_floorplan.odb

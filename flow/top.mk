@@ -1,0 +1,84 @@
+TOP_LEVEL := $(BUILD)/qee_top
+TOP_RTL := $(shell jq -r '.files[]' design.json)
+TOP_SDC := flow/sdc/qee_top.sdc
+TOP_SETTINGS := $(FLOW_SETTINGS) flow/top.mk flow/scripts/platform.tcl $(TOP_SDC)
+
+# the slice is a black box from its abstract, so its own modules stay out of
+# the top's synthesis while the wrappers that both levels use stay in
+WRAPPER_RTL := rtl/qee_sram_256x128.v rtl/qee_sram_256x64.v rtl/qee_clock_gate.v rtl/qee_sync.v rtl/qee_reset_sync.v
+TOP_SYNTH_RTL := $(filter-out $(filter-out $(WRAPPER_RTL),$(SLICE_RTL)),$(TOP_RTL))
+SLICE_LIB_TT := $(SLICE)/abstract/qee_slice_tt.lib
+SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+
+# sign-off times the typical corner too, so the slice also gets a typical view
+export LIB_TT := $(strip $(call corner_libs,TT))
+
+# slice chains 0 to 31 run from the top's ports through the slices; the top's
+# own flops take 32 to 38 on clk and 39 on ring_clk
+TOP_SCAN_CHAINS := clk 32 33 34 35 36 37 38 ring_clk 39
+
+top_env := LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
+    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 THREADS=4 \
+    LIB_SS="$(LIB_SS) $(SLICE_LIB_SS)" LIB_FF="$(LIB_FF) $(SLICE_LIB_FF)" \
+    MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)"
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-clean
+top-synth: $(TOP_LEVEL)/synth.v
+top-floorplan: $(TOP_LEVEL)/1_floorplan.odb
+top-pdn: $(TOP_LEVEL)/2_pdn.odb
+top-place: $(TOP_LEVEL)/3_place.odb
+
+top-clean:
+	rm -rf $(TOP_LEVEL)
+
+# synthesis
+$(TOP_LEVEL)/synth.stamp: $(SLICE_LIB_SS) FORCE
+	@$(STAMP) $@ $(FLOW_SETTINGS) flow/top.mk design.json $(TOP_SYNTH_RTL) flow/scripts/synth.tcl $(SLICE_LIB_SS)
+
+$(TOP_LEVEL)/synth.v: $(TOP_LEVEL)/synth.stamp
+	LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) TOP=qee_top RTL_FILES="$(TOP_SYNTH_RTL)" \
+	    MACRO_LIBS="$(MACRO_LIBS) $(SLICE_LIB_SS)" \
+	    $(YOSYS) -l $(TOP_LEVEL)/synth.log -c flow/scripts/synth.tcl
+
+# floorplan with slices, macros, taps and pins
+$(TOP_LEVEL)/floorplan.stamp: $(SLICE_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/top_floorplan.tcl $(SLICE_VIEWS)
+
+$(TOP_LEVEL)/1_floorplan.odb: $(TOP_LEVEL)/synth.v $(TOP_LEVEL)/floorplan.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/1_floorplan.log flow/scripts/top_floorplan.tcl
+
+# power grid
+$(TOP_LEVEL)/pdn.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/top_pdn.tcl
+
+$(TOP_LEVEL)/2_pdn.odb: $(TOP_LEVEL)/1_floorplan.odb $(TOP_LEVEL)/pdn.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/2_pdn.log flow/scripts/top_pdn.tcl
+
+# scan, placement and repair
+$(TOP_LEVEL)/place.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/place.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+
+$(TOP_LEVEL)/3_place.odb: $(TOP_LEVEL)/2_pdn.odb $(TOP_LEVEL)/place.stamp
+	$(top_env) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" PLACE_DENSITY=0.60 \
+	    $(OPENROAD) -log $(TOP_LEVEL)/3_place.log flow/scripts/place.tcl
+
+# floorplan and scan targets of each level
+.PHONY: check-floorplan-slice check-floorplan-top
+check-floorplan-slice: $(SLICE)/3_place.odb
+	$(slice_env) DB=$< $(OPENROAD) -log $(SLICE)/check_floorplan.log flow/scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_LEVEL)/3_place.odb $(SLICE)/3_place.odb
+	$(top_env) DB=$< $(OPENROAD) -log $(TOP_LEVEL)/check_floorplan.log flow/scripts/check_floorplan.tcl
+
+# views that the top's sign-off reads
+# The fakeram views keep the kit's timing with energy and leakage set to zero,
+# so that power.macro_mw alone carries each macro's full-load power.
+TOP_POWER_VIEWS := $(TOP_LEVEL)/views/fakeram_256x128.lib $(TOP_LEVEL)/views/fakeram_256x64.lib
+
+.PHONY: top-views
+top-views: $(TOP_POWER_VIEWS) $(SLICE_VIEWS)
+
+$(TOP_LEVEL)/views/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed -E -e '/(rise|fall)_power\(/,/\}/s/values \(.*\)/values ("0, 0")/' \
+	    -e 's/cell_leakage_power : [0-9.]+/cell_leakage_power : 0/' $< > $@

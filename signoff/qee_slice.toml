@@ -1,0 +1,50 @@
+include = "signoff/qee_slice.limits.toml"
+design = "designs/qee_slice.json"
+
+[files]
+synth = "build/qee_slice/synth.v"
+odb = "build/qee_slice/6_final.odb"
+gds = "build/qee_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/qee_slice.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/qee_slice.sdc"]
+vars = { sdc_mode = "shift" }
+
+# scan ports in every mode, and every port in scan shift
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# the top registers both ends of every slice path
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones before placement, and the chains are stitched after it"
