@@ -7,3 +7,4 @@ include flow/top.mk
 
 .PHONY: all
 all: slice-abstract top-place
+-include model/model.mk

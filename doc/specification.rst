@@ -217,7 +217,9 @@ Compare (edge 5 to 6). The threshold and quota compares of S against the
 limit data, the crossing bits, and the reported bits make the final word C.
 The reported and armed bits that S carries can be one operation old when S
 was forwarded from the operation just ahead, so they are taken from C when C
-holds the same rule. A probe decides inactivity here and returns its result
+holds the same rule. Each operation's own changes to those
+bits (a clear, a hit clearing the inactivity-reported bit, a probe) are
+applied after they are taken from C. A probe decides inactivity here and returns its result
 to the wheel. C writes the write buffer and drives the completion token and
 the event.
 
@@ -225,7 +227,8 @@ Write buffer. Eight entries, one for each rule, each a rule index and a
 counter word. C merges into the entry of its rule, or takes a free one. An
 entry is drained into the macro in a cycle without a macro read, never the
 entry of a rule that the forward path will read from the buffer in the next
-cycle. The bank asks for bubbles while the entries in use, with the
+cycle, nor that of the operation entering I. Where a merge and a drain meet
+on one entry at one edge, the merge wins. The bank asks for bubbles while the entries in use, with the
 operations in flight that will take one, number four or more, raises
 ``bank_hold`` at seven, and holds issue at eight, so no entry is ever needed
 that does not exist. A hold of issue is a bank cycle that V does not count.
@@ -288,7 +291,11 @@ frame when its output is free, and frames that arrive meanwhile wait in a
 five-beat buffer.
 
 The toggles, their synchronized copies and the held data are cleared by
-either reset. The core refuses every request while it is in reset or
+either reset. Both toggles take one stage more into the other domain than
+the reset crossing does. The ring node holds a captured response for three
+ring edges before it sends it, and turns it into a refusal if the core reset
+arrives meanwhile. A response to an access that outlived a ring reset is
+dropped. The core refuses every request while it is in reset or
 clearing, and the ring node refuses requests to this engine until the core's
 ready status has crossed back. A limit write that sets the inactivity enable
 is served as a limit read, a check of the enabled-rule count (at most 4,096),

@@ -1,6 +1,3 @@
--- One rule fires one clk cycle of a bank. Every register takes its next
--- value from the values of the cycle before, as the flops would.
-
 const
   RULES: 2;
   QUEUE_DEPTH: 1;
@@ -29,6 +26,7 @@ type
     quota_reported: boolean;
     inactivity_reported: boolean;
     armed: boolean;
+    -- last-hit tick equal to the tick count, for an inactivity time of one tick
     recent: boolean;
   end;
 
@@ -98,7 +96,7 @@ end;
 
 function counter_op(op: operation_t): boolean;
 begin
-  return op.kind = HIT | op.kind = PROBE | op.kind = COUNTER_CLEAR | op.kind = LIMIT_WRITE;
+  return op.kind != NOTHING;
 end;
 
 function same_rule(op: operation_t; r: rule_t): boolean;
@@ -596,8 +594,9 @@ begin
   config_out := false;
 end;
 
--- Arrivals never overflow the queue, as admission keeps it short. The
--- drain choice matters only with both entries in use.
+-- One firing is one clk cycle, in which every register takes its next value
+-- from the cycle before. Arrivals never overflow the queue, as admission
+-- keeps it short, and the drain choice matters only with both entries in use.
 ruleset lane0: lane_t; lane1: lane_t; drain_choice: entry_t do
   rule "clk"
     (lane1 != 0 -> lane0 != 0)

@@ -1,6 +1,3 @@
--- A ring step is one ring_clk edge and a core step one clk edge. Steps
--- interleave freely, so nothing here rests on the ratio of the two clocks.
-
 const
   ACCESSES: 2;
   REQUEST_STAGES: 3;
@@ -535,7 +532,8 @@ begin
   rst_n := true;
 end;
 
--- clock edges
+-- A ring step is one ring_clk edge and a core step one clk edge. Steps
+-- interleave freely, so nothing here rests on the ratio of the two clocks.
 ruleset start: start_t; keep_core_up: boolean do
   rule "ring edge"
     start = 0
