@@ -9,6 +9,10 @@ gds = "build/qee_slice/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# the wheel's memories, in the top's RTL that the slice's bench runs in
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/qee_slice.sdc"]
