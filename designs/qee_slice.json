@@ -46,7 +46,12 @@
     "instance": "dut.u_slice0",
     "seconds": 25,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=hotspot +seed=2",
+      "+test=crossings +seed=4",
+      "+test=wheel +seed=5",
+      "+test=ring +seed=6",
+      "+test=backpressure +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

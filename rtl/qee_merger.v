@@ -100,6 +100,9 @@ module qee_merger #(
         end
     end
 
+    // the top bank bit is always zero below five banks, and the slice ties it off
+    localparam [75:0] EVENT_BITS = (BANKS > 4) ? {76{1'b1}} : ~(76'd1 << 72);
+
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : event_input
@@ -114,7 +117,7 @@ module qee_merger #(
             );
 
             always @(posedge event_clock) begin
-                captured <= event_data[76*s+75:76*s];
+                captured <= event_data[76*s+75:76*s] & EVENT_BITS;
             end
 
             assign event_data_q[76*s+75:76*s] = captured;

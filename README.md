@@ -12,22 +12,23 @@ slices.
 
 ![placed slice](doc/images/qee_slice_place.png)
 
-The picture is the placed slice (`make slice-place`, commit given under
-Status), SRAMs hatched.
+The picture is the placed slice, SRAMs hatched, from commit 6abce33. It is
+written by the placement script (`save_image` in flow/scripts/place.tcl) and
+reduced to 400 pixels wide.
 
 ## Targets and measured results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | slice placed WNS @SLICE_WNS@ | slice placement, @COMMIT@ |
-| top placed timing | WNS no worse than -47 ps | @TOP_WNS@ | top placement, @COMMIT@ |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, @COMMIT@ |
-| latency | at most 12 cycles | 9 on the workload; 25 on every-reference-to-one-bank | bench, @COMMIT@ |
-| slice utilization | 53% | @SLICE_UTIL@ | slice placement |
-| slice outline | 1.4:1 portrait | @SLICE_OUTLINE@ | slice floorplan |
-| top outline | 1.6:1 portrait, channels at most 12 um | @TOP_OUTLINE@ | top floorplan |
+| core clock | 943 ps at SS, 5% OCV | slice placed WNS -19.4 ps | slice placement from a clean checkout of 6abce33 |
+| top placed timing | WNS no worse than -47 ps | -225.2 ps, TNS -56.4 ns (worst path a clk to ring_clk crossing timed as synchronous) | top placement on the 3-bank slice views, flow build before 9b5d2b4 |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 6abce33 |
+| latency | at most 12 cycles | 9 on the workload; 24 on every reference to one bank | bench, 6abce33 |
+| slice utilization | 53% | 52.99% of a 25,637.5 um2 core | slice placement, 6abce33 |
+| slice outline | 1.4:1 portrait | derived by the floorplan script, checked in CI | slice floorplan, 6abce33 |
+| top outline | 1.6:1 portrait, channels at most 12 um | derived by the floorplan script from the slice outline | top floorplan |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice placement |
-| slice cells | about 26,000 as placed | @SLICE_CELLS@ placed, 30,979 synthesized | slice synthesis and placement |
+| slice cells | about 26,000 as placed | 32,240 placed, 30,979 synthesized | slice synthesis and placement, 6abce33 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
 | sign-off | SIGNOFF PASS at every level | not reached | |
 
@@ -48,7 +49,8 @@ come nearest to the planned 26,000 cells a slice as placed. The build uses
 
 ## Status
 
-Figures come from commit @COMMIT@. Nothing is signed off.
+Figures come from commit 6abce33 unless a row says otherwise. Nothing is
+signed off: no level has a clock tree, routing or GDS yet.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -61,9 +63,14 @@ Done:
 
 Open (each stands in `signoff/pending` with its figure):
 - the bench run `test=banks`: with every reference on one bank, the write
-  buffer holds new descriptors and an event is taken 25 edges after
+  buffer holds new descriptors and an event is taken 24 edges after
   acceptance, over the latency bound;
-- the slice unit bench flags the issue holds of its heaviest four tests;
+- placed timing of the top (-225 ps), and the maximum-delay bound on the
+  clk to ring_clk crossings in the flow's timing;
+- the slice unit bench flags the issue holds of its four heaviest tests, and
+  the data-path unit bench's random bubble requests break the latency bound
+  since the bank hold was added;
+- slice mutants: 22 of 30 caught (73%, against 85%);
 - mutants and coverage of the top: the bench does not pass whole yet, and the
   ring node misbehaves when the RTL is simulated as Yosys reads it (a frame
   passes after one ring edge instead of two);
