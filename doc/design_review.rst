@@ -128,7 +128,9 @@ Findings
      - high
      - The dispatcher holds each slice at 12 outstanding requests and
        events, and the event FIFO has 16 entries, so the probe that can be
-       outstanding still fits.
+       outstanding still fits. Open: at two references a cycle to one
+       slice the hold of 12 binds, and the data-path unit bench sees waits
+       of 5 and latencies of 14 to 15 there.
      - bench runs ``backpressure`` and ``workload``
    * - R13
      - The first hit after an inactivity report re-armed the rule, so a
