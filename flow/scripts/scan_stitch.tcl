@@ -1,5 +1,5 @@
-# Chains are stitched by location: the flops of a clock are ordered along a serpentine over the die,
-# in bands 10 um tall, and the order is cut into that clock's chains of equal length.
+# The flops of a clock are ordered along a serpentine over the die in bands 10 um tall, and the order
+# is cut into that clock's chains of equal length.
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 10]
 set chain_limit 1000
@@ -98,7 +98,7 @@ dict for {clock chains} $chains_of {
 
         # a chain never ends on a synchronizer's first stage
         set index [expr {[llength $members] - 1}]
-        while {$index > 0 && [regexp {(^|\.)stage1(\[|\$|$)} [[lindex $members $index] getName]]} {
+        while {$index > 0 && [regexp {(^|\.)stage1(\[|\$|$)} [string map {\\ {}} [[lindex $members $index] getName]]]} {
             incr index -1
         }
         set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]

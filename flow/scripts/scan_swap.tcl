@@ -1,5 +1,4 @@
-# Every DFFHQN becomes the SDFH of its drive and Vt, with SE on scan_en; SI is wired when the chains
-# are stitched. The reset synchronizers keep their asynchronous flops, since no scan flop has a reset.
+# DFFHQN to the SDFH of its drive and Vt, SE on scan_en, SI left for the stitch
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -27,7 +26,7 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan swap: $swapped flops"
 
-# only the synchronizers' asynchronous flops may stay out of scan
+# Only the reset synchronizers' flops may stay out of scan, since no scan flop has an asynchronous reset.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isSequential] && ![string match SDFH* $master] && ![string match DFFASRHQN* $master] && ![string match ICG* $master]} {

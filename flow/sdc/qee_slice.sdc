@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # The flow leaves scan_en and scan_mode free, so that both the functional and the shift paths get
-# repaired; sign-off sets sdc_mode to func or shift.
+# repaired. Sign-off sets sdc_mode to func or shift.
 if {![info exists sdc_mode]} {
     set sdc_mode flow
 }
@@ -21,6 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ocv
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# the fakeram views are typical only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
@@ -43,8 +44,8 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # core interface
-# The top registers both ends of every slice path; 60% of the period outside leaves the top the
-# crossing on M7 and the slice 349 ps from its pin to the first register.
+# The top registers both ends of every slice path. Giving 60% of the period to the outside leaves
+# the top its crossing on M7, and the slice 349 ps from its pin to the first register.
 set budget 566
 if {$sdc_mode eq "shift"} {
     set budget 5000
@@ -66,8 +67,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Timing views leave this out, so that the top's own exception covers the slice's scan_en arcs.
 if {$sdc_mode eq "flow" && ![info exists abstract_view]} {
-    # scan_en switches only between shifts at the 10 ns test clock, so the flow gives its paths ten
-    # core periods and keeps their hold check at the launch edge
+    # scan_en switches only between shifts at the 10 ns test clock, so its paths get ten core periods
     set_multicycle_path -setup 10 -from [get_ports scan_en]
+    # and their hold check stays at the launch edge
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
