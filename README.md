@@ -25,7 +25,7 @@ reduced to 400 pixels wide.
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 6abce33 |
 | latency | at most 12 cycles | 9 on the workload; 24 on every reference to one bank | bench, 6abce33 |
 | slice utilization | 53% | 52.99% of a 25,637.5 um2 core | slice placement, 6abce33 |
-| slice outline | 1.4:1 portrait | derived by the floorplan script, checked in CI | slice floorplan, 6abce33 |
+| slice outline | 1.4:1 portrait | 135.648 x 190.08 um (1.401:1) | slice floorplan, 6abce33 |
 | top outline | 1.6:1 portrait, channels at most 12 um | derived by the floorplan script from the slice outline | top floorplan |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice placement |
 | slice cells | about 26,000 as placed | 32,240 placed, 30,979 synthesized | slice synthesis and placement, 6abce33 |
