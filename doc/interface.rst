@@ -316,6 +316,13 @@ address   name                access  content
 6         ``BUILD``           read    bits 2:0: ``BANKS``
 ========  ==================  ======  =============================================
 
+An out-of-range reference enters ``RANGE_ERRORS`` two cycles after its
+descriptor leaves the input queue, one cycle later than its sequence number
+enters ``SEQUENCE``. A read can therefore see ``SEQUENCE`` already past a
+descriptor whose out-of-range references are not yet counted. A write sets the
+value, and a reference that is still waiting to be counted in the cycle of the
+write is not added to it.
+
 Resets
 ------
 

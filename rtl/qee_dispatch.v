@@ -183,23 +183,33 @@ module qee_dispatch #(
         end
     end
 
-    // sequence numbers and range errors, both saturating sums formed from the register alone
+    // sequence numbers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_sequence <= 16'd0;
+        end else if (head_pop) begin
+            next_sequence <= next_sequence + 16'd1;
+        end
+    end
+
+    // Range errors are counted a cycle after the pop, so that the pop decision
+    // stays out of the counter's path. A write discards a count still pending.
+    reg [1:0] range_pending;
+
     wire [31:0] errors_one = &range_errors ? range_errors : range_errors + 32'd1;
     wire [31:0] errors_two = &range_errors[31:1] ? 32'hffff_ffff : range_errors + 32'd2;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_sequence <= 16'd0;
+            range_pending <= 2'd0;
             range_errors <= 32'd0;
         end else begin
-            if (head_pop) begin
-                next_sequence <= next_sequence + 16'd1;
-            end
+            range_pending <= {1'b0, head_pop & range_error0} + {1'b0, head_pop & range_error1};
             if (range_errors_write) begin
                 range_errors <= range_errors_value;
-            end else if (head_pop & range_error0 & range_error1) begin
+            end else if (range_pending[1]) begin
                 range_errors <= errors_two;
-            end else if (head_pop & (range_error0 | range_error1)) begin
+            end else if (range_pending[0]) begin
                 range_errors <= errors_one;
             end
         end

@@ -105,19 +105,15 @@ module qee_merger #(
 
     genvar s;
     generate
+        // The event lanes load on a plain enable, not a clock gate: a gate's clock pin stands
+        // early in the tree, and its enable would come straight from the slice's pin.
         for (s = 0; s < 4; s = s + 1) begin : event_input
-            wire       event_clock;
             reg [75:0] captured;
 
-            qee_clock_gate u_event_gate (
-                .clk         (clk),
-                .enable      (event_valid[s]),
-                .test_enable (test_enable),
-                .gated_clk   (event_clock)
-            );
-
-            always @(posedge event_clock) begin
-                captured <= event_data[76*s+75:76*s] & EVENT_BITS;
+            always @(posedge clk) begin
+                if (event_valid[s]) begin
+                    captured <= event_data[76*s+75:76*s] & EVENT_BITS;
+                end
             end
 
             assign event_data_q[76*s+75:76*s] = captured;
@@ -189,13 +185,34 @@ module qee_merger #(
     wire [4:0] sent_slot = {sent_entry, sent_lane};
 
     // due flags of the next cycle for the four entries from the head on
-    wire [SLOTS-1:0] due_ahead = due_now | done_flag_next;
-    wire [3:0] ahead0 = head + 4'd2;
-    wire [3:0] ahead1 = head + 4'd3;
-    wire [7:0] due_window = {due_ahead[{ahead1, 1'b1}], due_ahead[{ahead1, 1'b0}],
-                             due_ahead[{ahead0, 1'b1}], due_ahead[{ahead0, 1'b0}],
-                             due_ahead[{next, 1'b1}], due_ahead[{next, 1'b0}],
-                             due_ahead[{head, 1'b1}], due_ahead[{head, 1'b0}]};
+    // Completions that arrive now are compared with those four entries directly rather than through
+    // done_flag_next, so that the slices' tags, which arrive late over the spine, skip the slot decode.
+    wire [3:0]  ahead0 = head + 4'd2;
+    wire [3:0]  ahead1 = head + 4'd3;
+    wire [15:0] window_entry = {ahead1, ahead0, next, head};
+    wire [7:0]  due_held = {due_now[{ahead1, 1'b1}], due_now[{ahead1, 1'b0}],
+                            due_now[{ahead0, 1'b1}], due_now[{ahead0, 1'b0}],
+                            due_now[{next, 1'b1}], due_now[{next, 1'b0}],
+                            due_now[{head, 1'b1}], due_now[{head, 1'b0}]};
+    reg  [7:0]  due_arriving;
+
+    integer window_bit;
+    integer arriving_token;
+
+    always @(*) begin
+        for (window_bit = 0; window_bit < 8; window_bit = window_bit + 1) begin
+            due_arriving[window_bit] = 1'b0;
+            for (arriving_token = 0; arriving_token < TOKENS; arriving_token = arriving_token + 1) begin
+                if (done_valid[arriving_token] && done_event[arriving_token]
+                    && done_lane[arriving_token] == window_bit[0]
+                    && done_tag[4*arriving_token+3 -: 4] == window_entry[4*(window_bit/2) +: 4]) begin
+                    due_arriving[window_bit] = 1'b1;
+                end
+            end
+        end
+    end
+
+    wire [7:0] due_window = due_held | due_arriving;
 
     wire [3:0] choose_stay = first_due(due_window[3:0]);
     wire [3:0] choose_one = first_due(due_window[5:2]);

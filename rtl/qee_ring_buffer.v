@@ -1,7 +1,6 @@
 module qee_ring_buffer (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_enable,
     input  wire        push,
     input  wire [31:0] push_data,
     input  wire        pop,
@@ -37,25 +36,19 @@ module qee_ring_buffer (
 
     assign empty = count == 3'd0;
 
-    // entries
+    // entries load through an enable, since push_data changes at the same edge
     wire [31:0] entry [0:DEPTH-1];
 
     genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
             wire       write = push & (write_pointer == i);
-            wire       entry_clk;
             reg [31:0] word;
 
-            qee_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (write),
-                .test_enable (test_enable),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                word <= push_data;
+            always @(posedge clk) begin
+                if (write) begin
+                    word <= push_data;
+                end
             end
 
             assign entry[i] = word;

@@ -2,8 +2,6 @@ module qee_ring_node (
     input  wire         ring_clk,
     input  wire         rst_n,
     input  wire         core_rst_n,
-    input  wire         scan_en,
-    input  wire         scan_mode,
     input  wire         core_ready,
     input  wire         ring_in_valid,
     input  wire [31:0]  ring_in_data,
@@ -17,8 +15,6 @@ module qee_ring_node (
     input  wire [2:0]   response_status,
     input  wire [127:0] response_data
 );
-
-    wire test_enable = scan_en | scan_mode;
 
     localparam STATUS_REFUSED = 3'd1;
 
@@ -152,20 +148,13 @@ module qee_ring_node (
         end
     end
 
-    // held request and response data
+    // Held request and response data. The register loads through an enable, not a
+    // gated clock: its beats come from input_data, which changes at the same ring_clk
+    // edge, and a gated clock arriving after that edge would capture the next beat.
     reg  [127:0] hold_data;
-    wire         hold_clear  = ~rst_n | (~core_rst_n & ~sending);
-    wire         hold_enable = hold_clear | response_arrived | take_beat | shift_out;
-    wire         hold_clk;
+    wire         hold_clear = ~rst_n | (~core_rst_n & ~sending);
 
-    qee_clock_gate u_hold_gate (
-        .clk         (ring_clk),
-        .enable      (hold_enable),
-        .test_enable (test_enable),
-        .gated_clk   (hold_clk)
-    );
-
-    always @(posedge hold_clk) begin
+    always @(posedge ring_clk) begin
         if (hold_clear) begin
             hold_data <= 128'd0;
         end else if (response_arrived) begin
@@ -282,7 +271,6 @@ module qee_ring_node (
     qee_ring_buffer u_buffer (
         .clk         (ring_clk),
         .rst_n       (rst_n),
-        .test_enable (test_enable),
         .push        (buffer_push),
         .push_data   (pass_word),
         .pop         (buffer_pop),

@@ -334,8 +334,6 @@ module qee_top #(
         .ring_clk        (ring_clk),
         .rst_n           (ring_node_rst_n),
         .core_rst_n      (core_rst_n_at_ring),
-        .scan_en         (scan_en),
-        .scan_mode       (scan_mode),
         .core_ready      (core_ready),
         .ring_in_valid   (ring_in_valid),
         .ring_in_data    (ring_in_data),

@@ -96,6 +96,15 @@ module qee_write_buffer (
         end
     end
 
+`ifndef SYNTHESIS
+    // a new rule must always find a free entry
+    always @(posedge clk) begin
+        if (rst_n && write && !merge && !(|free)) begin
+            $error("write buffer overflow");
+        end
+    end
+`endif
+
     // a merge at the drain edge keeps the entry, with the newer word
     always @(posedge clk) begin
         if (!rst_n) begin

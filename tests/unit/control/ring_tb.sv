@@ -90,8 +90,6 @@ module ring_tb #(
         .ring_clk        (ring_clk),
         .rst_n           (ring_node_rst_n),
         .core_rst_n      (core_rst_n_at_ring),
-        .scan_en         (1'b0),
-        .scan_mode       (1'b0),
         .core_ready      (core_ready),
         .ring_in_valid   (ring_in_valid),
         .ring_in_data    (ring_in_data),
