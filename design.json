@@ -44,7 +44,9 @@
       "+test=ring +seed=6",
       "+test=backpressure +seed=7",
       "+test=reset_core +seed=8",
-      "+test=reset_ring +seed=9"
+      "+test=reset_ring +seed=9",
+      "+test=buffers +seed=10",
+      "+test=slices +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

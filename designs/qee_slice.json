@@ -51,7 +51,9 @@
       "+test=crossings +seed=4",
       "+test=wheel +seed=5",
       "+test=ring +seed=6",
-      "+test=backpressure +seed=7"
+      "+test=backpressure +seed=7",
+      "+test=buffers +seed=10",
+      "+test=slices +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,13 +68,15 @@ second request before a response        never sent; the bench waits for each res
 disabled reference out of range         not counted in ``RANGE_ERRORS``
 sequence number after a core reset      starts at zero
 request before the core is ready        refused, STATUS included
+refusal during a core reset             sent before the release, as soon as the output is free
+core reset release with ``scan_mode``   two edges sooner than without, the synchronizer's stages
 ======================================  ===============================================
 
 Runs
 ----
 
 Each run is one entry of the bench's plusargs. The runs simulate about
-17,000 ``clk`` cycles a second on the RTL and take about 23 s together. The
+17,000 ``clk`` cycles a second on the RTL and take about 26 s together. The
 workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
 each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
 the largest number of edges from acceptance to the load of the output
@@ -94,17 +96,17 @@ column of the table names the rows of the design review that a run covers.
      - ``FIGURE desc_per_kcycle`` over an 8,192-cycle window with ``desc_valid`` and ``report_ready`` high, ``FIGURE report_latency_max``, events and counters
      - R3
    * - hotspot
-     - 1,200 hits on one rule, 1,000 hits on two rules of one bank in turn, 1,000 hits on one rule while the wheel probes it, the same rule beside uniform references
-     - no stall in the first three bursts, crossings inside the runs, counters
+     - 1,200 hits on one rule, 1,000 hits on two rules of one bank in turn, 1,000 hits on one rule while the wheel probes it, the same rule beside uniform references, a counter read of a busy rule during each of the first two bursts
+     - no stall in the first three bursts, crossings inside the runs, counters, each read answered within 40 cycles of the slowest of four reads on a quiet bank
      - R2, R4
    * - banks
      - both references on one rule with a threshold crossing on lane 0 and a quota crossing on lane 1, one hit past both limits, both references on one bank, every reference to one bank of 16 rules with limits
      - one event per crossing, an event with both kind bits, latency of every event
      - R2, R3
    * - crossings
-     - threshold, quota and inactivity crossings, an idle rule hit and idle again, a rewrite of an armed rule, a disable, hits 0 to 71 cycles after 36 ticks on 12 rules of one slot
-     - each crossing once, one wheel entry and the same ``INACTIVE_RULES`` after the rewrite, the disabled rule disarmed, racing rules still armed and each idle period reported once
-     - R2, R8
+     - threshold, quota and inactivity crossings, an idle rule hit and idle again, a rewrite of an armed rule, a disable, one idle rule in each bank hit 0 to 65 cycles after a tick, a clear of an armed and reported rule, hits 0 to 71 cycles after 36 ticks on 12 rules of one slot
+     - each crossing once, one wheel entry and the same ``INACTIVE_RULES`` after the rewrite, the disabled rule disarmed, the idle period after each swept hit reported at the next tick, the last-hit tick, armed and inactivity-reported bits kept by the clear, racing rules still armed and each idle period reported once
+     - R2, R8, R13, R16
    * - wheel
      - 36 rules armed on one tick with inactivity time 255 and hit on one tick, ticks every 24 cycles with double ticks, then every 1,100 cycles, and 20 rules with time 3 under fast ticks
      - ``WHEEL_DISPLACED`` of 20 before and after two rewrites, the slot contents, no report early, repeated or late by more than two slots, all 20 rules with time 3 reported, ``TICK``
@@ -118,13 +120,70 @@ column of the table names the rows of the design review that a run covers.
      - no event lost, repeated or out of order, held probes reported after the release, every idle period reported once
      - R1, R5, R7
    * - reset_core
-     - ``rst_n`` for 50 ns at 0 to 13 cycles after a descriptor with events, at four phases of the clock and once inside the clearing sweep, then in each ring cycle of a limit write
-     - outputs low at once and during reset, start time, a request in the first ring cycle after the release refused or ignored, limits and counters cleared, no replayed write, traffic after the reset counted
+     - ``rst_n`` for 50 ns at 0 to 13 cycles after a descriptor with events, at four phases of the clock and once inside the clearing sweep, then in each ring cycle of a limit write, then held low across a STATUS read, then released once with ``scan_mode`` low and once with it high
+     - outputs low at once and during reset, start time, a request in the first ring cycle after the release refused or ignored, limits and counters cleared, no replayed write, traffic after the reset counted, the read during the reset refused before the release, ``desc_ready`` rising exactly two edges sooner with ``scan_mode`` high
      - R6, R9
    * - reset_ring
      - ``ring_rst_n`` for 50 ns in each ring cycle of a counter clear with traffic running and hits at the release, then both resets in every third ring cycle of a limit write
      - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
      - R6
+   * - buffers
+     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules
+     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, every counter after the mix
+     - R4
+   * - slices
+     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle
+     - latency of every event while the limit of 12 outstanding requests on the slice holds the descriptors, counters
+     - R12
+
+In the patterns of ``buffers`` the bank's write buffer never holds more than
+three entries, one for each rule, so the bank asks for no bubble and no
+request waits in a queue. Every event then follows the pipeline without
+waiting, and is loaded exactly 8 edges after acceptance.
+
+Mutants
+-------
+
+The slice's mutants are drawn from ``qee_slice`` and its modules, and are
+tested where the slice stands by the eight runs of the slice's bench key,
+which are all runs of the top bench except ``banks``, ``reset_core`` and
+``reset_ring``. The top's mutants need every run to pass without a mutant,
+so their figures below come from the ten runs other than ``banks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - all modules
+     - control logic
+     - survivors
+   * - ``qee_slice``
+     - 28 of 30 (93%)
+     - 20 of 20 (100%)
+     - 8, 27
+   * - ``qee_top``
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 25, 90
+
+Mutant 8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
+saturates early only when it already lies within 2\ :sup:`37` bytes of its
+limit. No run comes near that. Mutant 27 keeps entry 6 of a write buffer valid
+when it is drained. Entry 6 is taken only while seven entries are in use.
+The bank asks for bubbles from four entries in use or promised and raises
+``bank_hold`` at seven, so the runs hold seven entries in only one cycle (in
+``buffers``, in another bank than the mutant's).
+
+At the top, mutant 25 stops the release stage from retiring two entries
+without events in one cycle. The reorder buffer then catches up more slowly
+after a late completion, which moves later events by a cycle inside the
+latency bound. The interface manual leaves that cycle free, and the release
+stage works out its choice of event a cycle ahead, so the unmutated design
+also loads some events 9 edges after acceptance there. Mutant 90 makes the
+last load condition of the configuration block's data register always true.
+The register's clock gate opens only for the listed conditions, so the change
+shows at no port, although no proof finished within its time.
 
 Not covered
 -----------
@@ -133,5 +192,6 @@ The saturation of the total volume and packet counts needs 2\ :sup:`48`
 bytes or 2\ :sup:`28` hits and is not reached. The refusal of an inactivity
 enable beyond 4,096 rules cannot occur with ``BANKS`` = 3. Ticks come every
 24 to 1,100 cycles, not every 1 ms, and no rule stays idle for more than 512
-ticks. Scan shift and test mode are outside this testbench, which holds
-``scan_en``, ``scan_mode`` and ``scan_in`` low.
+ticks. Scan shift is outside this testbench, which holds ``scan_en`` and
+``scan_in`` low, and raises ``scan_mode`` only for one reset release in
+``reset_core``.

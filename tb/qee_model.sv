@@ -88,6 +88,9 @@ package qee_model_pkg;
     int         hit_events;
     int         inactive_events;
     int         latency_max;
+    int         latency_exact;
+    int         this_sequence;
+    int         previous_sequence;
 
     function new();
       errors = 0;
@@ -142,6 +145,9 @@ package qee_model_pkg;
       strict = 0;
       strict_from = 0;
       wheel_late = 0;
+      latency_exact = -1;
+      this_sequence = -1;
+      previous_sequence = -1;
     endfunction
 
     function int threshold_enable(int rule);
@@ -338,6 +344,8 @@ package qee_model_pkg;
       end
       item = expected.pop_front();
       hit_events++;
+      previous_sequence = this_sequence;
+      this_sequence = item.sequence_number;
       if (data[95:80] != item.sequence_number[15:0] || data[60:48] != item.rule[12:0]
           || data[61] != item.lane || data[64:62] != item.kind || data[47:0] != item.total[47:0]) begin
         fail($sformatf("hit event seen rule %0d lane %0d kind %0d total %0d sequence %0d, expected rule %0d lane %0d kind %0d total %0d sequence %0d",
@@ -363,6 +371,9 @@ package qee_model_pkg;
         latency = cycle - item.accepted - 1;
         if (latency > latency_max)
           latency_max = latency;
+        if (latency_exact >= 0 && latency != latency_exact + (item.sequence_number == previous_sequence))
+          fail($sformatf("latency: sequence %0d loaded %0d edges after acceptance, expected exactly %0d",
+                         item.sequence_number, latency, latency_exact + (item.sequence_number == previous_sequence)));
         if (cycle > item.accepted + 13 && cycle > previous_out + 2)
           fail($sformatf("latency: sequence %0d accepted at %0d taken at %0d, previous event taken at %0d",
                          item.sequence_number, item.accepted, cycle, previous_out));

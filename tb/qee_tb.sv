@@ -178,10 +178,14 @@ module qee_tb;
     end
   end
 
+  // both ring monitors read ring_cycle, so it advances here and not in either of them
+  longint ring_cycle = 0;
+
   initial begin
     #(ring_phase_ns + 0.001);
     forever begin
       #4.999;
+      ring_cycle = ring_cycle + 1;
       -> ring_sample;
       #0.001;
       ring_clk = 1;
@@ -435,7 +439,6 @@ module qee_tb;
   int         tx_done_tag = 0;
   int         tag_counter = 0;
   int         passthrough_percent = 0;
-  longint     ring_cycle = 0;
 
   function automatic bit [159:0] passthrough_frame();
     bit [159:0] frame;
@@ -507,7 +510,6 @@ module qee_tb;
   longint     input_idle = 0;
 
   always @(ring_sample) begin
-    ring_cycle = ring_cycle + 1;
     if (!ring_rst_n) begin
       input_beat = 0;
       input_taking = 0;
@@ -1046,10 +1048,36 @@ module qee_tb;
                      name, stall_cycles - stalls, stall_log[0] - start, model.tick_count()));
   endtask
 
+  // counter read timed from its header to its response, in core cycles
+  task automatic timed_read(int rule, output longint taken);
+    int status;
+    bit [127:0] answer;
+    longint sent;
+    longint answered_at;
+    access(COUNTER_READ, rule, 0, status, answer, sent, answered_at);
+    if (status != DONE)
+      fail($sformatf("counter read of rule %0d answered status %0d", rule, status));
+    else
+      model.counter_read(rule, answer, sent, answered_at);
+    taken = answered_at - sent;
+  endtask
+
+  // a bank busy with hits grants a waiting access a bubble after three busy cycles
+  task automatic read_in_burst(int rule, longint quiet, string name);
+    longint taken;
+    repeat (150) @(posedge clk);
+    timed_read(rule, taken);
+    $display("%s: counter read answered after %0d cycles, %0d on a quiet bank", name, taken, quiet);
+    if (taken > quiet + 40)
+      fail($sformatf("%s: counter read answered %0d cycles after its header, %0d on a quiet bank",
+                     name, taken, quiet));
+  endtask
+
   task automatic run_hotspot();
     int hot;
     int first;
     int second;
+    longint quiet;
     start_engine();
     hot = rule_of(1, 2, 17);
     first = rule_of(2, 0, 5);
@@ -1057,16 +1085,29 @@ module qee_tb;
     write_limit(hot, limit_value(300000, 1200000, 2, 1, 1, 1));
     write_limit(first, limit_value(100000, 300000, 0, 1, 1, 0));
     write_limit(second, limit_value(150000, 320000, 0, 1, 1, 0));
+    quiet = 0;
+    for (int count = 0; count < 4; count++) begin
+      longint taken;
+      timed_read((count % 2 == 0) ? hot : first, taken);
+      if (taken > quiet)
+        quiet = taken;
+    end
 
     // one rule, one hit a cycle
     for (int count = 0; count < 1200; count++)
       send(descriptor(hot, 1, random_below(RULES), 0, random_length(), random32() % 2 == 1));
-    burst_no_stall("one rule");
+    fork
+      burst_no_stall("one rule");
+      read_in_burst(hot, quiet, "one rule");
+    join
 
     // two rules of one bank in turn
     for (int count = 0; count < 1000; count++)
       send(descriptor((count % 2 == 1) ? second : first, 1, 0, 0, random_length(), random32() % 2 == 1));
-    burst_no_stall("two rules of one bank");
+    fork
+      burst_no_stall("two rules of one bank");
+      read_in_burst(first, quiet, "two rules of one bank");
+    join
 
     // one rule again, with probes of it arriving meanwhile
     start_ticks(300);
@@ -1144,6 +1185,125 @@ module qee_tb;
       check_counter(stress[position]);
   endtask
 
+  // write buffers: few rules of one bank, then more rules than the buffer holds
+
+  task automatic run_buffers();
+    string patterns [3] = '{"012", "0120", "001122"};
+    int crossing [$];
+    int used;
+    start_engine();
+
+    // every first hit crosses the threshold and every second the quota
+    for (int index = 0; index < 36; index++) begin
+      crossing.push_back(rule_of((index / 12 + 1 + index % 2) % BANKS, index % 4, 150 + index));
+      rule_locked[crossing[index]] = 1;
+      write_limit(crossing[index], limit_value(1, 1500, 0, 1, 1, 0));
+    end
+
+    // hits on at most three rules of one bank keep at most three buffer
+    // entries, so the bank never asks for a bubble and no request waits.
+    // every event then leaves exactly 8 edges after acceptance.
+    used = 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      foreach (patterns[position]) begin
+        string pattern;
+        pattern = patterns[position];
+        model.latency_exact = 8;
+        for (int count = 0; count < 96; count++) begin
+          int rule;
+          rule = rule_of(bank, (bank + position) % 4, 30 + 40 * (pattern[count % pattern.len()] - "0"));
+          if (count % 12 == 6)
+            send(descriptor(rule, 1, crossing[(bank * 12 + position * 4 + used++ % 4) % 36], 1, 1000, count % 3 == 0));
+          else
+            send(descriptor(rule, 1, 0, 0, random_range(64, 1500), count % 3 == 0));
+        end
+        burst_no_stall($sformatf("rules %s of bank %0d", pattern, bank));
+        repeat (40) @(posedge clk);
+        model.latency_exact = -1;
+      end
+
+    // two events of one descriptor from two banks of one slice, lane 0 on the lower, leave on consecutive edges
+    for (int slice = 0; slice < 4; slice++) begin
+      int pair [2];
+      pair[0] = rule_of(slice % 2, slice, 250);
+      pair[1] = rule_of(slice % 2 + 1, slice, 251);
+      write_limit(pair[0], limit_value(1, 1500, 0, 1, 1, 0));
+      write_limit(pair[1], limit_value(1, 1500, 0, 1, 1, 0));
+      model.latency_exact = 8;
+      for (int count = 0; count < 2; count++) begin
+        send(descriptor(pair[0], 1, pair[1], 1, 1000, count == 1));
+        wait_sent();
+        repeat (20) @(posedge clk);
+      end
+      model.latency_exact = -1;
+    end
+
+    // more rules than buffer entries in every bank, with repeats that merge and forward
+    for (int bank = 0; bank < 4 * BANKS; bank++) begin
+      int rules [$];
+      for (int index = 0; index < 12; index++)
+        rules.push_back(rule_of(bank % BANKS, bank / BANKS, 7 * index + 3));
+      for (int count = 0; count < 150; count++) begin
+        int rule0;
+        int rule1;
+        rule0 = rules[random_below(12)];
+        rule1 = rules[random_below(12)];
+        case (random_below(4))
+          0: send(descriptor(rule0, 1, 0, 0, random_length(), random32() % 2 == 1));
+          1: send(descriptor(rule0, 1, rule0, 1, random_length(), random32() % 2 == 1));
+          2: send(descriptor(rule0, 1, rule1, 1, random_length(), random32() % 2 == 1));
+          default: begin
+            send(descriptor(rule0, 1, 0, 0, random_length(), 1));
+            send(descriptor(rule1, 1, 0, 0, random_length(), 0));
+            send(descriptor(rule0, 1, 0, 0, random_length(), 1));
+          end
+        endcase
+      end
+      wait_sent();
+      repeat (40) @(posedge clk);
+      foreach (rules[position])
+        check_counter(rules[position]);
+    end
+    foreach (crossing[position])
+      check_counter(crossing[position]);
+  endtask
+
+  // both references on two banks of one slice, one descriptor a cycle. three
+  // rules a bank keep every bank at one hit a cycle, so only the limit on a
+  // slice's outstanding requests can hold the descriptors.
+
+  task automatic run_slices();
+    int rules [$];
+    longint start_cycle;
+    longint start_accepted;
+    start_engine();
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 3; index++) begin
+          longint threshold;
+          rules.push_back(rule_of(bank, slice, 50 * index + 7));
+          threshold = random_range(3000, 20000);
+          write_limit(rules[rules.size() - 1], limit_value(threshold, threshold + random_range(3000, 20000), 0, 1, 1, 0));
+        end
+    start_cycle = cycle;
+    start_accepted = accepted;
+    for (int slice = 0; slice < 4; slice++)
+      for (int count = 0; count < 240; count++) begin
+        int bank0;
+        int bank1;
+        bank0 = (count / 80) % BANKS;
+        bank1 = (bank0 + 1) % BANKS;
+        send(descriptor(rules[9 * slice + 3 * bank0 + count % 3], 1, rules[9 * slice + 3 * bank1 + (count / 3) % 3], 1,
+                        random_length(), random32() % 2 == 1));
+      end
+    wait_sent();
+    $display("two banks of one slice: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+    drain();
+    foreach (rules[position])
+      if (position % 4 == 0)
+        check_counter(rules[position]);
+  endtask
+
   // crossings, probes meeting hits, limit rewrites
 
   task automatic wheel_slot(int slot, output int rules [$]);
@@ -1171,6 +1331,19 @@ module qee_tb;
     return count;
   endfunction
 
+  // the next tick must report every rule of the list that is idle since a hit
+  task automatic reported_at_tick(int rules [$], string what);
+    longint pulse;
+    tick_pulse(1);
+    pulse = cycle;
+    foreach (rules[position])
+      while (model.idle_pending(rules[position]) && cycle < pulse + PROBE_WINDOW)
+        @(posedge clk);
+    foreach (rules[position])
+      if (model.idle_pending(rules[position]))
+        fail($sformatf("rule %0d was not reported idle at the tick after a %s", rules[position], what));
+  endtask
+
   task automatic run_crossings();
     int threshold_rule;
     int quota_rule;
@@ -1178,6 +1351,7 @@ module qee_tb;
     int rewrite_rule;
     int disable_rule;
     int racers [$];
+    int sweepers [$];
     int entries [$];
     int slot;
     start_engine();
@@ -1241,6 +1415,35 @@ module qee_tb;
     wait_sent();
     wait_ticks(5);
     model.strict = 0;
+
+    // a hit in each cycle around the probe of an idle rule. the idle period
+    // that begins with the hit must be reported at the next tick, however
+    // close the hit came to the probe.
+    tick_interval = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      sweepers.push_back(rule_of(bank, 3 - bank, 60));
+      rule_locked[sweepers[bank]] = 1;
+      write_limit(sweepers[bank], limit_value(0, 0, 1, 0, 0, 1));
+    end
+    for (int offset = 0; offset < 64; offset++) begin
+      longint pulse;
+      tick_pulse(1);
+      pulse = cycle;
+      for (int bank = 0; bank < BANKS; bank++)
+        send_at(descriptor(sweepers[bank], 1, 0, 0, 200 + offset, 0), pulse + offset + bank);
+      wait_sent();
+      repeat (100) @(posedge clk);
+      reported_at_tick(sweepers, $sformatf("hit %0d cycles after a tick", offset));
+    end
+
+    // a clear keeps the last-hit tick, the armed bit and the inactivity-reported bit
+    clear_counter(sweepers[0], 0);
+    check_counter(sweepers[0]);
+    send(descriptor(sweepers[0], 1, 0, 0, 300, 1));
+    wait_sent();
+    repeat (100) @(posedge clk);
+    reported_at_tick(sweepers, "hit after a clear");
+    check_counter(sweepers[0]);
 
     // probes meeting hits a few cycles apart
     tick_interval = 0;
@@ -1735,6 +1938,47 @@ module qee_tb;
       check_counter(target);
     end
     rule_locked[target] = 0;
+
+    // a request that arrives during a long core reset is refused before the release
+    begin
+      int status;
+      bit [127:0] answer;
+      longint sent;
+      longint answered_at;
+      tick_interval = 0;
+      core_reset_begin();
+      unlock_sources(source, idle);
+      repeat (3) @(posedge ring_clk);
+      access(REGISTER_READ, STATUS, 0, status, answer, sent, answered_at);
+      if (status != REFUSED)
+        fail($sformatf("STATUS read during a core reset answered status %0d", status));
+      core_reset_end();
+      wait_core_started();
+      wait_status_ready();
+    end
+
+    // scan_mode bypasses the two-stage reset synchronizer, so the release acts two edges sooner
+    traffic_mode = TRAFFIC_OFF;
+    wait_sent();
+    begin
+      int release_edges [2];
+      for (int mode = 0; mode < 2; mode++) begin
+        @(negedge clk);
+        scan_mode = mode;
+        core_reset_begin();
+        #(RESET_NS);
+        core_reset_end();
+        wait_core_started();
+        release_edges[mode] = start_edges;
+        @(negedge clk);
+        scan_mode = 0;
+        wait_status_ready();
+      end
+      if (release_edges[1] != release_edges[0] - 2)
+        fail($sformatf("desc_ready rose %0d edges after the core reset with scan_mode high and %0d with it low",
+                       release_edges[1], release_edges[0]));
+    end
+    traffic_mode = TRAFFIC_UNIFORM;
     reset_sources(source, idle);
     start_ticks(200);
     repeat (1000) @(posedge clk);
@@ -1913,6 +2157,8 @@ module qee_tb;
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
+      "buffers": run_buffers();
+      "slices": run_slices();
       default: begin
         $display("ERROR: unknown run '%s'", test_name);
         $display("BENCH FAIL");
