@@ -88,7 +88,9 @@ reason = "held response, loaded into the ring node only after the synchronized r
 # Each rail has a bump every 50 um, VDD at (25 + 50i, 25 + 50j) um and VSS at
 # (50 + 50i, 50 + 50j) um, and each bump feeds the two M9 straps of its rail
 # under its 16 um pad. The sources are three points on each of those straps,
-# at the pad's centre and 7 um either side.
+# at the pad's centre and 7 um either side, for every pad that lies wholly on
+# the die of 310.5 x 496.8 um. The floorplan check holds each point to a strap
+# of its rail, so the list must be written again if the slice's outline moves.
 # The fakeram views here carry the kit's timing with zero energy and leakage,
 # so that macro_mw is each macro's whole full-load power, 3 mW for a 256x128
 # and 1.5 mW for a 256x64, however the workload drives it.
@@ -103,77 +105,60 @@ VDD = [
     ["M9", 170.08, 18.0], ["M9", 170.08, 25.0], ["M9", 170.08, 32.0], ["M9", 178.08, 18.0], ["M9", 178.08, 25.0], ["M9", 178.08, 32.0],
     ["M9", 218.08, 18.0], ["M9", 218.08, 25.0], ["M9", 218.08, 32.0], ["M9", 226.08, 18.0], ["M9", 226.08, 25.0], ["M9", 226.08, 32.0],
     ["M9", 274.08, 18.0], ["M9", 274.08, 25.0], ["M9", 274.08, 32.0], ["M9", 282.08, 18.0], ["M9", 282.08, 25.0], ["M9", 282.08, 32.0],
-    ["M9", 322.08, 18.0], ["M9", 322.08, 25.0], ["M9", 322.08, 32.0], ["M9", 330.08, 18.0], ["M9", 330.08, 25.0], ["M9", 330.08, 32.0],
     ["M9", 18.08, 68.0], ["M9", 18.08, 75.0], ["M9", 18.08, 82.0], ["M9", 26.08, 68.0], ["M9", 26.08, 75.0], ["M9", 26.08, 82.0],
     ["M9", 74.08, 68.0], ["M9", 74.08, 75.0], ["M9", 74.08, 82.0], ["M9", 82.08, 68.0], ["M9", 82.08, 75.0], ["M9", 82.08, 82.0],
     ["M9", 122.08, 68.0], ["M9", 122.08, 75.0], ["M9", 122.08, 82.0], ["M9", 130.08, 68.0], ["M9", 130.08, 75.0], ["M9", 130.08, 82.0],
     ["M9", 170.08, 68.0], ["M9", 170.08, 75.0], ["M9", 170.08, 82.0], ["M9", 178.08, 68.0], ["M9", 178.08, 75.0], ["M9", 178.08, 82.0],
     ["M9", 218.08, 68.0], ["M9", 218.08, 75.0], ["M9", 218.08, 82.0], ["M9", 226.08, 68.0], ["M9", 226.08, 75.0], ["M9", 226.08, 82.0],
     ["M9", 274.08, 68.0], ["M9", 274.08, 75.0], ["M9", 274.08, 82.0], ["M9", 282.08, 68.0], ["M9", 282.08, 75.0], ["M9", 282.08, 82.0],
-    ["M9", 322.08, 68.0], ["M9", 322.08, 75.0], ["M9", 322.08, 82.0], ["M9", 330.08, 68.0], ["M9", 330.08, 75.0], ["M9", 330.08, 82.0],
     ["M9", 18.08, 118.0], ["M9", 18.08, 125.0], ["M9", 18.08, 132.0], ["M9", 26.08, 118.0], ["M9", 26.08, 125.0], ["M9", 26.08, 132.0],
     ["M9", 74.08, 118.0], ["M9", 74.08, 125.0], ["M9", 74.08, 132.0], ["M9", 82.08, 118.0], ["M9", 82.08, 125.0], ["M9", 82.08, 132.0],
     ["M9", 122.08, 118.0], ["M9", 122.08, 125.0], ["M9", 122.08, 132.0], ["M9", 130.08, 118.0], ["M9", 130.08, 125.0], ["M9", 130.08, 132.0],
     ["M9", 170.08, 118.0], ["M9", 170.08, 125.0], ["M9", 170.08, 132.0], ["M9", 178.08, 118.0], ["M9", 178.08, 125.0], ["M9", 178.08, 132.0],
     ["M9", 218.08, 118.0], ["M9", 218.08, 125.0], ["M9", 218.08, 132.0], ["M9", 226.08, 118.0], ["M9", 226.08, 125.0], ["M9", 226.08, 132.0],
     ["M9", 274.08, 118.0], ["M9", 274.08, 125.0], ["M9", 274.08, 132.0], ["M9", 282.08, 118.0], ["M9", 282.08, 125.0], ["M9", 282.08, 132.0],
-    ["M9", 322.08, 118.0], ["M9", 322.08, 125.0], ["M9", 322.08, 132.0], ["M9", 330.08, 118.0], ["M9", 330.08, 125.0], ["M9", 330.08, 132.0],
     ["M9", 18.08, 168.0], ["M9", 18.08, 175.0], ["M9", 18.08, 182.0], ["M9", 26.08, 168.0], ["M9", 26.08, 175.0], ["M9", 26.08, 182.0],
     ["M9", 74.08, 168.0], ["M9", 74.08, 175.0], ["M9", 74.08, 182.0], ["M9", 82.08, 168.0], ["M9", 82.08, 175.0], ["M9", 82.08, 182.0],
     ["M9", 122.08, 168.0], ["M9", 122.08, 175.0], ["M9", 122.08, 182.0], ["M9", 130.08, 168.0], ["M9", 130.08, 175.0], ["M9", 130.08, 182.0],
     ["M9", 170.08, 168.0], ["M9", 170.08, 175.0], ["M9", 170.08, 182.0], ["M9", 178.08, 168.0], ["M9", 178.08, 175.0], ["M9", 178.08, 182.0],
     ["M9", 218.08, 168.0], ["M9", 218.08, 175.0], ["M9", 218.08, 182.0], ["M9", 226.08, 168.0], ["M9", 226.08, 175.0], ["M9", 226.08, 182.0],
     ["M9", 274.08, 168.0], ["M9", 274.08, 175.0], ["M9", 274.08, 182.0], ["M9", 282.08, 168.0], ["M9", 282.08, 175.0], ["M9", 282.08, 182.0],
-    ["M9", 322.08, 168.0], ["M9", 322.08, 175.0], ["M9", 322.08, 182.0], ["M9", 330.08, 168.0], ["M9", 330.08, 175.0], ["M9", 330.08, 182.0],
     ["M9", 18.08, 218.0], ["M9", 18.08, 225.0], ["M9", 18.08, 232.0], ["M9", 26.08, 218.0], ["M9", 26.08, 225.0], ["M9", 26.08, 232.0],
     ["M9", 74.08, 218.0], ["M9", 74.08, 225.0], ["M9", 74.08, 232.0], ["M9", 82.08, 218.0], ["M9", 82.08, 225.0], ["M9", 82.08, 232.0],
     ["M9", 122.08, 218.0], ["M9", 122.08, 225.0], ["M9", 122.08, 232.0], ["M9", 130.08, 218.0], ["M9", 130.08, 225.0], ["M9", 130.08, 232.0],
     ["M9", 170.08, 218.0], ["M9", 170.08, 225.0], ["M9", 170.08, 232.0], ["M9", 178.08, 218.0], ["M9", 178.08, 225.0], ["M9", 178.08, 232.0],
     ["M9", 218.08, 218.0], ["M9", 218.08, 225.0], ["M9", 218.08, 232.0], ["M9", 226.08, 218.0], ["M9", 226.08, 225.0], ["M9", 226.08, 232.0],
     ["M9", 274.08, 218.0], ["M9", 274.08, 225.0], ["M9", 274.08, 232.0], ["M9", 282.08, 218.0], ["M9", 282.08, 225.0], ["M9", 282.08, 232.0],
-    ["M9", 322.08, 218.0], ["M9", 322.08, 225.0], ["M9", 322.08, 232.0], ["M9", 330.08, 218.0], ["M9", 330.08, 225.0], ["M9", 330.08, 232.0],
     ["M9", 18.08, 268.0], ["M9", 18.08, 275.0], ["M9", 18.08, 282.0], ["M9", 26.08, 268.0], ["M9", 26.08, 275.0], ["M9", 26.08, 282.0],
     ["M9", 74.08, 268.0], ["M9", 74.08, 275.0], ["M9", 74.08, 282.0], ["M9", 82.08, 268.0], ["M9", 82.08, 275.0], ["M9", 82.08, 282.0],
     ["M9", 122.08, 268.0], ["M9", 122.08, 275.0], ["M9", 122.08, 282.0], ["M9", 130.08, 268.0], ["M9", 130.08, 275.0], ["M9", 130.08, 282.0],
     ["M9", 170.08, 268.0], ["M9", 170.08, 275.0], ["M9", 170.08, 282.0], ["M9", 178.08, 268.0], ["M9", 178.08, 275.0], ["M9", 178.08, 282.0],
     ["M9", 218.08, 268.0], ["M9", 218.08, 275.0], ["M9", 218.08, 282.0], ["M9", 226.08, 268.0], ["M9", 226.08, 275.0], ["M9", 226.08, 282.0],
     ["M9", 274.08, 268.0], ["M9", 274.08, 275.0], ["M9", 274.08, 282.0], ["M9", 282.08, 268.0], ["M9", 282.08, 275.0], ["M9", 282.08, 282.0],
-    ["M9", 322.08, 268.0], ["M9", 322.08, 275.0], ["M9", 322.08, 282.0], ["M9", 330.08, 268.0], ["M9", 330.08, 275.0], ["M9", 330.08, 282.0],
     ["M9", 18.08, 318.0], ["M9", 18.08, 325.0], ["M9", 18.08, 332.0], ["M9", 26.08, 318.0], ["M9", 26.08, 325.0], ["M9", 26.08, 332.0],
     ["M9", 74.08, 318.0], ["M9", 74.08, 325.0], ["M9", 74.08, 332.0], ["M9", 82.08, 318.0], ["M9", 82.08, 325.0], ["M9", 82.08, 332.0],
     ["M9", 122.08, 318.0], ["M9", 122.08, 325.0], ["M9", 122.08, 332.0], ["M9", 130.08, 318.0], ["M9", 130.08, 325.0], ["M9", 130.08, 332.0],
     ["M9", 170.08, 318.0], ["M9", 170.08, 325.0], ["M9", 170.08, 332.0], ["M9", 178.08, 318.0], ["M9", 178.08, 325.0], ["M9", 178.08, 332.0],
     ["M9", 218.08, 318.0], ["M9", 218.08, 325.0], ["M9", 218.08, 332.0], ["M9", 226.08, 318.0], ["M9", 226.08, 325.0], ["M9", 226.08, 332.0],
     ["M9", 274.08, 318.0], ["M9", 274.08, 325.0], ["M9", 274.08, 332.0], ["M9", 282.08, 318.0], ["M9", 282.08, 325.0], ["M9", 282.08, 332.0],
-    ["M9", 322.08, 318.0], ["M9", 322.08, 325.0], ["M9", 322.08, 332.0], ["M9", 330.08, 318.0], ["M9", 330.08, 325.0], ["M9", 330.08, 332.0],
     ["M9", 18.08, 368.0], ["M9", 18.08, 375.0], ["M9", 18.08, 382.0], ["M9", 26.08, 368.0], ["M9", 26.08, 375.0], ["M9", 26.08, 382.0],
     ["M9", 74.08, 368.0], ["M9", 74.08, 375.0], ["M9", 74.08, 382.0], ["M9", 82.08, 368.0], ["M9", 82.08, 375.0], ["M9", 82.08, 382.0],
     ["M9", 122.08, 368.0], ["M9", 122.08, 375.0], ["M9", 122.08, 382.0], ["M9", 130.08, 368.0], ["M9", 130.08, 375.0], ["M9", 130.08, 382.0],
     ["M9", 170.08, 368.0], ["M9", 170.08, 375.0], ["M9", 170.08, 382.0], ["M9", 178.08, 368.0], ["M9", 178.08, 375.0], ["M9", 178.08, 382.0],
     ["M9", 218.08, 368.0], ["M9", 218.08, 375.0], ["M9", 218.08, 382.0], ["M9", 226.08, 368.0], ["M9", 226.08, 375.0], ["M9", 226.08, 382.0],
     ["M9", 274.08, 368.0], ["M9", 274.08, 375.0], ["M9", 274.08, 382.0], ["M9", 282.08, 368.0], ["M9", 282.08, 375.0], ["M9", 282.08, 382.0],
-    ["M9", 322.08, 368.0], ["M9", 322.08, 375.0], ["M9", 322.08, 382.0], ["M9", 330.08, 368.0], ["M9", 330.08, 375.0], ["M9", 330.08, 382.0],
     ["M9", 18.08, 418.0], ["M9", 18.08, 425.0], ["M9", 18.08, 432.0], ["M9", 26.08, 418.0], ["M9", 26.08, 425.0], ["M9", 26.08, 432.0],
     ["M9", 74.08, 418.0], ["M9", 74.08, 425.0], ["M9", 74.08, 432.0], ["M9", 82.08, 418.0], ["M9", 82.08, 425.0], ["M9", 82.08, 432.0],
     ["M9", 122.08, 418.0], ["M9", 122.08, 425.0], ["M9", 122.08, 432.0], ["M9", 130.08, 418.0], ["M9", 130.08, 425.0], ["M9", 130.08, 432.0],
     ["M9", 170.08, 418.0], ["M9", 170.08, 425.0], ["M9", 170.08, 432.0], ["M9", 178.08, 418.0], ["M9", 178.08, 425.0], ["M9", 178.08, 432.0],
     ["M9", 218.08, 418.0], ["M9", 218.08, 425.0], ["M9", 218.08, 432.0], ["M9", 226.08, 418.0], ["M9", 226.08, 425.0], ["M9", 226.08, 432.0],
     ["M9", 274.08, 418.0], ["M9", 274.08, 425.0], ["M9", 274.08, 432.0], ["M9", 282.08, 418.0], ["M9", 282.08, 425.0], ["M9", 282.08, 432.0],
-    ["M9", 322.08, 418.0], ["M9", 322.08, 425.0], ["M9", 322.08, 432.0], ["M9", 330.08, 418.0], ["M9", 330.08, 425.0], ["M9", 330.08, 432.0],
     ["M9", 18.08, 468.0], ["M9", 18.08, 475.0], ["M9", 18.08, 482.0], ["M9", 26.08, 468.0], ["M9", 26.08, 475.0], ["M9", 26.08, 482.0],
     ["M9", 74.08, 468.0], ["M9", 74.08, 475.0], ["M9", 74.08, 482.0], ["M9", 82.08, 468.0], ["M9", 82.08, 475.0], ["M9", 82.08, 482.0],
     ["M9", 122.08, 468.0], ["M9", 122.08, 475.0], ["M9", 122.08, 482.0], ["M9", 130.08, 468.0], ["M9", 130.08, 475.0], ["M9", 130.08, 482.0],
     ["M9", 170.08, 468.0], ["M9", 170.08, 475.0], ["M9", 170.08, 482.0], ["M9", 178.08, 468.0], ["M9", 178.08, 475.0], ["M9", 178.08, 482.0],
     ["M9", 218.08, 468.0], ["M9", 218.08, 475.0], ["M9", 218.08, 482.0], ["M9", 226.08, 468.0], ["M9", 226.08, 475.0], ["M9", 226.08, 482.0],
     ["M9", 274.08, 468.0], ["M9", 274.08, 475.0], ["M9", 274.08, 482.0], ["M9", 282.08, 468.0], ["M9", 282.08, 475.0], ["M9", 282.08, 482.0],
-    ["M9", 322.08, 468.0], ["M9", 322.08, 475.0], ["M9", 322.08, 482.0], ["M9", 330.08, 468.0], ["M9", 330.08, 475.0], ["M9", 330.08, 482.0],
-    ["M9", 18.08, 518.0], ["M9", 18.08, 525.0], ["M9", 18.08, 532.0], ["M9", 26.08, 518.0], ["M9", 26.08, 525.0], ["M9", 26.08, 532.0],
-    ["M9", 74.08, 518.0], ["M9", 74.08, 525.0], ["M9", 74.08, 532.0], ["M9", 82.08, 518.0], ["M9", 82.08, 525.0], ["M9", 82.08, 532.0],
-    ["M9", 122.08, 518.0], ["M9", 122.08, 525.0], ["M9", 122.08, 532.0], ["M9", 130.08, 518.0], ["M9", 130.08, 525.0], ["M9", 130.08, 532.0],
-    ["M9", 170.08, 518.0], ["M9", 170.08, 525.0], ["M9", 170.08, 532.0], ["M9", 178.08, 518.0], ["M9", 178.08, 525.0], ["M9", 178.08, 532.0],
-    ["M9", 218.08, 518.0], ["M9", 218.08, 525.0], ["M9", 218.08, 532.0], ["M9", 226.08, 518.0], ["M9", 226.08, 525.0], ["M9", 226.08, 532.0],
-    ["M9", 274.08, 518.0], ["M9", 274.08, 525.0], ["M9", 274.08, 532.0], ["M9", 282.08, 518.0], ["M9", 282.08, 525.0], ["M9", 282.08, 532.0],
-    ["M9", 322.08, 518.0], ["M9", 322.08, 525.0], ["M9", 322.08, 532.0], ["M9", 330.08, 518.0], ["M9", 330.08, 525.0], ["M9", 330.08, 532.0],
 ]
 VSS = [
     ["M9", 46.08, 43.0], ["M9", 46.08, 50.0], ["M9", 46.08, 57.0], ["M9", 54.08, 43.0], ["M9", 54.08, 50.0], ["M9", 54.08, 57.0],
@@ -230,10 +215,4 @@ VSS = [
     ["M9", 198.08, 443.0], ["M9", 198.08, 450.0], ["M9", 198.08, 457.0], ["M9", 206.08, 443.0], ["M9", 206.08, 450.0], ["M9", 206.08, 457.0],
     ["M9", 246.08, 443.0], ["M9", 246.08, 450.0], ["M9", 246.08, 457.0], ["M9", 254.08, 443.0], ["M9", 254.08, 450.0], ["M9", 254.08, 457.0],
     ["M9", 294.08, 443.0], ["M9", 294.08, 450.0], ["M9", 294.08, 457.0], ["M9", 302.08, 443.0], ["M9", 302.08, 450.0], ["M9", 302.08, 457.0],
-    ["M9", 46.08, 493.0], ["M9", 46.08, 500.0], ["M9", 46.08, 507.0], ["M9", 54.08, 493.0], ["M9", 54.08, 500.0], ["M9", 54.08, 507.0],
-    ["M9", 94.08, 493.0], ["M9", 94.08, 500.0], ["M9", 94.08, 507.0], ["M9", 102.08, 493.0], ["M9", 102.08, 500.0], ["M9", 102.08, 507.0],
-    ["M9", 150.08, 493.0], ["M9", 150.08, 500.0], ["M9", 150.08, 507.0],
-    ["M9", 198.08, 493.0], ["M9", 198.08, 500.0], ["M9", 198.08, 507.0], ["M9", 206.08, 493.0], ["M9", 206.08, 500.0], ["M9", 206.08, 507.0],
-    ["M9", 246.08, 493.0], ["M9", 246.08, 500.0], ["M9", 246.08, 507.0], ["M9", 254.08, 493.0], ["M9", 254.08, 500.0], ["M9", 254.08, 507.0],
-    ["M9", 294.08, 493.0], ["M9", 294.08, 500.0], ["M9", 294.08, 507.0], ["M9", 302.08, 493.0], ["M9", 302.08, 500.0], ["M9", 302.08, 507.0],
 ]

@@ -174,9 +174,8 @@ if {$level eq "qee_slice"} {
 }
 
 # strip order
-# mean place of each unit's flops, west to east along the strip
+# mean place of each unit's scan flops against its part of the strip
 if {$level eq "qee_top"} {
-    set units {u_input u_dispatch u_wheel u_merger u_report_out}
     set sums [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -188,9 +187,24 @@ if {$level eq "qee_top"} {
         dict incr sums $unit,x $x
         dict incr sums $unit,y $y
     }
-    set west 0.0
-    set previous "the west edge"
-    foreach unit [concat $units u_config u_ring_node] {
+    set center [expr {$width / 2}]
+    set wheel_x {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq "fakeram_256x64"} {
+            lappend wheel_x [microns [[$macro getBBox] xMin]] [microns [[$macro getBBox] xMax]]
+        }
+    }
+    set wheel_west [tcl::mathfunc::min {*}$wheel_x]
+    set wheel_east [tcl::mathfunc::max {*}$wheel_x]
+    set rules [list \
+        u_input      {$x < $wheel_west + 10}                "west of the wheel" \
+        u_wheel      {$x > $wheel_west && $x < $wheel_east}  "between the wheel macros" \
+        u_dispatch   {abs($x - $center) <= 40}               "at the hub" \
+        u_config     {abs($x - $center) <= 40}               "at the hub" \
+        u_ring_node  {abs($x - $center) <= 40}               "at the hub" \
+        u_merger     {$x > $center && $x < $width - 40}      "east of the hub" \
+        u_report_out {$x > $width - 60}                      "in the south-east corner"]
+    foreach {unit rule place} $rules {
         if {![dict exists $sums $unit,count]} {
             item strip/$unit 0 "no scan flops"
             continue
@@ -198,16 +212,7 @@ if {$level eq "qee_top"} {
         set count [dict get $sums $unit,count]
         set x [microns [expr {[dict get $sums $unit,x] / $count}]]
         set y [microns [expr {[dict get $sums $unit,y] / $count}]]
-        set at [format "%d flops about (%.0f, %.0f) um" $count $x $y]
-        if {$unit eq "u_config"} {
-            item strip/$unit [expr {abs($x - $width / 2) <= 40 && $y <= 100}] "$at, at the foot of the spine"
-        } elseif {$unit eq "u_ring_node"} {
-            item strip/$unit [expr {$y >= $height - 20}] "$at, at the north edge"
-        } else {
-            item strip/$unit [expr {$x > $west && $y <= 100}] "$at, east of $previous"
-            set west $x
-            set previous $unit
-        }
+        item strip/$unit [expr "($rule) && \$y <= 100"] [format "%d flops about (%.0f, %.0f) um, %s" $count $x $y $place]
     }
 }
 
@@ -236,14 +241,20 @@ if {$level eq "qee_slice"} {
     set pin_rules [list * bottom [expr {$width / 2}] $width]
 } else {
     set center [expr {$width / 2}]
-    set pin_rules [list \
+    set channel_bottom [microns [[[$block findInst u_slice0] getBBox] yMax]]
+    set channel_top [microns [[[$block findInst u_slice1] getBBox] yMin]]
+    set pin_rules {}
+    for {set chain 8} {$chain < 24} {incr chain} {
+        lappend pin_rules "scan_*\\\[$chain\\\]" left $channel_bottom $channel_top
+    }
+    lappend pin_rules \
         desc_* left 0 100 \
         report_* bottom [expr {$width - 60}] $width \
         clk bottom [expr {$center - 10}] [expr {$center + 10}] \
         rst_n bottom [expr {$center - 10}] [expr {$center + 10}] \
         scan_* bottom 0 [expr {$center - 20}] \
         tick top [expr {$center - 60}] [expr {$center + 60}] \
-        ring_* top [expr {$center - 60}] [expr {$center + 60}]]
+        ring_* top [expr {$center - 60}] [expr {$center + 60}]
 }
 set misplaced {}
 set high_pins {}
@@ -291,6 +302,45 @@ foreach net [$block getNets] {
     }
 }
 item routing/supply [expr {![llength $above]}] "[llength $above] supply shapes above $supply_layer"
+
+# bump feed points
+# every power source of the top's sign-off lies on a strap of its own rail
+if {$level eq "qee_top"} {
+    set config [read [open signoff/qee_top.toml]]
+    foreach net {VDD VSS} {
+        if {![regexp "\n$net = \\\[(.*?)\n\\\]" $config -> points]} {
+            error "signoff/qee_top.toml gives no power sources for $net"
+        }
+        set shapes {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL"} {
+                    lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set count 0
+        set off {}
+        foreach {-> layer x y} [regexp -all -inline {\["(M\d+)", ([0-9.]+), ([0-9.]+)\]} $points] {
+            incr count
+            set x [ord::microns_to_dbu $x]
+            set y [ord::microns_to_dbu $y]
+            set found 0
+            foreach shape $shapes {
+                lassign $shape name x1 y1 x2 y2
+                if {$name eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                lappend off "$layer [microns $x] [microns $y]"
+            }
+        }
+        item bumps/$net [expr {$count > 0 && ![llength $off]}] "[expr {$count - [llength $off]}] of $count sources on $net straps [lrange $off 0 2]"
+    }
+}
 
 # scan chains
 # repair buffers may stand between one flop's QN and the next one's SI
@@ -386,8 +436,12 @@ if {$level eq "qee_top"} {
             foreach way {scan_in scan_out} {
                 set port [$block findBTerm "$way\[$top_chain\]"]
                 set pin [$inst findITerm "$way\[$chain\]"]
-                if {$port eq "NULL" || $pin eq "NULL" || [$port getNet] eq "NULL" || [$port getNet] ne [$pin getNet]} {
+                if {$port eq "NULL" || $pin eq "NULL" || [$port getNet] eq "NULL" || [$pin getNet] eq "NULL"} {
                     lappend problems "$way not on u_slice$slice"
+                } elseif {$way eq "scan_in" && ![reaches [$port getNet] [$pin getNet]]} {
+                    lappend problems "scan_in not on u_slice$slice"
+                } elseif {$way eq "scan_out" && ![reaches [$pin getNet] [$port getNet]]} {
+                    lappend problems "scan_out not on u_slice$slice"
                 }
             }
             set length [expr {[dict exists $slice_lengths $chain] ? [dict get $slice_lengths $chain] : 0}]

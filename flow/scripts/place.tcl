@@ -2,13 +2,21 @@ set out $::env(LEVEL_DIR)
 
 read_db $out/2_pdn.odb
 source flow/scripts/platform.tcl
-read_constraints $::env(SDC_FILE)
+if {$::env(LEVEL) ne "qee_top"} {
+    read_constraints $::env(SDC_FILE)
+}
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # synthesis buffers go; repair_design buffers the placed nets
 remove_buffers
 
 source flow/scripts/scan_swap.tcl
+if {$::env(LEVEL) eq "qee_top"} {
+    # The swap rebuilds every flop, and the top's exceptions name its crossing
+    # registers, so its constraints are read only now. Read before the swap,
+    # they would be lost with the old flops.
+    read_constraints $::env(SDC_FILE)
+}
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

@@ -96,6 +96,21 @@ dict for {clock chains} $chains_of {
         set members [lrange $flops $first $last]
         set first [expr {$last + 1}]
 
+        # With SCAN_RETURN set, a chain runs out over every other flop and back
+        # over the rest, so that it ends beside its start and its scan_in and
+        # scan_out nets run to one place.
+        if {[info exists ::env(SCAN_RETURN)] && $::env(SCAN_RETURN)} {
+            set outward {}
+            set inward {}
+            foreach {first_flop second_flop} $members {
+                lappend outward $first_flop
+                if {$second_flop ne ""} {
+                    lappend inward $second_flop
+                }
+            }
+            set members [concat $outward [lreverse $inward]]
+        }
+
         # a chain never ends on a synchronizer's first stage
         set index [expr {[llength $members] - 1}]
         while {$index > 0 && [regexp {(^|\.)stage1(\[|\$|$)} [string map {\\ {}} [[lindex $members $index] getName]]]} {

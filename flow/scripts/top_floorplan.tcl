@@ -145,11 +145,78 @@ create_blockage -region [list $spine_left $strip $spine_right [expr {$height - $
 create_blockage -region [list $side $channel_bottom $spine_left $channel_top] -soft
 create_blockage -region [list $spine_right $channel_bottom [expr {$width - $side}] $channel_top] -soft
 
+# tick pipeline
+# The tick is captured beside its pin at the north edge and its middle stage
+# stands in the spine at the row channel. Both flops are fixed here, so they
+# become scan flops now: the scan swap before placement rebuilds every plain
+# flop and would drop their places.
+proc fix_flop {name x y} {
+    set block [ord::get_db_block]
+    set inst "NULL"
+    foreach candidate [$block getInsts] {
+        if {[string first "$name\$" [$candidate getName]] == 0} {
+            set inst $candidate
+        }
+    }
+    if {$inst eq "NULL" || ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+        error "no plain flop $name to fix"
+    }
+    set full_name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $full_name]
+    foreach {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+
+    # first free site of the row at y, from x eastwards
+    set width [[$flop getMaster] getWidth]
+    set target_x [ord::microns_to_dbu $x]
+    set target_y [ord::microns_to_dbu $y]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$target_y < [$box yMin] || $target_y >= [$box yMax] || $target_x < [$box xMin] || $target_x >= [$box xMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set left [expr {[$box xMin] + ($target_x - [$box xMin]) / $site * $site}]
+        while {$left + $width <= [$box xMax]} {
+            set taken 0
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {$other ne $flop && [$other isPlaced] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+                        && [$other_box xMin] < $left + $width && [$other_box xMax] > $left} {
+                    set taken 1
+                    break
+                }
+            }
+            if {!$taken} {
+                $flop setOrient [$row getOrient]
+                $flop setLocation $left [$box yMin]
+                $flop setPlacementStatus FIRM
+                return
+            }
+            incr left $site
+        }
+    }
+    error "no free site for $name near ($x, $y)"
+}
+fix_flop u_wheel.tick_capture [expr {$spine_center - 4}] [expr {$core_top - 2}]
+fix_flop u_wheel.tick_middle [expr {$spine_left + 3}] [expr {$channel_bottom + $gap / 2}]
+
 # pins
 # Descriptor pins on the west edge beside the strip, report pins at the east
 # end of the south edge, ring and tick on the north edge, clock and reset at
-# the south centre, scan on the west part of the south edge. Buses keep bit
-# order.
+# the south centre, scan on the west part of the south edge. The upper slices'
+# chains (8 to 23) leave by the west edge at the row channel instead, because
+# from the south edge their scan_in nets reach about 400 um to the slices'
+# pins, too far for half the clock period. Buses keep bit order.
 proc ports {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -161,11 +228,23 @@ proc ports {patterns} {
     }
     return $names
 }
+set upper_scan {}
+set lower_scan {scan_en scan_mode}
+foreach way {scan_in scan_out} {
+    for {set chain 0} {[llength [get_ports -quiet "$way\[$chain\]"]]} {incr chain} {
+        if {$chain >= 8 && $chain < 24} {
+            lappend upper_scan "$way\[$chain\]"
+        } else {
+            lappend lower_scan "$way\[$chain\]"
+        }
+    }
+}
 foreach {patterns edge from to} [list \
     {desc_valid desc_data[*] desc_ready} left 8 88 \
     {report_valid report_data[*] report_ready} bottom [expr {$queue_x + $ram_width + 1}] [expr {$width - 4}] \
     {clk rst_n} bottom [expr {$spine_center - 3}] [expr {$spine_center + 3}] \
-    {scan_en scan_mode scan_in[*] scan_out[*]} bottom 6 [expr {$wheel_west - 4}] \
+    $lower_scan bottom 6 [expr {$wheel_west - 4}] \
+    $upper_scan left [expr {$channel_bottom + 1}] [expr {$channel_top - 1}] \
     {ring_clk ring_rst_n ring_in_valid ring_in_data[*] tick} top [expr {$spine_center - 50}] [expr {$spine_center - 2}] \
     {ring_out_valid ring_out_data[*]} top [expr {$spine_center + 2}] [expr {$spine_center + 50}]] {
     set region [format "%s:%.2f-%.2f" $edge $from $to]

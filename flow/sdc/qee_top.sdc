@@ -80,7 +80,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 
 # scan interface
 # Every chain but the last runs on clk, and the last on ring_clk. scan_en and
-# scan_mode are timed against clk.
+# scan_mode are timed against clk. The scan ports keep half the period of
+# their clock in every mode, the flow's too, because no scan input check of
+# the flops or of the slice's timing view depends on scan_en, so func mode
+# times them at 943 ps as well.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in [get_ports {scan_en scan_mode}]
 set core_scan_out {}
@@ -116,7 +119,8 @@ if {$sdc_mode eq "flow"} {
 set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_ring_reset.stage*}]
 if {$sdc_mode eq "shift"} {
     # scan_mode bypasses the synchronizers, so each reset is an input of its
-    # own clock
+    # own clock. Its path into the other domain's reset synchronizer is timed
+    # between the two test clocks of 10 ns, with its hold cut below.
     set_input_delay {*}$core_outside -max 5000 [get_ports rst_n]
     set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
     set_input_delay {*}$ring_outside -max 5000 [get_ports ring_rst_n]
