@@ -413,6 +413,28 @@ slice outputs              566 ps   the slice pin to the top register's setup
 The scan ports take half the period, as at the top, and in ``shift`` every
 slice port takes 5 ns.
 
+Slice clock tree
+----------------
+
+The slice's tree is built from its ``clk`` pin with LVT buffers on M4 to M6.
+It feeds the 78 clock gates and the 750 ungated flops, and below each gate a
+subtree of its own. The six SRAM clock pins are not sinks of the tree builder.
+Each is driven by a buffer of its own from the register tree, on the net whose
+arrival lies about 30 ps ahead of the registers' mean, so that the SRAM reads
+start early and the 50 ps hold of the SRAM inputs needs few buffers.
+
+The top budgets the slice's clock pin with the insertion delay below, from the
+slice's pin to its registers' clock pins. It is the mean over the 7,313
+registers after the tree's repair, on placement estimates (flow run 9 of the
+runs table), and is replaced by the routed figure once the slice is extracted.
+
+======  =====================  ==========================  ======
+corner  insertion delay, mean  registers, least to most    spread
+======  =====================  ==========================  ======
+SS      332.6 ps               298.0 to 368.9 ps           70.9 ps
+FF      189.8 ps               169.8 to 219.6 ps           49.8 ps
+======  =====================  ==========================  ======
+
 Top floorplan
 -------------
 
@@ -429,40 +451,46 @@ The height is twice the slice's height plus the channel, the strip and 10 um
 for the north band, where the ring and tick pins arrive. The width is that
 height divided by 1.6, rounded up to a whole 2.7 um so that both sides fall on
 whole sites and rows, and the height is then 1.6 times the width. The side
-margins take what is left. For the slice's outline of 154.2 x 216.0 um:
+margins take what is left. For the slice's outline of 135.6 x 190.1 um:
 
-=====================  ======================================  ========
-size                   derivation                              um
-=====================  ======================================  ========
-height before rounding 2 x 216.0 + 12 + 92 + 10                546.0
-width                  546.0 / 1.6 = 341.3, rounded up         342.9
-height                 1.6 x 342.9                             548.6
-side margins           (342.9 - 2 x 154.2 - 12) / 2            11.2
-north band             548.6 - 92 - 2 x 216.0 - 12             12.6
-=====================  ======================================  ========
+=======================  ======================================  ========
+size                     derivation                              um
+=======================  ======================================  ========
+height before rounding   2 x 190.1 + 12 + 92 + 10                494.2
+width                    494.2 / 1.6 = 308.9, rounded up         310.5
+height                   1.6 x 310.5                             496.8
+side margins             (310.5 - 2 x 135.6 - 12) / 2            13.6
+north band               496.8 - 92 - 2 x 190.1 - 12             12.6
+=======================  ======================================  ========
 
 The strip holds, from west to east:
 
-========================  ===================================  ================================================
-unit                      place                                held by
-========================  ===================================  ================================================
-input register, skid FIFO west end, beside the descriptor pins the descriptor pins
-dispatcher                west of the wheel                    the input register and the hub
-wheel macros and logic    two stacked pairs, 15 um apart       macros placed by the floorplan, pins facing inward
-hub                       foot of the spine                    the four slices' pin clusters
-reorder buffer            east of the hub                      the hub and the report queue
-report queue macro        40 um from the east edge, MY         macro placed by the floorplan, pins facing east
-output stage              south-east corner                    the report pins and the report queue's pins
-========================  ===================================  ================================================
+=================================  =====================================  ==================================================
+unit                               place                                  held by
+=================================  =====================================  ==================================================
+input register and skid FIFO       west end, beside the descriptor pins   the descriptor pins
+wheel macros and logic             two stacked pairs, 15 um apart         macros placed by the floorplan, pins facing inward
+hub                                foot of the spine                      the four slices' pin clusters
+reorder buffer                     east of the hub                        the hub and the report queue
+report queue macro                 40 um from the east edge, MY           placed by the floorplan, pins facing east
+output stage                       south-east corner                      the report pins and the queue's pins
+=================================  =====================================  ==================================================
+
+The hub holds the dispatcher, the configuration block, the ring node and the
+merger's input registers. The dispatcher's logic settles there beside its
+dispatch registers, east of the wheel, since its outputs go to all four slices
+and it takes only the skid FIFO's head from the west. The descriptor's path to
+its first flop stays at the west edge.
 
 The ring node stands at the hub with the configuration block, at the foot of
 the spine. Only the ring pins' 66 nets, with budgets of 5 ns, then run the
 length of the spine, while the 260 bits of held request and response data
-between the two domains stay short. The tick is captured near its pin at the
-north edge, and its middle pipeline stage stands in the spine on the way to
-the wheel. The spine and the row channel carry every net between the hub and
-the upper slices, so the placer may fill them only to 20%, which leaves room
-for their repeaters and the tick's pipeline.
+between the two domains stay short. The tick is captured beside its pin at the
+north edge, and its middle pipeline stage stands in the spine at the row
+channel. Both flops are fixed by the floorplan, and the wheel holds the last
+stage. The spine and the row channel carry every net between the hub and the
+upper slices, so the global placer is kept out of them and they are left to
+repair buffers.
 
 The units in the strip are held by their pins, their macros and the slices'
 pin clusters, not by placement regions. The detailed placer keeps every cell
@@ -480,11 +508,17 @@ ports                                           edge      span
 ``report_ready``
 ``clk``, ``rst_n``                              south     6 um at the centre
 ``scan_en``, ``scan_mode``, ``scan_in``,        south     from 6 um to the wheel macros
-``scan_out``
+``scan_out`` of chains 0 to 7 and 24 to 39
+``scan_in``, ``scan_out`` of chains 8 to 23     west      the row channel
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    north     50 um west of the centre
 ``tick``
 ``ring_out_*``                                  north     50 um east of the centre
 ==============================================  ========  ==================================
+
+The upper slices' chains leave by the west edge because their scan ports are
+timed at half the core period in ``func``, like every scan port. From the
+south edge their nets would reach about 400 um to the slices' pins, and from
+the row channel they reach 140 to 170 um.
 
 Signal pins are on M4 (west and east edges) and M5 (north and south edges),
 and top signals route on M2 to M7, with the clock on M4 to M7.
@@ -504,3 +538,38 @@ For the static drop, each fakeram counts at its full-load power, 3 mW for a
 from the clock pin alone at 1.06 GHz, so sign-off reads a copy of them with
 energy and leakage set to zero, and the full-load figure is added to each
 macro on its own.
+
+Top clock tree
+--------------
+
+``clk`` enters at the south centre. The tree builder builds the tree of the
+top's own registers and clock gates, with the five fakerams and the four
+slices taken off it first. Each fakeram is then hung on the tree net that
+reaches it about 30 ps ahead of the registers' mean at SS, as in the slice.
+
+Each slice takes the clock through a buffer of its own beside the clock port,
+which drives the slice's clock pin over a repeated wire. The slice's own tree
+adds its insertion delay, which the flow reads from the slice's SS timing
+view (``max_clock_tree_path`` of ``clk``). The root of the top's register tree
+is then delayed by a chain of buffers until the latest slice's registers meet
+the top registers' mean, and each earlier slice gets a chain of its own ahead
+of its feed buffer. Every port budget of a slice counts from the mean arrival
+at both levels, so this balance is what the budgets of the slice ports assume.
+
+The figures below come from the tree as built, with placement parasitics, on
+the slice's views written from its database after its clock tree (insertion
+delay 337.6 ps at SS). They are estimates until the slice's routed views are
+used.
+
+==========  ==================  ====================  ===================
+slice       clock pin at SS     slice registers, SS   against top mean
+==========  ==================  ====================  ===================
+u_slice0    229.1 ps            566.7 ps              -10.9 ps
+u_slice1    242.8 ps            580.4 ps              +2.8 ps
+u_slice2    241.8 ps            579.4 ps              +1.8 ps
+u_slice3    228.4 ps            566.0 ps              -11.6 ps
+==========  ==================  ====================  ===================
+
+The top's 5,845 registers on ``clk`` have a mean latency of 577.6 ps at SS,
+between 474.3 and 680.7 ps. ``ring_clk`` enters at the north edge and clocks
+only the ring node at the hub, whose tree is built on its own.

@@ -53,3 +53,22 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json)
 
 .PHONY: FORCE
 FORCE:
+
+# clock tree
+# LVT buffers keep the insertion delay down; the flops stay LVT and RVT
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# timing repair after the tree and on the routed database, in ps
+export SETUP_MARGIN := 0
+export HOLD_MARGIN := 10
+
+# routing
+export LAYER_ADJUSTMENT := 0.25
+
+# finish
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the kit ships no layout of the fakeram macros
+export EMPTY_CELLS := fakeram_.*
+PYTHON := $(or $(PYTHON_EXE),python3)

@@ -7,15 +7,34 @@ SLICE_SETTINGS := $(FLOW_SETTINGS) flow/slice.mk flow/scripts/platform.tcl $(SLI
 SLICE_LEF := $(SLICE)/abstract/qee_slice.lef
 SLICE_LIB_SS := $(SLICE)/abstract/qee_slice_ss.lib
 SLICE_LIB_FF := $(SLICE)/abstract/qee_slice_ff.lib
+
+# The views come from the placed slice by default, which is as far as CI builds it, and from the
+# routed one with its extracted wires when SLICE_ABSTRACT_STAGE is final.
+SLICE_ABSTRACT_STAGE ?= place
+ifeq ($(SLICE_ABSTRACT_STAGE),final)
+SLICE_ABSTRACT_SOURCE := $(SLICE)/6_final.odb
+SLICE_ABSTRACT_SPEF := $(SLICE)/6_final.spef
+else ifeq ($(SLICE_ABSTRACT_STAGE),place)
 SLICE_ABSTRACT_SOURCE := $(SLICE)/3_place.odb
+SLICE_ABSTRACT_SPEF :=
+else
+$(error SLICE_ABSTRACT_STAGE is place or final, not $(SLICE_ABSTRACT_STAGE))
+endif
 
 slice_env := LEVEL=qee_slice LEVEL_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-abstract slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-eco slice-final
+.PHONY: slice-gds slice-abstract slice-clean
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/1_floorplan.odb
 slice-pdn: $(SLICE)/2_pdn.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-grt: $(SLICE)/5_1_grt.odb
+slice-route: $(SLICE)/5_2_route.odb
+slice-eco: $(SLICE)/5_3_eco.odb
+slice-final: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
+slice-gds: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
 slice-clean:
@@ -52,12 +71,58 @@ $(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.stamp
 	    $(OPENROAD) -log $(SLICE)/3_place.log flow/scripts/place.tcl
 	$(slice_env) CHECK_DB=$@ $(OPENROAD) -log $(SLICE)/3_place_check.log flow/scripts/check_constraints.tcl
 
+# clock tree, with the SRAMs' clock pins hung about 30 ps ahead of the registers' mean
+$(SLICE)/cts.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.stamp
+	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=100 SCAN_REORDER=1 \
+	    $(OPENROAD) -log $(SLICE)/4_cts.log flow/scripts/cts.tcl
+
+# global route
+$(SLICE)/grt.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/grt.tcl
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(SLICE)/grt.stamp
+	$(slice_env) $(OPENROAD) -log $(SLICE)/5_1_grt.log flow/scripts/grt.tcl
+
+# detailed route
+$(SLICE)/route.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/route.tcl
+
+$(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(SLICE)/route.stamp
+	$(slice_env) $(OPENROAD) -log $(SLICE)/5_2_route.log flow/scripts/route.tcl
+
+# timing repair on the routed database
+$(SLICE)/eco.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl
+
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/eco.stamp
+	$(slice_env) $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
+
+# fill, netlist, extraction and reports
+$(SLICE)/finish.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/finish.tcl
+
+$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(SLICE)/finish.stamp
+	$(slice_env) $(OPENROAD) -log $(SLICE)/6_final.log flow/scripts/finish.tcl
+
+$(SLICE)/6_final.spef $(SLICE)/6_final.def: $(SLICE)/6_final.odb
+
+# GDS, with the kit's cell layouts
+$(SLICE)/stream.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/stream.py
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/stream.stamp
+	$(slice_env) $(PYTHON) flow/scripts/stream.py > $(SLICE)/6_final_gds.log
+
 # abstract for the top, one session a view
-$(SLICE)/abstract.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/abstract.tcl
+$(SLICE)/abstract.stamp: $(SLICE_ABSTRACT_SOURCE) FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/abstract.tcl $(SLICE_ABSTRACT_SOURCE)
 
 $(SLICE)/abstract/qee_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(SLICE)/abstract.stamp
 	$(slice_env) SOURCE_DB=$< VIEW=lef $(OPENROAD) -log $(SLICE)/abstract_lef.log flow/scripts/abstract.tcl
 
 $(SLICE)/abstract/qee_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE)/abstract.stamp
-	$(slice_env) SOURCE_DB=$< VIEW=$* $(OPENROAD) -log $(SLICE)/abstract_$*.log flow/scripts/abstract.tcl
+	$(slice_env) SOURCE_DB=$< SOURCE_SPEF=$(SLICE_ABSTRACT_SPEF) VIEW=$* \
+	    $(OPENROAD) -log $(SLICE)/abstract_$*.log flow/scripts/abstract.tcl

@@ -59,7 +59,7 @@ $(TOP_LEVEL)/place.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/place.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
 
 $(TOP_LEVEL)/3_place.odb: $(TOP_LEVEL)/2_pdn.odb $(TOP_LEVEL)/place.stamp
-	$(top_env) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" PLACE_DENSITY=0.60 \
+	$(top_env) SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_RETURN=1 PLACE_DENSITY=0.60 \
 	    $(OPENROAD) -log $(TOP_LEVEL)/3_place.log flow/scripts/place.tcl
 
 # floorplan and scan targets of each level
@@ -82,3 +82,57 @@ $(TOP_LEVEL)/views/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed -E -e '/(rise|fall)_power\(/,/\}/s/values \(.*\)/values ("0, 0")/' \
 	    -e 's/cell_leakage_power : [0-9.]+/cell_leakage_power : 0/' $< > $@
+
+# clock tree, with the SRAMs' clock pins hung about 30 ps ahead of the registers' mean
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+top-cts: $(TOP_LEVEL)/4_cts.odb
+top-grt: $(TOP_LEVEL)/5_1_grt.odb
+top-route: $(TOP_LEVEL)/5_2_route.odb
+top-eco: $(TOP_LEVEL)/5_3_eco.odb
+top-final: $(TOP_LEVEL)/6_final.odb $(TOP_LEVEL)/6_final.gds
+top-gds: $(TOP_LEVEL)/6_final.gds
+
+$(TOP_LEVEL)/cts.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/cts.tcl flow/scripts/top_slice_clocks.tcl
+
+$(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
+	$(top_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=80 SCAN_REORDER=0 \
+	    $(OPENROAD) -log $(TOP_LEVEL)/4_cts.log flow/scripts/cts.tcl
+
+# global route
+$(TOP_LEVEL)/grt.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/grt.tcl
+
+$(TOP_LEVEL)/5_1_grt.odb: $(TOP_LEVEL)/4_cts.odb $(TOP_LEVEL)/grt.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_1_grt.log flow/scripts/grt.tcl
+
+# detailed route
+$(TOP_LEVEL)/route.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/route.tcl
+
+$(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_route.log flow/scripts/route.tcl
+
+# timing repair on the routed database
+$(TOP_LEVEL)/eco.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl
+
+$(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/eco.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
+
+# fill, netlist, extraction and reports
+$(TOP_LEVEL)/finish.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/finish.tcl
+
+$(TOP_LEVEL)/6_final.odb: $(TOP_LEVEL)/5_3_eco.odb $(TOP_LEVEL)/finish.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/6_final.log flow/scripts/finish.tcl
+
+$(TOP_LEVEL)/6_final.spef $(TOP_LEVEL)/6_final.def: $(TOP_LEVEL)/6_final.odb
+
+# GDS, with the slices' own layout from their GDS
+$(TOP_LEVEL)/stream.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/stream.py
+
+$(TOP_LEVEL)/6_final.gds: $(TOP_LEVEL)/6_final.def $(SLICE)/6_final.gds $(TOP_LEVEL)/stream.stamp
+	$(top_env) CELL_GDS="$(CELL_GDS) $(SLICE)/6_final.gds" \
+	    $(PYTHON) flow/scripts/stream.py > $(TOP_LEVEL)/6_final_gds.log

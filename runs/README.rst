@@ -5,9 +5,9 @@ This table lists the runs of the slice (``qee_slice``) flow, oldest first, and
 names the record that explains each change. Setup is read at SS and hold at
 FF, after placement, with placement parasitics, 5% OCV and ideal clocks. Paths
 that start or end at a fakeram rest on its typical-only view with a 10% derate,
-so their figures are estimates. Overflow comes from a trial global route on M2
-to M6, which is not yet a stage of the flow, and DRC waits for detailed
-routing. Area is that of cells and taps, without the macros.
+so their figures are estimates. Overflow comes from global routing on M2 to
+M6, a trial route up to run 8 and the flow's own stage from run 9, and DRC
+waits for detailed routing. Area is that of cells and taps, without the macros.
 
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   util.   record
@@ -20,6 +20,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 6    ``repair_timing`` at placement              place  -7.1      -45.6       -9.9       not run   --   5,166      54.1%   slice_place_repair
 7    outline 135.648 x 190.08                    place  --        --          --         not run   --   --         --      slice_checks
 8    ``bank_hold`` constrained                   place  -19.4     -643.6      -9.9       0         --   5,158      53.0%   slice_outline
+9    clock tree, SRAM taps, global route         grt    -24.2     -1,929.6    -26.7      0         --   6,007      56.3%   slice_clock_tree
+10   scan chains restitched after the tree       cts    -25.6     -1,080      0.0        --         --   --         55.5%   slice_scan_reorder
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -27,10 +29,45 @@ outputs (``bank_hold``). Run 8 repeats exactly from a clean build of the same
 RTL, with every figure the same. Its 25 failing endpoints at SS run from a
 limits macro through the threshold compare into ``event_data``.
 
-Nothing past placement has run yet: no clock tree, hold repair, routing,
-extraction, IR drop or DRC. The timing views of the slice are written from the
-placed database with ideal clocks, so the top reads estimates from them.
+Run 10 stops after the clock tree stage and was not routed. Run 9 stopped in detailed routing, with 14,606 router markers after the first
+pass. Its setup and hold are read on placement estimates with the built tree,
+after the tree's repair, since global-route parasitics read several hundred ps
+worse (see its record). Its area and utilization are those of the globally
+routed database. Extraction, IR drop and DRC have not run yet, and the timing
+views of the slice still come from the placed database with ideal clocks, so
+the top reads estimates from them.
 
 Stage times of run 8 on six threads: synthesis 51 s, floorplan 15 s, power
 grid 55 s, placement with scan and repair 5 min 21 s, constraint check 25 s,
-abstract 25 s.
+abstract 25 s. Run 9: clock tree with repair 27 min, global route with pin
+access and repair 12 min, detailed route stopped in its second pass after
+51 min.
+
+Top
+---
+
+The top (``qee_top``) is built on the slice's views. Its figures are read the
+same way, over the whole core (slices and macros included) for utilization,
+and its area column counts its own cells and taps without the slices and the
+five fakerams.
+
+===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
+run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   util.   record
+===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
+1    first placement on the slice's views        place  -222.5    -52,855     -9.8       not run   --   4,735      73.5%   top_place_constraints
+2    constraints after the scan swap, chains     place  -1.5      -8.8        -9.8       not run   --   4,639      73.4%   top_place_constraints
+     out and back, upper scan ports west,
+     merger window compare
+3    clock tree on the placed slice's views      cts    --        --          --         not run   --   --         --      top_clock_tree
+4    slice views after its tree, stock tree      cts    -205.4    -19,867     -172.6     not run   --   --         --      top_clock_tree
+5    slices fed apart, delay chains              grt    -184.2    -3,368      -101.9     0         --   --         73.9%   top_clock_tree
+===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
+
+Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
+same tree with the changes of its record. Run 2 repeats exactly from a fresh
+synthesis. Runs 3 to 5 are the working tree with the later changes of the
+clock tree record. Runs 3 and 4 were stopped in the clock tree stage, run 3
+at the tree itself and run 4 in its hold repair, so their figures are those of
+the tree as built. Run 5 reached global route, and its figures are read there
+after repair, with global-route parasitics. Its utilization is that after the
+clock tree stage.

@@ -1,10 +1,14 @@
 include = "signoff/qee_slice.limits.toml"
 design = "designs/qee_slice.json"
 
+# the build folder, which a run can point elsewhere with -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/qee_slice/synth.v"
-odb = "build/qee_slice/6_final.odb"
-gds = "build/qee_slice/6_final.gds"
+synth = "$build/qee_slice/synth.v"
+odb = "$build/qee_slice/6_final.odb"
+gds = "$build/qee_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

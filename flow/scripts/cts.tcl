@@ -1,0 +1,187 @@
+set out $::env(LEVEL_DIR)
+
+read_db $out/3_place.odb
+source flow/scripts/platform.tcl
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked far from the flops
+# that drive them. Their clock pins leave the tree here and are hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+if {$::env(LEVEL) eq "qee_top"} {
+    set slice_clock_step disconnect
+    source flow/scripts/top_slice_clocks.tcl
+}
+
+# the platform's dummy load cell has no layout, so no dummy loads
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -buf_list $::env(CTS_BUFFERS)
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM gets a buffer of its own, fed from the register tree's net that reaches the buffer
+# about MACRO_CLOCK_LEAD ps before the flops' mean at SS. The early clock adds that much to the
+# read paths, which are the slowest of the slice, and to the 50 ps hold of the SRAM inputs.
+set lead $::env(MACRO_CLOCK_LEAD)
+set tap_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+lassign [::clock_arrival::measure clk] name pins means
+set register_mean [expr {[dict get $means ss] * 1e12}]
+
+# output arrival at SS of a buffer's pin, in ps
+proc arrival {pin} {
+    set rising [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    return [expr {[dict get $rising clk ss] * 1e12}]
+}
+
+# candidate taps: tree buffers below the SRAMs' former net, not behind a clock gate
+set root [lindex $macro_clocks 1]
+foreach {iterm net} $macro_clocks {
+    if {$net ne $root} {
+        error "[[$iterm getInst] getName] is clocked apart from the other SRAMs"
+    }
+}
+set taps {}
+set nets [list $root]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        lappend nets [$output getNet]
+        lappend taps [list $output [arrival [$inst getName]/Y] {*}[$inst getLocation]]
+    }
+}
+
+foreach {iterm root} $macro_clocks {
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
+
+    # about 0.3 ps a micron for the new buffer's input wire on M5, and 30 ps for the buffer itself
+    set best ""
+    set best_cost 1e30
+    foreach tap $taps {
+        lassign $tap output time x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$distance > $::env(MACRO_TAP_DISTANCE)} {
+            continue
+        }
+        set early [expr {$register_mean - ($time + 0.3 * $distance + 30)}]
+        set cost [expr {abs($early - $lead)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $output
+        }
+    }
+    if {$best eq ""} {
+        error "no clock tree buffer within $::env(MACRO_TAP_DISTANCE) um of [$macro getName]"
+    }
+
+    set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]_clock
+    set buffer [odb::dbInst_create $block $tap_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$best getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "[$macro getName]: tapped on [[$best getNet] getName] through $name"
+}
+global_connect
+detailed_placement
+
+if {$::env(LEVEL) eq "qee_top"} {
+    set slice_clock_step tap
+    source flow/scripts/top_slice_clocks.tcl
+}
+
+# scan chains in clock arrival order
+# The chains were stitched by location before the tree existed, so neighbours sat on leaves tens of
+# ps apart and hold repair filled the scan paths with buffers. The slice restitches them here.
+if {$::env(SCAN_REORDER)} {
+    source flow/scripts/scan_reorder.tcl
+}
+
+# tree as built
+estimate_parasitics -placement
+set clock_report $out/cts_clock.txt
+report_clock_skew -digits 1 > $clock_report
+report_clock_latency -digits 1 >> $clock_report
+set timing $out/cts_timing.txt
+report_wns -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_wns -min -digits 1 >> $timing
+report_tns -min -digits 1 >> $timing
+
+# repair at SS and FF
+# The hold margin covers the step from placement estimates to extracted wires, and flat timing at the top.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -scenes ff -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_wns -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_wns -min -digits 1 >> $timing
+report_tns -min -digits 1 >> $timing
+
+# insertion delay of the registers at each corner, and the SRAMs' clock pins against it
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set summary [open $out/cts_summary.txt w]
+foreach corner $corners {
+    set values {}
+    dict for {pin corners} [dict get $latencies clk] {
+        lappend values [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $summary [format "%s registers %d mean %.1f ps min %.1f max %.1f spread %.1f" $corner [llength $values] \
+        $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+foreach {iterm root} $macro_clocks {
+    set name [[$iterm getInst] getName]/clk
+    set rising [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    dict for {corner time} [dict get $rising clk] {
+        puts $summary [format "%s %s %.1f ps" $corner [string map {\\ {}} $name] [expr {$time * 1e12}]]
+    }
+}
+set buffers 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match {clkbuf_*} [$inst getName]] || [string match {delaybuf_*} [$inst getName]]} {
+        incr buffers
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts $summary "clock buffers [expr {$buffers + [llength $macro_clocks] / 2}]"
+puts $summary "instances [llength [$block getInsts]]"
+puts $summary [format "utilization %.2f %%" [expr {100.0 * $area / $core_area}]]
+close $summary
+
+write_db $out/4_cts.odb

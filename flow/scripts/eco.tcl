@@ -1,0 +1,91 @@
+set out $::env(LEVEL_DIR)
+
+read_db $out/5_2_route.odb
+source flow/scripts/platform.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed database
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack_line {label} {
+    set line $label
+    foreach corner $::corners {
+        append line [format " %s setup %.1f hold %.1f" $corner \
+            [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+    }
+    return $line
+}
+
+extract $out/5_3_eco_before.spef
+set summary [open $out/5_3_eco_summary.txt w]
+puts $summary [slack_line before]
+
+set setup_misses [expr {[sta::worst_slack_cmd max] < -$::env(SETUP_MARGIN) * 1e-12}]
+set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
+if {$setup_misses || $hold_misses} {
+    # cells and connections before the repair, to find the nets that need new wires
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins_before [$net getName] [lsort $pins]
+    }
+
+    global_route -start_incremental
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    check_placement -verbose
+
+    # new wires for every net whose cells were added, moved or resized
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+            if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+                set moved 1
+            }
+        }
+        set name [$net getName]
+        if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr changed
+        }
+    }
+    puts $summary "nets rerouted $changed"
+    global_route -end_incremental
+
+        detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    extract $out/5_3_eco_after.spef
+    puts $summary [slack_line after]
+}
+close $summary
+
+write_db $out/5_3_eco.odb
