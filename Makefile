@@ -4,6 +4,7 @@
 include flow/common.mk
 include flow/slice.mk
 include flow/top.mk
+include flow/signoff.mk
 
 .PHONY: all
 all: slice-abstract top-place

@@ -185,6 +185,49 @@ last load condition of the configuration block's data register always true.
 The register's clock gate opens only for the listed conditions, so the change
 shows at no port, although no proof finished within its time.
 
+Checks after sign-off
+---------------------
+
+``make signoff`` builds both levels to GDS, runs the sign-off command on the
+slice and the top, and then runs the project's own checks below. Each keeps
+its log and exit status under ``build/signoff/checks``, and each fails when a
+file, a tool or a report section that it needs is missing. ``make
+signoff-selftest`` feeds each of them a broken input and passes only when all
+eleven cases are caught.
+
+=====================  ======================================================
+target                 check
+=====================  ======================================================
+``signoff-scan``       scan shift in Icarus on the final netlists with cell
+                       models read from the kit's Liberty: each chain's
+                       pattern must leave ``scan_out`` after exactly the
+                       chain's length in the chain report, inverted once for
+                       each SDFH stage, at the slice and through the four
+                       slices at the top
+``signoff-xcheck``     four-state simulation of the top's final netlist with
+                       every register unknown: both resets of 50 ns, a tick
+                       and 64 descriptors, with no control output of the top
+                       or of a slice unknown at any edge after the release
+                       (``scan_out`` is left out, since outside shift it
+                       shows each chain's last data flop, which has no reset)
+``signoff-flat``       flat timing in OpenSTA of both netlists with each
+                       level's extracted parasitics, the slices' read for
+                       each copy, in ``func`` and ``shift`` at SS and FF
+``signoff-targets``    the targets that sign-off does not measure: slice
+                       utilization and outline ratio, top outline ratio,
+                       channels between slices, SLVT share, insertion delay
+                       of each level against the top's budget for the slice,
+                       and the two levels' IR drops added together
+=====================  ======================================================
+
+The flat timing reads copies of the kit's sequential Liberty in which the
+clock gates' clock arcs have no enable condition, since OpenSTA passes no
+clock edge through a gate whose test enable is held high and would leave the
+gated registers of ``shift`` untimed. None of these checks has run on final
+files yet. On the placed and clock-tree databases, scan shift passed on all
+chains of both levels and the four-state run found only ``scan_out``
+unknown.
+
 Not covered
 -----------
 
