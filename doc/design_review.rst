@@ -40,8 +40,9 @@ Findings
      - The crossing state and the armed bit travel with the counter word on
        every forward path, so a probe and a hit on one rule see each
        other's result.
-     - bench runs ``hotspot``, ``banks`` and ``crossings``, bank pipeline
-       model
+     - bench runs ``hotspot``, ``banks`` and ``crossings`` (a hit on an
+       idle rule of each bank in each of 66 cycles around its probe), bank
+       pipeline model
    * - R3
      - Credits returned over a five-cycle loop. Four descriptors naming
        two rules of one bank put an event 13 cycles after acceptance, and
@@ -60,8 +61,9 @@ Findings
      - The macro read is skipped when the word is forwarded, and the
        buffer drains in that cycle. The buffer keeps one merged entry for
        each rule.
-     - bench run ``hotspot`` (1,200 hits on one rule, 1,000 on two rules
-       in turn)
+     - bench runs ``hotspot`` (1,200 hits on one rule, 1,000 on two rules
+       in turn) and ``buffers`` (up to three rules of one bank at one
+       descriptor a cycle, every event 8 edges after acceptance)
    * - R5
      - The queue bypass loaded a new event at the edge at which the last
        queued event left the macro, so that event was lost or sent late.
@@ -103,7 +105,8 @@ Findings
      - medium
      - ``desc_ready`` is ANDed after its flop with the core reset
        synchronizer's output.
-     - bench run ``reset_core`` (reset at four clock phases)
+     - bench run ``reset_core`` (reset at four clock phases, and a release
+       with ``scan_mode`` high)
    * - R10
      - Fed at one point for each 50 um bump, the top grid drops an
        estimated 1.9 to 2.0% against its 1.5% share.
@@ -128,10 +131,18 @@ Findings
      - high
      - The dispatcher holds each slice at 12 outstanding requests and
        events, and the event FIFO has 16 entries, so the probe that can be
-       outstanding still fits. Open: at two references a cycle to one
-       slice the hold of 12 binds, and the data-path unit bench sees waits
-       of 5 and latencies of 14 to 15 there.
-     - bench runs ``backpressure`` and ``workload``
+       outstanding still fits. Open: a request keeps its place from the
+       cycle after its pop until its completion reaches the dispatcher,
+       seven cycles when it does not wait, so two references a cycle to
+       one slice need 14 places. The limit of 12 is set by the merger's
+       12-entry event buffer for each slice and binds there, and the
+       data-path unit bench sees waits of 5 and latencies of 14 to 15.
+       A limit of 14 or more needs as many places in that buffer. At the
+       top the limit costs throughput but not the bound: with three rules a
+       bank on two banks of one slice, 960 descriptors take 1,312 cycles
+       and no event comes later than 11 cycles.
+     - bench runs ``slices`` (both references on two banks of one slice),
+       ``backpressure`` and ``workload``
    * - R13
      - The first hit after an inactivity report re-armed the rule, so a
        burst of such hits flooded the wheel with insertions.
@@ -158,15 +169,24 @@ Findings
      - Such cycles are granted by the dispatcher as bubbles, at most one in
        two cycles, and counted in the virtual depth. Bubbles alone let hits
        on many rules of one bank fill the write buffer, so a bank with a
-       nearly full buffer holds the dispatcher's pops that name it. A
-       descriptor that waits behind such a hold can still exceed 12 cycles.
-     - bench run ``banks`` (16 rules of one bank), the admission model
+       nearly full buffer holds the dispatcher's pops that name it. Open:
+       a descriptor that waits behind such a hold exceeds 12 cycles (bench
+       run ``banks``, 25 edges). Because ``desc_ready`` comes from a flop,
+       one descriptor is always accepted after the dispatcher sees the
+       risk, so a bound in every pattern needs the dispatcher to stop
+       early on its own count of each bank's write demand. With 8 buffer
+       entries that stop falls in 0.2 to 0.4% of uniform cycles, and with
+       16 entries in 16 cycles a million (runs, Write-buffer depth for the
+       latency bound).
+     - bench runs ``banks`` (16 rules of one bank) and ``hotspot`` (a
+       counter read during a one-bank burst), the admission model
    * - R16
      - A counter clear also cleared the last-hit tick, armed and
        inactivity-reported bits, so the wheel lost track of the rule.
      - medium
      - A clear keeps those three fields.
-     - bench run ``ring`` (clears racing hits), bank pipeline model
+     - bench runs ``ring`` (clears racing hits) and ``crossings`` (the clear
+       of an armed, reported rule), bank pipeline model
    * - R17
      - One hit can cross threshold and quota, but one event a reference
        was provided for.

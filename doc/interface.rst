@@ -50,19 +50,19 @@ offered descriptor or event must stay unchanged until it is taken.
 Descriptor
 ----------
 
-=======  =====  =========================================================
-bits     field  meaning
-=======  =====  =========================================================
-12:0     rule0  first rule reference
-13       en0    first reference enabled
-15:14           ignored
-28:16    rule1  second rule reference
-29       en1    second reference enabled
-31:30           ignored
-47:32    length byte length of the packet
-48       uplink uplink packet when set, downlink when clear
-63:49           ignored
-=======  =====  =========================================================
+=======  ======  ========================================================
+bits     field   meaning
+=======  ======  ========================================================
+12:0     rule0   first rule reference
+13       en0     first reference enabled
+15:14            ignored
+28:16    rule1   second rule reference
+29       en1     second reference enabled
+31:30            ignored
+47:32    length  byte length of the packet
+48       uplink  uplink packet when set, downlink when clear
+63:49            ignored
+=======  ======  ========================================================
 
 A rule reference is ``{bank[2:0], slice[1:0], index[7:0]}``, which is also
 the rule number. Rules 0 to 3,071 exist. A reference with ``bank`` of 3 or
@@ -302,19 +302,19 @@ before it, and hits after it count from zero.
 
 Registers:
 
-========  ==================  ======  =============================================
-address   name                access  content
-========  ==================  ======  =============================================
-0         ``STATUS``          read    bit 0: core ready; bit 1: wheel behind
-1         ``RANGE_ERRORS``    read,   out-of-range references, saturating at
-                              write   2\ :sup:`32` - 1; a write sets the value
-2         ``INACTIVE_RULES``  read    rules with the inactivity enable set
-3         ``TICK``            read    tick count
-4         ``SEQUENCE``        read    sequence number of the next descriptor
-5         ``WHEEL_DISPLACED`` read,   entries placed after their slot;
-                              write   a write sets the value
-6         ``BUILD``           read    bits 2:0: ``BANKS``
-========  ==================  ======  =============================================
+========  ====================  ======  =============================================
+address   name                  access  content
+========  ====================  ======  =============================================
+0         ``STATUS``            read    bit 0: core ready; bit 1: wheel behind
+1         ``RANGE_ERRORS``      read,   out-of-range references, saturating at
+                                write   2\ :sup:`32` - 1; a write sets the value
+2         ``INACTIVE_RULES``    read    rules with the inactivity enable set
+3         ``TICK``              read    tick count
+4         ``SEQUENCE``          read    sequence number of the next descriptor
+5         ``WHEEL_DISPLACED``   read,   entries placed after their slot;
+                                write   a write sets the value
+6         ``BUILD``             read    bits 2:0: ``BANKS``
+========  ====================  ======  =============================================
 
 An out-of-range reference enters ``RANGE_ERRORS`` two cycles after its
 descriptor leaves the input queue, one cycle later than its sequence number
