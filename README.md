@@ -20,17 +20,19 @@ reduced to 400 pixels wide.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS, 5% OCV | slice placed WNS -19.4 ps | slice placement from a clean checkout of 6abce33 |
-| top placed timing | WNS no worse than -47 ps | -225.2 ps, TNS -56.4 ns (worst path a clk to ring_clk crossing timed as synchronous) | top placement on the 3-bank slice views, flow build before 9b5d2b4 |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 6abce33 |
-| latency | at most 12 cycles | 9 on the workload; 24 on every reference to one bank | bench, 6abce33 |
-| slice utilization | 53% | 52.99% of a 25,637.5 um2 core | slice placement, 6abce33 |
+| core clock, slice | 943 ps at SS, 5% OCV | placed WNS -19.4 ps; after the clock tree and its repair -25.6 ps on placement estimates, hold 0.0 ps | slice runs 8 and 10 (runs/README.rst), 6abce33 and 6bbe0bb |
+| core clock, top | WNS no worse than -47 ps placed | placed WNS -1.5 ps, TNS -8.8 ps; at global route on trial slice views -184.2 ps, hold -101.9 ps | top runs 2 and 5, b39f1b2 and 6bbe0bb |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 3a41897 |
+| latency | at most 12 cycles | 9 on the workload; 25 edges on every reference to one bank | bench, 3a41897 |
+| slice utilization | 53% | 52.99% of a 25,637.5 um2 core placed, 55.5% after the clock tree | slice runs 8 and 10 |
 | slice outline | 1.4:1 portrait | 135.648 x 190.08 um (1.401:1) | slice floorplan, 6abce33 |
-| top outline | 1.6:1 portrait, channels at most 12 um | derived by the floorplan script from the slice outline | top floorplan |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice placement |
-| slice cells | about 26,000 as placed | 32,240 placed, 30,979 synthesized | slice synthesis and placement, 6abce33 |
+| top outline | 1.6:1 portrait, channels at most 12 um | 310.5 x 496.8 um (1.600:1), spine 11.93 um, row channel 12.00 um | top run 2, b39f1b2 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice and top placement |
+| slice cells | about 26,000 as placed | 32,240 placed, 42,362 after the clock tree and hold repair | slice runs 8 and 10 |
+| mutants | 85% caught | slice 28 of 30 (93%); top 29 of 30 with `test=banks` left out, not yet run by the check | bench of 3a41897 |
+| coverage | 90% of lines and branches | top 97.4% of lines, 96.4% of branches with `test=banks` left out; slice 100% and 99.1% | bench of 3a41897 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
-| sign-off | SIGNOFF PASS at every level | not reached | |
+| sign-off | SIGNOFF PASS at every level | not reached: no level is routed | |
 
 ## Size and the bank count
 
@@ -49,39 +51,55 @@ come nearest to the planned 26,000 cells a slice as placed. The build uses
 
 ## Status
 
-Figures come from commit 6abce33 unless a row says otherwise. Nothing is
-signed off: no level has a clock tree, routing or GDS yet.
+Figures come from the commits named in the table above. Nothing is signed
+off: neither level has finished detailed routing, so there is no GDS and no
+whole sign-off run.
 
 Done:
 - specification and interface manual (doc/), with the review table;
 - the full RTL at its built size, and unit benches for the slice, the data
   path and the control units;
-- the reference model and a nine-run top-level bench;
-- synthesis, floorplan, power grid, scan swap and stitch, and placement of the
-  slice; synthesis and placement of the top on the slice's abstract;
+- the reference model and an eleven-run top-level bench;
+- synthesis, floorplan, power grid, scan swap and stitch, and placement of
+  both levels, each within its placed timing target;
+- clock tree, global route, detailed route, ECO, finish and GDS stages for
+  both levels, with the slice's chains restitched in clock-arrival order
+  after its tree;
+- the project's checks after sign-off (`make signoff`) and their bad-input
+  self-test;
 - the sign-off configurations of both levels, and CI.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the sign-off items stand in `signoff/pending` with their figures):
 - the bench run `test=banks`: with every reference on one bank, the write
-  buffer holds new descriptors and an event is taken 24 edges after
-  acceptance, over the latency bound;
-- placed timing of the top (-225 ps), and the maximum-delay bound on the
-  clk to ring_clk crossings in the flow's timing;
-- the slice unit bench flags the issue holds of its four heaviest tests, and
-  the data-path unit bench's random bubble requests break the latency bound
-  since the bank hold was added;
-- slice mutants: 22 of 30 caught (73%, against 85%);
-- mutants and coverage of the top: the bench does not pass whole yet, and the
-  ring node misbehaves when the RTL is simulated as Yosys reads it (a frame
-  passes after one ring edge instead of two);
-- clock trees, routing, GDS, power, IR drop, DRC and LVS of both levels;
+  buffer holds new descriptors and an event is taken 25 edges after
+  acceptance. A dispatcher-side count of write demand with 16-entry buffers
+  passes every run, but costs the slice 12,000 cells and 140 ps of placed
+  timing (runs/write_buffer_depth.rst, branch
+  `experiment/write-buffer-16`);
+- the slice's detailed routing did not converge (14,606 router markers after
+  the first pass); the slice has no routed views, so the top was built on
+  views from the slice's unrouted tree and stopped at global route with
+  setup -184 ps and hold -102 ps;
+- two slice paths need RTL changes: the event queue's clock-gate enables
+  (13 logic levels from the read pointer) and the write buffer's rule compare
+  into the counter macro's write data;
+- the top's mutants and coverage checks wait for `test=banks`; the slice
+  unit bench flags issue holds in its four heaviest tests and the data-path
+  unit bench sees latency 14 in a phase it does not check, both from the same
+  admission rule;
+- ECO, finish, GDS, extraction, power, IR drop, DRC and LVS have not run on
+  either level, and `make signoff` has not run end to end;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
 ## Use
 
     make slice-place          # slice through placement
-    make top-place            # top through placement, on the slice's abstract
+    make slice-final          # slice through clock tree, routing and finish
+    make top-place            # top through placement, on the slice's views
+    make top-final            # top through routing and finish
+    make signoff              # both levels to GDS, sign-off and the project's checks
+    make signoff-selftest     # the project's checks on broken copies of the signed-off files
     make model                # protocol models (rumur), outside CI
     bash .ci/run              # the test command: CI's checks
 
