@@ -196,7 +196,6 @@ module qee_bank (
     reg         sum_fresh;
     reg [127:0] sum_word;
 
-    reg         final_counter;
     reg         final_write_back;
     reg         final_fresh;
     reg [7:0]   final_rule;
@@ -215,7 +214,22 @@ module qee_bank (
     wire [127:0] read_word;
     wire match_access = access_counter & (access_rule == issue_rule);
     wire match_sum = sum_counter & (sum_rule == issue_rule);
-    wire match_final = final_counter & (final_rule == issue_rule);
+
+    // the final stage's compare is registered with I from the next issue rule,
+    // since final_rule to the buffer word and the macro write data misses a cycle
+    reg  match_final;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            match_final <= 1'b0;
+        end else if (take_hit) begin
+            match_final <= sum_counter & (sum_rule == head_index);
+        end else if (take_probe) begin
+            match_final <= sum_counter & (sum_rule == probe_rule);
+        end else begin
+            match_final <= sum_counter & (sum_rule == config_rule);
+        end
+    end
 
     wire forward_sum = issue_counter & match_access;
     wire forward_final = issue_counter & ~match_access & match_sum;
@@ -426,10 +440,8 @@ module qee_bank (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            final_counter <= 1'b0;
             final_write_back <= 1'b0;
         end else begin
-            final_counter <= sum_counter;
             final_write_back <= sum_valid & (sum_op == OP_HIT || sum_op == OP_PROBE || sum_op == OP_COUNTER_CLEAR || sum_op == OP_LIMIT_WRITE);
         end
     end
@@ -463,6 +475,7 @@ module qee_bank (
         .test_enable (test_enable),
         .write       (final_write_back),
         .write_rule  (final_rule),
+        .next_rule   (sum_rule),
         .write_word  (final_word),
         .lookup      (issue_counter),
         .lookup_rule (issue_rule),

@@ -15,8 +15,10 @@ module qee_slice_events #(
 
     reg  [3:0]       write_pointer;
     reg  [3:0]       read_pointer;
+    reg  [15:0]      write_select;
+    reg              queue_empty;
     reg  [BANKS-1:0] held;
-    wire             empty = write_pointer == read_pointer;
+    wire             empty = queue_empty;
 
     // oldest first: the queue, then events held from the last compare, then new ones
     wire             any_held = |held;
@@ -52,6 +54,22 @@ module qee_slice_events #(
         end
     end
 
+    // the entry gates are clocked well ahead of their flops, so each enable
+    // comes from the one-hot write pointer and the held count only
+    reg [2:0]       held_count;
+    reg [BANKS-1:0] store_more;
+    integer h;
+
+    always @(*) begin
+        held_count = 3'd0;
+        for (h = 0; h < BANKS; h = h + 1) begin
+            held_count = held_count + {2'd0, held[h]};
+        end
+        for (h = 0; h < BANKS; h = h + 1) begin
+            store_more[h] = {1'b0, held_count} > h + {3'd0, empty};
+        end
+    end
+
     localparam COLUMNS = (BANKS <= 4) ? 4 : 8;
 
     reg [76*COLUMNS-1:0] column_word;
@@ -76,11 +94,17 @@ module qee_slice_events #(
     genvar k;
     generate
         for (k = 0; k < 16; k = k + 1) begin : entry_loop
-            localparam [3:0] INDEX = k;
-            wire [3:0] offset = INDEX - write_pointer;
-            wire       write = {1'b0, offset} < {2'b00, store_count};
-            wire       entry_clk;
+            reg         write;
+            wire        entry_clk;
+            integer     s;
             reg  [75:0] entry;
+
+            always @(*) begin
+                write = 1'b0;
+                for (s = 0; s < BANKS; s = s + 1) begin
+                    write = write | (store_more[s] & write_select[(k + 16 - s) % 16]);
+                end
+            end
 
             qee_clock_gate u_gate (
                 .clk         (clk),
@@ -101,15 +125,23 @@ module qee_slice_events #(
     assign out_load = ~empty | any_held | (|bank_active);
     assign out_word = ~empty ? entries[76*read_pointer +: 76] : (any_held ? held_word : new_word);
 
+    wire [3:0]  write_next = write_pointer + {1'b0, store_count};
+    wire [3:0]  read_next = read_pointer + {3'd0, ~empty};
+    wire [31:0] select_rotated = {write_select, write_select} << store_count;
+
     // the outstanding limit of 12 keeps the queue and the held events within 16 places
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
             read_pointer <= 4'd0;
+            write_select <= 16'd1;
+            queue_empty <= 1'b1;
             held <= {BANKS{1'b0}};
         end else begin
-            write_pointer <= write_pointer + {1'b0, store_count};
-            read_pointer <= read_pointer + {3'd0, ~empty};
+            write_pointer <= write_next;
+            read_pointer <= read_next;
+            write_select <= select_rotated[31:16];
+            queue_empty <= write_next == read_next;
             held <= bank_event & ~({BANKS{send_new}} & new_first);
         end
     end

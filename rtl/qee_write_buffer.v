@@ -4,6 +4,7 @@ module qee_write_buffer (
     input  wire         test_enable,
     input  wire         write,
     input  wire [7:0]   write_rule,
+    input  wire [7:0]   next_rule,
     input  wire [127:0] write_word,
     input  wire         lookup,
     input  wire [7:0]   lookup_rule,
@@ -22,11 +23,12 @@ module qee_write_buffer (
     wire [7:0]     lookup_match;
     wire [8*8-1:0] rules;
     wire [8*128-1:0] words;
+    reg  [7:0]     rule_match;
 
     genvar k;
     generate
         for (k = 0; k < 8; k = k + 1) begin : match_loop
-            assign write_match[k] = write & valid[k] & (rules[k*8 +: 8] == write_rule);
+            assign write_match[k] = write & valid[k] & rule_match[k];
             assign lookup_match[k] = lookup & valid[k] & (rules[k*8 +: 8] == lookup_rule);
         end
     endgenerate
@@ -66,6 +68,20 @@ module qee_write_buffer (
             assign words[k*128 +: 128] = word;
         end
     endgenerate
+
+    // each entry keeps its rule compared with the next write rule, a cycle
+    // early, since the write rule arrives too late for the merge and drain
+    integer m;
+
+    always @(posedge clk) begin
+        for (m = 0; m < 8; m = m + 1) begin
+            if (write_entry[m]) begin
+                rule_match[m] <= write_rule == next_rule;
+            end else begin
+                rule_match[m] <= rules[m*8 +: 8] == next_rule;
+            end
+        end
+    end
 
     // one-hot and-or select
     reg [7:0]   rule_or;
