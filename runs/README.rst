@@ -22,6 +22,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 8    ``bank_hold`` constrained                   place  -19.4     -643.6      -9.9       0         --   5,158      53.0%   slice_outline
 9    clock tree, SRAM taps, global route         grt    -24.2     -1,929.6    -26.7      0         --   6,007      56.3%   slice_clock_tree
 10   scan chains restitched after the tree       cts    -25.6     -1,080      0.0        --         --   --         55.5%   slice_scan_reorder
+11   gate enables and rule matches registered    place  -6.4      -18.1       -9.9       not run   --   5,193      53.1%   slice_rtl_paths
+12   clock tree on run 11's placement            cts    -54.7     -12,282.7   0.0        --         --   --         54.8%   slice_rtl_paths
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -29,7 +31,7 @@ outputs (``bank_hold``). Run 8 repeats exactly from a clean build of the same
 RTL, with every figure the same. Its 25 failing endpoints at SS run from a
 limits macro through the threshold compare into ``event_data``.
 
-Run 10 stops after the clock tree stage and was not routed. Run 9 stopped in detailed routing, with 14,606 router markers after the first
+Run 10 stops after the clock tree stage and was not routed. Run 11 is placement only, and run 12 its clock tree stage with the reorder. Run 9 stopped in detailed routing, with 14,606 router markers after the first
 pass. Its setup and hold are read on placement estimates with the built tree,
 after the tree's repair, since global-route parasitics read several hundred ps
 worse (see its record). Its area and utilization are those of the globally
@@ -61,6 +63,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 3    clock tree on the placed slice's views      cts    --        --          --         not run   --   --         --      top_clock_tree
 4    slice views after its tree, stock tree      cts    -205.4    -19,867     -172.6     not run   --   --         --      top_clock_tree
 5    slices fed apart, delay chains              grt    -184.2    -3,368      -101.9     0         --   --         73.9%   top_clock_tree
+6    slice run 11's views, commit 8d460dd        place  -2.3      -2.3        -9.8       not run   --   4,725      73.5%   slice_rtl_paths
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -70,4 +73,5 @@ clock tree record. Runs 3 and 4 were stopped in the clock tree stage, run 3
 at the tree itself and run 4 in its hold repair, so their figures are those of
 the tree as built. Run 5 reached global route, and its figures are read there
 after repair, with global-route parasitics. Its utilization is that after the
-clock tree stage.
+clock tree stage. Run 6 is placement only, on a clean checkout of commit
+8d460dd with the views of slice run 11.

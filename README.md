@@ -20,15 +20,15 @@ reduced to 400 pixels wide.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | placed WNS -19.4 ps; after the clock tree and its repair -25.6 ps on placement estimates, hold 0.0 ps | slice runs 8 and 10 (runs/README.rst), 6abce33 and 6bbe0bb |
-| core clock, top | WNS no worse than -47 ps placed | placed WNS -1.5 ps, TNS -8.8 ps; at global route on trial slice views -184.2 ps, hold -101.9 ps | top runs 2 and 5, b39f1b2 and 6bbe0bb |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 3a41897 |
-| latency | at most 12 cycles | 9 on the workload; 25 edges on every reference to one bank | bench, 3a41897 |
-| slice utilization | 53% | 52.99% of a 25,637.5 um2 core placed, 55.5% after the clock tree | slice runs 8 and 10 |
+| core clock, slice | 943 ps at SS, 5% OCV | placed WNS -6.4 ps, TNS -18.1 ps; after the clock tree and its repair -54.7 ps, TNS -12.3 ns on placement estimates, hold 0.0 ps | slice runs 11 and 12 (runs/README.rst), 8d460dd |
+| core clock, top | WNS no worse than -47 ps placed | placed WNS -2.3 ps, TNS -2.3 ps; at global route on trial slice views -184.2 ps, hold -101.9 ps | top runs 6 and 5, 8d460dd and 6bbe0bb |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 8d460dd |
+| latency | at most 12 cycles | 9 on the workload; 25 edges on every reference to one bank | bench, 8d460dd |
+| slice utilization | 53% | 53.13% of a 25,637.5 um2 core placed, 54.83% after the clock tree | slice runs 11 and 12 |
 | slice outline | 1.4:1 portrait | 135.648 x 190.08 um (1.401:1) | slice floorplan, 6abce33 |
-| top outline | 1.6:1 portrait, channels at most 12 um | 310.5 x 496.8 um (1.600:1), spine 11.93 um, row channel 12.00 um | top run 2, b39f1b2 |
+| top outline | 1.6:1 portrait, channels at most 12 um | 310.5 x 496.8 um (1.600:1), spine 11.93 um, row channel 12.00 um, 73.5% of the core | top run 6, 8d460dd |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice and top placement |
-| slice cells | about 26,000 as placed | 32,240 placed, 42,362 after the clock tree and hold repair | slice runs 8 and 10 |
+| slice cells | about 26,000 as placed | 32,300 placed (top: 26,508), 39,449 after the slice's clock tree and hold repair | slice runs 11 and 12, top run 6 |
 | mutants | 85% caught | slice 28 of 30 (93%); top 29 of 30 with `test=banks` left out, not yet run by the check | bench of 3a41897 |
 | coverage | 90% of lines and branches | top 97.4% of lines, 96.4% of branches with `test=banks` left out; slice 100% and 99.1% | bench of 3a41897 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
@@ -80,9 +80,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the first pass); the slice has no routed views, so the top was built on
   views from the slice's unrouted tree and stopped at global route with
   setup -184 ps and hold -102 ps;
-- two slice paths need RTL changes: the event queue's clock-gate enables
-  (13 logic levels from the read pointer) and the write buffer's rule compare
-  into the counter macro's write data;
+- setup after the slice's clock tree: -54.7 ps on the bank's threshold
+  compare into the event register and the write-buffer lookup into the
+  counter macros; the bank and write-buffer halves of commit 8d460dd have no
+  equivalence proof;
 - the top's mutants and coverage checks wait for `test=banks`; the slice
   unit bench flags issue holds in its four heaviest tests and the data-path
   unit bench sees latency 14 in a phase it does not check, both from the same
