@@ -39,6 +39,15 @@ routed database. Extraction, IR drop and DRC have not run yet, and the timing
 views of the slice still come from the placed database with ideal clocks, so
 the top reads estimates from them.
 
+The first detailed-routing pass of run 9's globally routed database, repeated
+alone on eight threads (32 min, 15.9 GB), left the same 14,606 markers. Two
+thirds are on M2: 4,587 end-of-line keep-outs, 1,595 rechecks, 1,163 shorts
+and 707 end-of-line spacings. M3 has 996 spacing markers and 631 shorts, and
+the upper layers fewer than 1,000 each. The wire is 385,891 um (M3 154,034 um,
+M2 55,459 um) with 257,049 vias from M2 to M3, so the markers sit where the
+cells' pins are reached, not in the long wires. The report of their places
+was not written, since the run was stopped in its second pass.
+
 Stage times of run 8 on six threads: synthesis 51 s, floorplan 15 s, power
 grid 55 s, placement with scan and repair 5 min 21 s, constraint check 25 s,
 abstract 25 s. Run 9: clock tree with repair 27 min, global route with pin
