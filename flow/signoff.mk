@@ -79,6 +79,20 @@ $(FLAT_RUNS): signoff-flat-%: $(call timing_libs,SS) $(call timing_libs,FF)
 	    SDC=$(TOP_SDC) RESULT=$(CHECKS)/flat_$*.txt \
 	    timeout $(CHECK_TIMEOUT) sta -threads $(CHECK_THREADS) -exit flow/scripts/signoff_flat_timing.tcl)
 
+# clock slew at every pin of the slice's tree, one session a mode and corner, against the
+# specification's 60 ps
+CLOCK_SLEW_LIMIT := 60
+CLOCK_SLEW_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,signoff-clock-slew-$(mode)-$(corner)))
+.PHONY: signoff-clock-slew $(CLOCK_SLEW_RUNS)
+signoff-clock-slew: $(CLOCK_SLEW_RUNS)
+
+$(CLOCK_SLEW_RUNS): signoff-clock-slew-%: $(call timing_libs,SS) $(call timing_libs,TT) $(call timing_libs,FF)
+	$(call run_check,clock_slew_$*,LEVEL=qee_slice MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	    LIBS="$(call timing_libs,$(call flat_corner,$*))" NETLIST=$(SLICE_NETLIST) \
+	    SPEF=$(SLICE_PARASITICS)/$(call flat_corner,$*).spef SDC=$(SLICE_SDC) LIMIT_PS=$(CLOCK_SLEW_LIMIT) \
+	    RESULT=$(CHECKS)/clock_slew_$*.txt \
+	    timeout $(CHECK_TIMEOUT) sta -threads $(CHECK_THREADS) -exit flow/scripts/signoff_clock_slew.tcl)
+
 # targets that the sign-off command does not judge
 .PHONY: signoff-targets
 signoff-targets: $(call timing_libs,SS)
@@ -94,8 +108,9 @@ signoff-targets: $(call timing_libs,SS)
 	        tclsh flow/scripts/signoff_engine.tcl || status=$$?; \
 	    exit $$status)
 
-PROJECT_CHECKS := scan_slice scan_top xcheck $(patsubst signoff-flat-%,flat_%,$(FLAT_RUNS)) targets
-signoff-scan-slice signoff-scan-top signoff-xcheck $(FLAT_RUNS) signoff-targets: SHELL := /bin/bash
+PROJECT_CHECKS := scan_slice scan_top xcheck $(patsubst signoff-flat-%,flat_%,$(FLAT_RUNS)) \
+    $(patsubst signoff-clock-slew-%,clock_slew_%,$(CLOCK_SLEW_RUNS)) targets
+signoff-scan-slice signoff-scan-top signoff-xcheck $(FLAT_RUNS) $(CLOCK_SLEW_RUNS) signoff-targets: SHELL := /bin/bash
 
 # each check on a bad input
 .PHONY: signoff-selftest
@@ -121,5 +136,5 @@ signoff:
 	rm -f $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json $(CHECKS)/*.status
 	-signoff run signoff/qee_slice.toml --out $(SIGNOFF_SLICE) -j $(THREADS)
 	-signoff run signoff/qee_top.toml --out $(SIGNOFF_TOP) -j $(THREADS)
-	-$(MAKE) -k signoff-scan signoff-xcheck signoff-flat signoff-targets
+	-$(MAKE) -k signoff-scan signoff-xcheck signoff-flat signoff-clock-slew signoff-targets
 	$(MAKE) signoff-summary

@@ -7,6 +7,7 @@ SLICE_SETTINGS := $(FLOW_SETTINGS) flow/slice.mk flow/scripts/platform.tcl $(SLI
 SLICE_LEF := $(SLICE)/abstract/qee_slice.lef
 SLICE_LIB_SS := $(SLICE)/abstract/qee_slice_ss.lib
 SLICE_LIB_FF := $(SLICE)/abstract/qee_slice_ff.lib
+SLICE_LIB_TT := $(SLICE)/abstract/qee_slice_tt.lib
 
 # The views come from the placed slice by default, which is as far as CI builds it, and from the
 # routed one with its extracted wires when SLICE_ABSTRACT_STAGE is final.
@@ -21,7 +22,13 @@ else
 $(error SLICE_ABSTRACT_STAGE is place or final, not $(SLICE_ABSTRACT_STAGE))
 endif
 
-slice_env := LEVEL=qee_slice LEVEL_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+# The detailed router cannot reach the M1 pins of these AND-OR cells without an end-of-line conflict
+# between the cell's own access stubs. They held 0.3 to 0.9 markers a cell through every pass (a
+# scan flop 0.05), so the slice maps without them.
+SLICE_DONT_USE := $(DONT_USE) AO221x1_ASAP7_* AO221x2_ASAP7_* AO32x1_ASAP7_*
+
+slice_env := LEVEL=qee_slice LEVEL_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+    DONT_USE="$(SLICE_DONT_USE)"
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-eco slice-final
 .PHONY: slice-gds slice-abstract slice-clean
@@ -35,7 +42,7 @@ slice-route: $(SLICE)/5_2_route.odb
 slice-eco: $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 slice-gds: $(SLICE)/6_final.gds
-slice-abstract: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+slice-abstract: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 
 slice-clean:
 	rm -rf $(SLICE)
@@ -71,20 +78,22 @@ $(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.stamp
 	    $(OPENROAD) -log $(SLICE)/3_place.log flow/scripts/place.tcl
 	$(slice_env) CHECK_DB=$@ $(OPENROAD) -log $(SLICE)/3_place_check.log flow/scripts/check_constraints.tcl
 
-# clock tree, with the SRAMs' clock pins hung about 30 ps ahead of the registers' mean
+# clock tree from a buffer beside the clk pin, with the SRAMs' clock pins hung about 30 ps ahead of the
+# registers' mean
 $(SLICE)/cts.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.stamp
-	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=100 SCAN_REORDER=1 \
+	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=100 SCAN_REORDER=1 CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
 	    $(OPENROAD) -log $(SLICE)/4_cts.log flow/scripts/cts.tcl
 
-# global route
+# global route, with no reserve on M5 and M6, the only layers free above the SRAMs
 $(SLICE)/grt.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/grt.tcl
 
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(SLICE)/grt.stamp
-	$(slice_env) $(OPENROAD) -log $(SLICE)/5_1_grt.log flow/scripts/grt.tcl
+	$(slice_env) LAYER_ADJUSTMENTS="M2 0.35 M3 0.25 M4 0.15 M5-M6 0" \
+	    $(OPENROAD) -log $(SLICE)/5_1_grt.log flow/scripts/grt.tcl
 
 # detailed route
 $(SLICE)/route.stamp: FORCE

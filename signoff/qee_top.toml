@@ -89,8 +89,10 @@ reason = "held response, loaded into the ring node only after the synchronized r
 # (50 + 50i, 50 + 50j) um, and each bump feeds the two M9 straps of its rail
 # under its 16 um pad. The sources are three points on each of those straps,
 # at the pad's centre and 7 um either side, for every pad that lies wholly on
-# the die of 310.5 x 496.8 um. The floorplan check holds each point to a strap
-# of its rail, so the list must be written again if the slice's outline moves.
+# the die of 310.5 x 496.8 um. The power grid stage writes the list for the
+# die that it built into bump_sources.toml in the level's build folder, which
+# replaces the list below when the slice's outline moves, and the floorplan
+# check holds each point here to a strap of its rail.
 # The fakeram views here carry the kit's timing with zero energy and leakage,
 # so that macro_mw is each macro's whole full-load power, 3 mW for a 256x128
 # and 1.5 mW for a 256x64, however the workload drives it.

@@ -6,6 +6,19 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
+# clock port buffer
+# The tree builder puts its root buffer among the registers, about 110 um from the slice's clk pin,
+# and the port's 110 um net then had 96 ps of slew at SS. A buffer beside the pin keeps it short.
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [ord::dbu_to_microns [$pin_box xCenter]]
+    set y [ord::dbu_to_microns [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]]
+    insert_buffer -net clk -buffer_cell $::env(CLOCK_PORT_BUFFER) -location [list $x $y] \
+        -buffer_name clkbuf_port -net_name clk_port
+    detailed_placement
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far from the flops
 # that drive them. Their clock pins leave the tree here and are hung on the register tree below.
 set macro_clocks {}

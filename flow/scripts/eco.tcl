@@ -80,8 +80,16 @@ if {$setup_misses || $hold_misses} {
     }
     puts $summary "nets rerouted $changed"
     global_route -end_incremental
+    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-        detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    # router markers left, one a line in the report
+    set markers "unknown, no report written"
+    if {[file exists $out/5_3_eco_drc.rpt]} {
+        set report [open $out/5_3_eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts $summary "router markers $markers"
 
     extract $out/5_3_eco_after.spef
     puts $summary [slack_line after]

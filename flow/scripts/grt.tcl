@@ -6,22 +6,46 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# global route
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
-pin_access
-global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+# layer adjustment
+# A level can give each layer its own share. Above the slice's SRAMs only M5 and M6 are free, so
+# any reserve there turns the nets that cross a macro into overflow, and the router clears it with
+# detours of several hundred microns that the placement estimate never saw.
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+    foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+} else {
+    set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
+}
 
-# slew and capacitance repair on global-route parasitics
-# Setup and hold are left to the repair on extracted parasitics after detailed routing. On the
-# slice, global-route parasitics gave nets 2.5 to 4 times the capacitance of the placement
-# estimate, and setup read -340 ps against -24 ps after the tree, so a repair here chased
-# misses that the routed wires need not have.
+# global route and repair at SS and FF together
+# Repair runs before pin access, because with the router's access points in the database every
+# trial move and undo recomputes them, and one pass took longer than the whole stage should.
+global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set timing $out/5_1_timing.txt
+report_wns -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_wns -min -digits 1 >> $timing
+report_tns -min -digits 1 >> $timing
+
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+# The incremental route may leave overflow, which the full route from the access points below must clear.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_congestion_repair.rpt
 check_placement -verbose
+
+# the detailed router's guides, from its own access points
+pin_access
+global_route -congestion_report_file $out/5_1_congestion_final.rpt -verbose
 
 # antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so only layer jumpers could help.
@@ -36,13 +60,19 @@ if {$antenna_nets} {
 
 # reports
 estimate_parasitics -global_routing
-set timing $out/5_1_timing.txt
-report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $timing
 report_checks -scenes ff -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_checks -scenes ss -path_delay min -group_path_count 5 -digits 1 >> $timing
 report_wns -digits 1 >> $timing
 report_tns -digits 1 >> $timing
 report_wns -min -digits 1 >> $timing
 report_tns -min -digits 1 >> $timing
+set report [open $timing a]
+foreach corner $corners {
+    puts $report [format "%s setup %.1f hold %.1f" $corner \
+        [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+}
+close $report
 
 write_db $out/5_1_grt.odb
 

@@ -9,7 +9,8 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
-detailed_route -output_drc $out/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+# a marker report after every pass, to map where the router stalls
+detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 # antennas
 set antenna_nets [check_antennas -report_file $out/5_2_antenna.txt]

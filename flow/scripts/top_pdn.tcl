@@ -7,6 +7,15 @@ source flow/scripts/platform.tcl
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+# The chain repeaters that the floorplan fixed in the spine become dont_touch
+# only now, because global_connect passes over dont_touch cells. The placement's
+# remove_buffers would take them out otherwise.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match chain_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rows and the top's mesh
@@ -54,5 +63,52 @@ if {$floating} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# bump feed points
+# Each rail has a bump every 50 um, VDD at (25 + 50i, 25 + 50j) um and VSS at
+# (50 + 50i, 50 + 50j) um. A bump feeds the M9 straps of its rail that lie
+# wholly under its 16 um pad, at the pad's centre and 7 um either side. The
+# points of every pad on the die are written in the form of the sign-off
+# configuration's [power.sources], so that the list there can be replaced
+# when the outline moves.
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set sources [open $out/bump_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach {net first} {VDD 25.0 VSS 50.0} {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    ord::dbu_to_microns $value
+                }]
+            }
+        }
+    }
+    set points {}
+    for {set y $first} {$y + 8 <= $die_height} {set y [expr {$y + 50}]} {
+        for {set x $first} {$x + 8 <= $die_width} {set x [expr {$x + 50}]} {
+            foreach strap [lsort -real -index 0 $straps] {
+                lassign $strap x1 y1 x2 y2
+                if {$x1 >= $x - 8 && $x2 <= $x + 8 && $y1 <= $y - 8 && $y2 >= $y + 8} {
+                    lappend points [join [lmap offset {-7 0 7} {
+                        format {["M9", %.2f, %.1f]} [expr {($x1 + $x2) / 2}] [expr {$y + $offset}]
+                    }] ", "]
+                }
+            }
+        }
+    }
+    if {![llength $points]} {
+        error "no M9 strap of $net lies under a bump pad"
+    }
+    puts $sources "$net = \["
+    foreach line $points {
+        puts $sources "    $line,"
+    }
+    puts $sources "\]"
+}
+close $sources
 
 write_db $out/2_pdn.odb

@@ -3,18 +3,25 @@
 # at SS. The slices' clock pins leave the tree before it is built. Each is then fed from the clock
 # port by a buffer of its own, and delay chains at the root of the register tree and on the lower
 # slices' feeds bring every slice's registers to the top registers' mean at SS.
+# The tick's capture flop at the north edge and its middle stage in the spine leave the tree too.
+# On it they stretched the register tree's H-tree over the whole die, so that the strip's
+# registers hung from branches placed above the slices.
 
 if {$slice_clock_step eq "disconnect"} {
-    set slice_clocks {}
+    set fed_clocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "qee_slice"} {
             set iterm [$inst findITerm clk]
-            lappend slice_clocks $iterm [$iterm getNet]
-            $iterm disconnect
+        } elseif {[regexp {^u_wheel\.tick_(capture|middle)\$} [$inst getName]]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            continue
         }
+        lappend fed_clocks $iterm [$iterm getNet]
+        $iterm disconnect
     }
-    if {[llength $slice_clocks] != 8} {
-        error "expected four slices, found [expr {[llength $slice_clocks] / 2}]"
+    if {[llength $fed_clocks] != 12} {
+        error "expected four slices and two tick flops, found [expr {[llength $fed_clocks] / 2}] sinks"
     }
     return
 }
@@ -29,24 +36,30 @@ if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;.*?values\("([0-9
 }
 puts [format "slice insertion delay at SS %.1f ps" $insertion]
 
-# own feed of each slice, from a buffer beside the clock port, so that the root net stays short
-set slice_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set root [lindex $slice_clocks 1]
+# own feed of each slice and tick flop, from a buffer beside the clock port, so that the root net
+# stays short
+set feed_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root [lindex $fed_clocks 1]
 set port_box [[lindex [$root getBTerms] 0] getBBox]
+set port_x [$port_box xCenter]
+set port_y [expr {[$port_box yMax] + 2000}]
 set feeds {}
-foreach {iterm net} $slice_clocks {
-    set slice [$iterm getInst]
-    set pin_box [$iterm getBBox]
-    set name [$slice getName]_clock
-    set buffer [odb::dbInst_create $block $slice_buffer $name]
+foreach {iterm net} $fed_clocks {
+    set sink [$iterm getInst]
+    set name [string map {\$ _} [$sink getName]]_clock
+    set buffer [odb::dbInst_create $block $feed_buffer $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [$port_box xCenter] [expr {[$port_box yMax] + 2000}]
+    $buffer setLocation $port_x $port_y
     $buffer setPlacementStatus PLACED
-    lappend feeds $slice $buffer
+    if {[[$sink getMaster] isBlock]} {
+        lappend feeds $iterm $buffer $insertion
+    } else {
+        lappend feeds $iterm $buffer 0.0
+    }
 }
 global_connect
 detailed_placement
@@ -57,15 +70,17 @@ repair_clock_nets -max_wire_length 100
 detailed_placement
 estimate_parasitics -placement
 
-# Delay chains of BUFx4 between a net's driver and the given loads, placed at the driver. At SS
-# a BUFx4 in such a chain takes about 30 ps.
+# Delay chains of BUFx4 between a net's driver and the given loads, placed at the given point. At
+# SS a BUFx4 in such a chain takes about 30 ps.
 set chain_step 30.0
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc delay_chain {net loads count prefix x y} {
+set chain_count 0
+proc delay_chain {net loads count x y {prefix clock_delay}} {
     set block [ord::get_db_block]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $::chain_master ${prefix}_$index]
-        set output [odb::dbNet_create $block ${prefix}_${index}_net]
+        set name ${prefix}_[incr ::chain_count]
+        set buffer [odb::dbInst_create $block $::chain_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
@@ -77,52 +92,225 @@ proc delay_chain {net loads count prefix x y} {
         $load disconnect
         $load connect $net
     }
+    return $net
 }
 
-proc slice_arrival {slice} {
-    set rising [::clock_arrival::at_vertex [lindex [[get_pins $slice/clk] vertices] 0] rise 1]
+# arrival at SS of a pin, in ps
+proc pin_arrival {iterm} {
+    # brings the timing up to date after the netlist changed
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising clk ss]} {
+        error "no clock arrives at [$iterm getName]"
+    }
     return [expr {[dict get $rising clk ss] * 1e12}]
 }
 
-# the latest slice sets the register tree's delay
-lassign [::clock_arrival::measure clk] name pins means
-set register_mean [expr {[dict get $means ss] * 1e12}]
-set latest -1e30
-foreach {slice buffer} $feeds {
-    set latest [expr {max($latest, [slice_arrival [$slice getName]] + $insertion)}]
+proc register_mean {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    return [expr {[dict get $means ss] * 1e12}]
 }
-set register_delay [expr {max(0, round(($latest - $register_mean) / $chain_step))}]
+
+# the latest slice sets the register tree's delay
+set latest -1e30
+foreach {iterm buffer delay} $feeds {
+    set latest [expr {max($latest, [pin_arrival $iterm] + $delay)}]
+}
+set mean [register_mean]
+set register_delay [expr {max(0, round(($latest - $mean) / $chain_step))}]
 set tree_loads {}
 foreach load [$root getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [lsearch -exact $feeds $inst] < 0} {
+    if {[$load isInputSignal] && [lsearch -exact $feeds [$load getInst]] < 0} {
         lappend tree_loads $load
     }
 }
-delay_chain $root $tree_loads $register_delay clock_root_delay [$port_box xCenter] [expr {[$port_box yMax] + 2000}]
-puts [format "register tree delayed by %d buffers for slices up to %.1f ps against a mean of %.1f ps" \
-    $register_delay $latest $register_mean]
+set tree_root [delay_chain $root $tree_loads $register_delay $port_x $port_y]
+puts [format "register tree delayed by %d buffers for sinks up to %.1f ps against a mean of %.1f ps" \
+    $register_delay $latest $mean]
 detailed_placement
 estimate_parasitics -placement
 
-# each earlier slice gets a chain of its own ahead of its feed buffer
-lassign [::clock_arrival::measure clk] name pins means
-set register_mean [expr {[dict get $means ss] * 1e12}]
-foreach {slice buffer} $feeds {
-    set short [expr {$register_mean - [slice_arrival [$slice getName]] - $insertion}]
-    set count [expr {max(0, round($short / $chain_step))}]
-    if {$count} {
-        delay_chain $root [list [$buffer findITerm A]] $count [$slice getName]_clock_delay \
-            [$port_box xCenter] [expr {[$port_box yMax] + 2000}]
+# register groups
+# Each group of the top's registers is balanced as one: the registers of a leaf buffer outside the
+# clock gates, or all the registers behind one clock gate. The tree builder balances the gated
+# branches against the free ones only coarsely, and the descriptor's capture flops at the west end
+# came about 100 ps after the mean, which the port budgets and the hold of the capture flops at FF
+# cannot afford. An early group gets a delay chain ahead of its handle (the leaf buffer's input or
+# the gate's clock pin). A late one is moved to an earlier net of the free tree nearby, with a chain
+# for the rest. Groups within the window stay as they are.
+set window 10.0
+set reach [ord::microns_to_dbu 60]
+
+proc clock_tree {root} {
+    # nets of the free tree, and the group that each register's clock pin belongs to
+    set tree {}
+    set groups [dict create]
+    set nets [list $root -]
+    while {[llength $nets]} {
+        set nets [lassign $nets net gate]
+        if {$gate eq "-"} {
+            lappend tree $net
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] && [[$load getMTerm] getName] eq "CLK"} {
+                lappend nets [[$inst findITerm GCLK] getNet] $load
+            } elseif {[string match BUF* $master] && ![string match *_clock [$inst getName]]} {
+                lappend nets [[$inst findITerm Y] getNet] $gate
+            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                set handle $gate
+                if {$handle eq "-"} {
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set handle [[$iterm getInst] findITerm A]
+                        }
+                    }
+                }
+                dict lappend groups $handle $load
+            }
+        }
     }
+    return [list $tree $groups]
 }
+
+proc register_arrivals {} {
+    set arrivals [dict create]
+    lassign [::clock_arrival::measure clk] name pins means
+    dict for {pin corners} $pins {
+        dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $corners ss] * 1e12}]
+    }
+    return [list $arrivals [expr {[dict get $means ss] * 1e12}]]
+}
+
+set moved_handles [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [clock_tree $tree_root] tree groups
+    lassign [register_arrivals] arrivals mean
+    set taps {}
+    foreach net $tree {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {![string match clock_balance_* [[$iterm getInst] getName]]} {
+                    lappend taps [list $net [pin_arrival $iterm] [$iterm getInst] {*}[[$iterm getInst] getLocation]]
+                }
+            }
+        }
+    }
+    set delayed 0
+    set moved 0
+    dict for {handle loads} $groups {
+        set times [lmap load $loads {dict get $arrivals $load}]
+        set shift [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$shift >= -$window && $shift <= $window} {
+            continue
+        }
+        # A move loads the tap's net and shifts its other groups, so each group moves once at most
+        # and only when it is well past the mean.
+        if {$shift < 0 && ($shift > -2 * $window || [dict exists $moved_handles $handle])} {
+            continue
+        }
+        lassign [[$handle getInst] getLocation] x y
+        set net [$handle getNet]
+        if {$shift < 0} {
+            # A group that an earlier round delayed too far loses that chain first.
+            set wanted [expr {[pin_arrival $handle] + $shift}]
+            set chain {}
+            while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+                set driver [[$net getFirstOutput] getInst]
+                if {![string match clock_balance_* [$driver getName]]} {
+                    break
+                }
+                lappend chain $driver
+                set net [[$driver findITerm A] getNet]
+            }
+            if {[llength $chain]} {
+                set start [pin_arrival [[lindex $chain end] findITerm A]]
+                $handle disconnect
+                foreach driver $chain {
+                    set output [[$driver findITerm Y] getNet]
+                    odb::dbInst_destroy $driver
+                    odb::dbNet_destroy $output
+                }
+                $handle connect $net
+                incr moved
+            }
+            if {[llength $chain] && $start <= $wanted} {
+                set shift [expr {$wanted - $start}]
+            } else {
+                # the latest earlier tap within reach, about 0.3 ps a micron on M5 from it
+                set best ""
+                set best_time -1e30
+                foreach tap $taps {
+                    lassign $tap tap_net time driver tap_x tap_y
+                    if {[lsearch -exact $chain $driver] >= 0} {
+                        continue
+                    }
+                    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+                    set time [expr {$time + 0.3 * [ord::dbu_to_microns $distance]}]
+                    if {$distance <= $reach && $tap_net ne $net && $driver ne [$handle getInst]
+                            && $time <= $wanted && $time > $best_time} {
+                        set best $tap_net
+                        set best_time $time
+                    }
+                }
+                if {$best eq ""} {
+                    continue
+                }
+                set net $best
+                set shift [expr {$wanted - $best_time}]
+                incr moved
+            }
+            dict set moved_handles $handle 1
+        }
+        # a chain falls short rather than past the mean, since later rounds only add to it
+        set count [expr {int($shift / $chain_step + 0.3)}]
+        if {$count > 0 || $net ne [$handle getNet]} {
+            delay_chain $net [list $handle] $count $x $y clock_balance
+            incr delayed $count
+        }
+    }
+    puts [format "round %d: mean %.1f ps, %d groups moved, %d delay buffers" $round $mean $moved $delayed]
+    if {$delayed == 0 && $moved == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+repair_clock_nets -max_wire_length 100
 detailed_placement
 estimate_parasitics -placement
 
-lassign [::clock_arrival::measure clk] name pins means
-set register_mean [expr {[dict get $means ss] * 1e12}]
-foreach {slice buffer} $feeds {
-    set pin [slice_arrival [$slice getName]]
-    puts [format "%s: clock pin %.1f ps, its registers about %.1f ps against the top's mean of %.1f ps at SS" \
-        [$slice getName] $pin [expr {$pin + $insertion}] $register_mean]
+# Each earlier fed sink gets a chain of its own ahead of its feed buffer. A second pass adds what
+# the first fell short by, since a chain buffer on these short nets takes nearer 27 ps than 30.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set mean [register_mean]
+    foreach {iterm buffer delay} $feeds {
+        set short [expr {$mean - [pin_arrival $iterm] - $delay}]
+        set count [expr {max(0, round($short / $chain_step))}]
+        if {$count} {
+            delay_chain [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] $count $port_x $port_y
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
+
+lassign [register_arrivals] arrivals mean
+set times [dict values $arrivals]
+puts [format "top registers at SS: mean %.1f ps, %.1f to %.1f ps" $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+foreach {iterm buffer delay} $feeds {
+    set pin [pin_arrival $iterm]
+    puts [format "%s: clock pin %.1f ps, its registers about %.1f ps against the top's mean of %.1f ps at SS" \
+        [[$iterm getInst] getName] $pin [expr {$pin + $delay}] $mean]
+}
+
+# The port budgets count from the register that was nearest the mean when the constraints were
+# read, before the chains above moved the mean, so they are read again ahead of the repair.
+read_constraints $::env(SDC_FILE)
