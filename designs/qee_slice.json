@@ -48,6 +48,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=hotspot +seed=2",
+      "+test=banks +seed=3",
       "+test=crossings +seed=4",
       "+test=wheel +seed=5",
       "+test=ring +seed=6",

@@ -122,7 +122,10 @@ Findings
      - medium
      - ``BANKS`` is chosen against the estimated placed count and confirmed
        at the first routed run. Macro clock pins are hung early, and hold
-       buffers are counted in every run.
+       buffers are counted in every run. The 16-entry write buffers that the
+       latency bound needs (R15) take a three-bank slice from 32,300 to
+       about 41,000 placed cells. ``BANKS`` stays at 3, the least that is
+       accepted, and the slice outline grows to keep its utilization.
      - cell counts at synthesis, placement and routing of each level in the
        run table
    * - R12
@@ -135,12 +138,13 @@ Findings
        cycle after its pop until its completion reaches the dispatcher,
        seven cycles when it does not wait, so two references a cycle to
        one slice need 14 places. The limit of 12 is set by the merger's
-       12-entry event buffer for each slice and binds there, and the
-       data-path unit bench sees waits of 5 and latencies of 14 to 15.
-       A limit of 14 or more needs as many places in that buffer. At the
-       top the limit costs throughput but not the bound: with three rules a
-       bank on two banks of one slice, 960 descriptors take 1,312 cycles
-       and no event comes later than 11 cycles.
+       12-entry event buffer for each slice and binds there. The data-path
+       unit bench, whose slices are emulated, sees waits of up to 7 cycles
+       and latencies of up to 16 edges in its phase with every event on one
+       slice, which it does not check. A limit of 14 or more needs as many
+       places in that buffer. At the top the limit costs throughput but not
+       the bound: with three rules a bank on two banks of one slice, 960
+       descriptors take 1,299 cycles within the latency check.
      - bench runs ``slices`` (both references on two banks of one slice),
        ``backpressure`` and ``workload``
    * - R13
@@ -168,18 +172,18 @@ Findings
      - high
      - Such cycles are granted by the dispatcher as bubbles, at most one in
        two cycles, and counted in the virtual depth. Bubbles alone let hits
-       on many rules of one bank fill the write buffer, so a bank with a
-       nearly full buffer holds the dispatcher's pops that name it. Open:
-       a descriptor that waits behind such a hold exceeds 12 cycles (bench
-       run ``banks``, 25 edges). Because ``desc_ready`` comes from a flop,
-       one descriptor is always accepted after the dispatcher sees the
-       risk, so a bound in every pattern needs the dispatcher to stop
-       early on its own count of each bank's write demand. With 8 buffer
-       entries that stop falls in 0.2 to 0.4% of uniform cycles, and with
-       16 entries in 16 cycles a million (runs, Write-buffer depth for the
-       latency bound).
+       on many rules of one bank fill the write buffer, and a hold on a full
+       buffer made a descriptor that waited behind it exceed 12 cycles (25
+       edges). The dispatcher therefore also keeps an upper bound on each
+       bank's write-buffer demand, sends drain bubbles, and lowers
+       ``desc_ready`` while a bank has room only for the descriptors that
+       may still arrive, so no accepted descriptor is refused for it and the
+       bank never holds issue. The buffer has 16 entries, the least at which
+       this stop costs only a few cycles a million on a uniform mix (runs,
+       Write-buffer depth for the latency bound).
      - bench runs ``banks`` (16 rules of one bank) and ``hotspot`` (a
-       counter read during a one-bank burst), the admission model
+       counter read during a one-bank burst), the admission model, the
+       write-buffer overflow assertion
    * - R16
      - A counter clear also cleared the last-hit tick, armed and
        inactivity-reported bits, so the wheel lost track of the rule.

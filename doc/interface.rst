@@ -34,13 +34,13 @@ port                    dir   width  clock     function
 ``ring_out_data``       out   32     ring_clk  ring beat
 ``scan_en``             in    1                scan shift enable, low in functional mode
 ``scan_mode``           in    1                test mode, low in functional mode
-``scan_in``             in    40     both      scan chain inputs
-``scan_out``            out   40     both      scan chain outputs
+``scan_in``             in    56     both      scan chain inputs
+``scan_out``            out   56     both      scan chain outputs
 ======================  ====  =====  ========  ==========================================
 
-Scan chains 0 to 38 are clocked by ``clk`` and chain 39 by ``ring_clk``.
-Chains 8s to 8s+7 belong to slice s (``u_slice0`` to ``u_slice3``), and chains
-32 to 38 to the top's own logic. ``scan_en`` and ``scan_mode`` must
+Scan chains 0 to 54 are clocked by ``clk`` and chain 55 by ``ring_clk``.
+Chains 12s to 12s+11 belong to slice s (``u_slice0`` to ``u_slice3``), and
+chains 48 to 54 to the top's own logic. ``scan_en`` and ``scan_mode`` must
 be held low in functional mode.
 
 Both handshakes on ``clk`` are of the usual valid/ready kind. A transfer takes
@@ -148,10 +148,12 @@ alternating between two rules of one bank, also keeps one descriptor a
 cycle. Hits on many different rules of one bank are taken at a lower rate,
 about one every two cycles.
 
-``desc_ready`` falls only while a bank has too much work queued, the reorder
-buffer is full, the report queue cannot hold two events for each descriptor
-in flight, or a slice has too many events outstanding. It falls in the cycle
-after the first refused pop, and every descriptor taken before it fell is
+``desc_ready`` falls only while a bank has too much work queued or too many
+counter words waiting to be written back, the reorder buffer is full, the
+report queue cannot hold two events for each descriptor in flight, or a slice
+has too many events outstanding. It falls in the cycle after the first
+refused pop, or earlier when a bank's write-back work leaves room for no more
+than the descriptors already taken. Every descriptor taken before it fell is
 still counted within the latency bound.
 
 Report interface

@@ -66,8 +66,9 @@ Clock gates (``qee_clock_gate``, the kit's ICG cell) hold the clocks of the
 wide registers in the bank pipelines, the write buffers, the reorder buffer
 and the wheel. Their test enable is ``scan_en``, and ``scan_mode`` holds them
 open. ``scan_mode`` also bypasses the reset synchronizers. Every flop except
-the reset synchronizers' is a scan flop. Each slice has eight chains and the top
-eight of its own, seven on ``clk`` and one on ``ring_clk``.
+the reset synchronizers' is a scan flop. Each slice has twelve chains, since
+its 10,918 flops must fit in chains of at most 1,000, and the top eight of its
+own, seven on ``clk`` and one on ``ring_clk``.
 
 Data path
 ---------
@@ -86,7 +87,7 @@ edge   register                                             place
 2      slice input register                                 slice, pin edge
 3      bank issue register; drives the macro address        bank
 4      macro read data; pipeline register A                 bank
-5      sum register S (forward select and 48-bit add)       bank
+5      sum register S (select and 48-bit add), limit word   bank
 6      completion and event registers at the slice's edge   slice, pin edge
 7      merger input registers                               top, hub
 8      output register ``report_valid``, ``report_data``    top, south-east
@@ -111,18 +112,23 @@ descriptors after the cycle. The queue therefore never holds more than two.
 Dispatcher
 ~~~~~~~~~~
 
-The dispatcher keeps a virtual depth V for each of the 12 banks: requests and
-bubbles sent to the bank that the bank has not yet taken, as if the bank took
-one in every cycle. Each cycle it lowers every nonzero V by one, then adds one
-for each request or bubble that it sends. The bank queue in the slice is the
-same queue three cycles later, because a bank takes one entry of its queue in
-every cycle and takes no other cycle for itself.
+The dispatcher keeps two counts for each of the 12 banks. The virtual depth V
+is the number of requests and bubbles sent to the bank that the bank has not
+yet taken, as if the bank took one in every cycle. Each cycle the dispatcher
+lowers every nonzero V by one, then adds one for each request or bubble that
+it sends. The bank queue in the slice is the same queue three cycles later,
+because a bank takes one entry of its queue in every cycle and takes no other
+cycle for itself. The write demand W is an upper bound on the write-buffer
+entries that the bank will need: words in the buffer, operations in flight,
+and queued requests and bubbles.
 
 The head descriptor is popped when all of these hold:
 
 - for each bank that its references name, V is at most 2, or V is 3 when
   only one reference names the bank and the descriptor was accepted at the
   last edge (it has not waited);
+- for each bank that its references name, W plus the number of its
+  references to that bank is at most 16, the write buffer's entries;
 - the reorder buffer has a free entry (16 in all);
 - each slice named keeps at most 12 outstanding events and completions after
   the pop (see the event lane);
@@ -135,35 +141,100 @@ on lane 1, each with its bank, index, tag, length and direction. A disabled or
 out-of-range reference sends nothing, and an out-of-range one counts in
 ``RANGE_ERRORS``.
 
-Bank cycles not used by requests (probes, configuration accesses and write
-buffer drains) come from the bank's idle cycles, or from bubbles. A bank asks
-for a bubble with ``bubble_req``. The dispatcher sends a bubble to a bank that
-asks, at most one every two cycles, when V of the bank is 1 or 2, and not at
-V of 2 when the head names the bank twice. A bank whose write buffer is nearly
-full raises ``bank_hold``, and the dispatcher then pops no descriptor that
-names it. Without this hold, a stream of hits on different rules of one bank
-fills the write buffer, since each such hit needs a macro read and a macro
-write, and a bubble arrives about seven cycles after it is asked for. The hold
-costs latency: a descriptor that waits in the input queue behind a held one
-can exceed the bound. A bank asks for a bubble for a probe or configuration
-access only after three busy cycles. A bubble
-counts in V like a request and reaches the bank queue three cycles later in
-the same order. Because every cycle that a bank takes from its requests is
-charged in V when it is granted, V never falls behind the real queue.
+Issue slots. The bank takes one entry of V in every cycle, and that cycle is
+one issue slot of the bank. A slot is filled by a request or by a bubble for
+a probe or configuration access, and empty otherwise. A drain bubble is an
+empty slot that the dispatcher places behind the lanes. The dispatcher keeps,
+for each bank, whether each of the last three slots was filled and the rule of
+the hits in the last two.
+
+Write demand. Every request and every probe or configuration bubble adds one
+to W, whether or not it will read the macro. A slot without a macro read
+drains one buffered word: an empty slot, a drain bubble, or a hit on the rule
+of one of the two hits just before it, which the bank forwards from A or S.
+Such a slot lowers W by one when W at the start of the cycle is greater than
+the number of filled slots among the three before it, because the words of
+those slots may still be in flight. The bank also reports its own demand
+(``write_demand``: entries in use, and operations in I, A, S and C that will
+take one), which the dispatcher sees two cycles later and which then covers
+every slot taken up to four cycles before. That figure, plus the filled slots
+taken since and those still queued, is a second bound. W takes the smaller of
+the two at every edge. The second bound is the lower one when hits merge in
+the buffer, as when three rules of one bank are hit in turn.
+
+Bubbles. A bank asks for a bubble with ``bubble_req`` while a probe or a
+configuration access waits, and it issues them only in such a bubble, never
+in an empty cycle, since every empty cycle is counted as a drain. The
+dispatcher grants a bubble when V is at most 2, not at V of 2 while the head
+names the bank twice, and while W is at most 9. It sends a drain bubble
+(``drain_bubble``) behind the lanes of a bank that is busy while W is 9 or
+more and V after the lanes is at most 1. A bank gets at most one bubble of
+either kind every two cycles, and at most one probe or configuration bubble
+every seven cycles, which is the time its request takes to fall after the
+bubble is served. A bubble counts in V like a request and reaches the bank
+queue three cycles later in the same order. Because every cycle that a bank
+takes from its requests is charged in V when it is granted, V never falls
+behind the real queue.
+
+Stop. The input's ready flop is cleared while, for some bank, W plus the
+requests and bubbles sent to it in the cycle is greater than 12. At most two
+descriptors are held in the input queue, so their four references still find
+places, and a descriptor that has been accepted is never refused for W.
+
+The pop decision settles late in the cycle, after the admission checks of
+both references, and the sums of W behind it are long. Each bank's next V,
+W and slot history are therefore worked out both for a pop and for none, and
+the pop picks one at the registers.
 
 Latency bound. A request that is popped with V at most 2 has at most three
 entries ahead of it in its bank queue, its own descriptor's reference 0
 included, so it issues at most three cycles late. The exception for a
 descriptor that has not waited uses the cycle of skid waiting that it did not
-need, and cuts the refusals on a uniform mix of 12 banks from about one in
-10,000 cycles to one in 150,000. ``desc_ready`` falls in the
-cycle after a refused pop, so a descriptor waits in the skid queue only
-behind one that was refused, and a refusal on V lasts at most one cycle
-longer than the V of that bank needs to fall to 2. A cycle-by-cycle model of
-the input queue, V and the bank queues (``tests/cases/admission_model.py``)
-runs every pattern of up to eight descriptors over two banks and random
-traffic, and finds at most four cycles of waiting in all, so an event leaves
-at most 12 cycles after acceptance.
+need. ``desc_ready`` falls in the cycle after a refused pop, so a descriptor
+waits in the skid queue only behind one that was refused, and a refusal on V
+lasts at most one cycle longer than the V of that bank needs to fall to 2.
+The stop on W keeps W from refusing any accepted descriptor, and since W is an
+upper bound on the bank's real demand, the bank never holds issue. An event
+therefore leaves at most 12 cycles after acceptance.
+
+A cycle-by-cycle model of the input queue, V, W, the issue slots and the
+bank queues (``tests/cases/admission_model.py``) checks this. It counts W
+without the bank's report, which can only lower it, and takes every bubble as
+used by a probe. It tries every pattern of three descriptors and two bubble
+requests over two banks, each reference on a new rule, on one hot rule of the
+bank or on neither, and then random traffic. Its figures for 16 entries:
+
+==========================================================  ==========  ====  ======================
+traffic                                                     cycles      wait  ``desc_ready`` low
+==========================================================  ==========  ====  ======================
+every pattern, two banks                                    all         4
+one bank, new and hot rules, 2% bubble requests             100,000     4     74% of cycles
+one bank, hot rule on both lanes in every other cycle       100,000     3     25% of cycles
+one slice, new rules, 2% bubble requests                    100,000     4     40% of cycles
+three banks, new and hot rules, idle cycles, bubbles        100,000     4     19% of cycles
+uniform, 12 banks, two references                           1,000,000   4     16 cycles (8 for W)
+uniform, 12 banks, two references, 1% bubble requests       1,000,000   3     37 cycles (17 for W)
+uniform, 12 banks, two references in 80% of descriptors     1,000,000   4     4 cycles (none for W)
+==========================================================  ==========  ====  ======================
+
+The other cycles with ``desc_ready`` low on the uniform mixes follow refused
+pops on V, which the size of the write buffer does not change. Smaller
+buffers, with the stop, the bubble room and the drain threshold lowered by
+the same number of entries, give these cycles with ``desc_ready`` low for W
+on the uniform mixes, per million cycles:
+
+=======  ===============  ===============================  =================
+entries  two references   two references, 1% bubbles       80% two references
+=======  ===============  ===============================  =================
+16       8                17                               0
+14       33               127                              5
+12       380              576                              122
+=======  ===============  ===============================  =================
+
+Sixteen is the smallest buffer at which W adds no more than a few stalls a
+million. The runs also pass with the stop at 13, so the margin of 12 rests on
+the argument above rather than on a pattern that the model found. With no
+early stop (``--high 16``) one-bank traffic waits up to 8 cycles.
 
 Slice
 ~~~~~
@@ -181,6 +252,16 @@ the completions without an event and the events that the merger has taken,
 and holds this count at 12, so the FIFO and the holding registers never
 overflow. The one probe that can be outstanding uses the last places.
 
+A request holds its place from the cycle after its pop until its completion
+reaches the dispatcher, seven cycles when it waits nowhere, so two references
+a cycle to one slice need 14 places, and the limit of 12 refuses one pop in
+four on such traffic. The refusal lasts one cycle and ``desc_ready`` falls
+after it, so it costs throughput (750 descriptors a kilocycle) but not
+latency. The admission model shows waits of at most 2 cycles with both
+references of every descriptor on two banks of one slice. A limit of 14
+removes these refusals and needs 14 places in the merger's event buffer of
+each slice, where 12 are provided now.
+
 The configuration chain (``cfg_``) runs from the top through the four slices
 and back, with 32 bits and a valid on ``clk``. It carries the same five-beat
 frames as the ring. The addressed slice takes the request, passes it to the
@@ -195,9 +276,10 @@ hits, bubbles, probes and configuration accesses (counter read, counter
 clear, limit read, limit write).
 
 Issue (edge 3). The head of the queue, or a request that arrives into an empty
-queue, is loaded into the issue register I, which drives the counter macro's
-address. A bubble in I, or a cycle with nothing to issue, gives the cycle to
-a waiting probe or configuration access, else to a write-buffer drain.
+queue, is loaded into the issue register I, which drives the address of both
+macros. A probe or configuration bubble gives the cycle to a waiting probe
+or configuration access. A drain bubble, or a cycle with nothing to issue,
+gives it to a write-buffer drain.
 
 Read skip. When the rule in I matches an operation in A, S or C, or an entry
 of the write buffer, its counter word will come from the forward path, so the
@@ -210,8 +292,11 @@ The selects are registered one-hot with A. The adder adds the length to the
 total and uplink volumes, one to the packets, saturates, stores the tick and
 clears the inactivity-reported bit. The sum register S holds the new word.
 
-Limits. The limit macro is read with the address of A, so its data arrives
-with S. A limit write is written into the limit macro when it is in A.
+Limits. The limit macro is read with the address of I, as the counter macro
+is, and its data are registered at the end of A into the limit word, so the
+compares in S start from a flop. A limit write is written into the limit macro
+when it is in I, which keeps every limit access in issue order. The
+configuration data of an access are held from the request to the response.
 
 Compare (edge 5 to 6). The threshold and quota compares of S against the
 limit data, the crossing bits, and the reported bits make the final word C.
@@ -223,15 +308,28 @@ applied after they are taken from C. A probe decides inactivity here and returns
 to the wheel. C writes the write buffer and drives the completion token and
 the event.
 
-Write buffer. Eight entries, one for each rule, each a rule index and a
-counter word. C merges into the entry of its rule, or takes a free one. An
-entry is drained into the macro in a cycle without a macro read, never the
-entry of a rule that the forward path will read from the buffer in the next
-cycle, nor that of the operation entering I. Where a merge and a drain meet
-on one entry at one edge, the merge wins. The bank asks for bubbles while the entries in use, with the
-operations in flight that will take one, number four or more, raises
-``bank_hold`` at seven, and holds issue at eight, so no entry is ever needed
-that does not exist. A hold of issue is a bank cycle that V does not count.
+Write buffer. Sixteen entries, one for each rule, each a rule index and a
+counter word. C merges into the entry of its rule, or takes the lowest free
+one. An entry is drained into the macro in every cycle without a macro read.
+The drain takes the lowest entry that no operation in I, A, S or C is about
+to use, and only when there is none, the lowest entry in use. Where a merge
+and a drain meet on one entry at one edge, the merge wins. The dispatcher's
+write demand keeps the entries in use, with the operations in flight that
+will take one, at 16 or fewer. The bank still holds issue when they would
+pass 16, which never happens, and the write-buffer overflow assertion checks
+that no entry is ever needed that does not exist.
+
+With 16 entries the buffer's compares and its drain choice do not fit in the
+issue cycle, so both are made one cycle ahead into flops. Each entry keeps
+its rule compared with the rules of I, A, S and C. Only the compare with the
+rule that enters I is new in each cycle: it uses the queue head, or else the
+waiting probe or configuration access, as if issue were not held, which
+differs from the rule loaded into I only when I stays empty and every use is
+masked. The other three compares move from stage to stage with the rules. The
+drain choice is made from the next cycle's entries and compares, and the
+count of entries in use is a register. The bank's compares of I with A, S and
+C are registered the same way. At the slice's ports the buffer behaves cycle
+for cycle as one that compares in the issue cycle.
 
 Merger and report output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,8 +419,8 @@ port                   dir   width        function
 ``rst_n``              in    1            core reset, synchronous, from the top's reset register
 ``scan_en``            in    1            scan shift enable
 ``scan_mode``          in    1            test mode
-``scan_in``            in    8            scan chain inputs
-``scan_out``           out   8            scan chain outputs
+``scan_in``            in    12           scan chain inputs
+``scan_out``           out   12           scan chain outputs
 ``tick_count``         in    9            current tick count
 ``req_valid``          in    2            request on lane l for this slice
 ``req_bank``           in    6            bank, 3 bits a lane
@@ -331,8 +429,9 @@ port                   dir   width        function
 ``req_length``         in    16           byte length, both lanes
 ``req_uplink``         in    1            uplink, both lanes
 ``bubble``             in    ``BANKS``    bubble for bank b
+``drain_bubble``       in    ``BANKS``    drain bubble for bank b
 ``bubble_req``         out   ``BANKS``    bank b asks for a bubble
-``bank_hold``          out   ``BANKS``    bank b takes no new request
+``write_demand``       out   5 ``BANKS``  write demand of bank b, 31 when above
 ``done_valid``         out   ``BANKS``    completion token of bank b
 ``done_tag``           out   4 ``BANKS``  its tag
 ``done_lane``          out   ``BANKS``    its lane
@@ -413,26 +512,65 @@ slice outputs              566 ps   the slice pin to the top register's setup
 The scan ports take half the period, as at the top, and in ``shift`` every
 slice port takes 5 ns.
 
+Slice floorplan
+---------------
+
+The slice is a 1.4:1 portrait rectangle. Its six macros stand in two columns
+from the north edge down, bank 0 and bank 1 in the upper row and bank 2 below
+bank 0, so that the shared logic keeps the south strip and the east of the
+lowest row, next to the pins on the east half of the south edge. A bank is its
+limits macro (MY) and its counter macro (R0) with their pin edges facing the
+bank's channel, which is 40.4 um wide. The south strip is 37.7 um tall. The
+core stops two rows (0.54 um) short of the south and north edges, where the
+outer rails need room for their vias to M5. The width is a whole number of
+sites (0.054 um) and of M5 tracks (0.048 um), so a whole number of 0.432 um,
+and the height a whole number of rows (0.27 um).
+
+The outline is sized so that the finished slice fills 53% of its core, which
+is how sign-off's target reads it. The clock tree and its hold repair add
+about 0.06 um2 a flop (slice run 12 of the runs table), so the placed slice
+stands about 2 points lower.
+
+================================  =========================================  ===========
+size                              derivation                                 value
+================================  =========================================  ===========
+macros                            6 x 16.72 x 84.0 um                        8,426.9 um2
+cells and taps, placed            placement of slice run 19                  7,180.3 um2
+clock tree and hold repair        10,918 flops x 0.06 um2                    about 650 um2
+width                             342 x 0.432 um                             147.744 um
+height                            766 rows of 0.27 um, 1.3999 x the width    206.82 um
+core                              147.744 x (206.82 - 2 x 0.54) um           30,396.9 um2
+utilization, placed               (8,426.9 + 7,180.3) / 30,396.9             51.3%
+utilization, finished             (8,426.9 + 7,180.3 + 650) / 30,396.9       about 53.5%
+================================  =========================================  ===========
+
 Slice clock tree
 ----------------
 
-The slice's tree is built from its ``clk`` pin with LVT buffers on M4 to M6.
-It feeds the 78 clock gates and the 750 ungated flops, and below each gate a
-subtree of its own. The six SRAM clock pins are not sinks of the tree builder.
-Each is driven by a buffer of its own from the register tree, on the net whose
-arrival lies about 30 ps ahead of the registers' mean, so that the SRAM reads
-start early and the 50 ps hold of the SRAM inputs needs few buffers.
+The slice's tree is built from a BUFx12f placed beside its ``clk`` pin, so
+that the pin's own net stays a few microns long, with LVT buffers on M4 to
+M6. It feeds the 78 clock gates and the 750 ungated flops, and below each
+gate a subtree of its own. The six SRAM clock pins are not sinks of the tree
+builder. Each is driven by a buffer of its own from the register tree, on the
+net whose arrival lies about 30 ps ahead of the registers' mean, so that the
+SRAM reads start early and the 50 ps hold of the SRAM inputs needs few
+buffers.
+
+Clock slew is limited to 60 ps at every pin of the tree, in both modes and at
+every corner. The flow builds and repairs the tree against 50 ps on placement
+estimates, to leave room for the extracted wires.
 
 The top budgets the slice's clock pin with the insertion delay below, from the
-slice's pin to its registers' clock pins. It is the mean over the 7,313
-registers after the tree's repair, on placement estimates (flow run 9 of the
-runs table), and is replaced by the routed figure once the slice is extracted.
+slice's pin to its registers' clock pins. It is the mean over the 7,354
+registers after the tree's repair, on placement estimates (flow run 12 of the
+runs table, whose tree has no buffer at the pin), and is replaced by the
+routed figure once the slice is extracted.
 
 ======  =====================  ==========================  ======
 corner  insertion delay, mean  registers, least to most    spread
 ======  =====================  ==========================  ======
-SS      332.6 ps               298.0 to 368.9 ps           70.9 ps
-FF      189.8 ps               169.8 to 219.6 ps           49.8 ps
+SS      333.3 ps               300.0 to 370.2 ps           70.2 ps
+FF      189.9 ps               171.3 to 213.1 ps           41.8 ps
 ======  =====================  ==========================  ======
 
 Top floorplan
@@ -451,16 +589,16 @@ The height is twice the slice's height plus the channel, the strip and 10 um
 for the north band, where the ring and tick pins arrive. The width is that
 height divided by 1.6, rounded up to a whole 2.7 um so that both sides fall on
 whole sites and rows, and the height is then 1.6 times the width. The side
-margins take what is left. For the slice's outline of 135.6 x 190.1 um:
+margins take what is left. For the slice's outline of 147.7 x 206.8 um:
 
 =======================  ======================================  ========
 size                     derivation                              um
 =======================  ======================================  ========
-height before rounding   2 x 190.1 + 12 + 92 + 10                494.2
-width                    494.2 / 1.6 = 308.9, rounded up         310.5
-height                   1.6 x 310.5                             496.8
-side margins             (310.5 - 2 x 135.6 - 12) / 2            13.6
-north band               496.8 - 92 - 2 x 190.1 - 12             12.6
+height before rounding   2 x 206.8 + 12 + 92 + 10                527.6
+width                    527.6 / 1.6 = 329.8, rounded up         332.1
+height                   1.6 x 332.1                             531.4
+side margins             (332.1 - 2 x 147.7 - 12) / 2            12.3
+north band               531.4 - 92 - 2 x 206.8 - 12             13.7
 =======================  ======================================  ========
 
 The strip holds, from west to east:
@@ -508,8 +646,8 @@ ports                                           edge      span
 ``report_ready``
 ``clk``, ``rst_n``                              south     6 um at the centre
 ``scan_en``, ``scan_mode``, ``scan_in``,        south     from 6 um to the wheel macros
-``scan_out`` of chains 0 to 7 and 24 to 39
-``scan_in``, ``scan_out`` of chains 8 to 23     west      the row channel
+``scan_out`` of chains 0 to 11 and 36 to 55
+``scan_in``, ``scan_out`` of chains 12 to 35    west      the row channel
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    north     50 um west of the centre
 ``tick``
 ``ring_out_*``                                  north     50 um east of the centre

@@ -76,7 +76,7 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs. The runs simulate about
-17,000 ``clk`` cycles a second on the RTL and take about 26 s together. The
+17,000 ``clk`` cycles a second on the RTL and take about 35 s together. The
 workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
 each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
 the largest number of edges from acceptance to the load of the output
@@ -100,7 +100,7 @@ column of the table names the rows of the design review that a run covers.
      - no stall in the first three bursts, crossings inside the runs, counters, each read answered within 40 cycles of the slowest of four reads on a quiet bank
      - R2, R4
    * - banks
-     - both references on one rule with a threshold crossing on lane 0 and a quota crossing on lane 1, one hit past both limits, both references on one bank, every reference to one bank of 16 rules with limits
+     - both references on one rule with a threshold crossing on lane 0 and a quota crossing on lane 1, one hit past both limits, both references on one bank, every reference to one bank of 16 rules with limits, then the same on each other bank
      - one event per crossing, an event with both kind bits, latency of every event
      - R2, R3
    * - crossings
@@ -132,8 +132,8 @@ column of the table names the rows of the design review that a run covers.
      - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, every counter after the mix
      - R4
    * - slices
-     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle
-     - latency of every event while the limit of 12 outstanding requests on the slice holds the descriptors, counters
+     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 96 descriptors on 32 rules of each bank of one slice in random order, each rule crossing its threshold at its first hit and its quota at its second
+     - latency of every event while the limit of 12 outstanding requests on the slice holds the descriptors, both events of every burst rule with their totals, counters
      - R12
 
 In the patterns of ``buffers`` the bank's write buffer never holds more than
@@ -145,10 +145,9 @@ Mutants
 -------
 
 The slice's mutants are drawn from ``qee_slice`` and its modules, and are
-tested where the slice stands by the eight runs of the slice's bench key,
-which are all runs of the top bench except ``banks``, ``reset_core`` and
-``reset_ring``. The top's mutants need every run to pass without a mutant,
-so their figures below come from the ten runs other than ``banks``.
+tested where the slice stands by the nine runs of the slice's bench key,
+which are all runs of the top bench except ``reset_core`` and ``reset_ring``.
+The top's mutants are tested by all eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -159,31 +158,54 @@ so their figures below come from the ten runs other than ``banks``.
      - control logic
      - survivors
    * - ``qee_slice``
-     - 28 of 30 (93%)
-     - 20 of 20 (100%)
-     - 8, 27
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+     - 0, 8, 18, 30, 91, 92
    * - ``qee_top``
-     - 29 of 30 (97%)
-     - 19 of 20 (95%)
-     - 25, 90
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 6, 28, 29, 90, 99, 100
 
+Mutant 0 makes bank 2's write buffer keep the entry of the rule that would
+enter I even when I stays empty, so another entry drains in that cycle. The
+words reach the macro in another order and no run tells the two apart.
 Mutant 8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
 saturates early only when it already lies within 2\ :sup:`37` bytes of its
-limit. No run comes near that. Mutant 27 keeps entry 6 of a write buffer valid
-when it is drained. Entry 6 is taken only while seven entries are in use.
-The bank asks for bubbles from four entries in use or promised and raises
-``bank_hold`` at seven, so the runs hold seven entries in only one cycle (in
-``buffers``, in another bank than the mutant's).
+limit. No run comes near that. Mutant 18 stops entry 6 of the event queue
+from taking the third of three held events stored in one cycle with the
+write pointer at 4. Three banks of one slice then hold events at once, which
+the event bursts of ``slices`` reach only by chance. Mutant 30 sets bit 0 of
+bank 2's reported write demand. The report only tightens the dispatcher's
+own bound, so a report one too high costs a drain bubble or an early stop and
+never a wrong result, and no run measures throughput where the report binds.
+Mutant 91 raises the threshold of the bank's issue hold by one when the
+access in I and the drain cancel, and the hold never fires. Mutant 92 loads a
+bank's probe rule in every cycle without a probe request, and not with it.
+The slice's input register keeps the probe index until the next probe, and
+the probe waits for its bubble, so it still issues with the right rule.
 
-At the top, mutant 25 stops the release stage from retiring two entries
-without events in one cycle. The reorder buffer then catches up more slowly
-after a late completion, which moves later events by a cycle inside the
-latency bound. The interface manual leaves that cycle free, and the release
-stage works out its choice of event a cycle ahead, so the unmutated design
-also loads some events 9 edges after acceptance there. Mutant 90 makes the
-last load condition of the configuration block's data register always true.
-The register's clock gate opens only for the listed conditions, so the change
-shows at no port, although no proof finished within its time.
+At the top, mutant 6 keeps bank 5's last issue slot marked as a hit after an
+empty slot or a bubble, so that a later hit on the same rule is credited to
+W as a drain. That is right while the rule's word is still in the pipeline
+or the write buffer, and makes W one too low once the word has been written
+back. No run brings that bank near 16 entries with such a pattern, and the
+directed test that it needs is not written yet. Mutant 28 stops the release
+stage from retiring two entries without events in one cycle. The reorder
+buffer then catches up more slowly after a late completion, which moves
+later events by a cycle inside the latency bound. The interface manual leaves
+that cycle free, and the release stage works out its choice of event a cycle
+ahead, so the unmutated design also loads some events 9 edges after
+acceptance there. Mutant 29 leaves the second entry retired in a cycle marked
+live. Its tag is allocated again before the release stage comes back to it,
+and the allocation marks it live anyway. Mutant 90 makes the last load
+condition of the configuration block's data register always true. The
+register's clock gate opens only for the listed conditions, so the change
+shows at no port, although no proof finished within its time. Mutant 99
+clears bank 11's bubble spacing in every cycle, so a second bubble can be
+granted before the bank's request falls. The bank takes it as an empty slot
+that W has counted as filled, which costs a cycle and nothing else. Mutant
+100, like the slice's mutant 91, moves a threshold of the issue hold, which
+never fires.
 
 Checks after sign-off
 ---------------------

@@ -13,12 +13,12 @@ SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 # sign-off times the typical corner too, so the slice also gets a typical view
 export LIB_TT := $(strip $(call corner_libs,TT))
 
-# slice chains 0 to 31 run from the top's ports through the slices; the top's
-# own flops take 32 to 38 on clk and 39 on ring_clk
-TOP_SCAN_CHAINS := clk 32 33 34 35 36 37 38 ring_clk 39
+# slice chains 0 to 47 run from the top's ports through the slices; the top's
+# own flops take 48 to 54 on clk and 55 on ring_clk
+TOP_SCAN_CHAINS := clk 48 49 50 51 52 53 54 ring_clk 55
 
 top_env := LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
-    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 THREADS=4 \
+    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
     LIB_SS="$(LIB_SS) $(SLICE_LIB_SS)" LIB_FF="$(LIB_FF) $(SLICE_LIB_FF)" \
     MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)"
 
@@ -100,11 +100,13 @@ $(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
 	    $(OPENROAD) -log $(TOP_LEVEL)/4_cts.log flow/scripts/cts.tcl
 
 # global route
+# Over the slices M7 is the only signal layer, so it keeps less in reserve than the layers below.
 $(TOP_LEVEL)/grt.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/grt.tcl
 
 $(TOP_LEVEL)/5_1_grt.odb: $(TOP_LEVEL)/4_cts.odb $(TOP_LEVEL)/grt.stamp
-	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_1_grt.log flow/scripts/grt.tcl
+	$(top_env) LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10" \
+	    $(OPENROAD) -log $(TOP_LEVEL)/5_1_grt.log flow/scripts/grt.tcl
 
 # detailed route
 $(TOP_LEVEL)/route.stamp: FORCE

@@ -14,6 +14,7 @@ module qee_bank (
     input  wire [15:0]  length,
     input  wire         uplink,
     input  wire         bubble,
+    input  wire         drain_bubble,
     input  wire         probe_request,
     input  wire [7:0]   probe_index,
     input  wire         config_request,
@@ -21,7 +22,7 @@ module qee_bank (
     input  wire [7:0]   config_index,
     input  wire [127:0] config_data,
     output wire         bubble_request,
-    output wire         hold_request,
+    output wire [4:0]   write_demand,
     output wire         done_valid,
     output wire [3:0]   done_tag,
     output wire         done_lane,
@@ -45,6 +46,7 @@ module qee_bank (
     localparam OP_COUNTER_CLEAR = 3'd5;
     localparam OP_LIMIT_READ    = 3'd6;
     localparam OP_LIMIT_WRITE   = 3'd7;
+    localparam ENTRIES          = 16;
 
     // waiting probe and configuration access
     reg       probe_pending;
@@ -69,7 +71,8 @@ module qee_bank (
         .test_enable (test_enable),
         .lane0_push  (lane0_valid),
         .lane1_push  (lane1_valid),
-        .bubble_push (bubble),
+        .bubble_push (bubble | drain_bubble),
+        .bubble_drain (drain_bubble),
         .lane0_index (lane0_index),
         .lane0_tag   (lane0_tag),
         .lane1_index (lane1_index),
@@ -96,18 +99,29 @@ module qee_bank (
     reg        issue_uplink;
 
     wire       buffer_full;
-    wire [3:0] buffer_used;
+    wire [4:0] buffer_used;
+    wire       drain;
 
-    // a bubble or an empty cycle is free for a probe, a configuration access or a drain
-    wire free_cycle = ~head_valid | head_bubble;
-    wire side_allowed = free_cycle & ~buffer_full & ~sweep;
+    // Probes and configuration accesses issue only in the bubbles granted for
+    // them, because the dispatcher credits every empty cycle and every drain
+    // bubble as a write-buffer drain.
+    wire side_slot = head_valid & head_bubble & ~head_lane;
+    wire side_allowed = side_slot & ~buffer_full & ~sweep;
     wire take_probe = side_allowed & probe_pending;
     wire take_config = side_allowed & ~probe_pending & config_pending;
 
-    // issue waits while every entry is in use or promised, which the top's hold keeps rare
-    wire [4:0] buffer_demand;
-    wire issue_hold = (buffer_demand >= 5'd8) & head_valid & ~head_bubble;
-    wire take_hit = head_valid & ~head_bubble & ~issue_hold;
+    // Issue waits while every entry is in use or promised, which the dispatcher's
+    // write demand rules out. The entries of the stages are counted from flops, and
+    // the access in I and the drain only pick the threshold, since both come late.
+    wire [5:0] settled_demand;
+    wire       issue_fresh;
+    wire       hold_low = settled_demand >= ENTRIES - 1;
+    wire       hold_mid = settled_demand >= ENTRIES;
+    wire       hold_high = settled_demand >= ENTRIES + 1;
+    wire       demand_full = (issue_fresh & ~drain) ? hold_low : ((~issue_fresh & drain) ? hold_high : hold_mid);
+    wire       head_hit = head_valid & ~head_bubble;
+    wire       issue_hold = demand_full & head_hit;
+    wire       take_hit = head_hit & ~issue_hold;
 
     assign pop = head_valid & ~issue_hold;
 
@@ -192,6 +206,7 @@ module qee_bank (
     reg [3:0]   sum_tag;
     reg         sum_lane;
     reg [8:0]   sum_tick;
+    reg [8:0]   sum_idle_time;
     reg         sum_from_sum;
     reg         sum_fresh;
     reg [127:0] sum_word;
@@ -205,29 +220,45 @@ module qee_bank (
     reg [8:0]   final_tick;
     reg [127:0] final_word;
 
-    wire issue_counter = issue_valid & (issue_op != OP_LIMIT_READ);
+    wire issue_counter;
     wire access_counter = access_valid & (access_op != OP_LIMIT_READ);
     wire sum_counter = sum_valid & (sum_op != OP_LIMIT_READ);
 
     // forward compares of I against the stages and the write buffer
     wire        lookup_hit;
     wire [127:0] read_word;
-    wire match_access = access_counter & (access_rule == issue_rule);
-    wire match_sum = sum_counter & (sum_rule == issue_rule);
 
-    // the final stage's compare is registered with I from the next issue rule,
-    // since final_rule to the buffer word and the macro write data misses a cycle
-    reg  match_final;
+    // The compares with A, S and C are registered with I from the next issue rule,
+    // because the stage rules to the buffer word and the macro write data miss a
+    // cycle. The next rule is taken as if issue were not held: it differs from
+    // the rule loaded into I only when I stays empty, and every use is masked then.
+    wire [7:0] next_issue_rule = head_hit ? head_index : (probe_pending ? probe_rule : config_rule);
+    wire       next_issue_counter = take_hit | take_probe | (take_config & (config_pending_opcode != OP_LIMIT_READ[1:0]));
+    reg        match_access;
+    reg        match_sum;
+    reg        match_final;
+    reg        issue_counter_early;
+
+    // I holds a counter access, registered apart from its opcode
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issue_counter_early <= 1'b0;
+        end else begin
+            issue_counter_early <= next_issue_counter;
+        end
+    end
+
+    assign issue_counter = issue_counter_early;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            match_access <= 1'b0;
+            match_sum <= 1'b0;
             match_final <= 1'b0;
-        end else if (take_hit) begin
-            match_final <= sum_counter & (sum_rule == head_index);
-        end else if (take_probe) begin
-            match_final <= sum_counter & (sum_rule == probe_rule);
         end else begin
-            match_final <= sum_counter & (sum_rule == config_rule);
+            match_access <= issue_counter & (issue_rule == next_issue_rule);
+            match_sum <= access_counter & (access_rule == next_issue_rule);
+            match_final <= sum_counter & (sum_rule == next_issue_rule);
         end
     end
 
@@ -238,6 +269,7 @@ module qee_bank (
 
     // the entry forwarded from the buffer is drained at the same edge, so the access will take a new one
     wire lookup_take = forward_buffer & ~match_final;
+    assign issue_fresh = issue_counter & ~match_access & ~match_sum & ~match_final;
 
     // a clear just ahead leaves zero volumes behind it
     wire clear_ahead = access_op == OP_COUNTER_CLEAR;
@@ -292,7 +324,7 @@ module qee_bank (
     wire         drain_valid;
     wire [7:0]   read_rule;
 
-    wire drain = ~memory_read & drain_valid & ~sweep;
+    assign drain = ~memory_read & drain_valid & ~sweep;
     wire counter_enable = memory_read | drain | sweep;
     wire counter_write = ~memory_read;
     wire [7:0] counter_address = ({8{memory_read}} & issue_rule) | ({8{drain}} & read_rule) | ({8{sweep}} & sweep_address);
@@ -306,12 +338,14 @@ module qee_bank (
         .read_data  (counter_read_data)
     );
 
-    wire access_limit_write = access_valid & (access_op == OP_LIMIT_WRITE);
-    wire access_limit_read = access_valid & ((access_op == OP_HIT) | (access_op == OP_PROBE) | (access_op == OP_LIMIT_READ));
-    wire limit_enable = access_limit_read | access_limit_write | sweep;
-    wire limit_write = access_limit_write | sweep;
-    wire [7:0] limit_address = sweep ? sweep_address : access_rule;
-    wire [127:0] limit_write_data = {128{access_limit_write}} & config_data;
+    // The limit macro is read in the issue cycle, as the counter macro is, and its word is
+    // registered for the compare. Writes move with the reads, so their order is kept.
+    wire issue_limit_write = issue_valid & (issue_op == OP_LIMIT_WRITE);
+    wire issue_limit_read = issue_valid & ((issue_op == OP_HIT) | (issue_op == OP_PROBE) | (issue_op == OP_LIMIT_READ));
+    wire limit_enable = issue_limit_read | issue_limit_write | sweep;
+    wire limit_write = issue_limit_write | sweep;
+    wire [7:0] limit_address = sweep ? sweep_address : issue_rule;
+    wire [127:0] limit_write_data = {128{issue_limit_write}} & config_data;
 
     qee_sram_256x128 u_limits (
         .clk        (clk),
@@ -321,6 +355,22 @@ module qee_bank (
         .write_data (limit_write_data),
         .read_data  (limit_read_data)
     );
+
+    // limit word of the access cycle
+    wire access_limit_read = access_valid & ((access_op == OP_HIT) | (access_op == OP_PROBE) | (access_op == OP_LIMIT_READ));
+    wire limit_clk;
+    reg [127:0] limit_word;
+
+    qee_clock_gate u_limit_gate (
+        .clk         (clk),
+        .enable      (access_limit_read),
+        .test_enable (test_enable),
+        .gated_clk   (limit_clk)
+    );
+
+    always @(posedge limit_clk) begin
+        limit_word <= limit_read_data;
+    end
 
     // forward select and add
     wire [114:0] volume_in = ({115{select_memory}} & counter_read_data[114:0])
@@ -373,6 +423,9 @@ module qee_bank (
         sum_tag <= access_tag;
         sum_lane <= access_lane;
         sum_tick <= access_tick;
+        // ticks since the last hit of the word that S will hold, taken here
+        // because the inactivity time arrives late from the limit macro
+        sum_idle_time <= access_tick - (access_counter ? tick_next : sum_word[123:115]);
         sum_from_sum <= select_sum_state;
         sum_fresh <= select_memory | select_taken;
     end
@@ -398,12 +451,8 @@ module qee_bank (
     wire sum_limit_write = sum_op == OP_LIMIT_WRITE;
     wire sum_config = sum_valid & sum_op[2];
 
-    wire [127:0] limits = sum_limit_write ? config_data : limit_read_data;
-    wire [47:0]  threshold = limits[47:0];
-    wire [47:0]  quota = limits[95:48];
+    wire [127:0] limits = sum_limit_write ? config_data : limit_word;
     wire [7:0]   inactive_time = limits[103:96];
-    wire         threshold_enable = limits[104];
-    wire         quota_enable = limits[105];
     wire         inactive_enable = limits[106];
 
     // reported and armed bits of a word forwarded from S are one access old
@@ -416,14 +465,15 @@ module qee_bank (
     wire [47:0] total = sum_word[47:0];
     wire [8:0]  last_hit = sum_word[123:115];
 
-    wire raise_threshold = sum_hit & threshold_enable & ~threshold_reported & (total >= threshold);
-    wire raise_quota = sum_hit & quota_enable & ~quota_reported & (total >= quota);
+    // a hit or a probe never writes the limits, so its compares take the registered word without the select
+    wire raise_threshold = sum_hit & limit_word[104] & ~threshold_reported & (total >= limit_word[47:0]);
+    wire raise_quota = sum_hit & limit_word[105] & ~quota_reported & (total >= limit_word[95:48]);
 
     // tick arithmetic is modulo 512
-    wire [8:0] idle_time = sum_tick - last_hit;
-    wire       idle = idle_time >= {1'b0, inactive_time};
-    wire       probe_keep = sum_probe & inactive_enable;
-    wire       raise_inactive = probe_keep & idle & ~inactive_reported;
+    wire       idle = sum_idle_time >= {1'b0, inactive_time};
+    wire       probe_idle = sum_idle_time >= {1'b0, limit_word[103:96]};
+    wire       probe_keep = sum_probe & limit_word[106];
+    wire       raise_inactive = probe_keep & probe_idle & ~inactive_reported;
     wire [8:0] rearm_idle = sum_tick + {1'b0, inactive_time};
     wire [8:0] rearm_active = last_hit + {1'b0, inactive_time};
 
@@ -433,16 +483,18 @@ module qee_bank (
 
     wire         final_threshold = ~sum_clear & (threshold_reported | raise_threshold);
     wire         final_quota = ~sum_clear & (quota_reported | raise_quota);
-    wire         final_inactive = inactive_reported | (probe_keep & idle);
+    wire         final_inactive = inactive_reported | (probe_keep & probe_idle);
     wire         final_armed = (sum_op == OP_PROBE) ? inactive_enable : (armed | (sum_limit_write & config_data[106]));
     wire [127:0] final_next = {final_armed, final_inactive, final_quota, final_threshold, last_hit,
                                {115{~sum_clear}} & sum_word[114:0]};
+
+    wire write_back = sum_valid & (sum_op == OP_HIT || sum_op == OP_PROBE || sum_op == OP_COUNTER_CLEAR || sum_op == OP_LIMIT_WRITE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             final_write_back <= 1'b0;
         end else begin
-            final_write_back <= sum_valid & (sum_op == OP_HIT || sum_op == OP_PROBE || sum_op == OP_COUNTER_CLEAR || sum_op == OP_LIMIT_WRITE);
+            final_write_back <= write_back;
         end
     end
 
@@ -469,18 +521,25 @@ module qee_bank (
     end
 
     // write buffer
-    qee_write_buffer u_buffer (
+    qee_write_buffer #(
+        .ENTRIES (ENTRIES)
+    ) u_buffer (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
         .write       (final_write_back),
+        .write_next  (write_back),
         .write_rule  (final_rule),
-        .next_rule   (sum_rule),
         .write_word  (final_word),
         .lookup      (issue_counter),
+        .lookup_next (next_issue_counter),
         .lookup_rule (issue_rule),
+        .lookup_next_rule (next_issue_rule),
         .lookup_hit  (lookup_hit),
         .lookup_take (lookup_take),
+        .access_keep (access_counter),
+        .access_rule (access_rule),
+        .sum_rule    (sum_rule),
         .drain       (drain),
         .drain_valid (drain_valid),
         .read_rule   (read_rule),
@@ -489,32 +548,17 @@ module qee_bank (
         .used        (buffer_used)
     );
 
-    // Accesses that read the macro will each take a new entry. They are counted
-    // with the entries in use, because bubbles arrive about seven cycles after
-    // the request and one-bank traffic adds an entry every cycle until then.
-    wire [3:0] fresh = {3'd0, memory_read | lookup_take}
-                     + {3'd0, access_valid & (select_memory | select_taken)}
-                     + {3'd0, sum_valid & sum_fresh}
-                     + {3'd0, final_write_back & final_fresh};
-    assign buffer_demand = {1'b0, buffer_used} + {1'b0, fresh};
+    // accesses that read the macro will each take a new entry
+    wire [1:0] fresh = {1'b0, access_valid & (select_memory | select_taken)}
+                     + {1'b0, sum_valid & sum_fresh}
+                     + {1'b0, final_write_back & final_fresh};
+    assign settled_demand = {1'b0, buffer_used} + {4'b0, fresh};
+    wire [5:0] buffer_demand = settled_demand + {5'd0, issue_fresh};
 
-    // the top stops sending while seven entries are in use or promised
-    assign hold_request = buffer_demand >= 5'd7;
+    assign bubble_request = probe_pending | config_pending;
 
-    // a waiting probe or access asks for a bubble only after three busy cycles, since the request holds the bank's traffic
-    reg [1:0] side_wait;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            side_wait <= 2'd0;
-        end else if (~(probe_pending | config_pending) | take_probe | take_config) begin
-            side_wait <= 2'd0;
-        end else if (side_wait != 2'd3) begin
-            side_wait <= side_wait + 2'd1;
-        end
-    end
-
-    assign bubble_request = (buffer_demand >= 5'd4) | ((side_wait == 2'd3) & head_valid & ~head_bubble);
+    // reported to the dispatcher, which bounds its own count with it
+    assign write_demand = buffer_demand[5] ? 5'd31 : buffer_demand[4:0];
 
     // results of the compare cycle
     assign done_valid = sum_hit;
@@ -532,7 +576,7 @@ module qee_bank (
     assign probe_rearm_tick = idle ? rearm_idle : rearm_active;
 
     assign config_done = sum_config;
-    assign config_word = sum_limit_read ? limit_read_data : ({128{~sum_limit_write}} & current_word);
+    assign config_word = sum_limit_read ? limit_word : ({128{~sum_limit_write}} & current_word);
     assign config_arm = arm;
     assign config_arm_tick = sum_tick + {1'b0, config_data[103:96]};
 

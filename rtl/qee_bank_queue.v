@@ -5,6 +5,7 @@ module qee_bank_queue (
     input  wire        lane0_push,
     input  wire        lane1_push,
     input  wire        bubble_push,
+    input  wire        bubble_drain,
     input  wire [7:0]  lane0_index,
     input  wire [3:0]  lane0_tag,
     input  wire [7:0]  lane1_index,
@@ -21,7 +22,7 @@ module qee_bank_queue (
     output wire        head_uplink
 );
 
-    // entry: {bubble, index, tag, lane, length, uplink}
+    // entry: {bubble, index, tag, lane, length, uplink}, a drain bubble sets the lane bit
     localparam WIDTH = 31;
 
     reg  [2:0] head;
@@ -30,7 +31,7 @@ module qee_bank_queue (
 
     wire [WIDTH-1:0] lane0_entry = {1'b0, lane0_index, lane0_tag, 1'b0, length, uplink};
     wire [WIDTH-1:0] lane1_entry = {1'b0, lane1_index, lane1_tag, 1'b1, length, uplink};
-    wire [WIDTH-1:0] bubble_entry = {1'b1, {(WIDTH-1){1'b0}}};
+    wire [WIDTH-1:0] bubble_entry = {1'b1, 12'd0, bubble_drain, 17'd0};
 
     // pushes in lane order, bubble last
     wire [1:0] push_count = {1'b0, lane0_push} + {1'b0, lane1_push} + {1'b0, bubble_push};

@@ -16,8 +16,8 @@ module qee_merger #(
     input  wire [303:0]        event_data,
     input  wire [4*BANKS-1:0]  bubble_req,
     output reg  [4*BANKS-1:0]  bubble_req_seen,
-    input  wire [4*BANKS-1:0]  bank_hold,
-    output reg  [4*BANKS-1:0]  bank_hold_seen,
+    input  wire [20*BANKS-1:0] write_demand,
+    output reg  [20*BANKS-1:0] write_demand_seen,
     output wire [11:0]         slice_release,
     output reg  [1:0]          rob_retire,
     output reg                 probe_event_sent,
@@ -88,7 +88,7 @@ module qee_merger #(
             freed <= 12'd0;
             event_valid_q <= 4'd0;
             bubble_req_seen <= {TOKENS{1'b0}};
-            bank_hold_seen <= {TOKENS{1'b0}};
+            write_demand_seen <= {5*TOKENS{1'b0}};
         end else begin
             done_hit <= done_hit_next;
             done_flag <= done_flag_next;
@@ -96,7 +96,7 @@ module qee_merger #(
             freed <= freed_next;
             event_valid_q <= event_valid;
             bubble_req_seen <= bubble_req;
-            bank_hold_seen <= bank_hold;
+            write_demand_seen <= write_demand;
         end
     end
 

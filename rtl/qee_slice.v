@@ -5,8 +5,8 @@ module qee_slice #(
     input  wire               rst_n,
     input  wire               scan_en,
     input  wire               scan_mode,
-    input  wire [7:0]         scan_in,
-    output wire [7:0]         scan_out,
+    input  wire [11:0]        scan_in,
+    output wire [11:0]        scan_out,
     input  wire [8:0]         tick_count,
     input  wire [1:0]         req_valid,
     input  wire [5:0]         req_bank,
@@ -15,8 +15,9 @@ module qee_slice #(
     input  wire [15:0]        req_length,
     input  wire               req_uplink,
     input  wire [BANKS-1:0]   bubble,
+    input  wire [BANKS-1:0]   drain_bubble,
     output reg  [BANKS-1:0]   bubble_req,
-    output reg  [BANKS-1:0]   bank_hold,
+    output reg  [5*BANKS-1:0] write_demand,
     output reg  [BANKS-1:0]   done_valid,
     output reg  [4*BANKS-1:0] done_tag,
     output reg  [BANKS-1:0]   done_lane,
@@ -37,7 +38,7 @@ module qee_slice #(
 );
 
     // chains are stitched after synthesis
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     wire test_enable = scan_en | scan_mode;
 
@@ -51,6 +52,7 @@ module qee_slice #(
     reg [15:0] length;
     reg        uplink;
     reg [BANKS-1:0] bubble_in;
+    reg [BANKS-1:0] drain_in;
     reg        probe_in_valid;
     reg [2:0]  probe_in_bank;
     reg [7:0]  probe_in_index;
@@ -65,11 +67,13 @@ module qee_slice #(
         if (!reset_n) begin
             lane_valid <= 2'd0;
             bubble_in <= {BANKS{1'b0}};
+            drain_in <= {BANKS{1'b0}};
             probe_in_valid <= 1'b0;
             chain_in_valid <= 1'b0;
         end else begin
             lane_valid <= req_valid;
             bubble_in <= bubble;
+            drain_in <= drain_bubble;
             probe_in_valid <= probe_valid;
             chain_in_valid <= cfg_in_valid;
         end
@@ -153,7 +157,7 @@ module qee_slice #(
 
     // bank pipelines
     wire [BANKS-1:0]     bank_bubble_request;
-    wire [BANKS-1:0]     bank_hold_request;
+    wire [5*BANKS-1:0]   bank_write_demand;
     wire [BANKS-1:0]     bank_done_valid;
     wire [4*BANKS-1:0]   bank_done_tag;
     wire [BANKS-1:0]     bank_done_lane;
@@ -189,6 +193,7 @@ module qee_slice #(
                 .length           (length),
                 .uplink           (uplink),
                 .bubble           (bubble_in[b]),
+                .drain_bubble     (drain_in[b]),
                 .probe_request    (probe_in_valid & (probe_in_bank == NUMBER)),
                 .probe_index      (probe_in_index),
                 .config_request   (config_request & (config_bank == NUMBER)),
@@ -196,7 +201,7 @@ module qee_slice #(
                 .config_index     (config_index),
                 .config_data      (config_data),
                 .bubble_request   (bank_bubble_request[b]),
-                .hold_request     (bank_hold_request[b]),
+                .write_demand     (bank_write_demand[5*b +: 5]),
                 .done_valid       (bank_done_valid[b]),
                 .done_tag         (bank_done_tag[4*b +: 4]),
                 .done_lane        (bank_done_lane[b]),
@@ -271,7 +276,7 @@ module qee_slice #(
     always @(posedge clk) begin
         if (!reset_n) begin
             bubble_req <= {BANKS{1'b0}};
-            bank_hold <= {BANKS{1'b0}};
+            write_demand <= {5*BANKS{1'b0}};
             done_valid <= {BANKS{1'b0}};
             done_event <= {BANKS{1'b0}};
             event_valid <= 1'b0;
@@ -281,7 +286,7 @@ module qee_slice #(
             cfg_out_valid <= 1'b0;
         end else begin
             bubble_req <= bank_bubble_request;
-            bank_hold <= bank_hold_request;
+            write_demand <= bank_write_demand;
             done_valid <= bank_done_valid;
             done_event <= bank_done_valid & bank_event_valid;
             event_valid <= event_valid_next;

@@ -18,12 +18,12 @@ module qee_top #(
     output wire [31:0]  ring_out_data,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [39:0]  scan_in,
-    output wire [39:0]  scan_out
+    input  wire [55:0]  scan_in,
+    output wire [55:0]  scan_out
 );
 
     // the top's own chains are stitched after synthesis
-    assign scan_out[39:32] = 8'd0;
+    assign scan_out[55:48] = 8'd0;
 
     // resets
     wire core_rst_n;
@@ -83,6 +83,8 @@ module qee_top #(
     wire [15:0]          req_length;
     wire                 req_uplink;
     wire [4*BANKS-1:0]   slice_bubble;
+    wire [4*BANKS-1:0]   slice_drain;
+    wire                 admit_stop;
     wire                 dispatch_valid;
     wire [9:0]           report_room;
     wire [31:0]          range_errors;
@@ -90,7 +92,7 @@ module qee_top #(
     wire [31:0]          range_errors_value;
     wire [15:0]          next_sequence;
     wire [4*BANKS-1:0]   bubble_req_seen;
-    wire [4*BANKS-1:0]   bank_hold_seen;
+    wire [20*BANKS-1:0]  write_demand_seen;
     wire [11:0]          slice_release;
     wire [1:0]           rob_retire;
     wire [8:0]           queue_used;
@@ -101,7 +103,7 @@ module qee_top #(
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .scan_mode    (scan_mode),
-        .core_ready   (core_ready),
+        .core_ready   (core_ready & ~admit_stop),
         .desc_valid   (desc_valid),
         .desc_data    (desc_data),
         .desc_ready   (desc_ready),
@@ -134,7 +136,7 @@ module qee_top #(
         .head_fresh         (head_fresh),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
-        .bank_hold_seen     (bank_hold_seen),
+        .write_demand_seen  (write_demand_seen),
         .slice_release      (slice_release),
         .rob_retire         (rob_retire),
         .queue_used         (queue_used),
@@ -148,6 +150,8 @@ module qee_top #(
         .req_length         (req_length),
         .req_uplink         (req_uplink),
         .slice_bubble       (slice_bubble),
+        .slice_drain        (slice_drain),
+        .admit_stop         (admit_stop),
         .dispatch_valid     (dispatch_valid),
         .report_room        (report_room),
         .range_errors       (range_errors),
@@ -156,7 +160,7 @@ module qee_top #(
 
     // merger and report output
     wire [4*BANKS-1:0]   bubble_req;
-    wire [4*BANKS-1:0]   bank_hold;
+    wire [20*BANKS-1:0]  write_demand;
     wire [4*BANKS-1:0]   done_valid;
     wire [16*BANKS-1:0]  done_tag;
     wire [4*BANKS-1:0]   done_lane;
@@ -186,8 +190,8 @@ module qee_top #(
         .event_data       (event_data),
         .bubble_req       (bubble_req),
         .bubble_req_seen  (bubble_req_seen),
-        .bank_hold        (bank_hold),
-        .bank_hold_seen   (bank_hold_seen),
+        .write_demand     (write_demand),
+        .write_demand_seen (write_demand_seen),
         .slice_release    (slice_release),
         .rob_retire       (rob_retire),
         .probe_event_sent (probe_event_sent),
@@ -354,8 +358,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[7:0]),
-        .scan_out         (scan_out[7:0]),
+        .scan_in          (scan_in[11:0]),
+        .scan_out         (scan_out[11:0]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 0 +: 2]),
         .req_bank         (req_bank),
@@ -364,8 +368,9 @@ module qee_top #(
         .req_length       (req_length),
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 0 +: BANKS]),
+        .drain_bubble     (slice_drain[BANKS * 0 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 0 +: BANKS]),
-        .bank_hold        (bank_hold[BANKS * 0 +: BANKS]),
+        .write_demand     (write_demand[5 * BANKS * 0 +: 5 * BANKS]),
         .done_valid       (done_valid[BANKS * 0 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 0 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 0 +: BANKS]),
@@ -390,8 +395,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[15:8]),
-        .scan_out         (scan_out[15:8]),
+        .scan_in          (scan_in[23:12]),
+        .scan_out         (scan_out[23:12]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 1 +: 2]),
         .req_bank         (req_bank),
@@ -400,8 +405,9 @@ module qee_top #(
         .req_length       (req_length),
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 1 +: BANKS]),
+        .drain_bubble     (slice_drain[BANKS * 1 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 1 +: BANKS]),
-        .bank_hold        (bank_hold[BANKS * 1 +: BANKS]),
+        .write_demand     (write_demand[5 * BANKS * 1 +: 5 * BANKS]),
         .done_valid       (done_valid[BANKS * 1 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 1 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 1 +: BANKS]),
@@ -426,8 +432,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[23:16]),
-        .scan_out         (scan_out[23:16]),
+        .scan_in          (scan_in[35:24]),
+        .scan_out         (scan_out[35:24]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 2 +: 2]),
         .req_bank         (req_bank),
@@ -436,8 +442,9 @@ module qee_top #(
         .req_length       (req_length),
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 2 +: BANKS]),
+        .drain_bubble     (slice_drain[BANKS * 2 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 2 +: BANKS]),
-        .bank_hold        (bank_hold[BANKS * 2 +: BANKS]),
+        .write_demand     (write_demand[5 * BANKS * 2 +: 5 * BANKS]),
         .done_valid       (done_valid[BANKS * 2 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 2 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 2 +: BANKS]),
@@ -462,8 +469,8 @@ module qee_top #(
         .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
-        .scan_in          (scan_in[31:24]),
-        .scan_out         (scan_out[31:24]),
+        .scan_in          (scan_in[47:36]),
+        .scan_out         (scan_out[47:36]),
         .tick_count       (tick_count),
         .req_valid        (slice_req_valid[2 * 3 +: 2]),
         .req_bank         (req_bank),
@@ -472,8 +479,9 @@ module qee_top #(
         .req_length       (req_length),
         .req_uplink       (req_uplink),
         .bubble           (slice_bubble[BANKS * 3 +: BANKS]),
+        .drain_bubble     (slice_drain[BANKS * 3 +: BANKS]),
         .bubble_req       (bubble_req[BANKS * 3 +: BANKS]),
-        .bank_hold        (bank_hold[BANKS * 3 +: BANKS]),
+        .write_demand     (write_demand[5 * BANKS * 3 +: 5 * BANKS]),
         .done_valid       (done_valid[BANKS * 3 +: BANKS]),
         .done_tag         (done_tag[4 * BANKS * 3 +: 4 * BANKS]),
         .done_lane        (done_lane[BANKS * 3 +: BANKS]),

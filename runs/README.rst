@@ -24,12 +24,36 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 10   scan chains restitched after the tree       cts    -25.6     -1,080      0.0        --         --   --         55.5%   slice_scan_reorder
 11   gate enables and rule matches registered    place  -6.4      -18.1       -9.9       not run   --   5,193      53.1%   slice_rtl_paths
 12   clock tree on run 11's placement            cts    -54.7     -12,282.7   0.0        --         --   --         54.8%   slice_rtl_paths
+13   run 12 routed globally, M5 and M6 without   grt    -56.7     -12,225.5   -16.4      0          --   5,678      55.0%   slice_detailed_route
+     reserve, repair at global route
+14   detailed route of run 13                    route  --        --          --         --         *    --         --      slice_detailed_route
+     (stopped in its fourth pass)
+15   16-entry buffer, compares registered        place  -44.9     -1,214.4    -9.9       not run   --   7,369      53.2%   write_buffer_depth
+16   lowest-entry choices as reductions          place  -68.1     -2,453.1    -9.9       not run   --   7,345      53.1%   write_buffer_depth
+17   entry count registered, 12 scan chains      place  -21.8     -263.7      -9.9       not run   --   7,256      52.8%   write_buffer_depth
+18   idle time and counter access registered     place  -5.7      -17.6       -9.9       not run   --   7,053      52.1%   write_buffer_depth
+19   outline 147.744 x 206.82                    place  -7.3      -37.5       -9.9       not run   --   7,180      51.3%   write_buffer_depth
+20   banks in one row along the north edge       place  -2.9      -26.3       -9.9       not run   --   5,169      53.0%   slice_bank_row
+21   one row, macros mirrored, tree and global   grt    -117.1    -10,503.8   10.0       stopped   --   --         54.9%   slice_bank_row
+     route
+22   limit word registered, RTL of fd742b9       place  -2.5      -6.8        -9.9       not run   --   5,097      52.8%   slice_bank_row
+23   run 19 with the limit word registered       place  -3.1      -15.6       -9.8       not run   --   7,252      51.6%   slice_bank_row
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
 outputs (``bank_hold``). Run 8 repeats exactly from a clean build of the same
 RTL, with every figure the same. Its 25 failing endpoints at SS run from a
 limits macro through the threshold compare into ``event_data``.
+
+Runs 15 to 19 are placements of the working tree with the dispatcher's
+write-demand rule and 16-entry write buffers, each with the RTL change of its
+row, at an outline of 146.016 x 204.39 um up to run 18.
+
+Runs 20 to 22 are the RTL of fd742b9 in a build folder of their own on four
+threads (run 21's tree and global route on six and four). Run 20's figures
+are those after placement, run 21's those after the repair at global route,
+stopped before its final route. Run 23 is the working tree that this table's
+commit holds, on four threads.
 
 Run 10 stops after the clock tree stage and was not routed. Run 11 is placement only, and run 12 its clock tree stage with the reorder. Run 9 stopped in detailed routing, with 14,606 router markers after the first
 pass. Its setup and hold are read on placement estimates with the built tree,
@@ -48,6 +72,14 @@ M2 55,459 um) with 257,049 vias from M2 to M3, so the markers sit where the
 cells' pins are reached, not in the long wires. The report of their places
 was not written, since the run was stopped in its second pass.
 
+Runs 13 and 14 take run 12's tree database through the new global-route
+settings and detailed routing, on the working tree after fd742b9 with eight
+threads. Run 13's figures are read after its repair, on global-route
+parasitics, and its hold figure is the FF corner's (SS -3.3 ps). Run 14 was
+stopped in its fourth pass, with 13,467, 2,427 and 1,881 router markers after
+the first three (*), most of the rest between the access stubs of AND-OR
+cells' own pins.
+
 Stage times of run 8 on six threads: synthesis 51 s, floorplan 15 s, power
 grid 55 s, placement with scan and repair 5 min 21 s, constraint check 25 s,
 abstract 25 s. Run 9: clock tree with repair 27 min, global route with pin
@@ -62,18 +94,27 @@ same way, over the whole core (slices and macros included) for utilization,
 and its area column counts its own cells and taps without the slices and the
 five fakerams.
 
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
-run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   util.   record
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
-1    first placement on the slice's views        place  -222.5    -52,855     -9.8       not run   --   4,735      73.5%   top_place_constraints
-2    constraints after the scan swap, chains     place  -1.5      -8.8        -9.8       not run   --   4,639      73.4%   top_place_constraints
+===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
+run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC     area um2   util.   record
+===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
+1    first placement on the slice's views        place  -222.5    -52,855     -9.8       not run   --      4,735      73.5%   top_place_constraints
+2    constraints after the scan swap, chains     place  -1.5      -8.8        -9.8       not run   --      4,639      73.4%   top_place_constraints
      out and back, upper scan ports west,
      merger window compare
-3    clock tree on the placed slice's views      cts    --        --          --         not run   --   --         --      top_clock_tree
-4    slice views after its tree, stock tree      cts    -205.4    -19,867     -172.6     not run   --   --         --      top_clock_tree
-5    slices fed apart, delay chains              grt    -184.2    -3,368      -101.9     0         --   --         73.9%   top_clock_tree
-6    slice run 11's views, commit 8d460dd        place  -2.3      -2.3        -9.8       not run   --   4,725      73.5%   slice_rtl_paths
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
+3    clock tree on the placed slice's views      cts    --        --          --         not run   --      --         --      top_clock_tree
+4    slice views after its tree, stock tree      cts    -205.4    -19,867     -172.6     not run   --      --         --      top_clock_tree
+5    slices fed apart, delay chains              grt    -184.2    -3,368      -101.9     0         --      --         73.9%   top_clock_tree
+6    slice run 11's views, commit 8d460dd        place  -2.3      -2.3        -9.8       not run   --      4,725      73.5%   slice_rtl_paths
+7    slice run 12's views after its tree, chain  place  -30.3     -64.0       -9.8       not run   --      4,723      73.5%   top_chain_and_tree
+     repeaters in the spine
+8    tick flops fed apart from the tree, M7      route  -96.4     -2,409      0.0        0         12,760  5,298      73.9%   top_chain_and_tree
+     reserve 10%
+9    write-demand count W, slice run 19's views  place  -339.4    -130,977.7  -9.4       not run   --      5,860      75.8%   write_buffer_depth
+10   next state of each bank with and without    place  -213.8    -17,770.0   -9.2       not run   --      5,877      75.8%   write_buffer_depth
+     a pop
+11   also with and without a bubble request      place  -148.0    -56,779.1   -9.2       not run   --      6,300      76.0%   write_buffer_depth
+12   constraints read again after the chains     grt    -68.5     -1,469      0.0        0         --      5,296      73.9%   top_chain_and_tree
+===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
 same tree with the changes of its record. Run 2 repeats exactly from a fresh
@@ -84,3 +125,15 @@ the tree as built. Run 5 reached global route, and its figures are read there
 after repair, with global-route parasitics. Its utilization is that after the
 clock tree stage. Run 6 is placement only, on a clean checkout of commit
 8d460dd with the views of slice run 11.
+
+Runs 7, 8 and 12 are the working tree of fd742b9 with the changes of their
+record, on views written from slice run 12's database after its clock tree,
+in a build folder of their own on four threads. Run 8 carries run 7's
+placement on. Its timing is read at global route after repair, with
+global-route parasitics, and its router markers after the first pass of
+detailed routing, where it was stopped. Its area and utilization are those of
+the globally routed database. Run 12 repeats run 8 from the same placement
+through global route.
+
+Runs 9 to 11 are placements of the working tree of slice runs 15 to 19, on
+the views of slice run 19, in a build folder of their own on four threads.

@@ -36,13 +36,13 @@ module qee_tb;
   logic [31:0] ring_in_data = 0;
   logic        scan_en = 0;
   logic        scan_mode = 0;
-  logic [39:0] scan_in = 0;
+  logic [55:0] scan_in = 0;
   wire         desc_ready;
   wire         report_valid;
   wire [95:0]  report_data;
   wire         ring_out_valid;
   wire [31:0]  ring_out_data;
-  wire [39:0]  scan_out;
+  wire [55:0]  scan_out;
 
   qee_top dut (
     .clk            (clk),
@@ -1176,12 +1176,38 @@ module qee_tb;
     end
     wait_sent();
     $display("one bank: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+
+    // the same on each other bank, so that every bank's buffer fills
+    for (int bank = 1; bank < BANKS; bank++) begin
+      int others [$];
+      for (int index = 0; index < 16; index++) begin
+        longint threshold;
+        others.push_back(rule_of(bank, 3, index * 10));
+        threshold = random_range(500, 3000);
+        write_limit(others[index], limit_value(threshold, threshold + random_range(1000, 5000), 0, 1, 1, 0));
+      end
+      start_cycle = cycle;
+      start_accepted = accepted;
+      for (int count = 0; count < 600; count++) begin
+        int rule0;
+        int rule1;
+        rule0 = random_below(2) == 0 ? others[random_below(16)] : rule_of(bank, 3, random_below(256));
+        rule1 = random_below(2) == 0 ? others[random_below(16)] : rule_of(bank, 3, random_below(256));
+        send(descriptor(rule0, 1, rule1, 1, random_length(), random32() % 2 == 1));
+      end
+      wait_sent();
+      $display("bank %0d: %0d descriptors in %0d cycles", bank, accepted - start_accepted, cycle - start_cycle);
+      for (int position = 0; position < 4; position++)
+        stress.push_back(others[position]);
+    end
     drain();
     check_counter(twice);
     check_counter(both);
     check_counter(pair0);
     check_counter(pair1);
     for (int position = 0; position < 4; position++)
+      check_counter(stress[position]);
+    for (int position = 16; position < stress.size(); position++)
       check_counter(stress[position]);
   endtask
 
@@ -1302,6 +1328,39 @@ module qee_tb;
     foreach (rules[position])
       if (position % 4 == 0)
         check_counter(rules[position]);
+
+    // event bursts on one slice: a rule's first hit crosses its threshold and
+    // its second its quota, and the hits come in random order over the banks,
+    // so the slice's event queue fills from every place of its ring
+    begin
+      int burst [$];
+      int hits [$];
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int index = 0; index < 32; index++) begin
+          burst.push_back(rule_of(bank, 2, 160 + index));
+          write_limit(burst[burst.size() - 1], limit_value(1, 1500, 0, 1, 1, 0));
+          hits.push_back(burst[burst.size() - 1]);
+          hits.push_back(burst[burst.size() - 1]);
+        end
+      for (int position = hits.size() - 1; position > 0; position--) begin
+        int other;
+        int kept;
+        other = random_below(position + 1);
+        kept = hits[position];
+        hits[position] = hits[other];
+        hits[other] = kept;
+      end
+      start_cycle = cycle;
+      start_accepted = accepted;
+      for (int position = 0; position + 1 < hits.size(); position += 2)
+        send(descriptor(hits[position], 1, hits[position + 1], 1, 1000, random32() % 2 == 1));
+      wait_sent();
+      $display("event bursts on one slice: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+      drain();
+      foreach (burst[position])
+        if (position % 8 == 0)
+          check_counter(burst[position]);
+    end
   endtask
 
   // crossings, probes meeting hits, limit rewrites

@@ -40,13 +40,13 @@ switch $level {
     qee_slice {
         set ratio 1.4
         set utilization {50.0 56.0}
-        set chain_clocks {clk {0 1 2 3 4 5 6 7}}
+        set chain_clocks {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
         set supply_layer M6
     }
     qee_top {
         set ratio 1.6
         set utilization {}
-        set chain_clocks {clk {32 33 34 35 36 37 38} ring_clk {39}}
+        set chain_clocks {clk {48 49 50 51 52 53 54} ring_clk {55}}
         set supply_layer M9
     }
     default {
@@ -244,7 +244,7 @@ if {$level eq "qee_slice"} {
     set channel_bottom [microns [[[$block findInst u_slice0] getBBox] yMax]]
     set channel_top [microns [[[$block findInst u_slice1] getBBox] yMin]]
     set pin_rules {}
-    for {set chain 8} {$chain < 24} {incr chain} {
+    for {set chain 12} {$chain < 36} {incr chain} {
         lappend pin_rules "scan_*\\\[$chain\\\]" left $channel_bottom $channel_top
     }
     lappend pin_rules \
@@ -428,10 +428,11 @@ if {$level eq "qee_top"} {
         }
     }
     close $report
+    set slice_chains [dict size $slice_lengths]
     foreach slice {0 1 2 3} {
         set inst [$block findInst u_slice$slice]
-        for {set chain 0} {$chain < 8} {incr chain} {
-            set top_chain [expr {8 * $slice + $chain}]
+        for {set chain 0} {$chain < $slice_chains} {incr chain} {
+            set top_chain [expr {$slice_chains * $slice + $chain}]
             set problems {}
             foreach way {scan_in scan_out} {
                 set port [$block findBTerm "$way\[$top_chain\]"]

@@ -14,8 +14,8 @@ read_constraints $::env(SDC_FILE)
 
 # outline
 # 1.4:1 portrait at 53% utilization; the width is a whole number of sites and of M5 tracks
-set width 135.648
-set height 190.08
+set width 147.744
+set height 206.82
 # the core stops two rows short of the south and north edges, where the outer rails need room for their vias to M5
 set margin 0.54
 set core_bottom $margin
@@ -98,7 +98,7 @@ foreach bterm [$block getBTerms] {
     lappend ports [$bterm getName]
 }
 set pin_order {}
-foreach pattern {clk rst_n scan_en scan_mode scan_in* scan_out* tick_count* req_* {bubble[[]*} bubble_req* bank_hold*
+foreach pattern {clk rst_n scan_en scan_mode scan_in* scan_out* tick_count* req_* {bubble[[]*} drain_bubble* bubble_req* write_demand*
                  done_* event_* probe_valid probe_bank* probe_index* probe_done probe_event probe_rearm*
                  cfg_in_* cfg_out_*} {
     lappend pin_order {*}[lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]

@@ -116,8 +116,8 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
     -halo_width_x 2 -halo_width_y 2
 
 # slice chains
-# chain c of slice s is chain 8s+c of the top, straight from the top's ports
-set slice_chains 8
+# chain c of slice s is chain 12s+c of the top, straight from the top's ports
+set slice_chains 12
 foreach slice {0 1 2 3} {
     set inst [$block findInst u_slice$slice]
     for {set chain 0} {$chain < $slice_chains} {incr chain} {
@@ -210,11 +210,97 @@ proc fix_flop {name x y} {
 fix_flop u_wheel.tick_capture [expr {$spine_center - 4}] [expr {$core_top - 2}]
 fix_flop u_wheel.tick_middle [expr {$spine_left + 3}] [expr {$channel_bottom + $gap / 2}]
 
+# chain repeaters
+# The configuration chain from each column's lower slice to its upper one
+# (u_slice0 to u_slice1, u_slice2 to u_slice3) joins pins on the two slices'
+# south edges, so its nets look like straight runs over the lower slice. The
+# global router takes them through the spine on M2 and M3 instead, and the
+# repair, which cannot place a buffer over a slice, left one BUFx3 driving
+# 86 fF with 2.2 ns of slew. Each bit therefore gets two fixed repeaters in
+# the spine, one at each row's end, so that every leg lies where buffers can
+# stand. The power grid stage makes them dont_touch.
+set spine_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [microns [$box xMax]] > $spine_left && [microns [$box xMin]] < $spine_right} {
+        lappend spine_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc place_in_box {inst left bottom right top} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    lassign [lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}] left bottom right top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + max(0, ($left - [$box xMin] + $site - 1) / $site) * $site}]
+        while {$x + $width <= min($right, [$box xMax])} {
+            # one free site either side keeps the pins reachable
+            set clear 1
+            foreach taken $::spine_cells {
+                lassign $taken x0 y0 x1 y1
+                if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < $x + $width + $site && $x1 > $x - $site} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$box yMin]
+                $inst setPlacementStatus FIRM
+                lappend ::spine_cells [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+                return
+            }
+            incr x $site
+        }
+    }
+    error "no free site for [$inst getName] in the spine"
+}
+
+set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set lower_end [list [expr {$strip + 1}] [expr {$strip + 12}]]
+set upper_end [list [expr {$channel_bottom - 12}] [expr {$channel_bottom - 1}]]
+foreach {from to half ends} [list \
+    u_slice0 u_slice1 [list [expr {$spine_left + 0.2}] $spine_center] [list $lower_end $upper_end] \
+    u_slice2 u_slice3 [list $spine_center [expr {$spine_right - 0.2}]] [list $upper_end $lower_end]] {
+    lassign $half left right
+    set source [$block findInst $from]
+    set sink [$block findInst $to]
+    set pins {}
+    foreach iterm [$source getITerms] {
+        if {[string match cfg_out_* [[$iterm getMTerm] getName]]} {
+            lappend pins [[$iterm getMTerm] getName]
+        }
+    }
+    foreach pin [lsort -dictionary $pins] {
+        set iterm [$source findITerm $pin]
+        set load [$sink findITerm [string map {cfg_out_ cfg_in_} $pin]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$load getNet] ne $net || [llength [$net getITerms]] != 2} {
+            error "$from/$pin does not drive $to alone"
+        }
+        set name chain_[string map {[ _ ] {}} $from$pin]
+        $load disconnect
+        foreach step {0 1} {
+            set buffer [odb::dbInst_create $block $repeater ${name}_$step]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_${step}_net]
+            [$buffer findITerm Y] connect $net
+            place_in_box $buffer $left [lindex $ends $step 0] $right [lindex $ends $step 1]
+        }
+        $load connect $net
+    }
+}
+
 # pins
 # Descriptor pins on the west edge beside the strip, report pins at the east
 # end of the south edge, ring and tick on the north edge, clock and reset at
 # the south centre, scan on the west part of the south edge. The upper slices'
-# chains (8 to 23) leave by the west edge at the row channel instead, because
+# chains (12 to 35) leave by the west edge at the row channel instead, because
 # from the south edge their scan_in nets reach about 400 um to the slices'
 # pins, too far for half the clock period. Buses keep bit order.
 proc ports {patterns} {
@@ -232,7 +318,7 @@ set upper_scan {}
 set lower_scan {scan_en scan_mode}
 foreach way {scan_in scan_out} {
     for {set chain 0} {[llength [get_ports -quiet "$way\[$chain\]"]]} {incr chain} {
-        if {$chain >= 8 && $chain < 24} {
+        if {$chain >= $slice_chains && $chain < 3 * $slice_chains} {
             lappend upper_scan "$way\[$chain\]"
         } else {
             lappend lower_scan "$way\[$chain\]"

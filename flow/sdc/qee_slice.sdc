@@ -17,6 +17,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+# The specification limits clock slew to 60 ps. The flow builds and repairs the tree to 50 ps on
+# placement estimates, so that the extracted tree stays within 60 at SS.
+if {$sdc_mode eq "flow"} {
+    set_max_transition -clock_path 50 [get_clocks clk]
+} else {
+    set_max_transition -clock_path 60 [get_clocks clk]
+}
 
 # ocv
 set_timing_derate -early 0.95
@@ -50,8 +57,8 @@ set budget 566
 if {$sdc_mode eq "shift"} {
     set budget 5000
 }
-set core_inputs [get_ports {rst_n tick_count[*] req_* bubble[*] probe_valid probe_bank[*] probe_index[*] cfg_in_*}]
-set core_outputs [get_ports {bubble_req[*] bank_hold[*] done_* event_* probe_done probe_event probe_rearm* cfg_out_*}]
+set core_inputs [get_ports {rst_n tick_count[*] req_* bubble[*] drain_bubble[*] probe_valid probe_bank[*] probe_index[*] cfg_in_*}]
+set core_outputs [get_ports {bubble_req[*] write_demand[*] done_* event_* probe_done probe_event probe_rearm* cfg_out_*}]
 set_input_delay {*}$outside -max $budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $budget $core_outputs

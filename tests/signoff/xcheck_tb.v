@@ -14,14 +14,14 @@ module xcheck_tb;
     reg [31:0] ring_in_data;
     reg scan_en;
     reg scan_mode;
-    reg [39:0] scan_in;
+    reg [55:0] scan_in;
 
     wire desc_ready;
     wire report_valid;
     wire [95:0] report_data;
     wire ring_out_valid;
     wire [31:0] ring_out_data;
-    wire [39:0] scan_out;
+    wire [55:0] scan_out;
 
     qee_top dut (
         .clk(clk),
@@ -107,10 +107,10 @@ module xcheck_tb;
             #470;
             check(0, "desc_ready", desc_ready, 1);
             check(1, "report_valid", report_valid, 1);
-            check(3, "u_slice0.bank_hold", dut.u_slice0.bank_hold, 3);
-            check(4, "u_slice1.bank_hold", dut.u_slice1.bank_hold, 3);
-            check(5, "u_slice2.bank_hold", dut.u_slice2.bank_hold, 3);
-            check(6, "u_slice3.bank_hold", dut.u_slice3.bank_hold, 3);
+            check(3, "u_slice0.write_demand", dut.u_slice0.write_demand, 15);
+            check(4, "u_slice1.write_demand", dut.u_slice1.write_demand, 15);
+            check(5, "u_slice2.write_demand", dut.u_slice2.write_demand, 15);
+            check(6, "u_slice3.write_demand", dut.u_slice3.write_demand, 15);
             check(7, "u_slice0.bubble_req", dut.u_slice0.bubble_req, 3);
             check(8, "u_slice1.bubble_req", dut.u_slice1.bubble_req, 3);
             check(9, "u_slice2.bubble_req", dut.u_slice2.bubble_req, 3);

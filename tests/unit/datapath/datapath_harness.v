@@ -19,6 +19,7 @@ module datapath_harness #(
     output wire [15:0]         req_length,
     output wire                req_uplink,
     output wire [4*BANKS-1:0]  slice_bubble,
+    output wire [4*BANKS-1:0]  slice_drain,
     input  wire [4*BANKS-1:0]  done_valid,
     input  wire [16*BANKS-1:0] done_tag,
     input  wire [4*BANKS-1:0]  done_lane,
@@ -50,16 +51,18 @@ module datapath_harness #(
     wire        head_pop;
 
     wire [4*BANKS-1:0] bubble_req_seen;
+    wire [20*BANKS-1:0] write_demand_seen;
     wire [11:0]        slice_release;
     wire [1:0]         rob_retire;
     wire               dispatch_valid;
+    wire               admit_stop;
 
     qee_input u_input (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .scan_mode    (scan_mode),
-        .core_ready   (core_ready),
+        .core_ready   (core_ready & ~admit_stop),
         .desc_valid   (desc_valid),
         .desc_data    (desc_data),
         .desc_ready   (desc_ready),
@@ -92,6 +95,7 @@ module datapath_harness #(
         .head_fresh         (head_fresh),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
+        .write_demand_seen  (write_demand_seen),
         .slice_release      (slice_release),
         .rob_retire         (rob_retire),
         .queue_used         (queue_used),
@@ -105,6 +109,8 @@ module datapath_harness #(
         .req_length         (req_length),
         .req_uplink         (req_uplink),
         .slice_bubble       (slice_bubble),
+        .slice_drain        (slice_drain),
+        .admit_stop         (admit_stop),
         .dispatch_valid     (dispatch_valid),
         .report_room        (report_room),
         .range_errors       (range_errors),
@@ -129,6 +135,8 @@ module datapath_harness #(
         .event_data       (event_data),
         .bubble_req       (bubble_req),
         .bubble_req_seen  (bubble_req_seen),
+        .write_demand     ({20*BANKS{1'b1}}),
+        .write_demand_seen (write_demand_seen),
         .slice_release    (slice_release),
         .rob_retire       (rob_retire),
         .probe_event_sent (probe_event_sent),

@@ -566,9 +566,12 @@ static void sample_dispatch(long edge) {
     }
 
     for (int bank = 0; bank < BANK_COUNT; bank++) {
-        if ((top->slice_bubble >> bank) & 1) {
+        bool bubble = (top->slice_bubble >> bank) & 1;
+        bool drain = (top->slice_drain >> bank) & 1;
+        CHECK(!(bubble && drain), "bubble and drain bubble to bank %d together", bank);
+        if (bubble || drain) {
             CHECK(edge - last_bubble[bank] >= BUBBLE_SPACING, "bubbles to bank %d at %ld and %ld", bank, last_bubble[bank], edge);
-            CHECK(bubble_request_history[2][bank], "bubble to bank %d without a request", bank);
+            CHECK(drain || bubble_request_history[2][bank], "bubble to bank %d without a request", bank);
             last_bubble[bank] = edge;
             dispatched_now.push_back({-1, bank, 0, true});
         }

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [+bubble_spacing=N] [+hold_on_request=1] [+seed=N], with BANKS=3..5 in the environment
+# usage: run.sh [+bubble_spacing=N] [+side_spacing=N] [+seed=N], with BANKS=3..5 in the environment
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

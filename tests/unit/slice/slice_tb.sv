@@ -25,8 +25,8 @@ module slice_tb;
     logic [15:0]        req_length;
     logic               req_uplink;
     logic [BANKS-1:0]   bubble;
+    logic [BANKS-1:0]   drain_bubble;
     logic [BANKS-1:0]   bubble_req;
-    logic [BANKS-1:0]   bank_hold;
     logic [BANKS-1:0]   done_valid;
     logic [4*BANKS-1:0] done_tag;
     logic [BANKS-1:0]   done_lane;
@@ -44,7 +44,7 @@ module slice_tb;
     logic [31:0]        cfg_in_data;
     logic               cfg_out_valid;
     logic [31:0]        cfg_out_data;
-    logic [7:0]         scan_out;
+    logic [11:0]        scan_out;
 
     qee_slice #(
         .BANKS (BANKS)
@@ -53,7 +53,7 @@ module slice_tb;
         .rst_n            (rst_n),
         .scan_en          (1'b0),
         .scan_mode        (1'b0),
-        .scan_in          (8'd0),
+        .scan_in          (12'd0),
         .scan_out         (scan_out),
         .tick_count       (tick_count),
         .req_valid        (req_valid),
@@ -63,8 +63,8 @@ module slice_tb;
         .req_length       (req_length),
         .req_uplink       (req_uplink),
         .bubble           (bubble),
+        .drain_bubble     (drain_bubble),
         .bubble_req       (bubble_req),
-        .bank_hold        (bank_hold),
         .done_valid       (done_valid),
         .done_tag         (done_tag),
         .done_lane        (done_lane),
@@ -251,9 +251,9 @@ module slice_tb;
     frame_t      expected_frames[$];
     probe_t      probes_to_send[$];
 
-    // settings of the emulated top; hold_on_request stops descriptors to a bank while it asks for a hold
-    int  bubble_spacing = 4;
-    int  hold_on_request = 0;
+    // settings of the emulated top
+    int  bubble_spacing = 2;
+    int  side_spacing = 7;
     int  tick_now = 0;
 
     // results
@@ -280,10 +280,20 @@ module slice_tb;
     endtask
 
     // admission state, as in the dispatcher
+    localparam ENTRIES = 16;
+    localparam DRAIN_FROM = 9;
+    localparam SIDE_ROOM = ENTRIES - 7;
     int     depth [BANKS];
+    int     demand [BANKS];
+    bit     filled [BANKS][3];
+    bit     last_hit [BANKS];
+    int     last_rule [BANKS];
+    bit     older_hit [BANKS];
+    int     older_rule [BANKS];
     longint last_bubble [BANKS];
+    longint last_side [BANKS];
     bit     bubble_seen [BANKS];
-    bit     hold_seen [BANKS];
+    longint drains_sent = 0;
     int     outstanding = 0;
     int     tag_busy [16];
     int     sequence_number = 0;
@@ -314,11 +324,15 @@ module slice_tb;
         logic [5:0] banks;
         logic [15:0] indexes;
         logic [BANKS-1:0] bubbles;
+        logic [BANKS-1:0] drains;
+        bit head_present;
 
         valid = 2'b00;
         banks = '0;
         indexes = '0;
         bubbles = '0;
+        drains = '0;
+        head_present = descriptors.size() != 0;
         for (int b = 0; b < BANKS; b++) adds[b] = 0;
 
         if (descriptors.size() != 0) begin
@@ -327,8 +341,8 @@ module slice_tb;
             fits = tag_busy[sequence_number % 16] == 0 && outstanding + refs <= 12;
             if (d.enable0 && depth[d.rule0 / 256] > 2) fits = 0;
             if (d.enable1 && depth[d.rule1 / 256] > 2) fits = 0;
-            if (hold_on_request != 0 && d.enable0 && hold_seen[d.rule0 / 256]) fits = 0;
-            if (hold_on_request != 0 && d.enable1 && hold_seen[d.rule1 / 256]) fits = 0;
+            if (d.enable0 && demand[d.rule0 / 256] + 1 + int'(d.enable1 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
+            if (d.enable1 && demand[d.rule1 / 256] + 1 + int'(d.enable0 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
             if (fits) begin
                 request_t q;
                 void'(descriptors.pop_front());
@@ -360,26 +374,74 @@ module slice_tb;
             end
         end
 
-        // bubbles for banks that ask, when V is 1 or 2
+        // bubbles, write demand and the last three slots of each bank, as in the dispatcher
         for (int b = 0; b < BANKS; b++) begin
-            if (bubble_seen[b] && (depth[b] == 1 || depth[b] == 2) && cycle - last_bubble[b] >= bubble_spacing) begin
-                bubbles[b] = 1;
+            int  lanes;
+            int  start;
+            int  lane_rule [2];
+            bit  twice;
+            bit  side;
+            bit  drain_grant;
+            lanes = 0;
+            start = demand[b];
+            if (valid[0] && banks[2:0] == 3'(b)) begin
+                lane_rule[lanes] = indexes[7:0];
+                lanes++;
+            end
+            if (valid[1] && banks[5:3] == 3'(b)) begin
+                lane_rule[lanes] = indexes[15:8];
+                lanes++;
+            end
+            twice = head_present && d.enable0 && d.enable1 && d.rule0 / 256 == b && d.rule1 / 256 == b;
+            side = bubble_seen[b] && depth[b] <= 2 && !(depth[b] == 2 && twice) && start <= SIDE_ROOM
+                && cycle - last_bubble[b] >= bubble_spacing && cycle - last_side[b] >= side_spacing;
+            drain_grant = !side && start >= DRAIN_FROM && (depth[b] != 0 || lanes != 0)
+                && (depth[b] > 0 ? depth[b] - 1 : 0) + lanes <= 1 && cycle - last_bubble[b] >= bubble_spacing;
+            if (depth[b] == 0 && lanes == 0 && !side && !drain_grant) place(b, start, 0, 0, 0);
+            for (int l = 0; l < lanes; l++) place(b, start, 1, 1, lane_rule[l]);
+            if (side || drain_grant) begin
+                place(b, start, side, 0, 0);
                 adds[b]++;
                 last_bubble[b] = cycle;
-                bubbles_sent++;
+                if (side) begin
+                    bubbles[b] = 1;
+                    last_side[b] = cycle;
+                    bubbles_sent++;
+                end else begin
+                    drains[b] = 1;
+                    drains_sent++;
+                end
             end
+            if (demand[b] > ENTRIES) fail($sformatf("bank %0d: write demand %0d", b, demand[b]));
         end
 
         for (int b = 0; b < BANKS; b++) begin
             depth[b] = (depth[b] > 0 ? depth[b] - 1 : 0) + adds[b];
             bubble_seen[b] = bubble_req[b];
-            hold_seen[b] = bank_hold[b];
         end
 
         req_valid <= valid;
         req_bank <= banks;
         req_index <= indexes;
         bubble <= bubbles;
+        drain_bubble <= drains;
+    endtask
+
+    // one issue slot: a slot without a macro read drains a buffered word
+    task automatic place(int b, int start, bit is_filled, bit is_hit, int rule);
+        int  in_flight;
+        bit  forwarded;
+        in_flight = int'(filled[b][0]) + int'(filled[b][1]) + int'(filled[b][2]);
+        forwarded = is_hit && ((last_hit[b] && last_rule[b] == rule) || (older_hit[b] && older_rule[b] == rule));
+        if ((!is_filled || forwarded) && start > in_flight) demand[b]--;
+        if (is_filled) demand[b]++;
+        filled[b][2] = filled[b][1];
+        filled[b][1] = filled[b][0];
+        filled[b][0] = is_filled;
+        older_hit[b] = last_hit[b];
+        older_rule[b] = last_rule[b];
+        last_hit[b] = is_hit;
+        last_rule[b] = rule;
     endtask
 
     task automatic send_chain();
@@ -628,6 +690,7 @@ module slice_tb;
         popped = 0;
         refused = 0;
         bubbles_sent = 0;
+        drains_sent = 0;
         design_errors = 0;
         max_queue = 0;
         max_buffer = 0;
@@ -637,8 +700,8 @@ module slice_tb;
     endtask
 
     task automatic end_test(string name);
-        $display("%-34s %s  descriptors %0d refused %0d bubbles %0d queue %0d buffer %0d fifo %0d wait %0d..%0d",
-                 name, test_errors == 0 ? "pass" : "FAIL", popped, refused, bubbles_sent,
+        $display("%-34s %s  descriptors %0d refused %0d bubbles %0d drains %0d queue %0d buffer %0d fifo %0d wait %0d..%0d",
+                 name, test_errors == 0 ? "pass" : "FAIL", popped, refused, bubbles_sent, drains_sent,
                  max_queue, max_buffer, max_fifo, min_wait, max_wait);
         if (test_errors == 0) tests_passed++;
         else tests_failed++;
@@ -729,6 +792,7 @@ module slice_tb;
         rst_n = 0;
         req_valid = 0;
         bubble = 0;
+        drain_bubble = 0;
         probe_valid = 0;
         cfg_in_valid = 0;
         cfg_in_data = 0;
@@ -737,9 +801,13 @@ module slice_tb;
         model_reset();
         for (int b = 0; b < BANKS; b++) begin
             depth[b] = 0;
-            last_bubble[b] = 0;
+            demand[b] = 0;
+            for (int k = 0; k < 3; k++) filled[b][k] = 0;
+            last_hit[b] = 0;
+            older_hit[b] = 0;
+            last_bubble[b] = -100;
+            last_side[b] = -100;
             bubble_seen[b] = 0;
-            hold_seen[b] = 0;
             request_head[b] = 0;
             request_count[b] = 0;
         end
@@ -787,14 +855,17 @@ module slice_tb;
     task automatic test_run();
         int r;
         longint start_popped;
+        longint bubbles_before;
         r = rule_of(1, 7);
         begin_test();
         set_limit(r, limit_word(60000, 400000, 10, 1, 1, 0));
         drain();
+        // the limit write takes a bubble of its own
+        bubbles_before = bubbles_sent + drains_sent;
         for (int k = 0; k < 1000; k++) hit(r, -1, $urandom_range(1, 1500), $urandom_range(0, 1));
         drain();
         if (refused != 0) fail($sformatf("run of one rule refused %0d times", refused));
-        if (bubbles_sent != 0) fail("run of one rule asked for bubbles");
+        if (bubbles_sent + drains_sent != bubbles_before) fail("run of one rule asked for bubbles");
         read_back(r, 1);
         end_test("run of 1000 hits on one rule");
     endtask
@@ -982,9 +1053,9 @@ module slice_tb;
     initial begin
         int seed;
         if ($value$plusargs("bubble_spacing=%d", bubble_spacing)) ;
-        if ($value$plusargs("hold_on_request=%d", hold_on_request)) ;
+        if ($value$plusargs("side_spacing=%d", side_spacing)) ;
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-        $display("BANKS %0d, bubble spacing %0d, hold on request %0d", BANKS, bubble_spacing, hold_on_request);
+        $display("BANKS %0d, bubble spacing %0d, side bubble spacing %0d", BANKS, bubble_spacing, side_spacing);
 
         test_adder();
         reset_slice(8);
