@@ -109,6 +109,11 @@ output of the core reset synchronizer. The flop is cleared in the cycle after
 the dispatcher refuses to pop, and while the queue would hold two or more
 descriptors after the cycle. The queue therefore never holds more than two.
 
+As a descriptor is stored, in the input register or the skid FIFO, its two
+references are decoded into their target banks, the validity of each lane
+and whether both fall on one bank or one slice. The dispatcher takes the
+head's decode with the head, so the bank decode is off its paths into W.
+
 Dispatcher
 ~~~~~~~~~~
 

@@ -160,13 +160,17 @@ The top's mutants are tested by all eleven runs.
    * - ``qee_slice``
      - 26 of 30 (87%)
      - 18 of 20 (90%)
-     - 0, 8, 18, 30, 91, 92
+     - 1, 8, 18, 29, 91, 92
    * - ``qee_top``
      - 27 of 30 (90%)
-     - 17 of 20 (85%)
-     - 6, 28, 29, 90, 99, 100
+     - 16 of 20 (80%)
+     - 6, 28, 29, 90, 99, 100, 110
 
-Mutant 0 makes bank 2's write buffer keep the entry of the rule that would
+The figures are those of the CI run of commit c3c3008. The mutants are drawn
+anew from the RTL, so the same change can carry another number after an RTL
+change.
+
+Mutant 1 makes bank 2's write buffer keep the entry of the rule that would
 enter I even when I stays empty, so another entry drains in that cycle. The
 words reach the macro in another order and no run tells the two apart.
 Mutant 8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
@@ -174,7 +178,7 @@ saturates early only when it already lies within 2\ :sup:`37` bytes of its
 limit. No run comes near that. Mutant 18 stops entry 6 of the event queue
 from taking the third of three held events stored in one cycle with the
 write pointer at 4. Three banks of one slice then hold events at once, which
-the event bursts of ``slices`` reach only by chance. Mutant 30 sets bit 0 of
+the event bursts of ``slices`` reach only by chance. Mutant 29 sets bit 0 of
 bank 2's reported write demand. The report only tightens the dispatcher's
 own bound, so a report one too high costs a drain bubble or an early stop and
 never a wrong result, and no run measures throughput where the report binds.
@@ -205,7 +209,9 @@ clears bank 11's bubble spacing in every cycle, so a second bubble can be
 granted before the bank's request falls. The bank takes it as an empty slot
 that W has counted as filled, which costs a cycle and nothing else. Mutant
 100, like the slice's mutant 91, moves a threshold of the issue hold, which
-never fires.
+never fires. Mutant 110 loads a bank's limit word on every access, not only
+on hits, probes and limit reads. Only those three read the word, so the
+change shows at no port and costs only clock power.
 
 Checks after sign-off
 ---------------------

@@ -14,6 +14,7 @@ module qee_dispatch #(
     input  wire [15:0]        head_length,
     input  wire               head_uplink,
     input  wire               head_fresh,
+    input  wire [8*BANKS+3:0] head_decode,
     output wire               head_pop,
     input  wire [4*BANKS-1:0] bubble_req_seen,
     input  wire [20*BANKS-1:0] write_demand_seen,
@@ -42,7 +43,6 @@ module qee_dispatch #(
     localparam SLICE_LIMIT = 12;
     localparam ROB_ENTRIES = 16;
     localparam QUEUE_WORDS = 256;
-    localparam [2:0] BANK_LIMIT = BANKS[2:0];
     localparam [4:0] ENTRIES = 5'd16;
     localparam [4:0] STOP_ABOVE = ENTRIES - 5'd4;
     localparam [4:0] SIDE_ROOM = ENTRIES - 5'd7;
@@ -55,28 +55,17 @@ module qee_dispatch #(
     wire [2:0] bank1 = head_rule1[12:10];
     wire [1:0] slice1 = head_rule1[9:8];
 
-    wire inside0 = bank0 < BANK_LIMIT;
-    wire inside1 = bank1 < BANK_LIMIT;
-    wire lane_valid0 = head_enable0 & inside0;
-    wire lane_valid1 = head_enable1 & inside1;
-    wire range_error0 = head_enable0 & ~inside0;
-    wire range_error1 = head_enable1 & ~inside1;
-
-    // bank decode of both lanes
-    wire [BANK_COUNT-1:0] target0;
-    wire [BANK_COUNT-1:0] target1;
+    // bank decode of both lanes, registered with the descriptor
+    wire [BANK_COUNT-1:0] target0 = head_decode[BANK_COUNT-1:0];
+    wire [BANK_COUNT-1:0] target1 = head_decode[2*BANK_COUNT-1:BANK_COUNT];
+    wire lane_valid0 = head_decode[2*BANK_COUNT];
+    wire lane_valid1 = head_decode[2*BANK_COUNT+1];
+    wire same_bank = head_decode[2*BANK_COUNT+2];
+    wire shared_slice = head_decode[2*BANK_COUNT+3];
+    wire range_error0 = head_enable0 & ~lane_valid0;
+    wire range_error1 = head_enable1 & ~lane_valid1;
 
     genvar s;
-    genvar b;
-    generate
-        for (s = 0; s < 4; s = s + 1) begin : slice_decode
-            for (b = 0; b < BANKS; b = b + 1) begin : bank_decode
-                assign target0[BANKS*s+b] = lane_valid0 & (slice0 == s) & (bank0 == b);
-                assign target1[BANKS*s+b] = lane_valid1 & (slice1 == s) & (bank1 == b);
-            end
-        end
-    endgenerate
-
     // admission
     wire [BANK_COUNT-1:0] bank_open;
     wire [BANK_COUNT-1:0] bank_fits1;
@@ -87,7 +76,6 @@ module qee_dispatch #(
     reg admit_room;
 
     // a fresh head may take a bank at depth 3 when only one of its references names it
-    wire same_bank = lane_valid0 & lane_valid1 & (head_rule0[12:8] == head_rule1[12:8]);
     wire single_fresh = head_fresh & ~same_bank;
     wire same_rule = same_bank & (head_rule0[7:0] == head_rule1[7:0]);
 
@@ -98,7 +86,6 @@ module qee_dispatch #(
     wire bank_clear0 = ~lane_valid0 | ((single_fresh | |(target0 & bank_open)) & places0);
     wire bank_clear1 = ~lane_valid1 | ((single_fresh | |(target1 & bank_open)) & places1);
 
-    wire shared_slice = lane_valid0 & lane_valid1 & (slice0 == slice1);
     wire slice_clear0 = ~lane_valid0 | (shared_slice ? slice_room2[slice0] : slice_room1[slice0]);
     wire slice_clear1 = ~lane_valid1 | (shared_slice ? slice_room2[slice1] : slice_room1[slice1]);
 

@@ -1,4 +1,6 @@
-module qee_input (
+module qee_input #(
+    parameter BANKS = 3
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -15,16 +17,49 @@ module qee_input (
     output wire [15:0] head_length,
     output wire        head_uplink,
     output reg         head_fresh,
+    output wire [8*BANKS+3:0] head_decode,
     input  wire        head_pop
 );
+
+    localparam BANK_COUNT = 4 * BANKS;
+    localparam [2:0] BANK_LIMIT = BANKS[2:0];
 
     // port flops, loaded at every edge
     reg        capture_valid;
     reg [44:0] capture_word;
 
+    // The bank decode of both references is taken here, a cycle ahead of the
+    // dispatcher, and travels with the descriptor through the skid entries.
+    // Its packing is {shared_slice, same_bank, lane_valid1, lane_valid0, target1, target0}.
+    reg [8*BANKS+3:0] capture_decode;
+
+    wire [2:0] port_bank0 = desc_data[12:10];
+    wire [1:0] port_slice0 = desc_data[9:8];
+    wire [2:0] port_bank1 = desc_data[28:26];
+    wire [1:0] port_slice1 = desc_data[25:24];
+    wire port_valid0 = desc_data[13] & (port_bank0 < BANK_LIMIT);
+    wire port_valid1 = desc_data[29] & (port_bank1 < BANK_LIMIT);
+    wire port_same_bank = port_valid0 & port_valid1 & (desc_data[12:8] == desc_data[28:24]);
+    wire port_shared_slice = port_valid0 & port_valid1 & (port_slice0 == port_slice1);
+
+    wire [BANK_COUNT-1:0] port_target0;
+    wire [BANK_COUNT-1:0] port_target1;
+
+    genvar s;
+    genvar b;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : slice_decode
+            for (b = 0; b < BANKS; b = b + 1) begin : bank_decode
+                assign port_target0[BANKS*s+b] = desc_data[13] & (port_slice0 == s) & (port_bank0 == b);
+                assign port_target1[BANKS*s+b] = desc_data[29] & (port_slice1 == s) & (port_bank1 == b);
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         capture_valid <= desc_valid;
         capture_word <= {desc_data[48:32], desc_data[29:16], desc_data[13:0]};
+        capture_decode <= {port_shared_slice, port_same_bank, port_valid1, port_valid0, port_target1, port_target0};
     end
 
     // ready as seen at the capturing edge
@@ -48,8 +83,12 @@ module qee_input (
     reg        skid_valid1;
     reg [44:0] skid_word0;
     reg [44:0] skid_word1;
+    reg [8*BANKS+3:0] skid_decode0;
+    reg [8*BANKS+3:0] skid_decode1;
 
     wire [44:0] head_word = skid_valid0 ? skid_word0 : capture_word;
+
+    assign head_decode = skid_valid0 ? skid_decode0 : capture_decode;
 
     assign head_valid = skid_valid0 | arrived;
     assign head_rule0 = head_word[12:0];
@@ -102,10 +141,12 @@ module qee_input (
 
     always @(posedge skid_clock0) begin
         skid_word0 <= skid_valid1 ? skid_word1 : capture_word;
+        skid_decode0 <= skid_valid1 ? skid_decode1 : capture_decode;
     end
 
     always @(posedge skid_clock1) begin
         skid_word1 <= capture_word;
+        skid_decode1 <= capture_decode;
     end
 
 endmodule

@@ -75,6 +75,7 @@ module qee_top #(
     wire [15:0]          head_length;
     wire                 head_uplink;
     wire                 head_fresh;
+    wire [8*BANKS+3:0]   head_decode;
     wire                 head_pop;
     wire [7:0]           slice_req_valid;
     wire [5:0]           req_bank;
@@ -98,7 +99,9 @@ module qee_top #(
     wire [8:0]           queue_used;
     wire                 probe_credit;
 
-    qee_input u_input (
+    qee_input #(
+        .BANKS (BANKS)
+    ) u_input (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
@@ -115,6 +118,7 @@ module qee_top #(
         .head_length  (head_length),
         .head_uplink  (head_uplink),
         .head_fresh   (head_fresh),
+        .head_decode  (head_decode),
         .head_pop     (head_pop)
     );
 
@@ -134,6 +138,7 @@ module qee_top #(
         .head_length        (head_length),
         .head_uplink        (head_uplink),
         .head_fresh         (head_fresh),
+        .head_decode        (head_decode),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
         .write_demand_seen  (write_demand_seen),

@@ -114,6 +114,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      a pop
 11   also with and without a bubble request      place  -148.0    -56,779.1   -9.2       not run   --      6,300      76.0%   write_buffer_depth
 12   constraints read again after the chains     grt    -68.5     -1,469      0.0        0         --      5,296      73.9%   top_chain_and_tree
+13   head's bank decode stored with each         place  -89.2     -15,631.4   -9.2       not run   --      --         76.0%   write_buffer_depth
+     descriptor, no chain repeaters
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -136,4 +138,6 @@ the globally routed database. Run 12 repeats run 8 from the same placement
 through global route.
 
 Runs 9 to 11 are placements of the working tree of slice runs 15 to 19, on
-the views of slice run 19, in a build folder of their own on four threads.
+the views of slice run 19, in a build folder of their own on four threads. Run 13 is the same with the
+input's decode of the head descriptor, on views of the slice rebuilt from
+that tree.

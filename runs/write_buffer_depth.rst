@@ -171,6 +171,24 @@ and the rest to the sums of W. The floorplan check passes 93 of 94 items: the
 dispatcher's 666 flops settle about 49 um west of the hub, between the wheel
 macros, drawn toward the input.
 
+The input register and the skid queue now decode each descriptor's two
+references into bank targets, lane validity and the same-bank and
+same-slice flags as the descriptor is stored, and hand the head's decode to
+the dispatcher (top run 13). The change is proved equivalent to the landed
+input and dispatcher at ``BANKS`` of 3 (``equiv_induct``, 7,508 of 7,508
+cells, with the new decode flops assumed to start matched to their words; a
+copy whose skid head always takes the input register's decode leaves 28
+unproven). The run at ``BANKS`` of 5 did not finish. The bench and the
+data-path unit bench give the same results as before. Placed WNS improves to
+-89.2 ps (TNS -15,631.4 ps); the decode now comes out of the head's select at
+about 360 ps, and about 580 ps of W sums still follow it. The next step is to
+work out each bank's demand, fits and side-room terms separately for the
+skid head and for the input register, and pick them at the flops as the pop
+does. Top run 13 was placed without the configuration chain's repeaters,
+since the power grid stage then made their nets dont_touch only on the cells
+and the timing-driven placement stopped on RSZ-3006 (a buffer before a
+dont_touch load); the nets are now dont_touch as well.
+
 =========================  ===============  ================
 top                        main line        landed
                            (run 6)          (run 11)
@@ -206,4 +224,5 @@ bench's phase with every event on one slice, which it does not check, sees
 waits of 7 cycles and latencies of 16 edges, as on the branch where the rule
 was first built. That concerns the slice limit of 12, not W. The top misses
 its placed target by about 100 ps on the dispatcher's W, and its dispatcher
-flops settle west of the hub.
+flops settle west of the hub. With the head's decode registered (top run 13)
+the miss is 89.2 ps.

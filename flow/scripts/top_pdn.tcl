@@ -10,10 +10,18 @@ global_connect
 
 # The chain repeaters that the floorplan fixed in the spine become dont_touch
 # only now, because global_connect passes over dont_touch cells. The placement's
-# remove_buffers would take them out otherwise.
+# remove_buffers would take them out otherwise. Their nets are kept as they are
+# too, since the timing-driven placement stops on a buffer that it cannot put
+# in front of a dont_touch load.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match chain_* [$inst getName]]} {
         $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $net setDoNotTouch 1
+            }
+        }
     }
 }
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -48,6 +48,7 @@ module datapath_harness #(
     wire [15:0] head_length;
     wire        head_uplink;
     wire        head_fresh;
+    wire [8*BANKS+3:0] head_decode;
     wire        head_pop;
 
     wire [4*BANKS-1:0] bubble_req_seen;
@@ -57,7 +58,9 @@ module datapath_harness #(
     wire               dispatch_valid;
     wire               admit_stop;
 
-    qee_input u_input (
+    qee_input #(
+        .BANKS (BANKS)
+    ) u_input (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -74,6 +77,7 @@ module datapath_harness #(
         .head_length  (head_length),
         .head_uplink  (head_uplink),
         .head_fresh   (head_fresh),
+        .head_decode  (head_decode),
         .head_pop     (head_pop)
     );
 
@@ -93,6 +97,7 @@ module datapath_harness #(
         .head_length        (head_length),
         .head_uplink        (head_uplink),
         .head_fresh         (head_fresh),
+        .head_decode        (head_decode),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
         .write_demand_seen  (write_demand_seen),

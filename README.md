@@ -12,32 +12,38 @@ slices.
 
 ![placed slice](doc/images/qee_slice_place.png)
 
-The picture is the placed slice, SRAMs hatched, from commit 6abce33. It is
-written by the placement script (`save_image` in flow/scripts/place.tcl) and
-reduced to 400 pixels wide.
+The picture is the placed slice, SRAMs hatched, from commit c3c3008 (slice
+run 23). It is written by the placement script (`save_image` in
+flow/scripts/place.tcl) and reduced to 400 pixels and 16 colours.
 
 ## Targets and measured results
 
+Figures of the slice's placement come from commit c3c3008, those of the
+bench and the unit benches from c3c3008 and again from the commit that adds
+the stored head decode. The others name their run in runs/README.rst and
+the RTL it ran on.
+
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | placed WNS -6.4 ps, TNS -18.1 ps; after the clock tree and its repair -54.7 ps, TNS -12.3 ns on placement estimates, hold 0.0 ps | slice runs 11 and 12 (runs/README.rst), 8d460dd |
-| core clock, top | WNS no worse than -47 ps placed | placed WNS -2.3 ps, TNS -2.3 ps; at global route on trial slice views -184.2 ps, hold -101.9 ps | top runs 6 and 5, 8d460dd and 6bbe0bb |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 8d460dd |
-| latency | at most 12 cycles | 9 on the workload; 25 edges on every reference to one bank | bench, 8d460dd |
-| slice utilization | 53% | 53.13% of a 25,637.5 um2 core placed, 54.83% after the clock tree | slice runs 11 and 12 |
-| slice outline | 1.4:1 portrait | 135.648 x 190.08 um (1.401:1) | slice floorplan, 6abce33 |
-| top outline | 1.6:1 portrait, channels at most 12 um | 310.5 x 496.8 um (1.600:1), spine 11.93 um, row channel 12.00 um, 73.5% of the core | top run 6, 8d460dd |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice and top placement |
-| slice cells | about 26,000 as placed | 32,300 placed (top: 26,508), 39,449 after the slice's clock tree and hold repair | slice runs 11 and 12, top run 6 |
-| mutants | 85% caught | slice 28 of 30 (93%); top 29 of 30 with `test=banks` left out, not yet run by the check | bench of 3a41897 |
-| coverage | 90% of lines and branches | top 97.4% of lines, 96.4% of branches with `test=banks` left out; slice 100% and 99.1% | bench of 3a41897 |
+| core clock, slice | 943 ps at SS, 5% OCV; placed WNS no worse than -47 ps | placed WNS -3.1 ps, TNS -15.6 ps. On the RTL of fd742b9: after the clock tree -54.7 ps on placement estimates, at global route after repair -56.7 ps, hold -16.4 ps at FF | slice runs 23, 12 and 13 |
+| core clock, top | placed WNS no worse than -47 ps | **missed**: placed WNS -89.2 ps, TNS -15.6 ns on the dispatcher's write-demand sums, with the head's bank decode stored at the input (run 13, placed without the chain repeaters); -148.0 ps before that change (run 11). On the RTL of fd742b9: placed -30.3 ps, at global route -68.5 ps, hold +0.2 ps at FF | top runs 13, 11, 7 and 12 |
+| `report_ready` at 472 ps | closed | +12.6 ps at SS at global route, RTL of fd742b9 | top run 12 |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, c3c3008 |
+| latency | at most 12 cycles | at most 9 over all 11 runs, `test=banks` included | bench, c3c3008 |
+| slice utilization | 53% | 51.58% placed on a 30,396.9 um2 core, before the clock tree (which added 1.7 points on the earlier RTL) | slice run 23 |
+| slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 23 |
+| top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.0% of the core | top run 11 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 23 |
+| slice cells | about 26,000 as placed | 39,413 synthesized, 40,834 placed, 11,302 scan flops (top: 40,421 placed) | slice run 23, top run 11 |
+| mutants | 85% caught | slice 26 of 30 (86.7%), control 18 of 20; top 27 of 30 (90%), control 16 of 20 | CI of c3c3008 |
+| coverage | 90% of lines and branches | top 97.7% of lines, 96.7% of branches (on the dispatcher before its bubble-request split, proved equivalent); slice not rerun on this RTL | bench of the landing tree |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
 | sign-off | SIGNOFF PASS at every level | not reached: no level is routed | |
 
 ## Size and the bank count
 
-The slice was synthesized with 3, 4 and 5 banks (shared synthesis script,
-ASAP7 LVT and RVT at SS):
+The slice was first synthesized with 3, 4 and 5 banks (shared synthesis
+script, ASAP7 LVT and RVT at SS, 8-entry write buffers):
 
 | banks | cells | flops | cell area (um2) | rules |
 |---|---|---|---|---|
@@ -46,50 +52,57 @@ ASAP7 LVT and RVT at SS):
 | 5 | 47,343 | 11,069 | 7,552 | 5,120 |
 
 Placement and hold repair add about 5 to 15% to these counts, so three banks
-come nearest to the planned 26,000 cells a slice as placed. The build uses
+came nearest to the planned 26,000 cells a slice as placed. The build uses
 `BANKS` = 3: 12 banks of 256 rules, 3,072 rules an engine, 29 SRAM macros.
+The latency bound later required 16-entry write buffers and the registered
+limit word, which take the three-bank slice to 40,834 placed cells, still
+the nearest of the three choices.
 
 ## Status
 
-Figures come from the commits named in the table above. Nothing is signed
-off: neither level has finished detailed routing, so there is no GDS and no
-whole sign-off run.
+Nothing is signed off: neither level has finished detailed routing, so there
+is no GDS and no whole sign-off run.
 
 Done:
 - specification and interface manual (doc/), with the review table;
-- the full RTL at its built size, and unit benches for the slice, the data
-  path and the control units;
-- the reference model and an eleven-run top-level bench;
+- the full RTL at its built size, with the dispatcher's write-demand
+  admission and 16-entry write buffers, and unit benches for the slice, the
+  data path and the control units, all passing;
+- the reference model and an eleven-run top-level bench, all passing;
 - synthesis, floorplan, power grid, scan swap and stitch, and placement of
-  both levels, each within its placed timing target;
+  both levels;
 - clock tree, global route, detailed route, ECO, finish and GDS stages for
   both levels, with the slice's chains restitched in clock-arrival order
-  after its tree;
-- the project's checks after sign-off (`make signoff`) and their bad-input
-  self-test;
-- the sign-off configurations of both levels, and CI.
+  after its tree and the global route's reserve taken off the layers above
+  the SRAMs;
+- the project's checks after sign-off (`make signoff`), including the clock
+  slew at every tree pin, and their bad-input self-test;
+- the sign-off configurations of both levels, and CI with both levels'
+  mutants.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the bench run `test=banks`: with every reference on one bank, the write
-  buffer holds new descriptors and an event is taken 25 edges after
-  acceptance. A dispatcher-side count of write demand with 16-entry buffers
-  passes every run, but costs the slice 12,000 cells and 140 ps of placed
-  timing (runs/write_buffer_depth.rst, branch
-  `experiment/write-buffer-16`);
-- the slice's detailed routing did not converge (14,606 router markers after
-  the first pass); the slice has no routed views, so the top was built on
-  views from the slice's unrouted tree and stopped at global route with
-  setup -184 ps and hold -102 ps;
-- setup after the slice's clock tree: -54.7 ps on the bank's threshold
-  compare into the event register and the write-buffer lookup into the
-  counter macros; the bank and write-buffer halves of commit 8d460dd have no
-  equivalence proof;
-- the top's mutants and coverage checks wait for `test=banks`; the slice
-  unit bench flags issue holds in its four heaviest tests and the data-path
-  unit bench sees latency 14 in a phase it does not check, both from the same
-  admission rule;
+- the top's placed timing: -89.2 ps on the dispatcher's write-demand sums,
+  which follow the select between the skid head's and the input register's
+  stored decode; the dispatcher's flops also settle west of the hub, which
+  fails one item of the top's floorplan check;
+- the slice's detailed routing: on the RTL of fd742b9 it fell from 13,467
+  to 1,881 router markers over three passes (33 to 58 minutes a pass) and was
+  stopped; most of the rest sat inside AND-OR cells, which the slice no
+  longer maps to, and that mapping is not routed yet. The top stopped after
+  its first pass with 12,760 markers;
+- setup after the slice's tree and global route, about -55 ps on the
+  write-buffer lookup into the counter SRAM on the earlier RTL; this RTL has
+  not been taken through the tree;
+- the slice's clock slew: 203 tree pins over 60 ps at SS on global-route
+  parasitics of the earlier tree, which the next tree is built to meet;
 - ECO, finish, GDS, extraction, power, IR drop, DRC and LVS have not run on
   either level, and `make signoff` has not run end to end;
+- surviving mutants (doc/verification.rst): the top's mutant 6 and the
+  slice's mutant 18 need directed tests that are not written yet, and the
+  others are explained there;
+- the top bench takes 46 s for its eleven runs in CI (c3c3008), over the
+  40 s that the runs are meant to take together, since the 16-entry buffers
+  and the longer `banks` and `slices` runs;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
@@ -105,8 +118,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
     bash .ci/run              # the test command: CI's checks
 
 `bash .ci/run` is the project's test command. It installs what it needs,
-runs `signoff run --only lock,design,bench` on both levels, mutants where a
-level's bench passes, the slice's flow through placement, `signoff run
+runs `signoff run --only lock,design,bench` on both levels, both levels'
+mutants beside the slice's placement (a level whose bench fails counts as a
+failure there), the slice's flow through placement, `signoff run
 --early` on both levels and the floorplan and scan check, and ends with a
 line `N passed, N failed`.
 
