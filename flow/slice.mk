@@ -79,12 +79,13 @@ $(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.stamp
 	$(slice_env) CHECK_DB=$@ $(OPENROAD) -log $(SLICE)/3_place_check.log flow/scripts/check_constraints.tcl
 
 # clock tree from a buffer beside the clk pin, with the SRAMs' clock pins hung about 30 ps ahead of the
-# registers' mean
+# registers' mean. A fakeram's clock pin sits at the north end of its pin edge, and in the grown slice
+# bank 0's limit macro lies more than 100 um from every tree buffer, so the search reaches 160 um.
 $(SLICE)/cts.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.stamp
-	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=100 SCAN_REORDER=1 CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
+	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=160 SCAN_REORDER=1 CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
 	    $(OPENROAD) -log $(SLICE)/4_cts.log flow/scripts/cts.tcl
 
 # global route, with no reserve on M5 and M6, the only layers free above the SRAMs

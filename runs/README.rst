@@ -38,6 +38,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      route
 22   limit word registered, RTL of fd742b9       place  -2.5      -6.8        -9.9       not run   --   5,097      52.8%   slice_bank_row
 23   run 19 with the limit word registered       place  -3.1      -15.6       -9.8       not run   --   7,252      51.6%   slice_bank_row
+24   clock tree of run 23                        cts    --        --          --         --        --   --         --      slice_bank_row
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -54,6 +55,12 @@ threads (run 21's tree and global route on six and four). Run 20's figures
 are those after placement, run 21's those after the repair at global route,
 stopped before its final route. Run 23 is the working tree that this table's
 commit holds, on four threads.
+
+Run 24 stopped at the SRAM tap search of the clock tree stage: in the grown
+slice no tree buffer lay within 100 um of bank 0's limit macro, whose clock
+pin sits at the macro's north end. The search now reaches 160 um. With that,
+all six SRAMs were tapped in a rerun of the stage, which had not finished
+when this table was written.
 
 Run 10 stops after the clock tree stage and was not routed. Run 11 is placement only, and run 12 its clock tree stage with the reorder. Run 9 stopped in detailed routing, with 14,606 router markers after the first
 pass. Its setup and hold are read on placement estimates with the built tree,
