@@ -59,8 +59,13 @@ commit holds, on four threads.
 Run 24 stopped at the SRAM tap search of the clock tree stage: in the grown
 slice no tree buffer lay within 100 um of bank 0's limit macro, whose clock
 pin sits at the macro's north end. The search now reaches 160 um. With that,
-all six SRAMs were tapped in a rerun of the stage, which had not finished
-when this table was written.
+all six SRAMs were tapped in a rerun of the stage, on six threads, which then
+stopped in the hold repair with RSZ-0060 (the buffer count limit) after
+9,450 hold buffers. Before it, setup after the tree's repair read -244.7 ps
+at SS into bank 0's write-buffer drain choice (-334.4 ps before repair), and
+hold still missed by 98.1 ps at the counter macros' ``wd_in``. The landed RTL
+therefore has no clock tree yet, and the drain choice and the SRAM write
+data need work before one can be built.
 
 Run 10 stops after the clock tree stage and was not routed. Run 11 is placement only, and run 12 its clock tree stage with the reorder. Run 9 stopped in detailed routing, with 14,606 router markers after the first
 pass. Its setup and hold are read on placement estimates with the built tree,

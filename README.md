@@ -90,9 +90,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   stopped; most of the rest sat inside AND-OR cells, which the slice no
   longer maps to, and that mapping is not routed yet. The top stopped after
   its first pass with 12,760 markers;
-- setup after the slice's tree and global route, about -55 ps on the
-  write-buffer lookup into the counter SRAM on the earlier RTL; this RTL has
-  not been taken through the tree;
+- the slice's clock tree on this RTL (run 24) stops in its hold repair at
+  the buffer count limit after 9,450 hold buffers, with hold -98.1 ps at the
+  counter SRAMs' write data and setup -244.7 ps into the write-buffer drain
+  choice; on the earlier RTL the tree and global route came to about -55 ps;
 - the slice's clock slew: 203 tree pins over 60 ps at SS on global-route
   parasitics of the earlier tree, which the next tree is built to meet;
 - ECO, finish, GDS, extraction, power, IR drop, DRC and LVS have not run on
