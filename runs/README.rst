@@ -38,7 +38,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      route
 22   limit word registered, RTL of fd742b9       place  -2.5      -6.8        -9.9       not run   --   5,097      52.8%   slice_bank_row
 23   run 19 with the limit word registered       place  -3.1      -15.6       -9.8       not run   --   7,252      51.6%   slice_bank_row
-24   clock tree of run 23                        cts    --        --          --         --        --   --         --      slice_bank_row
+24   clock tree of run 23                        cts    --        --          --         --        --   --         --      slice_tree_taps
+25   port buffer after the tree, measured SRAM   cts    -35.5     -674.5      0.0        --        --   --         53.7%   slice_tree_taps
+     taps, on run 23's placement
+26   run 25 routed globally                      grt    -129.0    -18,456.7   -74.1      0         --   --         --      slice_tree_taps
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -63,9 +66,15 @@ all six SRAMs were tapped in a rerun of the stage, on six threads, which then
 stopped in the hold repair with RSZ-0060 (the buffer count limit) after
 9,450 hold buffers. Before it, setup after the tree's repair read -244.7 ps
 at SS into bank 0's write-buffer drain choice (-334.4 ps before repair), and
-hold still missed by 98.1 ps at the counter macros' ``wd_in``. The landed RTL
-therefore has no clock tree yet, and the drain choice and the SRAM write
-data need work before one can be built.
+hold still missed by 98.1 ps at the counter macros' ``wd_in``. Both came from
+the tree stage itself, a port buffer put in before the tree and SRAM taps
+chosen on a poor estimate, and not from the RTL (run 25).
+
+Runs 25 and 26 are the RTL of commit e9263f0 with the tree stage's two fixes,
+on six threads for the tree and eight for the global route. Run 26's figures
+come from the final global route, after the repair that ran on the first
+route (-39.3 ps of setup there, hold closed); its hold figure is the FF
+corner's.
 
 Run 10 stops after the clock tree stage and was not routed. Run 11 is placement only, and run 12 its clock tree stage with the reorder. Run 9 stopped in detailed routing, with 14,606 router markers after the first
 pass. Its setup and hold are read on placement estimates with the built tree,

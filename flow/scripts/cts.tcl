@@ -6,19 +6,6 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# clock port buffer
-# The tree builder puts its root buffer among the registers, about 110 um from the slice's clk pin,
-# and the port's 110 um net then had 96 ps of slew at SS. A buffer beside the pin keeps it short.
-if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
-    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [ord::dbu_to_microns [$pin_box xCenter]]
-    set y [ord::dbu_to_microns [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]]
-    insert_buffer -net clk -buffer_cell $::env(CLOCK_PORT_BUFFER) -location [list $x $y] \
-        -buffer_name clkbuf_port -net_name clk_port
-    detailed_placement
-}
-
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far from the flops
 # that drive them. Their clock pins leave the tree here and are hung on the register tree below.
 set macro_clocks {}
@@ -39,6 +26,23 @@ if {$::env(LEVEL) eq "qee_top"} {
 # the platform's dummy load cell has no layout, so no dummy loads
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
     -buf_list $::env(CTS_BUFFERS)
+
+# clock port buffer
+# The tree builder puts its root buffer among the registers, about 110 um from the slice's clk pin,
+# and the port's 110 um net then had 96 ps of slew at SS. A buffer beside the pin keeps it short. It
+# goes in after the tree is built: put in before, it made the port net a clock net of its own, and
+# the builder's latency balancing then laid chains of up to 30 delay buffers before the ungated
+# registers (insertion delay 212 to 827 ps at SS, against 168 to 252 ps without the buffer).
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [ord::dbu_to_microns [$pin_box xCenter]]
+    set y [ord::dbu_to_microns [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]]
+    set port_buffer [insert_buffer -net clk -buffer_cell $::env(CLOCK_PORT_BUFFER) -location [list $x $y] \
+        -buffer_name clkbuf_port -net_name clk_port]
+    [[[$block findInst [get_name $port_buffer]] findITerm Y] getNet] setSigType CLOCK
+    detailed_placement
+}
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -81,6 +85,12 @@ while {[llength $nets]} {
     }
 }
 
+# The estimate below ranks the taps within reach. The first tree had the tap buffers' long input
+# wires take 92 ps at FF, so the SRAMs were clocked 60 ps after the write buffer's flops instead
+# of ahead of them, and hold repair at wd_in ran out of buffers. The best few by estimate are
+# therefore tried in turn, then the best few again with each SRAM's measured error added to the
+# estimate, and each SRAM keeps the tap with the measured arrival nearest its target.
+set sram_taps {}
 foreach {iterm root} $macro_clocks {
     set macro [$iterm getInst]
     set pin_box [$iterm getBBox]
@@ -88,22 +98,15 @@ foreach {iterm root} $macro_clocks {
     set pin_y [$pin_box yCenter]
 
     # about 0.3 ps a micron for the new buffer's input wire on M5, and 30 ps for the buffer itself
-    set best ""
-    set best_cost 1e30
+    set estimates {}
     foreach tap $taps {
         lassign $tap output time x y
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > $::env(MACRO_TAP_DISTANCE)} {
-            continue
-        }
-        set early [expr {$register_mean - ($time + 0.3 * $distance + 30)}]
-        set cost [expr {abs($early - $lead)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $output
+        if {$distance <= $::env(MACRO_TAP_DISTANCE)} {
+            lappend estimates [list [expr {$time + 0.3 * $distance + 30}] [$output getNet]]
         }
     }
-    if {$best eq ""} {
+    if {![llength $estimates]} {
         error "no clock tree buffer within $::env(MACRO_TAP_DISTANCE) um of [$macro getName]"
     }
 
@@ -111,12 +114,79 @@ foreach {iterm root} $macro_clocks {
     set buffer [odb::dbInst_create $block $tap_buffer $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$best getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts "[$macro getName]: tapped on [[$best getNet] getName] through $name"
+    dict set sram_taps [$macro getName] [list $iterm $buffer $estimates]
+}
+
+# one round of trials, every SRAM at once, each on the untried taps nearest its target after
+# correcting the estimate by the SRAM's mean error so far
+set trials 6
+set tried [dict create]
+set best [dict create]
+proc tap_round {} {
+    global sram_taps tried best trials register_mean lead
+    set queues [dict create]
+    dict for {macro sram} $sram_taps {
+        lassign $sram iterm buffer estimates
+        set error 0.0
+        if {[dict exists $tried $macro]} {
+            set errors {}
+            foreach {net estimate time} [dict get $tried $macro] {
+                lappend errors [expr {$time - $estimate}]
+            }
+            set error [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+        }
+        set ranked {}
+        foreach entry $estimates {
+            lassign $entry estimate net
+            if {[dict exists $tried $macro] && $net in [dict get $tried $macro]} {
+                continue
+            }
+            lappend ranked [list [expr {abs($register_mean - $estimate - $error - $lead)}] $net $estimate]
+        }
+        dict set queues $macro [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]]
+    }
+    for {set trial 0} {$trial < $trials} {incr trial} {
+        dict for {macro queue} $queues {
+            if {$trial >= [llength $queue]} {
+                continue
+            }
+            set input [[lindex [dict get $sram_taps $macro] 1] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex $queue $trial 1]
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        dict for {macro queue} $queues {
+            if {$trial >= [llength $queue]} {
+                continue
+            }
+            lassign [lindex $queue $trial] rank net estimate
+            set time [arrival $macro/clk]
+            dict lappend tried $macro $net $estimate $time
+            set cost [expr {abs($register_mean - $time - $lead)}]
+            if {![dict exists $best $macro] || $cost < [lindex [dict get $best $macro] 0]} {
+                dict set best $macro [list $cost $net $time]
+            }
+        }
+    }
+}
+tap_round
+tap_round
+
+dict for {macro sram} $sram_taps {
+    lassign $sram iterm buffer estimates
+    lassign [dict get $best $macro] cost tap time
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $tap
+    puts [format "%s: tapped on %s through %s, %.1f ps at SS against a register mean of %.1f ps" \
+        $macro [$tap getName] [$buffer getName] $time $register_mean]
 }
 global_connect
 detailed_placement
