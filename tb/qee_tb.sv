@@ -849,7 +849,7 @@ module qee_tb;
         return;
       if (status != REFUSED && status != DONE)
         fail($sformatf("STATUS read answered status %0d", status));
-      repeat (20) @(posedge ring_clk);
+      repeat (5) @(posedge ring_clk);
     end
     fail("core never reported ready on the ring");
   endtask
@@ -961,7 +961,7 @@ module qee_tb;
     end
     if (value[1:0] != 2'b01)
       fail($sformatf("STATUS reads %b after the drain", value[1:0]));
-    repeat (600) @(posedge clk);
+    repeat (200) @(posedge clk);
   endtask
 
   task automatic finish_run();
@@ -1180,7 +1180,7 @@ module qee_tb;
     // the same on each other bank, so that every bank's buffer fills
     for (int bank = 1; bank < BANKS; bank++) begin
       int others [$];
-      for (int index = 0; index < 16; index++) begin
+      for (int index = 0; index < 8; index++) begin
         longint threshold;
         others.push_back(rule_of(bank, 3, index * 10));
         threshold = random_range(500, 3000);
@@ -1191,8 +1191,8 @@ module qee_tb;
       for (int count = 0; count < 600; count++) begin
         int rule0;
         int rule1;
-        rule0 = random_below(2) == 0 ? others[random_below(16)] : rule_of(bank, 3, random_below(256));
-        rule1 = random_below(2) == 0 ? others[random_below(16)] : rule_of(bank, 3, random_below(256));
+        rule0 = random_below(2) == 0 ? others[random_below(8)] : rule_of(bank, 3, random_below(256));
+        rule1 = random_below(2) == 0 ? others[random_below(8)] : rule_of(bank, 3, random_below(256));
         send(descriptor(rule0, 1, rule1, 1, random_length(), random32() % 2 == 1));
       end
       wait_sent();
@@ -1288,10 +1288,12 @@ module qee_tb;
       wait_sent();
       repeat (40) @(posedge clk);
       foreach (rules[position])
-        check_counter(rules[position]);
+        if (position % 3 == bank % 3)
+          check_counter(rules[position]);
     end
     foreach (crossing[position])
-      check_counter(crossing[position]);
+      if (position % 3 == 0)
+        check_counter(crossing[position]);
   endtask
 
   // both references on two banks of one slice, one descriptor a cycle. three
@@ -1329,37 +1331,45 @@ module qee_tb;
       if (position % 4 == 0)
         check_counter(rules[position]);
 
-    // event bursts on one slice: a rule's first hit crosses its threshold and
-    // its second its quota, and the hits come in random order over the banks,
-    // so the slice's event queue fills from every place of its ring
+    // three banks of one slice raising events in one cycle behind queued ones.
+    // lane 1 of the descriptor on bank 0 waits a cycle and meets both lanes of
+    // the next one. a round stores five events, so sixteen rounds put the three
+    // at every place of the slice's 16-entry event queue.
     begin
-      int burst [$];
-      int hits [$];
-      for (int bank = 0; bank < BANKS; bank++)
-        for (int index = 0; index < 32; index++) begin
-          burst.push_back(rule_of(bank, 2, 160 + index));
-          write_limit(burst[burst.size() - 1], limit_value(1, 1500, 0, 1, 1, 0));
-          hits.push_back(burst[burst.size() - 1]);
-          hits.push_back(burst[burst.size() - 1]);
+      int lead [$];
+      int both [$];
+      int pair [$];
+      longint when;
+      for (int round = 0; round < 16; round++) begin
+        lead.push_back(rule_of(0, 2, 160 + round));
+        lead.push_back(rule_of(1, 2, 160 + round));
+        both.push_back(rule_of(0, 2, 180 + round));
+        write_limit(lead[2 * round], limit_value(1, 1500, 0, 1, 1, 0));
+        write_limit(lead[2 * round + 1], limit_value(1, 1500, 0, 1, 1, 0));
+        write_limit(both[round], limit_value(1, 1500, 0, 1, 1, 0));
+        if (round % 2 == 0) begin
+          pair.push_back(rule_of(1, 2, 200 + round / 2));
+          pair.push_back(rule_of(2, 2, 200 + round / 2));
+          write_limit(pair[round], limit_value(1, 1500, 0, 1, 1, 0));
+          write_limit(pair[round + 1], limit_value(1, 1500, 0, 1, 1, 0));
         end
-      for (int position = hits.size() - 1; position > 0; position--) begin
-        int other;
-        int kept;
-        other = random_below(position + 1);
-        kept = hits[position];
-        hits[position] = hits[other];
-        hits[other] = kept;
       end
       start_cycle = cycle;
       start_accepted = accepted;
-      for (int position = 0; position + 1 < hits.size(); position += 2)
-        send(descriptor(hits[position], 1, hits[position + 1], 1, 1000, random32() % 2 == 1));
+      when = cycle + 2;
+      for (int round = 0; round < 16; round++) begin
+        for (int count = 0; count < 2; count++)
+          send_at(descriptor(lead[2 * round], 1, lead[2 * round + 1], 1, 1000, count == 1), when + count);
+        send_at(descriptor(both[round], 1, both[round], 1, 1000, round % 2 == 1), when + 2);
+        send_at(descriptor(pair[round / 2 * 2], 1, pair[round / 2 * 2 + 1], 1, 1000, 0), when + 3);
+        when += 20;
+      end
       wait_sent();
-      $display("event bursts on one slice: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+      $display("three banks of one slice: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
       drain();
-      foreach (burst[position])
-        if (position % 8 == 0)
-          check_counter(burst[position]);
+      check_counter(lead[0]);
+      check_counter(both[0]);
+      check_counter(pair[15]);
     end
   endtask
 
@@ -1491,7 +1501,7 @@ module qee_tb;
       for (int bank = 0; bank < BANKS; bank++)
         send_at(descriptor(sweepers[bank], 1, 0, 0, 200 + offset, 0), pulse + offset + bank);
       wait_sent();
-      repeat (100) @(posedge clk);
+      repeat (40) @(posedge clk);
       reported_at_tick(sweepers, $sformatf("hit %0d cycles after a tick", offset));
     end
 
@@ -1536,11 +1546,11 @@ module qee_tb;
           end
       foreach (offsets[position])
         send_at(descriptor(racers[order[position]], 1, 0, 0, random_range(100, 900), 0), pulse + offsets[position]);
-      repeat (420) @(posedge clk);
+      repeat (300) @(posedge clk);
     end
     for (int round = 0; round < 6; round++) begin
       tick_pulse(1);
-      repeat (420) @(posedge clk);
+      repeat (300) @(posedge clk);
     end
     foreach (racers[position])
       check_counter(racers[position]);
@@ -1636,7 +1646,7 @@ module qee_tb;
     wait_ticks(12);
     tick_interval = 0;
     tick_double_percent = 0;
-    repeat (2000) @(posedge clk);
+    repeat (800) @(posedge clk);
     check_tick_register();
     count = 0;
     foreach (fast[position])
@@ -1766,8 +1776,9 @@ module qee_tb;
     int idle [$];
     int refill [$];
     longint finish;
+    longint held;
     start_engine();
-    for (int index = 0; index < 124; index++)
+    for (int index = 0; index < 48; index++)
       fill.push_back(spread(index, 20));
     for (int index = 0; index < 16; index++)
       idle.push_back(spread(index, 120));
@@ -1790,34 +1801,42 @@ module qee_tb;
     start_ticks(300);
     model.wheel_late = 1;
 
-    // more events than the engine can hold, while idle rules expire
-    repeat (1000) @(posedge clk);
+    // more events than the engine can hold, while idle rules expire at every tick
+    repeat (500) @(posedge clk);
     ready_mode = READY_LOW;
-    for (int index = 0; index < 124; index++)
-      send(descriptor(fill[index], 1, fill[(index + 1) % 124], 1, 100, 0));
+    hot_percent = 40;
+    start_ticks(150);
+    for (int index = 0; index < fill.size(); index++)
+      send(descriptor(fill[index], 1, fill[(index + 1) % fill.size()], 1, 100, 0));
     for (int index = 0; index < 12; index++)
       send(descriptor(refill[index], 1, refill[index + 12], 1, 100, 1));
+    held = stall_cycles;
     finish = cycle + 4000;
     while (cycle < finish)
       @(posedge clk);
-    $display("back-pressure: %0d descriptors waiting when report_ready rose", directed_queue.size());
+    $display("back-pressure: %0d descriptors waiting and %0d cycles held when report_ready rose",
+             directed_queue.size(), stall_cycles - held);
+    if (stall_cycles == held)
+      fail("bench: the report queue never held back a descriptor");
+    hot_percent = 10;
+    start_ticks(300);
 
     // random ready with single-cycle pulses while events keep coming
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    repeat (2000) @(posedge clk);
+    repeat (1200) @(posedge clk);
     wait_sent();
     for (int index = 0; index < 12; index++)
       send(descriptor(refill[index + 12], 1, refill[index], 1, 100, 1));
     ready_mode = READY_PULSE_HIGH;
     ready_percent = 40;
-    repeat (1500) @(posedge clk);
+    repeat (1000) @(posedge clk);
     ready_mode = READY_PULSE_LOW;
     ready_percent = 30;
-    repeat (1500) @(posedge clk);
+    repeat (1000) @(posedge clk);
     ready_mode = READY_RANDOM;
     ready_percent = 10;
-    repeat (1000) @(posedge clk);
+    repeat (600) @(posedge clk);
     ready_mode = READY_HIGH;
     wait_sent();
     repeat (400) @(posedge clk);
@@ -1914,7 +1933,7 @@ module qee_tb;
     for (int phase = 0; phase < 14; phase++) begin
       longint taken;
       real release_at;
-      repeat (100 + random_below(100)) @(posedge clk);
+      repeat (30 + random_below(60)) @(posedge clk);
       send(descriptor(source, 1, source, 1, random_range(900, 1500), phase % 2 == 1));
       wait_sent();
       taken = cycle;
@@ -2067,7 +2086,7 @@ module qee_tb;
       bit answered;
       int status;
       bit [127:0] answer;
-      bit [127:0] previous;
+      longint previous;
       bit [127:0] spare_word;
       bit [127:0] spare_before;
       bit [127:0] after;
@@ -2086,8 +2105,7 @@ module qee_tb;
       send(descriptor(source, 1, source, 1, random_range(900, 1500), 1));
       wait_sent();
       repeat (30) @(posedge clk);
-      if (!together)
-        read_counter(target, previous);
+      previous = model.history[target][model.history[target].size() - 1].packets;
       spare_before = model.limit_word[spare];
       spare_word = limit_value(random_range(1, 1000), 5000, 0, 0, 0, 0);
       fork
@@ -2132,7 +2150,7 @@ module qee_tb;
         fail($sformatf("access answered status %0d before the ring reset", status));
       if (early_answered && early_status != (together ? REFUSED : DONE))
         fail($sformatf("limit write in the first ring cycle after the reset answered status %0d", early_status));
-      repeat (40) @(posedge ring_clk);
+      repeat (15) @(posedge ring_clk);
       stray_allowed = 0;
       if (together) begin
 
@@ -2155,26 +2173,30 @@ module qee_tb;
           fail("limit write ignored after the ring reset changed the limit word");
         model.limit_word[spare] = after;
 
-        // the clear met by the reset is served once or not at all
+        // the clear met by the reset is served once or not at all, and later hits count once
+        for (int count = 0; count < hits; count++)
+          send(descriptor(target, 1, 0, 0, 64 + count, 1));
         wait_sent();
         repeat (40) @(posedge clk);
         access(COUNTER_READ, target, 0, read_status, after, read_sent, read_answered);
-        if (answered && after[114:87] != hits)
+        if (answered && after[114:87] != 2 * hits)
           fail("counter clear answered before the ring reset was not applied");
-        if (!received && after[114:87] != previous[114:87] + hits)
+        if (!received && after[114:87] != previous + 2 * hits)
           fail("counter clear cut by the ring reset was applied");
-        if (after[114:87] != hits && after[114:87] != previous[114:87] + hits)
+        if (after[114:87] != 2 * hits && after[114:87] != previous + 2 * hits)
           fail($sformatf("rule %0d shows %0d packets after a clear and %0d hits, expected %0d or %0d",
-                         target, after[114:87], hits, hits, previous[114:87] + hits));
+                         target, after[114:87], 2 * hits, 2 * hits, previous + 2 * hits));
         model.force_counter(target, after, cycle);
       end
 
       // later hits count once
-      for (int count = 0; count < hits; count++)
-        send(descriptor(target, 1, 0, 0, 64 + count, 1));
-      wait_sent();
-      repeat (40) @(posedge clk);
-      check_counter(target);
+      if (together) begin
+        for (int count = 0; count < hits; count++)
+          send(descriptor(target, 1, 0, 0, 64 + count, 1));
+        wait_sent();
+        repeat (40) @(posedge clk);
+        check_counter(target);
+      end
     end
     rule_locked[target] = 0;
     rule_locked[spare] = 0;

@@ -80,7 +80,11 @@ if {$setup_misses || $hold_misses} {
     }
     puts $summary "nets rerouted $changed"
     global_route -end_incremental
-    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set iterations 64
+    if {[info exists ::env(ROUTE_ITERATIONS)]} {
+        set iterations $::env(ROUTE_ITERATIONS)
+    }
+    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $iterations -verbose 1
 
     # router markers left, one a line in the report
     set markers "unknown, no report written"

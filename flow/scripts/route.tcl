@@ -9,14 +9,21 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global route"
 }
 
+# The router's passes stop at 64, or earlier with ROUTE_ITERATIONS set, which gives a first
+# layout in limited time and leaves the markers of the passes not run.
+set iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set iterations $::env(ROUTE_ITERATIONS)
+}
+
 # a marker report after every pass, to map where the router stalls
-detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1
 
 # antennas
 set antenna_nets [check_antennas -report_file $out/5_2_antenna.txt]
 if {$antenna_nets} {
     repair_antennas -jumper_only -iterations 3
-    detailed_route -output_drc $out/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/5_2_route_drc.rpt -droute_end_iter $iterations -verbose 1
     set antenna_nets [check_antennas -report_file $out/5_2_antenna.txt]
 }
 
