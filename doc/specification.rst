@@ -621,9 +621,11 @@ output stage                       south-east corner                      the re
 
 The hub holds the dispatcher, the configuration block, the ring node and the
 merger's input registers. The dispatcher's logic settles there beside its
-dispatch registers, east of the wheel, since its outputs go to all four slices
-and it takes only the skid FIFO's head from the west. The descriptor's path to
-its first flop stays at the west edge.
+dispatch registers, east of the wheel, since its outputs go to all four slices.
+It takes two head candidates from the west, the skid FIFO's head and the
+input register, each with its stored bank decode, works out every bank's next
+state for both, and picks one at its flops. The descriptor's path to its first
+flop stays at the west edge.
 
 The ring node stands at the hub with the configuration block, at the foot of
 the spine. Only the ring pins' 66 nets, with budgets of 5 ns, then run the
@@ -636,7 +638,12 @@ upper slices, so the global placer is kept out of them and they are left to
 repair buffers.
 
 The units in the strip are held by their pins, their macros and the slices'
-pin clusters, not by placement regions. The detailed placer keeps every cell
+pin clusters, not by placement regions. The one exception is the front end.
+Left to the pins, the input and the dispatcher move west together against the
+wheel's macros as the cells spread, so their registers are held while the
+global placer spreads the cells, the input's in the west half of the strip
+beside the wheel and the dispatcher's in the lower half of the hub, in the
+order of their initial places, and set free again for repair. The detailed placer keeps every cell
 that is not a region's member out of it, repair buffers included, and moves a
 cell by at most 27 um, so a region would push a unit's own logic away from its
 flops. The floorplan check confirms the west-to-east order of the units.

@@ -17,8 +17,11 @@ export LIB_TT := $(strip $(call corner_libs,TT))
 # own flops take 48 to 54 on clk and 55 on ring_clk
 TOP_SCAN_CHAINS := clk 48 49 50 51 52 53 54 ring_clk 55
 
+# the top maps without the slice's AND-OR cells that the detailed router cannot reach
+TOP_DONT_USE := $(SLICE_DONT_USE)
+
 top_env := LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
-    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 DONT_USE="$(TOP_DONT_USE)" \
     LIB_SS="$(LIB_SS) $(SLICE_LIB_SS)" LIB_FF="$(LIB_FF) $(SLICE_LIB_FF)" \
     MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)"
 
@@ -36,7 +39,7 @@ $(TOP_LEVEL)/synth.stamp: $(SLICE_LIB_SS) FORCE
 	@$(STAMP) $@ $(FLOW_SETTINGS) flow/top.mk design.json $(TOP_SYNTH_RTL) flow/scripts/synth.tcl $(SLICE_LIB_SS)
 
 $(TOP_LEVEL)/synth.v: $(TOP_LEVEL)/synth.stamp
-	LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) TOP=qee_top RTL_FILES="$(TOP_SYNTH_RTL)" \
+	LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) TOP=qee_top RTL_FILES="$(TOP_SYNTH_RTL)" DONT_USE="$(TOP_DONT_USE)" \
 	    MACRO_LIBS="$(MACRO_LIBS) $(SLICE_LIB_SS)" \
 	    $(YOSYS) -l $(TOP_LEVEL)/synth.log -c flow/scripts/synth.tcl
 

@@ -14,7 +14,12 @@ module qee_dispatch #(
     input  wire [15:0]        head_length,
     input  wire               head_uplink,
     input  wire               head_fresh,
-    input  wire [8*BANKS+3:0] head_decode,
+    input  wire               head_held,
+    input  wire [25:0]        held_rules,
+    input  wire [8*BANKS+3:0] held_decode,
+    input  wire               head_arrived,
+    input  wire [25:0]        capture_rules,
+    input  wire [8*BANKS+3:0] capture_decode,
     output wire               head_pop,
     input  wire [4*BANKS-1:0] bubble_req_seen,
     input  wire [20*BANKS-1:0] write_demand_seen,
@@ -55,17 +60,15 @@ module qee_dispatch #(
     wire [2:0] bank1 = head_rule1[12:10];
     wire [1:0] slice1 = head_rule1[9:8];
 
-    // bank decode of both lanes, registered with the descriptor
-    wire [BANK_COUNT-1:0] target0 = head_decode[BANK_COUNT-1:0];
-    wire [BANK_COUNT-1:0] target1 = head_decode[2*BANK_COUNT-1:BANK_COUNT];
-    wire lane_valid0 = head_decode[2*BANK_COUNT];
-    wire lane_valid1 = head_decode[2*BANK_COUNT+1];
-    wire same_bank = head_decode[2*BANK_COUNT+2];
-    wire shared_slice = head_decode[2*BANK_COUNT+3];
-    wire range_error0 = head_enable0 & ~lane_valid0;
-    wire range_error1 = head_enable1 & ~lane_valid1;
+    // The head is either the skid queue's oldest entry (held) or the
+    // descriptor in the input register. Every term behind the pop and the
+    // write-demand sums is worked out for both, and the held flag picks one
+    // at the end, so that its select stays out of the head of those sums.
+    localparam DECODE = 2 * BANK_COUNT + 4;
+    wire [2*DECODE-1:0] candidate_decode = {held_decode, capture_decode};
+    wire [51:0] candidate_rules = {held_rules, capture_rules};
+    wire [1:0] candidate_valid = {head_held, head_arrived};
 
-    genvar s;
     // admission
     wire [BANK_COUNT-1:0] bank_open;
     wire [BANK_COUNT-1:0] bank_fits1;
@@ -75,21 +78,52 @@ module qee_dispatch #(
     wire [3:0] slice_room2;
     reg admit_room;
 
-    // a fresh head may take a bank at depth 3 when only one of its references names it
-    wire single_fresh = head_fresh & ~same_bank;
-    wire same_rule = same_bank & (head_rule0[7:0] == head_rule1[7:0]);
+    wire [2*BANK_COUNT-1:0] candidate_target0;
+    wire [2*BANK_COUNT-1:0] candidate_target1;
+    wire [1:0] candidate_same_rule;
+    wire [1:0] candidate_pop;
 
-    // write-buffer places: one for each reference, two when both name the bank
-    wire [BANK_COUNT-1:0] bank_fits = same_bank ? bank_fits2 : bank_fits1;
-    wire places0 = |(target0 & bank_fits);
-    wire places1 = |(target1 & bank_fits);
-    wire bank_clear0 = ~lane_valid0 | ((single_fresh | |(target0 & bank_open)) & places0);
-    wire bank_clear1 = ~lane_valid1 | ((single_fresh | |(target1 & bank_open)) & places1);
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : candidate
+            wire [DECODE-1:0] decode = candidate_decode[DECODE*c +: DECODE];
+            wire [12:0] rule0 = candidate_rules[26*c +: 13];
+            wire [12:0] rule1 = candidate_rules[26*c+13 +: 13];
+            wire [BANK_COUNT-1:0] target0 = decode[BANK_COUNT-1:0];
+            wire [BANK_COUNT-1:0] target1 = decode[2*BANK_COUNT-1:BANK_COUNT];
+            wire lane_valid0 = decode[2*BANK_COUNT];
+            wire lane_valid1 = decode[2*BANK_COUNT+1];
+            wire same_bank = decode[2*BANK_COUNT+2];
+            wire shared_slice = decode[2*BANK_COUNT+3];
 
-    wire slice_clear0 = ~lane_valid0 | (shared_slice ? slice_room2[slice0] : slice_room1[slice0]);
-    wire slice_clear1 = ~lane_valid1 | (shared_slice ? slice_room2[slice1] : slice_room1[slice1]);
+            // a fresh head may take a bank at depth 3 when only one of its references names it
+            wire single_fresh = head_fresh & ~same_bank;
 
-    assign head_pop = head_valid & admit_room & bank_clear0 & bank_clear1 & slice_clear0 & slice_clear1;
+            // write-buffer places: one for each reference, two when both name the bank
+            wire [BANK_COUNT-1:0] bank_fits = same_bank ? bank_fits2 : bank_fits1;
+            wire places0 = |(target0 & bank_fits);
+            wire places1 = |(target1 & bank_fits);
+            wire bank_clear0 = ~lane_valid0 | ((single_fresh | |(target0 & bank_open)) & places0);
+            wire bank_clear1 = ~lane_valid1 | ((single_fresh | |(target1 & bank_open)) & places1);
+
+            wire slice_clear0 = ~lane_valid0 | (shared_slice ? slice_room2[rule0[9:8]] : slice_room1[rule0[9:8]]);
+            wire slice_clear1 = ~lane_valid1 | (shared_slice ? slice_room2[rule1[9:8]] : slice_room1[rule1[9:8]]);
+
+            assign candidate_pop[c] = candidate_valid[c] & admit_room & bank_clear0 & bank_clear1 & slice_clear0 & slice_clear1;
+            assign candidate_target0[BANK_COUNT*c +: BANK_COUNT] = target0;
+            assign candidate_target1[BANK_COUNT*c +: BANK_COUNT] = target1;
+            assign candidate_same_rule[c] = same_bank & (rule0[7:0] == rule1[7:0]);
+        end
+    endgenerate
+
+    assign head_pop = head_held ? candidate_pop[1] : candidate_pop[0];
+
+    // the head's own decode, for the lanes, the slice counts and the error count
+    wire [DECODE-1:0] head_decode = head_held ? held_decode : capture_decode;
+    wire lane_valid0 = head_decode[2*BANK_COUNT];
+    wire lane_valid1 = head_decode[2*BANK_COUNT+1];
+    wire range_error0 = head_enable0 & ~lane_valid0;
+    wire range_error1 = head_enable1 & ~lane_valid1;
 
     // desc_ready falls while a bank is short of places for the descriptors it may still take
     assign admit_stop = |bank_stop;
@@ -98,8 +132,10 @@ module qee_dispatch #(
     wire [BANK_COUNT-1:0] grant;
     wire [BANK_COUNT-1:0] drain_grant;
 
+    localparam STATE = 38;
+
     genvar k;
-    genvar p;
+    genvar q;
     generate
         for (k = 0; k < BANK_COUNT; k = k + 1) begin : bank_state
             reg [1:0] depth;
@@ -118,7 +154,9 @@ module qee_dispatch #(
             reg [2:0] queued_filled;
             reg [2:0] taken_filled;
 
-            wire twice = head_valid & target0[k] & target1[k];
+            wire held_twice = candidate_target0[BANK_COUNT+k] & candidate_target1[BANK_COUNT+k];
+            wire arrived_twice = head_arrived & candidate_target0[k] & candidate_target1[k];
+            wire twice = head_held ? held_twice : arrived_twice;
             wire [1:0] lowered = depth - {1'b0, depth != 2'd0};
 
             // a probe or configuration access gets its own bubble, which never drains
@@ -126,37 +164,24 @@ module qee_dispatch #(
             assign grant[k] = bubble_req_seen[k] & grant_allowed;
 
             wire [1:0] filled_count = {1'b0, filled[0]} + {1'b0, filled[1]} + {1'b0, filled[2]};
-            wire match0 = (last_hit & (last_rule == head_rule0[7:0])) | (older_hit & (older_rule == head_rule0[7:0]));
-            wire match1_ahead = (last_hit & (last_rule == head_rule1[7:0])) | (older_hit & (older_rule == head_rule1[7:0]));
-            wire match1_behind = (last_hit & (last_rule == head_rule1[7:0])) | same_rule;
             wire [1:0] taken_count = {1'b0, taken_filled[0]} + {1'b0, taken_filled[1]} + {1'b0, taken_filled[2]};
             wire [1:0] queued_count = {1'b0, queued_filled[0]} + {1'b0, queued_filled[1]} + {1'b0, queued_filled[2]};
 
-            // The next state is worked out for a pop and for none, each with a
-            // bubble request seen and without, and the pop and the request pick one
-            // just ahead of the flops. The pop settles late, the request comes
-            // from the merger's registers across the hub, and the write-demand
-            // sums behind both are long.
-            wire [3:0]  drain_case;
-            wire [3:0]  stop_case;
-            wire [19:0] demand_case;
-            wire [3:0]  fits1_case;
-            wire [3:0]  fits2_case;
-            wire [3:0]  room_case;
-            wire [7:0]  depth_case;
-            wire [3:0]  open_case;
-            wire [11:0] filled_case;
-            wire [3:0]  last_hit_case;
-            wire [31:0] last_rule_case;
-            wire [3:0]  older_hit_case;
-            wire [31:0] older_rule_case;
-            wire [11:0] queued_case;
-            wire [3:0]  taken_case;
+            // The next state is worked out for six cases and picked just ahead
+            // of the flops: no pop, a pop of the input register's descriptor and
+            // a pop of the held one, each with a bubble granted and without. The
+            // pop settles late, the request comes from the merger's registers
+            // across the hub, and the write-demand sums behind them are long.
+            wire [6*STATE-1:0] state_case;
 
-            for (p = 0; p < 4; p = p + 1) begin : next_case
-                wire send0 = (p / 2 == 1) & target0[k];
-                wire send1 = (p / 2 == 1) & target1[k];
-                wire grant_here = (p % 2 == 1) & grant_allowed;
+            for (q = 0; q < 6; q = q + 1) begin : bank_case
+                localparam HELD = q / 4;
+                wire popped = q / 2 != 0;
+                wire [7:0] index0 = candidate_rules[26*HELD +: 8];
+                wire [7:0] index1 = candidate_rules[26*HELD+13 +: 8];
+                wire send0 = popped & candidate_target0[BANK_COUNT*HELD+k];
+                wire send1 = popped & candidate_target1[BANK_COUNT*HELD+k];
+                wire grant_here = q % 2 == 1;
 
                 // a drain bubble behind the lanes, while it leaves V at 2 or less
                 wire [1:0] lanes = {1'b0, send0} + {1'b0, send1};
@@ -167,6 +192,9 @@ module qee_dispatch #(
                 // Each slot without a macro read drains one buffered word. It is
                 // credited against W only while W exceeds the filled slots among the
                 // three before it, because those may not have reached the buffer.
+                wire match0 = (last_hit & (last_rule == index0)) | (older_hit & (older_rule == index0));
+                wire match1_ahead = (last_hit & (last_rule == index1)) | (older_hit & (older_rule == index1));
+                wire match1_behind = (last_hit & (last_rule == index1)) | candidate_same_rule[HELD];
                 wire [1:0] filled_lane1 = send0 ? ({1'b0, filled[0]} + {1'b0, filled[1]} + 2'd1) : filled_count;
                 wire [1:0] filled_bubble = send1 ? ({1'b0, send0 | filled[0]} + {1'b0, send0 ? filled[0] : filled[1]} + 2'd1) : filled_lane1;
                 wire match1 = send0 ? match1_behind : match1_ahead;
@@ -219,14 +247,14 @@ module qee_dispatch #(
                         older_hit_next = last_hit_next;
                         older_rule_next = last_rule_next;
                         last_hit_next = 1'b1;
-                        last_rule_next = head_rule0[7:0];
+                        last_rule_next = index0;
                     end
                     if (send1) begin
                         filled_next = {filled_next[1:0], 1'b1};
                         older_hit_next = last_hit_next;
                         older_rule_next = last_rule_next;
                         last_hit_next = 1'b1;
-                        last_rule_next = head_rule1[7:0];
+                        last_rule_next = index1;
                     end
                     if (grant_here | drain) begin
                         filled_next = {filled_next[1:0], grant_here};
@@ -236,25 +264,28 @@ module qee_dispatch #(
                     end
                 end
 
-                assign drain_case[p] = drain;
-                assign stop_case[p] = demand + {2'b0, added_places} > STOP_ABOVE;
-                assign demand_case[5*p +: 5] = demand_next;
-                assign fits1_case[p] = demand_next <= ENTRIES - 5'd1;
-                assign fits2_case[p] = demand_next <= ENTRIES - 5'd2;
-                assign room_case[p] = demand_next <= SIDE_ROOM;
-                assign depth_case[2*p +: 2] = depth_next;
-                assign open_case[p] = depth_next != 2'd3;
-                assign filled_case[3*p +: 3] = filled_next;
-                assign last_hit_case[p] = last_hit_next;
-                assign last_rule_case[8*p +: 8] = last_rule_next;
-                assign older_hit_case[p] = older_hit_next;
-                assign older_rule_case[8*p +: 8] = older_rule_next;
-                assign queued_case[3*p +: 3] = queued_next;
-                assign taken_case[p] = taken;
+                wire stop = demand + {2'b0, added_places} > STOP_ABOVE;
+
+                // the smaller of two bounds is under a limit when either one is
+                wire fits1_next = (demand_reported <= {1'b0, ENTRIES - 5'd1}) | (demand_counted <= ENTRIES - 5'd1);
+                wire fits2_next = (demand_reported <= {1'b0, ENTRIES - 5'd2}) | (demand_counted <= ENTRIES - 5'd2);
+                wire room_next = (demand_reported <= {1'b0, SIDE_ROOM}) | (demand_counted <= SIDE_ROOM);
+                wire open_next = depth_next != 2'd3;
+
+                assign state_case[STATE*q +: STATE] = {drain, stop, taken, queued_next, older_rule_next, older_hit_next,
+                    last_rule_next, last_hit_next, filled_next, open_next, depth_next, room_next, fits2_next, fits1_next,
+                    demand_next};
             end
 
-            wire [1:0] pick = {head_pop, bubble_req_seen[k]};
-            assign drain_grant[k] = drain_case[pick];
+            // pop last, since it settles last
+            wire [STATE-1:0] idle_state = grant[k] ? state_case[STATE*1 +: STATE] : state_case[STATE*0 +: STATE];
+            wire [STATE-1:0] arrived_state = grant[k] ? state_case[STATE*3 +: STATE] : state_case[STATE*2 +: STATE];
+            wire [STATE-1:0] held_state = grant[k] ? state_case[STATE*5 +: STATE] : state_case[STATE*4 +: STATE];
+            wire [STATE-1:0] popped_state = head_held ? held_state : arrived_state;
+            wire [STATE-1:0] next_state = head_pop ? popped_state : idle_state;
+
+            assign drain_grant[k] = next_state[37];
+            assign bank_stop[k] = next_state[36];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -272,35 +303,35 @@ module qee_dispatch #(
                     queued_filled <= 3'd0;
                     taken_filled <= 3'd0;
                 end else begin
-                    depth <= depth_case[2*pick +: 2];
-                    open <= open_case[pick];
+                    demand <= next_state[4:0];
+                    fits1 <= next_state[5];
+                    fits2 <= next_state[6];
+                    side_room <= next_state[7];
+                    depth <= next_state[9:8];
+                    open <= next_state[10];
+                    filled <= next_state[13:11];
+                    last_hit <= next_state[14];
+                    older_hit <= next_state[23];
+                    queued_filled <= next_state[34:32];
+                    taken_filled <= {taken_filled[1:0], next_state[35]};
                     granted <= grant[k] | drain_grant[k];
                     side_spacing <= grant[k] ? SIDE_SPACING : side_spacing - {2'b0, side_spacing != 3'd0};
-                    demand <= demand_case[5*pick +: 5];
-                    fits1 <= fits1_case[pick];
-                    fits2 <= fits2_case[pick];
-                    side_room <= room_case[pick];
-                    filled <= filled_case[3*pick +: 3];
-                    last_hit <= last_hit_case[pick];
-                    older_hit <= older_hit_case[pick];
-                    queued_filled <= queued_case[3*pick +: 3];
-                    taken_filled <= {taken_filled[1:0], taken_case[pick]};
                 end
             end
 
             always @(posedge clk) begin
-                last_rule <= last_rule_case[8*pick +: 8];
-                older_rule <= older_rule_case[8*pick +: 8];
+                last_rule <= next_state[22:15];
+                older_rule <= next_state[31:24];
             end
 
             assign bank_open[k] = open;
             assign bank_fits1[k] = fits1;
             assign bank_fits2[k] = fits2;
-            assign bank_stop[k] = stop_case[pick];
         end
     endgenerate
 
     // per-slice reservations
+    genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slice_state
             reg [3:0] outstanding;

@@ -17,7 +17,12 @@ module qee_input #(
     output wire [15:0] head_length,
     output wire        head_uplink,
     output reg         head_fresh,
-    output wire [8*BANKS+3:0] head_decode,
+    output wire        head_held,
+    output wire [25:0] held_rules,
+    output wire [8*BANKS+3:0] held_decode,
+    output wire        head_arrived,
+    output wire [25:0] capture_rules,
+    output reg  [8*BANKS+3:0] capture_decode,
     input  wire        head_pop
 );
 
@@ -31,8 +36,6 @@ module qee_input #(
     // The bank decode of both references is taken here, a cycle ahead of the
     // dispatcher, and travels with the descriptor through the skid entries.
     // Its packing is {shared_slice, same_bank, lane_valid1, lane_valid0, target1, target0}.
-    reg [8*BANKS+3:0] capture_decode;
-
     wire [2:0] port_bank0 = desc_data[12:10];
     wire [1:0] port_slice0 = desc_data[9:8];
     wire [2:0] port_bank1 = desc_data[28:26];
@@ -88,7 +91,13 @@ module qee_input #(
 
     wire [44:0] head_word = skid_valid0 ? skid_word0 : capture_word;
 
-    assign head_decode = skid_valid0 ? skid_decode0 : capture_decode;
+    // The dispatcher works out its bank terms for both head candidates and
+    // picks one at its flops, so both are handed over unselected.
+    assign head_held = skid_valid0;
+    assign held_rules = {skid_word0[26:14], skid_word0[12:0]};
+    assign held_decode = skid_decode0;
+    assign head_arrived = arrived;
+    assign capture_rules = {capture_word[26:14], capture_word[12:0]};
 
     assign head_valid = skid_valid0 | arrived;
     assign head_rule0 = head_word[12:0];

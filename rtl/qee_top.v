@@ -75,7 +75,12 @@ module qee_top #(
     wire [15:0]          head_length;
     wire                 head_uplink;
     wire                 head_fresh;
-    wire [8*BANKS+3:0]   head_decode;
+    wire                 head_held;
+    wire [25:0]          held_rules;
+    wire [8*BANKS+3:0]   held_decode;
+    wire                 head_arrived;
+    wire [25:0]          capture_rules;
+    wire [8*BANKS+3:0]   capture_decode;
     wire                 head_pop;
     wire [7:0]           slice_req_valid;
     wire [5:0]           req_bank;
@@ -102,24 +107,29 @@ module qee_top #(
     qee_input #(
         .BANKS (BANKS)
     ) u_input (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .scan_mode    (scan_mode),
-        .core_ready   (core_ready & ~admit_stop),
-        .desc_valid   (desc_valid),
-        .desc_data    (desc_data),
-        .desc_ready   (desc_ready),
-        .head_valid   (head_valid),
-        .head_rule0   (head_rule0),
-        .head_enable0 (head_enable0),
-        .head_rule1   (head_rule1),
-        .head_enable1 (head_enable1),
-        .head_length  (head_length),
-        .head_uplink  (head_uplink),
-        .head_fresh   (head_fresh),
-        .head_decode  (head_decode),
-        .head_pop     (head_pop)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
+        .core_ready     (core_ready & ~admit_stop),
+        .desc_valid     (desc_valid),
+        .desc_data      (desc_data),
+        .desc_ready     (desc_ready),
+        .head_valid     (head_valid),
+        .head_rule0     (head_rule0),
+        .head_enable0   (head_enable0),
+        .head_rule1     (head_rule1),
+        .head_enable1   (head_enable1),
+        .head_length    (head_length),
+        .head_uplink    (head_uplink),
+        .head_fresh     (head_fresh),
+        .head_held      (head_held),
+        .held_rules     (held_rules),
+        .held_decode    (held_decode),
+        .head_arrived   (head_arrived),
+        .capture_rules  (capture_rules),
+        .capture_decode (capture_decode),
+        .head_pop       (head_pop)
     );
 
     qee_dispatch #(
@@ -138,7 +148,12 @@ module qee_top #(
         .head_length        (head_length),
         .head_uplink        (head_uplink),
         .head_fresh         (head_fresh),
-        .head_decode        (head_decode),
+        .head_held          (head_held),
+        .held_rules         (held_rules),
+        .held_decode        (held_decode),
+        .head_arrived       (head_arrived),
+        .capture_rules      (capture_rules),
+        .capture_decode     (capture_decode),
         .head_pop           (head_pop),
         .bubble_req_seen    (bubble_req_seen),
         .write_demand_seen  (write_demand_seen),

@@ -137,6 +137,14 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 12   constraints read again after the chains     grt    -68.5     -1,469      0.0        0         --      5,296      73.9%   top_chain_and_tree
 13   head's bank decode stored with each         place  -89.2     -15,631.4   -9.2       not run   --      --         76.0%   write_buffer_depth
      descriptor, no chain repeaters
+14   fence region for the dispatcher during      place  --        --          --         not run   --      --         --      top_dispatch_terms
+     global placement
+15   dispatcher terms for both head candidates,  place  -138.2    -1,041.2    -9.2       not run   --      6,759      76.3%   top_dispatch_terms
+     its registers held at the hub
+16   input registers held west of the wheel      place  -74.3     -4,048.1    -9.2       not run   --      6,982      76.4%   top_dispatch_terms
+17   fit flags from either bound on W            place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
+18   run 17 from a clean build                   place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
+19   both boxes narrowed toward the wheel        place  -45.1     -1,123.7    -9.2       not run   --      6,834      76.3%   top_dispatch_terms
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -162,3 +170,9 @@ Runs 9 to 11 are placements of the working tree of slice runs 15 to 19, on
 the views of slice run 19, in a build folder of their own on four threads. Run 13 is the same with the
 input's decode of the head descriptor, on views of the slice rebuilt from
 that tree.
+
+Runs 14 to 19 are the working tree of e9263f0 with the changes of their
+record, on the views of the landed slice's placement, in a build folder of
+their own on four threads. Run 14 stopped in global placement (GPL-0307).
+Run 18 repeats run 17 from a clean build of the top, and run 19 was not
+kept.

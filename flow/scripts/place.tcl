@@ -18,7 +18,74 @@ if {$::env(LEVEL) eq "qee_top"} {
     read_constraints $::env(SDC_FILE)
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# front-end registers
+# The wheel's macros wall the strip off from the hub. As the cells spread, the
+# input and the dispatcher move as one, west against the macros or, with the
+# dispatcher held alone, east away from the descriptor pins. Both units'
+# registers are therefore held in boxes while the cells spread, in the order
+# of their initial places, and set free again for repair.
+set front_end {}
+if {$::env(LEVEL) eq "qee_top"} {
+    set block [ord::get_db_block]
+    set wheel_west [[$block getDieArea] xMax]
+    set wheel_east 0
+    set strip_top [[$block getCoreArea] yMax]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "fakeram_256x64"} {
+            set wheel_west [expr {min($wheel_west, [[$inst getBBox] xMin])}]
+            set wheel_east [expr {max($wheel_east, [[$inst getBBox] xMax])}]
+        } elseif {[$master getName] eq "qee_slice"} {
+            set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+        }
+    }
+    set halo [ord::microns_to_dbu 2]
+    set core_left [[$block getCoreArea] xMin]
+    set core_bottom [[$block getCoreArea] yMin]
+    set center [expr {[[$block getDieArea] xMax] / 2}]
+    set strip_middle [expr {($core_bottom + $strip_top) / 2}]
+    set front_end [list \
+        u_input [expr {($core_left + $wheel_west) / 2}] $core_bottom [expr {$wheel_west - $halo}] [expr {$strip_top - $halo}] \
+        u_dispatch [expr {$wheel_east + $halo}] $core_bottom [expr {2 * $center - $wheel_east - $halo}] $strip_middle]
+}
+
+if {[llength $front_end]} {
+    global_placement -skip_nesterov_place
+
+    set held {}
+    foreach {unit left bottom right top} $front_end {
+        set places {}
+        foreach inst [$block getInsts] {
+            if {[string match $unit.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend places [list $inst {*}[$inst getLocation]]
+            }
+        }
+        set count [llength $places]
+        set rank 0
+        foreach place [lsort -integer -index 1 $places] {
+            dict set column [lindex $place 0] [expr {$left + ($right - $left) * (2 * $rank + 1) / (2 * $count)}]
+            incr rank
+        }
+        set rank 0
+        foreach place [lsort -integer -index 2 $places] {
+            set inst [lindex $place 0]
+            $inst setLocation [dict get $column $inst] [expr {$bottom + ($top - $bottom) * (2 * $rank + 1) / (2 * $count)}]
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+            incr rank
+        }
+        puts [format "%s: %d registers held in (%.1f %.1f) (%.1f %.1f) um" $unit $count \
+            {*}[lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}]]
+    }
+
+    global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY)
+
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+} else {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 source flow/scripts/scan_stitch.tcl
 
