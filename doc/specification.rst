@@ -241,6 +241,17 @@ million. The runs also pass with the stop at 13, so the margin of 12 rests on
 the argument above rather than on a pattern that the model found. With no
 early stop (``--high 16``) one-bank traffic waits up to 8 cycles.
 
+The argument does not count the slice's event lane, which takes one event a
+cycle. An event whose request waited in its bank queue is written behind the
+events of younger requests to the other banks of the slice that compared a
+cycle earlier. Take three descriptors with both references on one bank and
+no events, then one with both references on that bank and an event on lane 1
+only, then one with events on two other banks of the slice. The lane-1 event
+is loaded 13 edges after acceptance with no earlier event at the output,
+after two cycles in the skid queue, two in the bank queue and one on the
+event lane. Neither the admission rule nor the admission model counts the
+event lane, and no bench run has this pattern.
+
 Slice
 ~~~~~
 
@@ -251,11 +262,21 @@ its compare (tag, lane, and whether an event follows), and the slice drives
 one token a bank a cycle straight to its output register.
 
 Events leave the slice on one event lane. The banks' events are written into
-a 16-entry FIFO, up to four a cycle in bank order, and the FIFO sends one
-event a cycle. The dispatcher counts for each slice the requests sent minus
-the completions without an event and the events that the merger has taken,
-and holds this count at 12, so the FIFO and the holding registers never
-overflow. The one probe that can be outstanding uses the last places.
+a 16-entry FIFO, up to four a cycle, and the FIFO sends one event a cycle.
+Events raised in one cycle are written oldest first, by tag and then lane,
+and an inactivity event goes after the hit events. Bank order would not do,
+because a request that waited in its bank queue compares in the same cycle
+as younger requests to the other banks of the slice, and its event would
+wait behind theirs. Requests that compare in one cycle were popped less than
+eight descriptors apart, so the older of two is the one whose ``{tag, lane}``
+lies 1 to 15 behind the other's, modulo 32. The order is worked out from the
+tags in the banks' sum registers, ahead of the compare, and is registered
+with the held events.
+
+The dispatcher counts for each slice the requests sent minus the completions
+without an event and the events that the merger has taken, and holds this
+count at 12, so the FIFO and the holding registers never overflow. The one
+probe that can be outstanding uses the last places.
 
 A request holds its place from the cycle after its pop until its completion
 reaches the dispatcher, seven cycles when it waits nowhere, so two references

@@ -293,8 +293,14 @@ testbench, which holds ``scan_en`` and ``scan_in`` low, and raises
 ``scan_mode`` only for one reset release in ``reset_core``.
 
 The rounds of ``slices`` put the oldest of the three events of one cycle on
-bank 0. With the oldest on bank 2 instead (both references of a descriptor on
-bank 2, then the next descriptor on banks 0 and 1), the slice's event queue
-stores it behind the two newer events in bank order, and it is loaded 13
-edges after acceptance, one edge over the bound of the interface manual.
-That order stays out of the bench until the design or the manual settles it.
+bank 0. With the oldest on bank 2 instead, the slice's event queue once
+stored it behind the two newer events in bank order, and it was loaded 13
+edges after acceptance. The queue now stores the events of one cycle oldest
+first, and that case passes. The run ``event_lane`` still fails, and stays
+out of the bench's list, since the mutant check needs a passing bench. It is
+started with ``tb/run.sh +test=event_lane +seed=12`` and listed in
+``signoff/pending``. After a backlog on bank 2 without events, a descriptor's
+event on lane 1 of bank 2 uses its whole waiting budget in the skid queue and
+the bank queue, then waits a cycle on the slice's event lane behind the next
+descriptor's two events, and is loaded 13 edges after acceptance. The
+admission rule does not count the event lane.

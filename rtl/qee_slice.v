@@ -237,6 +237,7 @@ module qee_slice #(
         .rst_n       (reset_n),
         .test_enable (test_enable),
         .bank_active (bank_event_active),
+        .bank_hit    (bank_done_valid),
         .bank_event  (bank_event_valid),
         .bank_word   (bank_event_word),
         .bank_held_word (bank_held_word),

@@ -5,6 +5,7 @@ module qee_slice_events #(
     input  wire                rst_n,
     input  wire                test_enable,
     input  wire [BANKS-1:0]    bank_active,
+    input  wire [BANKS-1:0]    bank_hit,
     input  wire [BANKS-1:0]    bank_event,
     input  wire [76*BANKS-1:0] bank_word,
     input  wire [76*BANKS-1:0] bank_held_word,
@@ -20,12 +21,55 @@ module qee_slice_events #(
     reg  [BANKS-1:0] held;
     wire             empty = queue_empty;
 
+    // a bank that waited in its queue compares beside younger requests of the
+    // other banks, so simultaneous events go oldest first by {tag, lane} and
+    // an inactivity event last, in an order taken from the sum registers'
+    // tags well ahead of the compare
+    reg [BANKS*BANKS-1:0] ahead;
+    reg [BANKS*BANKS-1:0] held_ahead;
+    reg [4:0]             key_gap;
+    integer a;
+    integer o;
+
+    always @(*) begin
+        ahead = {(BANKS*BANKS){1'b0}};
+        for (a = 0; a < BANKS; a = a + 1) begin
+            for (o = a + 1; o < BANKS; o = o + 1) begin
+                key_gap = bank_word[76*o+57 +: 5] - bank_word[76*a+57 +: 5];
+                if (bank_hit[a] && bank_hit[o]) begin
+                    ahead[BANKS*a+o] = ~key_gap[4] & (key_gap != 5'd0);
+                end else begin
+                    ahead[BANKS*a+o] = bank_hit[a] | ~bank_hit[o];
+                end
+                ahead[BANKS*o+a] = ~ahead[BANKS*a+o];
+            end
+        end
+    end
+
     // oldest first: the queue, then events held from the last compare, then new ones
+    reg [3*BANKS-1:0] older_held;
+    reg [BANKS-1:0]   held_first;
+    reg [BANKS-1:0]   new_first;
+    integer r;
+    integer q;
+
+    always @(*) begin
+        new_first = bank_event;
+        for (r = 0; r < BANKS; r = r + 1) begin
+            older_held[3*r +: 3] = 3'd0;
+            for (q = 0; q < BANKS; q = q + 1) begin
+                if (q != r) begin
+                    older_held[3*r +: 3] = older_held[3*r +: 3] + {2'd0, held[q] & held_ahead[BANKS*q+r]};
+                    new_first[r] = new_first[r] & ~(bank_event[q] & ahead[BANKS*q+r]);
+                end
+            end
+            held_first[r] = held[r] & (older_held[3*r +: 3] == 3'd0);
+        end
+    end
+
     wire             any_held = |held;
     wire             send_held = empty & any_held;
     wire             send_new = empty & ~any_held;
-    wire [BANKS-1:0] held_first = held & ~(held - 1'b1);
-    wire [BANKS-1:0] new_first = bank_event & ~(bank_event - 1'b1);
     wire [BANKS-1:0] store = held & ~({BANKS{send_held}} & held_first);
 
     reg [75:0] held_word;
@@ -41,7 +85,9 @@ module qee_slice_events #(
         end
     end
 
-    // held events that were not sent take consecutive places in bank order
+    // held events that were not sent take consecutive places in age order,
+    // counted from the registered held bits and order alone, since an event
+    // sent from the held ones is older than every event stored with it
     reg [3*BANKS-1:0] place;
     reg [2:0]         store_count;
     integer b;
@@ -49,7 +95,7 @@ module qee_slice_events #(
     always @(*) begin
         store_count = 3'd0;
         for (b = 0; b < BANKS; b = b + 1) begin
-            place[3*b +: 3] = store_count;
+            place[3*b +: 3] = older_held[3*b +: 3] - {2'd0, send_held};
             store_count = store_count + {2'd0, store[b]};
         end
     end
@@ -137,12 +183,14 @@ module qee_slice_events #(
             write_select <= 16'd1;
             queue_empty <= 1'b1;
             held <= {BANKS{1'b0}};
+            held_ahead <= {(BANKS*BANKS){1'b0}};
         end else begin
             write_pointer <= write_next;
             read_pointer <= read_next;
             write_select <= select_rotated[31:16];
             queue_empty <= write_next == read_next;
             held <= bank_event & ~({BANKS{send_new}} & new_first);
+            held_ahead <= ahead;
         end
     end
 

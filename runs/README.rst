@@ -42,6 +42,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 25   port buffer after the tree, measured SRAM   cts    -35.5     -674.5      0.0        --        --   --         53.7%   slice_tree_taps
      taps, on run 23's placement
 26   run 25 routed globally                      grt    -129.0    -18,456.7   -74.1      0         --   --         --      slice_tree_taps
+27   events stored oldest first, first version   place  -18.1     -90.2       -9.9       not run   --   7,155      51.3%   slice_event_order
+28   events stored oldest first                  place  -17.6     -141.7      -9.9       not run   --   7,306      51.8%   slice_event_order
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

@@ -1300,6 +1300,55 @@ module qee_tb;
   // rules a bank keep every bank at one hit a cycle, so only the limit on a
   // slice's outstanding requests can hold the descriptors.
 
+  // Not in the bench's list: it breaks the latency bound on this RTL and stands
+  // in signoff/pending until the admission rule counts the slice's event lane.
+  task automatic run_event_lane();
+    longint start_cycle;
+    longint start_accepted;
+    start_engine();
+    // bank 2 backlog without events, an event on lane 1 of bank 2, then
+    // descriptors on banks 0 and 1 that raise two events each
+    begin
+      int fresh;
+      int quiet;
+      longint when;
+      fresh = 0;
+      quiet = 0;
+      start_cycle = cycle;
+      start_accepted = accepted;
+      for (int pre = 0; pre < 4; pre++)
+        for (int first = 0; first < 3; first++)
+          for (int delay = 1; delay < 3; delay++)
+            for (int after = 1; after < 4; after++) begin
+              int target;
+              int others [$];
+              target = rule_of(2, 2, 110 + fresh % 140);
+              write_limit(target, limit_value(1, 1500, 0, 1, 1, 0));
+              for (int count = 0; count < 2 * after; count++) begin
+                others.push_back(rule_of(count % 2, 2, 110 + (fresh + count / 2) % 140));
+                write_limit(others[count], limit_value(1, 1500, 0, 1, 1, 0));
+              end
+              fresh += after + 1;
+              drain();
+              when = cycle + 2;
+              for (int count = 0; count < pre; count++) begin
+                send_at(descriptor(rule_of(2, 2, 10 + quiet % 64), 1, rule_of(2, 2, 11 + quiet % 64), 1, 100, 0), when);
+                quiet += 2;
+                when += 1;
+              end
+              send_at(descriptor(first == 0 ? target : rule_of(2, 2, 90 + quiet % 8), first != 2, target, 1, 1000, 0), when);
+              when += delay;
+              for (int count = 0; count < after; count++) begin
+                send_at(descriptor(others[2 * count], 1, others[2 * count + 1], 1, 1000, 0), when);
+                when += 1;
+              end
+              wait_sent();
+            end
+      $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+    end
+    drain();
+  endtask
+
   task automatic run_slices();
     int rules [$];
     longint start_cycle;
@@ -2240,6 +2289,7 @@ module qee_tb;
       "reset_ring": run_reset_ring();
       "buffers": run_buffers();
       "slices": run_slices();
+      "event_lane": run_event_lane();
       default: begin
         $display("ERROR: unknown run '%s'", test_name);
         $display("BENCH FAIL");

@@ -146,6 +146,13 @@ module slice_tb;
         return w;
     endfunction
 
+    function automatic bit event_ahead(logic [75:0] first, logic [75:0] second);
+        logic [4:0] gap;
+        if (first[75] || second[75]) return !first[75];
+        gap = second[61:57] - first[61:57];
+        return !gap[4] && gap != 0;
+    endfunction
+
     function automatic logic [75:0] event_word(int r, logic [2:0] kind, int tag, int lane, int t);
         logic [75:0] w;
         w[47:0] = m_total[r][47:0];
@@ -541,6 +548,7 @@ module slice_tb;
         int t;
         bit probe_seen;
         bit nothing_waiting;
+        logic [75:0] arrived [$];
         t = tick_history[(cycle - TICK_DELAY) % 64];
         probe_seen = 0;
         nothing_waiting = expected_events.size() == 0;
@@ -566,7 +574,7 @@ module slice_tb;
                 kind = model_hit(q.rule, q.length, q.up, t);
                 if (done_event[b] != (kind != 0))
                     fail($sformatf("bank %0d rule %0d: event flag %0d, expected kind %b", b, q.rule, done_event[b], kind));
-                if (kind != 0) expected_events.push_back(event_word(q.rule, kind, q.tag, q.lane, t));
+                if (kind != 0) arrived.push_back(event_word(q.rule, kind, q.tag, q.lane, t));
                 tag_busy[q.tag]--;
                 if (kind == 0) outstanding--;
             end
@@ -578,7 +586,7 @@ module slice_tb;
                 if (probe_event != result[10] || probe_rearm != result[9] || (result[9] && probe_rearm_tick != result[8:0]))
                     fail($sformatf("probe of rule %0d at tick %0d: got %b %b %0d, expected %b %b %0d", r, t,
                                    probe_event, probe_rearm, probe_rearm_tick, result[10], result[9], result[8:0]));
-                if (result[10]) expected_events.push_back(event_word(r, 3'b100, 0, 0, t));
+                if (result[10]) arrived.push_back(event_word(r, 3'b100, 0, 0, t));
                 probe_outstanding = 0;
                 probe_seen = 1;
             end
@@ -588,6 +596,16 @@ module slice_tb;
             end
         end
         if (probe_done && !probe_seen) fail("probe result without a probe");
+
+        // events of one compare cycle queue oldest first by {tag, lane}, an inactivity event last
+        for (int position = 1; position < arrived.size(); position++)
+            for (int other = position; other > 0 && event_ahead(arrived[other], arrived[other - 1]); other--) begin
+                logic [75:0] kept;
+                kept = arrived[other];
+                arrived[other] = arrived[other - 1];
+                arrived[other - 1] = kept;
+            end
+        foreach (arrived[position]) expected_events.push_back(arrived[position]);
         config_done_seen = config_done;
 
         // an event with nothing ahead of it leaves with its completion
