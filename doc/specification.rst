@@ -587,16 +587,17 @@ every corner. The flow builds and repairs the tree against 50 ps on placement
 estimates, to leave room for the extracted wires.
 
 The top budgets the slice's clock pin with the insertion delay below, from the
-slice's pin to its registers' clock pins. It is the mean over the 7,354
-registers after the tree's repair, on placement estimates (flow run 12 of the
-runs table, whose tree has no buffer at the pin), and is replaced by the
-routed figure once the slice is extracted.
+slice's pin to its registers' clock pins. It is the mean over the 11,302
+registers after the tree's repair, on placement estimates (flow run 25 of the
+runs table, with the buffer beside the pin), and is replaced by the routed
+figure once the slice is extracted. The SRAMs' clock pins lie 314.1 to
+324.3 ps after the pin at SS, against a target of 30 ps ahead of the mean.
 
 ======  =====================  ==========================  ======
 corner  insertion delay, mean  registers, least to most    spread
 ======  =====================  ==========================  ======
-SS      333.3 ps               300.0 to 370.2 ps           70.2 ps
-FF      189.9 ps               171.3 to 213.1 ps           41.8 ps
+SS      357.3 ps               306.3 to 400.9 ps           94.6 ps
+FF      214.6 ps               186.1 to 247.1 ps           61.0 ps
 ======  =====================  ==========================  ======
 
 Top floorplan

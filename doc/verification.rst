@@ -183,8 +183,19 @@ The top's mutants are tested by all eleven runs.
      - 6, 28, 90, 99, 100, 110
 
 The figures are those of the mutant checks of both levels on the working
-tree. The mutants are drawn anew from the RTL, so the same change can carry
-another number after an RTL change.
+tree of 93be23e's bench, before the dispatcher's per-candidate cases and the
+event queue's age order. The mutants are drawn anew from the RTL, so the same
+change can carry another number after an RTL change.
+
+On the RTL of 5f4b85f, CI caught 26 of 30 of the slice's mutants (18 of 20
+control), with survivors in the write buffer's lookup, the uplink adder's
+carry detect, the event queue's held order and the reported write demand,
+and only 25 of 30 of the top's (15 of 20 control), below the required 85%.
+Four of the top's survivors change the dispatcher's per-candidate cases
+(``bank_case`` 2 to 4 of banks 0, 2 and 7: a same-rule match, a queue entry
+taken, an older-rule compare and the choice between reported and counted
+demand), and one the merger's clear of its next entry. No run yet reaches
+those cases with the rules that the mutants change.
 
 Mutant 1 makes bank 2's write buffer keep the entry of the rule that would
 enter I even when I stays empty, so another entry drains in that cycle. The

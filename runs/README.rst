@@ -44,6 +44,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 26   run 25 routed globally                      grt    -129.0    -18,456.7   -74.1      0         --   --         --      slice_tree_taps
 27   events stored oldest first, first version   place  -18.1     -90.2       -9.9       not run   --   7,155      51.3%   slice_event_order
 28   events stored oldest first                  place  -17.6     -141.7      -9.9       not run   --   7,306      51.8%   slice_event_order
+29   detailed route of run 26, three passes      route  --        --          --         --        1,546  --         --      slice_tree_taps
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -71,6 +72,12 @@ at SS into bank 0's write-buffer drain choice (-334.4 ps before repair), and
 hold still missed by 98.1 ps at the counter macros' ``wd_in``. Both came from
 the tree stage itself, a port buffer put in before the tree and SRAM taps
 chosen on a poor estimate, and not from the RTL (run 25).
+
+Run 29 is the detailed route of run 26, stopped after its third pass by
+``ROUTE_ITERATIONS=2`` (16,699, 2,075 and 1,546 router markers, 30, 40 and
+31 minutes on ten threads, 23.9 GB at its peak), so that the ECO, finish and
+sign-off stages could follow in the same session. Its DRC column counts
+router markers, not a DRC deck's results.
 
 Runs 25 and 26 are the RTL of commit e9263f0 with the tree stage's two fixes,
 on six threads for the tree and eight for the global route. Run 26's figures
@@ -147,6 +154,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 17   fit flags from either bound on W            place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
 18   run 17 from a clean build                   place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
 19   both boxes narrowed toward the wheel        place  -45.1     -1,123.7    -9.2       not run   --      6,834      76.3%   top_dispatch_terms
+20   clock tree of run 17                        cts    --        --          --         --        --      --         --      --
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -172,6 +180,13 @@ Runs 9 to 11 are placements of the working tree of slice runs 15 to 19, on
 the views of slice run 19, in a build folder of their own on four threads. Run 13 is the same with the
 input's decode of the head descriptor, on views of the slice rebuilt from
 that tree.
+
+Run 20 is the clock tree stage on run 17's placement (commit e4f4398, the
+slice's placed views, four threads). It put the top's registers at 2,275 to
+2,476 ps at SS, against 525 to 594 ps in run 8, with the slices' clock pins
+near 2,060 ps. Setup read -505 ps before repair and -461 ps after it, and
+the run was stopped in hold repair with 4,860 endpoints missing. The cause
+was not found.
 
 Runs 14 to 19 are the working tree of e9263f0 with the changes of their
 record, on the views of the landed slice's placement, in a build folder of

@@ -93,6 +93,27 @@ placement (146 buffers moved) and compared at a global route without repair:
 setup -178.5 against -176.5 ps, hold -82.8 against -87.8 ps. It changed
 nothing that mattered and was not kept.
 
+Detailed route
+--------------
+
+Run 29 routed run 26 in detail on ten threads and was stopped after three
+passes, so that the later stages could run in the same session:
+
+=====  ==============  =======  =========================================
+pass   router markers  minutes  largest groups
+=====  ==============  =======  =========================================
+0      16,699          30       M2 end-of-line keep-outs 3,399, M2 rechecks
+                                2,249, M3 rechecks 1,585, M2 shorts 1,339
+1      2,075           40       --
+2      1,546           31       M3 spacing 372, M2 keep-outs 228, M3
+                                keep-outs 112, M4 keep-outs 106
+=====  ==============  =======  =========================================
+
+The wire is 430,294 um with 545,263 vias, and check_antennas finds no
+violation. Without the AND-OR cells the first pass left more markers than
+run 14's (13,467), and the third pass fewer (1,881 in run 14), now spread
+over M2 to M4 rather than held on the cells' own pins.
+
 Not checked: the tree's clock slew on global-route wires was not measured.
 The misses of the final global route are left to the repair on the routed
 database.
