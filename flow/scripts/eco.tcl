@@ -47,8 +47,10 @@ if {$setup_misses || $hold_misses} {
     }
 
     global_route -start_incremental
+    # On the routed slice the buffer-removal move crashed the resizer (signal 11 in
+    # estimateSlewsAfterBufferRemoval), so the ECO keeps every buffer.
     if {$setup_misses} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
