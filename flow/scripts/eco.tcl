@@ -81,7 +81,8 @@ if {$setup_misses || $hold_misses} {
         }
     }
     puts $summary "nets rerouted $changed"
-    global_route -end_incremental
+    # The repair's incremental route can leave overflow, which the detailed router clears.
+    global_route -end_incremental -allow_congestion
     set iterations 64
     if {[info exists ::env(ROUTE_ITERATIONS)]} {
         set iterations $::env(ROUTE_ITERATIONS)
