@@ -102,7 +102,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   60 to 97 um from its flops; the repair after the first global route had
   reached -39.3 ps with hold closed;
 - the slice's detailed routing is not clean, and its ECO, finish, GDS and
-  sign-off run had not finished at this commit;
+  sign-off run had not finished at this commit; extracted after the detailed
+  route, the slice read -143.5 ps of setup at SS (305 endpoints, into
+  `event_data`) and -56.4 ps of hold at FF, and the ECO's first repair
+  reached -72.7 ps and -21.3 ps before it stopped in its incremental route;
 - the slice's physical runs are on the RTL of 93be23e, one RTL change behind;
 - the top's clock tree: a trial on the placed slice's views with the current
   RTL put the top's registers at 2,275 to 2,476 ps at SS and was stopped in
