@@ -31,6 +31,15 @@ puts $summary [slack_line before]
 
 set setup_misses [expr {[sta::worst_slack_cmd max] < -$::env(SETUP_MARGIN) * 1e-12}]
 set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
+
+# ECO_REPAIR=0 passes the routed database through unrepaired, for a first GDS and sign-off run.
+# On the slice's first routed database the repair's legalization moved cells under routed
+# wires, and the router's pass then grew past a million markers.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+    set setup_misses 0
+    set hold_misses 0
+    puts $summary "repair skipped by ECO_REPAIR=0"
+}
 if {$setup_misses || $hold_misses} {
     # cells and connections before the repair, to find the nets that need new wires
     set before [dict create]
