@@ -76,11 +76,12 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs. The eleven runs simulate
-404,700 ``clk`` cycles in all, and in the sign-off bench check of the working
-tree, four runs at a time, they took 30.2 s together (the slice's nine took
-21.6 s). The longest are ``reset_ring`` and ``reset_core`` (about 64,000
-cycles each), since every step of their sweeps waits for ring transfers and
-the core's clearing sweep. The workload run prints
+408,700 ``clk`` cycles in all, and in the sign-off bench check of the working
+tree, four runs at a time on a loaded machine, they took 37.0 s together (the
+slice's nine took 25.2 s). The run time follows the machine's load, so the
+margin to the limit of 40 s is small. The longest are ``reset_ring`` and
+``reset_core`` (about 64,000 cycles each), since every step of their sweeps
+waits for ring transfers and the core's clearing sweep. The workload run prints
 ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000 cycles of
 its measured window, and ``FIGURE report_latency_max``, the largest number of
 edges from acceptance to the load of the output register over its hit events,
@@ -132,8 +133,8 @@ of the design review that a run covers.
      - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
      - R6
    * - buffers
-     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules
-     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, a third of the counters after the mix
+     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules
+     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix
      - R4
    * - slices
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events
@@ -144,6 +145,20 @@ In the patterns of ``buffers`` the bank's write buffer never holds more than
 three entries, one for each rule, so the bank asks for no bubble and no
 request waits in a queue. Every event then follows the pipeline without
 waiting, and is loaded exactly 8 edges after acceptance.
+
+A round of new rules and pairs sends eight descriptors with one reference
+each on new rules of the bank, one a cycle, and then three pairs of
+descriptors with both references on one rule of the bank, each pair followed
+by two idle cycles. Lane 1 of every pair hits the rule that lane 0 sent in the
+same slot, so the bank forwards it and the slot drains a buffered word, which
+W must credit. The admission model, which counts W without the bank's report,
+refuses 13 pops in the 12 rounds and holds ``desc_ready`` low for 54 offered
+descriptors, so the run rests on the report bound as well as on that credit.
+On the working tree the rounds pass with no stall on every bank. Some
+descriptors are still refused and popped from the skid queue, and since those
+pops fall in the idle cycles they cost no stall. A W taken as the larger of
+its two bounds after such a pop, or a lost credit for lane 1, stalls the input
+within the first rounds.
 
 A round of ``slices`` sends, one a cycle, two descriptors with references on
 banks 0 and 1 of the slice, one with both references on one rule of bank 0,
@@ -174,28 +189,20 @@ The top's mutants are tested by all eleven runs.
      - control logic
      - survivors
    * - ``qee_slice``
-     - 27 of 30 (90%)
+     - 26 of 30 (87%)
      - 18 of 20 (90%)
-     - 1, 8, 29, 91, 92
+     - 1, 8, 29, 30, 91, 92
    * - ``qee_top``
-     - 28 of 30 (93%)
-     - 16 of 20 (80%)
-     - 6, 28, 90, 99, 100, 110
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 23, 25, 31, 90, 99, 100, 104, 109
 
 The figures are those of the mutant checks of both levels on the working
-tree of 93be23e's bench, before the dispatcher's per-candidate cases and the
-event queue's age order. The mutants are drawn anew from the RTL, so the same
-change can carry another number after an RTL change.
-
-On the RTL of 5f4b85f, CI caught 26 of 30 of the slice's mutants (18 of 20
-control), with survivors in the write buffer's lookup, the uplink adder's
-carry detect, the event queue's held order and the reported write demand,
-and only 25 of 30 of the top's (15 of 20 control), below the required 85%.
-Four of the top's survivors change the dispatcher's per-candidate cases
-(``bank_case`` 2 to 4 of banks 0, 2 and 7: a same-rule match, a queue entry
-taken, an older-rule compare and the choice between reported and counted
-demand), and one the merger's clear of its next entry. No run yet reaches
-those cases with the rules that the mutants change.
+tree of 5f4b85f with the rounds of ``buffers`` described above. The mutants
+are drawn anew from the RTL, so the same change can carry another number
+after an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30
+of the top's mutants, below the required 85%, with mutants 1 and 26 among the
+survivors.
 
 Mutant 1 makes bank 2's write buffer keep the entry of the rule that would
 enter I even when I stays empty, so another entry drains in that cycle. The
@@ -203,8 +210,13 @@ words reach the macro in another order and no run tells the two apart. Mutant
 8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
 saturates early only once it has reached about 3 x 2\ :sup:`37` bytes. That
 takes more than six million hits of the longest packet, and a counter word can
-be cleared but not written, so no run comes near it. Mutant 29 sets bit 0 of
-bank 2's reported write demand. The report only tightens the dispatcher's own
+be cleared but not written, so no run comes near it. Mutant 29 reads a count
+of two older held events as none where the slice's event stage picks the
+first held event to send. It takes effect only while all three banks hold an
+event and the event queue is empty. The rounds of ``slices`` raise three
+events in one cycle only behind queued events, and a round that does so from
+an empty queue is not yet part of the bench. Mutant 30 sets bit 0 of bank 2's
+reported write demand. The report only tightens the dispatcher's own
 bound, so a report one too high costs a drain bubble or an early stop and
 never a wrong result. The report binds in the patterns of ``buffers``, where
 every event still leaves exactly 8 edges after acceptance with the mutant, and
@@ -218,36 +230,56 @@ right rule. Mutant 18, which stopped entry 6 of the event queue from taking
 the third of three events stored in one cycle with the write pointer at 4, is
 caught by the rounds of ``slices``.
 
-At the top, mutant 6 keeps bank 5's last issue slot marked as a hit after an
-empty slot or a bubble, so that a later hit on the same rule is credited to W
-as a drain. That is right while the rule's word is still in the pipeline or
-the write buffer, and makes W one too low once the word has been written back.
-A directed sequence was run on every bank and did not catch it: rounds of
-returns to a written-back rule after four to ten idle slots, followed by both
-references on new rules up to the stop. The bank's demand reached 16 entries
-and no more, so the bank never held issue and no event came late, and the
-sequence is not part of the bench. W's second bound, from the bank's own
-report, is a true bound, and wherever it is the smaller one it replaces the
-count that lost the entry. Mutant 28 stops the release stage from retiring two
-entries without events in one cycle. The reorder buffer then catches up more
-slowly after a late completion, which moves later events by a cycle inside the
-latency bound. The interface manual leaves that cycle free, and the release
-stage works out its choice of event a cycle ahead, so the unmutated design
-also loads some events 9 edges after acceptance there. Mutant 90 makes the
-last load condition of the configuration block's data register always true.
-The register's clock gate opens only for the listed conditions, so the change
-shows at no port, although no proof finished within its time. Mutant 99 clears
-bank 11's bubble spacing in every cycle, so a second bubble can be granted
-before the bank's request falls. The bank takes it as an empty slot that W has
-counted as filled, which costs a cycle and nothing else: a run of single hits
-on one rule still passes at a virtual depth of 3, so even a read in the middle
-of such a run shows no stall. Mutant 100, like the slice's mutant 91, moves a
-threshold of the issue hold, which never fires. Mutant 110 loads a bank's
-limit word on every access, not only on hits, probes and limit reads. Only
-those three read the word, so the change shows at no port and costs only clock
-power. Mutant 29, which left the second entry retired in a cycle marked live,
-is caught by ``backpressure``, where the descriptor input then stays stopped
-after the report queue has been full.
+At the top, mutants 1 and 26 are caught by the rounds of new rules and pairs
+in ``buffers``. Mutant 1 drops the credit of lane 1 on bank 0 when both
+references of the input register's descriptor name one rule, and mutant 26
+makes bank 2's W the larger of its two bounds after a pop from the skid
+queue. Both stall the input in the first rounds on their bank.
+
+Mutant 23 counts every slot that bank 0 takes as filled in the second bound,
+drain bubbles included, but only in a cycle that pops the input register's
+descriptor while a probe or configuration bubble is granted. The bound is then
+one too high for three cycles. W takes the smaller bound, so the cost is at
+most an early stop or drain bubble and never a wrong result. The case also
+needs a drain bubble at the head of the bank queue, which is sent only while W
+is 9 or more, in the cycle of a grant, which needs W at most 9. Mutant 25
+inverts bit 2 of the older hit's rule in bank 7's credit for lane 1, in the
+same case of a grant and a pop of the input register with lane 1 alone on the
+bank. It drops the credit of a hit on the older rule and credits a hit on the
+rule that differs from it in bit 2, which makes the counted bound one too low
+while that bound is the smaller one. Such a false credit costs one of the four
+places that the stop at 12 keeps for the two descriptors of the input queue,
+and only the bank's issue hold would show it, by an event later than the
+latency bound. No run reaches either case with an effect at the ports.
+
+Mutant 31 stops the release stage from retiring two entries without events in
+one cycle. The reorder buffer then catches up more slowly after a late
+completion, which moves later events by a cycle inside the latency bound. The
+interface manual leaves that cycle free, and the release stage works out its
+choice of event a cycle ahead, so the unmutated design also loads some events
+9 edges after acceptance there. With one descriptor a cycle the backlog stays
+at the largest lateness of a completion, a few cycles, and the limit of 16
+entries in flight is not reached. A directed sequence of 480 descriptors
+without events, every tenth with both references on one bank, ran without a
+stall with the mutant and is not part of the bench.
+
+Mutant 90 makes the last load condition of the configuration block's data
+register always true. The register's clock gate opens only for the listed
+conditions, so the change shows at no port, although no proof finished within
+its time. Mutant 99 clears bank 11's bubble spacing in every cycle, so a
+second bubble can be granted before the bank's request falls. The bank takes
+it as an empty slot that W has counted as filled, which costs a cycle and
+nothing else: a run of single hits on one rule still passes at a virtual depth
+of 3, so even a read in the middle of such a run shows no stall. Mutant 100,
+like the slice's mutant 91, moves a threshold of the issue hold, which never
+fires. Mutants 104 and 109 change the slot history of banks 10 and 8 after a
+pop from the skid queue. Mutant 104 marks the older slot as no hit after a
+descriptor with both references on bank 10, and mutant 109 sets bit 6 of the
+last hit's rule on bank 8. A later hit on the remembered rule then loses its
+credit, so W is one too high, or, for mutant 109, a hit on the rule with bit 6
+set gains a false one. Rounds of new rules, two pairs on one rule, a
+descriptor on that rule and a second rule of the bank, and single hits on both
+rules ran without a stall with either mutant and are not part of the bench.
 
 Checks after sign-off
 ---------------------

@@ -1248,6 +1248,36 @@ module qee_tb;
         model.latency_exact = -1;
       end
 
+    // eight new rules, then three pairs of descriptors with both references on
+    // one rule, each pair followed by two idle cycles. lane 1 hits the rule that
+    // lane 0 has just sent, so its slot drains a word and W must credit it. a
+    // descriptor refused here is popped from the skid queue in the idle cycles,
+    // so W's update after a held pop is checked too. either fault stalls the input.
+    for (int bank = 0; bank < 4 * BANKS; bank++) begin
+      int hot;
+      int fresh;
+      longint when;
+      hot = rule_of(bank % BANKS, bank / BANKS, 5);
+      fresh = 0;
+      when = cycle + 4;
+      for (int round = 0; round < 12; round++) begin
+        for (int count = 0; count < 8; count++) begin
+          send_at(descriptor(rule_of(bank % BANKS, bank / BANKS, 10 + fresh % 240), 1, 0, 0, random_range(64, 1500), 0), when);
+          fresh++;
+          when++;
+        end
+        for (int pair = 0; pair < 3; pair++) begin
+          send_at(descriptor(hot, 1, hot, 1, random_range(64, 1500), pair == 1), when);
+          send_at(descriptor(hot, 1, hot, 1, random_range(64, 1500), 0), when + 1);
+          when += 4;
+        end
+      end
+      burst_no_stall($sformatf("new rules, then pairs on one rule of bank %0d", bank));
+      repeat (40) @(posedge clk);
+    end
+    check_counter(rule_of(0, 0, 5));
+    check_counter(rule_of(2, 3, 5));
+
     // two events of one descriptor from two banks of one slice, lane 0 on the lower, leave on consecutive edges
     for (int slice = 0; slice < 4; slice++) begin
       int pair [2];

@@ -33,13 +33,13 @@ slice's placed timing from -3.1 to -17.6 ps.
 | `report_ready` at 472 ps | closed | +12.6 ps at SS at global route, RTL of fd742b9; not measured since | top run 12 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 5f4b85f |
 | latency | at most 12 cycles | at most 9 over all 11 runs of the bench; **missed** in the run `event_lane`, kept out of the bench's list: 13 edges (see Status) | bench and `tb/run.sh +test=event_lane`, 5f4b85f |
-| bench run time | under 40 s for all runs | 30.2 s for the eleven runs on an idle machine, 33.7 s beside a detailed route | bench check of 93be23e's bench |
+| bench run time | under 40 s for all runs | 37.0 s for the eleven runs on a loaded machine with the new `buffers` rounds (30.2 s idle before them) | bench checks of the working tree of 5f4b85f and of 93be23e |
 | slice utilization | 53% | 51.8% placed (RTL of 5f4b85f); 53.69% after the clock tree (RTL of 93be23e) | slice runs 28 and 25 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
 | slice cells | about 26,000 as placed | 39,776 synthesized, 41,543 placed (top: 44,966 placed) | slice run 28, top run 17 |
-| mutants | 85% caught | slice 26 of 30 (86.7%), control 18 of 20; top **missed**: 25 of 30 (83.3%), control 15 of 20 (75%), survivors in the dispatcher's per-candidate cases and the merger | CI of 5f4b85f |
+| mutants | 85% caught | slice 26 of 30 (86.7%), control 18 of 20; top 27 of 30 (90%), control 15 of 20 (75%), with the rounds of new rules and pairs in `buffers` (CI of 5f4b85f, before them: top 25 of 30, missed) | mutant checks of the working tree of 5f4b85f |
 | coverage | 90% of lines and branches | top 97.9% of lines and 96.5% of branches, slice 100% and 98.5% | bench of 93be23e |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
 | sign-off | SIGNOFF PASS at every level | not reached: no level is routed clean | |
@@ -67,7 +67,8 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 Nothing is signed off. The slice has been routed in detail once, stopped
 after three router passes, and no level has a GDS or a whole sign-off run yet.
 CI on a clean clone of 5f4b85f ended 8 passed, 1 failed: the top's mutant
-check, below its bar (see below).
+check, 25 of 30, below its bar. The rounds added to `buffers` since then
+catch two more (27 of 30 on the working tree).
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -112,11 +113,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   hold repair, cause not yet found; the top has not been routed on this RTL;
 - the top's merger paths from the upper slices (-34.3 ps placed), and
   `report_ready` not measured since the RTL of fd742b9;
-- the top's mutant check fails in CI of 5f4b85f, 25 of 30 caught (83.3%,
-  85% required): four survivors lie in the dispatcher's per-candidate cases
-  (`bank_case` 2 to 4), which the runs do not reach with the rules that the
-  mutants change, and one in the merger's clear of the next entry. The slice's survivors and the top's
-  earlier ones are described in doc/verification.rst;
+- surviving mutants (doc/verification.rst): the top's 23, 25, 31, 104 and 109
+  act only in dispatcher and merger cases that no run reaches, and the
+  slice's 29 needs three held events from an empty event queue;
 - power, IR drop, DRC, LVS and `make signoff` end to end have not run on
   either level;
 - the models of the ring handshake and the bank pipeline (`make model`) are
