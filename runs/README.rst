@@ -45,6 +45,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 27   events stored oldest first, first version   place  -18.1     -90.2       -9.9       not run   --   7,155      51.3%   slice_event_order
 28   events stored oldest first                  place  -17.6     -141.7      -9.9       not run   --   7,306      51.8%   slice_event_order
 29   detailed route of run 26, three passes      route  --        --          --         --        1,546  --         --      slice_tree_taps
+30   ECO repair on run 29, stopped               eco    -72.7     --          -21.3      --        --   --         --      slice_tree_taps
+31   run 29 finished without repair, GDS         final  -143.5    -13,412.9   -56.4      --        1,546  --         53.8%   slice_tree_taps
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -78,6 +80,23 @@ Run 29 is the detailed route of run 26, stopped after its third pass by
 31 minutes on ten threads, 23.9 GB at its peak), so that the ECO, finish and
 sign-off stages could follow in the same session. Its DRC column counts
 router markers, not a DRC deck's results.
+
+Run 30 is the ECO stage on run 29's extracted database. Its repair took
+setup from -143.5 to -72.7 ps at SS and hold from -56.4 to -21.3 ps at FF
+(resizing, seven hold buffers), but a first attempt crashed in the resizer's
+buffer-removal move and a second stopped in the incremental global route
+(GRT-0116). With both fixed, the router's pass over the repaired database
+grew past a million markers, since legalization had moved cells under routed
+wires, and was stopped. Run 31 passes run 29 through the ECO stage unrepaired
+(``ECO_REPAIR=0``), then fill, extraction and GDS, for the first sign-off run.
+Its figures are extracted: clock slew reaches 272.3 ps at a write-buffer
+flop, and the registers' clock arrives 289.2 to 422.3 ps after the pin at SS.
+The first whole sign-off run of the slice read run 31 (the worktree of
+93be23e with the ECO script of this table's commit): IR drop 0.46% on VDD
+and 0.41% on VSS at 23.0 mW, equivalence of all 11,302 registers and 161
+outputs to the synthesized netlist, gate-level simulation passing, and
+misses in structure (constant ``event_data[72]``), routing, DRC, LVS (63
+shorts), slack, clocks (slew 268.2 ps, port skew 53.1 ps) and electrical.
 
 Runs 25 and 26 are the RTL of commit e9263f0 with the tree stage's two fixes,
 on six threads for the tree and eight for the global route. Run 26's figures

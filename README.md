@@ -41,8 +41,8 @@ slice's placed timing from -3.1 to -17.6 ps.
 | slice cells | about 26,000 as placed | 39,776 synthesized, 41,543 placed (top: 44,966 placed) | slice run 28, top run 17 |
 | mutants | 85% caught | slice 26 of 30 (86.7%), control 18 of 20; top 27 of 30 (90%), control 15 of 20 (75%), with the rounds of new rules and pairs in `buffers` (CI of 5f4b85f, before them: top 25 of 30, missed) | mutant checks of the working tree of 5f4b85f |
 | coverage | 90% of lines and branches | top 97.9% of lines and 96.5% of branches, slice 100% and 98.5% | bench of 93be23e |
-| static IR drop | 2% (0.5% slice, 1.5% top) | not run | |
-| sign-off | SIGNOFF PASS at every level | not reached: no level is routed clean | |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.41% on VSS at 23.0 mW (SS, workload run); top not run | slice sign-off run of slice run 31 |
+| sign-off | SIGNOFF PASS at every level | **not reached**. The slice's first whole run: SIGNOFF FAIL. Passed or clean: design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions. Open: structure, routing, drc, lvs, slack, clocks, electrical, record. The top has no run | slice run 31 (RTL of 93be23e) |
 
 ## Size and the bank count
 
@@ -65,7 +65,12 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 ## Status
 
 Nothing is signed off. The slice has been routed in detail once, stopped
-after three router passes, and no level has a GDS or a whole sign-off run yet.
+after three router passes, and taken unrepaired to fill, extraction and GDS
+(slice run 31, RTL of 93be23e). Its first whole sign-off run ends SIGNOFF
+FAIL, because the pending list still named checks that now pass (rows since
+removed); the checks that miss are structure, routing, DRC, LVS, slack,
+clocks and electrical, each listed in `signoff/pending`. The top has no GDS
+and no whole run.
 CI on a clean clone of 5f4b85f ended 8 passed, 1 failed: the top's mutant
 check, 25 of 30, below its bar. The rounds added to `buffers` since then
 catch two more (27 of 30 on the working tree).
@@ -102,11 +107,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   -74.1 ps of hold at FF on write-buffer leaves whose last tree buffer stands
   60 to 97 um from its flops; the repair after the first global route had
   reached -39.3 ps with hold closed;
-- the slice's detailed routing is not clean, and its ECO, finish, GDS and
-  sign-off run had not finished at this commit; extracted after the detailed
-  route, the slice read -143.5 ps of setup at SS (305 endpoints, into
+- the slice's detailed routing is not clean (63 shorts in LVS), and its ECO
+  could not be routed: extracted after the detailed route, the slice read -143.5 ps of setup at SS (305 endpoints, into
   `event_data`) and -56.4 ps of hold at FF, and the ECO's first repair
-  reached -72.7 ps and -21.3 ps before it stopped in its incremental route;
+  reached -72.7 ps and -21.3 ps, but the router's pass over the repaired
+  database grew past a million markers, so the GDS was written unrepaired;
 - the slice's physical runs are on the RTL of 93be23e, one RTL change behind;
 - the top's clock tree: a trial on the placed slice's views with the current
   RTL put the top's registers at 2,275 to 2,476 ps at SS and was stopped in
@@ -116,8 +121,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - surviving mutants (doc/verification.rst): the top's 23, 25, 31, 104 and 109
   act only in dispatcher and merger cases that no run reaches, and the
   slice's 29 needs three held events from an empty event queue;
-- power, IR drop, DRC, LVS and `make signoff` end to end have not run on
-  either level;
+- the top's power, IR drop, DRC and LVS, the project's checks after
+  sign-off, and `make signoff` end to end have not run;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
