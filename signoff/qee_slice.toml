@@ -56,3 +56,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones before placement, and the chains are stitched after it"
+
+# The event word's bank field is three bits wide, and with three banks its top bit is always zero.
+[[allow]]
+what = "constant_output"
+names = ["event_data[72]"]
+reason = "top bit of the event word's three-bit bank field, zero with BANKS = 3"
