@@ -86,6 +86,7 @@ $(SLICE)/cts.stamp: FORCE
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.stamp
 	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=160 SCAN_REORDER=1 CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
+	    SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_R \
 	    $(OPENROAD) -log $(SLICE)/4_cts.log flow/scripts/cts.tcl
 
 # global route, with no reserve on M5 and M6, the only layers free above the SRAMs
@@ -107,7 +108,13 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(SLICE)/route.stamp
 $(SLICE)/eco.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl
 
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/eco.stamp
+$(SLICE)/extract.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/extract.tcl
+
+$(SLICE)/5_2_route.spef: $(SLICE)/5_2_route.odb $(SLICE)/extract.stamp
+	$(slice_env) $(OPENROAD) -log $(SLICE)/5_2_extract.log flow/scripts/extract.tcl
+
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
 	$(slice_env) $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports

@@ -122,7 +122,13 @@ $(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
 $(TOP_LEVEL)/eco.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl
 
-$(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/eco.stamp
+$(TOP_LEVEL)/extract.stamp: FORCE
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/extract.tcl
+
+$(TOP_LEVEL)/5_2_route.spef: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/extract.stamp
+	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_extract.log flow/scripts/extract.tcl
+
+$(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/5_2_route.spef $(TOP_LEVEL)/eco.stamp
 	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports

@@ -44,6 +44,51 @@ if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
     detailed_placement
 }
 
+# leaf buffers to their sinks
+# The builder sets each buffer at its tree's branch point. Under the write buffer's gated clocks,
+# whose flops lie on both sides of an SRAM column, those points fell on the macros, and the
+# legalizer put the leaf buffers beside them, 60 to 100 um from their flops (268 ps of clock slew
+# once routed). Every buffer that drives only registers and clock gates moves to the middle of
+# its sinks, and the branch net above it takes the distance on its stronger driver.
+set leaf_limit [ord::microns_to_dbu 15]
+set leaves_moved 0
+set leaf_before 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+            lappend points [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]]
+        } else {
+            set points {}
+            break
+        }
+    }
+    if {$driver eq "" || ![llength $points] || ![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $leaf_limit} {
+        continue
+    }
+    $driver setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    $driver setPlacementStatus PLACED
+    incr leaves_moved
+    incr leaf_before $distance
+}
+detailed_placement
+puts [format "leaf buffers moved to their sinks: %d, %.0f um from the middle of their sinks before" \
+    $leaves_moved [ord::dbu_to_microns $leaf_before]]
+
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -8,12 +8,10 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed database
-proc extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::corners {
-        read_spef -corner $corner $spef
-    }
+# Extraction drops the router's patches from the database in memory, so the routed database is
+# extracted in a session of its own and this one only reads the result.
+foreach corner $corners {
+    read_spef -corner $corner $out/5_2_route.spef
 }
 
 proc slack_line {label} {
@@ -25,7 +23,6 @@ proc slack_line {label} {
     return $line
 }
 
-extract $out/5_3_eco_before.spef
 set summary [open $out/5_3_eco_summary.txt w]
 puts $summary [slack_line before]
 
@@ -62,7 +59,22 @@ if {$setup_misses || $hold_misses} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+    # Only new and resized cells may move. Legalized with every cell free, the first ECO moved
+    # cells under routed wires, and the router's pass grew past a million markers.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 
     # new wires for every net whose cells were added, moved or resized
@@ -106,10 +118,17 @@ if {$setup_misses || $hold_misses} {
         close $report
     }
     puts $summary "router markers $markers"
+}
 
-    extract $out/5_3_eco_after.spef
+# the database goes out before extraction, which would drop the new patches
+write_db $out/5_3_eco.odb
+
+if {$setup_misses || $hold_misses} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/5_3_eco_after.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/5_3_eco_after.spef
+    }
     puts $summary [slack_line after]
 }
 close $summary
-
-write_db $out/5_3_eco.odb

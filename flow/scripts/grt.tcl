@@ -29,15 +29,18 @@ report_tns -digits 1 >> $timing
 report_wns -min -digits 1 >> $timing
 report_tns -min -digits 1 >> $timing
 
-repair_design
+# The incremental router reroutes only the nets changed after -start_incremental, so each repair
+# goes between the two. Started after the repair, it left the repair's new nets on placement
+# estimates, and the full route below then read -129 ps where the repair had ended at -39.
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
 # The incremental route may leave overflow, which the full route from the access points below must clear.
 global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_congestion_repair.rpt
@@ -46,6 +49,22 @@ check_placement -verbose
 # the detailed router's guides, from its own access points
 pin_access
 global_route -congestion_report_file $out/5_1_congestion_final.rpt -verbose
+
+# repair on the final guides
+# Every net has new wires now. The access points make each trial move slower, so this round is
+# kept to what the full route changed.
+estimate_parasitics -global_routing
+set timing_final $out/5_1_timing_final_route.txt
+report_wns -digits 1 > $timing_final
+report_tns -digits 1 >> $timing_final
+report_wns -min -digits 1 >> $timing_final
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose
+check_placement -verbose
 
 # antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so only layer jumpers could help.

@@ -382,6 +382,54 @@ if {$removed} {
     }
 }
 
+# port buffers
+# The rewiring joins the chain's end flops to the port nets themselves, past the port buffers,
+# which then drive nothing and go. Each scan port whose net reaches a cell other than a buffer
+# gets a buffer of its own beside the pin again. The last flop's output also feeds its own logic,
+# so the buffer takes the port alone rather than every load of the net.
+proc port_buffered {port} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set port_buffers 0
+foreach chain $chains {
+    foreach name [dict get $chain_ports $chain] {
+        set port [$block findBTerm $name]
+        if {[port_buffered $port]} {
+            continue
+        }
+        set base [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block $port_buffer ${base}_buffer]
+        set outer [odb::dbNet_create $block ${base}_port]
+        set inner [$port getNet]
+        $port disconnect
+        $port connect $outer
+        if {[$port getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $outer
+        }
+        set core [$block getCoreArea]
+        lassign [box_center [$port getBBox]] x y
+        $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+        $buffer setPlacementStatus PLACED
+        if {![port_buffered $port]} {
+            error "$name still meets logic without a buffer"
+        }
+        incr port_buffers
+    }
+}
+global_connect
+puts "scan reorder: $port_buffers port buffers"
+
 # report in the first stitch's format
 set report [open $report_file w]
 foreach chain $chains {

@@ -78,4 +78,8 @@ if {$sdc_mode eq "flow" && ![info exists abstract_view]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     # and their hold check stays at the launch edge
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # scan_mode is static in both sign-off modes, which hold it by case analysis, and changes only
+    # with the clock stopped; its paths to the clock gates' test enables get the same ten periods
+    set_multicycle_path -setup 10 -from [get_ports scan_mode]
+    set_multicycle_path -hold 9 -from [get_ports scan_mode]
 }
