@@ -47,6 +47,13 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 29   detailed route of run 26, three passes      route  --        --          --         --        1,546  --         --      slice_tree_taps
 30   ECO repair on run 29, stopped               eco    -72.7     --          -21.3      --        --   --         --      slice_tree_taps
 31   run 29 finished without repair, GDS         final  -143.5    -13,412.9   -56.4      --        1,546  --         53.8%   slice_tree_taps
+32   repair on run 26's final guides, trial      grt    -80.5     -9,484.8    --         --        --   --         --      slice_route_repair
+33   ECO of run 29 on its own extraction, with   eco    -72.7     --          -21.3      --        --   --         --      slice_route_repair
+     locked cells, stopped in the route
+34   placed again (RTL of 5f4b85f)               place  -36.8     -122.5      -9.8       not run   --   7,310      51.8%   slice_route_repair
+34   leaf buffers moved, scan port buffers       cts    -17.8     -143.4      0.0        --        --   --         53.5%   slice_route_repair
+34   repair inside the incremental route, and    grt    -31.7     -463.4      10.0       0         --   --         --      slice_route_repair
+     on the final guides
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
