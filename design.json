@@ -46,7 +46,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=buffers +seed=10",
-      "+test=slices +seed=11"
+      "+test=slices +seed=11",
+      "+test=event_lane +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

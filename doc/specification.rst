@@ -97,7 +97,8 @@ The compare against threshold and quota runs in the cycle after edge 5 and
 writes the slice's completion and event registers directly, through the
 bank's final register C, which is loaded at the same edge. The event leaves
 the engine at edge 8 after acceptance when it waits nowhere, so four cycles of
-the 12 are left for waiting in the input's skid buffer and in the bank queue.
+the 12 are left for waiting in the input's skid buffer, in the bank queue and
+on the slice's event lane.
 
 Descriptor input
 ~~~~~~~~~~~~~~~~
@@ -132,6 +133,8 @@ The head descriptor is popped when all of these hold:
 - for each bank that its references name, V is at most 2, or V is 3 when
   only one reference names the bank and the descriptor was accepted at the
   last edge (it has not waited);
+- its references do not name two different banks of a slice that is held
+  in this cycle (see the event lane below);
 - for each bank that its references name, W plus the number of its
   references to that bank is at most 16, the write buffer's entries;
 - the reorder buffer has a free entry (16 in all);
@@ -199,28 +202,81 @@ need. ``desc_ready`` falls in the cycle after a refused pop, so a descriptor
 waits in the skid queue only behind one that was refused, and a refusal on V
 lasts at most one cycle longer than the V of that bank needs to fall to 2.
 The stop on W keeps W from refusing any accepted descriptor, and since W is an
-upper bound on the bank's real demand, the bank never holds issue. An event
-therefore leaves at most 12 cycles after acceptance.
+upper bound on the bank's real demand, the bank never holds issue. The waits
+in the skid queue and in the bank queue therefore add up to at most four
+cycles.
 
-A cycle-by-cycle model of the input queue, V, W, the issue slots and the
-bank queues (``tests/cases/admission_model.py``) checks this. It counts W
-without the bank's report, which can only lower it, and takes every bubble as
-used by a probe. It tries every pattern of three descriptors and two bubble
-requests over two banks, each reference on a new rule, on one hot rule of the
-bank or on neither, and then random traffic. Its figures for 16 entries:
+Event lane. The slice's event lane takes one event a cycle, in the order in
+which the events compared, so an event can also wait there. Behind an older
+event it waits within the second term of the interface's bound, since the
+merger loads the older one first. Only younger events ahead of it cost
+latency, and a younger request compares ahead of an older one of its slice
+only when the older one waits longer in its bank queue. Two pops leave a
+request two cycles in its bank queue:
 
-==========================================================  ==========  ====  ======================
-traffic                                                     cycles      wait  ``desc_ready`` low
-==========================================================  ==========  ====  ======================
-every pattern, two banks                                    all         4
-one bank, new and hot rules, 2% bubble requests             100,000     4     74% of cycles
-one bank, hot rule on both lanes in every other cycle       100,000     3     25% of cycles
-one slice, new rules, 2% bubble requests                    100,000     4     40% of cycles
-three banks, new and hot rules, idle cycles, bubbles        100,000     4     19% of cycles
-uniform, 12 banks, two references                           1,000,000   4     16 cycles (8 for W)
-uniform, 12 banks, two references, 1% bubble requests       1,000,000   3     37 cycles (17 for W)
-uniform, 12 banks, two references in 80% of descriptors     1,000,000   4     4 cycles (none for W)
-==========================================================  ==========  ====  ======================
+- Lane 1 of a descriptor that names one bank twice at V of 2. If lane 0 has
+  an event, the merger loads it only once lane 1's completion has come, so
+  lane 1's event follows it in time. Otherwise two younger events can be
+  ahead of lane 1's, which then loses a cycle. The budget holds that cycle
+  unless the descriptor has also waited two cycles in the skid queue, that
+  is, it is held and was not refused on arrival in the cycle before.
+- Lane 0 of a fresh descriptor at V of 3. Its own lane 1, when it is on
+  another bank of the slice, compares ahead of it, and with two younger
+  events of the next descriptor and an older event of its bank ahead, lane
+  0's event loses three cycles.
+
+A pop of the first kind by a descriptor that has waited two cycles, and one
+of the second kind with lane 1 on another bank of the same slice, hold that
+slice for the next cycle. In that cycle a descriptor whose references name
+two different banks of the slice is refused. It pops a cycle later, and
+its requests compare with the waiting request or after it, so the event lane
+takes them in age order. A descriptor with both references on one bank can
+still pop, since its lane 1 compares after its lane 0, and one younger event
+ahead costs nothing beyond the second term of the bound. The probe events of
+granted bubbles add at most one event, since at most one probe event is
+anywhere in the engine. An event therefore leaves at most 12 cycles after
+acceptance, or at most two cycles after the event before it.
+
+The hold is worked out from the head's stored decode, each bank's V and a
+flop that marks a head refused on arrival, and is registered with the
+slice's room flags as its room for a pair on two of its banks. A descriptor
+picks that flag with its same-bank bit, so the pop decision keeps its depth.
+
+A cycle-by-cycle model (``tests/cases/admission_model.py``) checks this. It
+follows the input queue, V, W, the issue slots, the bank queues, the slices'
+event lanes and the merger's release in descriptor order, one event a cycle,
+and counts an event's wait only when the output loaded nothing in the two
+cycles before it. It counts W without the bank's report, which can only
+lower it, and takes every bubble as a probe, which raises an event unless
+another probe event is in flight. It tries every pattern of three
+descriptors and two bubble requests over two banks of a slice, each
+reference on a new rule, on one hot rule of the bank or on neither, and
+every pattern of two descriptors and two idle cycles over the three banks of
+a slice, with and without an event on each reference, after backlogs of up
+to three descriptors on one bank. Random traffic follows, with an event on a
+quarter of the requests. Its figures for 16 entries:
+
+==============================================================  ==========  ====  ======================
+traffic                                                         cycles      wait  ``desc_ready`` low
+==============================================================  ==========  ====  ======================
+every pattern, two banks                                        all         4
+every pattern, one slice, after backlogs on one bank            all         4
+one bank, new and hot rules, 2% bubble requests                 100,000     4     74% of cycles
+one bank, hot rule on both lanes in every other cycle           100,000     3     25% of cycles
+one slice, new rules, 2% bubble requests                        100,000     4     40% of cycles
+one slice, backlogs on one bank, then pairs on the other two    100,000     4     23% of cycles
+three banks, new and hot rules, idle cycles, bubbles            100,000     4     20% of cycles
+uniform, 12 banks, two references                               1,000,000   3     16 cycles (11 for W)
+uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     35 cycles (13 for W)
+uniform, 12 banks, two references in 80% of descriptors         1,000,000   3     8 cycles (3 for W)
+two banks of one slice, hot rules, slice places                 100,000     4     31% of cycles
+==============================================================  ==========  ====  ======================
+
+A wait is a request's cycles in the skid queue and its bank queue, and an
+event's load edge after acceptance less 8, and each search gives the larger
+of the two. The rule as it stood before the event lane was counted
+(``--previous-rule``) fails the second search with a wait of 5, and the run
+with backlogs on one bank with an event loaded 13 edges after acceptance.
 
 The other cycles with ``desc_ready`` low on the uniform mixes follow refused
 pops on V, which the size of the write buffer does not change. Smaller
@@ -231,26 +287,16 @@ on the uniform mixes, per million cycles:
 =======  ===============  ===============================  =================
 entries  two references   two references, 1% bubbles       80% two references
 =======  ===============  ===============================  =================
-16       8                17                               0
-14       33               127                              5
-12       380              576                              122
+16       11               13                               3
+14       50               97                               23
+12       338              529                              147
 =======  ===============  ===============================  =================
 
-Sixteen is the smallest buffer at which W adds no more than a few stalls a
-million. The runs also pass with the stop at 13, so the margin of 12 rests on
-the argument above rather than on a pattern that the model found. With no
-early stop (``--high 16``) one-bank traffic waits up to 8 cycles.
-
-The argument does not count the slice's event lane, which takes one event a
-cycle. An event whose request waited in its bank queue is written behind the
-events of younger requests to the other banks of the slice that compared a
-cycle earlier. Take three descriptors with both references on one bank and
-no events, then one with both references on that bank and an event on lane 1
-only, then one with events on two other banks of the slice. The lane-1 event
-is loaded 13 edges after acceptance with no earlier event at the output,
-after two cycles in the skid queue, two in the bank queue and one on the
-event lane. Neither the admission rule nor the admission model counts the
-event lane, and no bench run has this pattern.
+Sixteen is the smallest buffer at which W adds no more than about a dozen
+stalls a million. The searches and judged runs also pass with the stop at 13,
+so the margin of 12 rests on the argument above rather than on a pattern
+that the model found. With no early stop (``--high 16``) one-bank traffic
+waits up to 8 cycles.
 
 Slice
 ~~~~~
@@ -279,14 +325,22 @@ count at 12, so the FIFO and the holding registers never overflow. The one
 probe that can be outstanding uses the last places.
 
 A request holds its place from the cycle after its pop until its completion
-reaches the dispatcher, seven cycles when it waits nowhere, so two references
-a cycle to one slice need 14 places, and the limit of 12 refuses one pop in
-four on such traffic. The refusal lasts one cycle and ``desc_ready`` falls
-after it, so it costs throughput (750 descriptors a kilocycle) but not
-latency. The admission model shows waits of at most 2 cycles with both
-references of every descriptor on two banks of one slice. A limit of 14
-removes these refusals and needs 14 places in the merger's event buffer of
-each slice, where 12 are provided now.
+reaches the dispatcher, seven cycles when it waits nowhere, and a request with
+an event until the merger loads the event. Two references a cycle to one slice
+need 14 places, and the limit of 12 refuses one pop in four on such traffic.
+With hot rules on two banks of a slice the refusal lasts one cycle and
+``desc_ready`` falls after it, so it costs throughput but not latency. The
+admission model gives 750 descriptors a kilocycle and waits of at most 2
+cycles there without events, and 687 and 4 cycles with an event on a quarter
+of the requests. With new rules on all three banks of a slice, requests also
+wait in their bank queues and keep their places longer, and the limit can
+refuse a descriptor for three cycles in a row. The model then finds waits of
+up to 6 cycles, with the admission rule as it stands and as it stood before
+the event lane was counted, so such traffic is not yet within the latency
+bound. In the model a limit of 16 brings it within the bound, while one of 14
+still leaves waits of 5 cycles. A larger limit needs as many places in the
+merger's event buffer of each slice, where 12 are provided now, and room
+beside them in the slice's event queue.
 
 The configuration chain (``cfg_``) runs from the top through the four slices
 and back, with 32 bits and a valid on ``clk``. It carries the same five-beat

@@ -75,11 +75,11 @@ core reset release with ``scan_mode``   two edges sooner than without, the synch
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. The eleven runs simulate
-408,700 ``clk`` cycles in all, and in the sign-off bench check of the working
-tree, four runs at a time on a loaded machine, they took 37.0 s together (the
-slice's nine took 25.2 s). The run time follows the machine's load, so the
-margin to the limit of 40 s is small. The longest are ``reset_ring`` and
+Each run is one entry of the bench's plusargs. The twelve runs simulate
+432,575 ``clk`` cycles in all, and in the sign-off bench check of the working
+tree, four runs at a time on two cores, they took 33.7 s together (the nine
+that the slice's bench key shares took 21.9 s). The run time follows the
+machine's load, so the margin to the limit of 40 s is small. The longest are ``reset_ring`` and
 ``reset_core`` (about 64,000 cycles each), since every step of their sweeps
 waits for ring transfers and the core's clearing sweep. The workload run prints
 ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000 cycles of
@@ -140,6 +140,10 @@ of the design review that a run covers.
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events
      - latency of every event while the limit of 12 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, counters
      - R12
+   * - event_lane
+     - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later
+     - latency of every event, the lane-1 event behind a full skid and bank queue wait and the lane-0 event of the fresh descriptor at V of 3 among them
+     - R3
 
 In the patterns of ``buffers`` the bank's write buffer never holds more than
 three entries, one for each rule, so the bank asks for no bubble and no
@@ -177,8 +181,8 @@ Mutants
 
 The slice's mutants are drawn from ``qee_slice`` and its modules, and are
 tested where the slice stands by the nine runs of the slice's bench key,
-which are all runs of the top bench except ``reset_core`` and ``reset_ring``.
-The top's mutants are tested by all eleven runs.
+which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
+``event_lane``. The top's mutants are tested by all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +201,14 @@ The top's mutants are tested by all eleven runs.
      - 15 of 20 (75%)
      - 23, 25, 31, 90, 99, 100, 104, 109
 
-The figures are those of the mutant checks of both levels on the working
-tree of 5f4b85f with the rounds of ``buffers`` described above. The mutants
-are drawn anew from the RTL, so the same change can carry another number
-after an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30
-of the top's mutants, below the required 85%, with mutants 1 and 26 among the
+The slice's figures are those of its mutant check on the working tree of
+5f4b85f with the rounds of ``buffers`` described above. The top's come from
+its mutant check with the dispatcher's hold of a slice and the run
+``event_lane`` in the bench, and match those of 5f4b85f, survivors
+included. No mutant of that draw falls in the hold's logic. The mutants are
+drawn anew from the RTL, so the same change can carry another number after
+an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30 of
+the top's mutants, below the required 85%, with mutants 1 and 26 among the
 survivors.
 
 Mutant 1 makes bank 2's write buffer keep the entry of the rule that would
@@ -339,11 +346,11 @@ The rounds of ``slices`` put the oldest of the three events of one cycle on
 bank 0. With the oldest on bank 2 instead, the slice's event queue once
 stored it behind the two newer events in bank order, and it was loaded 13
 edges after acceptance. The queue now stores the events of one cycle oldest
-first, and that case passes. The run ``event_lane`` still fails, and stays
-out of the bench's list, since the mutant check needs a passing bench. It is
-started with ``tb/run.sh +test=event_lane +seed=12`` and listed in
-``signoff/pending``. After a backlog on bank 2 without events, a descriptor's
-event on lane 1 of bank 2 uses its whole waiting budget in the skid queue and
-the bank queue, then waits a cycle on the slice's event lane behind the next
-descriptor's two events, and is loaded 13 edges after acceptance. The
-admission rule does not count the event lane.
+first, and that case passes.
+
+No run of the bench's list keeps a slice at its limit of 12 places with new
+rules on all three of its banks. There the admission model finds waits beyond
+the latency bound (Specification of the quota enforcement engine, section
+Slice), and the run ``slice_places``, kept out of the list, fails
+(``tb/run.sh +test=slice_places``: sequence 432, accepted at cycle 55426,
+taken at 55440). It is listed in ``signoff/pending``.

@@ -1326,58 +1326,137 @@ module qee_tb;
         check_counter(crossing[position]);
   endtask
 
-  // both references on two banks of one slice, one descriptor a cycle. three
-  // rules a bank keep every bank at one hit a cycle, so only the limit on a
-  // slice's outstanding requests can hold the descriptors.
+  // event rules of slice 2, each good for two events: the threshold crossing
+  // at its first hit of 1000 bytes and the quota crossing at its second
+  int lane_rule [3];
+  int lane_events [3];
+  int lane_fresh [3];
 
-  // Not in the bench's list: it breaks the latency bound on this RTL and stands
-  // in signoff/pending until the admission rule counts the slice's event lane.
+  task automatic take_event_rule(int bank, int wanted, output int rule);
+    if (lane_events[bank] < wanted) begin
+      lane_rule[bank] = rule_of(bank, 2, 110 + lane_fresh[bank]);
+      lane_fresh[bank]++;
+      write_limit(lane_rule[bank], limit_value(1, 1500, 0, 1, 1, 0));
+      lane_events[bank] = 2;
+    end
+    rule = lane_rule[bank];
+    lane_events[bank] -= wanted;
+  endtask
+
+  // wait for the engine to fall idle between rounds, without the ring
+  // traffic of a drain
+  task automatic settle();
+    wait_sent();
+    repeat (30) @(posedge clk);
+    for (int attempt = 0; attempt < 50 && model.expected.size() != 0; attempt++)
+      repeat (10) @(posedge clk);
+    repeat (10) @(posedge clk);
+  endtask
+
+  // both references of a descriptor on one bank of slice 2 at depth 2, and a
+  // fresh descriptor at depth 3 on that bank with its other reference in the
+  // slice, each followed by descriptors with events on the slice's other banks
   task automatic run_event_lane();
     longint start_cycle;
     longint start_accepted;
+    int quiet;
+    longint when;
     start_engine();
-    // bank 2 backlog without events, an event on lane 1 of bank 2, then
-    // descriptors on banks 0 and 1 that raise two events each
-    begin
-      int fresh;
-      int quiet;
-      longint when;
-      fresh = 0;
-      quiet = 0;
-      start_cycle = cycle;
-      start_accepted = accepted;
-      for (int pre = 0; pre < 4; pre++)
-        for (int first = 0; first < 3; first++)
-          for (int delay = 1; delay < 3; delay++)
-            for (int after = 1; after < 4; after++) begin
-              int target;
-              int others [$];
-              target = rule_of(2, 2, 110 + fresh % 140);
-              write_limit(target, limit_value(1, 1500, 0, 1, 1, 0));
-              for (int count = 0; count < 2 * after; count++) begin
-                others.push_back(rule_of(count % 2, 2, 110 + (fresh + count / 2) % 140));
-                write_limit(others[count], limit_value(1, 1500, 0, 1, 1, 0));
-              end
-              fresh += after + 1;
-              drain();
-              when = cycle + 2;
-              for (int count = 0; count < pre; count++) begin
-                send_at(descriptor(rule_of(2, 2, 10 + quiet % 64), 1, rule_of(2, 2, 11 + quiet % 64), 1, 100, 0), when);
-                quiet += 2;
-                when += 1;
-              end
-              send_at(descriptor(first == 0 ? target : rule_of(2, 2, 90 + quiet % 8), first != 2, target, 1, 1000, 0), when);
-              when += delay;
-              for (int count = 0; count < after; count++) begin
-                send_at(descriptor(others[2 * count], 1, others[2 * count + 1], 1, 1000, 0), when);
-                when += 1;
-              end
-              wait_sent();
+    start_cycle = cycle;
+    start_accepted = accepted;
+    quiet = 0;
+    foreach (lane_events[bank])
+      lane_events[bank] = 0;
+
+    // bank 2 backlog without events, then an event on lane 1 of bank 2
+    for (int pre = 2; pre < 4; pre++)
+      for (int first = 0; first < 3; first++)
+        for (int delay = 1; delay < 3; delay++)
+          for (int after = 1; after < 3; after++) begin
+            int target;
+            int others [$];
+            take_event_rule(2, first == 0 ? 2 : 1, target);
+            for (int count = 0; count < 2 * after; count++) begin
+              int rule;
+              take_event_rule(count % 2, 1, rule);
+              others.push_back(rule);
             end
-      $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+            settle();
+            when = cycle + 2;
+            for (int count = 0; count < pre; count++) begin
+              send_at(descriptor(rule_of(2, 2, 10 + quiet % 64), 1, rule_of(2, 2, 11 + quiet % 64), 1, 100, 0), when);
+              quiet += 2;
+              when += 1;
+            end
+            send_at(descriptor(first == 0 ? target : rule_of(2, 2, 90 + quiet % 8), first != 2, target, 1, 1000, 0), when);
+            when += delay;
+            for (int count = 0; count < after; count++) begin
+              send_at(descriptor(others[2 * count], 1, others[2 * count + 1], 1, 1000, 0), when);
+              when += 1;
+            end
+          end
+
+    // bank 2 at depth 3 with events queued, then a fresh descriptor with an
+    // event on lane 0 of bank 2 and one on lane 1 of bank 0 or 1
+    for (int both = 0; both < 2; both++)
+      for (int second = 0; second < 2; second++)
+        for (int delay = 1; delay < 3; delay++) begin
+          int queued [2];
+          int lead;
+          int partner;
+          int others [2];
+          take_event_rule(2, 1, queued[1]);
+          queued[0] = rule_of(2, 2, 12 + quiet % 64);
+          if (both)
+            take_event_rule(2, 1, queued[0]);
+          take_event_rule(2, 1, lead);
+          take_event_rule(second, 1, partner);
+          take_event_rule(0, 1, others[0]);
+          take_event_rule(1, 1, others[1]);
+          settle();
+          when = cycle + 2;
+          send_at(descriptor(rule_of(2, 2, 10 + quiet % 64), 1, rule_of(2, 2, 11 + quiet % 64), 1, 100, 0), when);
+          quiet += 3;
+          send_at(descriptor(queued[0], 1, queued[1], 1, 1000, 0), when + 1);
+          send_at(descriptor(lead, 1, partner, 1, 1000, 0), when + 2);
+          send_at(descriptor(others[0], 1, others[1], 1, 1000, 0), when + 2 + delay);
+        end
+    settle();
+    $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+    drain();
+  endtask
+
+  // one slice, new rules on all three banks, two references a descriptor. a
+  // request keeps its place on the slice until the merger loads its event, so
+  // the limit of 12 places can refuse pops in three cycles running.
+  task automatic run_slice_places();
+    int order [$];
+    longint start_cycle;
+    start_engine();
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 3; bank++)
+        for (int index = round; index < 256; index += 4)
+          write_limit(rule_of(bank, 2, index), limit_value(1, 1500, 0, 1, 1, 0));
+      settle();
+      start_cycle = cycle;
+      for (int pass = 0; pass < 2; pass++) begin
+        order.delete();
+        for (int bank = 0; bank < 3; bank++)
+          for (int index = 0; index < 256; index++)
+            order.push_back(rule_of(bank, 2, index));
+        order.shuffle();
+        for (int position = 0; position + 1 < order.size(); position += 2)
+          send(descriptor(order[position], 1, order[position + 1], 1, 1000, 0));
+      end
+      wait_sent();
+      $display("slice places round %0d: %0d cycles", round, cycle - start_cycle);
     end
     drain();
   endtask
+
+  // both references on two banks of one slice, one descriptor a cycle. three
+  // rules a bank keep every bank at one hit a cycle, so only the limit on a
+  // slice's outstanding requests can hold the descriptors.
 
   task automatic run_slices();
     int rules [$];
@@ -2320,6 +2399,7 @@ module qee_tb;
       "buffers": run_buffers();
       "slices": run_slices();
       "event_lane": run_event_lane();
+      "slice_places": run_slice_places();
       default: begin
         $display("ERROR: unknown run '%s'", test_name);
         $display("BENCH FAIL");

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import random
 import sys
 import time
@@ -10,12 +11,21 @@ BANK_QUEUE_LIMIT = 8
 DEPTH_LIMIT = 3
 BUBBLE_SPACING = 2
 SLICE_BANKS = 3
-RESERVATION_CYCLES = 7
+SLICE_COUNT = 4
+
+# cycles from a request's compare to the load of its event into the output
+# register when nothing holds it, and to the return of its slice place
+LOAD_AFTER_COMPARE = 5
+FREE_AFTER_COMPARE = 6
+FREE_AFTER_LOAD = 2
 
 sys.setrecursionlimit(20000)
 
 USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule N]
-                          [--slice-limit N] [--length N] [--bubbles N] [--cycles N] [--seed N]
+                          [--previous-rule] [--no-event-lane] [--events P]
+                          [--slice-limit N] [--length N] [--bubbles N]
+                          [--lane-length N] [--lane-gaps N] [--cycles N]
+                          [--seed N] [--only TEXT]
 
   --entries N      write-buffer entries of a bank (default 16)
   --drain-from N   drain bubbles while W is N or more (default 9)
@@ -23,35 +33,64 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
                    (default entries - 4); --high 16 leaves no early stop and
                    must fail
   --rule N         admit a descriptor while V <= N for every bank that it
-                   names, in place of the rule of the specification (V <= 2,
-                   or V = 3 for a bank named once by a descriptor that has not
-                   waited); --rule 3 breaks the waiting budget and must fail
-  --slice-limit N  reservations of a slice in the last run (default 12)
-  --length N       descriptors in each exhaustive pattern (default 3)
+                   names, in place of the rule of the specification; --rule 3
+                   breaks the waiting budget and must fail
+  --previous-rule  the rule before the event lane was counted, with no hold
+                   of a slice; must fail
+  --no-event-lane  count only the waits in the input queue and the bank
+                   queues, as the model did before the event lane
+  --events P       chance that a request raises an event in the random runs
+                   (default 0.25)
+  --slice-limit N  outstanding requests and events of a slice in the runs
+                   with slice places (default 12)
+  --length N       descriptors in each exhaustive pattern on two banks
+                   (default 3)
   --bubbles N      bubble requests in each exhaustive pattern (default 2)
+  --lane-length N  descriptors after each backlog in the exhaustive patterns
+                   on one slice (default 2)
+  --lane-gaps N    idle cycles among them (default 2)
   --cycles N       cycles of each uniform run, a tenth of it for the others
                    (default 1000000)
   --seed N         seed of the random runs (default 1)
+  --only TEXT      only the searches and runs whose label holds TEXT
 
-The model follows the input queue, desc_ready, the dispatcher and the bank
-queues cycle by cycle. Each bank has V, W and the kinds of its last three
-issue slots. W counts every request and bubble as if it read the macro and
-took a new entry, and leaves out the bank's own report, which can only lower
-it. Every bubble is taken as used by a probe. A slot without a macro read (an
-empty slot, a drain bubble, or a hit on the rule of one of the two hits just
-before it) drains one buffered word, credited while W at the start of the
-cycle is above the filled slots among the three before it.
+The model follows the input queue, desc_ready, the dispatcher, the bank
+queues, the slices' event lanes and the merger's release cycle by cycle. Each
+bank has V, W and the kinds of its last three issue slots. W counts every
+request and bubble as if it read the macro and took a new entry, and leaves
+out the bank's own report, which can only lower it. Every bubble is taken as
+used by a probe, and a bubble granted while no probe event is in flight
+raises one, which goes on the event lane behind the hit events of its
+cycle. A slot without a macro read (an empty slot, a drain bubble, or a
+hit on the rule of one of the two hits just before it) drains one buffered
+word, credited while W at the start of the cycle is above the filled slots
+among the three before it.
 
-Every pattern of up to N back-to-back descriptors over two banks A and B is
-tried, each reference on a new rule or the hot rule of A or B, or on neither,
-with every choice of bubble request in every cycle. Random runs follow:
-traffic on one bank, on one slice, clustered on three banks, and uniform
-mixes over 12 banks, which give the stall rates. The last run sends both
-references of every descriptor to two banks of one slice and counts the pops
-refused for the slice's reservations, held from the pop for seven cycles
-plus the bank queue wait. The exit status is 1 when a request waits more than
-4 cycles, the input queue holds more than 2 descriptors, V passes 3 or W
-passes the entries.
+Banks 3s to 3s+2 form slice s. A slice's event lane takes the events of one
+compare cycle oldest first and sends one a cycle in arrival order. The merger
+loads one event a cycle into the output register in descriptor order, lane 0
+first, once both completions of the descriptor and those before it have
+come, and retires descriptors without events at no cost. In the runs with
+slice places, a request holds a place of its slice from its pop until its
+completion reaches the dispatcher, or its event is loaded.
+
+The wait of a request is its cycles in the input queue and in the bank
+queue. The wait of an event is its load edge minus its acceptance minus 8,
+counted only when the output loaded nothing in the two cycles before it,
+since the interface lets an event follow an earlier one by two cycles.
+
+Every pattern of up to N back-to-back descriptors over two banks A and B of
+one slice is tried, each reference on a new rule or the hot rule of A or B,
+or on neither, with every choice of bubble request in every cycle. A second
+search starts from 0 to 3 descriptors with both references on bank A, the
+last of them with events on no lane, on lane 1 or on both, and tries every
+pattern of N descriptors and up to two idle cycles over the three banks of
+the slice, each reference on a new rule of one bank or on none, with an
+event or without. Random runs follow: traffic on one bank, on one slice,
+clustered on three banks, and uniform mixes over 12 banks, which give the
+stall rates. The exit status is 1 when a request or an event waits more than
+4 cycles in a judged run or search, the input queue holds more than 2
+descriptors, V passes 3 or W passes the entries.
 """
 
 
@@ -60,6 +99,7 @@ class Overflow(Exception):
 
 
 EMPTY_BANK = (0, 0, ("-", "-", "-"), 0)
+EMPTY_LANE = ((), ((),) * SLICE_COUNT, (), -3, (0,) * SLICE_COUNT, ())
 
 
 def place(demand, tail, kind, start):
@@ -75,6 +115,10 @@ def place(demand, tail, kind, start):
     if kind not in "-d":
         demand += 1
     return demand, tail[1:] + (kind,)
+
+
+def slice_of(bank):
+    return bank // SLICE_BANKS
 
 
 def admitted(head, banks, settings):
@@ -94,22 +138,54 @@ def admitted(head, banks, settings):
     return True
 
 
+def set_lane(entries, age, lane, update):
+    """Entries with the lane of descriptor `age` changed by `update`."""
+    changed = []
+    for entry in entries:
+        if entry[0] == age:
+            lanes = list(entry[2:])
+            lanes[lane] = update(lanes[lane])
+            entry = entry[:2] + tuple(lanes)
+        changed.append(entry)
+    return tuple(changed)
+
+
 def step(state, offer, requests, settings, blocked=False):
     """One clk cycle. Returns the next state, the waits of the requests written
-    into bank queues in this cycle, whether the head was refused, and whether
-    desc_ready was held low by W.
+    into bank queues in this cycle, the waits of the events loaded in it,
+    whether the head was refused, whether desc_ready was held low by W, and
+    whether the head was refused for a slice's places.
 
-    state: (queue, ready, banks, near, far, lengths)
+    state: (queue, ready, banks, near, far, lengths, lane, hold)
       queue    descriptors held, each (references, accept time)
       ready    the desc_ready flop
       banks    dispatcher state of each bank: (V, W, last three slots, cooldown)
       near     entries written into the bank queues at the closing edge
       far      entries in the dispatch register
       lengths  bank queue lengths
+      lane     event lanes and merger: (arrivals, lane queues, descriptors in
+               the merger, last load, slice places, place returns), every
+               time counted from this cycle and ages by pop cycle
+      hold     (the head was refused on arrival, slices whose split pairs
+               are refused in this cycle)
     """
-    queue, ready, banks, near, far, lengths = state
+    queue, ready, banks, near, far, lengths, lane, (chance, guards) = state
+    arrivals, lanes, entries, last_load, outstanding, returns = lane
     head = queue[0] if queue else None
-    admit = head is not None and not blocked and admitted(head, banks, settings)
+
+    crowded = False
+    if head is not None and settings.slice_limit is not None:
+        wanted = [0] * SLICE_COUNT
+        for reference in head[0]:
+            if reference is not None:
+                wanted[slice_of(reference[0])] += 1
+        crowded = any(outstanding[number] + wanted[number] > settings.slice_limit
+                      for number in range(SLICE_COUNT) if wanted[number])
+    guarded = False
+    if head is not None and not settings.previous and head[0][0] is not None and head[0][1] is not None:
+        first, second = head[0][0][0], head[0][1][0]
+        guarded = first != second and slice_of(first) == slice_of(second) and guards[slice_of(first)]
+    admit = head is not None and not blocked and not crowded and not guarded and admitted(head, banks, settings)
     high = any(bank[1] > settings.high for bank in banks) if not settings.exact else False
 
     twice = None
@@ -119,16 +195,29 @@ def step(state, offer, requests, settings, blocked=False):
 
     dispatched = []
     items = [[] for _ in banks]
+    outstanding = list(outstanding)
     if admit:
-        for reference in head[0]:
+        for number, reference in enumerate(head[0]):
             if reference is not None:
-                dispatched.append((reference[0], -head[1]))
+                dispatched.append((reference[0], -head[1], number, reference[2]))
                 items[reference[0]].append(reference[1])
+                outstanding[slice_of(reference[0])] += 1
+        if settings.event_lane:
+            slots = tuple(None if reference is None else (None, reference[2], None, False, slice_of(reference[0]))
+                          for reference in head[0])
+            entries = entries + ((0, head[1] - 1) + slots,)
+    # the wheel sends its next probe only once the last one has left its
+    # event, if any, so at most one probe event is in flight
+    probing = any(item[4] == "p" for item in arrivals) \
+        or any(item[2] == "p" for queue_items in lanes for item in queue_items) \
+        or any(item[1] is None and item[3] for item in near + far)
     for number, (level, demand, tail, cool) in enumerate(banks):
         room = demand <= settings.side_room
         if requests[number] and cool == 0 and level <= 2 and room \
                 and not (level == 2 and number == twice):
-            dispatched.append((number, None))
+            probe = settings.probe_events and not probing
+            probing = probing or probe
+            dispatched.append((number, None, None, probe))
             items[number].append("b")
 
     next_banks = []
@@ -168,31 +257,131 @@ def step(state, offer, requests, settings, blocked=False):
     if len(next_queue) > INPUT_QUEUE_LIMIT:
         raise Overflow("input queue holds %d descriptors" % len(next_queue))
 
+    # bank queue writes, two cycles after the pop
     waits = []
+    event_waits = []
+    returns = list(returns)
     if near:
         lengths = list(lengths)
-        for bank, skid in near:
+        arrivals = list(arrivals)
+        for bank, skid, number, event in near:
+            wait = lengths[bank]
             if skid is not None:
-                waits.append(skid + lengths[bank])
+                waits.append(skid + wait)
+                if settings.event_lane:
+                    entries = set_lane(entries, -2, number,
+                                       lambda slot: (wait + LOAD_AFTER_COMPARE,) + slot[1:])
+                    if event:
+                        arrivals.append((wait, slice_of(bank), -2, number, "e"))
+                    else:
+                        returns.append((wait + FREE_AFTER_COMPARE, slice_of(bank)))
+            elif event and settings.event_lane:
+                arrivals.append((wait, slice_of(bank), -2, 0, "p"))
             lengths[bank] += 1
+        arrivals = tuple(arrivals)
     next_lengths = lengths
     if any(lengths):
         next_lengths = tuple([length and length - 1 for length in lengths])
     if near and max(next_lengths) > BANK_QUEUE_LIMIT:
         raise Overflow("bank queue holds %d entries" % max(next_lengths))
 
-    next_state = (tuple(next_queue), next_ready, tuple(next_banks), far, tuple(dispatched), next_lengths)
-    return next_state, waits, refused, high
+    if settings.event_lane:
+        # event lanes: a compare cycle's events oldest first, probe events last
+        if arrivals:
+            lanes = list(lanes)
+            arriving = [arrival for arrival in arrivals if arrival[0] == 0]
+            for _, number, age, lane_number, kind in sorted(arriving, key=lambda item: (item[4] == "p", item[2], item[3])):
+                lanes[number] = lanes[number] + ((age, lane_number, kind),)
+            arrivals = tuple(arrival for arrival in arrivals if arrival[0] != 0)
+        if any(lanes):
+            lanes = list(lanes)
+            for number in range(SLICE_COUNT):
+                if lanes[number]:
+                    age, lane_number, kind = lanes[number][0]
+                    lanes[number] = lanes[number][1:]
+                    if kind == "e":
+                        entries = set_lane(entries, age, lane_number,
+                                           lambda slot: slot[:2] + (LOAD_AFTER_COMPARE,) + slot[3:])
+
+        # merger release in descriptor order, one event load a cycle
+        loaded = False
+        while entries:
+            age, accepted = entries[0][:2]
+            slots = entries[0][2:]
+            if any(slot is not None and (slot[0] is None or slot[0] > 0) for slot in slots):
+                break
+            blocked_here = False
+            slots = list(slots)
+            for number, slot in enumerate(slots):
+                if slot is None or slot[3] or not slot[1]:
+                    continue
+                if loaded or slot[2] is None or slot[2] > 0:
+                    blocked_here = True
+                    break
+                if last_load < -2:
+                    event_waits.append(-accepted - 8)
+                loaded = True
+                last_load = 0
+                slots[number] = slot[:3] + (True, slot[4])
+                returns.append((FREE_AFTER_LOAD, slot[4]))
+            if blocked_here:
+                entries = (entries[0][:2] + tuple(slots),) + entries[1:]
+                break
+            entries = entries[1:]
+
+        # one cycle on
+        arrivals = tuple((item[0] - 1, item[1], item[2] - 1) + item[3:] for item in arrivals)
+        lanes = tuple(tuple((item[0] - 1,) + item[1:] for item in queue_items) for queue_items in lanes)
+        shifted = []
+        for entry in entries:
+            slots = tuple(None if slot is None else
+                          (None if slot[0] is None else slot[0] - 1, slot[1],
+                           None if slot[2] is None else slot[2] - 1, slot[3], slot[4])
+                          for slot in entry[2:])
+            shifted.append((entry[0] - 1, entry[1] - 1) + slots)
+        entries = tuple(shifted)
+        last_load = max(last_load - 1, -3)
+    next_returns = []
+    for item in returns:
+        offset = item[0] - 1
+        if offset <= 0:
+            outstanding[item[1]] -= 1
+        else:
+            next_returns.append((offset, item[1]))
+    lane = (arrivals, lanes, entries, last_load, tuple(outstanding), tuple(next_returns))
+
+    dispatched = tuple((bank, skid, number, event) for bank, skid, number, event in dispatched)
+    # a fresh head that is refused stays the head with one cycle of waiting
+    next_chance = refused and head[1] == 0
+    # Lane 1 of a held head that has waited two cycles and names one bank twice
+    # at V = 2, and lane 0 of a fresh head at V = 3 with lane 1 on another bank
+    # of the slice, wait two cycles in the bank queue with no room left on the
+    # event lane. Either pop holds back the next descriptor on two other banks
+    # of that slice.
+    next_guards = [False] * SLICE_COUNT
+    if admit and twice is not None and banks[twice][0] == 2 and head[1] != 0 and not chance:
+        next_guards[slice_of(twice)] = True
+    if admit and head[0][0] is not None and head[0][1] is not None:
+        first, second = head[0][0][0], head[0][1][0]
+        if first != second and slice_of(first) == slice_of(second) \
+                and (banks[first][0] == 3 or banks[second][0] == 3):
+            next_guards[slice_of(first)] = True
+    next_state = (tuple(next_queue), next_ready, tuple(next_banks), far, dispatched, next_lengths, lane,
+                  (next_chance, tuple(next_guards)))
+    return next_state, waits, event_waits, refused, high, crowded
 
 
 def initial_state(bank_count):
     zeros = (0,) * bank_count
-    return ((), True, (EMPTY_BANK,) * bank_count, (), (), zeros)
+    return ((), True, (EMPTY_BANK,) * bank_count, (), (), zeros, EMPTY_LANE, (False, (False,) * SLICE_COUNT))
 
 
 def idle(state):
-    queue, _, banks, near, far, lengths = state
-    return not queue and not near and not far and not any(lengths) and all(bank[1] == 0 and bank[3] == 0 for bank in banks)
+    queue, _, banks, near, far, lengths, lane, _ = state
+    arrivals, lanes, entries, _, outstanding, _ = lane
+    return not queue and not near and not far and not any(lengths) \
+        and all(bank[1] == 0 and bank[3] == 0 for bank in banks) \
+        and not arrivals and not any(lanes) and not entries
 
 
 def request_choices(state, bank):
@@ -202,100 +391,95 @@ def request_choices(state, bank):
     return (False,)
 
 
-def exhaustive(settings, length, bubbles):
-    """Largest wait over every pattern of up to `length` descriptors and
-    `bubbles` bubble requests on banks A and B."""
-    references = [None] + [(bank, kind) for bank in (0, 1) for kind in ("n", "z")]
-    kinds = [(first, second) for first in references for second in references]
+def exhaustive(settings, length, bubbles, bank_count=2, kinds="nz", events=(False,), gaps=0, prefixes=((),)):
+    """Largest wait over every pattern of up to `length` descriptors, `gaps`
+    idle cycles and `bubbles` bubble requests on the first `bank_count`
+    banks of slice 0, after each of the `prefixes`, descriptors sent back to
+    back from an idle engine."""
+    references = [None] + [(bank, kind, event) for bank in range(bank_count)
+                           for kind in kinds for event in events]
+    offers_all = [(first, second) for first in references for second in references]
     memo = {}
 
-    def worst(state, left, spare):
-        key = (state, left, spare)
+    def worst(state, left, spare, pause):
+        key = (state, left, spare, pause)
         if key in memo:
             return memo[key]
         if left == 0 and idle(state):
             memo[key] = 0
             return 0
         best = -1
-        offers = kinds if state[1] and left > 0 else [None]
-        choices_a = request_choices(state, 0) if spare else (False,)
-        choices_b = request_choices(state, 1) if spare else (False,)
+        offers = [None]
+        if state[1] and left > 0:
+            offers = offers_all + ([None] if pause else [])
+        choices = [request_choices(state, bank) if spare else (False,) for bank in range(bank_count)]
         for offer in offers:
-            for request_a in choices_a:
-                for request_b in choices_b:
-                    used = request_a + request_b
-                    if used > spare:
-                        continue
-                    next_state, waits, _, _ = step(state, offer, (request_a, request_b), settings)
-                    taken = 1 if offer is not None else 0
-                    value = max([worst(next_state, left - taken, spare - used)] + waits)
-                    best = max(best, value)
+            for requests in product(choices):
+                used = sum(requests)
+                if used > spare:
+                    continue
+                next_state, waits, event_waits, _, _, _ = step(state, offer, requests, settings)
+                taken = 1 if offer is not None else 0
+                idle_offer = 1 if offer is None and state[1] and left > 0 else 0
+                value = max([worst(next_state, left - taken, spare - used, pause - idle_offer)] + waits + event_waits)
+                best = max(best, value)
         memo[key] = best
         return best
 
-    return worst(initial_state(2), length, bubbles), len(memo)
+    largest = 0
+    for prefix in prefixes:
+        state = initial_state(bank_count)
+        waiting = list(prefix)
+        while waiting:
+            offer = waiting[0]
+            if state[1]:
+                waiting.pop(0)
+            state, waits, event_waits, _, _, _ = step(state, offer, (False,) * bank_count, settings)
+            largest = max([largest] + waits + event_waits)
+        largest = max(largest, worst(state, length, bubbles, gaps))
+    return largest, len(memo)
+
+
+def product(choices):
+    if not choices:
+        return [()]
+    rest = product(choices[1:])
+    return [(first,) + tail for first in choices[0] for tail in rest]
 
 
 def random_run(settings, bank_count, cycles, seed, make_offer, request_rate, slice_limit=None):
     generator = random.Random(seed)
     state = initial_state(bank_count)
     largest = 0
+    largest_event = 0
     low = 0
     low_high = 0
     refusals = 0
     taken = 0
-    reservations = [0] * 4
-    releases = [[0] * 16 for _ in range(4)]
     slice_waits = 0
+    if slice_limit is not None:
+        settings = copy.copy(settings)
+        settings.slice_limit = slice_limit
     for cycle in range(cycles):
         offer = make_offer(generator, cycle)
+        if offer is not None:
+            offer = tuple(None if reference is None else reference + (generator.random() < settings.events,)
+                          for reference in offer)
         requests = [generator.random() < request_rate for _ in range(bank_count)] \
             if request_rate > 0 else [False] * bank_count
         if not state[1]:
             low += 1
         elif offer is not None:
             taken += 1
-        if slice_limit is not None:
-            state, waits, refused, high, blocked = slice_step(state, offer, requests, settings,
-                                                                  reservations, releases, slice_limit)
-            slice_waits += blocked
-        else:
-            state, waits, refused, high = step(state, offer, requests, settings)
+        state, waits, event_waits, refused, high, crowded = step(state, offer, requests, settings)
+        slice_waits += crowded
         refusals += refused
         low_high += high
         if waits:
             largest = max(largest, max(waits))
-    return largest, low, low_high, refusals, taken, slice_waits
-
-
-def slice_step(state, offer, requests, settings, reservations, releases, limit):
-    """A step in which the head also needs a reservation of its slice for
-    each reference, held from the pop until the completion leaves the slice
-    (seven cycles plus the bank queue wait)."""
-    queue = state[0]
-    head = queue[0] if queue else None
-    blocked = False
-    if head is not None:
-        wanted = {}
-        for reference in head[0]:
-            if reference is not None:
-                number = reference[0] // SLICE_BANKS
-                wanted[number] = wanted.get(number, 0) + 1
-        blocked = any(reservations[number] + count > limit for number, count in wanted.items())
-    next_state, waits, refused, high = step(state, offer, requests, settings, blocked)
-    popped = head is not None and not refused
-    for number in range(4):
-        reservations[number] -= releases[number][0]
-        releases[number] = releases[number][1:] + [0]
-    if popped:
-        lengths = state[5]
-        for reference in head[0]:
-            if reference is not None:
-                number = reference[0] // SLICE_BANKS
-                reservations[number] += 1
-                delay = RESERVATION_CYCLES + lengths[reference[0]]
-                releases[number][min(delay, 15) - 1] += 1
-    return next_state, waits, refused, high, blocked
+        if event_waits:
+            largest_event = max(largest_event, max(event_waits))
+    return largest, largest_event, low, low_high, refusals, taken, slice_waits
 
 
 def uniform(bank_count, one_reference=0.0):
@@ -333,8 +517,22 @@ def two_banks_hot(generator, cycle):
     return ((0, "z"), (1, "z"))
 
 
+def backlog_bursts(generator, cycle):
+    """Runs of descriptors with both references on one bank of a slice, then
+    descriptors on the slice's other banks, as in the bench's event_lane run."""
+    phase = cycle % 12
+    bank = (cycle // 12) % SLICE_BANKS
+    others = [number for number in range(SLICE_BANKS) if number != bank]
+    if phase < 4:
+        return ((bank, "n"), (bank, "n"))
+    if phase < 4 + generator.randrange(1, 4):
+        return tuple((others[lane], "n") for lane in range(2))
+    return None if generator.random() < 0.5 else ((generator.randrange(SLICE_BANKS), "n"), None)
+
+
 class Settings:
-    def __init__(self, entries, rule=None, drain=9, high=None, exact=True, drain_level=1):
+    def __init__(self, entries, rule=None, drain=9, high=None, exact=True, drain_level=1,
+                 previous=False, event_lane=True, events=0.25):
         self.entries = entries
         self.rule = rule
         self.drain = drain
@@ -342,6 +540,11 @@ class Settings:
         self.exact = exact
         self.drain_level = drain_level
         self.side_room = entries - 7
+        self.previous = previous
+        self.event_lane = event_lane
+        self.events = events
+        self.slice_limit = None
+        self.probe_events = event_lane
 
 
 def main():
@@ -350,68 +553,110 @@ def main():
     parser.add_argument("--drain-from", type=int, default=9)
     parser.add_argument("--high", type=int, default=None)
     parser.add_argument("--rule", type=int, default=None)
+    parser.add_argument("--previous-rule", action="store_true")
+    parser.add_argument("--no-event-lane", action="store_true")
+    parser.add_argument("--events", type=float, default=0.25)
     parser.add_argument("--slice-limit", type=int, default=12)
     parser.add_argument("--length", type=int, default=3)
     parser.add_argument("--bubbles", type=int, default=2)
+    parser.add_argument("--lane-length", type=int, default=2)
+    parser.add_argument("--lane-gaps", type=int, default=2)
     parser.add_argument("--cycles", type=int, default=1000000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--only", default=None)
     arguments = parser.parse_args()
-    settings = Settings(arguments.entries, arguments.rule, arguments.drain_from, arguments.high)
+    settings = Settings(arguments.entries, arguments.rule, arguments.drain_from, arguments.high,
+                        previous=arguments.previous_rule, event_lane=not arguments.no_event_lane,
+                        events=arguments.events)
 
-    depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
+    depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor; a pair on two banks of " \
+                 "a slice refused in the cycle after a pop that left no room on its event lane"
+    if arguments.previous_rule:
+        depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
     if arguments.rule is not None:
         depth_rule = "V <= %d" % arguments.rule
     print("rule: %s; W + references <= %d; desc_ready low while W + places > %d; "
           "drain bubbles from W = %d; %d write-buffer entries"
           % (depth_rule, settings.entries, settings.high, settings.drain, settings.entries))
+    if settings.event_lane:
+        print("event lane counted; events on %.0f%% of random requests" % (100 * settings.events))
+    else:
+        print("event lane not counted")
 
     failed = False
-    start = time.time()
-    try:
-        largest, states = exhaustive(settings, arguments.length, arguments.bubbles)
-        print("exhaustive, %d descriptors and %d bubbles over two banks: largest wait %d cycles (%d states, %.0f s)"
-              % (arguments.length, arguments.bubbles, largest, states, time.time() - start))
-        if largest > WAIT_LIMIT:
+    searches = [
+        ("exhaustive, %d descriptors and %d bubbles over two banks" % (arguments.length, arguments.bubbles),
+         dict(length=arguments.length, bubbles=arguments.bubbles)),
+    ]
+    if settings.event_lane:
+        # backlogs on bank A, the last descriptor with events on none, lane 1 or both lanes
+        quiet = ((0, "n", False), (0, "n", False))
+        prefixes = [()]
+        for count in range(1, 4):
+            for last in (quiet, ((0, "n", False), (0, "n", True)), ((0, "n", True), (0, "n", True))):
+                prefixes.append((quiet,) * (count - 1) + (last,))
+        searches.append(("exhaustive, 0 to 3 descriptors on bank A, then %d descriptors and %d idle cycles "
+                         "over the slice's three banks, events" % (arguments.lane_length, arguments.lane_gaps),
+                         dict(length=arguments.lane_length, bubbles=0, bank_count=3, kinds="n",
+                              events=(False, True), gaps=arguments.lane_gaps, prefixes=prefixes)))
+    for label, options in searches:
+        if arguments.only is not None and arguments.only not in label:
+            continue
+        start = time.time()
+        try:
+            largest, states = exhaustive(settings, **options)
+            print("%s: largest wait %d cycles (%d states, %.0f s)" % (label, largest, states, time.time() - start))
+            if largest > WAIT_LIMIT:
+                failed = True
+        except Overflow as error:
+            print("%s: %s" % (label, error))
             failed = True
-    except Overflow as error:
-        print("exhaustive: %s" % error)
-        failed = True
+        sys.stdout.flush()
 
     runs = [
-        ("one bank, fresh and hot rules", 12, one_bank, 0.02, None, 10),
-        ("one bank, hot rule on both lanes in turn", 12, alternating, 0.0, None, 10),
-        ("one slice, fresh rules", 12, one_slice, 0.02, None, 10),
-        ("clustered on 3 banks, idle cycles, bubbles", 3, clustered, 0.3, None, 10),
-        ("uniform over 12 banks, two references", 12, uniform(12), 0.0, None, 1),
-        ("uniform over 12 banks, two references, 1% bubble requests", 12, uniform(12), 0.01, None, 1),
-        ("uniform over 12 banks, 80% two references", 12, uniform(12, 0.2), 0.0, None, 1),
-        ("two banks of one slice, hot rules, slice reservations", 12, two_banks_hot, 0.0, arguments.slice_limit, 10),
+        ("one bank, fresh and hot rules", 12, one_bank, 0.02, None, 10, True),
+        ("one bank, hot rule on both lanes in turn", 12, alternating, 0.0, None, 10, True),
+        ("one slice, fresh rules", 12, one_slice, 0.02, None, 10, True),
+        ("one slice, bank backlogs then the other banks", 12, backlog_bursts, 0.0, None, 10, True),
+        ("clustered on 3 banks, idle cycles, bubbles", 3, clustered, 0.3, None, 10, True),
+        ("uniform over 12 banks, two references", 12, uniform(12), 0.0, None, 1, True),
+        ("uniform over 12 banks, two references, 1% bubble requests", 12, uniform(12), 0.01, None, 1, True),
+        ("uniform over 12 banks, 80% two references", 12, uniform(12, 0.2), 0.0, None, 1, True),
     ]
-    for label, bank_count, make, request_rate, slice_limit, divisor in runs:
+    if settings.event_lane:
+        # slice places bound the one-slice traffic beyond the latency argument,
+        # so that run is reported and not judged
+        runs.append(("two banks of one slice, hot rules, slice places", 12, two_banks_hot, 0.0,
+                     arguments.slice_limit, 10, True))
+        runs.append(("one slice, fresh rules, slice places", 12, one_slice, 0.02,
+                     arguments.slice_limit, 10, False))
+    for label, bank_count, make, request_rate, slice_limit, divisor, judged in runs:
+        if arguments.only is not None and arguments.only not in label:
+            continue
         start = time.time()
         cycles = arguments.cycles // divisor
         try:
-            wait, low, low_high, refusals, taken, slice_refusals = random_run(
+            wait, event_wait, low, low_high, refusals, taken, slice_refusals = random_run(
                 settings, bank_count, cycles, arguments.seed, make, request_rate, slice_limit)
         except Overflow as error:
             print("%s: %s" % (label, error))
             failed = True
             continue
-        line = ("%s: %d cycles, largest wait %d, %d refused pops, desc_ready low in %d cycles "
-                "(%d for W), %d accepted, %.1f low a million (%.0f s)"
-                % (label, cycles, wait, refusals, low, low_high, taken, 1e6 * low / cycles, time.time() - start))
-        if slice_limit is not None:
-            line += ", %d refused for the slice limit of %d" % (slice_refusals, slice_limit)
-            print(line)
-            continue
+        line = ("%s: %d cycles, largest wait %d, of an event %d, %d refused pops, desc_ready low in %d cycles "
+                "(%d for W), %d accepted, %.1f low a million, %d refused for the slice limit (%.0f s)"
+                % (label, cycles, wait, event_wait, refusals, low, low_high, taken, 1e6 * low / cycles,
+                   slice_refusals, time.time() - start))
+        if not judged:
+            line += ", not judged"
         print(line)
-        if wait > WAIT_LIMIT:
+        sys.stdout.flush()
+        if judged and max(wait, event_wait) > WAIT_LIMIT:
             failed = True
 
     if failed:
-        print("FAIL: a request waits more than %d cycles or a limit is passed" % WAIT_LIMIT)
+        print("FAIL: a request or an event waits more than %d cycles or a limit is passed" % WAIT_LIMIT)
         return 1
-    print("PASS: no request waits more than %d cycles" % WAIT_LIMIT)
+    print("PASS: no request or event waits more than %d cycles" % WAIT_LIMIT)
     return 0
 
 
