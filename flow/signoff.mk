@@ -132,7 +132,8 @@ signoff-summary:
 # everything runs and the summary decides.
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-final top-final top-gds top-views
+	$(MAKE) slice-final
+	$(MAKE) top-final top-gds top-views SLICE_ABSTRACT_STAGE=final
 	rm -f $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json $(CHECKS)/*.status
 	-signoff run signoff/qee_slice.toml --out $(SIGNOFF_SLICE) -j $(THREADS)
 	-signoff run signoff/qee_top.toml --out $(SIGNOFF_TOP) -j $(THREADS)

@@ -88,6 +88,16 @@ $(TOP_LEVEL)/views/%.lib: $(LIB_DIR)/%.lib
 
 # clock tree, with the SRAMs' clock pins hung about 30 ps ahead of the registers' mean
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds
+
+# The tree brings the top's registers to the slices' registers, whose latency only the routed
+# slice's views carry, so these stages refuse the placed slice's views before anything is built.
+TOP_TREE_GOALS := top-cts top-grt top-route top-eco top-final top-gds \
+    $(addprefix $(TOP_LEVEL)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb 6_final.gds)
+ifneq ($(filter $(TOP_TREE_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(SLICE_ABSTRACT_STAGE),final)
+$(error the top's clock tree and later stages need the routed slice's views: add SLICE_ABSTRACT_STAGE=final)
+endif
+endif
 top-cts: $(TOP_LEVEL)/4_cts.odb
 top-grt: $(TOP_LEVEL)/5_1_grt.odb
 top-route: $(TOP_LEVEL)/5_2_route.odb

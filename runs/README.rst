@@ -54,6 +54,11 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 34   leaf buffers moved, scan port buffers       cts    -17.8     -143.4      0.0        --        --   --         53.5%   slice_route_repair
 34   repair inside the incremental route, and    grt    -31.7     -463.4      10.0       0         --   --         --      slice_route_repair
      on the final guides
+34   detailed route, four passes                 route  --        --          --         --        59   --         --      slice_route_repair
+34   finished without ECO repair, GDS, whole     final  -27.4     -435.2      -8.7       --        59   --         53.6%   slice_route_repair
+     sign-off run (hold at SS, scan_in[0])
+35   ECO of run 34: Vt swap, sizing, pin swap,   eco    -5.3      -26.6       10.0       --        --   --         --      slice_route_repair
+     hold buffers (repair estimates)
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -180,7 +185,13 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 17   fit flags from either bound on W            place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
 18   run 17 from a clean build                   place  -34.3     -235.8      -9.3       not run   --      6,822      76.3%   top_dispatch_terms
 19   both boxes narrowed toward the wheel        place  -45.1     -1,123.7    -9.2       not run   --      6,834      76.3%   top_dispatch_terms
-20   clock tree of run 17                        cts    --        --          --         --        --      --         --      --
+20   clock tree of run 17                        cts    --        --          --         --        --      --         --      top_tree_route
+21   slice run 31's routed views, RTL of         place  -46.3     -361.1      -44.6      not run   --      6,816      76.3%   top_tree_route
+     37450e3
+22   clock tree of run 21, balanced to the       cts    -132.5    -8,257.4    -45.4      --        --      --         76.7%   top_tree_route
+     slice registers' mean
+23   run 22 with a second hold repair            cts    -132.5    -8,281.0    -35.9      --        --      --         76.7%   top_tree_route
+24   run 23 routed globally                      grt    -275.5    -18,031.4   -35.8      0         --      --         --      top_tree_route
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -211,8 +222,17 @@ Run 20 is the clock tree stage on run 17's placement (commit e4f4398, the
 slice's placed views, four threads). It put the top's registers at 2,275 to
 2,476 ps at SS, against 525 to 594 ps in run 8, with the slices' clock pins
 near 2,060 ps. Setup read -505 ps before repair and -461 ps after it, and
-the run was stopped in hold repair with 4,860 endpoints missing. The cause
-was not found.
+the run was stopped in hold repair with 4,860 endpoints missing. It had read
+the placed slice's views, whose clock pin carries the slice's unbuffered
+clock net (record "Top: clock tree on the routed slice's views").
+
+Runs 21 to 24 are the working tree of 37450e3 with the changes of their
+record, on views written from slice run 31's routed database, in a build
+folder of their own on four threads. Run 22 stopped in its report after the
+repair, before writing its database, so its figures are those of the log.
+Run 23 repeats it. Their timing is read on placement estimates after the
+stage's repair, and run 24's at global route after its repair, with the hold
+figures over both corners.
 
 Runs 14 to 19 are the working tree of e9263f0 with the changes of their
 record, on the views of the landed slice's placement, in a build folder of

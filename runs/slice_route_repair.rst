@@ -65,3 +65,55 @@ Run 34 is commit 8a53b15 with the RTL of 5f4b85f, on eight threads to global
 route. Its worst path at global route runs from ``issue_counter_early``
 through 25 levels of the write buffer's drain choice into ``drain_select``,
 a path of the RTL that repair does not shorten.
+
+Routed and signed off without repair
+------------------------------------
+
+The detailed router left 15,768, 2,401, 2,037 and 59 markers after its four
+passes (29, 39, 34 and 20 minutes on ten threads, 2 h 8 min in all with its post-processing, 24.0 GB at its peak), and
+no antenna violation. The 59 lie in one spot, x 43 to 48 um and y 123 to
+130 um, where the channel between bank 0's SRAM columns meets the columns
+of bank 2. The route went to fill, extraction and GDS without ECO repair
+(``ECO_REPAIR=0``). The first sign-off figures of run 31 are set beside it:
+
+=========================================  ===================  ===================
+figure (sign-off run of the final layout)  run 31               run 34
+=========================================  ===================  ===================
+setup at SS                                -143.5 ps            -27.4 ps (TNS -435)
+hold                                       -56.4 ps at FF       -8.7 ps at SS
+clock slew, worst register pin             268.2 ps             33.2 ps
+port skew at SS                            53.1 ps              42.0 ps (limit 47.15)
+router markers                             1,546                59
+sign-off routing markers                   20,000 and more      43
+judged DRC markers (63 of 315 windows)     1,500 and more       4 (M5.S.2)
+LVS shorts                                 63, VDD to VSS       9, no supply
+data slew over 320 ps at SS                43 pins, 406 ps      16 pins, 354 ps
+IR drop VDD / VSS                          0.46% / 0.41%        0.46% / 0.40%
+cells, utilization                         46,219, 53.8%        45,495, 53.6%
+=========================================  ===================  ===================
+
+The run ends SIGNOFF FAIL with 20 checks passed (clocks, equivalence, gate
+simulation, crossings, IR drop and power among them) and open items in
+structure, routing, DRC, LVS, slack and electrical, each in
+``signoff/pending``. Its figures are in ``runs/signoff.csv``, which
+``signoff run --record`` wrote.
+
+The structure check found a fault of the new scan port buffers. For an
+input, the restitch moved the port to a new net and left the buffer driving
+the old net, which still carries the port's name, so the written netlist
+gives the 12 ``scan_in`` ports a second driver and leaves 12 buffer inputs
+undriven. The restitch now keeps the port on its net and moves the loads
+behind the buffer. A netlist written from run 34's placed database after
+that change connects ``scan_in[0]`` to the buffer's input only. No flow run
+has taken it yet.
+
+The two hold misses are the scan path from ``scan_in[0]`` through its new
+port buffer into a write-buffer flop. Setup misses on 44 endpoints, all
+through the write buffer's drain choice.
+
+The ECO (run 35) on run 34's route first stopped in the resizer with
+RSZ-0074, when a new buffer's net had a global route that reached one of its
+two pins. The ECO now repairs setup by Vt swap, sizing and pin swap only,
+which took the estimate from -27.4 to -5.3 ps (54 cells resized, 24 pin
+swaps), and its hold repair closed hold with 99 buffers on the same
+estimates. Its detailed route had not ended when this record was written.

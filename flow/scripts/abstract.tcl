@@ -23,4 +23,25 @@ if {[info exists ::env(SOURCE_SPEF)] && $::env(SOURCE_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(LEVEL)_$::env(VIEW) -cell_name $::env(LEVEL) $out/$::env(LEVEL)_$::env(VIEW).lib
+set view $out/$::env(LEVEL)_$::env(VIEW).lib
+write_timing_model -library_name $::env(LEVEL)_$::env(VIEW) -cell_name $::env(LEVEL) $view
+
+# The view's max_clock_tree_path is the latest register, not the registers' mean that the port
+# budgets count from and that the top's tree must meet. A view with a built tree therefore carries
+# the mean in a comment, and a placed one, whose clock is ideal, carries none.
+lassign [::clock_arrival::measure clk] name pins means
+if {[dict size $means]} {
+    set times {}
+    dict for {pin corners} $pins {
+        lappend times [expr {[dict get $corners $::env(VIEW)] * 1e12}]
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set file [open $view w]
+    puts $file [format "/* register clock latency mean %.1f ps, %.1f to %.1f ps, %d registers */" \
+        [expr {[dict get $means $::env(VIEW)] * 1e12}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [llength $times]]
+    puts -nonewline $file $text
+    close $file
+}

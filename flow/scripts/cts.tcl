@@ -265,6 +265,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+if {$::env(LEVEL) eq "qee_top"} {
+    # At the top the hold repair that follows the setup repair stops early (RSZ-0064, at -45.3 ps
+    # after 258 buffers). A second pass takes it to the descriptor inputs, where setup misses too.
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+}
 check_placement -verbose
 
 # reports
@@ -281,8 +287,8 @@ set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set summary [open $out/cts_summary.txt w]
 foreach corner $corners {
     set values {}
-    dict for {pin corners} [dict get $latencies clk] {
-        lappend values [expr {[dict get $corners $corner] * 1e12}]
+    dict for {pin times} [dict get $latencies clk] {
+        lappend values [expr {[dict get $times $corner] * 1e12}]
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts $summary [format "%s registers %d mean %.1f ps min %.1f max %.1f spread %.1f" $corner [llength $values] \
@@ -311,5 +317,11 @@ puts $summary "clock buffers [expr {$buffers + [llength $macro_clocks] / 2}]"
 puts $summary "instances [llength [$block getInsts]]"
 puts $summary [format "utilization %.2f %%" [expr {100.0 * $area / $core_area}]]
 close $summary
+
+if {$::env(LEVEL) eq "qee_top"} {
+    set slice_clock_step report
+    set slice_clock_file $out/cts_slices.txt
+    source flow/scripts/top_slice_clocks.tcl
+}
 
 write_db $out/4_cts.odb

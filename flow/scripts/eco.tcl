@@ -53,12 +53,18 @@ if {$setup_misses || $hold_misses} {
     }
 
     global_route -start_incremental
-    # On the routed slice the buffer-removal move crashed the resizer (signal 11 in
-    # estimateSlewsAfterBufferRemoval), so the ECO keeps every buffer.
+    # Setup is repaired by Vt swap, sizing and pin swap only. On the routed slice the
+    # buffer-removal move crashed the resizer (signal 11 in estimateSlewsAfterBufferRemoval), and
+    # new buffers stopped it on a net whose global route no longer reached its pins (RSZ-0074).
     if {$setup_misses} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "vt_swap,sizeup,swap"
     }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    # On the extracted wires some SRAM inputs have less setup slack at SS than the margin's buffers
+    # need (run 33), and the repair then stops short. A second round asks for positive hold only.
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin 0
+    }
 
     # Only new and resized cells may move. Legalized with every cell free, the first ECO moved
     # cells under routed wires, and the router's pass grew past a million markers.

@@ -405,15 +405,23 @@ foreach chain $chains {
         }
         set base [string map {[ _ ] {}} $name]
         set buffer [odb::dbInst_create $block $port_buffer ${base}_buffer]
-        set outer [odb::dbNet_create $block ${base}_port]
-        set inner [$port getNet]
-        $port disconnect
-        $port connect $outer
+        set net [$port getNet]
         if {[$port getIoType] eq "INPUT"} {
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm Y] connect $inner
+            # The input's net keeps the port's name and the port, and its loads move behind the
+            # buffer. Moved to a new net, the port left a net of its own name driven by the
+            # buffer, which the netlist writes as a second driver of the port.
+            set loads [odb::dbNet_create $block ${base}_buffered]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $loads
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $loads
         } else {
-            [$buffer findITerm A] connect $inner
+            set outer [odb::dbNet_create $block ${base}_port]
+            $port disconnect
+            $port connect $outer
+            [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $outer
         }
         set core [$block getCoreArea]

@@ -7,7 +7,55 @@
 # On it they stretched the register tree's H-tree over the whole die, so that the strip's
 # registers hung from branches placed above the slices.
 
+# The slice's registers are taken at its clock pin plus their mean latency in the slice, which its
+# timing view carries in a comment. A view from the placed slice has none: its ideal clock pin
+# loads the feed with the whole unbuffered clock net (870 fF), which put the feeds near 2 ns at SS
+# and the top's registers, delayed to meet them, at 2.3 to 2.5 ns.
+proc slice_view_latency {corner} {
+    set lib [lsearch -inline -glob $::env(LIB_[string toupper $corner]) *qee_slice*]
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {register clock latency mean ([0-9.]+) ps} $text -> mean]} {
+        error "$lib gives no register clock latency, since it was written from a slice without a clock tree"
+    }
+    return $mean
+}
+
+# clock arrival at each slice's registers and the top registers' mean, by corner
+proc slice_clock_report {file} {
+    set report [open $file w]
+    lassign [::clock_arrival::measure clk] name pins means
+    foreach corner [dict keys $means] {
+        set times {}
+        dict for {pin corners} $pins {
+            lappend times [expr {[dict get $corners $corner] * 1e12}]
+        }
+        set mean [expr {[dict get $means $corner] * 1e12}]
+        puts $report [format "%s top registers %d mean %.1f ps, %.1f to %.1f ps" $corner [llength $times] $mean \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        set latency [slice_view_latency $corner]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne "qee_slice"} {
+                continue
+            }
+            set pin [sta::find_pin [$inst getName]/clk]
+            set pin_time [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner] * 1e12}]
+            puts $report [format "%s %s clock pin %.1f ps, view %.1f ps, registers %.1f ps, %+.1f ps against the top's mean" \
+                $corner [$inst getName] $pin_time $latency [expr {$pin_time + $latency}] \
+                [expr {$pin_time + $latency - $mean}]]
+        }
+    }
+    close $report
+}
+
+if {$slice_clock_step eq "report"} {
+    slice_clock_report $slice_clock_file
+    return
+}
+
 if {$slice_clock_step eq "disconnect"} {
+    set insertion [slice_view_latency ss]
     set fed_clocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "qee_slice"} {
@@ -27,14 +75,7 @@ if {$slice_clock_step eq "disconnect"} {
 }
 
 estimate_parasitics -placement
-
-# insertion delay of the slice at SS, from its timing view
-set slice_lib [lsearch -inline -glob $::env(LIB_SS) *qee_slice*]
-set view [read [open $slice_lib]]
-if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;.*?values\("([0-9.]+)"\)} $view -> insertion]} {
-    error "$slice_lib gives no max_clock_tree_path for clk"
-}
-puts [format "slice insertion delay at SS %.1f ps" $insertion]
+puts [format "slice registers' mean latency at SS %.1f ps" $insertion]
 
 # own feed of each slice and tick flop, from a buffer beside the clock port, so that the root net
 # stays short
