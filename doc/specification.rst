@@ -411,6 +411,40 @@ count of entries in use is a register. The bank's compares of I with A, S and
 C are registered the same way. At the slice's ports the buffer behaves cycle
 for cycle as one that compares in the issue cycle.
 
+Two results of the issue cycle arrive late at the drain choice, since both
+follow the access in I through the buffer lookup: whether the cycle drains (no
+macro read), and whether the entry taken is the forwarded one. The issue hold,
+which decides whether the next rule enters I, depends on the drain as well.
+The next drain choice is therefore worked out for each of three cases, each
+from its own remaining entries: no entry taken, the drain entry taken, and the
+forwarded entry taken. The next lookup of each case is the one that the issue
+hold gives without a drain or with one. The drain and the forward take then
+select one of the three choices at the register. One of the three cases is
+always the cycle's own, so the choice equals one made after both results. The
+valid bits and the count of entries in use are taken from the cases in the
+same way. The forwarded entry is always about to be used by A, so it is never
+quiet, and its case shares the quiet entries of the case without a drain and
+differs only in the lowest entry in use.
+
+Within a case, the entries that C, A and S are about to touch are known early,
+while the compare with the next rule of I comes late from the queue head. Each
+case finds the lowest and the second-lowest quiet entry and the lowest entry in
+use before the compare arrives. When the next rule of I matches the lowest
+quiet entry, the second-lowest quiet entry is taken, or the lowest entry in
+use when no other entry is quiet. Otherwise the lowest quiet entry is taken,
+or the lowest entry in use when none is quiet. This is the drain rule above,
+because the valid entries hold distinct rules and the next rule therefore
+matches at most one of them. A match on a quiet entry above the lowest leaves
+the lowest one in place. The rules stay distinct because C always merges into
+the entry of its own rule, and an assertion checks them in every simulation.
+
+Since the drain choice is the same in every cycle, the words reach the macro
+in the same order, merges and the count of entries in use are unchanged, and
+throughput and latency at the slice's ports stay as they are. The rule read
+out for the macro address is selected separately from the drain choice and
+from the matching entry, and the forward take picks one of the two, so the
+address does not wait for the 16-entry select behind the lookup.
+
 Merger and report output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

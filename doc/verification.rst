@@ -176,6 +176,25 @@ queue. Because five and the queue's 16 entries have no common factor,
 sixteen rounds store the three events at every place of the queue. The older
 of them is on bank 0, so the queue's bank order is also descriptor order.
 
+Slice unit bench
+----------------
+
+The slice unit bench (``tests/unit/slice/run.sh``, with ``BANKS`` of 3 to 5)
+drives ``qee_slice`` alone, with a dispatcher of its own and a reference model
+of the rule records. Besides the slice's outputs it watches each bank for an
+issue hold, a write-buffer overflow and a bank-queue overflow, and it checks
+the write buffer's drain rule in every cycle. From the valid entries, their
+rules and the operations in I, A, S and C that use a counter word, the bench
+works out the lowest entry whose rule none of them holds, or the lowest valid
+entry when there is none, and compares it with the buffer's drain choice.
+
+The run ``counter reads of buffered rules`` sends 24 rounds on bank 1, each
+with hits on twelve new rules, a counter read of one of the first four and
+hits on eight more, so that the read issues while its rule waits quiet in a
+low entry. A bank whose next lookup leaves out counter reads from the
+configuration path fails this run on the drain check, and the earlier
+buffer's mutant 1 (below) fails five runs.
+
 Mutants
 -------
 
@@ -193,16 +212,21 @@ which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
      - control logic
      - survivors
    * - ``qee_slice``
-     - 26 of 30 (87%)
+     - 27 of 30 (90%)
      - 18 of 20 (90%)
-     - 1, 8, 29, 30, 91, 92
+     - 8, 29, 31, 91, 92
    * - ``qee_top``
      - 27 of 30 (90%)
      - 15 of 20 (75%)
      - 23, 25, 31, 90, 99, 100, 104, 109
 
-The slice's figures are those of its mutant check on the working tree of
-5f4b85f with the rounds of ``buffers`` described above. The top's come from
+The slice's figures are those of its mutant check with the drain choice
+worked out for each case of the issue cycle (Specification of the quota
+enforcement engine, section Bank). The draw of the earlier RTL, on the
+working tree of 5f4b85f with the rounds of ``buffers`` described above,
+caught 26 of 30 and 18 of 20, with mutants 1 and 30 among the survivors.
+Its mutant 30 is mutant 31 of the new draw. The top's mutants have not been
+drawn again since that change. The top's figures come from
 its mutant check with the dispatcher's hold of a slice and the run
 ``event_lane`` in the bench, and match those of 5f4b85f, survivors
 included. No mutant of that draw falls in the hold's logic. The mutants are
@@ -211,9 +235,11 @@ an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30 of
 the top's mutants, below the required 85%, with mutants 1 and 26 among the
 survivors.
 
-Mutant 1 makes bank 2's write buffer keep the entry of the rule that would
-enter I even when I stays empty, so another entry drains in that cycle. The
-words reach the macro in another order and no run tells the two apart. Mutant
+Mutant 1 of the earlier draw made bank 2's write buffer keep the entry of the
+rule that would enter I even when I stays empty, so another entry drained in
+that cycle. The words reach the macro in another order and no run of the top
+bench tells the two apart. The slice unit bench now checks the drain rule
+itself (section Slice unit bench) and fails with that change. Mutant
 8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
 saturates early only once it has reached about 3 x 2\ :sup:`37` bytes. That
 takes more than six million hits of the longest packet, and a counter word can
@@ -222,7 +248,7 @@ of two older held events as none where the slice's event stage picks the
 first held event to send. It takes effect only while all three banks hold an
 event and the event queue is empty. The rounds of ``slices`` raise three
 events in one cycle only behind queued events, and a round that does so from
-an empty queue is not yet part of the bench. Mutant 30 sets bit 0 of bank 2's
+an empty queue is not yet part of the bench. Mutant 31 sets bit 0 of bank 2's
 reported write demand. The report only tightens the dispatcher's own
 bound, so a report one too high costs a drain bubble or an early stop and
 never a wrong result. The report binds in the patterns of ``buffers``, where

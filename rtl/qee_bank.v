@@ -234,6 +234,13 @@ module qee_bank (
     // the rule loaded into I only when I stays empty, and every use is masked then.
     wire [7:0] next_issue_rule = head_hit ? head_index : (probe_pending ? probe_rule : config_rule);
     wire       next_issue_counter = take_hit | take_probe | (take_config & (config_pending_opcode != OP_LIMIT_READ[1:0]));
+
+    // the same, for a cycle without a drain and for one with a drain
+    wire       take_side_counter = take_probe | (take_config & (config_pending_opcode != OP_LIMIT_READ[1:0]));
+    wire       hold_idle = issue_fresh ? hold_low : hold_mid;
+    wire       hold_drain = issue_fresh ? hold_mid : hold_high;
+    wire       next_counter_idle = (head_hit & ~hold_idle) | take_side_counter;
+    wire       next_counter_drain = (head_hit & ~hold_drain) | take_side_counter;
     reg        match_access;
     reg        match_sum;
     reg        match_final;
@@ -532,7 +539,8 @@ module qee_bank (
         .write_rule  (final_rule),
         .write_word  (final_word),
         .lookup      (issue_counter),
-        .lookup_next (next_issue_counter),
+        .lookup_next_idle (next_counter_idle),
+        .lookup_next_drain (next_counter_drain),
         .lookup_rule (issue_rule),
         .lookup_next_rule (next_issue_rule),
         .lookup_hit  (lookup_hit),

@@ -9,7 +9,8 @@ module qee_write_buffer #(
     input  wire [7:0]   write_rule,
     input  wire [127:0] write_word,
     input  wire         lookup,
-    input  wire         lookup_next,
+    input  wire         lookup_next_idle,
+    input  wire         lookup_next_drain,
     input  wire [7:0]   lookup_rule,
     input  wire [7:0]   lookup_next_rule,
     output wire         lookup_hit,
@@ -62,7 +63,7 @@ module qee_write_buffer #(
     wire [ENTRIES-1:0] read_select = lookup_take ? lookup_match : drain_select;
 
     // a merge at the drain edge keeps the entry, with the newer word
-    wire [ENTRIES-1:0] valid_next = (valid & ~({ENTRIES{drain}} & read_select)) | write_entry;
+    wire [ENTRIES-1:0] valid_next = (drain ? (lookup_take ? valid & ~lookup_match : valid & ~drain_select) : valid) | write_entry;
 
     generate
         for (k = 0; k < ENTRIES; k = k + 1) begin : entry_loop
@@ -106,26 +107,66 @@ module qee_write_buffer #(
         end
     endgenerate
 
-    wire [ENTRIES-1:0] touched_next = ({ENTRIES{write_next}} & final_match_next)
-                                    | ({ENTRIES{lookup_next}} & issue_match_next)
-                                    | ({ENTRIES{lookup}} & access_match_next)
-                                    | ({ENTRIES{access_keep}} & sum_match_next);
-    wire [ENTRIES-1:0] quiet_next = valid_next & ~touched_next;
-    wire [ENTRIES-1:0] candidates_next = (|quiet_next) ? quiet_next : valid_next;
+    // The late drain and forward of this cycle pick one of three choices at
+    // the flop: no entry taken, the drain entry taken, or the forwarded entry
+    // taken. The issue hold behind the next lookup depends on the drain as well,
+    // so the bank sends the next lookup for each case.
+    wire [ENTRIES-1:0] touched_early = ({ENTRIES{write_next}} & final_match_next)
+                                     | ({ENTRIES{lookup}} & access_match_next)
+                                     | ({ENTRIES{access_keep}} & sum_match_next);
+    wire [3*ENTRIES-1:0] remaining = {valid & ~lookup_match, valid & ~drain_select, valid};
+    wire [2:0]           lookup_next_case = {lookup_next_drain, lookup_next_drain, lookup_next_idle};
+    wire [3*ENTRIES-1:0] choices;
+    genvar c;
 
-    // Both lowest-entry choices use a reduction for each entry, since an
-    // increment across 16 entries is a carry chain, and the two follow each other
-    // within one cycle.
-    wire [ENTRIES-1:0] candidates_below;
+    // The forwarded entry is about to be touched by A, so its case keeps the
+    // quiet entries of the case without a drain and shares their logic.
+    wire [3*ENTRIES-1:0] quiet_remaining = {valid, valid & ~drain_select, valid};
 
+    // The compare with the next rule of I comes late from the queue head, so
+    // it only removes one entry from the quiet set. Valid entries hold distinct
+    // rules, so at most one quiet entry matches, and the choice falls to the
+    // second quiet entry when the match is on the first.
     generate
-        for (k = 0; k < ENTRIES; k = k + 1) begin : lowest_loop
+        for (c = 0; c < 3; c = c + 1) begin : case_loop
+            wire [ENTRIES-1:0] occupied = remaining[c*ENTRIES +: ENTRIES] | write_entry;
+            wire [ENTRIES-1:0] quiet = (quiet_remaining[c*ENTRIES +: ENTRIES] | write_entry) & ~touched_early;
+            wire [ENTRIES-1:0] quiet_below;
+            wire [ENTRIES-1:0] quiet_pair_below;
+            wire [ENTRIES-1:0] occupied_below;
+
+            for (k = 0; k < ENTRIES; k = k + 1) begin : below_loop
+                if (k == 0) begin : first
+                    assign quiet_below[k] = 1'b0;
+                    assign quiet_pair_below[k] = 1'b0;
+                    assign occupied_below[k] = 1'b0;
+                end else begin : other
+                    assign quiet_below[k] = |quiet[k-1:0];
+                    assign quiet_pair_below[k] = |(quiet[k-1:0] & quiet_below[k-1:0]);
+                    assign occupied_below[k] = |occupied[k-1:0];
+                end
+            end
+
+            wire [ENTRIES-1:0] lowest_quiet = quiet & ~quiet_below;
+            wire [ENTRIES-1:0] second_quiet = quiet & quiet_below & ~quiet_pair_below;
+            wire [ENTRIES-1:0] lowest_occupied = occupied & ~occupied_below;
+            wire               quiet_any = |quiet;
+            wire               quiet_pair = |(quiet & quiet_below);
+            wire [ENTRIES-1:0] primary = quiet_any ? lowest_quiet : lowest_occupied;
+            wire [ENTRIES-1:0] alternate = quiet_pair ? second_quiet : lowest_occupied;
+            wire               lookup_first = lookup_next_case[c] & |(issue_match_next & lowest_quiet);
+
+            assign choices[c*ENTRIES +: ENTRIES] = lookup_first ? alternate : primary;
+        end
+    endgenerate
+
+    // lowest free entry
+    generate
+        for (k = 0; k < ENTRIES; k = k + 1) begin : free_loop
             if (k == 0) begin : first
                 assign free_below[k] = 1'b0;
-                assign candidates_below[k] = 1'b0;
             end else begin : other
                 assign free_below[k] = |free[k-1:0];
-                assign candidates_below[k] = |candidates_next[k-1:0];
             end
         end
     endgenerate
@@ -141,27 +182,32 @@ module qee_write_buffer #(
         if (!rst_n) begin
             drain_select <= {ENTRIES{1'b0}};
         end else begin
-            drain_select <= candidates_next & ~candidates_below;
+            drain_select <= drain ? (lookup_take ? choices[2*ENTRIES +: ENTRIES] : choices[ENTRIES +: ENTRIES]) : choices[ENTRIES-1:0];
         end
     end
 
     // one-hot and-or select
-    reg [7:0]   rule_or;
+    // The rule to the macro address is selected from both one-hot sets, and the
+    // late forward take picks one of them, to keep it off the 16-entry select.
+    reg [7:0]   rule_taken;
+    reg [7:0]   rule_drained;
     reg [127:0] word_or;
     integer i;
 
     always @(*) begin
-        rule_or = 8'd0;
+        rule_taken = 8'd0;
+        rule_drained = 8'd0;
         word_or = 128'd0;
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            rule_or = rule_or | ({8{read_select[i]}} & rules[i*8 +: 8]);
+            rule_taken = rule_taken | ({8{valid[i] & issue_match[i]}} & rules[i*8 +: 8]);
+            rule_drained = rule_drained | ({8{drain_select[i]}} & rules[i*8 +: 8]);
             word_or = word_or | ({128{read_select[i]}} & words[i*128 +: 128]);
         end
     end
 
     assign lookup_hit = |lookup_match;
     assign drain_valid = |valid;
-    assign read_rule = rule_or;
+    assign read_rule = lookup_take ? rule_taken : rule_drained;
     assign read_word = word_or;
     assign full = &valid;
 
@@ -173,6 +219,20 @@ module qee_write_buffer #(
             $error("write buffer overflow");
         end
     end
+
+    // the drain choice relies on distinct rules in the valid entries
+    integer first_entry;
+    integer other_entry;
+
+    always @(posedge clk) begin
+        for (first_entry = 0; first_entry < ENTRIES; first_entry = first_entry + 1) begin
+            for (other_entry = first_entry + 1; other_entry < ENTRIES; other_entry = other_entry + 1) begin
+                if (rst_n && valid[first_entry] && valid[other_entry] && rules[first_entry*8 +: 8] == rules[other_entry*8 +: 8]) begin
+                    $error("write buffer holds a rule twice");
+                end
+            end
+        end
+    end
 `endif
 
     // The count of entries in use is kept in a register, because a sum over
@@ -180,7 +240,7 @@ module qee_write_buffer #(
     // added by a write without a merge and removed by a drain that no merge
     // keeps.
     wire added = write & ~merge;
-    wire removed = drain & |(read_select & valid & ~write_entry);
+    wire removed = drain & (lookup_take ? |(lookup_match & ~write_entry) : |(drain_select & valid & ~write_entry));
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -91,6 +91,11 @@ module slice_tb;
     logic [BANKS-1:0] queue_overflow;
     int               queue_count [BANKS];
     int               buffer_used [BANKS];
+    logic [15:0]      buffer_valid [BANKS];
+    logic [15:0]      drain_choice [BANKS];
+    logic [127:0]     buffer_rules [BANKS];
+    logic [3:0]       stage_active [BANKS];
+    logic [31:0]      stage_rules [BANKS];
 
     for (genvar g = 0; g < BANKS; g++) begin : watch
         assign issue_hold[g] = dut.bank_loop[g].u_bank.issue_hold;
@@ -103,6 +108,13 @@ module slice_tb;
                                   - int'(dut.bank_loop[g].u_bank.u_queue.pop)) > 8;
         assign queue_count[g] = int'(dut.bank_loop[g].u_bank.u_queue.count);
         assign buffer_used[g] = int'(dut.bank_loop[g].u_bank.u_buffer.used);
+        assign buffer_valid[g] = dut.bank_loop[g].u_bank.u_buffer.valid;
+        assign drain_choice[g] = dut.bank_loop[g].u_bank.u_buffer.drain_select;
+        assign buffer_rules[g] = dut.bank_loop[g].u_bank.u_buffer.rules;
+        assign stage_active[g] = {dut.bank_loop[g].u_bank.final_write_back, dut.bank_loop[g].u_bank.sum_counter,
+                                  dut.bank_loop[g].u_bank.access_counter, dut.bank_loop[g].u_bank.issue_counter};
+        assign stage_rules[g] = {dut.bank_loop[g].u_bank.final_rule, dut.bank_loop[g].u_bank.sum_rule,
+                                 dut.bank_loop[g].u_bank.access_rule, dut.bank_loop[g].u_bank.issue_rule};
     end
 
     wire [3:0] fifo_used = dut.u_events.write_pointer - dut.u_events.read_pointer;
@@ -544,6 +556,21 @@ module slice_tb;
         expected_frames.push_back(f);
     endtask
 
+    // The drain takes the lowest entry whose rule is not in I, A, S or C, else
+    // the lowest entry in use.
+    longint drain_errors = 0;
+
+    function automatic logic [15:0] expected_drain(int b);
+        logic [15:0] quiet;
+        logic [15:0] candidates;
+        quiet = buffer_valid[b];
+        for (int k = 0; k < 16; k++)
+            for (int s = 0; s < 4; s++)
+                if (stage_active[b][s] && buffer_rules[b][k*8 +: 8] == stage_rules[b][s*8 +: 8]) quiet[k] = 0;
+        candidates = quiet != 0 ? quiet : buffer_valid[b];
+        return candidates & (~candidates + 16'd1);
+    endfunction
+
     task automatic check_outputs();
         int t;
         bit probe_seen;
@@ -652,6 +679,13 @@ module slice_tb;
                 if (design_errors < 5)
                     fail($sformatf("bank %0d: design error (hold %0d, buffer overflow %0d, queue overflow %0d)",
                                    b, issue_hold[b], buffer_overflow[b], queue_overflow[b]));
+                else
+                    test_errors++;
+            end
+            if (drain_choice[b] != expected_drain(b)) begin
+                drain_errors++;
+                if (drain_errors < 5)
+                    fail($sformatf("bank %0d: drain choice %h, expected %h", b, drain_choice[b], expected_drain(b)));
                 else
                     test_errors++;
             end
@@ -1005,6 +1039,22 @@ module slice_tb;
         end_test("accesses racing hits on one rule");
     endtask
 
+    // counter reads of rules that wait in the write buffer behind hits on new rules
+    task automatic test_buffered_reads();
+        begin_test();
+        for (int round = 0; round < 24; round++) begin
+            int first;
+            first = 20 * round;
+            for (int k = 0; k < 12; k++) hit(rule_of(1, (first + k) % 256), -1, $urandom_range(1, 1500), $urandom_range(0, 1));
+            access(0, rule_of(1, (first + $urandom_range(0, 3)) % 256));
+            for (int k = 12; k < 20; k++) hit(rule_of(1, (first + k) % 256), -1, $urandom_range(1, 1500), $urandom_range(0, 1));
+            step($urandom_range(0, 6));
+            drain();
+        end
+        read_back(rule_of(1, 0), 256);
+        end_test("counter reads of buffered rules");
+    endtask
+
     // every first hit raises an event, on all banks at once
     task automatic test_event_burst();
         begin_test();
@@ -1085,6 +1135,7 @@ module slice_tb;
         test_double_crossing();
         test_probe_race();
         test_access_race();
+        test_buffered_reads();
         test_event_burst();
         test_random(3000, 35, 1, 1, "random traffic with accesses");
         test_random(3000, 60, 1, 1, "heavy random traffic");
