@@ -809,27 +809,30 @@ reaches it about 30 ps ahead of the registers' mean at SS, as in the slice.
 
 Each slice takes the clock through a buffer of its own beside the clock port,
 which drives the slice's clock pin over a repeated wire. The slice's own tree
-adds its insertion delay, which the flow reads from the slice's SS timing
-view (``max_clock_tree_path`` of ``clk``). The root of the top's register tree
-is then delayed by a chain of buffers until the latest slice's registers meet
-the top registers' mean, and each earlier slice gets a chain of its own ahead
-of its feed buffer. Every port budget of a slice counts from the mean arrival
-at both levels, so this balance is what the budgets of the slice ports assume.
+adds its insertion delay. The slice's timing views are written from its
+routed database, and each carries the mean clock latency of the slice's
+registers at its corner as a comment (333.1 ps at SS, 250.3 ps at TT and
+203.2 ps at FF for slice run 31). The flow balances to that mean rather than
+to ``max_clock_tree_path``, which is the latest register, and stops on a
+view without it. The root of the top's register tree is then delayed by a
+chain of buffers until the latest slice's registers meet the top registers'
+mean, and each earlier slice gets a chain of its own ahead of its feed
+buffer. Every port budget of a slice counts from the mean arrival at both
+levels, so this balance is what the budgets of the slice ports assume.
 
 The figures below come from the tree as built, with placement parasitics, on
-the slice's views written from its database after its clock tree (insertion
-delay 337.6 ps at SS). They are estimates until the slice's routed views are
-used.
+the views of slice run 31 (top run 23). Slice registers are the clock pin
+plus the view's mean.
 
-==========  ==================  ====================  ===================
-slice       clock pin at SS     slice registers, SS   against top mean
-==========  ==================  ====================  ===================
-u_slice0    229.1 ps            566.7 ps              -10.9 ps
-u_slice1    242.8 ps            580.4 ps              +2.8 ps
-u_slice2    241.8 ps            579.4 ps              +1.8 ps
-u_slice3    228.4 ps            566.0 ps              -11.6 ps
-==========  ==================  ====================  ===================
+==========  ====================  ====================
+corner      top registers         slices against top mean
+==========  ====================  ====================
+SS          502.2 to 684.0 ps     -4.9 to +2.1 ps
+FF          284.2 to 417.4 ps     +12.7 to +21.6 ps
+==========  ====================  ====================
 
-The top's 5,845 registers on ``clk`` have a mean latency of 577.6 ps at SS,
-between 474.3 and 680.7 ps. ``ring_clk`` enters at the north edge and clocks
+The top's registers spread over 182 ps at SS, against 68.7 ps in top run 8.
+The late groups are four of the merger's ``event_input[2]`` capture flops in
+the row channel and the gated groups of ``event_buffer[1]``.
+``ring_clk`` enters at the north edge and clocks
 only the ring node at the hub, whose tree is built on its own.

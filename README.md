@@ -12,9 +12,9 @@ slices.
 
 ![routed slice](doc/images/qee_slice_route.png)
 
-The picture is the slice after its detailed route (slice run 29, RTL of
-93be23e, stopped after three router passes with 1,546 markers), with the
-supply nets hidden. It was written from the routed database by
+The picture is the finished slice of slice run 34 (commit 8a53b15, RTL of
+5f4b85f), after four router passes with 59 markers left, with the supply nets
+hidden. It was written from the final database by
 flow/scripts/route_picture.tcl and reduced to 16 colours with ImageMagick
 (`convert -colors 16`). The placed slice's picture of run 23 stays in
 doc/images/qee_slice_place.png.
@@ -22,27 +22,27 @@ doc/images/qee_slice_place.png.
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The slice's clock tree, global and detailed routing ran on the RTL
-of 93be23e, before the event queue's change in 5f4b85f, which moved the
-slice's placed timing from -3.1 to -17.6 ps.
+it ran on. The figures are those of commit 518f355 and earlier. The slice's
+routed run 34 is on the RTL of 5f4b85f, before the write buffer's new drain
+choice (55d5603), which has been placed but not routed.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV; placed WNS no worse than -47 ps | placed WNS -17.6 ps, TNS -141.7 ps (RTL of 5f4b85f). On the RTL of 93be23e: after the clock tree -35.5 ps on placement estimates, hold closed; after the final global route -129.0 ps, hold -74.1 ps at FF | slice runs 28, 25 and 26 |
-| core clock, top | placed WNS no worse than -47 ps | placed WNS -34.3 ps, TNS -235.8 ps, hold -9.3 ps at FF with ideal clocks; worst paths from the upper slices into the merger's probe slot | top run 17 (tree of e4f4398) |
+| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -27.4 ps (TNS -435.2 ps, the write buffer's drain choice), hold -8.7 ps at SS and -2.6 ps at FF on two `scan_in` paths; the ECO's estimate after Vt swap and sizing -5.3 ps. Placed with the new drain choice: -4.7 ps | slice runs 34, 35 and the placement of 55d5603's RTL |
+| core clock, top | 943 ps at SS | after global route -275.5 ps (TNS -18.0 ns), hold -35.8 ps at FF, on run 31's routed slice views; placed -46.3 ps | top runs 24 and 21 |
 | `report_ready` at 472 ps | closed | +12.6 ps at SS at global route, RTL of fd742b9; not measured since | top run 12 |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 5f4b85f |
-| latency | at most 12 cycles | at most 9 over all 11 runs of the bench; **missed** in the run `event_lane`, kept out of the bench's list: 13 edges (see Status) | bench and `tb/run.sh +test=event_lane`, 5f4b85f |
-| bench run time | under 40 s for all runs | 37.0 s for the eleven runs on a loaded machine with the new `buffers` rounds (30.2 s idle before them) | bench checks of the working tree of 5f4b85f and of 93be23e |
-| slice utilization | 53% | 51.8% placed (RTL of 5f4b85f); 53.69% after the clock tree (RTL of 93be23e) | slice runs 28 and 25 |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 681d13d |
+| latency | at most 12 cycles | at most 9 over all 12 runs of the bench, `event_lane` among them; **missed** in the run `slice_places`, kept out of the bench's list: 14 edges (see Status) | bench and `tb/run.sh +test=slice_places`, 681d13d |
+| bench run time | under 40 s for all runs | 33.7 s for the twelve runs (432,575 cycles) | bench check of 681d13d's RTL and bench |
+| slice utilization | 53% | 51.8% placed, 53.6% finished (RTL of 5f4b85f); 52.35% placed with the new drain choice | slice run 34, placement of 55d5603's RTL |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
-| slice cells | about 26,000 as placed | 39,776 synthesized, 41,543 placed (top: 44,966 placed) | slice run 28, top run 17 |
-| mutants | 85% caught | slice 26 of 30 (86.7%), control 18 of 20; top 27 of 30 (90%), control 15 of 20 (75%), with the rounds of new rules and pairs in `buffers` (CI of 5f4b85f, before them: top 25 of 30, missed) | mutant checks of the working tree of 5f4b85f |
-| coverage | 90% of lines and branches | top 97.9% of lines and 96.5% of branches, slice 100% and 98.5% | bench of 93be23e |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.41% on VSS at 23.0 mW (SS, workload run); top not run | slice sign-off run of slice run 31 |
-| sign-off | SIGNOFF PASS at every level | **not reached**. The slice's first whole run: SIGNOFF FAIL. Passed or clean: design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions. Open: structure, routing, drc, lvs, slack, clocks, electrical, record. The top has no run | slice run 31 (RTL of 93be23e) |
+| slice cells | about 26,000 as placed | 39,770 synthesized, 41,590 placed, 45,495 finished (top: 44,922 placed) | slice run 34, top run 21 |
+| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 with the new drain choice (26 of 30 before it, sign-off run of slice run 34); top 27 of 30 (90%), control 15 of 20 (75%) on 681d13d's RTL | mutant checks of 55d5603's and 681d13d's RTL and bench |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.5% of branches (sign-off run of slice run 34, RTL of 5f4b85f); top 97.9% and 96.5% (bench of 93be23e) | as named |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.40% on VSS at 23.0 mW (SS, workload run); top not run | sign-off run of slice run 34 |
+| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 20 checks passed (clocks, equiv, gatesim, crossings, power, ir and the rest); open: structure, routing, drc, lvs, slack, electrical. The top has no run | sign-off run of slice run 34 |
 
 ## Size and the bank count
 
@@ -64,65 +64,63 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 ## Status
 
-Nothing is signed off. The slice has been routed in detail once, stopped
-after three router passes, and taken unrepaired to fill, extraction and GDS
-(slice run 31, RTL of 93be23e). Its first whole sign-off run ends SIGNOFF
-FAIL, because the pending list still named checks that now pass (rows since
-removed); the checks that miss are structure, routing, DRC, LVS, slack,
-clocks and electrical, each listed in `signoff/pending`. The top has no GDS
-and no whole run.
-CI on a clean clone of 5f4b85f ended 8 passed, 1 failed: the top's mutant
-check, 25 of 30, below its bar. The rounds added to `buffers` since then
-catch two more (27 of 30 on the working tree).
+Nothing is signed off, and RTL freeze is not declared. The slice (run 34)
+has been taken through its clock tree, global and detailed routing, fill,
+extraction and GDS without ECO repair, and through one whole sign-off run,
+which ends SIGNOFF FAIL with 20 checks passed. Its open items (structure,
+routing, DRC, LVS, slack and electrical) are listed with their figures in
+`signoff/pending`. The top has a clock tree and a global route on an earlier
+routed slice's views (top run 24), and no detailed route, GDS or sign-off run.
 
 Done:
 - specification and interface manual (doc/), with the review table;
-- the full RTL at its built size, with the dispatcher's write-demand
-  admission worked out for both head candidates, 16-entry write buffers and
-  an event queue that stores one cycle's events oldest first, and unit
-  benches for the slice, the data path and the control units, all passing;
-- the reference model and an eleven-run top-level bench, all passing, in
-  30 to 34 s;
-- synthesis, floorplan, power grid, scan swap and stitch, and placement of
-  both levels, both within the placed target;
-- the slice's clock tree with its port buffer after the tree and SRAM taps
-  chosen on their measured arrival, its global route without overflow, and a
-  first detailed route, stopped after three passes at 1,546 router markers
-  (slice run 29);
-- ECO, finish and GDS stages for both levels, the project's checks after
-  sign-off (`make signoff`) and their bad-input self-test;
-- the sign-off configurations of both levels, and CI with both levels'
-  mutants.
+- the full RTL at its built size, the dispatcher's slice hold for the
+  event lane (681d13d), and the write buffer's drain choice worked out for
+  each take of the current cycle (55d5603), with unit benches for the slice,
+  the data path and the control units, all passing;
+- the reference model and a twelve-run top-level bench, all passing, in
+  33.7 s;
+- synthesis, floorplan, power grid, scan swap, stitch and restitch with port
+  buffers, and placement of both levels;
+- the slice's clock tree with its leaf buffers moved to their sinks (clock
+  slew 33.2 ps, port skew 42.0 ps against 47.15), global route with every
+  repair inside the incremental route, a detailed route to 59 markers, and
+  its first sign-off run with `--record` (runs/signoff.csv);
+- the top's clock tree balanced to the slice views' register mean, and its
+  global route without overflow;
+- ECO, extraction, finish and GDS stages for both levels, the project's
+  checks after sign-off (`make signoff`) and their bad-input self-test; the
+  slice's scan shift check passes on run 31's final netlist, 12 chains.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the latency bound: the run `event_lane` (`tb/run.sh +test=event_lane
-  +seed=12`) loads an event 13 edges after acceptance. After a backlog on
-  bank 2 without events, a descriptor's lane-1 event on bank 2 uses its whole
-  waiting budget and then waits a cycle on the slice's event lane, which the
-  admission rule does not count. The run is kept out of the bench's list,
-  since the mutant check needs a passing bench;
-- the slice's timing after routing: the final global route read -129.0 ps
-  of setup (bank 0's limit word through the threshold compare into
-  `event_data`, and the write buffer's drain choice, both on long wires) and
-  -74.1 ps of hold at FF on write-buffer leaves whose last tree buffer stands
-  60 to 97 um from its flops; the repair after the first global route had
-  reached -39.3 ps with hold closed;
-- the slice's detailed routing is not clean (63 shorts in LVS), and its ECO
-  could not be routed: extracted after the detailed route, the slice read -143.5 ps of setup at SS (305 endpoints, into
-  `event_data`) and -56.4 ps of hold at FF, and the ECO's first repair
-  reached -72.7 ps and -21.3 ps, but the router's pass over the repaired
-  database grew past a million markers, so the GDS was written unrepaired;
-- the slice's physical runs are on the RTL of 93be23e, one RTL change behind;
-- the top's clock tree: a trial on the placed slice's views with the current
-  RTL put the top's registers at 2,275 to 2,476 ps at SS and was stopped in
-  hold repair, cause not yet found; the top has not been routed on this RTL;
-- the top's merger paths from the upper slices (-34.3 ps placed), and
-  `report_ready` not measured since the RTL of fd742b9;
+- the slice's setup, -27.4 ps at SS through the write buffer's drain choice.
+  The ECO's sizing reached -5.3 ps on estimates (run 35), and the new drain
+  choice takes that path to +152.2 ps when placed; neither is yet routed and
+  signed off. Hold misses by 8.7 ps on two `scan_in` paths;
+- the slice's routing: 59 router markers in one spot where the channel
+  between bank 0's SRAM columns meets the columns of bank 2 (43 sign-off
+  routing markers, 4 DRC markers on M5.S.2, 9 LVS shorts);
+- the scan input buffers of run 34 give the `scan_in` ports a second driver
+  in the netlist (structure); the restitch is fixed and not yet rerun;
+- 16 data pins over the 320 ps slew limit at SS, which the ECO's
+  `repair_design` has not yet run on;
+- the latency bound: the run `slice_places` (`tb/run.sh +test=slice_places`)
+  loads an event 14 edges after acceptance when new rules on all three banks
+  of one slice hold it at its limit of 12 places. The admission model
+  closes it with a limit of 16, which needs more places in the merger's
+  event buffer. The run is kept out of the bench's list, since the mutant
+  check needs a passing bench;
+- the top's timing: -275.5 ps after global route (run 24, on the global
+  route stage from before the incremental-route fix, whose repair had
+  reached -116.3 ps), the tree's spread of 182 ps at SS, the merger's paths
+  from the upper slices (14 cells after a 258 ps wire), and `report_ready`
+  not measured since the RTL of fd742b9;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 31, 104 and 109
-  act only in dispatcher and merger cases that no run reaches, and the
-  slice's 29 needs three held events from an empty event queue;
-- the top's power, IR drop, DRC and LVS, the project's checks after
-  sign-off, and `make signoff` end to end have not run;
+  act only in dispatcher and merger cases that no run reaches; the slice's
+  survivors are listed there;
+- the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
+  R10's combined IR drop, flat timing of both levels, and `make signoff` end
+  to end have not run;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
@@ -162,4 +160,4 @@ folder under /var/cache that each machine makes for itself.
 | designs/, design.json | design descriptions for sign-off |
 | model/ | Murphi models of the ring handshake and the bank pipeline |
 | doc/ | specification, interface, verification, review, models |
-| runs/ | table and records of the flow runs |
+| runs/ | table and records of the flow runs, and signoff.csv, the sign-off figures that `signoff run --record` writes (generated, not edited) |
