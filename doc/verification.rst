@@ -216,20 +216,25 @@ which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
      - 18 of 20 (90%)
      - 8, 29, 31, 91, 92
    * - ``qee_top``
-     - 27 of 30 (90%)
+     - 26 of 30 (86.7%)
      - 15 of 20 (75%)
-     - 23, 25, 31, 90, 99, 100, 104, 109
+     - 9, 23, 25, 31, 90, 99, 100, 104, 109
 
 The slice's figures are those of its mutant check with the drain choice
 worked out for each case of the issue cycle (Specification of the quota
 enforcement engine, section Bank). The draw of the earlier RTL, on the
 working tree of 5f4b85f with the rounds of ``buffers`` described above,
 caught 26 of 30 and 18 of 20, with mutants 1 and 30 among the survivors.
-Its mutant 30 is mutant 31 of the new draw. The top's mutants have not been
-drawn again since that change. The top's figures come from
-its mutant check with the dispatcher's hold of a slice and the run
-``event_lane`` in the bench, and match those of 5f4b85f, survivors
-included. No mutant of that draw falls in the hold's logic. The mutants are
+Its mutant 30 is mutant 31 of the new draw. The top's figures come from its
+mutant check on the RTL of 55d5603, with the new drain choice, the
+dispatcher's hold of a slice and the run ``event_lane`` in the bench. One
+more mutant survives there than on the RTL before the drain choice (27 of 30,
+the same survivors as 5f4b85f): mutant 9 holds ``occupied_below[7]`` of the
+no-take case of bank 1's write buffer in slice 2 at 1. It changes the
+choice only while entries 0 to 6 are all free and entry 7 or a higher one is
+not, and then only between the lowest and the second-lowest quiet entry.
+No run of the top bench has been shown to reach that state, and no test for
+it has been written yet. No mutant of the draw falls in the hold's logic. The mutants are
 drawn anew from the RTL, so the same change can carry another number after
 an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30 of
 the top's mutants, below the required 85%, with mutants 1 and 26 among the

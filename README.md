@@ -39,7 +39,7 @@ choice (55d5603), which has been placed but not routed.
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
 | slice cells | about 26,000 as placed | 39,770 synthesized, 41,590 placed, 45,495 finished (top: 44,922 placed) | slice run 34, top run 21 |
-| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 with the new drain choice (26 of 30 before it, sign-off run of slice run 34); top 27 of 30 (90%), control 15 of 20 (75%) on 681d13d's RTL | mutant checks of 55d5603's and 681d13d's RTL and bench |
+| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20; top 26 of 30 (86.7%), control 15 of 20 (75%), with the new drain choice (before it: slice 26 of 30 in the sign-off run of slice run 34, top 27 of 30) | mutant checks of 55d5603's RTL and bench |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.5% of branches (sign-off run of slice run 34, RTL of 5f4b85f); top 97.9% and 96.5% (bench of 93be23e) | as named |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.40% on VSS at 23.0 mW (SS, workload run); top not run | sign-off run of slice run 34 |
 | sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 20 checks passed (clocks, equiv, gatesim, crossings, power, ir and the rest); open: structure, routing, drc, lvs, slack, electrical. The top has no run | sign-off run of slice run 34 |
@@ -116,7 +116,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   from the upper slices (14 cells after a 258 ps wire), and `report_ready`
   not measured since the RTL of fd742b9;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 31, 104 and 109
-  act only in dispatcher and merger cases that no run reaches; the slice's
+  act only in dispatcher and merger cases that no run reaches, and the top's
+  new survivor 9, in the new drain choice, has no test yet; the slice's
   survivors are listed there;
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
   R10's combined IR drop, flat timing of both levels, and `make signoff` end
