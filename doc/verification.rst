@@ -230,9 +230,11 @@ mutant check on the RTL of 55d5603, with the new drain choice, the
 dispatcher's hold of a slice and the run ``event_lane`` in the bench. One
 more mutant survives there than on the RTL before the drain choice (27 of 30,
 the same survivors as 5f4b85f): mutant 9 holds ``occupied_below[7]`` of the
-no-take case of bank 1's write buffer in slice 2 at 1. It changes the
-choice only while entries 0 to 6 are all free and entry 7 or a higher one is
-not, and then only between the lowest and the second-lowest quiet entry.
+no-take case of bank 1's write buffer in slice 2 at 1, which drops entry 7
+from the lowest occupied entry. The choice falls back on that entry only when
+no entry is quiet (or, for the alternate choice, fewer than two are), so the
+mutant acts only while entries 0 to 6 are all free, entry 7 is in use and
+every occupied entry is about to be touched.
 No run of the top bench has been shown to reach that state, and no test for
 it has been written yet. No mutant of the draw falls in the hold's logic. The mutants are
 drawn anew from the RTL, so the same change can carry another number after
