@@ -71,6 +71,8 @@ which ends SIGNOFF FAIL with 20 checks passed. Its open items (structure,
 routing, DRC, LVS, slack and electrical) are listed with their figures in
 `signoff/pending`. The top has a clock tree and a global route on an earlier
 routed slice's views (top run 24), and no detailed route, GDS or sign-off run.
+CI (`bash .ci/run`) on a clean clone of 68b30ed with an empty HOME ended
+9 passed, 0 failed; the commits after it change documents only.
 
 Done:
 - specification and interface manual (doc/), with the review table;
