@@ -138,8 +138,8 @@ The head descriptor is popped when all of these hold:
 - for each bank that its references name, W plus the number of its
   references to that bank is at most 16, the write buffer's entries;
 - the reorder buffer has a free entry (16 in all);
-- each slice named keeps at most 12 outstanding events and completions after
-  the pop (see the event lane);
+- each slice named keeps at most 16 outstanding events and completions after
+  the pop (see Slice);
 - the report queue keeps room for two events for every descriptor in flight,
   this one included, beside the wheel's credits.
 
@@ -235,7 +235,9 @@ still pop, since its lane 1 compares after its lane 0, and one younger event
 ahead costs nothing beyond the second term of the bound. The probe events of
 granted bubbles add at most one event, since at most one probe event is
 anywhere in the engine. An event therefore leaves at most 12 cycles after
-acceptance, or at most two cycles after the event before it.
+acceptance, or at most two cycles after the event before it. Pops refused
+for the places of a slice are not part of this argument, and the section
+Slice gives what bounds them.
 
 The hold is worked out from the head's stored decode, each bank's V and a
 flop that marks a head refused on arrival, and is registered with the
@@ -254,7 +256,8 @@ reference on a new rule, on one hot rule of the bank or on neither, and
 every pattern of two descriptors and two idle cycles over the three banks of
 a slice, with and without an event on each reference, after backlogs of up
 to three descriptors on one bank. Random traffic follows, with an event on a
-quarter of the requests. Its figures for 16 entries:
+quarter of the requests, and in two runs the limit of places on a slice
+(see Slice). Its figures for 16 entries and 16 places:
 
 ==============================================================  ==========  ====  ======================
 traffic                                                         cycles      wait  ``desc_ready`` low
@@ -269,7 +272,8 @@ three banks, new and hot rules, idle cycles, bubbles            100,000     4   
 uniform, 12 banks, two references                               1,000,000   3     16 cycles (11 for W)
 uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     35 cycles (13 for W)
 uniform, 12 banks, two references in 80% of descriptors         1,000,000   3     8 cycles (3 for W)
-two banks of one slice, hot rules, slice places                 100,000     4     31% of cycles
+two banks of one slice, hot rules, slice places                 100,000     3     10% of cycles
+one slice, new rules, 2% bubble requests, slice places          100,000     4     40% of cycles
 ==============================================================  ==========  ====  ======================
 
 A wait is a request's cycles in the skid queue and its bank queue, and an
@@ -293,7 +297,7 @@ entries  two references   two references, 1% bubbles       80% two references
 =======  ===============  ===============================  =================
 
 Sixteen is the smallest buffer at which W adds no more than about a dozen
-stalls a million. The searches and judged runs also pass with the stop at 13,
+stalls a million. The searches and runs also pass with the stop at 13,
 so the margin of 12 rests on the argument above rather than on a pattern
 that the model found. With no early stop (``--high 16``) one-bank traffic
 waits up to 8 cycles.
@@ -320,27 +324,54 @@ tags in the banks' sum registers, ahead of the compare, and is registered
 with the held events.
 
 The dispatcher counts for each slice the requests sent minus the completions
-without an event and the events that the merger has taken, and holds this
-count at 12, so the FIFO and the holding registers never overflow. The one
-probe that can be outstanding uses the last places.
+without an event and the events that the merger has sent on, and holds this
+count at 16. The merger keeps 16 places for the events of each slice, so its
+buffer cannot overflow. The slice's event queue holds 15 events beside those
+held from the last compare. An event gives back its place three edges after
+it leaves the slice at the earliest, so while the queue sends in every cycle,
+three of the 16 places belong to events on their way to the merger, and the
+slice holds at most 13 hit events and the one probe event that can be
+outstanding. A queue that has sent for fewer than three cycles running has
+taken at most two events a cycle more than it sent, four in all. The queue
+and the held events therefore never hold more than 14.
 
 A request holds its place from the cycle after its pop until its completion
 reaches the dispatcher, seven cycles when it waits nowhere, and a request with
-an event until the merger loads the event. Two references a cycle to one slice
-need 14 places, and the limit of 12 refuses one pop in four on such traffic.
-With hot rules on two banks of a slice the refusal lasts one cycle and
-``desc_ready`` falls after it, so it costs throughput but not latency. The
-admission model gives 750 descriptors a kilocycle and waits of at most 2
-cycles there without events, and 687 and 4 cycles with an event on a quarter
-of the requests. With new rules on all three banks of a slice, requests also
-wait in their bank queues and keep their places longer, and the limit can
-refuse a descriptor for three cycles in a row. The model then finds waits of
-up to 6 cycles, with the admission rule as it stands and as it stood before
-the event lane was counted, so such traffic is not yet within the latency
-bound. In the model a limit of 16 brings it within the bound, while one of 14
-still leaves waits of 5 cycles. A larger limit needs as many places in the
-merger's event buffer of each slice, where 12 are provided now, and room
-beside them in the slice's event queue.
+an event until the merger sends the event on. Two references a cycle to one
+slice need 14 places without events. With hot rules on two banks of a slice
+the limit then refuses pops only while events hold places, and
+``desc_ready`` falls after a refusal, so it costs throughput but not latency.
+The admission model takes 1,000 descriptors a kilocycle there without events
+and 898 with an event on a quarter of the requests, against 750 and 687 with
+a limit of 12, and no request or event waits more than 3 cycles.
+
+With new rules on all three banks of a slice, requests also wait in their
+bank queues and keep their places longer, and the limit can refuse a
+descriptor in two or three cycles running. The argument of the dispatcher
+does not cover these refusals, so the bound rests on the model there. With an
+event on a quarter of the requests it finds these largest waits over eight
+seeds of 100,000 cycles:
+
+=====  =====================  ==========================================
+limit  largest wait           bench
+=====  =====================  ==========================================
+12     6, 7 with two seeds    an event loaded 13 edges after acceptance
+14     5                      not run
+15     4, 5 with two seeds    not run
+16     4                      every pattern of ``event_lane`` within 12
+=====  =====================  ==========================================
+
+The limit is therefore 16, and the merger's buffer has as many places. With
+an event on more of the requests, one slice with new rules is still not
+within the bound. With 16 places the model finds waits of 5 cycles with an
+event on 30% of the requests, 6 with half of them and 11 when every request
+raises one, and no limit from 8 to 20 keeps any of these within 4. The
+slice's event lane sends one event a cycle, so a larger limit lets a longer
+queue build on it, and an event that compares behind younger ones waits for
+all of them, while a smaller limit refuses pops for longer. The bench's run
+``slice_events``, outside its list, plays five of the model's patterns of
+this kind and loads an event 13 edges after acceptance, so such traffic is
+not yet within the latency bound.
 
 The configuration chain (``cfg_``) runs from the top through the four slices
 and back, with 32 bits and a valid on ``clk``. It carries the same five-beat
@@ -451,9 +482,11 @@ Merger and report output
 The merger registers each slice's completion tokens and event lane at the hub
 (edge 7). The reorder buffer has 16 entries indexed by tag. An entry records,
 for each lane, whether a request was sent, whether its completion came, and
-whether an event follows; the event's fields are stored when the event
-arrives. The release stage retires up to two complete entries a cycle in
-sequence order and sends at most one event a cycle, lane 0 before lane 1.
+whether an event follows. An arriving event waits in the event buffer of its
+slice, which has 16 places, one for each place that the dispatcher allows the
+slice, unless the release stage sends it on in the cycle of its arrival. The
+release stage retires up to two complete entries a cycle in sequence order
+and sends at most one event a cycle, lane 0 before lane 1.
 
 A released event goes straight into the output stage when the report queue is
 empty and no queue read is in flight, and is written into the queue otherwise.

@@ -75,18 +75,22 @@ core reset release with ``scan_mode``   two edges sooner than without, the synch
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. The twelve runs simulate
-432,575 ``clk`` cycles in all, and in the sign-off bench check of the working
-tree, four runs at a time on two cores, they took 33.7 s together (the nine
-that the slice's bench key shares took 21.9 s). The run time follows the
-machine's load, so the margin to the limit of 40 s is small. The longest are ``reset_ring`` and
-``reset_core`` (about 64,000 cycles each), since every step of their sweeps
-waits for ring transfers and the core's clearing sweep. The workload run prints
-``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000 cycles of
-its measured window, and ``FIGURE report_latency_max``, the largest number of
-edges from acceptance to the load of the output register over its hit events,
-one less than to their transfer. The last column of the table names the rows
-of the design review that a run covers.
+Each run is one entry of the bench's plusargs, and the sign-off command takes
+twelve at most, so new traffic joins a run of the list. The twelve runs
+simulate 438,081 ``clk`` cycles in all. The sign-off bench check of the RTL
+of caf7bf4 (432,575 cycles), four runs at a time on two cores, took 33.7 s
+when it was first recorded, and 49.4 s on a machine with a load of 14, where
+the working tree took 47.3 s just before it. The nine runs that the slice's
+bench key shares (280,347 cycles) took 21.3 s in the slice's own bench check
+of the working tree. The run time follows the
+machine's load, so the margin to the limit of 40 s is small. The longest are
+``reset_ring`` and ``reset_core`` (about 64,000 cycles each), since every step
+of their sweeps waits for ring transfers and the core's clearing sweep. The
+workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
+each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
+the largest number of edges from acceptance to the load of the output
+register over its hit events, one less than to their transfer. The last
+column of the table names the rows of the design review that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -133,16 +137,16 @@ of the design review that a run covers.
      - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
      - R6
    * - buffers
-     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules
-     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix
+     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules, then 6 rounds on bank 1 of slice 2 of 5 to 10 new rules, a run of 15 hits on one rule with two new rules behind its first hit, and one new rule
+     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank
      - R4
    * - slices
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events
-     - latency of every event while the limit of 12 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, counters
+     - latency of every event while the limit of 16 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, counters
      - R12
    * - event_lane
-     - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later
-     - latency of every event, the lane-1 event behind a full skid and bank queue wait and the lane-0 event of the fresh descriptor at V of 3 among them
+     - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later; then 5 patterns of the admission model of 7 to 10 descriptors, one a cycle, with both references on new rules of slice 2 and an event on 4 to 7 of them
+     - latency of every event, the lane-1 event behind a full skid and bank queue wait, the lane-0 event of the fresh descriptor at V of 3, and the events of the patterns while the limit of places on slice 2 refuses pops, among them
      - R3
 
 In the patterns of ``buffers`` the bank's write buffer never holds more than
@@ -175,6 +179,30 @@ cycle among them, and the next round starts after 20 cycles from an empty
 queue. Because five and the queue's 16 entries have no common factor,
 sixteen rounds store the three events at every place of the queue. The older
 of them is on bank 0, so the queue's bank order is also descriptor order.
+
+The patterns at the end of ``event_lane`` come from the admission model's run
+on one slice with new rules and an event on a quarter of the requests. Each
+is the shortest run of descriptors before a wait of more than 4 cycles with a
+limit of 12 places that starts from an idle engine and stays within 4 cycles
+with 16. Every reference is on a rule of slice 2 that no request of the last
+rounds has used, and a reference with an event is on a rule whose limits
+(threshold 1, quota 1,500) give a crossing at a hit of 1,000 bytes. With the
+limit of 12, each of the five patterns alone loads an event 13 edges after
+acceptance.
+
+The last rounds of ``buffers`` reach the one state in which the write
+buffer's drain choice falls back on an entry in use while no entry is quiet.
+In bank 1 of slice 2, seven new rules fill entries 0 to 6, and a run of hits
+on one rule follows. A descriptor with two more new rules comes after the
+run's first hit, so the macro is read until that hit is written into entry
+7, and the second hit forwards from C instead of taking the entry. The run
+drains every other entry, while its own entry stays in use. A new rule then
+reads the macro, so the cycle does not drain, and the choice made in it for
+the next, idle cycle can only be entry 7. The rounds with 5, 6, 8, 9 and 10
+new rules put the run's rule in other entries, and are kept because drain
+bubbles move the count. A choice of no entry there drains an empty select,
+which writes zero into index 0 of the bank, and the counter read of that
+rule at the end fails.
 
 Slice unit bench
 ----------------
@@ -216,9 +244,9 @@ which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
      - 18 of 20 (90%)
      - 8, 29, 31, 91, 92
    * - ``qee_top``
-     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
      - 15 of 20 (75%)
-     - 9, 23, 25, 31, 90, 99, 100, 104, 109
+     - 23, 25, 30, 90, 99, 100, 104, 109
 
 The slice's figures are those of its mutant check with the drain choice
 worked out for each case of the issue cycle (Specification of the quota
@@ -226,21 +254,23 @@ enforcement engine, section Bank). The draw of the earlier RTL, on the
 working tree of 5f4b85f with the rounds of ``buffers`` described above,
 caught 26 of 30 and 18 of 20, with mutants 1 and 30 among the survivors.
 Its mutant 30 is mutant 31 of the new draw. The top's figures come from its
-mutant check on the RTL of 55d5603, with the new drain choice, the
-dispatcher's hold of a slice and the run ``event_lane`` in the bench. One
-more mutant survives there than on the RTL before the drain choice (27 of 30,
-the same survivors as 5f4b85f): mutant 9 holds ``occupied_below[7]`` of the
-no-take case of bank 1's write buffer in slice 2 at 1, which drops entry 7
-from the lowest occupied entry. The choice falls back on that entry only when
-no entry is quiet (or, for the alternate choice, fewer than two are), so the
-mutant acts only while entries 0 to 6 are all free, entry 7 is in use and
-every occupied entry is about to be touched.
-No run of the top bench has been shown to reach that state, and no test for
-it has been written yet. No mutant of the draw falls in the hold's logic. The mutants are
-drawn anew from the RTL, so the same change can carry another number after
-an RTL change. CI of 5f4b85f, before those rounds, caught only 25 of 30 of
-the top's mutants, below the required 85%, with mutants 1 and 26 among the
-survivors.
+mutant check on the working tree, with 16 places a slice, the patterns at the
+end of ``event_lane`` and the last rounds of ``buffers``. On the RTL of
+55d5603 the check caught 26 of 30 and 15 of 20, and mutant 9 survived beside
+those listed. Mutant 9 holds ``occupied_below[7]`` of the no-take case
+of bank 1's write buffer in slice 2 at 1, which drops entry 7 from the lowest
+occupied entry. The choice falls back on that entry only when no entry is
+quiet (or, for the alternate choice, fewer than two are), so the mutant acts
+only while entries 0 to 6 are all free, entry 7 is in use and every occupied
+entry is about to be touched. The last rounds of ``buffers`` reach that state
+(section Runs), and the mutant now fails that run on the counter read of
+index 0 of the bank. Mutant 30 of this draw is mutant 31 of the one before,
+and the mutants in the merger's event buffer (97, 105 and 106) are caught. No
+mutant of the draw falls in the dispatcher's count of places. The mutants
+are drawn anew from the RTL, so the same change can carry another number
+after an RTL change. CI of 5f4b85f, before the rounds of new rules and pairs
+in ``buffers``, caught only 25 of 30 of the top's mutants, below the required
+85%, with mutants 1 and 26 among the survivors.
 
 Mutant 1 of the earlier draw made bank 2's write buffer keep the entry of the
 rule that would enter I even when I stays empty, so another entry drained in
@@ -292,7 +322,7 @@ places that the stop at 12 keeps for the two descriptors of the input queue,
 and only the bank's issue hold would show it, by an event later than the
 latency bound. No run reaches either case with an effect at the ports.
 
-Mutant 31 stops the release stage from retiring two entries without events in
+Mutant 30 stops the release stage from retiring two entries without events in
 one cycle. The reorder buffer then catches up more slowly after a late
 completion, which moves later events by a cycle inside the latency bound. The
 interface manual leaves that cycle free, and the release stage works out its
@@ -381,9 +411,12 @@ stored it behind the two newer events in bank order, and it was loaded 13
 edges after acceptance. The queue now stores the events of one cycle oldest
 first, and that case passes.
 
-No run of the bench's list keeps a slice at its limit of 12 places with new
-rules on all three of its banks. There the admission model finds waits beyond
-the latency bound (Specification of the quota enforcement engine, section
-Slice), and the run ``slice_places``, kept out of the list, fails
-(``tb/run.sh +test=slice_places``: sequence 432, accepted at cycle 55426,
-taken at 55440). It is listed in ``signoff/pending``.
+The patterns of ``event_lane`` hold a slice at its limit of places with new
+rules on all three of its banks, each for 7 to 10 descriptors. Over longer
+stretches of such traffic with an event on more than a quarter of the
+references, the admission model still finds waits beyond the latency bound
+at every limit (Specification of the quota enforcement engine, section
+Slice). The run ``slice_events`` (``tb/run.sh +test=slice_events``), kept out
+of the list because it fails, plays five of the model's patterns with an
+event on 15 to 21 of their 22 to 30 references, and loads an event 13 edges
+after acceptance. It is listed in ``signoff/pending``.

@@ -45,7 +45,7 @@ module qee_dispatch #(
 );
 
     localparam BANK_COUNT = 4 * BANKS;
-    localparam SLICE_LIMIT = 12;
+    localparam SLICE_LIMIT = 16;
     localparam ROB_ENTRIES = 16;
     localparam QUEUE_WORDS = 256;
     localparam [4:0] ENTRIES = 5'd16;
@@ -366,19 +366,19 @@ module qee_dispatch #(
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slice_state
-            reg [3:0] outstanding;
+            reg [4:0] outstanding;
             reg       room1;
             reg       room2;
             reg       split;
 
             wire [1:0] sent = {1'b0, lane_valid0 & (slice0 == s)} + {1'b0, lane_valid1 & (slice1 == s)};
-            wire [3:0] kept = outstanding - {1'b0, slice_release[3*s+2:3*s]};
-            wire [3:0] after_pop = kept + {2'b0, sent};
+            wire [4:0] kept = outstanding - {2'b0, slice_release[3*s+2:3*s]};
+            wire [4:0] after_pop = kept + {3'b0, sent};
             wire       guard = full & (full_slice == s);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    outstanding <= 4'd0;
+                    outstanding <= 5'd0;
                     room1 <= 1'b1;
                     room2 <= 1'b1;
                     split <= 1'b1;

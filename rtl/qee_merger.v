@@ -29,7 +29,7 @@ module qee_merger #(
     localparam TOKENS = 4 * BANKS;
     localparam SLOTS = 32;
     localparam STORED = 70;
-    localparam BUFFER = 12;
+    localparam BUFFER = 16;
 
     wire test_enable = scan_en | scan_mode;
 

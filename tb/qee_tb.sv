@@ -1324,6 +1324,7 @@ module qee_tb;
     foreach (crossing[position])
       if (position % 3 == 0)
         check_counter(crossing[position]);
+    drain_fallback_rounds();
   endtask
 
   // event rules of slice 2, each good for two events: the threshold crossing
@@ -1423,35 +1424,137 @@ module qee_tb;
         end
     settle();
     $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
+    slice_patterns(place_patterns);
     drain();
   endtask
 
-  // one slice, new rules on all three banks, two references a descriptor. a
-  // request keeps its place on the slice until the merger loads its event, so
-  // the limit of 12 places can refuse pops in three cycles running.
-  task automatic run_slice_places();
-    int order [$];
-    longint start_cycle;
-    start_engine();
-    for (int round = 0; round < 4; round++) begin
-      for (int bank = 0; bank < 3; bank++)
-        for (int index = round; index < 256; index += 4)
-          write_limit(rule_of(bank, 2, index), limit_value(1, 1500, 0, 1, 1, 0));
-      settle();
-      start_cycle = cycle;
-      for (int pass = 0; pass < 2; pass++) begin
-        order.delete();
-        for (int bank = 0; bank < 3; bank++)
-          for (int index = 0; index < 256; index++)
-            order.push_back(rule_of(bank, 2, index));
-        order.shuffle();
-        for (int position = 0; position + 1 < order.size(); position += 2)
-          send(descriptor(order[position], 1, order[position + 1], 1, 1000, 0));
+  // Patterns on slice 2 from the admission model, each sent one descriptor a
+  // cycle from an idle engine. A descriptor is two references, each a bank
+  // followed by "e" when it raises an event, and every reference is on a new
+  // rule. Requests wait in their bank queues and keep their places on the
+  // slice until their events are sent, so a limit of 12 places refuses pops
+  // in two or three cycles running and loads an event 13 edges after
+  // acceptance in each pattern.
+  string place_patterns [$] = '{
+    "0e0. 2e2. 1.2. 0.0. 1.2. 0e1. 0e0. 0.0. 1.2. 0.1e",
+    "2e2. 2.2. 0e0. 1.2. 2.1. 2.2. 0e0. 2.0. 2.1. 1e1e",
+    "2e2. 2.2. 1.0. 2.0. 1.0. 2.2. 2e2e 2e1. 1.0. 2.1.",
+    "2e2e 2e1. 1.0. 2.1. 1e0. 0e2e 2.1. 0.0e",
+    "0e0e 0.1. 2e1. 1.2. 0.2e 2e1. 2e2e"
+  };
+
+  // With an event on most references the slice's event lane falls behind,
+  // and these patterns load an event 13 edges after acceptance with 16
+  // places as well. They are outside the bench's list.
+  string event_patterns [$] = '{
+    "0e2e 2e1. 0e0e 0e0e 2e1e 1.1e 0e2e 2.1. 1e2. 1e0. 2.2. 0e0e 2.1e",
+    "0e1e 2e2e 2e2e 0e1e 0e0. 2e0e 2e1. 1.1e 2.1. 1e0e 1.2.",
+    "1.1e 1.0e 0e2e 0e0. 0e0e 1e2e 0.0e 2e2. 1.1. 2e2e 0e2e 2e1. 2e0. 0.1. 0e2e",
+    "0e2e 0e1e 2e2e 2.2e 0e1e 0.1e 1.0. 1.1. 2.0. 2e2e 1e2e 1.1. 0.1. 1e2e",
+    "2.2e 1e1e 1e1e 2e0e 1e0. 1e2e 0e1e 2e0e 2e2e 2e0e 2.0e 1e2e"
+  };
+
+  // rules with limits on slice 2, each good for a threshold and then a quota
+  // crossing, and never used twice in one pattern
+  int stock_rule [$];
+  int stock_left [$];
+  int stock_taken [$];
+  int stock_fresh [3];
+  int quiet_next [3];
+
+  // the first rule of the bank with a crossing left that this pattern has not taken
+  task automatic stock_take(int bank, output int rule);
+    foreach (stock_rule[position])
+      if (stock_rule[position] / 1024 == bank && stock_taken[position] == 0) begin
+        stock_taken[position] = 1;
+        rule = stock_rule[position];
+        return;
       end
-      wait_sent();
-      $display("slice places round %0d: %0d cycles", round, cycle - start_cycle);
+    rule = rule_of(bank, 2, 192 + stock_fresh[bank]);
+    stock_fresh[bank]++;
+    write_limit(rule, limit_value(1, 1500, 0, 1, 1, 0));
+    stock_rule.push_back(rule);
+    stock_left.push_back(2);
+    stock_taken.push_back(1);
+  endtask
+
+  task automatic slice_patterns(string patterns [$]);
+    longint start_cycle;
+    start_cycle = cycle;
+    foreach (patterns[number]) begin
+      string pattern;
+      int rules [$];
+      rules.delete();
+      pattern = patterns[number];
+      for (int position = 0; position < pattern.len(); position += 5)
+        for (int lane = 0; lane < 2; lane++) begin
+          int bank;
+          int rule;
+          bank = int'(pattern[position + 2 * lane]) - 48;
+          if (pattern[position + 2 * lane + 1] == "e") begin
+            stock_take(bank, rule);
+          end else begin
+            rule = rule_of(bank, 2, quiet_next[bank]);
+            quiet_next[bank] = (quiet_next[bank] + 1) % 100;
+          end
+          rules.push_back(rule);
+        end
+      settle();
+      for (int position = 0; position + 1 < rules.size(); position += 2)
+        send(descriptor(rules[position], 1, rules[position + 1], 1, 1000, 0));
+
+      for (int position = stock_rule.size() - 1; position >= 0; position--)
+        if (stock_taken[position] != 0) begin
+          stock_taken[position] = 0;
+          stock_left[position]--;
+          if (stock_left[position] == 0) begin
+            stock_rule.delete(position);
+            stock_left.delete(position);
+            stock_taken.delete(position);
+          end
+        end
     end
-    drain();
+    settle();
+    $display("slice patterns: %0d in %0d cycles", patterns.size(), cycle - start_cycle);
+  endtask
+
+  // Bank 1 of slice 2 takes new rules and then a run of hits on one rule.
+  // Two more new rules in one descriptor follow the run's first hit, so the
+  // macro stays busy until that hit is written above the new rules, and no
+  // drain bubble delays the second hit, which then forwards from C. With seven
+  // new rules in front the run's rule sits in entry 7 once the run has
+  // drained the others, and the idle cycle after the last new rule drains it
+  // while the run still touches it. Drain bubbles move that count, so it is
+  // swept. A drain that selects no entry writes index 0 of the bank, which
+  // the counter read checks.
+  task automatic drain_fallback_rounds();
+    int watched;
+    int next_index;
+    longint start_cycle;
+    watched = rule_of(1, 2, 0);
+    send(descriptor(watched, 1, 0, 0, 1000, 0));
+    send(descriptor(watched, 1, 0, 0, 700, 1));
+    settle();
+    start_cycle = cycle;
+    next_index = 1;
+    for (int fill = 5; fill <= 10; fill++) begin
+      int run_rule;
+      for (int count = 0; count < fill; count++) begin
+        send(descriptor(rule_of(1, 2, next_index), 1, 0, 0, random_length(), 0));
+        next_index++;
+      end
+      run_rule = rule_of(1, 2, next_index);
+      send(descriptor(run_rule, 1, 0, 0, random_length(), 0));
+      send(descriptor(rule_of(1, 2, next_index + 1), 1, rule_of(1, 2, next_index + 2), 1, random_length(), 0));
+      next_index += 3;
+      for (int count = 0; count < 14; count++)
+        send(descriptor(run_rule, 1, 0, 0, random_length(), count % 2 == 1));
+      send(descriptor(rule_of(1, 2, next_index), 1, 0, 0, random_length(), 0));
+      next_index++;
+      settle();
+    end
+    $display("drain fallback: %0d rounds in %0d cycles", 6, cycle - start_cycle);
+    check_counter(watched);
   endtask
 
   // both references on two banks of one slice, one descriptor a cycle. three
@@ -2399,7 +2502,10 @@ module qee_tb;
       "buffers": run_buffers();
       "slices": run_slices();
       "event_lane": run_event_lane();
-      "slice_places": run_slice_places();
+      "slice_events": begin
+        start_engine();
+        slice_patterns(event_patterns);
+      end
       default: begin
         $display("ERROR: unknown run '%s'", test_name);
         $display("BENCH FAIL");

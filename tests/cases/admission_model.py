@@ -40,9 +40,11 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
   --no-event-lane  count only the waits in the input queue and the bank
                    queues, as the model did before the event lane
   --events P       chance that a request raises an event in the random runs
-                   (default 0.25)
+                   (default 0.25); from 0.3 on, the run on one slice with
+                   fresh rules fails with any slice limit
   --slice-limit N  outstanding requests and events of a slice in the runs
-                   with slice places (default 12)
+                   with slice places (default 16); --slice-limit 12 fails the
+                   run on one slice with fresh rules
   --length N       descriptors in each exhaustive pattern on two banks
                    (default 3)
   --bubbles N      bubble requests in each exhaustive pattern (default 2)
@@ -89,7 +91,7 @@ the slice, each reference on a new rule of one bank or on none, with an
 event or without. Random runs follow: traffic on one bank, on one slice,
 clustered on three banks, and uniform mixes over 12 banks, which give the
 stall rates. The exit status is 1 when a request or an event waits more than
-4 cycles in a judged run or search, the input queue holds more than 2
+4 cycles in a run or search, the input queue holds more than 2
 descriptors, V passes 3 or W passes the entries.
 """
 
@@ -556,7 +558,7 @@ def main():
     parser.add_argument("--previous-rule", action="store_true")
     parser.add_argument("--no-event-lane", action="store_true")
     parser.add_argument("--events", type=float, default=0.25)
-    parser.add_argument("--slice-limit", type=int, default=12)
+    parser.add_argument("--slice-limit", type=int, default=16)
     parser.add_argument("--length", type=int, default=3)
     parser.add_argument("--bubbles", type=int, default=2)
     parser.add_argument("--lane-length", type=int, default=2)
@@ -614,23 +616,21 @@ def main():
         sys.stdout.flush()
 
     runs = [
-        ("one bank, fresh and hot rules", 12, one_bank, 0.02, None, 10, True),
-        ("one bank, hot rule on both lanes in turn", 12, alternating, 0.0, None, 10, True),
-        ("one slice, fresh rules", 12, one_slice, 0.02, None, 10, True),
-        ("one slice, bank backlogs then the other banks", 12, backlog_bursts, 0.0, None, 10, True),
-        ("clustered on 3 banks, idle cycles, bubbles", 3, clustered, 0.3, None, 10, True),
-        ("uniform over 12 banks, two references", 12, uniform(12), 0.0, None, 1, True),
-        ("uniform over 12 banks, two references, 1% bubble requests", 12, uniform(12), 0.01, None, 1, True),
-        ("uniform over 12 banks, 80% two references", 12, uniform(12, 0.2), 0.0, None, 1, True),
+        ("one bank, fresh and hot rules", 12, one_bank, 0.02, None, 10),
+        ("one bank, hot rule on both lanes in turn", 12, alternating, 0.0, None, 10),
+        ("one slice, fresh rules", 12, one_slice, 0.02, None, 10),
+        ("one slice, bank backlogs then the other banks", 12, backlog_bursts, 0.0, None, 10),
+        ("clustered on 3 banks, idle cycles, bubbles", 3, clustered, 0.3, None, 10),
+        ("uniform over 12 banks, two references", 12, uniform(12), 0.0, None, 1),
+        ("uniform over 12 banks, two references, 1% bubble requests", 12, uniform(12), 0.01, None, 1),
+        ("uniform over 12 banks, 80% two references", 12, uniform(12, 0.2), 0.0, None, 1),
     ]
     if settings.event_lane:
-        # slice places bound the one-slice traffic beyond the latency argument,
-        # so that run is reported and not judged
         runs.append(("two banks of one slice, hot rules, slice places", 12, two_banks_hot, 0.0,
-                     arguments.slice_limit, 10, True))
+                     arguments.slice_limit, 10))
         runs.append(("one slice, fresh rules, slice places", 12, one_slice, 0.02,
-                     arguments.slice_limit, 10, False))
-    for label, bank_count, make, request_rate, slice_limit, divisor, judged in runs:
+                     arguments.slice_limit, 10))
+    for label, bank_count, make, request_rate, slice_limit, divisor in runs:
         if arguments.only is not None and arguments.only not in label:
             continue
         start = time.time()
@@ -646,11 +646,9 @@ def main():
                 "(%d for W), %d accepted, %.1f low a million, %d refused for the slice limit (%.0f s)"
                 % (label, cycles, wait, event_wait, refusals, low, low_high, taken, 1e6 * low / cycles,
                    slice_refusals, time.time() - start))
-        if not judged:
-            line += ", not judged"
         print(line)
         sys.stdout.flush()
-        if judged and max(wait, event_wait) > WAIT_LIMIT:
+        if max(wait, event_wait) > WAIT_LIMIT:
             failed = True
 
     if failed:
