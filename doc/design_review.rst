@@ -132,19 +132,18 @@ Findings
      - Nothing limited the events waiting in a slice, so its event FIFO
        could overflow and hang the merger.
      - high
-     - The dispatcher holds each slice at 12 outstanding requests and
-       events, and the event FIFO has 16 entries, so the probe that can be
-       outstanding still fits. Open: a request keeps its place from the
-       cycle after its pop until its completion reaches the dispatcher,
-       seven cycles when it does not wait, so two references a cycle to
-       one slice need 14 places. The limit of 12 is set by the merger's
-       12-entry event buffer for each slice and binds there. The data-path
-       unit bench, whose slices are emulated, sees waits of up to 7 cycles
-       and latencies of up to 16 edges in its phase with every event on one
-       slice, which it does not check. A limit of 14 or more needs as many
-       places in that buffer. At the top the limit costs throughput but not
-       the bound: with three rules a bank on two banks of one slice, 960
-       descriptors take 1,299 cycles within the latency check.
+     - The dispatcher holds each slice at 16 outstanding requests and
+       events, and the merger keeps 16 event places for each slice. A
+       request keeps its place from the cycle after its pop until its
+       completion reaches the dispatcher, seven cycles when it does not
+       wait, so two references a cycle to one slice need 14 places, and the
+       limit of 16 leaves room for events on their way to the merger. At
+       the top the limit costs throughput but not the bound: with three
+       rules a bank on two banks of one slice, 960 descriptors take 1,052
+       cycles within the latency check. Open: with an event on 30% or more
+       of one slice's references, the slice's event lane (one event a
+       cycle) falls behind and an event can wait past the bound at every
+       limit (bench run ``slice_events``, kept out of the bench's list).
      - bench runs ``slices`` (both references on two banks of one slice),
        ``backpressure`` and ``workload``
    * - R13
