@@ -28,6 +28,8 @@ puts $summary [slack_line before]
 
 set setup_misses [expr {[sta::worst_slack_cmd max] < -$::env(SETUP_MARGIN) * 1e-12}]
 set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
+set slew_misses [sta::max_slew_violation_count]
+puts $summary "slew misses $slew_misses"
 
 # ECO_REPAIR=0 passes the routed database through unrepaired, for a first GDS and sign-off run.
 # On the slice's first routed database the repair's legalization moved cells under routed
@@ -35,9 +37,10 @@ set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set setup_misses 0
     set hold_misses 0
+    set slew_misses 0
     puts $summary "repair skipped by ECO_REPAIR=0"
 }
-if {$setup_misses || $hold_misses} {
+if {$setup_misses || $hold_misses || $slew_misses} {
     # cells and connections before the repair, to find the nets that need new wires
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -53,6 +56,10 @@ if {$setup_misses || $hold_misses} {
     }
 
     global_route -start_incremental
+    # Slew on the extracted wires is mended first, mostly on long scan hops into SI pins at SS.
+    if {$slew_misses} {
+        repair_design
+    }
     # Setup is repaired by Vt swap, sizing and pin swap only. On the routed slice the
     # buffer-removal move crashed the resizer (signal 11 in estimateSlewsAfterBufferRemoval), and
     # new buffers stopped it on a net whose global route no longer reached its pins (RSZ-0074).
@@ -129,12 +136,13 @@ if {$setup_misses || $hold_misses} {
 # the database goes out before extraction, which would drop the new patches
 write_db $out/5_3_eco.odb
 
-if {$setup_misses || $hold_misses} {
+if {$setup_misses || $hold_misses || $slew_misses} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/5_3_eco_after.spef
     foreach corner $corners {
         read_spef -corner $corner $out/5_3_eco_after.spef
     }
     puts $summary [slack_line after]
+    puts $summary "slew misses after [sta::max_slew_violation_count]"
 }
 close $summary
