@@ -192,6 +192,14 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      slice registers' mean
 23   run 22 with a second hold repair            cts    -132.5    -8,281.0    -35.9      --        --      --         76.7%   top_tree_route
 24   run 23 routed globally                      grt    -275.5    -18,031.4   -35.8      0         --      --         --      top_tree_route
+37   slice run 34's routed views, RTL of         place  -46.1     -1,593.3    -45.3      not run   --      6,869      76.4%   top_route_final_guides
+     caf7bf4
+38   clock tree, group search to 100 um and      cts    -237.8    -76,211.2   -161.0     --        --      --         --      top_route_final_guides
+     six rounds (stopped in repair)
+39   clock tree, feed chains behind the feed     cts    -116.7    -13,902.8   -45.7      --        --      7,668      76.8%   top_route_final_guides
+     buffers
+40   run 39 routed globally (stopped in repair,  grt    -381.9    -117,040.0  -165.8     0         --      --         --      top_route_final_guides
+     GRT-0228)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -239,3 +247,11 @@ record, on the views of the landed slice's placement, in a build folder of
 their own on four threads. Run 14 stopped in global placement (GPL-0307).
 Run 18 repeats run 17 from a clean build of the top, and run 19 was not
 kept.
+
+Runs 37 to 40 are the working tree of caf7bf4 with the changes of their
+record, on views written from slice run 34's routed database, in a build
+folder of their own on four threads. Run 38 was stopped in its repair, so its
+figures are those of the tree as built. Run 39's are read on placement
+estimates after the stage's repair. Run 40 stopped in the repair after its
+first global route, and its figures are those of that route before repair,
+with global-route parasitics. Their hold figures are over both corners.

@@ -37,9 +37,17 @@ repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 
+# At the top the setup repair stopped the incremental router in its first iterations (GRT-0228,
+# an edge's usage at 65535). Without the buffer-removal move the same repair ran on past that
+# point, so the top's repair goes without it.
+set setup_moves {}
+if {$::env(LEVEL) eq "qee_top"} {
+    set setup_moves [list -sequence "vt_swap,sizeup,swap,buffer,clone,split"]
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 # The incremental route may leave overflow, which the full route from the access points below must clear.
@@ -60,7 +68,7 @@ report_tns -digits 1 >> $timing_final
 report_wns -min -digits 1 >> $timing_final
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5 {*}$setup_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose

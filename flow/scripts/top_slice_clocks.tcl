@@ -327,15 +327,24 @@ repair_clock_nets -max_wire_length 100
 detailed_placement
 estimate_parasitics -placement
 
-# Each earlier fed sink gets a chain of its own ahead of its feed buffer. A second pass adds what
+# Each earlier fed sink gets a chain of its own behind its feed buffer. A second pass adds what
 # the first fell short by, since a chain buffer on these short nets takes nearer 27 ps than 30.
+# Chains ahead of the feed buffers put BUFx4 inputs on the port's net in place of the BUFx12f ones,
+# and the lighter net brought the register tree 23 ps earlier after it had been balanced.
 for {set pass 1} {$pass <= 2} {incr pass} {
     set mean [register_mean]
     foreach {iterm buffer delay} $feeds {
         set short [expr {$mean - [pin_arrival $iterm] - $delay}]
         set count [expr {max(0, round($short / $chain_step))}]
         if {$count} {
-            delay_chain [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] $count $port_x $port_y
+            set output [[$buffer findITerm Y] getNet]
+            set loads {}
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            delay_chain $output $loads $count $port_x $port_y
         }
     }
     detailed_placement
