@@ -667,7 +667,9 @@ from the north edge down, bank 0 and bank 1 in the upper row and bank 2 below
 bank 0, so that the shared logic keeps the south strip and the east of the
 lowest row, next to the pins on the east half of the south edge. A bank is its
 limits macro (MY) and its counter macro (R0) with their pin edges facing the
-bank's channel, which is 40.4 um wide. The south strip is 37.7 um tall. The
+bank's channel, which is 40.4 um wide. Bank 2's macros stand 0.48 um below
+bank 0's, since abutted, the first read data pin at the south end of an upper
+macro broke M4 spacing to the lower one. The south strip is 37.2 um tall. The
 core stops two rows (0.54 um) short of the south and north edges, where the
 outer rails need room for their vias to M5. The width is a whole number of
 sites (0.054 um) and of M5 tracks (0.048 um), so a whole number of 0.432 um,

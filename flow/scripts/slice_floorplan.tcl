@@ -64,9 +64,13 @@ lappend column_x [list 0.0 [on_grid_below [expr {$middle - $macro_width}] $grid]
 lappend column_x [list [on_grid_above $middle $grid] [on_grid_below [expr {$width - $macro_width}] $grid]]
 set top_y [on_grid_below [expr {$core_top - $macro_height}] $grid]
 
+# Abutted, the first read data pin at the south end of an upper SRAM stood closer to the lower
+# SRAM's shapes than M4 spacing allows, which no router pass can clear. The rows keep a gap.
+set row_gap 0.48
+
 dict for {bank roles} $macros {
     lassign [lindex $column_x [expr {$bank % 2}]] limits_x counters_x
-    set y [expr {$top_y - ($bank / 2) * $macro_height}]
+    set y [expr {$top_y - ($bank / 2) * ($macro_height + $row_gap)}]
     place_macro -macro_name [[dict get $roles limits] getName] -location "$limits_x $y" -orientation MY
     place_macro -macro_name [[dict get $roles counters] getName] -location "$counters_x $y" -orientation R0
 }
