@@ -59,6 +59,12 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      sign-off run (hold at SS, scan_in[0])
 35   ECO of run 34: Vt swap, sizing, pin swap,   eco    -5.3      -26.6       10.0       --        --   --         --      slice_route_repair
      hold buffers (repair estimates)
+36   drain choice for each take (RTL of          place  -4.7      -18.0       -9.8       not run   --   7,487      52.4%   slice_drain_route
+     55d5603), scan ports kept on their nets
+36   clock tree                                  cts    -3.7      -15.7       0.0        --        --   --         54.3%   slice_drain_route
+36   global route                                grt    -33.1     -532.0      9.1        0         --   --         55.1%   slice_drain_route
+36   detailed route, stopped after seven         route  --        --          --         --        3    --         --      slice_drain_route
+     passes of 64
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -255,3 +261,12 @@ figures are those of the tree as built. Run 39's are read on placement
 estimates after the stage's repair. Run 40 stopped in the repair after its
 first global route, and its figures are those of that route before repair,
 with global-route parasitics. Their hold figures are over both corners.
+
+Run 36 is commit caf7bf4 (RTL of 55d5603) in a build folder of its own on
+ten threads. Its first detailed route asked for 64 passes and was stopped
+after seven (18,468, 2,466, 2,036, 147, 18, 3 and 3 markers), since two of
+the last three markers lie between the abutting bank 0 and bank 2 SRAMs,
+where no pass can clear them, and the remaining passes would not have ended
+in the session. It was started again with ``ROUTE_ITERATIONS=5``. The placed
+area of 7,487 um2 is 7,372.7 um2 of cells and 113.9 um2 of taps.
+

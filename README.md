@@ -22,24 +22,26 @@ doc/images/qee_slice_place.png.
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The figures are those of commit 518f355 and earlier. The slice's
-routed run 34 is on the RTL of 5f4b85f, before the write buffer's new drain
-choice (55d5603), which has been placed but not routed.
+it ran on. The figures are those of commit fce5de3 and earlier. The last
+signed-off slice layout is run 34, on the RTL of 5f4b85f. Slice run 36 takes
+the write buffer's new drain choice (RTL of 55d5603) through global route and
+into detailed routing (commit caf7bf4). The top runs 37 to 40 are on the RTL
+of caf7bf4, before the slice limit of 16 (0aab5d8).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -27.4 ps (TNS -435.2 ps, the write buffer's drain choice), hold -8.7 ps at SS and -2.6 ps at FF on two `scan_in` paths; the ECO's estimate after Vt swap and sizing -5.3 ps. Placed with the new drain choice: -4.7 ps | slice runs 34, 35 and the placement of 55d5603's RTL |
-| core clock, top | 943 ps at SS | after global route -275.5 ps (TNS -18.0 ns), hold -35.8 ps at FF, on run 31's routed slice views; placed -46.3 ps | top runs 24 and 21 |
-| `report_ready` at 472 ps | closed | +12.6 ps at SS at global route, RTL of fd742b9; not measured since | top run 12 |
+| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -27.4 ps (TNS -435.2 ps, the write buffer's drain choice), hold -8.7 ps at SS and -2.6 ps at FF on two `scan_in` paths (run 34). With the new drain choice: placed -4.7 ps, after the tree -3.7 ps, at the end of global route -33.1 ps (TNS -532.0 ps, `final_write_back` into `drain_select`) with hold +9.1 ps at FF (run 36) | slice runs 34 and 36 |
+| core clock, top | 943 ps at SS | after the tree -116.7 ps (TNS -13.9 ns), hold -45.7 ps, on run 34's routed slice views, placement estimates; global route of that tree stopped in its repair (GRT-0228). Earlier: -275.5 ps after global route on run 31's views | top runs 39, 40 and 24 |
+| `report_ready` at 472 ps | closed | +29.2 ps at SS after the tree, placement estimates (RTL of caf7bf4); +12.6 ps at global route on the RTL of fd742b9 | top runs 39 and 12 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 681d13d |
-| latency | at most 12 cycles | at most 9 over all 12 runs of the bench, `event_lane` among them; **missed** in the run `slice_places`, kept out of the bench's list: 14 edges (see Status) | bench and `tb/run.sh +test=slice_places`, 681d13d |
-| bench run time | under 40 s for all runs | 33.7 s for the twelve runs (432,575 cycles) | bench check of 681d13d's RTL and bench |
-| slice utilization | 53% | 51.8% placed, 53.6% finished (RTL of 5f4b85f); 52.35% placed with the new drain choice | slice run 34, placement of 55d5603's RTL |
+| latency | at most 12 cycles | at most 9 over all 12 runs of the bench, with the slice limit of 16 and the model's slice-places patterns at the end of `event_lane`; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references (see Status) | bench and `tb/run.sh +test=slice_events`, 0aab5d8 |
+| bench run time | under 40 s for all runs | 41 s for the twelve runs (438,081 cycles) with the machine's load at about 14; 33.7 s for 432,575 cycles when first measured on 681d13d | bench check of 0aab5d8 |
+| slice utilization | 53% | 51.8% placed, 53.6% finished (run 34, RTL of 5f4b85f); 52.35% placed and 55.05% at global route with the new drain choice, whose hold repair took 4,886 buffers (run 34: 1,728) | slice runs 34 and 36 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
-| slice cells | about 26,000 as placed | 39,770 synthesized, 41,590 placed, 45,495 finished (top: 44,922 placed) | slice run 34, top run 21 |
-| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20; top 26 of 30 (86.7%), control 15 of 20 (75%), with the new drain choice (before it: slice 26 of 30 in the sign-off run of slice run 34, top 27 of 30) | mutant checks of 55d5603's RTL and bench |
+| slice cells | about 26,000 as placed | 44,596 placed and 51,857 at global route, besides 3,907 taps (run 36); 41,590 placed and 45,495 finished (run 34); top 45,531 placed | slice runs 36 and 34, top run 37 |
+| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 (90%); top 27 of 30 (90%), control 15 of 20 (75%); mutant 9 of the drain choice is now caught | CI of 520cf44 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.5% of branches (sign-off run of slice run 34, RTL of 5f4b85f); top 97.9% and 96.5% (bench of 93be23e) | as named |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.40% on VSS at 23.0 mW (SS, workload run); top not run | sign-off run of slice run 34 |
 | sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 20 checks passed (clocks, equiv, gatesim, crossings, power, ir and the rest); open: structure, routing, drc, lvs, slack, electrical. The top has no run | sign-off run of slice run 34 |
@@ -64,66 +66,79 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 ## Status
 
-Nothing is signed off, and RTL freeze is not declared. The slice (run 34)
-has been taken through its clock tree, global and detailed routing, fill,
-extraction and GDS without ECO repair, and through one whole sign-off run,
-which ends SIGNOFF FAIL with 20 checks passed. Its open items (structure,
-routing, DRC, LVS, slack and electrical) are listed with their figures in
-`signoff/pending`. The top has a clock tree and a global route on an earlier
-routed slice's views (top run 24), and no detailed route, GDS or sign-off run.
-CI (`bash .ci/run`) on a clean clone of 68b30ed with an empty HOME ended
-9 passed, 0 failed; the commits after it change documents only.
+Nothing is signed off, and RTL freeze is not declared. The last whole
+sign-off run of the slice is that of run 34 (RTL of 5f4b85f, routed without
+ECO repair), which ends SIGNOFF FAIL with 20 checks passed; its open items
+stand in `signoff/pending` with their figures. Slice run 36 takes the new
+drain choice and the fixed scan restitch through placement, the tree and
+global route without overflow. Its first detailed route was down to 3 router
+markers after seven passes, two of them between abutting SRAMs where no pass
+can clear them, and was stopped; a second route limited to six passes was
+running when this commit was made. The floorplan now leaves 0.48 um between
+the SRAM rows (d521d24), which no run has taken yet.
+The top has a clock tree on run 34's routed slice views (top run 39), and
+its global route stopped in the repair (run 40). CI (`bash .ci/run`) on a
+clean clone of 520cf44 with an empty HOME ended 9 passed, 0 failed.
 
 Done:
 - specification and interface manual (doc/), with the review table;
 - the full RTL at its built size, the dispatcher's slice hold for the
-  event lane (681d13d), and the write buffer's drain choice worked out for
-  each take of the current cycle (55d5603), with unit benches for the slice,
-  the data path and the control units, all passing;
-- the reference model and a twelve-run top-level bench, all passing, in
-  33.7 s;
+  event lane, the write buffer's drain choice worked out for each take of
+  the current cycle, and the slice limit of 16 with 16 event places a slice
+  in the merger (0aab5d8), with unit benches for the slice, the data path
+  and the control units, all passing;
+- the reference model and a twelve-run top-level bench, all passing;
 - synthesis, floorplan, power grid, scan swap, stitch and restitch with port
   buffers, and placement of both levels;
-- the slice's clock tree with its leaf buffers moved to their sinks (clock
-  slew 33.2 ps, port skew 42.0 ps against 47.15), global route with every
-  repair inside the incremental route, a detailed route to 59 markers, and
-  its first sign-off run with `--record` (runs/signoff.csv);
-- the top's clock tree balanced to the slice views' register mean, and its
-  global route without overflow;
-- ECO, extraction, finish and GDS stages for both levels, the project's
-  checks after sign-off (`make signoff`) and their bad-input self-test; the
-  slice's scan shift check passes on run 31's final netlist, 12 chains.
+- the slice's clock tree with its leaf buffers moved to their sinks, global
+  route with every repair inside the incremental route, detailed routing,
+  and its first sign-off run with `--record` (runs/signoff.csv, run 34);
+- the top's clock tree balanced to the slice views' register mean, with the
+  feed chains behind the feed buffers (run 39);
+- ECO (now with `repair_design` for slew), extraction, finish and GDS stages
+  for both levels, the project's checks after sign-off (`make signoff`) and
+  their bad-input self-test; the slice's scan shift check passes on run 31's
+  final netlist, 12 chains.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's setup, -27.4 ps at SS through the write buffer's drain choice.
-  The ECO's sizing reached -5.3 ps on estimates (run 35), and the new drain
-  choice takes that path to +152.2 ps when placed; neither is yet routed and
-  signed off. Hold misses by 8.7 ps on two `scan_in` paths;
-- the slice's routing: 59 router markers in one spot where the channel
-  between bank 0's SRAM columns meets the columns of bank 2 (43 sign-off
-  routing markers, 4 DRC markers on M5.S.2, 9 LVS shorts);
+- the slice's setup: -33.1 ps at the end of run 36's global route, now from
+  the bank's `final_write_back` flop into `drain_select`, 24 cells with 48 ps
+  of clock skew against it. On run 34 the ECO's sizing reached -5.3 ps on
+  estimates (run 35). A useful-skew trial on `drain_select` stopped with
+  signal 11 in `insert_buffer`;
+- the slice's hold repair grew from 1,728 to 4,886 buffers with the new
+  drain choice (55.05% utilization at global route), 959 of them on scan
+  hops, since the write buffer's gated groups are clocked about 30 ps after
+  the ungated flops at FF;
+- the slice's routing hotspot of run 34 (43 sign-off routing markers, 4 DRC
+  markers on M5.S.2, 9 LVS shorts) lies where the 16 gated trees of bank 0's
+  write buffer entries stack 58 BUFx12f branch buffers in a 12 x 12 um
+  window. Run 36's first route left one marker near it after seven passes.
+  A trial that split the wide clock gates into copies near their flops did
+  not reduce the buffers (runs/slice_drain_route.rst);
 - the scan input buffers of run 34 give the `scan_in` ports a second driver
-  in the netlist (structure); the restitch is fixed and not yet rerun;
-- 16 data pins over the 320 ps slew limit at SS, which the ECO's
-  `repair_design` has not yet run on;
-- the latency bound: the run `slice_places` (`tb/run.sh +test=slice_places`)
-  loads an event 14 edges after acceptance when new rules on all three banks
-  of one slice hold it at its limit of 12 places. The admission model
-  closes it with a limit of 16, which needs more places in the merger's
-  event buffer. The run is kept out of the bench's list, since the mutant
-  check needs a passing bench;
-- the top's timing: -275.5 ps after global route (run 24, on the global
-  route stage from before the incremental-route fix, whose repair had
-  reached -116.3 ps), the tree's spread of 182 ps at SS, the merger's paths
-  from the upper slices (14 cells after a 258 ps wire), and `report_ready`
-  not measured since the RTL of fd742b9;
-- surviving mutants (doc/verification.rst): the top's 23, 25, 31, 104 and 109
-  act only in dispatcher and merger cases that no run reaches, and the top's
-  new survivor 9, in the new drain choice, has no test yet; the slice's
-  survivors are listed there;
+  (structure). The fixed restitch is in run 36, which has no sign-off run
+  yet;
+- 16 data pins over the 320 ps slew limit at SS in run 34, which the ECO's
+  new `repair_design` cleared in a trial on that route;
+- the latency bound: `tb/run.sh +test=slice_events` loads an event 14 edges
+  after acceptance when an event comes from half or more of one slice's
+  references, since the slice's event lane takes one event a cycle. The
+  admission model misses from 30% events on one slice, at every slice limit
+  from 8 to 20;
+- the top's timing: -116.7 ps after the tree (run 39), with the tree's
+  registers spread over 273.6 ps at SS by late groups of the merger's event
+  input captures in the row channel, ports 81.5 ps off the register mean
+  (the port skew limit fails), `done_tag` into the merger's `probe_slot` at
+  -78.7 ps, and the global route's repair stopped by GRT-0228 (run 40). Top
+  run 41, on the RTL of 0aab5d8 with the repair without buffer removal, was
+  started and had not ended when this commit was made;
+- surviving mutants (doc/verification.rst): the top's 23, 25, 30, 90, 99,
+  100, 104 and 109, and the slice's 8, 29, 31, 91 and 92;
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
   R10's combined IR drop, flat timing of both levels, and `make signoff` end
   to end have not run;
+- the bench's run time is over its 40 s at the machine's present load;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
