@@ -54,7 +54,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 34   leaf buffers moved, scan port buffers       cts    -17.8     -143.4      0.0        --        --   --         53.5%   slice_route_repair
 34   repair inside the incremental route, and    grt    -31.7     -463.4      10.0       0         --   --         --      slice_route_repair
      on the final guides
-34   detailed route, four passes                 route  --        --          --         --        59   --         --      slice_route_repair
+34   detailed route, five passes                 route  --        --          --         --        59   --         --      slice_route_repair
 34   finished without ECO repair, GDS, whole     final  -27.4     -435.2      -8.7       --        59   --         53.6%   slice_route_repair
      sign-off run (hold at SS, scan_in[0])
 35   ECO of run 34: Vt swap, sizing, pin swap,   eco    -5.3      -26.6       10.0       --        --   --         --      slice_route_repair

@@ -13,7 +13,7 @@ slices.
 ![routed slice](doc/images/qee_slice_route.png)
 
 The picture is the finished slice of slice run 34 (commit 8a53b15, RTL of
-5f4b85f), after four router passes with 59 markers left, with the supply nets
+5f4b85f), after five router passes with 59 markers left, with the supply nets
 hidden. It was written from the final database by
 flow/scripts/route_picture.tcl and reduced to 16 colours with ImageMagick
 (`convert -colors 16`). The placed slice's picture of run 23 stays in
