@@ -69,8 +69,8 @@ a path of the RTL that repair does not shorten.
 Routed and signed off without repair
 ------------------------------------
 
-The detailed router left 15,768, 2,401, 2,037 and 59 markers after its four
-passes (29, 39, 34 and 20 minutes on ten threads, 2 h 8 min in all with its post-processing, 24.0 GB at its peak), and
+The detailed router left 15,768, 2,401, 2,037, 240 and 59 markers after its
+five passes (29, 39, 34, 20 and 7 minutes on ten threads, 2 h 8 min in all with its post-processing, 24.0 GB at its peak), and
 no antenna violation. The 59 lie in one spot, x 43 to 48 um and y 123 to
 130 um, where the channel between bank 0's SRAM columns meets the columns
 of bank 2. The route went to fill, extraction and GDS without ECO repair
