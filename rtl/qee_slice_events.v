@@ -175,7 +175,8 @@ module qee_slice_events #(
     wire [3:0]  read_next = read_pointer + {3'd0, ~empty};
     wire [31:0] select_rotated = {write_select, write_select} << store_count;
 
-    // the outstanding limit of 12 keeps the queue and the held events within 16 places
+    // the outstanding limit of 16, less three places for events in transit,
+    // keeps the queue and the held events within 14
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
