@@ -22,7 +22,9 @@ doc/images/qee_slice_place.png.
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The figures are those of commit fce5de3 and earlier. The last
+it ran on. The figures are those of commit fce5de3 and earlier; the commits
+after it change documents, a comment and the slice floorplan (d521d24),
+which no run has taken yet. The last
 signed-off slice layout is run 34, on the RTL of 5f4b85f. Slice run 36 takes
 the write buffer's new drain choice (RTL of 55d5603) through global route and
 into detailed routing (commit caf7bf4). The top runs 37 to 40 are on the RTL
@@ -33,7 +35,7 @@ of caf7bf4, before the slice limit of 16 (0aab5d8).
 | core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -27.4 ps (TNS -435.2 ps, the write buffer's drain choice), hold -8.7 ps at SS and -2.6 ps at FF on two `scan_in` paths (run 34). With the new drain choice: placed -4.7 ps, after the tree -3.7 ps, at the end of global route -33.1 ps (TNS -532.0 ps, `final_write_back` into `drain_select`) with hold +9.1 ps at FF (run 36) | slice runs 34 and 36 |
 | core clock, top | 943 ps at SS | after the tree -116.7 ps (TNS -13.9 ns), hold -45.7 ps, on run 34's routed slice views, placement estimates; global route of that tree stopped in its repair (GRT-0228). Earlier: -275.5 ps after global route on run 31's views | top runs 39, 40 and 24 |
 | `report_ready` at 472 ps | closed | +29.2 ps at SS after the tree, placement estimates (RTL of caf7bf4); +12.6 ps at global route on the RTL of fd742b9 | top runs 39 and 12 |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 681d13d |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 0aab5d8 |
 | latency | at most 12 cycles | at most 9 over all 12 runs of the bench, with the slice limit of 16 and the model's slice-places patterns at the end of `event_lane`; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references (see Status) | bench and `tb/run.sh +test=slice_events`, 0aab5d8 |
 | bench run time | under 40 s for all runs | 41 s for the twelve runs (438,081 cycles) with the machine's load at about 14; 33.7 s for 432,575 cycles when first measured on 681d13d | bench check of 0aab5d8 |
 | slice utilization | 53% | 51.8% placed, 53.6% finished (run 34, RTL of 5f4b85f); 52.35% placed and 55.05% at global route with the new drain choice, whose hold repair took 4,886 buffers (run 34: 1,728) | slice runs 34 and 36 |
