@@ -90,8 +90,12 @@ and the bank 2 SRAM that abuts it from below::
         srcs: net:bank_loop\[0\].u_bank.limit_read_data\[0\] inst:bank_loop\[2\].u_bank.u_limits.u_macro
         bbox = (16.6960, 122.2560) - (16.7200, 122.3040) on Layer M4
 
-Both shapes are fixed, so no pass can clear them, and the floorplan needs a
-gap between the SRAM rows. Since every later pass of the run took four to
+Both shapes are fixed, so no pass can clear them, and the floorplan now
+leaves 0.48 um between the SRAM rows (d521d24). Placed on run 36's netlist
+with that gap (trial, two threads), the slice read -29.8 ps (TNS -122.1 ps)
+at 52.77%, worst from bank 0's ``sum_op`` into ``probe_rearm_tick``, and the
+floorplan and scan check passed 33 of 33. That placement has not been taken
+further. Since every later pass of the run took four to
 five minutes for the same markers, the route was stopped and started again
 with ``ROUTE_ITERATIONS=5`` from the same global route.
 
