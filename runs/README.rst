@@ -206,6 +206,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      buffers
 40   run 39 routed globally (stopped in repair,  grt    -381.9    -117,040.0  -165.8     0         --      --         --      top_route_final_guides
      GRT-0228)
+41   RTL of 0aab5d8 (16 places a slice), slice   place  -50.6     -685.9      -30.9      not run   --      7,504      76.7%   top_route_final_guides
+     run 34's views
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -261,6 +263,13 @@ figures are those of the tree as built. Run 39's are read on placement
 estimates after the stage's repair. Run 40 stopped in the repair after its
 first global route, and its figures are those of that route before repair,
 with global-route parasitics. Their hold figures are over both corners.
+Run 41 is commit fce5de3 (RTL of 0aab5d8) on the same views, four threads.
+Its 1,268 more scan flops and 635 um2 more of the top's own area than run 37
+are the merger's four more event places for each slice. Its worst paths are
+a slice's scan arc into ``scan_out[28]`` (-50.6 ps), ``u_slice2``'s
+completion into ``probe_slot`` (-44.0 ps) and the merger's event-input
+capture into the report output (-44.0 ps). Its tree and global route had not
+ended when the table was last written.
 
 Run 36 is commit caf7bf4 (RTL of 55d5603) in a build folder of its own on
 ten threads. Its first detailed route asked for 64 passes and was stopped

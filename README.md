@@ -134,7 +134,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   (the port skew limit fails), `done_tag` into the merger's `probe_slot` at
   -78.7 ps, and the global route's repair stopped by GRT-0228 (run 40). Top
   run 41, on the RTL of 0aab5d8 with the repair without buffer removal, was
-  started and had not ended when this commit was made;
+  placed at -50.6 ps (TNS -685.9 ps, 76.71%, 7,504 um2 of the top's own
+  area against 6,869 before the merger's four more places a slice), and its
+  tree and global route had not ended when this commit was made;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 30, 90, 99,
   100, 104 and 109, and the slice's 8, 29, 31, 91 and 92;
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
