@@ -268,14 +268,14 @@ Its 1,268 more scan flops and 635 um2 more of the top's own area than run 37
 are the merger's four more event places for each slice. Its worst paths are
 a slice's scan arc into ``scan_out[28]`` (-50.6 ps), ``u_slice2``'s
 completion into ``probe_slot`` (-44.0 ps) and the merger's event-input
-capture into the report output (-44.0 ps). Its tree and global route had not
-ended when the table was last written.
+capture into the report output (-44.0 ps). Its tree stage was stopped.
 
 Run 36 is commit caf7bf4 (RTL of 55d5603) in a build folder of its own on
 ten threads. Its first detailed route asked for 64 passes and was stopped
 after seven (18,468, 2,466, 2,036, 147, 18, 3 and 3 markers), since two of
 the last three markers lie between the abutting bank 0 and bank 2 SRAMs,
 where no pass can clear them, and the remaining passes would not have ended
-in the session. It was started again with ``ROUTE_ITERATIONS=5``. The placed
+in time. It was started again with ``ROUTE_ITERATIONS=5`` and stopped in
+its second pass. The placed
 area of 7,487 um2 is 7,372.7 um2 of cells and 113.9 um2 of taps.
 

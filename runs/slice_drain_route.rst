@@ -55,9 +55,32 @@ their group (flow/scripts/clock_gate_split.tcl in a scratch copy, not in the
 flow). It gave 369 clock nets in place of 107, but the builder still put
 about three buffers on each copy's net, 1,738 buffers against 1,774, and the
 registers' mean at the SRAM tap step rose from 341.0 to 360.3 ps at SS. Its
-repair had not ended after 3 h 20 min on three threads and was stopped, so
-neither the window's density nor the route was measured. Copies that drive
-their groups directly, with no tree below them, have not been tried.
+repair had not ended after 3 h 20 min on three threads and was stopped.
+
+Three shorter trials then built only the tree on run 34's placement, with the
+SRAMs' clock pins left off and no repair, and read the result on placement
+estimates (four threads each): the stock tree, the split gates with a tree
+below each copy, and the split gates as ICGx4 copies that drive their groups
+directly (``clock_tree_synthesis -clk_nets`` without the copies' nets).
+
+=====================================  ================  ================  ================
+figure                                 stock             split, trees      split, direct
+=====================================  ================  ================  ================
+clock buffers                          1,791             1,757             415
+registers at SS                        324.0 to 391.5    339.6 to 411.7    284.6 to 395.7
+registers at FF                        186.7 to 233.0    196.7 to 240.3    165.6 to 241.5
+setup at SS before repair              -88.8 ps          -167.3 ps         -173.6 ps
+hold at FF before repair (TNS)         -40.1 (-22,966)   -50.4 (-14,475)   -58.3 (-14,718)
+hotspot window: cell area, clock bufs  100.6 um2, 75     86.8 um2, 26      83.1 um2, 4
+=====================================  ================  ================  ================
+
+Driven directly, the copies remove three quarters of the clock buffers and
+empty the hotspot window of them, and the hold misses to be repaired fall by
+a third. The builder, however, puts the 367 gate copies on the tree it keeps
+for macros, apart from the register tree, so the registers spread over 111
+ps at SS and setup before repair is worse. A flow change needs the copies'
+clock pins balanced with the registers before it can be judged at the tree
+stage's repair.
 
 Useful skew on ``drain_select``
 -------------------------------
@@ -97,11 +120,13 @@ at 52.77%, worst from bank 0's ``sum_op`` into ``probe_rearm_tick``, and the
 floorplan and scan check passed 33 of 33. That placement has not been taken
 further. Since every later pass of the run took four to
 five minutes for the same markers, the route was stopped and started again
-with ``ROUTE_ITERATIONS=5`` from the same global route.
+with ``ROUTE_ITERATIONS=5`` from the same global route, whose first pass
+repeated the 18,468 markers.
 
 Not run
 -------
 
-The ECO with repair, finish, GDS and a sign-off run of run 36 had not run
-when this record was written. The split clock gates and the useful-skew
+The ECO with repair, finish, GDS and a sign-off run of run 36 have not run:
+its second route, limited to six passes, was stopped in its second pass
+to free the cores for the tree trials above. The split clock gates and the useful-skew
 trial are not in the flow.

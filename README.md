@@ -76,7 +76,7 @@ drain choice and the fixed scan restitch through placement, the tree and
 global route without overflow. Its first detailed route was down to 3 router
 markers after seven passes, two of them between abutting SRAMs where no pass
 can clear them, and was stopped; a second route limited to six passes was
-running when this commit was made. The floorplan now leaves 0.48 um between
+stopped in its second pass. The floorplan now leaves 0.48 um between
 the SRAM rows (d521d24), which no run has taken yet.
 The top has a clock tree on run 34's routed slice views (top run 39), and
 its global route stopped in the repair (run 40). CI (`bash .ci/run`) on a
@@ -135,8 +135,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   -78.7 ps, and the global route's repair stopped by GRT-0228 (run 40). Top
   run 41, on the RTL of 0aab5d8 with the repair without buffer removal, was
   placed at -50.6 ps (TNS -685.9 ps, 76.71%, 7,504 um2 of the top's own
-  area against 6,869 before the merger's four more places a slice), and its
-  tree and global route had not ended when this commit was made;
+  area against 6,869 before the merger's four more places a slice); its
+  tree stage was stopped;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 30, 90, 99,
   100, 104 and 109, and the slice's 8, 29, 31, 91 and 92;
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
