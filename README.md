@@ -99,7 +99,7 @@ Done:
   feed chains behind the feed buffers (run 39);
 - ECO (now with `repair_design` for slew), extraction, finish and GDS stages
   for both levels, the project's checks after sign-off (`make signoff`) and
-  their bad-input self-test; the slice's scan shift check passes on run 31's
+  their bad-input self-test; the slice's scan shift check passes on run 34's
   final netlist, 12 chains.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
@@ -142,6 +142,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
   R10's combined IR drop, flat timing of both levels, and `make signoff` end
   to end have not run;
+- the project's clock-slew check fails on run 34 at every corner (138 pins
+  over 60 ps at SS, worst 114.6 ps), all inside the tree at buffer, clock
+  gate and SRAM tap pins, while sign-off's own clock check passes there;
 - the bench's run time is over its 40 s at the machine's present load;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
