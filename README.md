@@ -43,7 +43,7 @@ of caf7bf4, before the slice limit of 16 (0aab5d8).
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
 | slice cells | about 26,000 as placed | 44,596 placed and 51,857 at global route, besides 3,907 taps (run 36); 41,590 placed and 45,495 finished (run 34); top 45,531 placed | slice runs 36 and 34, top run 37 |
-| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 (90%); top 27 of 30 (90%), control 15 of 20 (75%); mutant 9 of the drain choice is now caught | CI of 520cf44 |
+| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 (90%); top 27 of 30 (90%), control 15 of 20 (75%); mutant 9 of the drain choice is now caught | CI of 520cf44 and of c8913a4 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.5% of branches (sign-off run of slice run 34, RTL of 5f4b85f); top 97.9% and 96.5% (bench of 93be23e) | as named |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.40% on VSS at 23.0 mW (SS, workload run); top not run | sign-off run of slice run 34 |
 | sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 20 checks passed (clocks, equiv, gatesim, crossings, power, ir and the rest); open: structure, routing, drc, lvs, slack, electrical. The top has no run | sign-off run of slice run 34 |
@@ -80,7 +80,7 @@ stopped in its second pass. The floorplan now leaves 0.48 um between
 the SRAM rows (d521d24), which no run has taken yet.
 The top has a clock tree on run 34's routed slice views (top run 39), and
 its global route stopped in the repair (run 40). CI (`bash .ci/run`) on a
-clean clone of 520cf44 with an empty HOME ended 9 passed, 0 failed.
+clean clone of c8913a4 with an empty HOME ended 9 passed, 0 failed.
 
 Done:
 - specification and interface manual (doc/), with the review table;
