@@ -29,6 +29,37 @@ proc slack_line {label} {
 set summary [open $out/5_3_eco_summary.txt w]
 puts $summary [slack_line before]
 
+# clock drivers
+# The tree is built to 50 ps on placement estimates, yet on run 34's extracted wires 138 clock pins
+# were over the specification's 60 ps at SS: the first buffers of the gated trees behind their
+# ICGx2 gates, and the long branch nets above leaf buffers that were moved to their sinks. Every
+# driver of a clock net with a load over 55 ps takes the next larger cell of its kind.
+set clock_ladders {
+    {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+}
+set clock_slew_limit [sta::time_sta_ui 55e-12]
+
+proc slow_clock_drivers {} {
+    set misses 0
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"
+                || [get_property $pin slew_max] <= $::clock_slew_limit} {
+            continue
+        }
+        incr misses
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    return [list $misses [dict values $drivers]]
+}
+
+lassign [slow_clock_drivers] clock_slew_misses clock_drivers
+puts $summary "clock slew misses $clock_slew_misses"
+
 set setup_misses [expr {[sta::worst_slack_cmd max] < -$::env(SETUP_MARGIN) * 1e-12}]
 set hold_misses [expr {[sta::worst_slack_cmd min] < 0}]
 set slew_misses [sta::max_slew_violation_count]
@@ -41,9 +72,11 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set setup_misses 0
     set hold_misses 0
     set slew_misses 0
+    set clock_slew_misses 0
     puts $summary "repair skipped by ECO_REPAIR=0"
 }
-if {$setup_misses || $hold_misses || $slew_misses} {
+set repair [expr {$setup_misses || $hold_misses || $slew_misses || $clock_slew_misses}]
+if {$repair} {
     # cells and connections before the repair, to find the nets that need new wires
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -59,6 +92,25 @@ if {$setup_misses || $hold_misses || $slew_misses} {
     }
 
     global_route -start_incremental
+    for {set round 1} {$round <= 3 && $clock_slew_misses} {incr round} {
+        set sized 0
+        foreach cell $clock_drivers {
+            set master [get_property [get_property $cell liberty_cell] name]
+            foreach ladder $clock_ladders {
+                set index [lsearch -exact $ladder $master]
+                if {$index >= 0 && $index < [llength $ladder] - 1} {
+                    replace_cell $cell [lindex $ladder [expr {$index + 1}]]
+                    incr sized
+                }
+            }
+        }
+        lassign [slow_clock_drivers] clock_slew_misses clock_drivers
+        puts $summary "clock drivers sized $sized, clock slew misses $clock_slew_misses"
+        if {!$sized} {
+            break
+        }
+    }
+
     # Slew on the extracted wires is mended first, mostly on long scan hops into SI pins at SS.
     if {$slew_misses} {
         repair_design
@@ -143,7 +195,7 @@ if {$setup_misses || $hold_misses || $slew_misses} {
 # the database goes out before extraction, which would drop the new patches
 write_db $out/5_3_eco.odb
 
-if {$setup_misses || $hold_misses || $slew_misses} {
+if {$repair} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/5_3_eco_after.spef
     foreach corner $corners {
@@ -151,5 +203,6 @@ if {$setup_misses || $hold_misses || $slew_misses} {
     }
     puts $summary [slack_line after]
     puts $summary "slew misses after [sta::max_slew_violation_count]"
+    puts $summary "clock slew misses after [lindex [slow_clock_drivers] 0]"
 }
 close $summary
