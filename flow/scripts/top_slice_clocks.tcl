@@ -228,8 +228,12 @@ proc register_arrivals {} {
     return [list $arrivals [expr {[dict get $means ss] * 1e12}]]
 }
 
+# In run 40 three rounds of moves had not settled (55, 93 and 46 groups moved), and the registers
+# spread from -56 to +225 ps about the mean at SS. Moves therefore stop after three rounds; two
+# more rounds only lengthen the chains of early groups, which leaves every other group alone, and
+# the late groups that remain get feeds of their own below.
 set moved_handles [dict create]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     lassign [clock_tree $tree_root] tree groups
     lassign [register_arrivals] arrivals mean
     set taps {}
@@ -252,7 +256,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         # A move loads the tap's net and shifts its other groups, so each group moves once at most
         # and only when it is well past the mean.
-        if {$shift < 0 && ($shift > -2 * $window || [dict exists $moved_handles $handle])} {
+        if {$shift < 0 && ($shift > -2 * $window || [dict exists $moved_handles $handle] || $round > 3)} {
             continue
         }
         lassign [[$handle getInst] getLocation] x y
@@ -323,6 +327,64 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# Late groups
+# A group still later than the mean by more than 40 ps found no earlier tap within reach. In run
+# 40 they were the descriptor's capture flops at the west edge (+80 to +120 ps), whose launch took
+# 177 ps of skew into the dispatcher's worst paths, and the merger's event captures (+90 to +225
+# ps). The late groups of each 60 um square share a feed from the clock port, behind one buffer
+# that keeps them off the port's net: fed each from that net, 50 feeds loaded the port so that the
+# whole tree came 217 ps later. Chains at the groups then bring each square to the mean.
+set late_limit 40.0
+set square [ord::microns_to_dbu 60]
+lassign [clock_tree $tree_root] tree groups
+lassign [register_arrivals] arrivals mean
+set squares [dict create]
+dict for {handle loads} $groups {
+    set times [lmap load $loads {dict get $arrivals $load}]
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$group_mean - $mean <= $late_limit} {
+        continue
+    }
+    lassign [[$handle getInst] getLocation] x y
+    dict lappend squares [list [expr {$x / $square}] [expr {$y / $square}]] $handle $loads
+    puts [format "late group at %s: %d registers %.1f ps against the mean of %.1f ps at SS" \
+        [[$handle getInst] getName] [llength $loads] $group_mean $mean]
+}
+set late_feeds {}
+if {[dict size $squares]} {
+    set late_root [odb::dbInst_create $block $feed_buffer late_groups_clock]
+    set late_net [odb::dbNet_create $block late_groups_clock_net]
+    $late_net setSigType CLOCK
+    [$late_root findITerm A] connect $root
+    [$late_root findITerm Y] connect $late_net
+    $late_root setLocation $port_x $port_y
+    $late_root setPlacementStatus PLACED
+}
+set late_count 0
+dict for {key members} $squares {
+    set name late_square_[incr late_count]_clock
+    set buffer [odb::dbInst_create $block $feed_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $late_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    set handles {}
+    set registers {}
+    foreach {handle loads} $members {
+        $handle disconnect
+        $handle connect $net
+        lappend handles $handle
+        lappend registers {*}$loads
+    }
+    lappend late_feeds $handles $registers
+}
+puts "late groups in [dict size $squares] squares on feeds of their own"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 repair_clock_nets -max_wire_length 100
 detailed_placement
 estimate_parasitics -placement
@@ -345,6 +407,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
                 }
             }
             delay_chain $output $loads $count $port_x $port_y
+        }
+    }
+    lassign [register_arrivals] arrivals mean
+    foreach {handles registers} $late_feeds {
+        set times [lmap load $registers {dict get $arrivals $load}]
+        set short [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+        set count [expr {max(0, round($short / $chain_step))}]
+        if {$count} {
+            set handle [lindex $handles 0]
+            lassign [[$handle getInst] getLocation] x y
+            delay_chain [$handle getNet] $handles $count $x $y
         }
     }
     detailed_placement
