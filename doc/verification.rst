@@ -77,13 +77,15 @@ Runs
 
 Each run is one entry of the bench's plusargs, and the sign-off command takes
 twelve at most, so new traffic joins a run of the list. The twelve runs
-simulate 438,081 ``clk`` cycles in all. The sign-off bench check of the RTL
+simulate 445,768 ``clk`` cycles in all. The sign-off bench check of the RTL
 of caf7bf4 (432,575 cycles), four runs at a time on two cores, took 33.7 s
-when it was first recorded, and 49.4 s on a machine with a load of 14, where
-the working tree took 47.3 s just before it. The nine runs that the slice's
-bench key shares (280,347 cycles) took 21.3 s in the slice's own bench check
-of the working tree. The run time follows the
-machine's load, so the margin to the limit of 40 s is small. The longest are
+when it was first recorded, and 49.4 s on a machine with a load of 14. The
+check of the RTL of c8913a4 (438,081 cycles) took 46.9 s in CI, and the
+working tree with the last rounds of ``slices`` and ``ring`` (445,768 cycles)
+took 49.3 s at a load of about 10. The nine runs that the slice's bench key
+shares now simulate 288,034 cycles and took 29.6 s in the slice's own bench
+check of the working tree. The run time follows the machine's load,
+and the runs are over the limit of 40 s on a loaded machine. The longest are
 ``reset_ring`` and ``reset_core`` (about 64,000 cycles each), since every step
 of their sweeps waits for ring transfers and the core's clearing sweep. The
 workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
@@ -121,8 +123,8 @@ column of the table names the rows of the design review that a run covers.
      - ``WHEEL_DISPLACED`` of 20 before and after two rewrites, the slot contents, no report early, repeated or late by more than two slots, all 20 rules with time 3 reported, ``TICK``
      - R8
    * - ring
-     - register reads and writes, error statuses, limit round trips, frames for other engines, reads and clears racing hits on 8 rules, limit writes during traffic, out-of-range references
-     - register values and windows, ``RANGE_ERRORS`` counting and saturation, prefix reads, clears that remove exactly the hits before them, frames passed
+     - register reads and writes, error statuses, limit round trips, frames for other engines, reads and clears racing hits on 8 rules, limit writes during traffic, out-of-range references, then 5 ticks swept over the cycle in which bank 1 of slice 1 is granted the bubble of a waiting counter read, with two rules of the bank expiring at each tick
+     - register values and windows, ``RANGE_ERRORS`` counting and saturation, prefix reads, clears that remove exactly the hits before them, frames passed, both expiring rules reported at each swept tick
      - R6
    * - backpressure
      - 60 descriptors raising 120 events with ``report_ready`` low for 4,000 cycles while 16 idle rules are hit and expire at ticks every 150 cycles, then ``report_ready`` random, in single-cycle high pulses and in single-cycle low pulses, and a rise swept over the cycles in which the queue empties as new events arrive
@@ -141,8 +143,8 @@ column of the table names the rows of the design review that a run covers.
      - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank
      - R4
    * - slices
-     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events
-     - latency of every event while the limit of 16 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, counters
+     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, and 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0
+     - latency of every event while the limit of 16 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, the event on slice 0 within 12 edges of acceptance, counters
      - R12
    * - event_lane
      - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later; then 5 patterns of the admission model of 7 to 10 descriptors, one a cycle, with both references on new rules of slice 2 and an event on 4 to 7 of them
@@ -179,6 +181,35 @@ cycle among them, and the next round starts after 20 cycles from an empty
 queue. Because five and the queue's 16 entries have no common factor,
 sixteen rounds store the three events at every place of the queue. The older
 of them is on bank 0, so the queue's bank order is also descriptor order.
+
+The next three rounds of ``slices`` raise three events in one cycle from an
+empty queue, so that all three are held and the event stage picks the oldest
+of them to send. The first descriptor of a round names one bank twice, the
+second names another bank twice and the third names the first bank and the
+third one. Lane 1 of the first descriptor compares beside lane 0 of the
+second, so one of them is sent and the other held. That one leaves alone in
+the next cycle, while lane 1 of the second descriptor and both lanes of the
+third compare on all three banks behind it and are all held. The youngest of
+the three is on bank 0, 1 and 2 in turn.
+
+The run ends with six descriptors, one a cycle, each with events on two
+banks of slice 2, so the slice's event lane sends its twelve events over
+twelve cycles and the last leaves six cycles after its compare. Eight
+descriptors without events on slices 1 and 3 follow, one a cycle, and then
+one with an event on slice 0. The reorder buffer must retire two entries
+without events in a cycle to catch up behind the late events. A buffer that
+retires one a cycle keeps the backlog while descriptors arrive one a cycle,
+and that event is then taken 14 edges after acceptance and 8 edges after the
+event before it.
+
+The last rounds of ``ring`` hold a counter read of bank 1 of slice 1 back
+behind descriptors with both references on one rule of that bank, which keep
+its V at 2 or 3, and send a tick 4 to 0 cycles before those descriptors stop.
+Two rules of the bank with an inactivity time of 1 are hit before each tick,
+so both are probed and reported at every tick, the probe of one right after
+that of the other. In one of the five trials the probe request reaches the
+bank one cycle before the bubble that was granted for the read, and the probe
+takes that bubble. Its rule must then already be the one of the new request.
 
 The patterns at the end of ``event_lane`` come from the admission model's run
 on one slice with new rules and an event on a quarter of the requests. Each
@@ -223,13 +254,66 @@ low entry. A bank whose next lookup leaves out counter reads from the
 configuration path fails this run on the drain check, and the earlier
 buffer's mutant 1 (below) fails five runs.
 
+Each time the bench waits for the slice to fall idle, every bank's
+``write_demand`` must then read zero, since no entry is in use and no
+operation is in flight.
+
+The run ``volumes near saturation`` writes the counter words of 32 rules of
+every bank straight into the counter macro models, with every bit of the
+total and uplink volumes set but one (bit 16 to 47 of the total, bit 16 to
+38 of the uplink volume) and the packet count 0 to 2 below its limit. A first
+uplink hit of 65,504 to 65,535 bytes carries into the clear bit without
+saturating, and a second hit of random length saturates only where the first
+left less room than its length. The counter reads at the end compare every
+word with the model. Hits from the top cannot reach these words, since a
+counter word can be cleared but not written.
+
+The run ``issue hold past the write buffer`` admits hits without regard to
+the bench's own write demand, as the dispatcher never does, and grants probe
+and configuration bubbles at any demand. Each bank gets six rounds of 28 hits,
+one a cycle, first on 12 new rules and then on new rules and on rules of the
+last few hits, with counter clears of recent rules among them. The bank must hold
+issue (the bench counts the hold cycles and fails when there are none), its
+write buffer and queue must not overflow, and the counter reads of the 240
+rules of each bank at the end must match the model. The write buffer reaches
+15 entries and the bank queue 7.
+
+Data-path unit bench
+--------------------
+
+The data-path unit bench (``tests/unit/datapath/run.sh``) drives the
+descriptor input, the dispatcher, the merger and the report output, with the
+slices and their bank queues modelled in C++. It checks the requests, tags,
+bubbles, release order and latency of every descriptor over a list of
+traffic mixes, and throughput on a uniform mix.
+
+The bench also counts V and W of each of the 12 banks from the slots that the
+dispatch register shows, by the rules of the specification (section
+Dispatcher), and compares both with the dispatcher's own registers in every
+cycle. The slots are taken in the bank's order: an empty slot when V is zero
+and nothing is sent, lane 0, lane 1, then a probe, configuration or drain
+bubble. W is the smaller of the count with its credits and the bound from the
+reported write demand. The bench feeds a demand of 31 to every bank, which
+leaves W to the count, except in a last group of mixes marked ``reported
+demand``, where each bank reports a random demand of 0 to 16 in every cycle.
+That demand comes from no write buffer, so those mixes judge W and not the
+waits and latency that it allows. Probe and configuration bubbles to one
+bank must also be at least seven cycles apart.
+
+Two mixes send every reference to one of four rules of its bank, whose
+indexes differ in bits 2 and 6, so that most hits follow one on the same or a
+near rule. The two references of a descriptor fall on any banks in the first
+mix and on one bank in the second, which refuses pops and so pops from the
+skid queue.
+
 Mutants
 -------
 
 The slice's mutants are drawn from ``qee_slice`` and its modules, and are
 tested where the slice stands by the nine runs of the slice's bench key,
 which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
-``event_lane``. The top's mutants are tested by all twelve runs.
+``event_lane``. The top's mutants are tested by all twelve runs. The unit
+benches do not count in these checks.
 
 .. list-table::
    :header-rows: 1
@@ -240,116 +324,154 @@ which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
      - control logic
      - survivors
    * - ``qee_slice``
-     - 27 of 30 (90%)
-     - 18 of 20 (90%)
-     - 8, 29, 31, 91, 92
+     - 28 of 30 (93%)
+     - 19 of 20 (95%)
+     - 8, 31, 91
    * - ``qee_top``
-     - 27 of 30 (90%)
+     - 28 of 30 (93%)
      - 15 of 20 (75%)
-     - 23, 25, 30, 90, 99, 100, 104, 109
+     - 23, 25, 90, 99, 100, 104, 109
 
-The slice's figures are those of its mutant check with the drain choice
-worked out for each case of the issue cycle (Specification of the quota
-enforcement engine, section Bank). The draw of the earlier RTL, on the
-working tree of 5f4b85f with the rounds of ``buffers`` described above,
-caught 26 of 30 and 18 of 20, with mutants 1 and 30 among the survivors.
-Its mutant 30 is mutant 31 of the new draw. The top's figures come from its
-mutant check on the working tree, with 16 places a slice, the patterns at the
-end of ``event_lane`` and the last rounds of ``buffers``. On the RTL of
-55d5603 the check caught 26 of 30 and 15 of 20, and mutant 9 survived beside
-those listed. Mutant 9 holds ``occupied_below[7]`` of the no-take case
-of bank 1's write buffer in slice 2 at 1, which drops entry 7 from the lowest
-occupied entry. The choice falls back on that entry only when no entry is
-quiet (or, for the alternate choice, fewer than two are), so the mutant acts
-only while entries 0 to 6 are all free, entry 7 is in use and every occupied
-entry is about to be touched. The last rounds of ``buffers`` reach that state
-(section Runs), and the mutant now fails that run on the counter read of
-index 0 of the bank. Mutant 30 of this draw is mutant 31 of the one before,
-and the mutants in the merger's event buffer (97, 105 and 106) are caught. No
-mutant of the draw falls in the dispatcher's count of places. The mutants
-are drawn anew from the RTL, so the same change can carry another number
-after an RTL change. CI of 5f4b85f, before the rounds of new rules and pairs
-in ``buffers``, caught only 25 of 30 of the top's mutants, below the required
-85%, with mutants 1 and 26 among the survivors.
+The figures are those of the mutant checks of the working tree with the last
+rounds of ``slices`` and ``ring`` (section Runs), on the RTL of 9675d13,
+which is that of c8913a4 and gives the numbers below. CI of c8913a4, before
+those rounds, caught 27 of 30 and 18 of 20 at the slice, with 29 and 92 among
+the survivors, and 27 of 30 and 15 of 20 at the top, with 30 among them. The
+draw is made anew from the RTL, so the same change can carry another number
+after an RTL change.
 
-Mutant 1 of the earlier draw made bank 2's write buffer keep the entry of the
+.. list-table::
+   :header-rows: 1
+   :widths: 8 6 46 40
+
+   * - level
+     - mutant
+     - change
+     - caught by
+   * - slice
+     - 8
+     - bit 21 of the high half of bank 2's uplink adder read as set in its carry detect, so the uplink volume saturates early once bit 37 is clear and every other bit from 16 up is set
+     - slice unit bench, ``volumes near saturation``
+   * - slice
+     - 29
+     - a count of two older held events read as none for bank 0, where the event stage picks the first held event to send
+     - ``slices``, rounds from an empty event queue
+   * - slice
+     - 31
+     - bit 0 of bank 2's ``write_demand`` register stuck at 1
+     - slice unit bench, idle ``write_demand``
+   * - slice
+     - 91
+     - bank 0 holds issue at 17 entries instead of 16 when the access in I takes an entry and the cycle drains
+     - none
+   * - slice
+     - 92
+     - bank 1 loads its probe rule in every cycle without a probe request, and not in the cycle of the request
+     - ``ring``, a probe meeting the bubble of a counter read
+   * - top
+     - 23
+     - in bank 0's second bound, the slot that the bank takes counted as filled whatever it holds, in a cycle that pops the input register's descriptor and grants a bubble
+     - data-path unit bench, W with a reported demand
+   * - top
+     - 25
+     - bit 2 of the older hit's rule inverted in bank 7's credit for lane 1, in the same case of a pop and a grant
+     - data-path unit bench, W on four rules a bank
+   * - top
+     - 30
+     - the release stage never retires two entries without events in one cycle
+     - ``slices``, the event after the event lane's backlog, and the data-path unit bench's release order
+   * - top
+     - 90
+     - the last load condition of the configuration block's data register (a finished wheel read) taken as always true
+     - none, equivalent in functional mode
+   * - top
+     - 99
+     - bank 11's spacing of probe and configuration bubbles cleared in every cycle
+     - data-path unit bench, bubble spacing
+   * - top
+     - 100
+     - bank 1 of slice 2 holds issue at 16 entries instead of 17 when the access in I takes no entry and the cycle drains
+     - none
+   * - top
+     - 104
+     - bank 10's older slot marked as no hit after lane 1, in a pop of the skid queue's descriptor without a grant
+     - data-path unit bench, W on four rules of one bank
+   * - top
+     - 109
+     - bit 6 of bank 8's last hit rule set, in a pop of the skid queue's descriptor without a grant
+     - data-path unit bench, W on four rules of one bank
+
+Mutant 8 acts only once an uplink volume has reached about 3 x 2\ :sup:`37`
+bytes, more than six million hits of the longest packet, and a counter word
+can be cleared but not written, so no run of the top bench comes near it. The
+slice unit bench writes such words into the counter macros and fails with it.
+
+Mutant 31 reports one entry too many from an idle bank 2. The report only
+tightens the dispatcher's own bound, so at the top it costs at most a drain
+bubble or an early stop, and the interface manual gives no throughput for the
+traffic in which one entry more costs a cycle. The slice unit bench's check of
+``write_demand`` at rest fails with it in every run.
+
+The dispatcher's W, its second bound and its bubble spacing show at the ports
+only as stalls, drain bubbles or, for a W too low, an issue hold. Mutants 23,
+104 and the missing credits of 25 and 109 raise W by one for a few cycles,
+and 99 grants a second bubble before the bank's request falls, which the bank
+takes as an empty slot that W counted as filled. These cost at most a stall
+or a drain bubble in traffic for which the interface manual gives no
+throughput. The false credits of 25 and 109 lower W by one, which takes one of
+the four places that the stop at 12 keeps for the two descriptors of the input
+queue, so only the bank's issue hold could show them, as an event later than
+the latency bound, and no run reaches that. The top bench therefore cannot
+judge these mutants. The data-path unit bench counts V and W by the
+specification's rules and checks the bubble spacing (section Data-path unit
+bench), and fails on each of them: mutants 23, 25, 104 and 109 on W of their
+bank, and 99 on two bubbles to bank 11 within seven cycles.
+
+Mutant 90 changes no port in functional mode. The data register's clock gate
+opens only while one of its six load conditions holds or ``scan_en`` or
+``scan_mode`` is high, and the last condition is the only one left true in a
+cycle in which the first five are false. With both scan inputs low, which the
+interface manual requires in functional mode, the mutant therefore loads the
+same word as the design in every cycle in which the register is clocked. The
+check's proof did not finish within its time.
+
+Mutant 91 acts only while 16 entries are in use or in flight with an access
+in I that takes one and a drain in the same cycle. A hit enters I only when
+the entries after the cycle stay at 15 or fewer, so that state needs a probe
+or configuration access to issue at 15 entries or more, since those issue
+without the hold. The dispatcher grants their bubbles only while W is 9 or
+less, and every access ahead of the bubble, the lanes of its own cycle
+included, is counted in W, so such an access issues with at most 11 entries
+in use or in flight. The mutant therefore changes nothing behind the
+dispatcher, where the slice's mutants are tested. The slice unit bench's run
+``issue hold past the write buffer`` grants bubbles at any demand and reaches
+the state four times on bank 0, but the drain in each cycle between frees an
+entry before each write, the buffer never holds more than 15 words, and the
+run passes with the mutant.
+
+Mutant 100 makes bank 1 of slice 2 hold issue for a cycle with 16 entries in
+use or in flight, I empty or forwarding from a stage, a drain, and a hit
+waiting. Its other change, for a cycle that neither takes an entry nor
+drains, acts only with the buffer empty or in the clearing sweep, where
+neither threshold is reached. W bounds the entries, so the state needs W at
+16 with the waiting hit credited as a forward. No run reaches it, and one lost
+cycle shows at the ports only as an event one edge later, so it survives.
+
+Mutant 1 of an earlier draw made bank 2's write buffer keep the entry of the
 rule that would enter I even when I stays empty, so another entry drained in
 that cycle. The words reach the macro in another order and no run of the top
-bench tells the two apart. The slice unit bench now checks the drain rule
-itself (section Slice unit bench) and fails with that change. Mutant
-8 sets bit 37 of the uplink adder's carry detect, so the uplink volume
-saturates early only once it has reached about 3 x 2\ :sup:`37` bytes. That
-takes more than six million hits of the longest packet, and a counter word can
-be cleared but not written, so no run comes near it. Mutant 29 reads a count
-of two older held events as none where the slice's event stage picks the
-first held event to send. It takes effect only while all three banks hold an
-event and the event queue is empty. The rounds of ``slices`` raise three
-events in one cycle only behind queued events, and a round that does so from
-an empty queue is not yet part of the bench. Mutant 31 sets bit 0 of bank 2's
-reported write demand. The report only tightens the dispatcher's own
-bound, so a report one too high costs a drain bubble or an early stop and
-never a wrong result. The report binds in the patterns of ``buffers``, where
-every event still leaves exactly 8 edges after acceptance with the mutant, and
-the interface manual gives no throughput for traffic in which one entry more
-would cost a bubble. Mutant 91 raises the threshold of the bank's issue hold
-by one when the access in I and the drain cancel, and the hold never fires.
-Mutant 92 loads a bank's probe rule in every cycle without a probe request,
-and not with it. The slice's input register keeps the probe index until the
-next probe, and the probe waits for its bubble, so it still issues with the
-right rule. Mutant 18, which stopped entry 6 of the event queue from taking
-the third of three events stored in one cycle with the write pointer at 4, is
-caught by the rounds of ``slices``.
-
-At the top, mutants 1 and 26 are caught by the rounds of new rules and pairs
-in ``buffers``. Mutant 1 drops the credit of lane 1 on bank 0 when both
-references of the input register's descriptor name one rule, and mutant 26
-makes bank 2's W the larger of its two bounds after a pop from the skid
-queue. Both stall the input in the first rounds on their bank.
-
-Mutant 23 counts every slot that bank 0 takes as filled in the second bound,
-drain bubbles included, but only in a cycle that pops the input register's
-descriptor while a probe or configuration bubble is granted. The bound is then
-one too high for three cycles. W takes the smaller bound, so the cost is at
-most an early stop or drain bubble and never a wrong result. The case also
-needs a drain bubble at the head of the bank queue, which is sent only while W
-is 9 or more, in the cycle of a grant, which needs W at most 9. Mutant 25
-inverts bit 2 of the older hit's rule in bank 7's credit for lane 1, in the
-same case of a grant and a pop of the input register with lane 1 alone on the
-bank. It drops the credit of a hit on the older rule and credits a hit on the
-rule that differs from it in bit 2, which makes the counted bound one too low
-while that bound is the smaller one. Such a false credit costs one of the four
-places that the stop at 12 keeps for the two descriptors of the input queue,
-and only the bank's issue hold would show it, by an event later than the
-latency bound. No run reaches either case with an effect at the ports.
-
-Mutant 30 stops the release stage from retiring two entries without events in
-one cycle. The reorder buffer then catches up more slowly after a late
-completion, which moves later events by a cycle inside the latency bound. The
-interface manual leaves that cycle free, and the release stage works out its
-choice of event a cycle ahead, so the unmutated design also loads some events
-9 edges after acceptance there. With one descriptor a cycle the backlog stays
-at the largest lateness of a completion, a few cycles, and the limit of 16
-entries in flight is not reached. A directed sequence of 480 descriptors
-without events, every tenth with both references on one bank, ran without a
-stall with the mutant and is not part of the bench.
-
-Mutant 90 makes the last load condition of the configuration block's data
-register always true. The register's clock gate opens only for the listed
-conditions, so the change shows at no port, although no proof finished within
-its time. Mutant 99 clears bank 11's bubble spacing in every cycle, so a
-second bubble can be granted before the bank's request falls. The bank takes
-it as an empty slot that W has counted as filled, which costs a cycle and
-nothing else: a run of single hits on one rule still passes at a virtual depth
-of 3, so even a read in the middle of such a run shows no stall. Mutant 100,
-like the slice's mutant 91, moves a threshold of the issue hold, which never
-fires. Mutants 104 and 109 change the slot history of banks 10 and 8 after a
-pop from the skid queue. Mutant 104 marks the older slot as no hit after a
-descriptor with both references on bank 10, and mutant 109 sets bit 6 of the
-last hit's rule on bank 8. A later hit on the remembered rule then loses its
-credit, so W is one too high, or, for mutant 109, a hit on the rule with bit 6
-set gains a false one. Rounds of new rules, two pairs on one rule, a
-descriptor on that rule and a second rule of the bank, and single hits on both
-rules ran without a stall with either mutant and are not part of the bench.
+bench tells the two apart, and the slice unit bench's check of the drain rule
+(section Slice unit bench) fails with that change. Mutant 9 of the top's draw
+on the RTL of 55d5603 held ``occupied_below[7]`` of the no-take case of bank
+1's write buffer in slice 2 at 1, which the last rounds of ``buffers`` catch
+on the counter read of index 0 of that bank. Mutant 18 of the slice's draw,
+which stopped entry 6 of the event queue from taking the third of three
+events stored in one cycle with the write pointer at 4, is caught by the
+16 rounds of ``slices``. At the top, mutants 1 and 26 are caught by the rounds
+of new rules and pairs in ``buffers``: mutant 1 drops the credit of lane 1 on
+bank 0 when both references of the input register's descriptor name one
+rule, and mutant 26 makes bank 2's W the larger of its two bounds after a pop
+from the skid queue. Both stall the input in the first rounds on their bank.
 
 Checks after sign-off
 ---------------------
@@ -399,7 +521,8 @@ Not covered
 
 The saturation of the total volume, the uplink volume and the packet count
 needs 2\ :sup:`48` bytes, 2\ :sup:`39` bytes or 2\ :sup:`28` hits and is not
-reached. The refusal of an inactivity enable beyond 4,096 rules cannot occur
+reached by the top bench. The slice unit bench reaches it from counter words
+written into the macro models (section Slice unit bench). The refusal of an inactivity enable beyond 4,096 rules cannot occur
 with ``BANKS`` = 3. Ticks come every 24 to 1,100 cycles, not every 1 ms, and
 no rule stays idle for more than 512 ticks. Scan shift is outside this
 testbench, which holds ``scan_en`` and ``scan_in`` low, and raises

@@ -1557,6 +1557,64 @@ module qee_tb;
     check_counter(watched);
   endtask
 
+  // Three events of one compare cycle that are all held, from an empty event
+  // queue. Both references of the first descriptor name one bank, so its lane
+  // 1 compares one cycle late beside lane 0 of the second, and the older of
+  // the two goes out while the other is held. The held event then leaves
+  // alone, and lane 1 of the second descriptor and both lanes of the third
+  // compare on all three banks behind it, so all three are held with the
+  // queue empty. The youngest names each bank in turn.
+  task automatic held_from_empty_rounds();
+    longint when;
+    for (int youngest = 0; youngest < BANKS; youngest++) begin
+      int first_bank;
+      int second_bank;
+      int first;
+      int second;
+      int older;
+      int younger;
+      first_bank = (youngest + 1) % BANKS;
+      second_bank = (youngest + 2) % BANKS;
+      take_event_rule(first_bank, 2, first);
+      take_event_rule(second_bank, 2, second);
+      take_event_rule(first_bank, 1, older);
+      take_event_rule(youngest, 1, younger);
+      settle();
+      when = cycle + 2;
+      send_at(descriptor(first, 1, first, 1, 1000, 0), when);
+      send_at(descriptor(second, 1, second, 1, 1000, 1), when + 1);
+      send_at(descriptor(older, 1, younger, 1, 1000, 0), when + 2);
+    end
+    settle();
+  endtask
+
+  // Six descriptors with events on both references in slice 2 queue twelve
+  // events on its event lane, so the last of them leaves six cycles late.
+  // Eight descriptors without events on slices 1 and 3 complete behind it,
+  // one a cycle, and the reorder buffer must retire them two at a time to
+  // catch up before the event of the last descriptor, on slice 0, is due.
+  task automatic catch_up_after_lane();
+    int rules [$];
+    int late;
+    longint when;
+    for (int count = 0; count < 12; count++) begin
+      int rule;
+      take_event_rule((count / 2 + count % 2) % BANKS, 1, rule);
+      rules.push_back(rule);
+    end
+    late = rule_of(0, 0, 110);
+    write_limit(late, limit_value(1, 1500, 0, 1, 1, 0));
+    settle();
+    when = cycle + 2;
+    for (int count = 0; count < 6; count++)
+      send_at(descriptor(rules[2 * count], 1, rules[2 * count + 1], 1, 1000, 0), when + count);
+    for (int count = 0; count < 8; count++)
+      send_at(descriptor(rule_of(count % BANKS, 1 + 2 * (count % 2), 120 + count), 1,
+                         rule_of((count + 1) % BANKS, 3 - 2 * (count % 2), 130 + count), 1, 1000, 0), when + 6 + count);
+    send_at(descriptor(late, 1, 0, 0, 1000, 0), when + 14);
+    settle();
+  endtask
+
   // both references on two banks of one slice, one descriptor a cycle. three
   // rules a bank keep every bank at one hit a cycle, so only the limit on a
   // slice's outstanding requests can hold the descriptors.
@@ -1632,6 +1690,8 @@ module qee_tb;
       check_counter(both[0]);
       check_counter(pair[15]);
     end
+    held_from_empty_rounds();
+    catch_up_after_lane();
   endtask
 
   // crossings, probes meeting hits, limit rewrites
@@ -2028,6 +2088,64 @@ module qee_tb;
     check_tick_register();
     foreach (hot[position])
       check_counter(hot[position]);
+    probe_meets_bubble();
+  endtask
+
+  // A probe that reaches bank 1 of slice 1 one cycle before the bubble
+  // granted to a waiting counter read. Descriptors with both references on
+  // one rule of the bank keep its depth at 2 or 3, which holds the bubble back
+  // until they stop, and the tick that starts the probe is swept against that
+  // cycle. Two rules of the bank expire at every tick, so each probe follows
+  // one of another rule, and both are hit before each tick, so each probe
+  // must report its own rule.
+  task automatic probe_meets_bubble();
+    int idle [2];
+    int busy;
+    int read;
+    idle[0] = rule_of(1, 1, 200);
+    idle[1] = rule_of(1, 1, 201);
+    busy = rule_of(1, 1, 202);
+    read = rule_of(1, 1, 203);
+    tick_interval = 0;
+    foreach (idle[position])
+      write_limit(idle[position], limit_value(0, 0, 1, 0, 0, 1));
+    tick_pulse(1);
+    for (int offset = -4; offset <= 0; offset++) begin
+      longint pulse;
+      send(descriptor(idle[0], 1, idle[1], 1, 100, 0));
+      wait_sent();
+      fork
+        check_counter(read);
+        begin
+          longint stop;
+          @(posedge clk);
+          while (!local_started)
+            @(posedge clk);
+          stop = local_sent + 180;
+          fork
+            while (cycle < stop) begin
+              send(descriptor(busy, 1, busy, 1, 64, 0));
+              wait_sent();
+            end
+            begin
+              while (cycle < stop + offset)
+                @(posedge clk);
+              @(negedge clk);
+              tick_burst = 1;
+              @(posedge clk);
+              pulse = cycle;
+            end
+          join
+        end
+      join
+      foreach (idle[position])
+        while (model.idle_pending(idle[position]) && cycle < pulse + PROBE_WINDOW)
+          @(posedge clk);
+      foreach (idle[position])
+        if (model.idle_pending(idle[position]))
+          fail($sformatf("rule %0d was not reported idle at the tick after a probe met a counter read's bubble",
+                         idle[position]));
+    end
   endtask
 
   // report back-pressure

@@ -27,6 +27,10 @@ module datapath_harness #(
     input  wire [3:0]          event_valid,
     input  wire [303:0]        event_data,
     input  wire [4*BANKS-1:0]  bubble_req,
+    input  wire [20*BANKS-1:0] write_demand,
+    output wire [20*BANKS-1:0] demand_seen,
+    output wire [20*BANKS-1:0] bank_demand,
+    output wire [8*BANKS-1:0]  bank_depth,
     input  wire                probe_credit,
     output wire                probe_event_sent,
     output wire [9:0]          report_room,
@@ -155,7 +159,7 @@ module datapath_harness #(
         .event_data       (event_data),
         .bubble_req       (bubble_req),
         .bubble_req_seen  (bubble_req_seen),
-        .write_demand     ({20*BANKS{1'b1}}),
+        .write_demand     (write_demand),
         .write_demand_seen (write_demand_seen),
         .slice_release    (slice_release),
         .rob_retire       (rob_retire),
@@ -164,6 +168,17 @@ module datapath_harness #(
         .release_event    (release_event),
         .release_ready    (release_ready)
     );
+
+    // each bank's V and W, checked against the bench's own count
+    assign demand_seen = write_demand_seen;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4*BANKS; g = g + 1) begin : bank_watch
+            assign bank_demand[5*g +: 5] = u_dispatch.bank_state[g].demand;
+            assign bank_depth[2*g +: 2] = u_dispatch.bank_state[g].depth;
+        end
+    endgenerate
 
     qee_report_out u_report_out (
         .clk           (clk),

@@ -19,6 +19,7 @@ static const int FIXED_LATENCY = 9;
 static const int SLICE_FIFO = 16;
 static const int BANK_QUEUE = 8;
 static const int BUBBLE_SPACING = 2;
+static const int SIDE_SPACING = 7;
 
 static Vdatapath_harness *top;
 static std::mt19937_64 generator(1);
@@ -81,7 +82,8 @@ struct Mix {
     double probe_rate;
     double out_of_range_rate;
     int ready_pattern;      // 0 high, 1 random, 2 long low periods, 3 single pulses, 4 drain races
-    int bank_pattern;       // 0 uniform, 1 both on bank 0, 2 one rule, 3 two rules of a bank, 4 slice 0 only, 5 two banks
+    int bank_pattern;       // 0 uniform, 1 both on bank 0, 2 one rule, 3 two rules of a bank, 4 slice 0 only, 5 two banks,
+                            // 6 four rules a bank, 7 the same with both references on one bank
     bool check_waits;
 };
 
@@ -145,6 +147,7 @@ static std::deque<SliceEvent> slice_fifo[4];
 static std::vector<Request> slice_input;
 static std::vector<Request> dispatched_now;
 static long last_bubble[BANK_COUNT];
+static long last_side[BANK_COUNT];
 static bool bubble_request_history[3][BANK_COUNT];
 static bool probe_outstanding = false;
 static bool room_for_probe = false;
@@ -200,12 +203,22 @@ static uint16_t make_rule(const Mix &mix, int lane, uint16_t other) {
         bank = lane == 0 ? 1 : (int)random_bits(1);
         slice = 2;
         break;
+    case 6:
+    case 7:
+        // indexes that differ in bits 2 and 6 only, so most hits follow one on a near rule
+        bank = (int)(random_bits(8) % BANKS);
+        slice = (int)random_bits(2);
+        index = (chance(0.5) ? 0x04 : 0) | (chance(0.5) ? 0x40 : 0);
+        if (mix.bank_pattern == 7 && lane == 1) {
+            bank = other >> 10;
+            slice = (other >> 8) & 3;
+        }
+        break;
     default:
         bank = (int)(random_bits(8) % BANKS);
         slice = (int)random_bits(2);
         break;
     }
-    (void)other;
     if (chance(mix.out_of_range_rate)) {
         bank = BANKS + (int)(random_bits(8) % (8 - BANKS));
     }
@@ -533,6 +546,101 @@ static void slice_step(const Mix &mix, long edge) {
     top->bubble_req = requests;
 }
 
+// V and W of each bank, counted from the slots that the dispatch register
+// shows: the count with its credits, and the bound from the reported demand
+struct Admission {
+    int depth;
+    int demand;
+    int filled[3];
+    bool last_hit;
+    int last_rule;
+    bool older_hit;
+    int older_rule;
+    int queued;
+    int taken;
+};
+
+static Admission admission[BANK_COUNT];
+static int demand_pattern = 0;
+static uint64_t seen_before = 0;
+
+static void clear_admission() {
+    for (Admission &a : admission) {
+        a = Admission{};
+    }
+}
+
+static int ones(int bits) {
+    return __builtin_popcount((unsigned)bits);
+}
+
+static void check_admission(uint32_t lanes) {
+    for (int k = 0; k < BANK_COUNT; k++) {
+        Admission &a = admission[k];
+        int slice = k / BANKS;
+        bool send[2];
+        int index[2];
+        for (int lane = 0; lane < 2; lane++) {
+            send[lane] = ((lanes >> (2 * slice + lane)) & 1) && (int)((top->req_bank >> (3 * lane)) & 7) == k % BANKS;
+            index[lane] = (int)((top->req_index >> (8 * lane)) & 0xff);
+        }
+        bool grant = (top->slice_bubble >> k) & 1;
+        bool drain = (top->slice_drain >> k) & 1;
+        int start = a.demand;
+        int counted = start;
+        int depth = a.depth;
+
+        // slots in the order the bank takes them: an empty slot, the lanes, the bubble
+        auto place = [&](bool filled, bool hit, int rule) {
+            int in_flight = a.filled[0] + a.filled[1] + a.filled[2];
+            bool forwarded = hit && ((a.last_hit && a.last_rule == rule) || (a.older_hit && a.older_rule == rule));
+            if ((!filled || forwarded) && start > in_flight) {
+                counted--;
+            }
+            if (filled) {
+                counted++;
+            }
+            a.filled[2] = a.filled[1];
+            a.filled[1] = a.filled[0];
+            a.filled[0] = filled;
+            a.older_hit = a.last_hit;
+            a.older_rule = a.last_rule;
+            a.last_hit = hit;
+            a.last_rule = rule;
+        };
+        if (depth == 0 && !send[0] && !send[1] && !grant && !drain) {
+            place(false, false, 0);
+        }
+        for (int lane = 0; lane < 2; lane++) {
+            if (send[lane]) {
+                place(true, true, index[lane]);
+            }
+        }
+        if (grant || drain) {
+            place(grant, false, 0);
+        }
+
+        int lane_count = (int)send[0] + (int)send[1];
+        int lane_bits = (send[0] && send[1]) ? 3 : (lane_count ? 1 : 0);
+        int list = a.queued | (lane_bits << depth) | ((int)grant << (depth + lane_count));
+        bool taken = depth != 0 && (list & 1);
+        int seen = (int)((seen_before >> (5 * k)) & 31);
+        int reported = seen + ones(a.taken) + ones(a.queued) + lane_count + (int)grant;
+        a.queued = depth != 0 ? (list >> 1) & 7 : list & 7;
+        a.taken = ((a.taken << 1) | (int)taken) & 7;
+        a.demand = std::min(reported, counted);
+        a.depth = std::max(depth - 1, 0) + lane_count + (int)(grant || drain);
+
+        int demand = (int)((top->bank_demand >> (5 * k)) & 31);
+        int virtual_depth = (int)((top->bank_depth >> (2 * k)) & 3);
+        CHECK(demand == a.demand && virtual_depth == a.depth, "bank %d: V %d W %d, expected V %d W %d", k,
+              virtual_depth, demand, a.depth, a.demand);
+        a.demand = demand;
+        a.depth = virtual_depth;
+    }
+    seen_before = top->demand_seen;
+}
+
 // dispatch register as seen in this cycle
 static void sample_dispatch(long edge) {
     long sequence = top->next_sequence;
@@ -575,7 +683,13 @@ static void sample_dispatch(long edge) {
             last_bubble[bank] = edge;
             dispatched_now.push_back({-1, bank, 0, true});
         }
+        if (bubble) {
+            CHECK(edge - last_side[bank] >= SIDE_SPACING, "probe or configuration bubbles to bank %d at %ld and %ld",
+                  bank, last_side[bank], edge);
+            last_side[bank] = edge;
+        }
     }
+    check_admission(lanes);
 }
 
 static bool report_ready_for(const Mix &mix, long cycle) {
@@ -633,6 +747,12 @@ static void cycle(const Mix &mix, long index, bool offering) {
     }
     top->desc_valid = offer_valid;
     top->desc_data = offer_data;
+    uint64_t demand = 0;
+    for (int k = 0; k < BANK_COUNT; k++) {
+        int reported = demand_pattern == 0 ? 31 : (int)(random_bits(8) % 17);
+        demand |= (uint64_t)reported << (5 * k);
+    }
+    top->write_demand = demand;
     top->eval();
 
     long edge = edge_count + 1;
@@ -723,6 +843,10 @@ static void reset_engine(const Mix &mix, int length) {
     for (long &bubble : last_bubble) {
         bubble = -100;
     }
+    for (long &bubble : last_side) {
+        bubble = -100;
+    }
+    clear_admission();
 
     // initialization, then the first descriptor in the first cycle that takes one
     Mix idle = mix;
@@ -743,6 +867,7 @@ static void reset_engine(const Mix &mix, int length) {
           top->queue_used, top->report_room, top->range_errors, top->next_sequence);
     top->desc_valid = 0;
     top->core_ready = 1;
+    seen_before = top->demand_seen;
 }
 
 static void run_phase(const Mix &mix) {
@@ -843,6 +968,8 @@ int main(int argc, char **argv) {
         {"report_ready low for long", 20000, 1.0, 1.0, 0.6, 0.2, 0.05, 0.0, 2, 0, false},
         {"report_ready single pulses", 10000, 1.0, 1.0, 0.8, 0.0, 0.05, 0.0, 3, 0, false},
         {"queue drains as events arrive", 20000, 1.0, 1.0, 0.7, 0.1, 0.02, 0.0, 4, 0, false},
+        {"four rules a bank, bubbles", 20000, 1.0, 0.9, 0.2, 0.3, 0.0, 0.0, 0, 6, true},
+        {"four rules, both on one bank", 20000, 1.0, 0.9, 0.2, 0.3, 0.0, 0.0, 0, 7, true},
     };
 
     std::printf("%-32s %6s %6s %7s %5s %8s %6s %6s\n", "phase", "descr", "events", "per kc", "wait",
@@ -854,6 +981,17 @@ int main(int argc, char **argv) {
         run_phase(mix);
     }
     range_error_phase();
+
+    // A reported write demand of 0 to 16, so that W often takes the second bound. It
+    // comes from no write buffer, so waits and latency are not judged here.
+    demand_pattern = 1;
+    for (int number : {1, 2, 4, 11, 12}) {
+        Mix mix = mixes[number];
+        mix.name += ", reported demand";
+        mix.check_waits = false;
+        run_phase(mix);
+    }
+    demand_pattern = 0;
 
     // core reset in mid-traffic, at several phases
     for (int trial = 0; trial < 6; trial++) {

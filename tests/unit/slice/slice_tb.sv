@@ -27,6 +27,7 @@ module slice_tb;
     logic [BANKS-1:0]   bubble;
     logic [BANKS-1:0]   drain_bubble;
     logic [BANKS-1:0]   bubble_req;
+    logic [5*BANKS-1:0] write_demand;
     logic [BANKS-1:0]   done_valid;
     logic [4*BANKS-1:0] done_tag;
     logic [BANKS-1:0]   done_lane;
@@ -65,6 +66,7 @@ module slice_tb;
         .bubble           (bubble),
         .drain_bubble     (drain_bubble),
         .bubble_req       (bubble_req),
+        .write_demand     (write_demand),
         .done_valid       (done_valid),
         .done_tag         (done_tag),
         .done_lane        (done_lane),
@@ -272,6 +274,7 @@ module slice_tb;
 
     // settings of the emulated top
     int  bubble_spacing = 2;
+    bit  over_admit = 0;
     int  side_spacing = 7;
     int  tick_now = 0;
 
@@ -285,6 +288,7 @@ module slice_tb;
     longint refused = 0;
     longint bubbles_sent = 0;
     longint design_errors = 0;
+    longint holds_seen = 0;
     int     max_queue = 0;
     int     max_buffer = 0;
     int     max_fifo = 0;
@@ -360,8 +364,8 @@ module slice_tb;
             fits = tag_busy[sequence_number % 16] == 0 && outstanding + refs <= 12;
             if (d.enable0 && depth[d.rule0 / 256] > 2) fits = 0;
             if (d.enable1 && depth[d.rule1 / 256] > 2) fits = 0;
-            if (d.enable0 && demand[d.rule0 / 256] + 1 + int'(d.enable1 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
-            if (d.enable1 && demand[d.rule1 / 256] + 1 + int'(d.enable0 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
+            if (!over_admit && d.enable0 && demand[d.rule0 / 256] + 1 + int'(d.enable1 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
+            if (!over_admit && d.enable1 && demand[d.rule1 / 256] + 1 + int'(d.enable0 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
             if (fits) begin
                 request_t q;
                 void'(descriptors.pop_front());
@@ -412,7 +416,7 @@ module slice_tb;
                 lanes++;
             end
             twice = head_present && d.enable0 && d.enable1 && d.rule0 / 256 == b && d.rule1 / 256 == b;
-            side = bubble_seen[b] && depth[b] <= 2 && !(depth[b] == 2 && twice) && start <= SIDE_ROOM
+            side = bubble_seen[b] && depth[b] <= 2 && !(depth[b] == 2 && twice) && (start <= SIDE_ROOM || over_admit)
                 && cycle - last_bubble[b] >= bubble_spacing && cycle - last_side[b] >= side_spacing;
             drain_grant = !side && start >= DRAIN_FROM && (depth[b] != 0 || lanes != 0)
                 && (depth[b] > 0 ? depth[b] - 1 : 0) + lanes <= 1 && cycle - last_bubble[b] >= bubble_spacing;
@@ -431,7 +435,7 @@ module slice_tb;
                     drains_sent++;
                 end
             end
-            if (demand[b] > ENTRIES) fail($sformatf("bank %0d: write demand %0d", b, demand[b]));
+            if (demand[b] > ENTRIES && !over_admit) fail($sformatf("bank %0d: write demand %0d", b, demand[b]));
         end
 
         for (int b = 0; b < BANKS; b++) begin
@@ -674,7 +678,8 @@ module slice_tb;
 
         // design errors and fill levels
         for (int b = 0; b < BANKS; b++) begin
-            if (issue_hold[b] || buffer_overflow[b] || queue_overflow[b]) begin
+            if (issue_hold[b] && over_admit) holds_seen++;
+            if ((issue_hold[b] && !over_admit) || buffer_overflow[b] || queue_overflow[b]) begin
                 design_errors++;
                 if (design_errors < 5)
                     fail($sformatf("bank %0d: design error (hold %0d, buffer overflow %0d, queue overflow %0d)",
@@ -735,6 +740,8 @@ module slice_tb;
         end
         if (!idle()) fail("work left at the time limit");
         step(20);
+        for (int b = 0; b < BANKS; b++)
+            if (write_demand[5*b +: 5] != 0) fail($sformatf("bank %0d: write demand %0d with the slice idle", b, write_demand[5*b +: 5]));
     endtask
 
     task automatic begin_test();
@@ -802,6 +809,23 @@ module slice_tb;
             access(0, r);
         end
         drain();
+    endtask
+
+    // counter words written straight into the counter macros
+    int           preload_rule = -1;
+    logic [127:0] preload_word;
+
+    for (genvar g = 0; g < BANKS; g++) begin : preload_port
+        always @(negedge clk)
+            if (preload_rule >= 0 && preload_rule / 256 == g)
+                dut.bank_loop[g].u_bank.u_counters.u_macro.mem[preload_rule % 256] = preload_word;
+    end
+
+    task automatic preload(int r);
+        preload_rule = r;
+        preload_word = counter_word(r);
+        step(2);
+        preload_rule = -1;
     endtask
 
     // saturating adder, checked on its own
@@ -877,6 +901,58 @@ module slice_tb;
         // the top holds traffic off for 272 cycles after its own reset
         step(272);
         running = 1;
+    endtask
+
+    // Every bit of each volume but one is set, so a hit carries into that bit
+    // without saturating, and the second hit saturates only where the first
+    // left less than its length.
+    task automatic test_saturation();
+        begin_test();
+        for (int b = 0; b < BANKS; b++)
+            for (int k = 0; k < 32; k++) begin
+                int r;
+                r = rule_of(b, 224 + k);
+                m_total[r] = TOTAL_MAX ^ (longint'(1) << (16 + k));
+                m_uplink[r] = UPLINK_MAX ^ (longint'(1) << (16 + k % 23));
+                m_packets[r] = PACKET_MAX - k % 3;
+                preload(r);
+            end
+        for (int pass = 0; pass < 2; pass++)
+            for (int k = 0; k < 32; k++)
+                for (int b = 0; b < BANKS; b++)
+                    hit(rule_of(b, 224 + k), -1, pass == 0 ? 65535 - k : $urandom_range(1, 65535), pass == 0 || $urandom_range(0, 1) == 1);
+        drain();
+        for (int b = 0; b < BANKS; b++) read_back(rule_of(b, 224), 32);
+        end_test("volumes near saturation");
+    endtask
+
+    // The bench admits hits on new rules past the write buffer's 16 entries,
+    // and grants bubbles at any write demand, which the dispatcher never does,
+    // so the bank must hold issue. Hits and counter clears of rules still in
+    // the buffer are mixed in, so the hold meets every case of the access in I
+    // and the drain, and a clear can issue past a held hit.
+    task automatic test_issue_hold();
+        begin_test();
+        holds_seen = 0;
+        over_admit = 1;
+        for (int round = 0; round < 6 * BANKS; round++) begin
+            int b;
+            int first;
+            b = round % BANKS;
+            first = 40 * (round / BANKS);
+            for (int k = 0; k < 28; k++) begin
+                int index;
+                index = (k < 12 || $urandom_range(0, 2) != 0) ? first + k : first + $urandom_range(0, k - 1);
+                hit(rule_of(b, index % 256), -1, $urandom_range(1, 1500), $urandom_range(0, 1));
+                if (k >= 10 && $urandom_range(0, 3) == 0) access(1, rule_of(b, (first + $urandom_range(k - 6, k - 1)) % 256));
+                step();
+            end
+            drain();
+        end
+        over_admit = 0;
+        for (int b = 0; b < BANKS; b++) read_back(rule_of(b, 0), 240);
+        if (holds_seen == 0) fail("the issue hold never fired");
+        end_test("issue hold past the write buffer");
     endtask
 
     task automatic test_initial_state();
@@ -1129,6 +1205,7 @@ module slice_tb;
         reset_slice(8);
         test_initial_state();
         test_chain_pass();
+        test_saturation();
         test_run();
         test_alternate();
         test_both_lanes();
@@ -1137,6 +1214,7 @@ module slice_tb;
         test_access_race();
         test_buffered_reads();
         test_event_burst();
+        test_issue_hold();
         test_random(3000, 35, 1, 1, "random traffic with accesses");
         test_random(3000, 60, 1, 1, "heavy random traffic");
         test_one_bank(0);
