@@ -235,9 +235,12 @@ still pop, since its lane 1 compares after its lane 0, and one younger event
 ahead costs nothing beyond the second term of the bound. The probe events of
 granted bubbles add at most one event, since at most one probe event is
 anywhere in the engine. An event therefore leaves at most 12 cycles after
-acceptance, or at most two cycles after the event before it. Pops refused
-for the places of a slice are not part of this argument, and the section
-Slice gives what bounds them.
+acceptance, or at most two cycles after the event before it. The argument
+takes the lane to hold no older event while the younger ones overtake. With
+older events still queued, the younger events stand between them and the
+event of the waiting request, which then waits for all of them, and pops
+refused for the places of a slice are not part of the argument either. The
+section Slice gives what the model finds in both cases.
 
 The hold is worked out from the head's stored decode, each bank's V and a
 flop that marks a head refused on arrival, and is registered with the
@@ -248,7 +251,8 @@ A cycle-by-cycle model (``tests/cases/admission_model.py``) checks this. It
 follows the input queue, V, W, the issue slots, the bank queues, the slices'
 event lanes and the merger's release in descriptor order, one event a cycle,
 and counts an event's wait only when the output loaded nothing in the two
-cycles before it. It counts W without the bank's report, which can only
+cycles before it. Every bank-queue entry takes an issue slot, drain bubbles
+included. It counts W without the bank's report, which can only
 lower it, and takes every bubble as a probe, which raises an event unless
 another probe event is in flight. It tries every pattern of three
 descriptors and two bubble requests over two banks of a slice, each
@@ -273,14 +277,17 @@ uniform, 12 banks, two references                               1,000,000   3   
 uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     35 cycles (13 for W)
 uniform, 12 banks, two references in 80% of descriptors         1,000,000   3     8 cycles (3 for W)
 two banks of one slice, hot rules, slice places                 100,000     3     10% of cycles
-one slice, new rules, 2% bubble requests, slice places          100,000     4     40% of cycles
+one slice, new rules, 2% bubble requests, slice places          100,000     5     40% of cycles
 ==============================================================  ==========  ====  ======================
 
 A wait is a request's cycles in the skid queue and its bank queue, and an
 event's load edge after acceptance less 8, and each search gives the larger
-of the two. The rule as it stood before the event lane was counted
-(``--previous-rule``) fails the second search with a wait of 5, and the run
-with backlogs on one bank with an event loaded 13 edges after acceptance.
+of the two. The run on one slice with slice places waits 5 cycles with some
+seeds, since pops refused for the places of a slice keep a descriptor
+longer in the skid queue than the argument above allows (see Slice). The
+rule as it stood before the event lane was counted (``--previous-rule``)
+fails the second search with a wait of 5, and the run with backlogs on one
+bank with an event loaded 13 edges after acceptance.
 
 The other cycles with ``desc_ready`` low on the uniform mixes follow refused
 pops on V, which the size of the write buffer does not change. Smaller
@@ -352,26 +359,41 @@ does not cover these refusals, so the bound rests on the model there. With an
 event on a quarter of the requests it finds these largest waits over eight
 seeds of 100,000 cycles:
 
-=====  =====================  ==========================================
-limit  largest wait           bench
-=====  =====================  ==========================================
-12     6, 7 with two seeds    an event loaded 13 edges after acceptance
-14     5                      not run
-15     4, 5 with two seeds    not run
-16     4                      every pattern of ``event_lane`` within 12
-=====  =====================  ==========================================
+=====  ======================  ==========================================
+limit  largest wait            bench
+=====  ======================  ==========================================
+12     6, 7 with three seeds   an event loaded 13 edges after acceptance
+14     5, 6 with one seed      not run
+15     5                       not run
+16     4, 5 with four seeds    every pattern of ``event_lane`` within 12
+=====  ======================  ==========================================
 
-The limit is therefore 16, and the merger's buffer has as many places. With
-an event on more of the requests, one slice with new rules is still not
-within the bound. With 16 places the model finds waits of 5 cycles with an
-event on 30% of the requests, 6 with half of them and 11 when every request
-raises one, and no limit from 8 to 20 keeps any of these within 4. The
-slice's event lane sends one event a cycle, so a larger limit lets a longer
-queue build on it, and an event that compares behind younger ones waits for
-all of them, while a smaller limit refuses pops for longer. The bench's run
-``slice_events``, outside its list, plays five of the model's patterns of
-this kind and loads an event 13 edges after acceptance, so such traffic is
-not yet within the latency bound.
+The limit is 16, and the merger's buffer has as many places. Even so, one
+slice with new rules is not within the bound, and the misses grow with the
+share of requests that raise events: with 16 places the model finds waits of
+5 cycles with an event on a quarter or 30% of the requests, 5 for a request
+and 7 for an event with half of them, and 6 and 11 when every request raises
+one. The misses have two causes:
+
+- Places held by events come back only as the merger sends the events on,
+  one a cycle at most, so a pop can be refused for places two or three
+  cycles running. ``desc_ready`` falls after the first refusal, and the
+  descriptor behind the refused one waits with it.
+- The slice's event lane sends its events in compare order. Behind older
+  events still queued on the lane, the events of younger requests that
+  compare ahead of a request waiting in its bank queue delay its event while
+  the merger can release none of them.
+
+The bench's run ``slice_events``, outside its list, plays five of the
+model's patterns of this kind and loads an event 13 edges after acceptance,
+so such traffic is not yet within the latency bound. The model keeps every
+event within the bound at every share of events with two changes together,
+and with neither alone: the slice's event queue sends its oldest hit event
+first, and an inactivity event only while it holds no hit event, and
+``desc_ready`` falls while a slice's places after the cycle exceed 12, so
+that an accepted descriptor is never refused for places. No refusal at the
+dispatcher alone was found that closes the second cause without refusing
+pops on the uniform mix.
 
 The configuration chain (``cfg_``) runs from the top through the four slices
 and back, with 32 bits and a valid on ``clk``. It carries the same five-beat

@@ -536,10 +536,10 @@ first, and that case passes.
 
 The patterns of ``event_lane`` hold a slice at its limit of places with new
 rules on all three of its banks, each for 7 to 10 descriptors. Over longer
-stretches of such traffic with an event on more than a quarter of the
-references, the admission model still finds waits beyond the latency bound
-at every limit (Specification of the quota enforcement engine, section
-Slice). The run ``slice_events`` (``tb/run.sh +test=slice_events``), kept out
-of the list because it fails, plays five of the model's patterns with an
-event on 15 to 21 of their 22 to 30 references, and loads an event 13 edges
-after acceptance. It is listed in ``signoff/pending``.
+stretches of such traffic, from an event on a quarter of the references on,
+the admission model still finds waits beyond the latency bound
+(Specification of the quota enforcement engine, section Slice). The run
+``slice_events`` (``tb/run.sh +test=slice_events``), kept out of the list
+because it fails, plays five of the model's patterns with an event on 15 to
+21 of their 22 to 30 references, and loads an event 13 edges after
+acceptance. It is listed in ``signoff/pending``.

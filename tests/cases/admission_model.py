@@ -18,14 +18,20 @@ SLICE_COUNT = 4
 LOAD_AFTER_COMPARE = 5
 FREE_AFTER_COMPARE = 6
 FREE_AFTER_LOAD = 2
+# cycles from an event's entry into the model's lane, which the model makes
+# at issue, three cycles ahead of the compare, to the first pop decision that
+# can see it in a count kept by the merger (completion register, merger input
+# register, count, dispatcher flag)
+EVENT_SEEN = 7
 
 sys.setrecursionlimit(20000)
 
 USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule N]
-                          [--previous-rule] [--no-event-lane] [--events P]
-                          [--slice-limit N] [--length N] [--bubbles N]
-                          [--lane-length N] [--lane-gaps N] [--cycles N]
-                          [--seed N] [--only TEXT]
+                          [--previous-rule] [--no-hold] [--no-event-lane]
+                          [--events P] [--slice-limit N] [--place-stop N]
+                          [--pass-rule MODE] [--oldest-first] [--length N]
+                          [--bubbles N] [--lane-length N] [--lane-gaps N]
+                          [--cycles N] [--seed N] [--only TEXT]
 
   --entries N      write-buffer entries of a bank (default 16)
   --drain-from N   drain bubbles while W is N or more (default 9)
@@ -37,14 +43,29 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
                    breaks the waiting budget and must fail
   --previous-rule  the rule before the event lane was counted, with no hold
                    of a slice; must fail
+  --no-hold        no hold of a slice after a pop that leaves a request two
+                   cycles in its bank queue
   --no-event-lane  count only the waits in the input queue and the bank
                    queues, as the model did before the event lane
   --events P       chance that a request raises an event in the random runs
-                   (default 0.25); from 0.3 on, the run on one slice with
-                   fresh rules fails with any slice limit
+                   (default 0.25); the run on one slice with fresh rules and
+                   slice places fails with some seeds at 0.25 and with every
+                   seed from 0.5 on, unless both --place-stop 4 and
+                   --oldest-first are given
   --slice-limit N  outstanding requests and events of a slice in the runs
                    with slice places (default 16); --slice-limit 12 fails the
-                   run on one slice with fresh rules
+                   run on one slice with fresh rules with every seed
+  --place-stop N   desc_ready falls while a slice's places after the cycle
+                   exceed the slice limit less N (no stop by default); with
+                   4, an accepted descriptor is never refused for places
+  --pass-rule MODE refuse a reference to a bank at V <= 1 while another bank
+                   of its slice is at V = 3, so that it cannot compare ahead
+                   of that bank's last request; MODE "always", or "events"
+                   for only while the merger counts an event place held on
+                   the slice, seen EVENT_SEEN cycles after the compare
+  --oldest-first   the slice's event queue sends its oldest hit event first,
+                   by descriptor and lane, and an inactivity event only when
+                   it holds no hit event; a change to the slice
   --length N       descriptors in each exhaustive pattern on two banks
                    (default 3)
   --bubbles N      bubble requests in each exhaustive pattern (default 2)
@@ -69,10 +90,12 @@ word, credited while W at the start of the cycle is above the filled slots
 among the three before it.
 
 Banks 3s to 3s+2 form slice s. A slice's event lane takes the events of one
-compare cycle oldest first and sends one a cycle in arrival order. The merger
-loads one event a cycle into the output register in descriptor order, lane 0
-first, once both completions of the descriptor and those before it have
-come, and retires descriptors without events at no cost. In the runs with
+compare cycle oldest first and sends one a cycle in arrival order, or the
+oldest first with --oldest-first. Every bank queue entry takes an issue
+slot, drain bubbles included. The merger loads one event a cycle into the
+output register in descriptor order, lane 0 first, once both completions of
+the descriptor and those before it have come, and retires descriptors
+without events at no cost. In the runs with
 slice places, a request holds a place of its slice from its pop until its
 completion reaches the dispatcher, or its event is loaded.
 
@@ -101,7 +124,7 @@ class Overflow(Exception):
 
 
 EMPTY_BANK = (0, 0, ("-", "-", "-"), 0)
-EMPTY_LANE = ((), ((),) * SLICE_COUNT, (), -3, (0,) * SLICE_COUNT, ())
+EMPTY_LANE = ((), ((),) * SLICE_COUNT, (), -3, (0,) * SLICE_COUNT, (), (0,) * SLICE_COUNT)
 
 
 def place(demand, tail, kind, start):
@@ -166,13 +189,14 @@ def step(state, offer, requests, settings, blocked=False):
       far      entries in the dispatch register
       lengths  bank queue lengths
       lane     event lanes and merger: (arrivals, lane queues, descriptors in
-               the merger, last load, slice places, place returns), every
-               time counted from this cycle and ages by pop cycle
+               the merger, last load, slice places, place returns and event
+               notices, event places seen), every time counted from this
+               cycle and ages by pop cycle
       hold     (the head was refused on arrival, slices whose split pairs
                are refused in this cycle)
     """
     queue, ready, banks, near, far, lengths, lane, (chance, guards) = state
-    arrivals, lanes, entries, last_load, outstanding, returns = lane
+    arrivals, lanes, entries, last_load, outstanding, returns, event_places = lane
     head = queue[0] if queue else None
 
     crowded = False
@@ -184,9 +208,19 @@ def step(state, offer, requests, settings, blocked=False):
         crowded = any(outstanding[number] + wanted[number] > settings.slice_limit
                       for number in range(SLICE_COUNT) if wanted[number])
     guarded = False
-    if head is not None and not settings.previous and head[0][0] is not None and head[0][1] is not None:
+    if head is not None and settings.hold and head[0][0] is not None and head[0][1] is not None:
         first, second = head[0][0][0], head[0][1][0]
         guarded = first != second and slice_of(first) == slice_of(second) and guards[slice_of(first)]
+    if head is not None and settings.pass_rule is not None:
+        for reference in head[0]:
+            if reference is None or banks[reference[0]][0] > 1:
+                continue
+            number = slice_of(reference[0])
+            first_bank = SLICE_BANKS * number
+            if settings.pass_rule == "events" and not event_places[number]:
+                continue
+            if any(bank[0] == 3 for bank in banks[first_bank:first_bank + SLICE_BANKS]):
+                guarded = True
     admit = head is not None and not blocked and not crowded and not guarded and admitted(head, banks, settings)
     high = any(bank[1] > settings.high for bank in banks) if not settings.exact else False
 
@@ -235,6 +269,7 @@ def step(state, offer, requests, settings, blocked=False):
                 and "b" not in sent and cool == 0 and lowered + len(sent) <= settings.drain_level:
             demand, tail = place(demand, tail, "d", start)
             sent = sent + ["d"]
+            dispatched.append((number, None, None, False))
         if "b" in sent or "d" in sent:
             cool = BUBBLE_SPACING - 1
         elif cool:
@@ -276,7 +311,7 @@ def step(state, offer, requests, settings, blocked=False):
                     if event:
                         arrivals.append((wait, slice_of(bank), -2, number, "e"))
                     else:
-                        returns.append((wait + FREE_AFTER_COMPARE, slice_of(bank)))
+                        returns.append((wait + FREE_AFTER_COMPARE, slice_of(bank), 0))
             elif event and settings.event_lane:
                 arrivals.append((wait, slice_of(bank), -2, 0, "p"))
             lengths[bank] += 1
@@ -294,13 +329,19 @@ def step(state, offer, requests, settings, blocked=False):
             arriving = [arrival for arrival in arrivals if arrival[0] == 0]
             for _, number, age, lane_number, kind in sorted(arriving, key=lambda item: (item[4] == "p", item[2], item[3])):
                 lanes[number] = lanes[number] + ((age, lane_number, kind),)
+                if kind == "e":
+                    returns.append((EVENT_SEEN, number, 2))
             arrivals = tuple(arrival for arrival in arrivals if arrival[0] != 0)
         if any(lanes):
             lanes = list(lanes)
             for number in range(SLICE_COUNT):
                 if lanes[number]:
-                    age, lane_number, kind = lanes[number][0]
-                    lanes[number] = lanes[number][1:]
+                    chosen = 0
+                    hits = [index for index, item in enumerate(lanes[number]) if item[2] == "e"]
+                    if settings.oldest_first and hits:
+                        chosen = min(hits, key=lambda index: lanes[number][index][:2])
+                    age, lane_number, kind = lanes[number][chosen]
+                    lanes[number] = lanes[number][:chosen] + lanes[number][chosen + 1:]
                     if kind == "e":
                         entries = set_lane(entries, age, lane_number,
                                            lambda slot: slot[:2] + (LOAD_AFTER_COMPARE,) + slot[3:])
@@ -325,7 +366,7 @@ def step(state, offer, requests, settings, blocked=False):
                 loaded = True
                 last_load = 0
                 slots[number] = slot[:3] + (True, slot[4])
-                returns.append((FREE_AFTER_LOAD, slot[4]))
+                returns.append((FREE_AFTER_LOAD, slot[4], 1))
             if blocked_here:
                 entries = (entries[0][:2] + tuple(slots),) + entries[1:]
                 break
@@ -343,14 +384,23 @@ def step(state, offer, requests, settings, blocked=False):
             shifted.append((entry[0] - 1, entry[1] - 1) + slots)
         entries = tuple(shifted)
         last_load = max(last_load - 1, -3)
+    # place returns, and the merger's count of places held by events: a
+    # completion with an event adds one, and the return of its place takes it
     next_returns = []
+    event_places = list(event_places)
     for item in returns:
         offset = item[0] - 1
-        if offset <= 0:
-            outstanding[item[1]] -= 1
+        if offset > 0:
+            next_returns.append((offset,) + item[1:])
+        elif item[2] == 2:
+            event_places[item[1]] += 1
         else:
-            next_returns.append((offset, item[1]))
-    lane = (arrivals, lanes, entries, last_load, tuple(outstanding), tuple(next_returns))
+            outstanding[item[1]] -= 1
+            event_places[item[1]] -= item[2]
+    lane = (arrivals, lanes, entries, last_load, tuple(outstanding), tuple(next_returns), tuple(event_places))
+    if settings.slice_limit is not None and settings.place_stop is not None \
+            and max(outstanding) > settings.slice_limit - settings.place_stop:
+        next_ready = False
 
     dispatched = tuple((bank, skid, number, event) for bank, skid, number, event in dispatched)
     # a fresh head that is refused stays the head with one cycle of waiting
@@ -380,7 +430,7 @@ def initial_state(bank_count):
 
 def idle(state):
     queue, _, banks, near, far, lengths, lane, _ = state
-    arrivals, lanes, entries, _, outstanding, _ = lane
+    arrivals, lanes, entries, _, outstanding, _, _ = lane
     return not queue and not near and not far and not any(lengths) \
         and all(bank[1] == 0 and bank[3] == 0 for bank in banks) \
         and not arrivals and not any(lanes) and not entries
@@ -543,6 +593,10 @@ class Settings:
         self.drain_level = drain_level
         self.side_room = entries - 7
         self.previous = previous
+        self.hold = not previous
+        self.place_stop = None
+        self.pass_rule = None
+        self.oldest_first = False
         self.event_lane = event_lane
         self.events = events
         self.slice_limit = None
@@ -556,6 +610,10 @@ def main():
     parser.add_argument("--high", type=int, default=None)
     parser.add_argument("--rule", type=int, default=None)
     parser.add_argument("--previous-rule", action="store_true")
+    parser.add_argument("--no-hold", action="store_true")
+    parser.add_argument("--place-stop", type=int, default=None)
+    parser.add_argument("--pass-rule", choices=("always", "events"), default=None)
+    parser.add_argument("--oldest-first", action="store_true")
     parser.add_argument("--no-event-lane", action="store_true")
     parser.add_argument("--events", type=float, default=0.25)
     parser.add_argument("--slice-limit", type=int, default=16)
@@ -570,16 +628,29 @@ def main():
     settings = Settings(arguments.entries, arguments.rule, arguments.drain_from, arguments.high,
                         previous=arguments.previous_rule, event_lane=not arguments.no_event_lane,
                         events=arguments.events)
+    settings.hold = settings.hold and not arguments.no_hold
+    settings.place_stop = arguments.place_stop
+    settings.pass_rule = arguments.pass_rule
+    settings.oldest_first = arguments.oldest_first
 
     depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor; a pair on two banks of " \
                  "a slice refused in the cycle after a pop that left no room on its event lane"
-    if arguments.previous_rule:
+    if arguments.previous_rule or arguments.no_hold:
         depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
+    if settings.pass_rule is not None:
+        depth_rule += "; a reference to a bank at V <= 1 refused while its slice has a bank at V = 3"
+        if settings.pass_rule == "events":
+            depth_rule += " and holds an event place"
     if arguments.rule is not None:
         depth_rule = "V <= %d" % arguments.rule
     print("rule: %s; W + references <= %d; desc_ready low while W + places > %d; "
           "drain bubbles from W = %d; %d write-buffer entries"
           % (depth_rule, settings.entries, settings.high, settings.drain, settings.entries))
+    if settings.place_stop is not None:
+        print("desc_ready low while a slice's places after the cycle are above %d"
+              % (arguments.slice_limit - settings.place_stop))
+    if settings.oldest_first:
+        print("slice event queue sends its oldest hit event first")
     if settings.event_lane:
         print("event lane counted; events on %.0f%% of random requests" % (100 * settings.events))
     else:

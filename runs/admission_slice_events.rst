@@ -1,0 +1,233 @@
+Event lane: events on most references of one slice
+===================================================
+
+The bench run ``slice_events``, outside the bench's list, fails on the RTL of
+9675d13 (the same RTL as 0aab5d8):
+
+.. code-block:: text
+
+   ERROR cycle 5695: latency: sequence 3 accepted at 5681 taken at 5695, previous event taken at 5692
+   BENCH FAIL
+
+It plays five of the admission model's patterns on slice 2, with new rules on
+all three of its banks and an event on 15 to 21 of their 22 to 30 references.
+The latency bound holds only while every event waits, in the skid queue, its
+bank queue and the slice's event lane together, at most four cycles, or
+follows the event before it by at most two edges. Two things break it.
+
+Cause
+-----
+
+The slice's event queue sends its events in the order in which they
+compared. A request that waits in its bank queue compares after younger
+requests of the other banks of its slice. When a bank is at V of 3, the
+next descriptor's references on the slice's idle banks compare a cycle ahead
+of that bank's last request. Without a backlog on the lane, the dispatcher's
+hold and its budget cover this. With older events still queued on the lane,
+the younger events leave between the older ones and the waiting request's
+event, the merger cannot release them, and the output stands idle while the
+event waits for all of them. The lane falls behind whenever more than one
+event a cycle compares on the slice, which happens in short stretches even
+with an event on a quarter of the references.
+
+The second cause is the limit of 16 places. Places of requests without events
+come back at the rate at which they were taken, seven cycles after the pop,
+but an event's place comes back only when the merger sends it on, one event a
+cycle at most. With events on many references a pop is refused for places
+two or three cycles running. ``desc_ready`` falls only after the first
+refusal, so a second descriptor waits behind the refused one, and when it is
+refused once more on V it waits three cycles in the skid queue and two in its
+bank queue::
+
+   cycle 15045  head (0, 2e) popped, V 3 1 1, places 14
+   cycle 15046  head (2e, 2) refused for places, 16 places
+   cycle 15047  refused for places, 15 places
+   cycle 15048  popped; the next head (2, 2), accepted at 15046, behind it
+   cycle 15049  (2, 2) refused on V of 3
+   cycle 15050  (2, 2) popped at V of 2: lane 1 waits 3 + 2 cycles
+
+The trace is the admission model's run on one slice with new rules and slice
+places, an event on a quarter of the requests, seed 1.
+
+Model
+-----
+
+The admission model now gives every bank-queue entry an issue slot, drain
+bubbles included, as ``qee_bank_queue`` does. Before, a drain bubble raised V
+but took no place in the model's bank queue, so the requests behind it
+compared a cycle early. With the drain bubbles queued, the run on one slice
+with new rules and slice places, which the specification listed at a wait
+of 4, waits 5 cycles in four of eight seeds with an event on a quarter of the
+requests. Every other search and run gives the same figures as before.
+
+Three options show the changes below: ``--place-stop N`` (``desc_ready``
+falls while a slice's places after the cycle exceed the limit less N),
+``--oldest-first`` (the slice's event queue sends its oldest hit event first)
+and ``--pass-rule always|events`` (the top-only rule below). ``--no-hold``
+takes away the dispatcher's hold of a slice.
+
+Rules at the top alone
+----------------------
+
+Every rule tried in the dispatcher alone either left waits above 4 cycles or
+refused pops on the uniform mix:
+
+- Refusing a reference to a bank at V of 1 or less while another bank of its
+  slice is at V of 3 (``--pass-rule always``) keeps every younger request
+  from comparing ahead of an older one of another descriptor. It refuses 251
+  pops a million on the uniform mix over 12 banks with two references,
+  against 5 with the rule of the specification, which is about two stalls in
+  the workload's window of 8,192 cycles. With the stop on places below it
+  keeps the waits within 4 with an event on half of the requests, but loads
+  an event 16 edges after acceptance when every request raises one: a
+  descriptor's lane 1 on an idle bank compares a cycle ahead of its own lane
+  0, and an inactivity event queued between the two costs a second cycle.
+- The same refusal only while the merger counts an event place held on the
+  slice (``--pass-rule events``) needs the event to be known when the younger
+  descriptor pops. The merger sees it with the completion, and a pop decision
+  can use it seven cycles after the compare, while the older events that
+  matter belong to requests still in flight. With the stop on places it
+  loads events 15 and 14 edges after acceptance with an event on half of
+  the requests (seeds 1 and 2).
+- Keeping V at 2 or less after every pop (V of 2 for a bank named once, 1
+  for a bank named twice, no exception for a fresh descriptor) leaves no
+  deep bank for younger requests to overtake, but refuses 740 pops a million
+  on the uniform mix, and the longer refusals behind it bring a request to
+  a wait of 6 with an event on half of the requests. This rule was a trial
+  on a working copy of the model and is not among its options.
+
+What the dispatcher can see is the depth of each bank, which tells it that a
+request will compare late, and the places of each slice, which bound the
+events that can be in flight. Whether the requests ahead of that late one
+raise events, and so whether they are still queued on the lane when it
+compares, is known only after they compare. No count at the dispatcher or the
+merger's ports can therefore tell a harmless overtaking from one that costs
+the bound, and refusing every overtaking costs the uniform mix.
+
+Proposal
+--------
+
+Two changes close the bound together, and neither does alone:
+
+- In the slice, the event queue sends its oldest hit event first, by
+  descriptor and lane, and an inactivity event only in a cycle in which it
+  holds no hit event and none arrives. An event then waits on the lane only
+  behind older events, which the merger releases first, so it is loaded at
+  most two edges after the event before it, or, with nothing older queued,
+  it leaves the lane in its compare cycle and the dispatcher's budget of four
+  cycles in the skid and bank queues holds on its own.
+- At the top, ``desc_ready`` falls while, for some slice, the places after
+  the cycle exceed 12, which is 16 less the four references of the two
+  descriptors that the input queue can still hold. An accepted descriptor is
+  then never refused for places, in the way that the stop on W keeps it from
+  being refused for write demand.
+
+With both, the dispatcher's hold of a slice after a pop that leaves a request
+two cycles in its bank queue is no longer needed, and the model passes
+without it.
+
+In ``qee_slice_events`` the order can be kept with an age matrix over the 15
+queue entries and the held events. Events of one compare cycle are already
+ordered from the tags in the banks' sum registers. Events that compare in
+different cycles are in age order unless the later one waited in its bank
+queue, which delays it by at most two cycles, since V is at most 3. A stored
+event is therefore marked older than the events stored in the last three
+cycles whose ``{tag, lane}`` lies 1 to 15 ahead of its own modulo 32, and
+younger than every other stored event, and each cycle sends the stored event
+that no other is older than. The compares of a new event are made a cycle
+ahead from the sum registers, as the present order is. The queue never holds
+more events than before, so the argument for its 15 entries stands. The
+change moves the read select of the queue from a pointer to the age matrix,
+which the slice's timing must absorb.
+
+The stop at the top compares each slice's count after the pop with 12, next to
+the room flags, and joins the stop on W into the input's ready flop. Two
+references a cycle on two banks of one slice without events need 14 places,
+so that traffic falls from 1,000 to 800 descriptors a kilocycle, and from 898
+to 761 with an event on a quarter of the requests.
+The interface's list of the causes for ``desc_ready`` to fall would then
+name the places of a slice, not its events alone.
+
+Results
+-------
+
+The model's run on one slice with new rules, 2% bubble requests and slice
+places, eight seeds of 100,000 cycles each. Each cell gives the largest wait
+of a request and of an event over the eight seeds, and the seeds that fail:
+
+=======  ===============  ===============  ===============  ===============  ===============
+events   9675d13          stop on places   oldest first     both             both, no hold
+=======  ===============  ===============  ===============  ===============  ===============
+25%      5 / 5, 4 seeds   4 / 5, 2 seeds   5 / 5, 3 seeds   4 / 4            4 / 4
+30%      5 / 5, 4 seeds   4 / 5, 4 seeds   5 / 5, 4 seeds   4 / 4            4 / 4
+50%      5 / 7, all       4 / 7, all       5 / 5, all       4 / 4            4 / 4
+70%      6 / 9, all       4 / 8, all       6 / 5, all       4 / 4            4 / 4
+100%     6 / 11, all      4 / 9, all       5 / 1, 7 seeds   4 / 1            4 / 1
+=======  ===============  ===============  ===============  ===============  ===============
+
+The stop on places is ``--place-stop 4``, the oldest first is
+``--oldest-first`` and the hold is taken away with ``--no-hold``. Both
+changes together take 592 descriptors a kilocycle with an event on a quarter
+of the requests and 499 with one on every request, against 597 and 485.
+
+Other searches and runs of the model, with an event on a quarter of the
+random requests:
+
+==============================================================  ==========================  ==========================
+model run                                                       9675d13                     both, no hold
+==============================================================  ==========================  ==========================
+every pattern, two banks                                        4                           4
+every pattern, one slice, after backlogs on one bank            4                           4
+one bank, new and hot rules, 2% bubble requests                 4, 74% low                  4, 74% low
+one bank, hot rule on both lanes in every other cycle           3, 25% low                  3, 25% low
+one slice, new rules, 2% bubble requests                        4, 40% low                  4, 40% low
+one slice, backlogs on one bank, then pairs on the other two    4, 23% low                  4, 17% low
+three banks, new and hot rules, idle cycles, bubbles            4, 20% low                  4, 20% low
+uniform, 12 banks, two references                               3, 16 low (11 for W)        3, 16 low (11 for W)
+uniform, 12 banks, two references, 1% bubble requests           3, 35 low (13 for W)        3, 31 low (13 for W)
+uniform, 12 banks, two references in 80% of descriptors         3, 8 low (3 for W)          3, 8 low (3 for W)
+two banks of one slice, hot rules, slice places                 3, 10% low                  0, 24% low
+one slice, new rules, 2% bubble requests, slice places          5, 40% low                  4, 41% low
+==============================================================  ==========================  ==========================
+
+A figure is the largest wait, and the cycles with ``desc_ready`` low, as a
+share or as cycles a million. The model's whole run passes with both changes
+and without the hold::
+
+   exhaustive, 3 descriptors and 2 bubbles over two banks: largest wait 4 cycles (1243037 states, 154 s)
+   exhaustive, 0 to 3 descriptors on bank A, then 2 descriptors and 2 idle cycles over the slice's three banks, events: largest wait 4 cycles (724895 states, 96 s)
+   one slice, fresh rules, slice places: 100000 cycles, largest wait 4, of an event 4, 903 refused pops, desc_ready low in 40845 cycles (30646 for W), 59155 accepted, 408450.0 low a million, 0 refused for the slice limit (9 s)
+   PASS: no request or event waits more than 4 cycles
+
+and with the rule of 9675d13 it fails on its last run::
+
+   one slice, fresh rules, slice places: 100000 cycles, largest wait 5, of an event 4, 5238 refused pops, desc_ready low in 40330 cycles (36412 for W), 59670 accepted, 403300.0 low a million, 3270 refused for the slice limit (15 s)
+   FAIL: a request or an event waits more than 4 cycles or a limit is passed
+
+The uniform mix over 12 banks with slice places, which the model does not
+run by default, keeps ``desc_ready`` low in 23 cycles a million with the stop
+on places, against 16 without it.
+
+On a copy of the RTL, outside the repository, a behavioural model of the
+proposed queue in place of ``qee_slice_events`` (the oldest of up to 24
+stored and arriving hit events sent in each cycle, with the same ports) and
+the stop in ``qee_dispatch`` pass ``tb/run.sh +test=slice_events``::
+
+   slice patterns: 5 in 14647 cycles
+   BENCH PASS
+
+and each of the bench's twelve runs with its seed, ``desc_per_kcycle`` 1000
+and ``report_latency_max`` 9. That model picks the oldest event in one cycle
+over all entries and is not meant for synthesis.
+
+Not run
+-------
+
+No RTL of the repository changed, since the slice's RTL is fixed while its
+layout is built and the top's stop alone does not close the bound. The bench
+run ``slice_events`` therefore still fails and stays out of the bench's list,
+and ``signoff/pending`` keeps its row. The sign-off bench check, the control
+unit benches, the mutant check and any synthesis were not run for this
+record. The age matrix is a sketch, and its timing in the slice is not
+estimated. The first table rests on eight seeds of 100,000 cycles for each
+cell, and the searches and the other runs on one seed.
