@@ -3,9 +3,6 @@ set out $::env(LEVEL_DIR)
 read_db $out/3_place.odb
 source flow/scripts/platform.tcl
 read_constraints $::env(SDC_FILE)
-# Hold repair alone may use the kit's HB delay cells, which DONT_USE bars from the rest of the
-# flow. On run 36's placement they met the same hold margin with 118 cells where BUFx2 took 184.
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
@@ -266,16 +263,12 @@ report_tns -min -digits 1 >> $timing
 # The hold margin covers the step from placement estimates to extracted wires, and flat timing at the top.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $hold_cells
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 if {$::env(LEVEL) eq "qee_top"} {
     # At the top the hold repair that follows the setup repair stops early (RSZ-0064, at -45.3 ps
     # after 258 buffers). A second pass takes it to the descriptor inputs, where setup misses too.
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_dont_use $hold_cells
+    repair_hold $::env(HOLD_MARGIN)
     detailed_placement
 }
 check_placement -verbose

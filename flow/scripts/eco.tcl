@@ -4,9 +4,6 @@ read_db $out/5_2_route.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-# Hold repair alone may use the kit's HB delay cells, which DONT_USE bars from the rest of the
-# flow. On run 36's placement they met the same hold margin with 118 cells where BUFx2 took 184.
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
@@ -121,15 +118,11 @@ if {$repair} {
     if {$setup_misses} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "vt_swap,sizeup,swap"
     }
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set_dont_use $hold_cells
+    repair_hold $::env(HOLD_MARGIN)
     # On the extracted wires some SRAM inputs have less setup slack at SS than the margin's buffers
     # need (run 33), and the repair then stops short. A second round asks for positive hold only.
     if {[sta::worst_slack_cmd min] < 0} {
-        unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin 0
-        set_dont_use $hold_cells
+        repair_hold 0
     }
 
     # Only new and resized cells may move. Legalized with every cell free, the first ECO moved

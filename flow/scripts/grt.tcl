@@ -4,9 +4,6 @@ read_db $out/4_cts.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-# Hold repair alone may use the kit's HB delay cells, which DONT_USE bars from the rest of the
-# flow. On run 36's placement they met the same hold margin with 118 cells where BUFx2 took 184.
-set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # layer adjustment
@@ -51,9 +48,7 @@ if {$::env(LEVEL) eq "qee_top"} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_moves
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $hold_cells
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 # The incremental route may leave overflow, which the full route from the access points below must clear.
 global_route -end_incremental -allow_congestion -congestion_report_file $out/5_1_congestion_repair.rpt
@@ -74,9 +69,7 @@ report_wns -min -digits 1 >> $timing_final
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5 {*}$setup_moves
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $hold_cells
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose
 check_placement -verbose

@@ -29,6 +29,20 @@ set_wire_rc -clock -layer M5
 
 set_dont_use $::env(DONT_USE)
 
+# Hold repair in the slice may use the kit's HB delay cells, which DONT_USE bars from the rest of
+# the flow: on slice run 36's placement they met the same margin with 118 cells where BUFx2 took
+# 184. The top keeps to the buffers. There, with setup already short on the port and merger paths,
+# the repair after the tree put pairs of HB4xp67 on register paths (242 ps at SS) and one on
+# report_ready (156 ps), and setup fell by up to 135 ps (top run 43).
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    if {$::env(LEVEL) eq "qee_slice"} {
+        unset_dont_use $delay_cells
+    }
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+}
+
 # Warnings while the SDC is read are errors, so that a constraint that matches nothing stops the flow.
 proc read_constraints {file} {
     utl::teeStringBegin
