@@ -510,6 +510,18 @@ slice, unless the release stage sends it on in the cycle of its arrival. The
 release stage retires up to two complete entries a cycle in sequence order
 and sends at most one event a cycle, lane 0 before lane 1.
 
+The release stage sends the first due event of the head entry and the one
+after it. Its choice is made from two registered sets of flags for those two
+entries, so the event read starts close to the registers. The flags held in
+the reorder buffer are worked out in the cycle before, from the buffer and
+that cycle's release. The completions that arrive in that cycle are compared
+with the tags of the two entries that the release stage will look at next,
+and the result is registered beside the slot decode of the input registers.
+A completion thus passes one tag compare and an OR over the 12 completion
+tokens before its first register, so that most of the cycle is left for the
+wire along the spine. The event of a completion that arrives in one cycle can
+still be sent in the next, as the pipeline table gives.
+
 A released event goes straight into the output stage when the report queue is
 empty and no queue read is in flight, and is written into the queue otherwise.
 The queue is a single-port 256x128 macro: a read has priority when the output
@@ -519,7 +531,10 @@ output register's load enable and the skid select directly, through a buffer
 tree, and ``report_valid`` is ANDed with the core reset synchronizer's output.
 
 An inactivity event goes into a one-entry probe register in the merger and is
-sent in a cycle in which the release stage sends nothing.
+sent in a cycle in which the release stage sends nothing. Its cycle is
+decided one cycle ahead from the held flags alone. When a completion that
+arrives in that cycle makes a hit event due, the hit event is sent and the
+inactivity event waits, so an inactivity event never delays a hit event.
 
 Timing wheel
 ~~~~~~~~~~~~

@@ -176,47 +176,14 @@ module qee_merger #(
     wire head_retire = head_clear | (hit_taken & head_offer & ~(head_due0 & head_due1));
     wire next_retire = (head_retire & next_clear) | (hit_taken & next_offer & ~(next_due0 & next_due1));
 
-    // first due event among head lane 0, head lane 1, next lane 0 and next lane 1, worked out a cycle
-    // ahead so that the event read starts from registers
-    reg [3:0] choose;
+    // first due event among head lane 0, head lane 1, next lane 0 and next lane 1
+    // Both sets of due flags come from registers. The held flags are worked out a cycle ahead, and
+    // arriving completions are compared with the next cycle's head and next entries, so that the
+    // slices' tags, which arrive late over the spine, meet a short compare only.
+    reg [3:0] due_ahead;
+    reg [3:0] due_arrived;
 
-    wire       sent_lane = choose[1] | choose[3];
-    wire [3:0] sent_entry = (choose[3] | choose[2]) ? next : head;
-    wire [4:0] sent_slot = {sent_entry, sent_lane};
-
-    // due flags of the next cycle for the four entries from the head on
-    // Completions that arrive now are compared with those four entries directly rather than through
-    // done_flag_next, so that the slices' tags, which arrive late over the spine, skip the slot decode.
-    wire [3:0]  ahead0 = head + 4'd2;
-    wire [3:0]  ahead1 = head + 4'd3;
-    wire [15:0] window_entry = {ahead1, ahead0, next, head};
-    wire [7:0]  due_held = {due_now[{ahead1, 1'b1}], due_now[{ahead1, 1'b0}],
-                            due_now[{ahead0, 1'b1}], due_now[{ahead0, 1'b0}],
-                            due_now[{next, 1'b1}], due_now[{next, 1'b0}],
-                            due_now[{head, 1'b1}], due_now[{head, 1'b0}]};
-    reg  [7:0]  due_arriving;
-
-    integer window_bit;
-    integer arriving_token;
-
-    always @(*) begin
-        for (window_bit = 0; window_bit < 8; window_bit = window_bit + 1) begin
-            due_arriving[window_bit] = 1'b0;
-            for (arriving_token = 0; arriving_token < TOKENS; arriving_token = arriving_token + 1) begin
-                if (done_valid[arriving_token] && done_event[arriving_token]
-                    && done_lane[arriving_token] == window_bit[0]
-                    && done_tag[4*arriving_token+3 -: 4] == window_entry[4*(window_bit/2) +: 4]) begin
-                    due_arriving[window_bit] = 1'b1;
-                end
-            end
-        end
-    end
-
-    wire [7:0] due_window = due_held | due_arriving;
-
-    wire [3:0] choose_stay = first_due(due_window[3:0]);
-    wire [3:0] choose_one = first_due(due_window[5:2]);
-    wire [3:0] choose_two = first_due(due_window[7:4]);
+    wire [3:0] choose = first_due(due_ahead | due_arrived);
 
     function [3:0] first_due;
         input [3:0] flags;
@@ -228,20 +195,54 @@ module qee_merger #(
         end
     endfunction
 
+    wire       sent_lane = choose[1] | choose[3];
+    wire [3:0] sent_entry = (choose[3] | choose[2]) ? next : head;
+    wire [4:0] sent_slot = {sent_entry, sent_lane};
+
+    // held due flags of the four entries from the head on
+    wire [3:0] ahead0 = head + 4'd2;
+    wire [3:0] ahead1 = head + 4'd3;
+    wire [7:0] due_held = {due_now[{ahead1, 1'b1}], due_now[{ahead1, 1'b0}],
+                           due_now[{ahead0, 1'b1}], due_now[{ahead0, 1'b0}],
+                           due_now[{next, 1'b1}], due_now[{next, 1'b0}],
+                           due_now[{head, 1'b1}], due_now[{head, 1'b0}]};
+
     // a split descriptor keeps its second event for the next cycle
-    reg [3:0] choose_next;
+    reg [3:0] due_ahead_next;
 
     always @(*) begin
         if (head_split) begin
-            choose_next = 4'b0010;
+            due_ahead_next = 4'b0010;
         end else if (next_split) begin
-            choose_next = 4'b0010;
+            due_ahead_next = 4'b0010;
         end else if (next_retire) begin
-            choose_next = choose_two;
+            due_ahead_next = due_held[7:4];
         end else if (head_retire) begin
-            choose_next = choose_one;
+            due_ahead_next = due_held[5:2];
         end else begin
-            choose_next = choose_stay;
+            due_ahead_next = due_held[3:0];
+        end
+    end
+
+    // head and next entries of the next cycle
+    wire [3:0] window_head = next_retire ? ahead0 : (head_retire ? next : head);
+    wire [3:0] window_next = next_retire ? ahead1 : (head_retire ? ahead0 : next);
+
+    reg [3:0] due_arrived_next;
+
+    integer window_bit;
+    integer arriving_token;
+
+    always @(*) begin
+        for (window_bit = 0; window_bit < 4; window_bit = window_bit + 1) begin
+            due_arrived_next[window_bit] = 1'b0;
+            for (arriving_token = 0; arriving_token < TOKENS; arriving_token = arriving_token + 1) begin
+                if (done_valid[arriving_token] && done_event[arriving_token]
+                    && done_lane[arriving_token] == window_bit[0]
+                    && done_tag[4*arriving_token+3 -: 4] == (window_bit[1] ? window_next : window_head)) begin
+                    due_arrived_next[window_bit] = 1'b1;
+                end
+            end
         end
     end
 
@@ -374,9 +375,11 @@ module qee_merger #(
         end
     end
 
-    // the probe event goes in a cycle without a due hit event, decided a cycle ahead like the event choice
+    // The probe slot is decided a cycle ahead from the held due flags alone, and a hit event whose
+    // completion has just arrived takes the cycle from it, so the probe waits and no hit is delayed.
     reg  probe_slot;
-    wire probe_taken = probe_slot & release_ready;
+    wire probe_send = probe_slot & ~|due_arrived;
+    wire probe_taken = probe_send & release_ready;
     wire probe_waiting = |probe_arrival | (probe_valid & ~probe_taken);
     wire [95:0] probe_report = {16'b0, 6'b0, probe_word[56:48], probe_word[72:70], 1'b0,
                                 probe_word[67:65], probe_word[69:68], probe_word[64:57], probe_word[47:0]};
@@ -397,8 +400,8 @@ module qee_merger #(
                        probe_arrival_word[67:0]};
     end
 
-    assign release_valid = hit_offer | probe_slot;
-    assign release_event = probe_slot ? probe_report : hit_report;
+    assign release_valid = hit_offer | probe_send;
+    assign release_event = probe_send ? probe_report : hit_report;
 
     // allocation from the dispatch register
     wire [3:0] allocate_tag = req_tag[3:0];
@@ -412,7 +415,8 @@ module qee_merger #(
             due <= {SLOTS{1'b0}};
             have <= {SLOTS{1'b0}};
             release_sequence <= 16'd0;
-            choose <= 4'd0;
+            due_ahead <= 4'd0;
+            due_arrived <= 4'd0;
             probe_valid <= 1'b0;
             probe_slot <= 1'b0;
         end else begin
@@ -442,9 +446,10 @@ module qee_merger #(
             end else if (head_retire) begin
                 release_sequence <= following_sequence;
             end
-            choose <= choose_next;
+            due_ahead <= due_ahead_next;
+            due_arrived <= due_arrived_next;
             probe_valid <= probe_waiting;
-            probe_slot <= probe_waiting & ~|choose_next;
+            probe_slot <= probe_waiting & ~|due_ahead_next;
         end
     end
 
