@@ -418,11 +418,16 @@ foreach chain $chains {
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $loads
         } else {
-            set outer [odb::dbNet_create $block ${base}_port]
-            $port disconnect
-            $port connect $outer
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $outer
+            # Likewise the output's net keeps the port, and its driver and loads move ahead of
+            # the buffer. In slice run 42 the old net, still named after the port, was driven by
+            # repair buffers, and the netlist gave scan_out[1] and scan_out[3] a second driver.
+            set inner [odb::dbNet_create $block ${base}_chain]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
         }
         set core [$block getCoreArea]
         lassign [box_center [$port getBBox]] x y
