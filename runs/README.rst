@@ -65,6 +65,11 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 36   global route                                grt    -33.1     -532.0      9.1        0         --   --         55.1%   slice_drain_route
 36   detailed route, stopped after seven         route  --        --          --         --        3    --         --      slice_drain_route
      passes of 64
+42   SRAM rows 0.48 um apart, HB cells for hold  place  -29.8     -122.1      -9.9       not run   --   7,614      52.8%   slice_row_gap
+     repair (RTL of 316bef2)
+42   clock tree                                  cts    -10.4     -53.9       0.0        --        --   --         54.8%   slice_row_gap
+42   global route                                grt    -12.9     -124.1      9.9        0         --   --         54.9%   slice_row_gap
+42   detailed route, five passes                 route  --        --          --         --        0    --         --      slice_row_gap
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -208,6 +213,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      GRT-0228)
 41   RTL of 0aab5d8 (16 places a slice), slice   place  -50.6     -685.9      -30.9      not run   --      7,504      76.7%   top_route_final_guides
      run 34's views
+43   run 41's placement, late groups on feeds    cts    -112.3    -17,738.3   -21.3      --        --      --         77.2%   top_late_groups
+     of their own, HB cells in hold repair
+44   run 43 routed globally, hold repair on      grt    -148.9    -24,387.3   -41.3      0         --      --         --      top_late_groups
+     buffers only
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -270,6 +279,12 @@ a slice's scan arc into ``scan_out[28]`` (-50.6 ps), ``u_slice2``'s
 completion into ``probe_slot`` (-44.0 ps) and the merger's event-input
 capture into the report output (-44.0 ps). Its tree stage was stopped.
 
+Run 43 is commit 9e9db24 (RTL of 0aab5d8) on run 41's placement and slice
+run 34's routed views, four threads. Its hold repair freed the HB delay
+cells, as the slice's did at the time. Run 44 routes run 43's tree globally
+on the scripts of 1b49e7f, in which hold repair at the top keeps to the
+buffers.
+
 Run 36 is commit caf7bf4 (RTL of 55d5603) in a build folder of its own on
 ten threads. Its first detailed route asked for 64 passes and was stopped
 after seven (18,468, 2,466, 2,036, 147, 18, 3 and 3 markers), since two of
@@ -278,4 +293,13 @@ where no pass can clear them, and the remaining passes would not have ended
 in time. It was started again with ``ROUTE_ITERATIONS=5`` and stopped in
 its second pass. The placed
 area of 7,487 um2 is 7,372.7 um2 of cells and 113.9 um2 of taps.
+
+Run 42 is commit 9675d13 (slice RTL of 316bef2) in a build folder of its
+own on ten threads, with ``ROUTE_ITERATIONS=12``, through detailed route.
+Its routed database then went two ways. A copy ran extraction, a
+pass-through ECO (``ECO_REPAIR=0``), finish and GDS on four threads on the
+scripts of 1b49e7f, and its sign-off run is the slice's in
+runs/signoff.csv. The first folder went on into the ECO with repair on the
+same scripts. The placed area of 7,614 um2 is 7,499.9 um2 of cells and 114.0
+um2 of taps.
 

@@ -76,5 +76,14 @@ of run 43 (run 44) is the first stage on that rule. The descriptor's
 capture flops still miss by about 97 ps, behind two hold buffers on each
 ``desc_data`` input that the repair put there for FF.
 
+Run 44 routed run 43's tree globally with hold repair on buffers only. It
+ended without overflow at -148.9 ps (TNS -24,387.3 ps) at SS and -41.3 ps of
+hold at FF, on global-route parasitics. The worst paths are again the
+descriptor's capture flops into the dispatcher's demand flops (-148.9 ps), a
+slice's scan arc into ``scan_out[28]`` (-141.6 ps) and ``desc_data`` into the
+capture flops (-127.5 ps). Its repair added 141 hold buffers and left the
+capture flops' hold at FF unmet. It ran on the RTL of 0aab5d8, before the
+merger's change of aebb823.
+
 Not run: detailed routing, extraction and sign-off of the top. The port
 skew was not measured on this tree.
