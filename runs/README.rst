@@ -70,6 +70,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 42   clock tree                                  cts    -10.4     -53.9       0.0        --        --   --         54.8%   slice_row_gap
 42   global route                                grt    -12.9     -124.1      9.9        0         --   --         54.9%   slice_row_gap
 42   detailed route, five passes                 route  --        --          --         --        0    --         --      slice_row_gap
+42   pass-through ECO, finish (sign-off run)     final  -11.5     -78.8       3.7        --        0    8,274      54.9%   slice_row_gap
 ===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

@@ -231,3 +231,44 @@ unit benches, the mutant check and any synthesis were not run for this
 record. The age matrix is a sketch, and its timing in the slice is not
 estimated. The first table rests on eight seeds of 100,000 cycles for each
 cell, and the searches and the other runs on one seed.
+
+RTL trial
+---------
+
+Both changes were then written in RTL on 4d1aa95 and not merged. The event
+queue kept an age matrix over its 16 entries, above the diagonal, with the
+oldest stored event registered a cycle ahead so that the matrix stayed off
+the path to the event outputs. The dispatcher cleared the input's ready flop
+while a slice's places after the cycle exceeded 12, and its hold of a slice
+was removed, since the model's exhaustive searches and every run passed
+without it. With the five patterns of ``slice_events`` at the end of the
+bench run ``slices``:
+
+==========================================  ==================================================
+run on the trial RTL                        result
+==========================================  ==================================================
+top bench                                   16 of 16, ``desc_per_kcycle`` 1000, latency at most 9
+slice bench                                 12 of 12
+``tb/run.sh +test=slice_events``            5 patterns in 14,647 cycles, pass
+unit benches (slice at 3, 4, 5 banks,       pass
+data path, control)
+admission model, default run                pass, every wait within 4 cycles
+two references a cycle on one slice         791 descriptors a kilocycle (913 before)
+slice mutant check                          18 of 30 (60%), control 16 of 20: **fails**
+top mutant check                            26 of 30 (87%), control 15 of 20
+==========================================  ==================================================
+
+Eleven of the slice's survivors lie in the new queue. Six change entries
+that only matter with four or more events queued, which no run reaches, and
+seven change only the order of sending, which the merger restores, so that
+they show only as latency within the bound. They need a run that fills the
+queue with two events a cycle on one slice for about 12 cycles, and an
+order check at the slice's ports that every hit event sent is the oldest
+held or stored one, in a run that the mutant check counts.
+
+Stand-alone at SS with the flow's synthesis settings (no wires), the queue
+grew from 4,877 to 12,299 cells (717.6 to 1,530.4 um2, about 2.7% of the
+slice's core) and from 1,250 to 1,541 flops, its longest register path from
+678.7 to 800.5 ps and its register path to ``out_word`` from 417.2 to 685.4
+ps. The RTL stays as it was until the tests above exist and the slice's
+mutant check passes on the change, and the latency miss stays open.

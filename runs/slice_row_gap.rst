@@ -12,9 +12,12 @@ the slice RTL of 316bef2 (that of 55d5603 but for a comment):
   rest of the flow (commit 9675d13). On run 36's placement the same hold
   margin took 118 HB4xp67 where it took 184 BUFx2.
 
-Its placement, tree, global and detailed route ran on 9675d13. The ECO,
-finish and GDS stages ran on the scripts of 1b49e7f, which add the ECO's
-clock driver sizing (3c1853d) and keep the HB cells to the slice.
+Its placement, tree, global and detailed route ran on 9675d13. From the
+routed database, a copy went through extraction, a pass-through ECO
+(``ECO_REPAIR=0``), finish and GDS on the scripts of 1b49e7f, and that
+layout is the one signed off below. The build folder itself went on into the
+ECO with repair, which sizes the clock drivers (3c1853d) before the setup
+and hold repair.
 
 Placed areas
 ------------
@@ -89,3 +92,68 @@ into the counter SRAM's ``wd_in`` (-12.9 ps), and 20 endpoints fail.
 
 Both SRAM markers of run 36 are gone, and the router ended clean after five
 passes, so the route stopped well short of its limit of 12.
+
+Sign-off
+--------
+
+The sign-off run of the pass-through layout (``signoff run`` with
+``--record``, four threads) ends SIGNOFF FAIL with 18 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 34
+     - run 42
+   * - setup at SS (func)
+     - -27.4 ps, TNS -435.2 ps
+     - -11.5 ps, 19 endpoints, TNS -78.8 ps
+   * - setup at FF, TT (func)
+     - +238.2 ps at FF
+     - +175.2 ps, +126.2 ps
+   * - hold at FF, TT, SS
+     - -2.6 ps at FF, -8.7 ps at SS
+     - +3.7 ps, +7.2 ps, +13.2 ps
+   * - router markers, sign-off routing rules
+     - 59, 43 markers
+     - 0, pass
+   * - DRC, LVS, electrical
+     - fail, fail, fail
+     - pass, pass, pass
+   * - IR drop, power
+     - 0.46%, 23.0 mW
+     - 0.46%, 23.1 mW
+   * - coverage (lines, branches)
+     - 100%, 98.5%
+     - 100%, 98.7%
+   * - mutants (all, control)
+     - 27 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+
+The worst setup path runs from bank 0's write buffer ``valid[9]`` into the
+counter SRAM's ``wd_in[58]``. Gate-level simulation, equivalence with the
+synthesized netlist and with the RTL fail on one cause. The scan restitch
+left the end of each chain on a net still named after its ``scan_out``
+port, and in run 42 repair buffers drive the nets of chains 1 and 3, so the
+written netlist joins those chain ends, which also feed logic, to the
+ports. Equivalence then finds ``event_data[54]`` and bank 2's counter SRAM
+``addr_in[3]`` different, the bench run ``slices`` reads a wrong tick in an
+event, and the project's scan shift check reads X at ``scan_out[1]`` and
+``scan_out[3]`` (the other ten chains pass). The layout's own connectivity
+passes LVS. Commit f0bfd88 keeps each output port on its own net, as the
+inputs already are. The project's clock slew check finds 116 pins over 60
+ps at SS, worst 127.6 ps at the input of bank 0's counter SRAM tap buffer,
+with no ECO sizing on this layout.
+
+ECO with repair
+---------------
+
+On the extracted wires the routed slice read -11.5 ps of setup at SS and
++3.7 ps of hold at FF, with 200 clock pins over 55 ps at SS. The ECO sized
+the clock drivers, then repaired setup by Vt swap, sizing and pin swap from
+-18.9 ps to +0.1 ps (on the extracted wires, with estimates for the nets it
+changed), and hold with 23 delay cells (34 cells resized for setup). Its
+detailed route of the changed nets counted 634 markers at 30% of its first
+pass and 1,831 at 80%, and the machine stopped it there for lack of memory
+(25 GB resident, beside a sign-off run and the top's global route). No
+database of the repaired ECO was written.

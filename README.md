@@ -12,8 +12,8 @@ slices.
 
 ![routed slice](doc/images/qee_slice_route.png)
 
-The picture is the finished slice of slice run 34 (commit 8a53b15, RTL of
-5f4b85f), after five router passes with 59 markers left, with the supply nets
+The picture is the finished slice of slice run 42 (commit 9675d13, slice RTL
+of 316bef2), routed clean in five router passes, with the supply nets
 hidden. It was written from the final database by
 flow/scripts/route_picture.tcl and reduced to 16 colours with ImageMagick
 (`convert -colors 16`). The placed slice's picture of run 23 stays in
@@ -22,31 +22,30 @@ doc/images/qee_slice_place.png.
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The figures are those of commit fce5de3 and earlier; the commits
-after it change documents, a comment and the slice floorplan (d521d24),
-which no run has taken yet. The last
-signed-off slice layout is run 34, on the RTL of 5f4b85f. Slice run 36 takes
-the write buffer's new drain choice (RTL of 55d5603) through global route and
-into detailed routing (commit caf7bf4). The top runs 37 to 40 are on the RTL
-of caf7bf4, before the slice limit of 16 (0aab5d8).
+it ran on. The last slice layout with a whole sign-off run is run 42 (slice
+RTL of 316bef2), routed and finished without ECO repair. The top's latest
+runs, 43 and 44, are on the RTL of 0aab5d8 and slice run 34's routed views.
+The merger's change of aebb823 and the scan output restitch of f0bfd88 have
+not been taken by a layout run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -27.4 ps (TNS -435.2 ps, the write buffer's drain choice), hold -8.7 ps at SS and -2.6 ps at FF on two `scan_in` paths (run 34). With the new drain choice: placed -4.7 ps, after the tree -3.7 ps, at the end of global route -33.1 ps (TNS -532.0 ps, `final_write_back` into `drain_select`) with hold +9.1 ps at FF (run 36) | slice runs 34 and 36 |
-| core clock, top | 943 ps at SS | after the tree -116.7 ps (TNS -13.9 ns), hold -45.7 ps, on run 34's routed slice views, placement estimates; global route of that tree stopped in its repair (GRT-0228). Earlier: -275.5 ps after global route on run 31's views | top runs 39, 40 and 24 |
-| `report_ready` at 472 ps | closed | +29.2 ps at SS after the tree, placement estimates (RTL of caf7bf4); +12.6 ps at global route on the RTL of fd742b9 | top runs 39 and 12 |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 0aab5d8 |
-| latency | at most 12 cycles | at most 9 over all 12 runs of the bench, with the slice limit of 16 and the model's slice-places patterns at the end of `event_lane`; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references (see Status) | bench and `tb/run.sh +test=slice_events`, 0aab5d8 |
-| bench run time | under 40 s for all runs | 41 s for the twelve runs (438,081 cycles) with the machine's load at about 14; 33.7 s for 432,575 cycles when first measured on 681d13d | bench check of 0aab5d8 |
-| slice utilization | 53% | 51.8% placed, 53.6% finished (run 34, RTL of 5f4b85f); 52.35% placed and 55.05% at global route with the new drain choice, whose hold repair took 4,886 buffers (run 34: 1,728) | slice runs 34 and 36 |
+| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
+| core clock, top | 943 ps at SS | at global route -148.9 ps (TNS -24.4 ns), hold -41.3 ps at FF, on run 34's routed slice views; after the tree -112.3 ps (run 43) | top runs 43 and 44 |
+| `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
+| latency | at most 12 cycles | at most 9 over all 12 runs of the bench; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references. The admission model, with drain bubbles in the bank queues, misses from a quarter (see Status) | bench and `tb/run.sh +test=slice_events` |
+| bench run time | under 40 s for all runs | 49.3 s for the twelve runs (445,768 cycles) at a load of about 10; **over** | bench check of e1bb0b9 |
+| slice utilization | 53% | 52.77% placed, 54.94% finished (run 42) | slice run 42 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 28, top run 17 |
-| slice cells | about 26,000 as placed | 44,596 placed and 51,857 at global route, besides 3,907 taps (run 36); 41,590 placed and 45,495 finished (run 34); top 45,531 placed | slice runs 36 and 34, top run 37 |
-| mutants | 85% caught | slice 27 of 30 (90%), control 18 of 20 (90%); top 27 of 30 (90%), control 15 of 20 (75%); mutant 9 of the drain choice is now caught | CI of 520cf44 and of c8913a4 |
-| coverage | 90% of lines and branches | slice 100% of lines and 98.5% of branches (sign-off run of slice run 34, RTL of 5f4b85f); top 97.9% and 96.5% (bench of 93be23e) | as named |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD and 0.40% on VSS at 23.0 mW (SS, workload run); top not run | sign-off run of slice run 34 |
-| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 20 checks passed (clocks, equiv, gatesim, crossings, power, ir and the rest); open: structure, routing, drc, lvs, slack, electrical. The top has no run | sign-off run of slice run 34 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 42, top run 17 |
+| slice cells | about 26,000 as placed | 44,771 placed and 48,966 finished, besides 3,909 taps (run 42); top 47,796 placed (run 41) | slice run 42, top run 41 |
+| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | mutant checks of e1bb0b9 and aebb823 |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 42 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 42 |
+| clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, worst 127.6 ps at an SRAM tap buffer's input (no ECO); the ECO's clock driver sizing took run 34's pins over 60 ps from 138 to 20 in a trial without routing | project check on slice run 42 |
+| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 18 checks passed (routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants and the rest); failed: gatesim, equiv and rtl, all on the two scan chain ends that the netlist joins to `scan_out` ports by name, and the pending rows of routing, DRC, LVS and electrical that no longer fail (removed since); open: structure, slack. The top has no run | sign-off run of slice run 42 |
 
 ## Size and the bank count
 
@@ -69,82 +68,71 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 ## Status
 
 Nothing is signed off, and RTL freeze is not declared. The last whole
-sign-off run of the slice is that of run 34 (RTL of 5f4b85f, routed without
-ECO repair), which ends SIGNOFF FAIL with 20 checks passed; its open items
-stand in `signoff/pending` with their figures. Slice run 36 takes the new
-drain choice and the fixed scan restitch through placement, the tree and
-global route without overflow. Its first detailed route was down to 3 router
-markers after seven passes, two of them between abutting SRAMs where no pass
-can clear them, and was stopped; a second route limited to six passes was
-stopped in its second pass. The floorplan now leaves 0.48 um between
-the SRAM rows (d521d24), which no run has taken yet.
-The top has a clock tree on run 34's routed slice views (top run 39), and
-its global route stopped in the repair (run 40). CI (`bash .ci/run`) on a
-clean clone of c8913a4 with an empty HOME ended 9 passed, 0 failed.
+sign-off run is that of slice run 42 (pass-through ECO), which ends SIGNOFF FAIL with 18 checks passed;
+its open items stand in `signoff/pending` with their figures. The slice now
+routes clean: its router markers, the sign-off routing rules, DRC and LVS
+pass, as do hold at every corner, the electrical limits, IR drop, power and
+the clock checks of the sign-off command. The top has a clock tree and a
+global route without overflow on run 34's routed slice views (runs 43 and
+44), and has never been routed in detail. CI (`bash .ci/run`) on a clean
+clone of d115895 with an empty HOME ended 14 passed, 0 failed; the commits
+after it change documents, the pending list and runs/signoff.csv only.
 
 Done:
 - specification and interface manual (doc/), with the review table;
-- the full RTL at its built size, the dispatcher's slice hold for the
-  event lane, the write buffer's drain choice worked out for each take of
-  the current cycle, and the slice limit of 16 with 16 event places a slice
-  in the merger (0aab5d8), with unit benches for the slice, the data path
-  and the control units, all passing;
+- the full RTL at its built size, with unit benches for the slice, the data
+  path and the control units, all passing and run by CI;
 - the reference model and a twelve-run top-level bench, all passing;
-- synthesis, floorplan, power grid, scan swap, stitch and restitch with port
-  buffers, and placement of both levels;
-- the slice's clock tree with its leaf buffers moved to their sinks, global
-  route with every repair inside the incremental route, detailed routing,
-  and its first sign-off run with `--record` (runs/signoff.csv, run 34);
+- synthesis, floorplan with 0.48 um between the SRAM rows, power grid, scan
+  swap, stitch and restitch with port buffers, and placement of both levels;
+- the slice's clock tree, global route, hold repair with the HB delay cells,
+  detailed routing to zero markers, finish, GDS and a whole sign-off run
+  with `--record` (runs/signoff.csv, run 42);
 - the top's clock tree balanced to the slice views' register mean, with the
-  feed chains behind the feed buffers (run 39);
-- ECO (now with `repair_design` for slew), extraction, finish and GDS stages
-  for both levels, the project's checks after sign-off (`make signoff`) and
-  their bad-input self-test; the slice's scan shift check passes on run 34's
-  final netlist, 12 chains.
+  late register groups on feeds of their own (481.1 to 583.2 ps at SS), and
+  its global route (runs 43 and 44);
+- the merger's completion inputs meet only a short compare before a
+  register (aebb823), which cut the stand-alone depth from the `done_*`
+  inputs from 483.1 to 237.5 ps;
+- ECO with clock driver sizing, `repair_design` for slew, setup and hold
+  repair, extraction, finish and GDS stages for both levels, the project's
+  checks after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's setup: -33.1 ps at the end of run 36's global route, now from
-  the bank's `final_write_back` flop into `drain_select`, 24 cells with 48 ps
-  of clock skew against it. On run 34 the ECO's sizing reached -5.3 ps on
-  estimates (run 35). A useful-skew trial on `drain_select` stopped with
-  signal 11 in `insert_buffer`;
-- the slice's hold repair grew from 1,728 to 4,886 buffers with the new
-  drain choice (55.05% utilization at global route), 959 of them on scan
-  hops, since the write buffer's gated groups are clocked about 30 ps after
-  the ungated flops at FF;
-- the slice's routing hotspot of run 34 (43 sign-off routing markers, 4 DRC
-  markers on M5.S.2, 9 LVS shorts) lies where the 16 gated trees of bank 0's
-  write buffer entries stack 58 BUFx12f branch buffers in a 12 x 12 um
-  window. Run 36's first route left one marker near it after seven passes.
-  A trial that split the wide clock gates into copies near their flops did
-  not reduce the buffers (runs/slice_drain_route.rst);
-- the scan input buffers of run 34 give the `scan_in` ports a second driver
-  (structure). The fixed restitch is in run 36, which has no sign-off run
-  yet;
-- 16 data pins over the 320 ps slew limit at SS in run 34, which the ECO's
-  new `repair_design` cleared in a trial on that route;
+- the slice's setup: -11.5 ps at SS on run 42's extracted wires without ECO
+  repair. Its ECO reached +0.1 ps before the reroute, which the machine
+  stopped for lack of memory while a sign-off run and the top's global route
+  ran beside it; the ECO must run alone;
+- the slice's netlist joins the chain ends of scan chains 1 and 3 to the
+  `scan_out` ports by name, which fails structure (a second driver),
+  equivalence (two points behind those nets) and the project's scan shift
+  check on those two chains (the other ten pass). The layout's connectivity
+  passes LVS. The restitch of f0bfd88 keeps the ports on their own nets and
+  has not run;
+- the slice's clock slew: 116 pins over 60 ps at SS in run 42 without the
+  ECO's clock driver sizing, worst 127.6 ps at an SRAM tap buffer's input;
+  the remaining pins after sizing are long branch nets above leaf buffers
+  moved to their sinks, which need the tree stage's wire repair;
 - the latency bound: `tb/run.sh +test=slice_events` loads an event 14 edges
   after acceptance when an event comes from half or more of one slice's
-  references, since the slice's event lane takes one event a cycle. The
-  admission model misses from 30% events on one slice, at every slice limit
-  from 8 to 20;
-- the top's timing: -116.7 ps after the tree (run 39), with the tree's
-  registers spread over 273.6 ps at SS by late groups of the merger's event
-  input captures in the row channel, ports 81.5 ps off the register mean
-  (the port skew limit fails), `done_tag` into the merger's `probe_slot` at
-  -78.7 ps, and the global route's repair stopped by GRT-0228 (run 40). Top
-  run 41, on the RTL of 0aab5d8 with the repair without buffer removal, was
-  placed at -50.6 ps (TNS -685.9 ps, 76.71%, 7,504 um2 of the top's own
-  area against 6,869 before the merger's four more places a slice); its
-  tree stage was stopped;
-- surviving mutants (doc/verification.rst): the top's 23, 25, 30, 90, 99,
-  100, 104 and 109, and the slice's 8, 29, 31, 91 and 92;
+  references. An RTL trial of the fix in runs/admission_slice_events.rst
+  (oldest hit event first in the slice's event queue, and `desc_ready` low
+  on slice places) passed every bench and closed the run, but its slice
+  mutant check caught only 18 of 30, with 11 survivors in the new queue, so
+  it was not merged. It needs a run that fills the queue and an order check
+  at the slice's ports;
+- the top's timing: -148.9 ps at global route (run 44), from the
+  descriptor's capture flops into the dispatcher's demand flops and from
+  `desc_data`, which hold buffers for FF slow at SS, a slice's scan arc into
+  `scan_out[28]`, and `report_ready` behind a delay cell of the tree stage;
+  the merger's change of aebb823 has not run in a layout;
+- surviving mutants (doc/verification.rst): the top's 23, 25, 90, 99, 100,
+  104 and 109 and the slice's 8, 31 and 91 survive the sign-off check; all
+  of them but 90, 91 and 100 fail the unit benches, which the mutant check
+  does not run;
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
   R10's combined IR drop, flat timing of both levels, and `make signoff` end
   to end have not run;
-- the project's clock-slew check fails on run 34 at every corner (138 pins
-  over 60 ps at SS, worst 114.6 ps), all inside the tree at buffer, clock
-  gate and SRAM tap pins, while sign-off's own clock check passes there;
 - the bench's run time is over its 40 s at the machine's present load;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
@@ -163,10 +151,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 
 `bash .ci/run` is the project's test command. It installs what it needs,
 runs `signoff run --only lock,design,bench` on both levels, both levels'
-mutants beside the slice's placement (a level whose bench fails counts as a
-failure there), the slice's flow through placement, `signoff run
---early` on both levels and the floorplan and scan check, and ends with a
-line `N passed, N failed`.
+mutants beside the unit benches and the slice's placement (a level whose
+bench fails counts as a failure there), the unit benches of the slice at 3,
+4 and 5 banks, the data path and the control units, the slice's flow
+through placement, `signoff run --early` on both levels and the floorplan
+and scan check, and ends with a line `N passed, N failed`.
 
 The flow needs Yosys, OpenROAD, Verilator and KLayout, the ORFS ASAP7
 platform under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which
