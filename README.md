@@ -41,7 +41,7 @@ not been taken by a layout run.
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 42, top run 17 |
 | slice cells | about 26,000 as placed | 44,771 placed and 48,966 finished, besides 3,909 taps (run 42); top 47,796 placed (run 41) | slice run 42, top run 41 |
-| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | mutant checks of e1bb0b9 and aebb823 |
+| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of d115895 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 42 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 42 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, worst 127.6 ps at an SRAM tap buffer's input (no ECO); the ECO's clock driver sizing took run 34's pins over 60 ps from 138 to 20 in a trial without routing | project check on slice run 42 |
