@@ -107,8 +107,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   `scan_out` ports by name, which fails structure (a second driver),
   equivalence (two points behind those nets) and the project's scan shift
   check on those two chains (the other ten pass). The layout's connectivity
-  passes LVS. The restitch of f0bfd88 keeps the ports on their own nets and
-  has not run;
+  passes LVS. The restitch of f0bfd88 keeps the ports on their own nets. A
+  trial of the tree stage with it on run 42's placement wrote a netlist in
+  which each `scan_out` port has only its buffer as driver and the chain ends
+  sit on nets of their own; no whole run has taken it;
 - the slice's clock slew: 116 pins over 60 ps at SS in run 42 without the
   ECO's clock driver sizing, worst 127.6 ps at an SRAM tap buffer's input;
   the remaining pins after sizing are long branch nets above leaf buffers
