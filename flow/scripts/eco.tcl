@@ -26,6 +26,29 @@ proc slack_line {label} {
 set summary [open $out/5_3_eco_summary.txt w]
 puts $summary [slack_line before]
 
+# nets named after a port they do not connect to
+# Before the output restitch kept each scan output port on its own net, the chain's end stayed on a
+# net named after the port, and the netlist writer then joined it to the port (slice run 42:
+# scan_out[1] and scan_out[3] had a second driver, and the chain-end flops' loads read the port).
+# Such a net takes the name the restitch now gives it; its wires do not change.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set named [$block findNet $name]
+    if {$named eq "NULL" || $named eq [$bterm getNet]} {
+        continue
+    }
+    set base [string map {[ _ ] {}} $name]
+    set new_name ${base}_chain
+    for {set n 1} {[$block findNet $new_name] ne "NULL"} {incr n} {
+        set new_name ${base}_chain_$n
+    }
+    $named rename $new_name
+    puts $summary "net $name renamed $new_name"
+    incr renamed
+}
+puts $summary "nets renamed $renamed"
+
 # clock drivers
 # The tree is built to 50 ps on placement estimates, yet on run 34's extracted wires 138 clock pins
 # were over the specification's 60 ps at SS: the first buffers of the gated trees behind their
@@ -52,6 +75,93 @@ proc slow_clock_drivers {} {
         }
     }
     return [list $misses [dict values $drivers]]
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Splits the clock net that a driver at the top of its ladder drives: returns 1 if split.
+proc split_clock_net {inst} {
+    set master [$inst getMaster]
+    set top 0
+    foreach ladder $::clock_ladders {
+        if {[lindex $ladder end] eq [$master getName]} {
+            set top 1
+        }
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {!$top || $output eq "" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    # the longer side of the loads' box decides the cut
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    # the copy takes the half whose middle lies farther from the driver
+    lassign [inst_center $inst] dx dy
+    set far {}
+    set far_distance -1
+    foreach group [list $low $high] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$distance > $far_distance} {
+            set far $group
+            set far_distance $distance
+            set place [list $cx $cy]
+        }
+    }
+    set block [$inst getBlock]
+    set name [$inst getName]_split
+    for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
+        set name [$inst getName]_split_$n
+    }
+    set net_name [$net getName]_split
+    for {set n 1} {[$block findNet $net_name] ne "NULL"} {incr n} {
+        set net_name [$net getName]_split_$n
+    }
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set new_net [odb::dbNet_create $block $net_name]
+    $new_net setSigType CLOCK
+    [$copy findITerm [[$output getMTerm] getName]] connect $new_net
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    set width [[$copy getMaster] getWidth]
+    set height [[$copy getMaster] getHeight]
+    $copy setLocation [expr {[lindex $place 0] - $width / 2}] [expr {[lindex $place 1] - $height / 2}]
+    $copy setPlacementStatus PLACED
+    puts $::summary "split [$net getName]: [llength $far] of [llength $loads] loads to $name"
+    return 1
 }
 
 lassign [slow_clock_drivers] clock_slew_misses clock_drivers
@@ -104,6 +214,24 @@ if {$repair} {
         lassign [slow_clock_drivers] clock_slew_misses clock_drivers
         puts $summary "clock drivers sized $sized, clock slew misses $clock_slew_misses"
         if {!$sized} {
+            break
+        }
+    }
+
+    # clock nets too long for their largest driver
+    # On run 34's route, sizing left 20 pins over 60 ps at SS, on branch nets of 5 to 17 loads
+    # that a BUFx16f already drives: the slew there comes from the wire, not the driver. Such a
+    # net is split in two along its longer side, and a copy of its driver, fed from the same net,
+    # drives the half farther from the driver from the middle of that half.
+    for {set round 1} {$round <= 2 && $clock_slew_misses} {incr round} {
+        set split 0
+        foreach cell $clock_drivers {
+            set split [expr {$split + [split_clock_net [sta::sta_to_db_inst $cell]]}]
+        }
+        lassign [slow_clock_drivers] clock_slew_misses clock_drivers
+        puts $summary "clock nets split $split, clock slew misses $clock_slew_misses"
+        flush $summary
+        if {!$split} {
             break
         }
     }
@@ -167,6 +295,8 @@ if {$repair} {
         }
     }
     puts $summary "nets rerouted $changed"
+    puts $summary [slack_line "before reroute (estimates on changed nets)"]
+    flush $summary
     # The repair's incremental route can leave overflow, which the detailed router clears.
     global_route -end_incremental -allow_congestion
     set iterations 64
