@@ -5,7 +5,12 @@
 # slices' feeds bring every slice's registers to the top registers' mean at SS.
 # The tick's capture flop at the north edge and its middle stage in the spine leave the tree too.
 # On it they stretched the register tree's H-tree over the whole die, so that the strip's
-# registers hung from branches placed above the slices.
+# registers hung from branches placed above the slices. Every other register placed north of the
+# strip leaves the tree as well and is fed with the late groups below. In run 43 the placer had
+# put 113 of the merger's event captures and a probe flop of the wheel in the spine, up to 410 um
+# north, and the register tree's root stood in the row channel. The global route of its west
+# branch (run 44) took 181 um for a 68 um net, which alone made the input's registers 46 ps later
+# at SS and 39 ps later at FF than the tree stage had measured.
 
 # The slice's registers are taken at its clock pin plus their mean latency in the slice, which its
 # timing view carries in a comment. A view from the placed slice has none: its ideal clock pin
@@ -71,6 +76,27 @@ if {$slice_clock_step eq "disconnect"} {
     if {[llength $fed_clocks] != 12} {
         error "expected four slices and two tick flops, found [expr {[llength $fed_clocks] / 2}] sinks"
     }
+
+    # registers north of the strip, whose top is the lower slices' south edge
+    set strip_top 1e30
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "qee_slice"} {
+            set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+        }
+    }
+    set spine_clocks {}
+    foreach iterm [[lindex $fed_clocks 1] getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match *DFF* $master] || [string match SDF* $master])
+                && [[$iterm getBBox] yCenter] > $strip_top} {
+            lappend spine_clocks $iterm
+        }
+    }
+    foreach iterm $spine_clocks {
+        $iterm disconnect
+    }
+    puts [format "%d registers above the strip (%.1f um) leave the tree" [llength $spine_clocks] \
+        [ord::dbu_to_microns $strip_top]]
     return
 }
 
@@ -333,7 +359,8 @@ for {set round 1} {$round <= 5} {incr round} {
 # 177 ps of skew into the dispatcher's worst paths, and the merger's event captures (+90 to +225
 # ps). The late groups of each 60 um square share a feed from the clock port, behind one buffer
 # that keeps them off the port's net: fed each from that net, 50 feeds loaded the port so that the
-# whole tree came 217 ps later. Chains at the groups then bring each square to the mean.
+# whole tree came 217 ps later. Chains at the groups then bring each square to the mean. The
+# registers above the strip join them here, each register a group of its own.
 set late_limit 40.0
 set square [ord::microns_to_dbu 60]
 lassign [clock_tree $tree_root] tree groups
@@ -349,6 +376,11 @@ dict for {handle loads} $groups {
     dict lappend squares [list [expr {$x / $square}] [expr {$y / $square}]] $handle $loads
     puts [format "late group at %s: %d registers %.1f ps against the mean of %.1f ps at SS" \
         [[$handle getInst] getName] [llength $loads] $group_mean $mean]
+}
+foreach iterm $spine_clocks {
+    set box [$iterm getBBox]
+    set key [list [expr {[$box xCenter] / $square}] [expr {[$box yCenter] / $square}]]
+    dict lappend squares $key $iterm [list $iterm]
 }
 set late_feeds {}
 if {[dict size $squares]} {
@@ -394,6 +426,28 @@ estimate_parasitics -placement
 # Chains ahead of the feed buffers put BUFx4 inputs on the port's net in place of the BUFx12f ones,
 # and the lighter net brought the register tree 23 ps earlier after it had been balanced.
 for {set pass 1} {$pass <= 2} {incr pass} {
+    # The register tree's chain was sized at 30 ps a buffer before the rounds. With the spine's
+    # registers off the tree it takes six buffers or more, which left the top's mean 14 ps short of
+    # the latest slice on run 43's placement, so the chain is made up to the nearest buffer here,
+    # before the feeds are measured.
+    set latest -1e30
+    foreach {iterm buffer delay} $feeds {
+        set latest [expr {max($latest, [pin_arrival $iterm] + $delay)}]
+    }
+    set count [expr {max(0, round(($latest - [register_mean]) / $chain_step))}]
+    if {$count} {
+        set loads {}
+        foreach load [$tree_root getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        set tree_root [delay_chain $tree_root $loads $count $port_x $port_y]
+        puts [format "register tree delayed by %d more buffers for sinks up to %.1f ps" $count $latest]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+
     set mean [register_mean]
     foreach {iterm buffer delay} $feeds {
         set short [expr {$mean - [pin_arrival $iterm] - $delay}]
