@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 foreach corner $corners {
     read_spef -corner $corner $out/5_2_route.spef
 }
+# port budgets from the extracted clock tree
+read_constraints $::env(SDC_FILE)
 
 proc slack_line {label} {
     set line $label
@@ -255,10 +257,17 @@ if {$repair} {
 
     # Only new and resized cells may move. Legalized with every cell free, the first ECO moved
     # cells under routed wires, and the router's pass grew past a million markers.
+    # A swap between the kit's Vt flavours keeps the cell's layout, so such a cell stays put and
+    # its nets keep their wires. Rerouted with the rest, the 1,391 Vt swaps of run 42's ECO took
+    # 3,719 nets into a router pass that left 7,225 markers.
+    proc footprint {entry} {
+        lreplace $entry 0 0 [regsub {_ASAP7_75t_[A-Z]+$} [lindex $entry 0] {}]
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        if {[dict exists $before $name]
+                && [lindex [footprint [dict get $before $name]] 0] eq [lindex [footprint [list [[$inst getMaster] getName]]] 0]
                 && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -281,8 +290,8 @@ if {$repair} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-            set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-            if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+            set now [footprint [list [[$inst getMaster] getName] {*}[$inst getLocation]]]
+            if {![dict exists $before [$inst getName]] || [footprint [dict get $before [$inst getName]]] ne $now} {
                 set moved 1
             }
         }

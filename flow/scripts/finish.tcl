@@ -23,6 +23,8 @@ write_spef $out/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $out/6_final.spef
 }
+# port budgets from the extracted clock tree
+read_constraints $::env(SDC_FILE)
 
 # timing
 set timing $out/6_final_timing.txt

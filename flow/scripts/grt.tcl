@@ -23,6 +23,10 @@ if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
 # trial move and undo recomputes them, and one pass took longer than the whole stage should.
 global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival when the constraints are
+# read, so they are read again once the wires are known. Read before them, at the top's global
+# route (run 44) they counted from a register 30.7 ps early at SS.
+read_constraints $::env(SDC_FILE)
 set timing $out/5_1_timing.txt
 report_wns -digits 1 > $timing
 report_tns -digits 1 >> $timing
