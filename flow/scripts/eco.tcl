@@ -184,6 +184,14 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set clock_slew_misses 0
     puts $summary "repair skipped by ECO_REPAIR=0"
 }
+# ECO_CLOCK_REPAIR=0 leaves the clock tree as routed. On run 42's route the sizing and 17 splits
+# came with a repair of 723 setup endpoints and a reroute of 3,719 nets, after which extraction
+# read clock pins at up to 664 ps and data nets with two and a half times their wire, such as
+# net10925 (23.8 to 58.5 fF), and setup fell from -11.5 to -560.5 ps at SS.
+if {[info exists ::env(ECO_CLOCK_REPAIR)] && !$::env(ECO_CLOCK_REPAIR)} {
+    set clock_slew_misses 0
+    puts $summary "clock repair skipped by ECO_CLOCK_REPAIR=0"
+}
 set repair [expr {$setup_misses || $hold_misses || $slew_misses || $clock_slew_misses}]
 if {$repair} {
     # cells and connections before the repair, to find the nets that need new wires
