@@ -103,6 +103,12 @@ proc split_clock_net {inst} {
         return 0
     }
     set net [$output getNet]
+    # a driver fed from a port stays alone on the port's net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            return 0
+        }
+    }
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -184,13 +190,14 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set clock_slew_misses 0
     puts $summary "repair skipped by ECO_REPAIR=0"
 }
-# ECO_CLOCK_REPAIR=0 leaves the clock tree as routed. On run 42's route the sizing and 17 splits
-# came with a repair of 723 setup endpoints and a reroute of 3,719 nets, after which extraction
-# read clock pins at up to 664 ps and data nets with two and a half times their wire, such as
-# net10925 (23.8 to 58.5 fF), and setup fell from -11.5 to -560.5 ps at SS.
-if {[info exists ::env(ECO_CLOCK_REPAIR)] && !$::env(ECO_CLOCK_REPAIR)} {
+# The clock tree stays as routed unless ECO_CLOCK_REPAIR=1. On run 42's route the sizing and 17
+# splits came with a repair of 723 setup endpoints and a reroute of 3,719 nets, after which
+# extraction read clock pins at up to 664 ps and data nets with two and a half times their wire,
+# such as net10925 (23.8 to 58.5 fF), and setup fell from -11.5 to -560.5 ps at SS. One split had
+# put a copy of the clock port's buffer in the middle of the slice, on the port's own net.
+if {![info exists ::env(ECO_CLOCK_REPAIR)] || !$::env(ECO_CLOCK_REPAIR)} {
     set clock_slew_misses 0
-    puts $summary "clock repair skipped by ECO_CLOCK_REPAIR=0"
+    puts $summary "clock repair skipped without ECO_CLOCK_REPAIR=1"
 }
 set repair [expr {$setup_misses || $hold_misses || $slew_misses || $clock_slew_misses}]
 if {$repair} {
