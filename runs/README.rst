@@ -9,69 +9,71 @@ so their figures are estimates. Overflow comes from global routing on M2 to
 M6, a trial route up to run 8 and the flow's own stage from run 9, and DRC
 waits for detailed routing. Area is that of cells and taps, without the macros.
 
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
-run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area um2   util.   record
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
-1    four banks, first placement                 place  -1775.8   -8,263,018  -9.9       not run   --   6,862      55.0%   slice_scan_enable
-2    flow multicycle on ``scan_en``, outline     place  -593.6    -1,010,849  -9.9       not run   --   6,300      51%     slice_scan_enable
-3    four banks, later RTL, outline back         place  -472.0    -368,014    -9.8       not run   --   6,244      52.7%   slice_outline
-4    three banks, new floorplan and outline      place  -476.6    -286,048    -9.9       not run   --   4,888      53.0%   slice_outline
-5    ABC classic mapper at 600 ps                place  -127.1    -36,621     -9.9       not run   --   4,975      53.3%   slice_abc_mapping
-6    ``repair_timing`` at placement              place  -7.1      -45.6       -9.9       not run   --   5,166      54.1%   slice_place_repair
-7    outline 135.648 x 190.08                    place  --        --          --         not run   --   --         --      slice_checks
-8    ``bank_hold`` constrained                   place  -19.4     -643.6      -9.9       0         --   5,158      53.0%   slice_outline
-9    clock tree, SRAM taps, global route         grt    -24.2     -1,929.6    -26.7      0         --   6,007      56.3%   slice_clock_tree
-10   scan chains restitched after the tree       cts    -25.6     -1,080      0.0        --         --   --         55.5%   slice_scan_reorder
-11   gate enables and rule matches registered    place  -6.4      -18.1       -9.9       not run   --   5,193      53.1%   slice_rtl_paths
-12   clock tree on run 11's placement            cts    -54.7     -12,282.7   0.0        --         --   --         54.8%   slice_rtl_paths
-13   run 12 routed globally, M5 and M6 without   grt    -56.7     -12,225.5   -16.4      0          --   5,678      55.0%   slice_detailed_route
+===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
+run  change                                      stage  WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC    area um2   util.   record
+===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
+1    four banks, first placement                 place  -1775.8   -8,263,018  -9.9       not run   --     6,862      55.0%   slice_scan_enable
+2    flow multicycle on ``scan_en``, outline     place  -593.6    -1,010,849  -9.9       not run   --     6,300      51%     slice_scan_enable
+3    four banks, later RTL, outline back         place  -472.0    -368,014    -9.8       not run   --     6,244      52.7%   slice_outline
+4    three banks, new floorplan and outline      place  -476.6    -286,048    -9.9       not run   --     4,888      53.0%   slice_outline
+5    ABC classic mapper at 600 ps                place  -127.1    -36,621     -9.9       not run   --     4,975      53.3%   slice_abc_mapping
+6    ``repair_timing`` at placement              place  -7.1      -45.6       -9.9       not run   --     5,166      54.1%   slice_place_repair
+7    outline 135.648 x 190.08                    place  --        --          --         not run   --     --         --      slice_checks
+8    ``bank_hold`` constrained                   place  -19.4     -643.6      -9.9       0         --     5,158      53.0%   slice_outline
+9    clock tree, SRAM taps, global route         grt    -24.2     -1,929.6    -26.7      0         --     6,007      56.3%   slice_clock_tree
+10   scan chains restitched after the tree       cts    -25.6     -1,080      0.0        --        --     --         55.5%   slice_scan_reorder
+11   gate enables and rule matches registered    place  -6.4      -18.1       -9.9       not run   --     5,193      53.1%   slice_rtl_paths
+12   clock tree on run 11's placement            cts    -54.7     -12,282.7   0.0        --        --     --         54.8%   slice_rtl_paths
+13   run 12 routed globally, M5 and M6 without   grt    -56.7     -12,225.5   -16.4      0         --     5,678      55.0%   slice_detailed_route
      reserve, repair at global route
-14   detailed route of run 13                    route  --        --          --         --         *    --         --      slice_detailed_route
+14   detailed route of run 13                    route  --        --          --         --        *      --         --      slice_detailed_route
      (stopped in its fourth pass)
-15   16-entry buffer, compares registered        place  -44.9     -1,214.4    -9.9       not run   --   7,369      53.2%   write_buffer_depth
-16   lowest-entry choices as reductions          place  -68.1     -2,453.1    -9.9       not run   --   7,345      53.1%   write_buffer_depth
-17   entry count registered, 12 scan chains      place  -21.8     -263.7      -9.9       not run   --   7,256      52.8%   write_buffer_depth
-18   idle time and counter access registered     place  -5.7      -17.6       -9.9       not run   --   7,053      52.1%   write_buffer_depth
-19   outline 147.744 x 206.82                    place  -7.3      -37.5       -9.9       not run   --   7,180      51.3%   write_buffer_depth
-20   banks in one row along the north edge       place  -2.9      -26.3       -9.9       not run   --   5,169      53.0%   slice_bank_row
-21   one row, macros mirrored, tree and global   grt    -117.1    -10,503.8   10.0       stopped   --   --         54.9%   slice_bank_row
+15   16-entry buffer, compares registered        place  -44.9     -1,214.4    -9.9       not run   --     7,369      53.2%   write_buffer_depth
+16   lowest-entry choices as reductions          place  -68.1     -2,453.1    -9.9       not run   --     7,345      53.1%   write_buffer_depth
+17   entry count registered, 12 scan chains      place  -21.8     -263.7      -9.9       not run   --     7,256      52.8%   write_buffer_depth
+18   idle time and counter access registered     place  -5.7      -17.6       -9.9       not run   --     7,053      52.1%   write_buffer_depth
+19   outline 147.744 x 206.82                    place  -7.3      -37.5       -9.9       not run   --     7,180      51.3%   write_buffer_depth
+20   banks in one row along the north edge       place  -2.9      -26.3       -9.9       not run   --     5,169      53.0%   slice_bank_row
+21   one row, macros mirrored, tree and global   grt    -117.1    -10,503.8   10.0       stopped   --     --         54.9%   slice_bank_row
      route
-22   limit word registered, RTL of fd742b9       place  -2.5      -6.8        -9.9       not run   --   5,097      52.8%   slice_bank_row
-23   run 19 with the limit word registered       place  -3.1      -15.6       -9.8       not run   --   7,252      51.6%   slice_bank_row
-24   clock tree of run 23                        cts    --        --          --         --        --   --         --      slice_tree_taps
-25   port buffer after the tree, measured SRAM   cts    -35.5     -674.5      0.0        --        --   --         53.7%   slice_tree_taps
+22   limit word registered, RTL of fd742b9       place  -2.5      -6.8        -9.9       not run   --     5,097      52.8%   slice_bank_row
+23   run 19 with the limit word registered       place  -3.1      -15.6       -9.8       not run   --     7,252      51.6%   slice_bank_row
+24   clock tree of run 23                        cts    --        --          --         --        --     --         --      slice_tree_taps
+25   port buffer after the tree, measured SRAM   cts    -35.5     -674.5      0.0        --        --     --         53.7%   slice_tree_taps
      taps, on run 23's placement
-26   run 25 routed globally                      grt    -129.0    -18,456.7   -74.1      0         --   --         --      slice_tree_taps
-27   events stored oldest first, first version   place  -18.1     -90.2       -9.9       not run   --   7,155      51.3%   slice_event_order
-28   events stored oldest first                  place  -17.6     -141.7      -9.9       not run   --   7,306      51.8%   slice_event_order
+26   run 25 routed globally                      grt    -129.0    -18,456.7   -74.1      0         --     --         --      slice_tree_taps
+27   events stored oldest first, first version   place  -18.1     -90.2       -9.9       not run   --     7,155      51.3%   slice_event_order
+28   events stored oldest first                  place  -17.6     -141.7      -9.9       not run   --     7,306      51.8%   slice_event_order
 29   detailed route of run 26, three passes      route  --        --          --         --        1,546  --         --      slice_tree_taps
-30   ECO repair on run 29, stopped               eco    -72.7     --          -21.3      --        --   --         --      slice_tree_taps
+30   ECO repair on run 29, stopped               eco    -72.7     --          -21.3      --        --     --         --      slice_tree_taps
 31   run 29 finished without repair, GDS         final  -143.5    -13,412.9   -56.4      --        1,546  --         53.8%   slice_tree_taps
-32   repair on run 26's final guides, trial      grt    -80.5     -9,484.8    --         --        --   --         --      slice_route_repair
-33   ECO of run 29 on its own extraction, with   eco    -72.7     --          -21.3      --        --   --         --      slice_route_repair
+32   repair on run 26's final guides, trial      grt    -80.5     -9,484.8    --         --        --     --         --      slice_route_repair
+33   ECO of run 29 on its own extraction, with   eco    -72.7     --          -21.3      --        --     --         --      slice_route_repair
      locked cells, stopped in the route
-34   placed again (RTL of 5f4b85f)               place  -36.8     -122.5      -9.8       not run   --   7,310      51.8%   slice_route_repair
-34   leaf buffers moved, scan port buffers       cts    -17.8     -143.4      0.0        --        --   --         53.5%   slice_route_repair
-34   repair inside the incremental route, and    grt    -31.7     -463.4      10.0       0         --   --         --      slice_route_repair
+34   placed again (RTL of 5f4b85f)               place  -36.8     -122.5      -9.8       not run   --     7,310      51.8%   slice_route_repair
+34   leaf buffers moved, scan port buffers       cts    -17.8     -143.4      0.0        --        --     --         53.5%   slice_route_repair
+34   repair inside the incremental route, and    grt    -31.7     -463.4      10.0       0         --     --         --      slice_route_repair
      on the final guides
-34   detailed route, five passes                 route  --        --          --         --        59   --         --      slice_route_repair
-34   finished without ECO repair, GDS, whole     final  -27.4     -435.2      -8.7       --        59   --         53.6%   slice_route_repair
+34   detailed route, five passes                 route  --        --          --         --        59     --         --      slice_route_repair
+34   finished without ECO repair, GDS, whole     final  -27.4     -435.2      -8.7       --        59     --         53.6%   slice_route_repair
      sign-off run (hold at SS, scan_in[0])
-35   ECO of run 34: Vt swap, sizing, pin swap,   eco    -5.3      -26.6       10.0       --        --   --         --      slice_route_repair
+35   ECO of run 34: Vt swap, sizing, pin swap,   eco    -5.3      -26.6       10.0       --        --     --         --      slice_route_repair
      hold buffers (repair estimates)
-36   drain choice for each take (RTL of          place  -4.7      -18.0       -9.8       not run   --   7,487      52.4%   slice_drain_route
+36   drain choice for each take (RTL of          place  -4.7      -18.0       -9.8       not run   --     7,487      52.4%   slice_drain_route
      55d5603), scan ports kept on their nets
-36   clock tree                                  cts    -3.7      -15.7       0.0        --        --   --         54.3%   slice_drain_route
-36   global route                                grt    -33.1     -532.0      9.1        0         --   --         55.1%   slice_drain_route
-36   detailed route, stopped after seven         route  --        --          --         --        3    --         --      slice_drain_route
+36   clock tree                                  cts    -3.7      -15.7       0.0        --        --     --         54.3%   slice_drain_route
+36   global route                                grt    -33.1     -532.0      9.1        0         --     --         55.1%   slice_drain_route
+36   detailed route, stopped after seven         route  --        --          --         --        3      --         --      slice_drain_route
      passes of 64
-42   SRAM rows 0.48 um apart, HB cells for hold  place  -29.8     -122.1      -9.9       not run   --   7,614      52.8%   slice_row_gap
+42   SRAM rows 0.48 um apart, HB cells for hold  place  -29.8     -122.1      -9.9       not run   --     7,614      52.8%   slice_row_gap
      repair (RTL of 316bef2)
-42   clock tree                                  cts    -10.4     -53.9       0.0        --        --   --         54.8%   slice_row_gap
-42   global route                                grt    -12.9     -124.1      9.9        0         --   --         54.9%   slice_row_gap
-42   detailed route, five passes                 route  --        --          --         --        0    --         --      slice_row_gap
-42   pass-through ECO, finish (sign-off run)     final  -11.5     -78.8       3.7        --        0    8,274      54.9%   slice_row_gap
-===  ==========================================  =====  ========  ==========  =========  ========  ===  =========  ======  ==========================
+42   clock tree                                  cts    -10.4     -53.9       0.0        --        --     --         54.8%   slice_row_gap
+42   global route                                grt    -12.9     -124.1      9.9        0         --     --         54.9%   slice_row_gap
+42   detailed route, five passes                 route  --        --          --         --        0      --         --      slice_row_gap
+42   pass-through ECO, finish (sign-off run)     final  -11.5     -78.8       3.7        --        0      8,274      54.9%   slice_row_gap
+47   ECO of run 42 with clock sizing and net     final  -560.5    -76,936.1   -234.8     --        0      --         55.1%   slice_route_eco
+     splits (60785e7), discarded
+===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
 outputs (``bank_hold``). Run 8 repeats exactly from a clean build of the same
@@ -218,6 +220,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      of their own, HB cells in hold repair
 44   run 43 routed globally, hold repair on      grt    -148.9    -24,387.3   -41.3      0         --      --         --      top_late_groups
      buffers only
+45   RTL of aebb823 (merger), slice run 42's     place  -63.1     -5,105.5    -49.6      not run   --      --         76.7%   top_input_dispatch
+     views (pass-through ECO)
+46   run 45's placement, registers north of the  cts    -83.2     -25,440.0   0.0        --        --      --         77.2%   top_input_dispatch
+     strip on feeds, 515 hold buffers
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

@@ -237,3 +237,34 @@ flow's scripts. The change touches no RTL: the top bench (16 of 16 items,
 ``desc_per_kcycle`` 1000, ``report_latency_max`` 9) and the unit benches of
 the slice at 3, 4 and 5 banks, the data path and the control units pass on
 it, and the mutant check was not run.
+
+Runs 45 and 46
+--------------
+
+Top run 45 placed the RTL of aebb823, with the merger's completion change,
+on the views of slice run 42 as finished by its pass-through ECO (the views
+are written one corner a session). Top run 46 built the tree of 022567e on
+that placement and went on into the global route of f169b4b, which reads the
+constraints again once the wires are known. Run 45 ran on six threads and
+run 46 on four, beside the slice's ECO.
+
+=============================  ====================  =======================
+figure                         run 43 (0aab5d8)      run 46
+=============================  ====================  =======================
+registers off the tree         slices, tick flops    and 108 north of the strip
+top registers at SS            481.1 to 583.2 ps     502.0 to 604.2 ps
+top registers at FF            --                    292.3 to 347.7 ps
+slices against the mean at SS  --                    -8.4 to +5.7 ps
+hold buffers of the stage      4,440                 515
+setup at SS after repair       -112.3 ps             -83.2 ps
+TNS at SS                      -17,738.3 ps          -25,440.0 ps
+hold after repair              -21.3 ps              met
+=============================  ====================  =======================
+
+The figures are on placement estimates after the stage's repair. The worst
+paths after the tree are the descriptor's capture flops into the bank state
+(-83.2 ps), the merger's ``due_arrived`` into the report queue's
+``out_event`` (-79.8 ps) and slice 2's chain end into ``scan_out[33]``
+(-79.5 ps). The balancing rounds still moved 33, 51 and 16 groups on this
+placement. The placement's scan report puts 1,104 to 1,105 flops on each of
+the top's seven chains on ``clk``, over the 1,000 of the specification.

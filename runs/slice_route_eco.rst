@@ -1,0 +1,88 @@
+Slice: ECO of run 42's route
+============================
+
+Slice run 42 was routed clean and signed off with a pass-through ECO, which
+left setup at -11.5 ps at SS and joined the ends of scan chains 1 and 3 to
+the ``scan_out`` ports by name (see the run record of the SRAM row gap). Two
+ECOs started again from its routed database and its extraction, each alone on
+the machine but for the top's tree and global route, on ten threads with at
+most twelve router passes.
+
+Both rename the nets that bear a port's name without reaching the port
+(60785e7): ``scan_out[1]`` and ``scan_out[3]`` become ``scan_out_1_chain``
+and ``scan_out_3_chain``, the names that the output restitch of f0bfd88
+gives them. Their wires stay as they are.
+
+Run 47: clock sizing and splits
+-------------------------------
+
+Run 47 ran the ECO of 60785e7, which sizes the clock drivers whose loads see
+more than 55 ps at SS and then splits the nets that a BUFx16f or ICGx5 still
+drives too slowly: a copy of the driver, fed from the same net, takes the
+half of the loads farther from it and stands in their middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - clock pins over 55 ps at SS
+     - 200
+   * - two sizing rounds (35 and 9 drivers)
+     - 57 left
+   * - 17 splits in two rounds
+     - 0 left, with no wires on the changed nets
+   * - setup repair (Vt swap, sizing, pin swap)
+     - 723 endpoints, 1,698 cells resized (1,391 of them Vt swaps), WNS
+       stuck at -99.4 ps at the counter SRAM's ``wd_in``
+   * - hold repair
+     - 128 buffers
+   * - nets rerouted
+     - 3,719
+   * - router passes
+     - 7,225, 1,035, 865, 139, 28, 16, 16, 8 and on to 0 markers, 3 h 5 min
+
+The routed result read on its own extraction (finish stage):
+
+=========================  =================  ==============
+                           run 42 (sign-off)  run 47
+=========================  =================  ==============
+setup at SS                -11.5 ps           -560.5 ps
+hold at SS                 +13.2 ps           -205.1 ps
+setup at FF                +175.2 ps          -116.2 ps
+hold at FF                 +3.7 ps            -234.8 ps
+register clock at SS (ps)  292.7 to 385.3     309.0 to 652.7
+worst clock slew at SS     127.6 ps           664.4 ps
+=========================  =================  ==============
+
+Two faults show in the database. One split took the clock port's buffer and
+put its copy at (82.7, 78.3) um, in the middle of the slice, on the port's own
+net, which the input's driver then had to carry. And rerouted nets came back
+far longer: ``net10925`` (22 loads of a BUFx10) went from 23.8 to 58.5 fF
+and from 5.6 to 15.0 kOhm of wire, and its far NOR2 input now takes 638 ps.
+The setup repair had already worked on clocks with no wire load on the split
+nets, which made the SRAM clocks look early, and its 1,391 Vt swaps each sent
+the swapped cell's nets back to the router although a Vt swap keeps the
+layout. The run was not taken further.
+
+The ECO now repairs the clock tree only when ``ECO_CLOCK_REPAIR`` is 1
+(eb8e0ff, 0dfab56), never splits a driver that is fed from a port, and keeps
+the wires and the places of cells that only change Vt flavour (f169b4b). The
+global route, the ECO and the finish stage also read the constraints again
+once the wires are known (f169b4b), so that the port budgets count from the
+register nearest the mean on those wires.
+
+Run 48: setup and hold only
+---------------------------
+
+Run 48 ran the ECO of 0dfab56 without clock repair.
+
+RESULTS
+
+What was not run
+----------------
+
+The clock slew of the tree's own pins (200 over 55 ps at SS before the ECO,
+the project's check counts those over 60 ps) is left as routed; the split
+needs its copies placed between the driver and the loads and a wire estimate
+for the changed nets before the repair, and has not been tried again.

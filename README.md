@@ -23,25 +23,28 @@ doc/images/qee_slice_place.png.
 
 Each figure names its run in runs/README.rst and the commit or working tree
 it ran on. The last slice layout with a whole sign-off run is run 42 (slice
-RTL of 316bef2), routed and finished without ECO repair. The top's latest
-runs, 43 and 44, are on the RTL of 0aab5d8 and slice run 34's routed views.
-The merger's change of aebb823 and the scan output restitch of f0bfd88 have
-not been taken by a layout run.
+RTL of 316bef2), routed and finished without ECO repair. Two ECOs of its
+route followed: run 47 with clock repair (discarded) and run 48 with setup
+and hold repair only. The top's latest runs are 45 (placement, RTL of
+aebb823 with the merger's change, on slice run 42's views) and 46 (clock
+tree with the spine's registers on feeds of their own, and global route).
+The scan output restitch of f0bfd88 has not been taken by a whole slice
+run; runs 47 and 48 rename the two joined nets instead.
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
-| core clock, top | 943 ps at SS | at global route -148.9 ps (TNS -24.4 ns), hold -41.3 ps at FF, on run 34's routed slice views; after the tree -112.3 ps (run 43) | top runs 43 and 44 |
+| core clock, top | 943 ps at SS | after the tree -83.2 ps (TNS -25.4 ns), hold met, 515 hold buffers, on slice run 42's views (run 46, placement estimates); run 44 at global route -148.9 ps | top runs 46 and 44 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
 | latency | at most 12 cycles | at most 9 over all 12 runs of the bench; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references. The admission model, with drain bubbles in the bank queues, misses from a quarter (see Status) | bench and `tb/run.sh +test=slice_events` |
-| bench run time | under 40 s for all runs | 49.3 s for the twelve runs (445,768 cycles) at a load of about 10; **over** | bench check of e1bb0b9 |
+| bench run time | under 40 s for all runs | 44 s for the twelve runs; **over** | CI of 0dfab56 |
 | slice utilization | 53% | 52.77% placed, 54.94% finished (run 42) | slice run 42 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 42, top run 17 |
-| slice cells | about 26,000 as placed | 44,771 placed and 48,966 finished, besides 3,909 taps (run 42); top 47,796 placed (run 41) | slice run 42, top run 41 |
-| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of d115895 |
+| slice cells | about 26,000 as placed | 44,771 placed and 48,966 finished, besides 3,909 taps (run 42); top 48,990 placed (run 45) | slice run 42, top run 45 |
+| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of 0dfab56 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 42 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 42 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, worst 127.6 ps at an SRAM tap buffer's input (no ECO); the ECO's clock driver sizing took run 34's pins over 60 ps from 138 to 20 in a trial without routing | project check on slice run 42 |
@@ -68,15 +71,16 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 ## Status
 
 Nothing is signed off, and RTL freeze is not declared. The last whole
-sign-off run is that of slice run 42 (pass-through ECO), which ends SIGNOFF FAIL with 18 checks passed;
-its open items stand in `signoff/pending` with their figures. The slice now
-routes clean: its router markers, the sign-off routing rules, DRC and LVS
-pass, as do hold at every corner, the electrical limits, IR drop, power and
-the clock checks of the sign-off command. The top has a clock tree and a
-global route without overflow on run 34's routed slice views (runs 43 and
-44), and has never been routed in detail. CI (`bash .ci/run`) on a clean
-clone of d115895 with an empty HOME ended 14 passed, 0 failed; the commits
-after it change documents, the pending list and runs/signoff.csv only.
+sign-off run is that of slice run 42 (pass-through ECO), which ends SIGNOFF
+FAIL with 18 checks passed; its open items stand in `signoff/pending` with
+their figures. The slice routes clean: its router markers, the sign-off
+routing rules, DRC and LVS pass, as do hold at every corner, the electrical
+limits, IR drop, power and the clock checks of the sign-off command. Run 48,
+the ECO of run 42's route with setup and hold repair and the two scan nets
+renamed, is the candidate for the next sign-off run. The top has a clock
+tree on slice run 42's views (run 46) and has never been routed in detail.
+CI (`bash .ci/run`) on a clean clone of 0dfab56 with an empty HOME ended 14
+passed, 0 failed.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -89,45 +93,50 @@ Done:
   detailed routing to zero markers, finish, GDS and a whole sign-off run
   with `--record` (runs/signoff.csv, run 42);
 - the top's clock tree balanced to the slice views' register mean, with the
-  late register groups on feeds of their own (481.1 to 583.2 ps at SS), and
-  its global route (runs 43 and 44);
+  late register groups and the registers placed north of the slice strip on
+  feeds of their own (502.0 to 604.2 ps at SS, run 46), and its global route
+  (run 44);
 - the merger's completion inputs meet only a short compare before a
   register (aebb823), which cut the stand-alone depth from the `done_*`
   inputs from 483.1 to 237.5 ps;
-- ECO with clock driver sizing, `repair_design` for slew, setup and hold
-  repair, extraction, finish and GDS stages for both levels, the project's
-  checks after sign-off (`make signoff`) and their bad-input self-test.
+- ECO with `repair_design` for slew, setup and hold repair, the renaming of
+  nets that bear a port's name, optional clock driver sizing and net splits
+  (`ECO_CLOCK_REPAIR=1`, which failed on run 47), extraction, finish and GDS
+  stages for both levels, the project's checks after sign-off (`make
+  signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's setup: -11.5 ps at SS on run 42's extracted wires without ECO
-  repair. Its ECO reached +0.1 ps before the reroute, which the machine
-  stopped for lack of memory while a sign-off run and the top's global route
-  ran beside it; the ECO must run alone;
-- the slice's netlist joins the chain ends of scan chains 1 and 3 to the
-  `scan_out` ports by name, which fails structure (a second driver),
-  equivalence (two points behind those nets) and the project's scan shift
-  check on those two chains (the other ten pass). The layout's connectivity
-  passes LVS. The restitch of f0bfd88 keeps the ports on their own nets. A
-  trial of the tree stage with it on run 42's placement wrote a netlist in
-  which each `scan_out` port has only its buffer as driver and the chain ends
-  sit on nets of their own; no whole run has taken it;
-- the slice's clock slew: 116 pins over 60 ps at SS in run 42 without the
-  ECO's clock driver sizing, worst 127.6 ps at an SRAM tap buffer's input;
-  the remaining pins after sizing are long branch nets above leaf buffers
-  moved to their sinks, which need the tree stage's wire repair;
+- the slice's sign-off on run 48. Run 42's sign-off failed on setup (-11.5
+  ps at SS) and on the two scan chain ends that its netlist joins to
+  `scan_out[1]` and `scan_out[3]` by name (structure, equivalence, gatesim
+  and the project's scan shift check on those chains). Run 48 renames those
+  nets and repairs setup and hold (runs/slice_route_eco.rst);
+- the slice's clock slew at the tree's own pins: 116 pins over 60 ps at SS
+  in run 42, worst 127.6 ps at an SRAM tap buffer's input, none at a
+  register. The ECO's clock sizing and net splits (run 47) routed clean but
+  broke timing (-560.5 ps), with a copy of the clock port's buffer on the
+  port's net and long detours on rerouted nets, so run 48 leaves the tree as
+  routed;
+- a whole slice run with the output restitch of f0bfd88, and a `make
+  signoff` from a clean checkout, which would redo the slice from placement;
 - the latency bound: `tb/run.sh +test=slice_events` loads an event 14 edges
   after acceptance when an event comes from half or more of one slice's
-  references. An RTL trial of the fix in runs/admission_slice_events.rst
-  (oldest hit event first in the slice's event queue, and `desc_ready` low
-  on slice places) passed every bench and closed the run, but its slice
-  mutant check caught only 18 of 30, with 11 survivors in the new queue, so
-  it was not merged. It needs a run that fills the queue and an order check
-  at the slice's ports;
-- the top's timing: -148.9 ps at global route (run 44), from the
-  descriptor's capture flops into the dispatcher's demand flops and from
-  `desc_data`, which hold buffers for FF slow at SS, a slice's scan arc into
-  `scan_out[28]`, and `report_ready` behind a delay cell of the tree stage;
-  the merger's change of aebb823 has not run in a layout;
+  references. The fix (oldest hit event first from a 16-entry ring, and
+  `desc_ready` low on slice places) stands on the branch
+  `event-lane-oldest-first`: every bench passes with the run's traffic in
+  it, the queue takes 8,172 cells against 4,877 stand-alone, and its slice
+  mutant check caught 25 of 30 (83%), under the 85% bar, so it is not
+  merged. The slice's layout is built on the old queue;
+- the top's timing: -83.2 ps after the tree (run 46), from the descriptor's
+  capture flops into the dispatcher's demand flops and the merger into the
+  report queue, and `scan_out` paths from a slice's chain end to the top's
+  west edge, which the slice's chain order or the chain pins' edge must
+  shorten;
+- the top's seven chains on `clk` hold 1,104 to 1,105 flops each since the
+  top's flops grew (runs 41 to 46), over the 1,000 of the specification; the
+  top needs more chain ports. The top's floorplan check, which CI does not
+  run, rejects chains over 1,000 by its code; it has not run on these
+  placements;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 90, 99, 100,
   104 and 109 and the slice's 8, 31 and 91 survive the sign-off check; all
   of them but 90, 91 and 100 fail the unit benches, which the mutant check
@@ -135,7 +144,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
   R10's combined IR drop, flat timing of both levels, and `make signoff` end
   to end have not run;
-- the bench's run time is over its 40 s at the machine's present load;
+- the bench's run time is over its 40 s;
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
