@@ -75,9 +75,13 @@ register nearest the mean on those wires.
 Run 48: setup and hold only
 ---------------------------
 
-Run 48 ran the ECO of 0dfab56 without clock repair.
-
-RESULTS
+Run 48 ran the ECO of 0dfab56 without clock repair. Read on run 42's
+extraction with the constraints read after it, setup stood at -11.5 ps at SS
+and hold at +13.7 ps at SS and +2.8 ps at FF. The setup repair resized 12
+cells (3 up, 9 Vt swaps) and swapped pins on 5 for +0.1 ps, and the hold
+repair added 43 buffers for +10.1 ps at FF, on estimates for the changed
+nets. 102 nets went back to the router, whose passes left 714 markers, then
+about 520. The run was still routing at this commit.
 
 What was not run
 ----------------
