@@ -117,12 +117,20 @@ $(SLICE)/5_2_route.spef: $(SLICE)/5_2_route.odb $(SLICE)/extract.stamp
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
 	$(slice_env) $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
+# A second round of Vt swaps on the first round's extraction, which needs no new wires. Run 48's
+# first round ended at +0.1 ps on estimates for its 102 rerouted nets and at -8.9 ps once they
+# were extracted. Its hold margin is zero, so that hold buffers come only where a swap needs them,
+# and its setup margin 3 ps.
+$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_eco.odb $(SLICE)/eco.stamp
+	$(slice_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_SETUP_MOVES=vt_swap SETUP_MARGIN=3 HOLD_MARGIN=0 \
+	    $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
+
 # fill, netlist, extraction and reports
 $(SLICE)/finish.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/finish.tcl
 
-$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(SLICE)/finish.stamp
-	$(slice_env) $(OPENROAD) -log $(SLICE)/6_final.log flow/scripts/finish.tcl
+$(SLICE)/6_final.odb: $(SLICE)/5_4_eco.odb $(SLICE)/finish.stamp
+	$(slice_env) FINISH_SOURCE=5_4_eco $(OPENROAD) -log $(SLICE)/6_final.log flow/scripts/finish.tcl
 
 $(SLICE)/6_final.spef $(SLICE)/6_final.def: $(SLICE)/6_final.odb
 

@@ -1,6 +1,15 @@
 set out $::env(LEVEL_DIR)
 
-read_db $out/5_2_route.odb
+# A second round starts from the first round's database and extraction.
+set source 5_2_route
+set source_spef $out/5_2_route.spef
+set target 5_3_eco
+if {[info exists ::env(ECO_SOURCE)]} {
+    set source $::env(ECO_SOURCE)
+    set source_spef $out/${source}_after.spef
+    set target $::env(ECO_TARGET)
+}
+read_db $out/$source.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -11,7 +20,7 @@ set block [ord::get_db_block]
 # Extraction drops the router's patches from the database in memory, so the routed database is
 # extracted in a session of its own and this one only reads the result.
 foreach corner $corners {
-    read_spef -corner $corner $out/5_2_route.spef
+    read_spef -corner $corner $source_spef
 }
 # port budgets from the extracted clock tree
 read_constraints $::env(SDC_FILE)
@@ -25,7 +34,7 @@ proc slack_line {label} {
     return $line
 }
 
-set summary [open $out/5_3_eco_summary.txt w]
+set summary [open $out/${target}_summary.txt w]
 puts $summary [slack_line before]
 
 # nets named after a port they do not connect to
@@ -261,7 +270,11 @@ if {$repair} {
     # buffer-removal move crashed the resizer (signal 11 in estimateSlewsAfterBufferRemoval), and
     # new buffers stopped it on a net whose global route no longer reached its pins (RSZ-0074).
     if {$setup_misses} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "vt_swap,sizeup,swap"
+        set setup_moves vt_swap,sizeup,swap
+        if {[info exists ::env(ECO_SETUP_MOVES)]} {
+            set setup_moves $::env(ECO_SETUP_MOVES)
+        }
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $setup_moves
     }
     repair_hold $::env(HOLD_MARGIN)
     # On the extracted wires some SRAM inputs have less setup slack at SS than the margin's buffers
@@ -323,33 +336,36 @@ if {$repair} {
     flush $summary
     # The repair's incremental route can leave overflow, which the detailed router clears.
     global_route -end_incremental -allow_congestion
-    set iterations 64
-    if {[info exists ::env(ROUTE_ITERATIONS)]} {
-        set iterations $::env(ROUTE_ITERATIONS)
-    }
-    detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+    # The router sweeps the whole slice even for a few nets (40 minutes in run 48's first pass),
+    # so a repair of Vt swaps alone skips it.
+    if {$changed} {
+        set iterations 64
+        if {[info exists ::env(ROUTE_ITERATIONS)]} {
+            set iterations $::env(ROUTE_ITERATIONS)
+        }
+        detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $iterations -verbose 1
 
-    # router markers left, one a line in the report
-    set markers "unknown, no report written"
-    if {[file exists $out/5_3_eco_drc.rpt]} {
-        set report [open $out/5_3_eco_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
+        # router markers left, one a line in the report
+        set markers "unknown, no report written"
+        if {[file exists $out/${target}_drc.rpt]} {
+            set report [open $out/${target}_drc.rpt]
+            set markers [regexp -all -line {^\s*violation type:} [read $report]]
+            close $report
+        }
+        puts $summary "router markers $markers"
     }
-    puts $summary "router markers $markers"
 }
 
 # the database goes out before extraction, which would drop the new patches
-write_db $out/5_3_eco.odb
+write_db $out/$target.odb
 
-if {$repair} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/5_3_eco_after.spef
-    foreach corner $corners {
-        read_spef -corner $corner $out/5_3_eco_after.spef
-    }
-    puts $summary [slack_line after]
-    puts $summary "slew misses after [sta::max_slew_violation_count]"
-    puts $summary "clock slew misses after [lindex [slow_clock_drivers] 0]"
+# extraction for the report and for a second round
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/${target}_after.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/${target}_after.spef
 }
+puts $summary [slack_line after]
+puts $summary "slew misses after [sta::max_slew_violation_count]"
+puts $summary "clock slew misses after [lindex [slow_clock_drivers] 0]"
 close $summary

@@ -1,6 +1,10 @@
 set out $::env(LEVEL_DIR)
 
-read_db $out/5_3_eco.odb
+set source 5_3_eco
+if {[info exists ::env(FINISH_SOURCE)]} {
+    set source $::env(FINISH_SOURCE)
+}
+read_db $out/$source.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
