@@ -73,6 +73,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 42   pass-through ECO, finish (sign-off run)     final  -11.5     -78.8       3.7        --        0      8,274      54.9%   slice_row_gap
 47   ECO of run 42 with clock sizing and net     final  -560.5    -76,936.1   -234.8     --        0      --         55.1%   slice_route_eco
      splits (60785e7), discarded
+48   ECO of run 42, setup and hold only          final  -8.9      -17.2       9.7        --        0      --         55.0%   slice_route_eco
+     (0dfab56), finish
+49   second round of Vt swaps on run 48,         eco    -5.9      -5.9        9.6        --        --     --         --      slice_route_eco
+     stopped before its reroute (estimates)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -224,6 +228,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      views (pass-through ECO)
 46   run 45's placement, registers north of the  cts    -83.2     -25,440.0   0.0        --        --      --         77.2%   top_input_dispatch
      strip on feeds, 515 hold buffers
+46   global route                                grt    -139.9    -13,026.2   -25.1      0         --      --         --      top_input_dispatch
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

@@ -80,8 +80,26 @@ extraction with the constraints read after it, setup stood at -11.5 ps at SS
 and hold at +13.7 ps at SS and +2.8 ps at FF. The setup repair resized 12
 cells (3 up, 9 Vt swaps) and swapped pins on 5 for +0.1 ps, and the hold
 repair added 43 buffers for +10.1 ps at FF, on estimates for the changed
-nets. 102 nets went back to the router, whose passes left 714 markers, then
-about 520. The run was still routing at this commit.
+nets. 102 nets went back to the router, whose passes left 714, 521, 14, 4,
+4 and 0 markers in 1 h 47 min, the first pass alone taking 40 minutes for the
+whole slice. Read on its own extraction, run 48 ends at -8.9 ps of setup at
+SS (TNS -17.2 ps) and +13.3 ps of hold at SS, +175.3 ps of setup and +9.7
+ps of hold at FF, with 49,009 cells at 54.96%. The resized cells' nets came
+back longer than their estimates. The registers' clocks at SS run from 293.3
+to 386.2 ps and the worst clock slew is 127.6 ps, as in run 42.
+
+Run 49: a second round of Vt swaps
+----------------------------------
+
+Run 49 started a second round from run 48's database and extraction (the
+stage 5_4_eco of b8ce0d6), with Vt swaps only and a setup margin of 3 ps.
+Its first try swapped pins on four cells although the sequence left that
+move out, which sent 8 nets to the router, and was stopped; pin swaps are
+now skipped unless listed. The second try resized 34 cells (29 Vt swaps,
+and 5 counted as sized up) and ended at -5.9 ps on estimates with 12 nets
+to reroute. It was stopped as well, since a router pass over the whole slice
+and a sign-off run could not end within the time left, and run 48 went to
+sign-off as it is.
 
 What was not run
 ----------------

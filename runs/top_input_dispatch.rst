@@ -268,3 +268,19 @@ paths after the tree are the descriptor's capture flops into the bank state
 (-79.5 ps). The balancing rounds still moved 33, 51 and 16 groups on this
 placement. The placement's scan report puts 1,104 to 1,105 flops on each of
 the top's seven chains on ``clk``, over the 1,000 of the specification.
+
+Run 46's global route (762,109 um, no overflow) ends at -139.9 ps at SS
+(TNS -13,026.2 ps, against -24,387.3 ps in run 44) and +16.4 ps of hold at
+SS, and at +60.6 ps of setup and -25.1 ps of hold at FF (run 44: -41.3 ps).
+Its worst paths are the wheel's ``probe_rule`` into the upper slices'
+``probe_bank``, where one BUFx16f drives 88.9 fF and the slice pin sees a
+slew of 1,519 ps and 505 ps of wire, then ``desc_data`` into the capture
+flops (-117.2 ps), slice 2's chain end into ``scan_out[33]`` (-107.9 ps)
+and the capture flops into the bank state (-98.4 ps)::
+
+     2   88.9   19.4   35.1  875.5 v place17342/Y (BUFx16f_ASAP7_75t_L)
+              1519.2  505.1 1380.6 v u_slice2/probe_bank[0] (qee_slice)
+                            -139.9   slack (VIOLATED)
+
+The probe net needs a driver for each slice, or repeaters along the spine.
+No detailed route of the top has run.

@@ -274,7 +274,13 @@ if {$repair} {
         if {[info exists ::env(ECO_SETUP_MOVES)]} {
             set setup_moves $::env(ECO_SETUP_MOVES)
         }
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $setup_moves
+        # The resizer swaps pins even when the sequence leaves the move out (run 49's first try
+        # swapped pins on four cells), and a swap needs new wires.
+        set pin_swap {}
+        if {"swap" ni [split $setup_moves ,]} {
+            set pin_swap -skip_pin_swap
+        }
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $setup_moves {*}$pin_swap
     }
     repair_hold $::env(HOLD_MARGIN)
     # On the extracted wires some SRAM inputs have less setup slack at SS than the margin's buffers

@@ -25,7 +25,8 @@ Each figure names its run in runs/README.rst and the commit or working tree
 it ran on. The last slice layout with a whole sign-off run is run 42 (slice
 RTL of 316bef2), routed and finished without ECO repair. Two ECOs of its
 route followed: run 47 with clock repair (discarded) and run 48 with setup
-and hold repair only. The top's latest runs are 45 (placement, RTL of
+and hold repair only, which ends at -8.9 ps; a second round of Vt swaps (run
+49) was stopped before its reroute. The top's latest runs are 45 (placement, RTL of
 aebb823 with the merger's change, on slice run 42's views) and 46 (clock
 tree with the spine's registers on feeds of their own, and global route).
 The scan output restitch of f0bfd88 has not been taken by a whole slice
@@ -33,7 +34,7 @@ run; runs 47 and 48 rename the two joined nets instead.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
+| core clock, slice | 943 ps at SS, 5% OCV | ECO run 48 on its own extraction: setup -8.9 ps at SS (TNS -17.2 ps), hold +9.7 ps at FF. Run 42, routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
 | core clock, top | 943 ps at SS | after the tree -83.2 ps (TNS -25.4 ns), hold met, 515 hold buffers, on slice run 42's views (run 46, placement estimates); run 44 at global route -148.9 ps | top runs 46 and 44 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
@@ -77,7 +78,7 @@ their figures. The slice routes clean: its router markers, the sign-off
 routing rules, DRC and LVS pass, as do hold at every corner, the electrical
 limits, IR drop, power and the clock checks of the sign-off command. Run 48,
 the ECO of run 42's route with setup and hold repair and the two scan nets
-renamed, is the candidate for the next sign-off run. The top has a clock
+renamed, ends at -8.9 ps of setup at SS on its own extraction. The top has a clock
 tree on slice run 42's views (run 46) and has never been routed in detail.
 CI (`bash .ci/run`) on a clean clone of 0dfab56 with an empty HOME ended 14
 passed, 0 failed.
@@ -106,11 +107,14 @@ Done:
   signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's sign-off on run 48. Run 42's sign-off failed on setup (-11.5
-  ps at SS) and on the two scan chain ends that its netlist joins to
-  `scan_out[1]` and `scan_out[3]` by name (structure, equivalence, gatesim
-  and the project's scan shift check on those chains). Run 48 renames those
-  nets and repairs setup and hold (runs/slice_route_eco.rst);
+- the slice's setup: run 42's sign-off failed on setup (-11.5 ps at SS) and
+  on the two scan chain ends that its netlist joins to `scan_out[1]` and
+  `scan_out[3]` by name (structure, equivalence, gatesim and the project's
+  scan shift check on those chains). Run 48 renames those nets and repairs
+  hold, and its setup repair reached +0.1 ps on estimates but -8.9 ps once
+  the resized cells' nets were routed and extracted
+  (runs/slice_route_eco.rst). A second round needs the router's sweep over
+  the whole slice (40 minutes a pass) for every changed net;
 - the slice's clock slew at the tree's own pins: 116 pins over 60 ps at SS
   in run 42, worst 127.6 ps at an SRAM tap buffer's input, none at a
   register. The ECO's clock sizing and net splits (run 47) routed clean but
