@@ -35,7 +35,7 @@ run; runs 47 and 48 rename the two joined nets instead.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | ECO run 48 on its own extraction: setup -8.9 ps at SS (TNS -17.2 ps), hold +9.7 ps at FF. Run 42, routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
-| core clock, top | 943 ps at SS | after the tree -83.2 ps (TNS -25.4 ns), hold met, 515 hold buffers, on slice run 42's views (run 46, placement estimates); run 44 at global route -148.9 ps | top runs 46 and 44 |
+| core clock, top | 943 ps at SS | at global route -139.9 ps (TNS -13.0 ns), hold +16.4 ps at SS and -25.1 ps at FF, no overflow, on slice run 42's views; after the tree -83.2 ps (placement estimates, 515 hold buffers) | top run 46 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
 | latency | at most 12 cycles | at most 9 over all 12 runs of the bench; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references. The admission model, with drain bubbles in the bank queues, misses from a quarter (see Status) | bench and `tb/run.sh +test=slice_events` |
@@ -131,11 +131,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   it, the queue takes 8,172 cells against 4,877 stand-alone, and its slice
   mutant check caught 25 of 30 (83%), under the 85% bar, so it is not
   merged. The slice's layout is built on the old queue;
-- the top's timing: -83.2 ps after the tree (run 46), from the descriptor's
-  capture flops into the dispatcher's demand flops and the merger into the
-  report queue, and `scan_out` paths from a slice's chain end to the top's
-  west edge, which the slice's chain order or the chain pins' edge must
-  shorten;
+- the top's timing: -139.9 ps at global route (run 46), from the wheel's
+  `probe_rule` into the upper slices' `probe_bank` (one BUFx16f on 88.9 fF,
+  which needs a driver a slice), `desc_data` into the capture flops, a
+  slice's chain end into `scan_out[33]` (the slice's chain order or the
+  chain pins' edge must shorten it) and the capture flops into the
+  dispatcher's demand flops; hold -25.1 ps at FF;
 - the top's seven chains on `clk` hold 1,104 to 1,105 flops each since the
   top's flops grew (runs 41 to 46), over the 1,000 of the specification; the
   top needs more chain ports. The top's floorplan check, which CI does not
