@@ -74,7 +74,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 47   ECO of run 42 with clock sizing and net     final  -560.5    -76,936.1   -234.8     --        0      --         55.1%   slice_route_eco
      splits (60785e7), discarded
 48   ECO of run 42, setup and hold only          final  -8.9      -17.2       9.7        --        0      --         55.0%   slice_route_eco
-     (0dfab56), finish
+     (0dfab56), finish, sign-off run
 49   second round of Vt swaps on run 48,         eco    -5.9      -5.9        9.6        --        --     --         --      slice_route_eco
      stopped before its reroute (estimates)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================

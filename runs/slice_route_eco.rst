@@ -88,6 +88,31 @@ ps of hold at FF, with 49,009 cells at 54.96%. The resized cells' nets came
 back longer than their estimates. The registers' clocks at SS run from 293.3
 to 386.2 ps and the worst clock slew is 127.6 ps, as in run 42.
 
+Sign-off of run 48
+------------------
+
+Run 48's finished layout went through a whole ``signoff run --record``
+(SIGNOFF FAIL, 22 checks passed, open: slack). Structure, equiv, rtl and
+gatesim, which failed on run 42 through the joined nets, pass on the renamed
+ones, and failed only on their pending rows, which are removed.
+
+=====  ======  =============  ==========
+mode   corner  setup (ps)     hold (ps)
+=====  ======  =============  ==========
+func   SS      -8.9           +13.5
+func   TT      +123.2         +14.2
+func   FF      +176.4         +9.3
+shift  SS      +4,606.9       +13.5
+shift  FF      +4,778.4       +9.3
+=====  ======  =============  ==========
+
+The five failing endpoints are bank 0's counter SRAM inputs (``wd_in[36]``
+the worst, from ``issue_counter_early``), 17.2 ps in all. The project's scan
+shift passes on all 12 chains (257 or 258 bits through each). Its clock slew
+check still fails: 115 tree pins over 60 ps at SS, 72 at TT and 32 at FF,
+worst 127.6 ps at the counter SRAM tap buffer of bank 0, as in run 42, since
+the tree is as routed. Router markers and DRC stay at 0.
+
 Run 49: a second round of Vt swaps
 ----------------------------------
 

@@ -12,9 +12,9 @@ slices.
 
 ![routed slice](doc/images/qee_slice_route.png)
 
-The picture is the finished slice of slice run 42 (commit 9675d13, slice RTL
-of 316bef2), routed clean in five router passes, with the supply nets
-hidden. It was written from the final database by
+The picture is the finished slice of slice run 48 (run 42's route, commit
+9675d13 with the slice RTL of 316bef2, after the ECO of 0dfab56), routed
+clean, with the supply nets hidden. It was written from the final database by
 flow/scripts/route_picture.tcl and reduced to 16 colours with ImageMagick
 (`convert -colors 16`). The placed slice's picture of run 23 stays in
 doc/images/qee_slice_place.png.
@@ -22,11 +22,11 @@ doc/images/qee_slice_place.png.
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The last slice layout with a whole sign-off run is run 42 (slice
-RTL of 316bef2), routed and finished without ECO repair. Two ECOs of its
-route followed: run 47 with clock repair (discarded) and run 48 with setup
-and hold repair only, which ends at -8.9 ps; a second round of Vt swaps (run
-49) was stopped before its reroute. The top's latest runs are 45 (placement, RTL of
+it ran on. The last slice layout with a whole sign-off run is run 48, the
+ECO of run 42's route (slice RTL of 316bef2) with setup and hold repair and
+the two scan nets renamed. Run 47, an ECO of the same route with clock
+repair, was discarded, and a second round of Vt swaps on run 48 (run 49) was
+stopped before its reroute. The top's latest runs are 45 (placement, RTL of
 aebb823 with the merger's change, on slice run 42's views) and 46 (clock
 tree with the spine's registers on feeds of their own, and global route).
 The scan output restitch of f0bfd88 has not been taken by a whole slice
@@ -34,22 +34,22 @@ run; runs 47 and 48 rename the two joined nets instead.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | ECO run 48 on its own extraction: setup -8.9 ps at SS (TNS -17.2 ps), hold +9.7 ps at FF. Run 42, routed and extracted, no ECO repair: setup -11.5 ps at SS (TNS -78.8 ps, 19 endpoints, bank 0's write buffer into the counter SRAM's `wd_in`), hold +3.7 ps at FF and +13.2 ps at SS, setup +175.2 ps at FF, shift mode +4,607 ps at SS. The ECO with repair reached +0.1 ps before its reroute, which ran out of memory | sign-off run of slice run 42 |
+| core clock, slice | 943 ps at SS, 5% OCV | setup -8.9 ps at SS (TNS -17.2 ps, 5 endpoints, bank 0's `issue_counter_early` into the counter SRAM's `wd_in`), +123.2 ps at TT, +176.4 ps at FF; hold +13.5 ps at SS and +9.3 ps at FF; shift mode +4,606.9 ps at SS | sign-off run of slice run 48 |
 | core clock, top | 943 ps at SS | at global route -139.9 ps (TNS -13.0 ns), hold +16.4 ps at SS and -25.1 ps at FF, no overflow, on slice run 42's views; after the tree -83.2 ps (placement estimates, 515 hold buffers) | top run 46 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
 | latency | at most 12 cycles | at most 9 over all 12 runs of the bench; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references. The admission model, with drain bubbles in the bank queues, misses from a quarter (see Status) | bench and `tb/run.sh +test=slice_events` |
 | bench run time | under 40 s for all runs | 44 s for the twelve runs; **over** | CI of 0dfab56 |
-| slice utilization | 53% | 52.77% placed, 54.94% finished (run 42) | slice run 42 |
+| slice utilization | 53% | 52.77% placed (run 42), 54.96% finished (run 48) | slice runs 42 and 48 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 42, top run 17 |
-| slice cells | about 26,000 as placed | 44,771 placed and 48,966 finished, besides 3,909 taps (run 42); top 48,990 placed (run 45) | slice run 42, top run 45 |
-| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of 0dfab56 |
-| coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 42 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 42 |
-| clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, worst 127.6 ps at an SRAM tap buffer's input (no ECO); the ECO's clock driver sizing took run 34's pins over 60 ps from 138 to 20 in a trial without routing | project check on slice run 42 |
-| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 18 checks passed (routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants and the rest); failed: gatesim, equiv and rtl, all on the two scan chain ends that the netlist joins to `scan_out` ports by name, and the pending rows of routing, DRC, LVS and electrical that no longer fail (removed since); open: structure, slack. The top has no run | sign-off run of slice run 42 |
+| slice cells | about 26,000 as placed | 44,771 placed (run 42) and 49,009 finished (run 48), besides 3,909 taps; top 48,990 placed (run 45) | slice runs 42 and 48, top run 45 |
+| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of 0dfab56, sign-off run of slice run 48 |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 48 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 48 |
+| clock slew | 60 ps at every tree pin | slice: 115 pins over at SS, 72 at TT and 32 at FF, worst 127.6 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes); the ECO's clock sizing and splits of run 47 broke timing and are off | project check on slice run 48 |
+| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 22 checks passed (routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants, bench, crossings and the rest); structure, equiv, rtl and gatesim pass and failed only on their stale pending rows, removed since; open: slack (-8.9 ps). The top has no run | sign-off run of slice run 48 |
 
 ## Size and the bank count
 
@@ -72,16 +72,18 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 ## Status
 
 Nothing is signed off, and RTL freeze is not declared. The last whole
-sign-off run is that of slice run 42 (pass-through ECO), which ends SIGNOFF
-FAIL with 18 checks passed; its open items stand in `signoff/pending` with
-their figures. The slice routes clean: its router markers, the sign-off
-routing rules, DRC and LVS pass, as do hold at every corner, the electrical
-limits, IR drop, power and the clock checks of the sign-off command. Run 48,
-the ECO of run 42's route with setup and hold repair and the two scan nets
-renamed, ends at -8.9 ps of setup at SS on its own extraction. The top has a clock
-tree on slice run 42's views (run 46) and has never been routed in detail.
-CI (`bash .ci/run`) on a clean clone of 0dfab56 with an empty HOME ended 14
-passed, 0 failed.
+sign-off run is that of slice run 48 (the ECO of run 42's route), which ends
+SIGNOFF FAIL with 22 checks passed; its open items stand in `signoff/pending`
+with their figures. Everything the sign-off command checks on the slice
+passes but setup, which misses by 8.9 ps at SS on 5 endpoints: routing, DRC,
+LVS, structure, equivalence with the synthesized netlist and the RTL, the
+gate-level bench, hold at every corner, the electrical limits, IR drop,
+power and the clock checks. The project's scan shift passes on all 12
+chains; its clock slew check fails at the tree's own pins. The top has a
+clock tree and a global route on slice run 42's views (run 46) and has never
+been routed in detail. CI (`bash .ci/run`) on a clean clone of 0dfab56 with
+an empty HOME ended 14 passed, 0 failed; the commits after it change the
+ECO and finish stages, documents, the pending list and runs/signoff.csv.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -91,12 +93,12 @@ Done:
 - synthesis, floorplan with 0.48 um between the SRAM rows, power grid, scan
   swap, stitch and restitch with port buffers, and placement of both levels;
 - the slice's clock tree, global route, hold repair with the HB delay cells,
-  detailed routing to zero markers, finish, GDS and a whole sign-off run
-  with `--record` (runs/signoff.csv, run 42);
+  detailed routing to zero markers, an ECO, finish, GDS and a whole
+  sign-off run with `--record` (runs/signoff.csv, run 48);
 - the top's clock tree balanced to the slice views' register mean, with the
   late register groups and the registers placed north of the slice strip on
-  feeds of their own (502.0 to 604.2 ps at SS, run 46), and its global route
-  (run 44);
+  feeds of their own (502.0 to 604.2 ps at SS), and its global route (run
+  46);
 - the merger's completion inputs meet only a short compare before a
   register (aebb823), which cut the stand-alone depth from the `done_*`
   inputs from 483.1 to 237.5 ps;
@@ -107,14 +109,13 @@ Done:
   signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's setup: run 42's sign-off failed on setup (-11.5 ps at SS) and
-  on the two scan chain ends that its netlist joins to `scan_out[1]` and
-  `scan_out[3]` by name (structure, equivalence, gatesim and the project's
-  scan shift check on those chains). Run 48 renames those nets and repairs
-  hold, and its setup repair reached +0.1 ps on estimates but -8.9 ps once
-  the resized cells' nets were routed and extracted
-  (runs/slice_route_eco.rst). A second round needs the router's sweep over
-  the whole slice (40 minutes a pass) for every changed net;
+- the slice's setup, -8.9 ps at SS in run 48's sign-off. Its ECO's setup
+  repair reached +0.1 ps on estimates, and the resized cells' nets came back
+  longer once routed and extracted (runs/slice_route_eco.rst). A second
+  round needs the router's sweep over the whole slice (40 minutes a pass)
+  for every changed net. Run 48 renames the two scan nets that run 42's
+  netlist joined to `scan_out[1]` and `scan_out[3]`, and structure,
+  equivalence, gatesim and the project's scan shift check pass on it;
 - the slice's clock slew at the tree's own pins: 116 pins over 60 ps at SS
   in run 42, worst 127.6 ps at an SRAM tap buffer's input, none at a
   register. The ECO's clock sizing and net splits (run 47) routed clean but
@@ -140,8 +141,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the top's seven chains on `clk` hold 1,104 to 1,105 flops each since the
   top's flops grew (runs 41 to 46), over the 1,000 of the specification; the
   top needs more chain ports. The top's floorplan check, which CI does not
-  run, rejects chains over 1,000 by its code; it has not run on these
-  placements;
+  run, fails chains 48 to 54 on run 45's placement;
 - surviving mutants (doc/verification.rst): the top's 23, 25, 90, 99, 100,
   104 and 109 and the slice's 8, 31 and 91 survive the sign-off check; all
   of them but 90, 91 and 100 fail the unit benches, which the mutant check
