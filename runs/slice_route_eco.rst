@@ -94,7 +94,8 @@ Sign-off of run 48
 Run 48's finished layout went through a whole ``signoff run --record``
 (SIGNOFF FAIL, 22 checks passed, open: slack). Structure, equiv, rtl and
 gatesim, which failed on run 42 through the joined nets, pass on the renamed
-ones, and failed only on their pending rows, which are removed.
+ones, and failed only on their pending rows. With those rows removed, a
+second whole run ends SIGNOFF OPEN with 26 checks passed and slack open.
 
 =====  ======  =============  ==========
 mode   corner  setup (ps)     hold (ps)

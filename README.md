@@ -49,7 +49,7 @@ run; runs 47 and 48 rename the two joined nets instead.
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 48 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 48 |
 | clock slew | 60 ps at every tree pin | slice: 115 pins over at SS, 72 at TT and 32 at FF, worst 127.6 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes); the ECO's clock sizing and splits of run 47 broke timing and are off | project check on slice run 48 |
-| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF FAIL with 22 checks passed (routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants, bench, crossings and the rest); structure, equiv, rtl and gatesim pass and failed only on their stale pending rows, removed since; open: slack (-8.9 ps). The top has no run | sign-off run of slice run 48 |
+| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF OPEN with 26 checks passed (structure, equiv, rtl, gatesim, routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants, bench, crossings and the rest); open: slack (-8.9 ps). The top has no run | second sign-off run of slice run 48 |
 
 ## Size and the bank count
 
@@ -73,8 +73,8 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 Nothing is signed off, and RTL freeze is not declared. The last whole
 sign-off run is that of slice run 48 (the ECO of run 42's route), which ends
-SIGNOFF FAIL with 22 checks passed; its open items stand in `signoff/pending`
-with their figures. Everything the sign-off command checks on the slice
+SIGNOFF OPEN with 26 checks passed and slack open; its open items stand in
+`signoff/pending` with their figures. Everything the sign-off command checks on the slice
 passes but setup, which misses by 8.9 ps at SS on 5 endpoints: routing, DRC,
 LVS, structure, equivalence with the synthesized netlist and the RTL, the
 gate-level bench, hold at every corner, the electrical limits, IR drop,
