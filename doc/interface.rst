@@ -151,10 +151,19 @@ about one every two cycles.
 ``desc_ready`` falls only while a bank has too much work queued or too many
 counter words waiting to be written back, the reorder buffer is full, the
 report queue cannot hold two events for each descriptor in flight, or a slice
-has too many events outstanding. It falls in the cycle after the first
-refused pop, or earlier when a bank's write-back work leaves room for no more
-than the descriptors already taken. Every descriptor taken before it fell is
+would have more than 12 requests and events in flight after the cycle, as
+counted in the Specification of the quota enforcement engine (section
+Slice). It falls in the cycle after the first refused pop, or earlier when a
+bank's write-back work or a slice's requests and events in flight leave room
+for no more than the descriptors already taken, so a descriptor that has been
+taken is never refused for either. Every descriptor taken before it fell is
 still counted within the latency bound.
+
+The limit on a slice lowers the rate of two references a cycle that all fall
+on one slice, even without events. With both references of every descriptor
+on two banks of one slice and one descriptor offered in every cycle, the
+engine takes 791 descriptors a kilocycle (960 descriptors in 1,214 cycles,
+measured in the testbench's run ``slices``).
 
 Report interface
 ~~~~~~~~~~~~~~~~

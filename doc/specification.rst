@@ -133,8 +133,6 @@ The head descriptor is popped when all of these hold:
 - for each bank that its references name, V is at most 2, or V is 3 when
   only one reference names the bank and the descriptor was accepted at the
   last edge (it has not waited);
-- its references do not name two different banks of a slice that is held
-  in this cycle (see the event lane below);
 - for each bank that its references name, W plus the number of its
   references to that bank is at most 16, the write buffer's entries;
 - the reorder buffer has a free entry (16 in all);
@@ -185,9 +183,12 @@ takes from its requests is charged in V when it is granted, V never falls
 behind the real queue.
 
 Stop. The input's ready flop is cleared while, for some bank, W plus the
-requests and bubbles sent to it in the cycle is greater than 12. At most two
-descriptors are held in the input queue, so their four references still find
-places, and a descriptor that has been accepted is never refused for W.
+requests and bubbles sent to it in the cycle is greater than 12, and while,
+for some slice, its outstanding count after the cycle (see Slice) is greater
+than 12. At most two descriptors are held in the input queue, so their four
+references still find places, and a descriptor that has been accepted is
+never refused for W or for the places of a slice. Both stops are worked out
+for a pop and for none, and the pop picks one, as for V and W below.
 
 The pop decision settles late in the cycle, after the admission checks of
 both references, and the sums of W behind it are long. Each bank's next V,
@@ -201,51 +202,24 @@ descriptor that has not waited uses the cycle of skid waiting that it did not
 need. ``desc_ready`` falls in the cycle after a refused pop, so a descriptor
 waits in the skid queue only behind one that was refused, and a refusal on V
 lasts at most one cycle longer than the V of that bank needs to fall to 2.
-The stop on W keeps W from refusing any accepted descriptor, and since W is an
-upper bound on the bank's real demand, the bank never holds issue. The waits
-in the skid queue and in the bank queue therefore add up to at most four
-cycles.
+The stops on W and on places keep both from refusing any accepted
+descriptor, and since W is an upper bound on the bank's real demand, the bank
+never holds issue. The waits in the skid queue and in the bank queue
+therefore add up to at most four cycles.
 
-Event lane. The slice's event lane takes one event a cycle, in the order in
-which the events compared, so an event can also wait there. Behind an older
-event it waits within the second term of the interface's bound, since the
-merger loads the older one first. Only younger events ahead of it cost
-latency, and a younger request compares ahead of an older one of its slice
-only when the older one waits longer in its bank queue. Two pops leave a
-request two cycles in its bank queue:
-
-- Lane 1 of a descriptor that names one bank twice at V of 2. If lane 0 has
-  an event, the merger loads it only once lane 1's completion has come, so
-  lane 1's event follows it in time. Otherwise two younger events can be
-  ahead of lane 1's, which then loses a cycle. The budget holds that cycle
-  unless the descriptor has also waited two cycles in the skid queue, that
-  is, it is held and was not refused on arrival in the cycle before.
-- Lane 0 of a fresh descriptor at V of 3. Its own lane 1, when it is on
-  another bank of the slice, compares ahead of it, and with two younger
-  events of the next descriptor and an older event of its bank ahead, lane
-  0's event loses three cycles.
-
-A pop of the first kind by a descriptor that has waited two cycles, and one
-of the second kind with lane 1 on another bank of the same slice, hold that
-slice for the next cycle. In that cycle a descriptor whose references name
-two different banks of the slice is refused. It pops a cycle later, and
-its requests compare with the waiting request or after it, so the event lane
-takes them in age order. A descriptor with both references on one bank can
-still pop, since its lane 1 compares after its lane 0, and one younger event
-ahead costs nothing beyond the second term of the bound. The probe events of
+Event lane. The slice's event lane takes one event a cycle, and an event can
+also wait there. The slice sends its oldest hit event first (see Slice), so
+an event waits on the lane only behind older events, and the merger loads
+those before it. It is then loaded at most two edges after the event before
+it, within the second term of the interface's bound. With no older event on
+the lane it leaves the lane in its compare cycle, and the budget of four
+cycles in the skid and bank queues holds on its own. A request that waits in
+its bank queue still compares after younger requests of its slice, but
+their events do not go ahead of its own on the lane. The probe events of
 granted bubbles add at most one event, since at most one probe event is
-anywhere in the engine. An event therefore leaves at most 12 cycles after
-acceptance, or at most two cycles after the event before it. The argument
-takes the lane to hold no older event while the younger ones overtake. With
-older events still queued, the younger events stand between them and the
-event of the waiting request, which then waits for all of them, and pops
-refused for the places of a slice are not part of the argument either. The
-section Slice gives what the model finds in both cases.
-
-The hold is worked out from the head's stored decode, each bank's V and a
-flop that marks a head refused on arrival, and is registered with the
-slice's room flags as its room for a pair on two of its banks. A descriptor
-picks that flag with its same-bank bit, so the pop decision keeps its depth.
+anywhere in the engine, and the slice sends it only when it holds no hit
+event. An event therefore leaves at most 12 cycles after acceptance, or at
+most two cycles after the event before it.
 
 A cycle-by-cycle model (``tests/cases/admission_model.py``) checks this. It
 follows the input queue, V, W, the issue slots, the bank queues, the slices'
@@ -271,23 +245,23 @@ every pattern, one slice, after backlogs on one bank            all         4
 one bank, new and hot rules, 2% bubble requests                 100,000     4     74% of cycles
 one bank, hot rule on both lanes in every other cycle           100,000     3     25% of cycles
 one slice, new rules, 2% bubble requests                        100,000     4     40% of cycles
-one slice, backlogs on one bank, then pairs on the other two    100,000     4     23% of cycles
+one slice, backlogs on one bank, then pairs on the other two    100,000     4     17% of cycles
 three banks, new and hot rules, idle cycles, bubbles            100,000     4     20% of cycles
 uniform, 12 banks, two references                               1,000,000   3     16 cycles (11 for W)
-uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     35 cycles (13 for W)
+uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     31 cycles (13 for W)
 uniform, 12 banks, two references in 80% of descriptors         1,000,000   3     8 cycles (3 for W)
-two banks of one slice, hot rules, slice places                 100,000     3     10% of cycles
-one slice, new rules, 2% bubble requests, slice places          100,000     5     40% of cycles
+two banks of one slice, hot rules, slice places                 100,000     0     24% of cycles
+one slice, new rules, 2% bubble requests, slice places          100,000     4     41% of cycles
 ==============================================================  ==========  ====  ======================
 
 A wait is a request's cycles in the skid queue and its bank queue, and an
 event's load edge after acceptance less 8, and each search gives the larger
-of the two. The run on one slice with slice places waits 5 cycles with some
-seeds, since pops refused for the places of a slice keep a descriptor
-longer in the skid queue than the argument above allows (see Slice). The
-rule as it stood before the event lane was counted (``--previous-rule``)
-fails the second search with a wait of 5, and the run with backlogs on one
-bank with an event loaded 13 edges after acceptance.
+of the two. The stop on places holds ``desc_ready`` low in the runs with
+slice places while a slice has more than 12 places taken, so no pop is
+refused for places there. The rule and event queue as they stood before the
+event lane was counted (``--previous-rule``: no stop on places, the event
+queue in compare order) fail the second search with a wait of 5, and the run
+with backlogs on one bank with an event loaded 13 edges after acceptance.
 
 The other cycles with ``desc_ready`` low on the uniform mixes follow refused
 pops on V, which the size of the write buffer does not change. Smaller
@@ -318,82 +292,119 @@ bubble. The bank returns a completion token for each request in the cycle of
 its compare (tag, lane, and whether an event follows), and the slice drives
 one token a bank a cycle straight to its output register.
 
-Events leave the slice on one event lane. The banks' events are written into
-a 16-entry FIFO, up to four a cycle, and the FIFO sends one event a cycle.
-Events raised in one cycle are written oldest first, by tag and then lane,
-and an inactivity event goes after the hit events. Bank order would not do,
-because a request that waited in its bank queue compares in the same cycle
-as younger requests to the other banks of the slice, and its event would
-wait behind theirs. Requests that compare in one cycle were popped less than
-eight descriptors apart, so the older of two is the one whose ``{tag, lane}``
-lies 1 to 15 behind the other's, modulo 32. The order is worked out from the
-tags in the banks' sum registers, ahead of the compare, and is registered
-with the held events.
+Events leave the slice on one event lane, one event a cycle, through the
+event queue (``qee_slice_events``). Each cycle the queue sends its oldest hit
+event, chosen among three groups: the hit events stored in its 16 entries,
+the events held from the last compare in the banks' final registers, and the
+events of the compare in progress. Every held hit event that is not sent is
+stored. The wheel allows one inactivity event in the engine at a time. It
+waits in a register of its own and is sent only in a cycle in which no hit
+event is stored, held or arriving.
+
+Age follows the compare cycle and ``{tag, lane}``. A request waits at most
+three cycles in its bank queue (see Dispatcher), so an older request compares
+at most three cycles after a younger one, and of two events that compared
+more than three cycles apart the earlier is the older. Requests that compare
+within three cycles of each other were popped at most six descriptors apart,
+and the older of two is the one whose ``{tag, lane}`` lies 1 to 15 behind
+the other's, modulo 32.
+
+The entries form a ring. The held hit events of a cycle are written at the
+write pointer in bank order, and the pointer moves on by their number, so
+entry p is always fed from column p modulo 4 (8 with five banks), as in a
+FIFO. A held event that
+is sent in the cycle is written as well and left invalid, so the entries'
+clock gates see only registered enables. The queue state is:
+
+=================  ===============  ================================================
+register           bits             content
+=================  ===============  ================================================
+entries            16 x 76          stored hit events
+``valid``          16               the entry holds an event not yet sent
+``rank``           16 x 4           stored and held hit events older than the entry
+``recent0/1``      2 x 16           the entry was written one or two cycles before
+``entry_older``    ``BANKS`` x 16   the entry is older than the held event of bank b
+write pointer      4 + 16           next place of the ring, binary and one-hot
+``held``           ``BANKS``        the bank's final register holds an unsent event
+probe register     76 + 1           the waiting inactivity event and its valid bit
+head and next      2 x 24           one-hot entry, key, valid and two recent flags
+``stored_sent``    1                a stored or held hit event was sent
+=================  ===============  ================================================
+
+The head of the queue is the entry of rank 0. When held events are stored,
+each takes as its rank the number of valid entries and held events older
+than it, and every entry's rank grows by the held events older than its own.
+An entry is older than a held event unless it was written in the three
+cycles before, when their keys decide. These comparisons are made a cycle
+ahead, against the new events, and registered in ``entry_older``. A rank is
+written with the event sent in the cycle still counted, and every rank falls
+by one in the next cycle when a stored or held hit event was sent, so that
+the send decision, which settles late, reaches no rank.
+
+The head and the entry of rank 1 are registered a cycle ahead with their
+keys and recent flags, and the head is the second of them when the first was
+sent. In the cycle itself the held and new events are compared with both, and
+the choice between them comes last. A new hit event is sent in its compare
+cycle when it is older than the head and every held hit event. The oldest
+new event is allowed whenever any new event is, so the flag that passes over
+the stored word needs no priority among the new events.
+
+The ring never runs into an event that has not been sent. Take R, the
+earliest-written event still stored. Events compared before R have left, and
+an event older than R that compares after it belongs to a descriptor popped
+at most two cycles before R's, so there are at most five of them. While R
+waits the queue sends one of these in every cycle, so R leaves at the latest
+five cycles after its compare cycle. The places written from R's on up to
+that cycle hold the events of R's compare cycle and the four after it, at most
+15 with three banks, so the writes stop short of R. Requests that compare in
+five cycles were popped within eight, so with four or five banks there are at
+most 16 of them.
 
 The dispatcher counts for each slice the requests sent minus the completions
 without an event and the events that the merger has sent on, and holds this
 count at 16. The merger keeps 16 places for the events of each slice, so its
-buffer cannot overflow. The slice's event queue holds 15 events beside those
-held from the last compare. An event gives back its place three edges after
-it leaves the slice at the earliest, so while the queue sends in every cycle,
-three of the 16 places belong to events on their way to the merger, and the
-slice holds at most 13 hit events and the one probe event that can be
-outstanding. A queue that has sent for fewer than three cycles running has
-taken at most two events a cycle more than it sent, four in all. The queue
-and the held events therefore never hold more than 14.
+buffer cannot overflow.
 
 A request holds its place from the cycle after its pop until its completion
 reaches the dispatcher, seven cycles when it waits nowhere, and a request with
-an event until the merger sends the event on. Two references a cycle to one
-slice need 14 places without events. With hot rules on two banks of a slice
-the limit then refuses pops only while events hold places, and
-``desc_ready`` falls after a refusal, so it costs throughput but not latency.
-The admission model takes 1,000 descriptors a kilocycle there without events
-and 898 with an event on a quarter of the requests, against 750 and 687 with
-a limit of 12, and no request or event waits more than 3 cycles.
+an event until the merger sends the event on. Places held by events come
+back only as the merger sends the events on, one a cycle at most, so without
+a stop a pop could be refused for places two or three cycles running, and
+the descriptor behind the refused one would wait with it. The stop on places
+at 12 (see Dispatcher) keeps every accepted descriptor from such a refusal,
+with room for the four references that the input queue can still hold.
+
+Two references a cycle to one slice need 14 places without events, so the
+stop costs throughput on such traffic, though not latency. With hot rules on
+two banks of a slice the admission model takes 800 descriptors a
+kilocycle without events and 761 with an event on a quarter of the requests,
+against 1,000 and 898 without the stop, and no request or event waits in a
+queue. In the bench's run ``slices``, 960 descriptors with both references
+on two banks of one slice, offered one a cycle, take 1,214 cycles in all.
 
 With new rules on all three banks of a slice, requests also wait in their
-bank queues and keep their places longer, and the limit can refuse a
-descriptor in two or three cycles running. The argument of the dispatcher
-does not cover these refusals, so the bound rests on the model there. With an
-event on a quarter of the requests it finds these largest waits over eight
-seeds of 100,000 cycles:
+bank queues and keep their places longer. Over eight seeds of 100,000 cycles
+the model finds these largest waits, of a request and of an event, with the
+stop on places and the event queue as described, and with the event queue
+in compare order, no stop and the hold of a slice that the dispatcher had
+before (``--compare-order --no-place-stop --hold``):
 
-=====  ======================  ==========================================
-limit  largest wait            bench
-=====  ======================  ==========================================
-12     6, 7 with three seeds   an event loaded 13 edges after acceptance
-14     5, 6 with one seed      not run
-15     5                       not run
-16     4, 5 with four seeds    every pattern of ``event_lane`` within 12
-=====  ======================  ==========================================
+=======  ===============  ==================================
+events   model defaults   compare order, no stop, hold
+=======  ===============  ==================================
+25%      4 / 4            5 / 5, 4 seeds fail
+30%      4 / 4            5 / 5, 4 seeds fail
+50%      4 / 4            5 / 7, all seeds fail
+70%      4 / 4            6 / 9, all seeds fail
+100%     4 / 1            6 / 11, all seeds fail
+=======  ===============  ==================================
 
-The limit is 16, and the merger's buffer has as many places. Even so, one
-slice with new rules is not within the bound, and the misses grow with the
-share of requests that raise events: with 16 places the model finds waits of
-5 cycles with an event on a quarter or 30% of the requests, 5 for a request
-and 7 for an event with half of them, and 6 and 11 when every request raises
-one. The misses have two causes:
-
-- Places held by events come back only as the merger sends the events on,
-  one a cycle at most, so a pop can be refused for places two or three
-  cycles running. ``desc_ready`` falls after the first refusal, and the
-  descriptor behind the refused one waits with it.
-- The slice's event lane sends its events in compare order. Behind older
-  events still queued on the lane, the events of younger requests that
-  compare ahead of a request waiting in its bank queue delay its event while
-  the merger can release none of them.
-
-The bench's run ``slice_events``, outside its list, plays five of the
-model's patterns of this kind and loads an event 13 edges after acceptance,
-so such traffic is not yet within the latency bound. The model keeps every
-event within the bound at every share of events with two changes together,
-and with neither alone: the slice's event queue sends its oldest hit event
-first, and an inactivity event only while it holds no hit event, and
-``desc_ready`` falls while a slice's places after the cycle exceed 12, so
-that an accepted descriptor is never refused for places. No refusal at the
-dispatcher alone was found that closes the second cause without refusing
-pops on the uniform mix.
+Either change alone still leaves waits of 5 cycles or more from an event on
+a quarter of the requests on. No refusal at the dispatcher alone was found
+that keeps the event lane in compare order within the bound without
+refusing pops on the uniform mix. The bench's run ``slices`` ends with five
+of the model's patterns of this kind, with an event on 15 to 21 of their 22
+to 30 references, and each event is loaded within 12 edges of acceptance.
 
 The configuration chain (``cfg_``) runs from the top through the four slices
 and back, with 32 bits and a valid on ``clk``. It carries the same five-beat

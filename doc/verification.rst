@@ -77,15 +77,19 @@ Runs
 
 Each run is one entry of the bench's plusargs, and the sign-off command takes
 twelve at most, so new traffic joins a run of the list. The twelve runs
-simulate 445,768 ``clk`` cycles in all. The sign-off bench check of the RTL
+simulate 524,282 ``clk`` cycles in all. The sign-off bench check of the RTL
 of caf7bf4 (432,575 cycles), four runs at a time on two cores, took 33.7 s
 when it was first recorded, and 49.4 s on a machine with a load of 14. The
 check of the RTL of c8913a4 (438,081 cycles) took 46.9 s in CI, and the
 working tree with the last rounds of ``slices`` and ``ring`` (445,768 cycles)
-took 49.3 s at a load of about 10. The nine runs that the slice's bench key
-shares now simulate 288,034 cycles and took 29.6 s in the slice's own bench
-check of the working tree. The run time follows the machine's load,
-and the runs are over the limit of 40 s on a loaded machine. The longest are
+took 49.3 s at a load of about 10. With the timed rounds, the probe rounds
+and the patterns at the end of ``slices`` (481,240 cycles) the runs took
+59.9 s at a load of about 14, and the nine runs that the slice's bench key
+shares (323,506 cycles) took 34.9 s in the slice's own bench check. The
+prefilled stock rules of the patterns and the queued and probe rounds on
+every slice bring the twelve runs to 524,282 cycles and the nine to 365,955,
+which took 74.9 s and 48.9 s at a load of about 15. The run time follows the
+machine's load, and the runs are over the limit of 40 s on a loaded machine. The longest are
 ``reset_ring`` and ``reset_core`` (about 64,000 cycles each), since every step
 of their sweeps waits for ring transfers and the core's clearing sweep. The
 workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
@@ -143,8 +147,8 @@ column of the table names the rows of the design review that a run covers.
      - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank
      - R4
    * - slices
-     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, and 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0
-     - latency of every event while the limit of 16 outstanding requests on the slice holds the descriptors, every event of the rounds with its total and in order, the event on slice 0 within 12 edges of acceptance, counters
+     - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0, 2 timed rounds on slice 3, 2 rounds of events on two banks kept queued on every slice, 12 ticks that each probe an idle rule of one bank while 8 descriptors raise 16 events on the other two banks of its slice, then 5 patterns of the admission model of 11 to 15 descriptors, one a cycle, on new rules of slice 2 with an event on 15 to 21 of their references, each rule first taking 17 to 48 hits of 65,535 bytes
+     - latency of every event while the stop on places and the limit of 16 outstanding requests on the slice hold the descriptors, every event of the rounds with its total and in order, the event on slice 0 within 12 edges of acceptance, the exact load edge of every event of the timed rounds, each inactivity event once, the events of the patterns within 12 edges of acceptance or 2 of the event before, counters
      - R12
    * - event_lane
      - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later; then 5 patterns of the admission model of 7 to 10 descriptors, one a cycle, with both references on new rules of slice 2 and an event on 4 to 7 of them
@@ -202,6 +206,38 @@ retires one a cycle keeps the backlog while descriptors arrive one a cycle,
 and that event is then taken 14 edges after acceptance and 8 edges after the
 event before it.
 
+The timed rounds of ``slices`` check the slice's event order where the
+merger cannot hide it. In each, one descriptor a cycle from an idle engine,
+a request waits in bank 0's queue behind quiet requests of the descriptors
+before it, so the events of the next descriptor compare first, and one of them
+is still held when the waiting request compares. That request's event is the
+oldest on the slice and must leave the lane in its compare cycle, and the
+bench checks the load edge of every event of the round: 10, 11, 11, 12, 12
+and 13 edges after acceptance in the first round (the waiting event is lane
+0 of the third descriptor, two cycles in its bank queue) and 12, 11, 12, 11
+and 12 in the second (lane 1 of the fourth descriptor, which also waits in the
+input queue). A queue that lets the held event go first loads the waiting
+event one edge later and shifts the events behind it, which the first round
+sees and which in the second passes the latency bound.
+
+A further round of ``slices``, run twice on each slice, sends five
+descriptors with an event on both references on banks 0 and 1, so that
+events stay queued while the head is sent in every cycle and the entry after
+the head decides most sends. It is left to the latency bound.
+
+In the probe rounds of ``slices`` an idle rule is hit once and probed at the
+next tick, while the other two banks of its slice take eight descriptors,
+one a cycle, with an event on both references. The inactivity event arrives
+while hit events are queued, waits in the queue's register until none is
+left, and must be reported exactly once. Each bank of each slice takes the
+idle rule once, since the top's mutant check draws its changes in one slice
+instance at a time.
+
+The stock rules of the patterns at the end of ``slices`` first take 17 to 48
+hits of 65,535 bytes, without crossings, so that the events of the patterns,
+most of which leave the slice's queue from its entries, carry totals with
+bits 20 and 21 set.
+
 The last rounds of ``ring`` hold a counter read of bank 1 of slice 1 back
 behind descriptors with both references on one rule of that bank, which keep
 its V at 2 or 3, and send a tick 4 to 0 cycles before those descriptors stop.
@@ -258,6 +294,19 @@ Each time the bench waits for the slice to fall idle, every bank's
 ``write_demand`` must then read zero, since no entry is in use and no
 operation is in flight.
 
+The bench gives every request its place in descriptor order and checks the
+event lane in every cycle: while an event waits, the lane sends one, the
+oldest hit event first, and an inactivity event only when no hit event waits.
+Its own probes follow the wheel's rule and wait for the inactivity event of
+the last one to leave. It also checks that the queue writes only free entries
+and has one for every held event. The run ``event floods with waiting
+requests`` sends, in six rounds, descriptors with both references on new
+rules of random banks, a quarter of them with both on one bank, so that
+older requests compare after younger ones while events are queued, and
+probes six idle rules meanwhile. The bench's limit of places is raised to 14
+for it, and every entry of the queue must be written. The queue holds up to
+six events in it with three banks and seven with four or five.
+
 The run ``volumes near saturation`` writes the counter words of 32 rules of
 every bank straight into the counter macro models, with every bit of the
 total and uplink volumes set but one (bit 16 to 47 of the total, bit 16 to
@@ -285,7 +334,9 @@ The data-path unit bench (``tests/unit/datapath/run.sh``) drives the
 descriptor input, the dispatcher, the merger and the report output, with the
 slices and their bank queues modelled in C++. It checks the requests, tags,
 bubbles, release order and latency of every descriptor over a list of
-traffic mixes, and throughput on a uniform mix.
+traffic mixes, and throughput on a uniform mix. Each modelled slice sends
+its oldest hit event first, by descriptor and lane, and an inactivity event
+only when it holds no hit event, as the slice's event queue does.
 
 The bench also counts V and W of each of the 12 banks from the slots that the
 dispatch register shows, by the rules of the specification (section
@@ -324,19 +375,34 @@ benches do not count in these checks.
      - control logic
      - survivors
    * - ``qee_slice``
-     - 28 of 30 (93%)
+     - 25 of 30 (83%)
      - 19 of 20 (95%)
-     - 8, 31, 91
+     - 1, 8, 11, 15, 16, 91
    * - ``qee_top``
-     - 28 of 30 (93%)
+     - 27 of 30 (90%)
      - 15 of 20 (75%)
-     - 23, 25, 90, 99, 100, 104, 109
+     - 23, 25, 27, 90, 99, 100, 104, 110
 
-The figures are those of the mutant checks of the working tree with the last
-rounds of ``slices`` and ``ring`` (section Runs), on the RTL of 9675d13,
-which is that of c8913a4 and gives the numbers below. CI of c8913a4, before
-those rounds, caught 27 of 30 and 18 of 20 at the slice, with 29 and 92 among
-the survivors, and 27 of 30 and 15 of 20 at the top, with 30 among them. The
+The slice's figures are those of its check on the RTL of the ring queue with
+the timed rounds, before the prefilled stock rules and the round of queued
+events on two banks, which catch survivors 16 and 11 (section Runs). With those tests the same draw leaves 1, 8,
+15 and 91, 26 of 30, but the check has not been run on them, and the figure
+for all modules stays under the bar of 85%. Survivor 15 keeps entry 13 from
+becoming the head through its rank in a cycle after a new event was sent,
+and survivor 1 makes an entry older than a new event with an equal key,
+which needs two queued requests 16 descriptors apart. Neither case is
+reached by a run (section Not covered). The top's figures are those of its
+check on the bench with every test above. Its draw changes one slice
+instance at a time, so the queued rounds and the probe rounds run on every
+slice, which catch three changes of ``u_slice0`` and ``u_slice1`` that
+survived without them. Survivor 23 sends the held inactivity event of bank 1
+in ``u_slice2`` past queued hit events, which costs the hit events a cycle
+within the bound. Survivors 25, 27, 99, 104 and 110 are changes of the
+dispatcher's credits and bubble spacing of the kinds described below, 100 is
+the bank's hold at 16 entries and 90 the configuration block's load
+condition. The checks of the RTL of
+9675d13, before the change, caught 28 of 30 and 19 of 20 at the slice and
+28 of 30 and 15 of 20 at the top, with the survivors in the table below. The
 draw is made anew from the RTL, so the same change can carry another number
 after an RTL change.
 
@@ -352,6 +418,22 @@ after an RTL change.
      - 8
      - bit 21 of the high half of bank 2's uplink adder read as set in its carry detect, so the uplink volume saturates early once bit 37 is clear and every other bit from 16 up is set
      - slice unit bench, ``volumes near saturation``
+   * - slice
+     - 1
+     - an entry taken as older than a new event whose ``{tag, lane}`` equals its own
+     - none, since a queued entry is never 16 descriptors older than a new event
+   * - slice
+     - 11
+     - bit 0 of the key registered for the entry after the head inverted
+     - ``slices``, events on two banks kept queued (an overdue event)
+   * - slice
+     - 15
+     - entry 13 never made the head through its rank in a cycle after a new event was sent
+     - none
+   * - slice
+     - 16
+     - bit 20 of the word sent from the queue's head, its held events or its inactivity register held at 0
+     - ``slices``, the patterns on prefilled stock rules
    * - slice
      - 29
      - a count of two older held events read as none for bank 0, where the event stage picks the first held event to send
@@ -529,17 +611,25 @@ testbench, which holds ``scan_en`` and ``scan_in`` low, and raises
 ``scan_mode`` only for one reset release in ``reset_core``.
 
 The rounds of ``slices`` put the oldest of the three events of one cycle on
-bank 0. With the oldest on bank 2 instead, the slice's event queue once
-stored it behind the two newer events in bank order, and it was loaded 13
-edges after acceptance. The queue now stores the events of one cycle oldest
-first, and that case passes.
+bank 0. With the oldest on bank 2 instead, an event queue in bank order
+stores it behind the two newer events, and it is loaded 13 edges after
+acceptance.
 
 The patterns of ``event_lane`` hold a slice at its limit of places with new
-rules on all three of its banks, each for 7 to 10 descriptors. Over longer
-stretches of such traffic, from an event on a quarter of the references on,
-the admission model still finds waits beyond the latency bound
-(Specification of the quota enforcement engine, section Slice). The run
-``slice_events`` (``tb/run.sh +test=slice_events``), kept out of the list
-because it fails, plays five of the model's patterns with an event on 15 to
-21 of their 22 to 30 references, and loads an event 13 edges after
-acceptance. It is listed in ``signoff/pending``.
+rules on all three of its banks, each for 7 to 10 descriptors. The longer
+patterns at the end of ``slices`` come from the same run of the admission
+model with an event on most requests. With the event queue in compare order
+and no stop on places, the first of them loads an event 13 edges after
+acceptance. The run ``slice_events`` (``tb/run.sh +test=slice_events``)
+plays the same patterns alone from an idle engine.
+
+The top bench sees the slice's event order only through the load edges of
+the events, since the merger restores descriptor order. Outside the timed
+rounds of ``slices`` an event sent one cycle late, behind a younger one,
+stays within the latency bound, so the bench cannot tell it. The order is
+checked in every cycle by the slice unit bench, which does not count in the
+mutant checks. A new or held event that is older than a stored one compared
+two or three cycles before it, with older events still queued ahead of both,
+and a stored event that meets one compared more than eight descriptors later,
+are reached by neither bench in their short runs. Longer random patterns of
+the admission model's kind reach the first case in a few of a hundred.

@@ -46,6 +46,7 @@ module qee_dispatch #(
 
     localparam BANK_COUNT = 4 * BANKS;
     localparam SLICE_LIMIT = 16;
+    localparam STOP_PLACES = SLICE_LIMIT - 4;
     localparam ROB_ENTRIES = 16;
     localparam QUEUE_WORDS = 256;
     localparam [4:0] ENTRIES = 5'd16;
@@ -76,8 +77,6 @@ module qee_dispatch #(
     wire [BANK_COUNT-1:0] bank_stop;
     wire [3:0] slice_room1;
     wire [3:0] slice_room2;
-    wire [3:0] slice_split;
-    wire [BANK_COUNT-1:0] bank_level2;
     reg admit_room;
 
     wire [2*BANK_COUNT-1:0] candidate_target0;
@@ -108,9 +107,8 @@ module qee_dispatch #(
             wire bank_clear0 = ~lane_valid0 | ((single_fresh | |(target0 & bank_open)) & places0);
             wire bank_clear1 = ~lane_valid1 | ((single_fresh | |(target1 & bank_open)) & places1);
 
-            wire [3:0] slice_pair = same_bank ? slice_room2 : slice_split;
-            wire slice_clear0 = ~lane_valid0 | (shared_slice ? slice_pair[rule0[9:8]] : slice_room1[rule0[9:8]]);
-            wire slice_clear1 = ~lane_valid1 | (shared_slice ? slice_pair[rule1[9:8]] : slice_room1[rule1[9:8]]);
+            wire slice_clear0 = ~lane_valid0 | (shared_slice ? slice_room2[rule0[9:8]] : slice_room1[rule0[9:8]]);
+            wire slice_clear1 = ~lane_valid1 | (shared_slice ? slice_room2[rule1[9:8]] : slice_room1[rule1[9:8]]);
 
             assign candidate_pop[c] = candidate_valid[c] & admit_room & bank_clear0 & bank_clear1 & slice_clear0 & slice_clear1;
             assign candidate_target0[BANK_COUNT*c +: BANK_COUNT] = target0;
@@ -128,8 +126,10 @@ module qee_dispatch #(
     wire range_error0 = head_enable0 & ~lane_valid0;
     wire range_error1 = head_enable1 & ~lane_valid1;
 
-    // desc_ready falls while a bank is short of places for the descriptors it may still take
-    assign admit_stop = |bank_stop;
+    // desc_ready falls while a bank or a slice is short of places for the descriptors it may still take
+    wire [3:0] slice_stop;
+
+    assign admit_stop = |bank_stop | |slice_stop;
 
     // virtual depth V, write demand W, bubbles
     wire [BANK_COUNT-1:0] grant;
@@ -328,39 +328,10 @@ module qee_dispatch #(
             end
 
             assign bank_open[k] = open;
-            assign bank_level2[k] = depth == 2'd2;
             assign bank_fits1[k] = fits1;
             assign bank_fits2[k] = fits2;
         end
     endgenerate
-
-    // a head refused on arrival is held next with one cycle of waiting
-    reg second_chance;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            second_chance <= 1'b0;
-        end else begin
-            second_chance <= head_arrived & ~head_held & ~head_pop;
-        end
-    end
-
-    // Lane 1 of a held head that has waited two cycles and names one bank twice
-    // at depth 2, and lane 0 of a fresh head at depth 3 with lane 1 on another
-    // bank of the slice, wait two cycles in the bank queue with no room left on
-    // the slice's event lane. A pair on two banks of that slice is refused in the
-    // next cycle, since its events would compare first and delay that event.
-    wire [BANK_COUNT-1:0] held_target0 = held_decode[BANK_COUNT-1:0];
-    wire held_same_bank = held_decode[2*BANK_COUNT+2];
-    wire held_full = ~second_chance & held_same_bank & |(held_target0 & bank_level2);
-
-    wire [BANK_COUNT-1:0] arrived_target0 = capture_decode[BANK_COUNT-1:0];
-    wire [BANK_COUNT-1:0] arrived_target1 = capture_decode[2*BANK_COUNT-1:BANK_COUNT];
-    wire arrived_split = capture_decode[2*BANK_COUNT+3] & ~capture_decode[2*BANK_COUNT+2];
-    wire arrived_full = arrived_split & (|(arrived_target0 & ~bank_open) | |(arrived_target1 & ~bank_open));
-
-    wire [1:0] full_slice = head_held ? held_rules[9:8] : capture_rules[9:8];
-    wire full = head_held ? held_full : arrived_full;
 
     // per-slice reservations
     genvar s;
@@ -369,35 +340,32 @@ module qee_dispatch #(
             reg [4:0] outstanding;
             reg       room1;
             reg       room2;
-            reg       split;
 
             wire [1:0] sent = {1'b0, lane_valid0 & (slice0 == s)} + {1'b0, lane_valid1 & (slice1 == s)};
             wire [4:0] kept = outstanding - {2'b0, slice_release[3*s+2:3*s]};
             wire [4:0] after_pop = kept + {3'b0, sent};
-            wire       guard = full & (full_slice == s);
+
+            // the input queue can still hold two descriptors with four references
+            assign slice_stop[s] = head_pop ? (after_pop > STOP_PLACES) : (kept > STOP_PLACES);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     outstanding <= 5'd0;
                     room1 <= 1'b1;
                     room2 <= 1'b1;
-                    split <= 1'b1;
                 end else if (head_pop) begin
                     outstanding <= after_pop;
                     room1 <= after_pop <= SLICE_LIMIT - 1;
                     room2 <= after_pop <= SLICE_LIMIT - 2;
-                    split <= (after_pop <= SLICE_LIMIT - 2) & ~guard;
                 end else begin
                     outstanding <= kept;
                     room1 <= kept <= SLICE_LIMIT - 1;
                     room2 <= kept <= SLICE_LIMIT - 2;
-                    split <= kept <= SLICE_LIMIT - 2;
                 end
             end
 
             assign slice_room1[s] = room1;
             assign slice_room2[s] = room2;
-            assign slice_split[s] = split;
         end
     endgenerate
 

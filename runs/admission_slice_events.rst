@@ -272,3 +272,154 @@ slice's core) and from 1,250 to 1,541 flops, its longest register path from
 678.7 to 800.5 ps and its register path to ``out_word`` from 417.2 to 685.4
 ps. The RTL stays as it was until the tests above exist and the slice's
 mutant check passes on the change, and the latency miss stays open.
+
+Merged fix
+----------
+
+The merged RTL keeps the trial's dispatcher, with ``desc_ready`` low while a
+slice's places after the cycle exceed 12 and no hold of a slice, and
+replaces its event queue. The trial's age matrix cost 7,400 cells over the
+FIFO it replaced. In the merged queue the hit events are written into a ring
+of 16 entries in compare order through four columns, as the FIFO wrote them,
+and a 4-bit rank per entry, the number of stored and held hit events older
+than it, picks the oldest. The comparisons of the entries with the new
+events are registered a cycle ahead, and so are the head and the entry after
+it. The inactivity event waits in a register of its own, because an
+inactivity event that waited in the ring behind a stream of hit events let
+the write pointer come round onto it in the slice unit bench. Hit events
+leave the ring within five cycles of their compare once they are the
+earliest written, which bounds the ring's span (Specification of the quota
+enforcement engine, section Slice). The slice's ports are unchanged.
+
+Stand-alone at SS with the flow's synthesis settings and OpenSTA without
+wires:
+
+======================================  ========  ========  ========
+``qee_slice_events``                    FIFO      trial     merged
+======================================  ========  ========  ========
+cells                                   4,877     12,299    8,172
+cell area (um2)                         717.6     1,530.4   1,100.8
+flops                                   1,250     1,541     1,529
+register to register (ps)               678.7     800.5     666.9
+register to ``out_word`` (ps)           417.2     685.4     626.7
+``bank_event`` to ``out_word`` (ps)     252.3     290.7     265.7
+inputs to registers (ps)                426.0     707.3     586.5
+======================================  ========  ========  ========
+
+The longest register path of the merged queue runs from ``valid`` through
+the rank decode into ``second_key``, and that of the trial ran from ``held``
+into its placement flops. The path to ``out_word`` ends at the slice's event
+register, so it is a register path of the slice as well, 209 ps longer than
+with the FIFO.
+
+Mutants of the trial
+~~~~~~~~~~~~~~~~~~~~
+
+The slice mutant check of the trial on 6b0fd02, before any test was added,
+gave the verdicts of the check on 4d1aa95::
+
+   fail all: 60 % (at least 85), 18 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Survivors 8 and 91 are those of the record before. The other fourteen are
+in the trial's queue, and fall in two groups. Mutants 13, 15, 20, 21, 29, 98
+and 107 change entries 3 to 13 or their ages (the read of entry 10, the
+write of entry 4, entry 11 never free), and the trial placed events in the
+lowest free entries while no run keeps more than seven events on a slice,
+so those entries were never used. Mutants 1, 10, 19, 24, 25, 26 and 110
+change the ages written with an entry, the choice of the first and second
+oldest, or the age of a held event against the second. They change only
+which event the lane sends, the merger restores descriptor order, and the
+later event stays within the latency bound.
+
+The merged queue writes its entries in turn, so the rounds of ``slices``
+send from every entry. Three kinds of test were added:
+
+- the slice unit bench checks the event lane at the slice's ports in every
+  cycle (the oldest hit event first, an inactivity event only with no hit
+  event waiting, no idle cycle while an event waits), and its run
+  ``event floods with waiting requests`` keeps events queued while older
+  requests compare after younger ones, with probes among them;
+- ``slices`` has timed rounds, in which the waiting request's event must be
+  loaded at an exact edge, rounds of events on two banks kept queued on
+  every slice, and a probe round on every bank of every slice, in which an
+  inactivity event arrives behind queued hit events;
+- the stock rules of the patterns at the end of ``slices`` take 17 to 48 hits
+  of 65,535 bytes before their crossings, so that events from the queue's
+  entries carry totals above 2\ :sup:`20`.
+
+Results
+~~~~~~~
+
+======================================  ===========  =========================================
+run                                     RTL, bench   result
+======================================  ===========  =========================================
+top bench                               0f0c308      16 of 16, ``desc_per_kcycle`` 1000, latency at most 9
+slice bench                             0f0c308      12 of 12
+``tb/run.sh +test=slice_events``        0f0c308      5 patterns in 16,461 cycles, pass
+unit benches (slice at 3, 4, 5 banks,   ca65871      pass
+data path, control)
+admission model, default run            ca65871      pass, every wait within 4 cycles
+slice mutant check                      ca65871      25 of 30 (83%), control 19 of 20: **fails**
+top mutant check                        3310a51      25 of 30 (83%), control 14 of 20: **fails**
+top mutant check                        0f0c308      27 of 30 (90%), control 15 of 20: passes
+======================================  ===========  =========================================
+
+The queue's RTL is the same in all three commits, which differ in the bench.
+The admission model's defaults are now the merged rules, so the options of
+the runs above are ``--compare-order`` for the earlier queue,
+``--no-place-stop`` and ``--hold``. Its default run passes::
+
+   one slice, fresh rules, slice places: 100000 cycles, largest wait 4, of an event 4, 903 refused pops, desc_ready low in 40845 cycles (30646 for W), 59155 accepted, 408450.0 low a million, 0 refused for the slice limit (10 s)
+   PASS: no request or event waits more than 4 cycles
+
+The slice check's survivors are 8 and 91, as before, and four in the queue:
+
+- 11 inverts bit 0 of the key registered for the entry after the head. It
+  gives a wrong order against a held or new event only while that entry is
+  the head, and the events of two queued banks in ``1e1e 0e1e 1e0e 1e0e
+  0e0e`` on slice 3 now expose it, as an overdue event.
+- 16 holds bit 20 of the word sent from the queue's head, held events or
+  inactivity register at zero. No event of the runs carried a total of 2\
+  :sup:`20` or more. The prefilled stock rules now give such totals.
+- 15 keeps entry 13 from becoming the head through its rank when the cycle
+  before sent a new event, which happens only when a new event is older than
+  the stored head. No run of either bench reaches that case at entry 13.
+- 1 sets the key comparison of an entry and a new event for equal keys. Equal
+  keys belong to requests 16 descriptors apart, and an entry that is still
+  queued is never that old, so no traffic that the dispatcher admits shows
+  it, although the check cannot prove it equivalent at the slice's ports.
+
+The tests for 11 and 16 were checked against a copy of the queue with each
+of the two changes made by hand, and ``slices`` fails with both. The slice
+check has not been run again on these tests, so its figure stays at 25 of 30,
+under the bar of 85%.
+
+The top's check draws its changes in one slice instance at a time. On
+3310a51 four of its survivors were in the queue of one slice: a rank bit of
+entry 6 in ``u_slice1``, the held inactivity event of bank 1 sent past hit
+events in ``u_slice2``, bit 59 of the head word and the clearing of the
+inactivity register in ``u_slice0``. The queued and probe rounds ran on
+slices 2 and 3 only, so 0f0c308 runs the round of queued events twice on
+every slice and a probe round on every bank of every slice. The other
+survivors are the dispatcher's credits and bubble spacing (25, 27, 99, 104,
+110), which only the data-path unit bench judges, the bank's hold at 16
+entries (100) and the configuration block's load condition (90), all of the
+kinds that the verification manual describes. On 0f0c308 the top's check
+passes::
+
+   pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+with survivors 23 (the held inactivity event of bank 1 in ``u_slice2`` sent
+past queued hit events, a cycle lost within the bound), 25 and 27 among all
+modules and 90, 99, 100, 104 and 110 in control logic.
+
+Not done
+~~~~~~~~
+
+The slice's mutant check stands at 25 of 30 (83%), under the bar of 85%,
+and was not run on the last three tests, so the merged queue is not finished
+until it passes. The top's check passes on 0f0c308. The slice's RTL changes while its layout is built, and no layout
+run has taken the merged queue. The dispatcher's stop on places was not
+synthesized on its own, and the top's timing with it is not known. The bench
+runs are over 40 s on a loaded machine.

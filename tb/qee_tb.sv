@@ -210,6 +210,10 @@ module qee_tb;
   int     released_ready_min = 256;
   int     released_ready_max = 301;
 
+  // exact load edges of chosen hit events, by 2 x sequence + lane, counted from acceptance
+  longint accepted_at [int];
+  int     exact_load [int];
+
   always @(clk_sample) begin
     cycle = cycle + 1;
     model.now = cycle;
@@ -228,6 +232,18 @@ module qee_tb;
           if (!core_ready)
             fail("report event sent before the core finished its reset");
           model.report(cycle, report_data);
+          if (!report_data[64]) begin
+            int key;
+            longint load;
+            key = 2 * int'(report_data[95:80]) + int'(report_data[61]);
+            load = cycle - 1 - accepted_at[int'(report_data[95:80])];
+            if (exact_load.exists(key)) begin
+              if (load != exact_load[key])
+                fail($sformatf("latency: sequence %0d lane %0d loaded %0d edges after acceptance, expected exactly %0d",
+                               report_data[95:80], report_data[61], load, exact_load[key]));
+              exact_load.delete(key);
+            end
+          end
         end
         if (core_starting) begin
           start_edges++;
@@ -244,6 +260,7 @@ module qee_tb;
         if (desc_valid && desc_ready) begin
           if (!core_ready)
             fail("descriptor taken before the core finished its reset");
+          accepted_at[model.next_sequence] = cycle;
           model.accept(cycle, desc_data);
           offer_taken = 1;
           accepted++;
@@ -1443,9 +1460,11 @@ module qee_tb;
     "0e0e 0.1. 2e1. 1.2. 0.2e 2e1. 2e2e"
   };
 
-  // With an event on most references the slice's event lane falls behind,
-  // and these patterns load an event 13 edges after acceptance with 16
-  // places as well. They are outside the bench's list.
+  // Events on most references of slice 2. An event lane in compare order
+  // lets younger events stand between queued older ones and the event of a
+  // request that waited in its bank queue, and pops refused for places two
+  // cycles running hold the next descriptor in the skid queue. Together they
+  // load an event 13 edges after acceptance in the first pattern.
   string event_patterns [$] = '{
     "0e2e 2e1. 0e0e 0e0e 2e1e 1.1e 0e2e 2.1. 1e2. 1e0. 2.2. 0e0e 2.1e",
     "0e1e 2e2e 2e2e 0e1e 0e0. 2e0e 2e1. 1.1e 2.1. 1e0e 1.2.",
@@ -1464,6 +1483,7 @@ module qee_tb;
 
   // the first rule of the bank with a crossing left that this pattern has not taken
   task automatic stock_take(int bank, output int rule);
+    int prefill;
     foreach (stock_rule[position])
       if (stock_rule[position] / 1024 == bank && stock_taken[position] == 0) begin
         stock_taken[position] = 1;
@@ -1472,7 +1492,14 @@ module qee_tb;
       end
     rule = rule_of(bank, 2, 192 + stock_fresh[bank]);
     stock_fresh[bank]++;
-    write_limit(rule, limit_value(1, 1500, 0, 1, 1, 0));
+    // 17 to 48 hits of 65,535 bytes first, so that the totals of the
+    // events, which mostly leave the slice's queue from its entries, reach
+    // bits 20 and 21
+    prefill = 17 + (7 * stock_fresh[bank] + bank) % 32;
+    for (int count = 0; count < prefill; count++)
+      send(descriptor(rule, 1, 0, 0, 65535, count % 2 == 1));
+    wait_sent();
+    write_limit(rule, limit_value(65535 * prefill + 1, 65535 * prefill + 1500, 0, 1, 1, 0));
     stock_rule.push_back(rule);
     stock_left.push_back(2);
     stock_taken.push_back(1);
@@ -1615,6 +1642,37 @@ module qee_tb;
     settle();
   endtask
 
+
+  // An idle rule is probed at a tick while the other two banks of its slice
+  // take eight descriptors with an event on both references, so that its
+  // inactivity event arrives while hit events are queued on the slice's event
+  // lane. It must wait there until no hit event is left, and leave exactly
+  // once. Every bank of every slice takes the idle rule in turn.
+  task automatic probe_behind_hits();
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int idle;
+        int rules [8];
+        idle = rule_of(bank, slice, 230);
+        rule_locked[idle] = 1;
+        write_limit(idle, limit_value(0, 0, 1, 0, 0, 1));
+        for (int count = 0; count < 8; count++)
+          timed_rule(slice, (bank + 1 + count % 2) % BANKS, rules[count]);
+        send(descriptor(idle, 1, 0, 0, 100, 0));
+        settle();
+        tick_pulse(1);
+        for (int count = 0; count < 8; count++)
+          send(descriptor(rules[2 * (count % 4)], 1, rules[2 * (count % 4) + 1], 1, 1000, 0));
+        settle();
+        for (int waited = 0; waited < PROBE_WINDOW && model.idle_pending(idle); waited++)
+          @(posedge clk);
+        if (model.idle_pending(idle))
+          fail($sformatf("rule %0d was not reported idle behind hit events", idle));
+        write_limit(idle, limit_value(0, 0, 1, 0, 0, 0));
+        rule_locked[idle] = 0;
+      end
+  endtask
+
   // both references on two banks of one slice, one descriptor a cycle. three
   // rules a bank keep every bank at one hit a cycle, so only the limit on a
   // slice's outstanding requests can hold the descriptors.
@@ -1692,6 +1750,91 @@ module qee_tb;
     end
     held_from_empty_rounds();
     catch_up_after_lane();
+    timed_lane_rounds();
+    probe_behind_hits();
+
+    // events on most references of slice 2, on rules past those of the rounds above
+    foreach (stock_fresh[bank])
+      stock_fresh[bank] = 4;
+    slice_patterns(event_patterns);
+  endtask
+
+
+  // Rounds on one slice from an idle engine, one descriptor a cycle. A round is
+  // written as descriptors of two references, each a bank followed by "e" for
+  // a new rule that raises an event, "q" for the bank's quiet rule, or "--"
+  // for none. loads gives, in descriptor and lane order, the edge after
+  // acceptance at which each event must be loaded, and an empty list leaves
+  // the events to the latency bound.
+  int timed_fresh [4][3];
+
+  // a new rule with a threshold and a quota crossing, clear of the rules of the other rounds
+  task automatic timed_rule(int slice, int bank, output int rule);
+    rule = rule_of(bank, slice, (slice == 2 ? 236 : 140) + timed_fresh[slice][bank]);
+    timed_fresh[slice][bank]++;
+    write_limit(rule, limit_value(1, 1500, 0, 1, 1, 0));
+  endtask
+
+  task automatic timed_round(int slice, string pattern, int loads [$]);
+    int rules [$];
+    bit enables [$];
+    bit events [$];
+    int first_sequence;
+    int next_load;
+    longint when;
+    for (int position = 0; position < pattern.len(); position += 5)
+      for (int lane = 0; lane < 2; lane++) begin
+        int bank;
+        int rule;
+        rule = 0;
+        if (pattern[position + 2 * lane] != "-") begin
+          bank = int'(pattern[position + 2 * lane]) - 48;
+          if (pattern[position + 2 * lane + 1] == "e") begin
+            timed_rule(slice, bank, rule);
+          end else begin
+            rule = rule_of(bank, slice, 210);
+          end
+        end
+        rules.push_back(rule);
+        enables.push_back(pattern[position + 2 * lane] != "-");
+        events.push_back(pattern[position + 2 * lane + 1] == "e");
+      end
+    settle();
+    first_sequence = model.next_sequence;
+    next_load = 0;
+    foreach (events[reference])
+      if (events[reference]) begin
+        if (next_load < loads.size())
+          exact_load[2 * ((first_sequence + reference / 2) & 16'hffff) + reference % 2] = loads[next_load];
+        next_load++;
+      end
+    when = cycle + 2;
+    for (int position = 0; position + 1 < rules.size(); position += 2) begin
+      send_at(descriptor(rules[position], enables[position], rules[position + 1], enables[position + 1], 1000, 0), when);
+      when += 1;
+    end
+    settle();
+    if (exact_load.size() != 0)
+      fail($sformatf("round %s: %0d events not loaded", pattern, exact_load.size()));
+    exact_load.delete();
+  endtask
+
+  // Lane 1 of the third descriptor compares two cycles ahead of its lane 0,
+  // which waits two cycles in bank 0's queue behind the last two quiet
+  // requests. The next descriptor compares in between, and its lane 1 event
+  // is held when lane 0 compares. Lane 0 is then the oldest event on the
+  // slice and leaves in its compare cycle, ahead of the held event, and the
+  // other events follow one an edge. In the second round lane 1 of the fourth
+  // descriptor waits in the input queue and behind its lane 0, and is loaded
+  // at the bound. The third round keeps events of both banks queued while
+  // the head of the queue is sent in every cycle, so the entry after the head
+  // decides most sends, and runs twice on every slice.
+  task automatic timed_lane_rounds();
+    timed_round(3, "0q0q 0q0q 0e1e 1e2e 1e2e", '{10, 11, 11, 12, 12, 13});
+    timed_round(3, "0q0q 0q0q 0q0q 0q0e 1e2e 1e2e", '{12, 11, 12, 11, 12});
+    for (int slice = 0; slice < 4; slice++)
+      for (int round = 0; round < 2; round++)
+        timed_round(slice, "1e1e 0e1e 1e0e 1e0e 0e0e", '{});
   endtask
 
   // crossings, probes meeting hits, limit rewrites

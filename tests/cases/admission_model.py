@@ -27,11 +27,12 @@ EVENT_SEEN = 7
 sys.setrecursionlimit(20000)
 
 USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule N]
-                          [--previous-rule] [--no-hold] [--no-event-lane]
+                          [--previous-rule] [--hold] [--no-event-lane]
                           [--events P] [--slice-limit N] [--place-stop N]
-                          [--pass-rule MODE] [--oldest-first] [--length N]
-                          [--bubbles N] [--lane-length N] [--lane-gaps N]
-                          [--cycles N] [--seed N] [--only TEXT]
+                          [--no-place-stop] [--pass-rule MODE]
+                          [--compare-order] [--length N] [--bubbles N]
+                          [--lane-length N] [--lane-gaps N] [--cycles N]
+                          [--seed N] [--only TEXT]
 
   --entries N      write-buffer entries of a bank (default 16)
   --drain-from N   drain bubbles while W is N or more (default 9)
@@ -41,31 +42,34 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
   --rule N         admit a descriptor while V <= N for every bank that it
                    names, in place of the rule of the specification; --rule 3
                    breaks the waiting budget and must fail
-  --previous-rule  the rule before the event lane was counted, with no hold
-                   of a slice; must fail
-  --no-hold        no hold of a slice after a pop that leaves a request two
-                   cycles in its bank queue
+  --previous-rule  the rule and the event queue before the event lane was
+                   counted: no hold of a slice, no stop on places and the
+                   event queue in compare order; must fail
+  --hold           hold a slice after a pop that leaves a request two cycles
+                   in its bank queue, refusing a pair on two of its banks in
+                   the next cycle
   --no-event-lane  count only the waits in the input queue and the bank
                    queues, as the model did before the event lane
   --events P       chance that a request raises an event in the random runs
-                   (default 0.25); the run on one slice with fresh rules and
-                   slice places fails with some seeds at 0.25 and with every
-                   seed from 0.5 on, unless both --place-stop 4 and
-                   --oldest-first are given
+                   (default 0.25); with --compare-order or --no-place-stop the
+                   run on one slice with fresh rules and slice places fails
+                   with some seeds at 0.25 and with every seed from 0.5 on
   --slice-limit N  outstanding requests and events of a slice in the runs
                    with slice places (default 16); --slice-limit 12 fails the
                    run on one slice with fresh rules with every seed
   --place-stop N   desc_ready falls while a slice's places after the cycle
-                   exceed the slice limit less N (no stop by default); with
-                   4, an accepted descriptor is never refused for places
+                   exceed the slice limit less N (default 4, at which an
+                   accepted descriptor is never refused for places)
+  --no-place-stop  no stop on a slice's places
   --pass-rule MODE refuse a reference to a bank at V <= 1 while another bank
                    of its slice is at V = 3, so that it cannot compare ahead
                    of that bank's last request; MODE "always", or "events"
                    for only while the merger counts an event place held on
                    the slice, seen EVENT_SEEN cycles after the compare
-  --oldest-first   the slice's event queue sends its oldest hit event first,
-                   by descriptor and lane, and an inactivity event only when
-                   it holds no hit event; a change to the slice
+  --compare-order  the slice's event queue sends its events in the order in
+                   which they compared, in place of its oldest hit event
+                   first and an inactivity event only when it holds no hit
+                   event
   --length N       descriptors in each exhaustive pattern on two banks
                    (default 3)
   --bubbles N      bubble requests in each exhaustive pattern (default 2)
@@ -90,8 +94,8 @@ word, credited while W at the start of the cycle is above the filled slots
 among the three before it.
 
 Banks 3s to 3s+2 form slice s. A slice's event lane takes the events of one
-compare cycle oldest first and sends one a cycle in arrival order, or the
-oldest first with --oldest-first. Every bank queue entry takes an issue
+compare cycle oldest first and sends one a cycle, its oldest hit event
+first, or in arrival order with --compare-order. Every bank queue entry takes an issue
 slot, drain bubbles included. The merger loads one event a cycle into the
 output register in descriptor order, lane 0 first, once both completions of
 the descriptor and those before it have come, and retires descriptors
@@ -593,10 +597,10 @@ class Settings:
         self.drain_level = drain_level
         self.side_room = entries - 7
         self.previous = previous
-        self.hold = not previous
-        self.place_stop = None
+        self.hold = False
+        self.place_stop = None if previous else 4
         self.pass_rule = None
-        self.oldest_first = False
+        self.oldest_first = not previous
         self.event_lane = event_lane
         self.events = events
         self.slice_limit = None
@@ -610,10 +614,11 @@ def main():
     parser.add_argument("--high", type=int, default=None)
     parser.add_argument("--rule", type=int, default=None)
     parser.add_argument("--previous-rule", action="store_true")
-    parser.add_argument("--no-hold", action="store_true")
+    parser.add_argument("--hold", action="store_true")
     parser.add_argument("--place-stop", type=int, default=None)
+    parser.add_argument("--no-place-stop", action="store_true")
     parser.add_argument("--pass-rule", choices=("always", "events"), default=None)
-    parser.add_argument("--oldest-first", action="store_true")
+    parser.add_argument("--compare-order", action="store_true")
     parser.add_argument("--no-event-lane", action="store_true")
     parser.add_argument("--events", type=float, default=0.25)
     parser.add_argument("--slice-limit", type=int, default=16)
@@ -628,15 +633,18 @@ def main():
     settings = Settings(arguments.entries, arguments.rule, arguments.drain_from, arguments.high,
                         previous=arguments.previous_rule, event_lane=not arguments.no_event_lane,
                         events=arguments.events)
-    settings.hold = settings.hold and not arguments.no_hold
-    settings.place_stop = arguments.place_stop
+    settings.hold = arguments.hold
+    if arguments.place_stop is not None:
+        settings.place_stop = arguments.place_stop
+    if arguments.no_place_stop:
+        settings.place_stop = None
     settings.pass_rule = arguments.pass_rule
-    settings.oldest_first = arguments.oldest_first
+    settings.oldest_first = settings.oldest_first and not arguments.compare_order
 
-    depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor; a pair on two banks of " \
-                 "a slice refused in the cycle after a pop that left no room on its event lane"
-    if arguments.previous_rule or arguments.no_hold:
-        depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
+    depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
+    if settings.hold:
+        depth_rule += "; a pair on two banks of a slice refused in the cycle after a pop that left no " \
+                      "room on its event lane"
     if settings.pass_rule is not None:
         depth_rule += "; a reference to a bank at V <= 1 refused while its slice has a bank at V = 3"
         if settings.pass_rule == "events":
@@ -651,6 +659,8 @@ def main():
               % (arguments.slice_limit - settings.place_stop))
     if settings.oldest_first:
         print("slice event queue sends its oldest hit event first")
+    else:
+        print("slice event queue sends in compare order")
     if settings.event_lane:
         print("event lane counted; events on %.0f%% of random requests" % (100 * settings.events))
     else:

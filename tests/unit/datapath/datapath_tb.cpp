@@ -518,15 +518,25 @@ static void slice_step(const Mix &mix, long edge) {
         top->probe_credit = 1;
     }
 
-    // event lanes
+    // event lanes, the oldest hit event first, an inactivity event only without one
     top->event_valid = 0;
     for (int slice = 0; slice < 4; slice++) {
         CHECK(slice_fifo[slice].size() <= SLICE_FIFO, "slice %d event fifo holds %zu", slice, slice_fifo[slice].size());
         if (slice_fifo[slice].empty()) {
             continue;
         }
-        SliceEvent event = slice_fifo[slice].front();
-        slice_fifo[slice].pop_front();
+        auto chosen = slice_fifo[slice].begin();
+        for (auto item = slice_fifo[slice].begin(); item != slice_fifo[slice].end(); ++item) {
+            if (item->probe) {
+                continue;
+            }
+            if (chosen->probe || item->descriptor < chosen->descriptor
+                || (item->descriptor == chosen->descriptor && item->lane < chosen->lane)) {
+                chosen = item;
+            }
+        }
+        SliceEvent event = *chosen;
+        slice_fifo[slice].erase(chosen);
         top->event_valid |= 1u << slice;
         set_field(top->event_data, 76 * slice, 64, event.word_low);
         set_field(top->event_data, 76 * slice + 64, 12, event.word_high);

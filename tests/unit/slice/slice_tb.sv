@@ -119,8 +119,10 @@ module slice_tb;
                                  dut.bank_loop[g].u_bank.access_rule, dut.bank_loop[g].u_bank.issue_rule};
     end
 
-    wire [3:0] fifo_used = dut.u_events.write_pointer - dut.u_events.read_pointer;
-    wire [2:0] fifo_store = dut.u_events.store_count;
+    wire [4:0] fifo_used = 5'($countones(dut.u_events.valid));
+    wire       fifo_overwrite = (dut.u_events.write & dut.u_events.valid) != 0;
+    wire       fifo_short = $countones(dut.u_events.write) != $countones(dut.u_events.held_hit);
+    logic [15:0] fifo_written = '0;
 
     // reference model of the rule records
     longint m_total  [RULES];
@@ -158,13 +160,6 @@ module slice_tb;
         w[106] = idle_on;
         w[127:107] = 21'h15a5a5;
         return w;
-    endfunction
-
-    function automatic bit event_ahead(logic [75:0] first, logic [75:0] second);
-        logic [4:0] gap;
-        if (first[75] || second[75]) return !first[75];
-        gap = second[61:57] - first[61:57];
-        return !gap[4] && gap != 0;
     endfunction
 
     function automatic logic [75:0] event_word(int r, logic [2:0] kind, int tag, int lane, int t);
@@ -251,7 +246,17 @@ module slice_tb;
         int length;
         bit up;
         longint sent;
+        longint age;
     } request_t;
+
+    // an event waiting at the slice, with its descriptor order (lane last);
+    // inactivity events come after every hit event
+    typedef struct {
+        logic [75:0] word;
+        longint age;
+    } waiting_t;
+
+    localparam longint PROBE_AGE = 64'h7fff_ffff_ffff_ffff;
 
     typedef struct {
         logic [31:0] beat [5];
@@ -267,7 +272,7 @@ module slice_tb;
     request_t    bank_requests [BANKS][64];
     int          request_head [BANKS];
     int          request_count [BANKS];
-    logic [75:0] expected_events[$];
+    waiting_t    expected_events[$];
     frame_t      frames_to_send[$];
     frame_t      expected_frames[$];
     probe_t      probes_to_send[$];
@@ -318,6 +323,7 @@ module slice_tb;
     bit     bubble_seen [BANKS];
     longint drains_sent = 0;
     int     outstanding = 0;
+    int     place_limit = 12;
     int     tag_busy [16];
     int     sequence_number = 0;
 
@@ -327,6 +333,7 @@ module slice_tb;
     logic [31:0] access_header;
     logic [127:0] access_data;
     bit     probe_outstanding = 0;
+    bit     probe_event_waiting = 0;
     probe_t probe_current;
     logic [31:0] out_beats [5];
     int     out_count = 0;
@@ -361,7 +368,7 @@ module slice_tb;
         if (descriptors.size() != 0) begin
             d = descriptors[0];
             refs = int'(d.enable0) + int'(d.enable1);
-            fits = tag_busy[sequence_number % 16] == 0 && outstanding + refs <= 12;
+            fits = tag_busy[sequence_number % 16] == 0 && outstanding + refs <= place_limit;
             if (d.enable0 && depth[d.rule0 / 256] > 2) fits = 0;
             if (d.enable1 && depth[d.rule1 / 256] > 2) fits = 0;
             if (!over_admit && d.enable0 && demand[d.rule0 / 256] + 1 + int'(d.enable1 && d.rule1 / 256 == d.rule0 / 256) > ENTRIES) fits = 0;
@@ -374,7 +381,7 @@ module slice_tb;
                     banks[2:0] = 3'(d.rule0 / 256);
                     indexes[7:0] = 8'(d.rule0 % 256);
                     adds[d.rule0 / 256]++;
-                    q = '{sequence_number % 16, 0, d.rule0, d.length, d.up, cycle};
+                    q = '{sequence_number % 16, 0, d.rule0, d.length, d.up, cycle, 2 * longint'(sequence_number)};
                     push_request(d.rule0 / 256, q);
                 end
                 if (d.enable1) begin
@@ -382,7 +389,7 @@ module slice_tb;
                     banks[5:3] = 3'(d.rule1 / 256);
                     indexes[15:8] = 8'(d.rule1 % 256);
                     adds[d.rule1 / 256]++;
-                    q = '{sequence_number % 16, 1, d.rule1, d.length, d.up, cycle};
+                    q = '{sequence_number % 16, 1, d.rule1, d.length, d.up, cycle, 2 * longint'(sequence_number) + 1};
                     push_request(d.rule1 / 256, q);
                 end
                 tag_busy[sequence_number % 16] = refs;
@@ -509,7 +516,8 @@ module slice_tb;
 
     task automatic send_probe();
         probe_valid <= 0;
-        if (probe_outstanding || probes_to_send.size() == 0) return;
+        // as the wheel, the next probe waits until the inactivity event of the last one has left
+        if (probe_outstanding || probe_event_waiting || probes_to_send.size() == 0) return;
         probe_current = probes_to_send.pop_front();
         probe_outstanding = 1;
         probe_valid <= 1;
@@ -578,11 +586,8 @@ module slice_tb;
     task automatic check_outputs();
         int t;
         bit probe_seen;
-        bit nothing_waiting;
-        logic [75:0] arrived [$];
         t = tick_history[(cycle - TICK_DELAY) % 64];
         probe_seen = 0;
-        nothing_waiting = expected_events.size() == 0;
 
         for (int b = 0; b < BANKS; b++) begin
             if (done_valid[b]) begin
@@ -605,7 +610,7 @@ module slice_tb;
                 kind = model_hit(q.rule, q.length, q.up, t);
                 if (done_event[b] != (kind != 0))
                     fail($sformatf("bank %0d rule %0d: event flag %0d, expected kind %b", b, q.rule, done_event[b], kind));
-                if (kind != 0) arrived.push_back(event_word(q.rule, kind, q.tag, q.lane, t));
+                if (kind != 0) expected_events.push_back('{event_word(q.rule, kind, q.tag, q.lane, t), q.age});
                 tag_busy[q.tag]--;
                 if (kind == 0) outstanding--;
             end
@@ -617,7 +622,10 @@ module slice_tb;
                 if (probe_event != result[10] || probe_rearm != result[9] || (result[9] && probe_rearm_tick != result[8:0]))
                     fail($sformatf("probe of rule %0d at tick %0d: got %b %b %0d, expected %b %b %0d", r, t,
                                    probe_event, probe_rearm, probe_rearm_tick, result[10], result[9], result[8:0]));
-                if (result[10]) arrived.push_back(event_word(r, 3'b100, 0, 0, t));
+                if (result[10]) begin
+                    expected_events.push_back('{event_word(r, 3'b100, 0, 0, t), PROBE_AGE});
+                    probe_event_waiting = 1;
+                end
                 probe_outstanding = 0;
                 probe_seen = 1;
             end
@@ -628,29 +636,27 @@ module slice_tb;
         end
         if (probe_done && !probe_seen) fail("probe result without a probe");
 
-        // events of one compare cycle queue oldest first by {tag, lane}, an inactivity event last
-        for (int position = 1; position < arrived.size(); position++)
-            for (int other = position; other > 0 && event_ahead(arrived[other], arrived[other - 1]); other--) begin
-                logic [75:0] kept;
-                kept = arrived[other];
-                arrived[other] = arrived[other - 1];
-                arrived[other - 1] = kept;
-            end
-        foreach (arrived[position]) expected_events.push_back(arrived[position]);
         config_done_seen = config_done;
 
-        // an event with nothing ahead of it leaves with its completion
-        if (nothing_waiting && expected_events.size() != 0 && !event_valid) fail("event later than its completion");
+        // The lane sends in every cycle in which an event waits, the oldest hit
+        // event first, by descriptor and lane, and an inactivity event only
+        // when no hit event waits. An event may leave in its compare cycle.
+        if (!event_valid && expected_events.size() != 0) fail("event lane idle while an event waits");
 
         if (event_valid) begin
             if (expected_events.size() == 0) begin
                 fail($sformatf("unexpected event %h", event_data));
             end else begin
-                logic [75:0] e;
-                e = expected_events.pop_front();
-                if (e != event_data) fail($sformatf("event %h, expected %h", event_data, e));
+                int oldest;
+                oldest = 0;
+                foreach (expected_events[position])
+                    if (expected_events[position].age < expected_events[oldest].age) oldest = position;
+                if (expected_events[oldest].word != event_data)
+                    fail($sformatf("event %h, expected %h", event_data, expected_events[oldest].word));
+                expected_events.delete(oldest);
             end
             if (!event_data[75]) outstanding--;
+            else probe_event_waiting = 0;
         end
 
         // configuration chain output
@@ -698,7 +704,9 @@ module slice_tb;
             if (buffer_used[b] > max_buffer) max_buffer = buffer_used[b];
         end
         if (int'(fifo_used) > max_fifo) max_fifo = int'(fifo_used);
-        if (int'(fifo_used) + int'(fifo_store) > 16) fail("event queue places overwritten");
+        fifo_written |= dut.u_events.write;
+        if (fifo_overwrite) fail("event queue places overwritten");
+        if (fifo_short) fail("held event without a free entry");
         if (scan_out != 0) fail("scan_out not low");
     endtask
 
@@ -896,6 +904,7 @@ module slice_tb;
         probes_to_send.delete();
         access_outstanding = 0;
         probe_outstanding = 0;
+        probe_event_waiting = 0;
         send_beat = 0;
         out_count = 0;
         // the top holds traffic off for 272 cycles after its own reset
@@ -1148,6 +1157,56 @@ module slice_tb;
         end_test("event bursts from all banks");
     endtask
 
+    // Events on most references of new rules, one descriptor a cycle, with
+    // both references on one bank in some descriptors, so requests wait in
+    // their bank queues and older events compare after younger ones while
+    // others are queued. Each rule crosses its threshold and then its quota.
+    // Idle rules are probed meanwhile, and their inactivity events must wait
+    // until no hit event is left. The limit of places is raised to 14 so that
+    // more events queue, and every entry of the queue must be written.
+    task automatic test_event_flood();
+        int fresh [$];
+        int used [$];
+        int idle [$];
+        begin_test();
+        fifo_written = '0;
+        place_limit = 14;
+        for (int b = 0; b < BANKS; b++) begin
+            for (int k = 0; k < 4; k++) begin
+                idle.push_back(rule_of(b, 100 + k));
+                set_limit(idle[idle.size() - 1], limit_word(0, 0, 1, 0, 0, 1));
+            end
+        end
+        for (int round = 0; round < 6; round++) begin
+            fresh.delete();
+            for (int b = 0; b < BANKS; b++)
+                for (int k = 0; k < 10; k++) begin
+                    fresh.push_back(rule_of(b, 120 + 10 * round + k));
+                    set_limit(fresh[fresh.size() - 1], limit_word(1, 1500, 10, 1, 1, 0));
+                end
+            drain();
+            used = fresh;
+            used.shuffle();
+            tick_now = (tick_now + 3) % 512;
+            for (int k = 0; k < 2 * BANKS; k++) probe(idle[(round + k) % idle.size()]);
+            for (int k = 0; k + 1 < used.size(); k += 2) begin
+                int first;
+                int second;
+                first = used[k];
+                second = $urandom_range(0, 3) == 0 ? rule_of(first / 256, (first + 1) % 10 + 120 + 10 * round) : used[k + 1];
+                if ($urandom_range(0, 9) == 0) second = rule_of($urandom_range(0, BANKS - 1), 240 + $urandom_range(0, 15));
+                hit(first, second, 1000, $urandom_range(0, 1));
+                hit(second, first, 1000, $urandom_range(0, 1));
+            end
+            drain();
+        end
+        place_limit = 12;
+        for (int b = 0; b < BANKS; b++) read_back(rule_of(b, 120), 60);
+        if (max_fifo < 6) fail($sformatf("event queue reached only %0d", max_fifo));
+        if (fifo_written != 16'hffff) fail($sformatf("event queue entries written %h", fifo_written));
+        end_test("event floods with waiting requests");
+    endtask
+
     task automatic test_random(int length, int lane_percent, bit with_access, bit with_probe, string name);
         int rules [16];
         begin_test();
@@ -1214,6 +1273,7 @@ module slice_tb;
         test_access_race();
         test_buffered_reads();
         test_event_burst();
+        test_event_flood();
         test_issue_hold();
         test_random(3000, 35, 1, 1, "random traffic with accesses");
         test_random(3000, 60, 1, 1, "heavy random traffic");
