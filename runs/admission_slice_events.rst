@@ -362,9 +362,10 @@ admission model, default run            ca65871      pass, every wait within 4 c
 slice mutant check                      ca65871      25 of 30 (83%), control 19 of 20: **fails**
 top mutant check                        3310a51      25 of 30 (83%), control 14 of 20: **fails**
 top mutant check                        0f0c308      27 of 30 (90%), control 15 of 20: passes
+slice mutant check                      2a11c55      27 of 30 (90%), control 19 of 20: passes
 ======================================  ===========  =========================================
 
-The queue's RTL is the same in all three commits, which differ in the bench.
+The queue's RTL is the same in all four commits, which differ in the bench.
 The admission model's defaults are now the merged rules, so the options of
 the runs above are ``--compare-order`` for the earlier queue,
 ``--no-place-stop`` and ``--hold``. Its default run passes::
@@ -391,8 +392,9 @@ The slice check's survivors are 8 and 91, as before, and four in the queue:
 
 The tests for 11 and 16 were checked against a copy of the queue with each
 of the two changes made by hand, and ``slices`` fails with both. The slice
-check has not been run again on these tests, so its figure stays at 25 of 30,
-under the bar of 85%.
+check on 2a11c55, with those tests, catches 27 of 30 (90%) and 19 of 20 in
+control logic; its survivors are 1, 8 and 15 among all modules and 91 in
+control logic.
 
 The top's check draws its changes in one slice instance at a time. On
 3310a51 four of its survivors were in the queue of one slice: a rank bit of
@@ -417,9 +419,8 @@ modules and 90, 99, 100, 104 and 110 in control logic.
 Not done
 ~~~~~~~~
 
-The slice's mutant check stands at 25 of 30 (83%), under the bar of 85%,
-and was not run on the last three tests, so the merged queue is not finished
-until it passes. The top's check passes on 0f0c308. The slice's RTL changes while its layout is built, and no layout
+Both mutant checks pass: the slice's on 2a11c55 and the top's on 0f0c308,
+whose queue and top bench are those of 2a11c55. The slice's RTL changes while its layout is built, and no layout
 run has taken the merged queue. The dispatcher's stop on places was not
 synthesized on its own, and the top's timing with it is not known. The bench
 runs are over 40 s on a loaded machine.
