@@ -82,7 +82,7 @@ $(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.stamp
 # registers' mean. A fakeram's clock pin sits at the north end of its pin edge, and in the grown slice
 # bank 0's limit macro lies more than 100 um from every tree buffer, so the search reaches 160 um.
 $(SLICE)/cts.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_repair.tcl
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.stamp
 	$(slice_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=160 SCAN_REORDER=1 CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -106,7 +106,7 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(SLICE)/route.stamp
 
 # timing repair on the routed database
 $(SLICE)/eco.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl
 
 $(SLICE)/extract.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/extract.tcl

@@ -106,7 +106,7 @@ top-final: $(TOP_LEVEL)/6_final.odb $(TOP_LEVEL)/6_final.gds
 top-gds: $(TOP_LEVEL)/6_final.gds
 
 $(TOP_LEVEL)/cts.stamp: FORCE
-	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/cts.tcl flow/scripts/top_slice_clocks.tcl
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/cts.tcl flow/scripts/top_slice_clocks.tcl flow/scripts/clock_repair.tcl
 
 $(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
 	$(top_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=80 SCAN_REORDER=0 \
@@ -130,7 +130,7 @@ $(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
 
 # timing repair on the routed database
 $(TOP_LEVEL)/eco.stamp: FORCE
-	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl
 
 $(TOP_LEVEL)/extract.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/extract.tcl

@@ -302,8 +302,11 @@ module qee_slice_events #(
 
     generate
         for (g = 0; g < ENTRIES; g = g + 1) begin : entry_loop
+            // A ring entry holds a hit event, whose kind bit is 0; inactivity
+            // events wait in their own register. Stored, the constant bit
+            // left a flop with no path to its input.
             wire        entry_clk;
-            reg  [75:0] entry;
+            reg  [74:0] entry;
 
             qee_clock_gate u_gate (
                 .clk         (clk),
@@ -313,10 +316,10 @@ module qee_slice_events #(
             );
 
             always @(posedge entry_clk) begin
-                entry <= column_word[76*(g % COLUMNS) +: 76];
+                entry <= column_word[76*(g % COLUMNS) +: 75];
             end
 
-            assign entries[76*g +: 76] = entry;
+            assign entries[76*g +: 76] = {1'b0, entry};
         end
     endgenerate
 

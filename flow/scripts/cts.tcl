@@ -6,6 +6,12 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
+# The flow builds the tree to 50 ps of clock slew at SS on placement estimates (the SDC's limit in
+# the flow), against the specification's 60 ps on the extracted wires.
+source flow/scripts/clock_repair.tcl
+set clock_slew_limit [sta::time_sta_ui 50e-12]
+set clock_repair_estimate 1
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far from the flops
 # that drive them. Their clock pins leave the tree here and are hung on the register tree below.
 set macro_clocks {}
@@ -215,6 +221,13 @@ proc tap_round {} {
             set time [arrival $macro/clk]
             dict lappend tried $macro $net $estimate $time
             set cost [expr {abs($register_mean - $time - $lead)}]
+            # A tap whose buffer input is over the slew limit is taken only if every one is: on
+            # run 42's tree the chosen tap of bank 0's counter SRAM hung on a 151 um wire, and its
+            # buffer's input read 127.6 ps at SS once extracted.
+            set tap_input [[lindex [dict get $sram_taps $macro] 1] getName]/A
+            if {[get_property [get_pins $tap_input] slew_max] > $::clock_slew_limit} {
+                set cost [expr {$cost + 1000.0}]
+            }
             if {![dict exists $best $macro] || $cost < [lindex [dict get $best $macro] 0]} {
                 dict set best $macro [list $cost $net $time]
             }
@@ -235,6 +248,24 @@ dict for {macro sram} $sram_taps {
 }
 global_connect
 detailed_placement
+
+# clock slew repair on the finished tree
+# On run 42's tree 328 clock pins were over 50 ps at SS on placement estimates, and 115 over 60 ps on
+# the extracted wires at sign-off: the first buffers of the gated trees, which drive 16 buffers from
+# a BUFx8, the port buffer's net, and long branch nets. Drivers are sized up first; a net that its
+# largest driver cannot drive is split only where CLOCK_SPLIT_ROUNDS allows it, since on run 42's
+# tree the splits took the register spread from 95 to 134 ps and hold to -34.3 ps before repair,
+# against 103 ps and +6.1 ps with sizing alone (84 pins left over 50 ps).
+if {![info exists ::env(CLOCK_SLEW_REPAIR)] || $::env(CLOCK_SLEW_REPAIR)} {
+    set clock_split_rounds 0
+    if {[info exists ::env(CLOCK_SPLIT_ROUNDS)]} {
+        set clock_split_rounds $::env(CLOCK_SPLIT_ROUNDS)
+    }
+    set clock_log [open $out/cts_clock_repair.txt w]
+    set left [repair_clock_slew $clock_log]
+    close $clock_log
+    detailed_placement
+}
 
 if {$::env(LEVEL) eq "qee_top"} {
     set slice_clock_step tap
