@@ -34,13 +34,13 @@ port                    dir   width  clock     function
 ``ring_out_data``       out   32     ring_clk  ring beat
 ``scan_en``             in    1                scan shift enable, low in functional mode
 ``scan_mode``           in    1                test mode, low in functional mode
-``scan_in``             in    56     both      scan chain inputs
-``scan_out``            out   56     both      scan chain outputs
+``scan_in``             in    57     both      scan chain inputs
+``scan_out``            out   57     both      scan chain outputs
 ======================  ====  =====  ========  ==========================================
 
-Scan chains 0 to 54 are clocked by ``clk`` and chain 55 by ``ring_clk``.
+Scan chains 0 to 55 are clocked by ``clk`` and chain 56 by ``ring_clk``.
 Chains 12s to 12s+11 belong to slice s (``u_slice0`` to ``u_slice3``), and
-chains 48 to 54 to the top's own logic. ``scan_en`` and ``scan_mode`` must
+chains 48 to 55 to the top's own logic. ``scan_en`` and ``scan_mode`` must
 be held low in functional mode.
 
 Both handshakes on ``clk`` are of the usual valid/ready kind. A transfer takes

@@ -67,8 +67,9 @@ wide registers in the bank pipelines, the write buffers, the reorder buffer
 and the wheel. Their test enable is ``scan_en``, and ``scan_mode`` holds them
 open. ``scan_mode`` also bypasses the reset synchronizers. Every flop except
 the reset synchronizers' is a scan flop. Each slice has twelve chains, since
-its 10,918 flops must fit in chains of at most 1,000, and the top eight of its
-own, seven on ``clk`` and one on ``ring_clk``.
+its 10,918 flops must fit in chains of at most 1,000, and the top nine of its
+own, eight on ``clk`` and one on ``ring_clk``. Seven chains on ``clk`` held
+1,104 to 1,105 of the top's flops each in top runs 41 to 46.
 
 Data path
 ---------
@@ -851,7 +852,7 @@ ports                                           edge      span
 ``report_ready``
 ``clk``, ``rst_n``                              south     6 um at the centre
 ``scan_en``, ``scan_mode``, ``scan_in``,        south     from 6 um to the wheel macros
-``scan_out`` of chains 0 to 11 and 36 to 55
+``scan_out`` of chains 0 to 11 and 36 to 56
 ``scan_in``, ``scan_out`` of chains 12 to 35    west      the row channel
 ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,    north     50 um west of the centre
 ``tick``

@@ -15,7 +15,7 @@ export LIB_TT := $(strip $(call corner_libs,TT))
 
 # slice chains 0 to 47 run from the top's ports through the slices; the top's
 # own flops take 48 to 54 on clk and 55 on ring_clk
-TOP_SCAN_CHAINS := clk 48 49 50 51 52 53 54 ring_clk 55
+TOP_SCAN_CHAINS := clk 48 49 50 51 52 53 54 55 ring_clk 56
 
 # the top maps without the slice's AND-OR cells that the detailed router cannot reach
 TOP_DONT_USE := $(SLICE_DONT_USE)

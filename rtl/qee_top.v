@@ -18,12 +18,12 @@ module qee_top #(
     output wire [31:0]  ring_out_data,
     input  wire         scan_en,
     input  wire         scan_mode,
-    input  wire [55:0]  scan_in,
-    output wire [55:0]  scan_out
+    input  wire [56:0]  scan_in,
+    output wire [56:0]  scan_out
 );
 
     // the top's own chains are stitched after synthesis
-    assign scan_out[55:48] = 8'd0;
+    assign scan_out[56:48] = 9'd0;
 
     // resets
     wire core_rst_n;
@@ -238,8 +238,8 @@ module qee_top #(
     wire [8:0]  tick_count;
     wire        wheel_behind;
     wire [3:0]  slice_probe_valid;
-    wire [2:0]  probe_bank;
-    wire [7:0]  probe_index;
+    wire [11:0] probe_bank;
+    wire [31:0] probe_index;
     wire [3:0]  slice_probe_done;
     wire [3:0]  slice_probe_event;
     wire [3:0]  slice_probe_rearm;
@@ -398,8 +398,8 @@ module qee_top #(
         .event_valid      (event_valid[0]),
         .event_data       (event_data[76 * 0 +: 76]),
         .probe_valid      (slice_probe_valid[0]),
-        .probe_bank       (probe_bank),
-        .probe_index      (probe_index),
+        .probe_bank       (probe_bank[3 * 0 +: 3]),
+        .probe_index      (probe_index[8 * 0 +: 8]),
         .probe_done       (slice_probe_done[0]),
         .probe_event      (slice_probe_event[0]),
         .probe_rearm      (slice_probe_rearm[0]),
@@ -435,8 +435,8 @@ module qee_top #(
         .event_valid      (event_valid[1]),
         .event_data       (event_data[76 * 1 +: 76]),
         .probe_valid      (slice_probe_valid[1]),
-        .probe_bank       (probe_bank),
-        .probe_index      (probe_index),
+        .probe_bank       (probe_bank[3 * 1 +: 3]),
+        .probe_index      (probe_index[8 * 1 +: 8]),
         .probe_done       (slice_probe_done[1]),
         .probe_event      (slice_probe_event[1]),
         .probe_rearm      (slice_probe_rearm[1]),
@@ -472,8 +472,8 @@ module qee_top #(
         .event_valid      (event_valid[2]),
         .event_data       (event_data[76 * 2 +: 76]),
         .probe_valid      (slice_probe_valid[2]),
-        .probe_bank       (probe_bank),
-        .probe_index      (probe_index),
+        .probe_bank       (probe_bank[3 * 2 +: 3]),
+        .probe_index      (probe_index[8 * 2 +: 8]),
         .probe_done       (slice_probe_done[2]),
         .probe_event      (slice_probe_event[2]),
         .probe_rearm      (slice_probe_rearm[2]),
@@ -509,8 +509,8 @@ module qee_top #(
         .event_valid      (event_valid[3]),
         .event_data       (event_data[76 * 3 +: 76]),
         .probe_valid      (slice_probe_valid[3]),
-        .probe_bank       (probe_bank),
-        .probe_index      (probe_index),
+        .probe_bank       (probe_bank[3 * 3 +: 3]),
+        .probe_index      (probe_index[8 * 3 +: 8]),
         .probe_done       (slice_probe_done[3]),
         .probe_event      (slice_probe_event[3]),
         .probe_rearm      (slice_probe_rearm[3]),

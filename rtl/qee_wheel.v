@@ -10,8 +10,8 @@ module qee_wheel (
     output reg         probe_credit,
     input  wire        probe_event_sent,
     output reg  [3:0]  slice_probe_valid,
-    output reg  [2:0]  probe_bank,
-    output reg  [7:0]  probe_index,
+    output wire [11:0] probe_bank,
+    output wire [31:0] probe_index,
     input  wire        probe_done,
     input  wire        probe_event,
     input  wire        probe_rearm,
@@ -374,18 +374,39 @@ module qee_wheel (
     always @(posedge clk) begin
         if (!rst_n) begin
             slice_probe_valid <= 4'd0;
-            probe_bank        <= 3'd0;
-            probe_index       <= 8'd0;
             probe_rule        <= 13'd0;
         end else if (probe_issue) begin
             slice_probe_valid <= 4'd1 << probe_next_rule[9:8];
-            probe_bank        <= probe_next_rule[12:10];
-            probe_index       <= probe_next_rule[7:0];
             probe_rule        <= probe_next_rule;
         end else begin
             slice_probe_valid <= 4'd0;
         end
     end
+
+    // The bank and index go to each slice from a register of its own, loaded
+    // only for a probe to that slice, so that each can stand beside its slice.
+    // One register for all four had to reach the upper slices across the
+    // spine (top run 46: 505 ps of wire at SS).
+    genvar s;
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : probe_slice_loop
+            reg [2:0] bank;
+            reg [7:0] index;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bank  <= 3'd0;
+                    index <= 8'd0;
+                end else if (probe_issue && probe_next_rule[9:8] == s) begin
+                    bank  <= probe_next_rule[12:10];
+                    index <= probe_next_rule[7:0];
+                end
+            end
+
+            assign probe_bank[3*s +: 3] = bank;
+            assign probe_index[8*s +: 8] = index;
+        end
+    endgenerate
 
     // probe results
     always @(posedge clk) begin

@@ -36,13 +36,13 @@ module qee_tb;
   logic [31:0] ring_in_data = 0;
   logic        scan_en = 0;
   logic        scan_mode = 0;
-  logic [55:0] scan_in = 0;
+  logic [56:0] scan_in = 0;
   wire         desc_ready;
   wire         report_valid;
   wire [95:0]  report_data;
   wire         ring_out_valid;
   wire [31:0]  ring_out_data;
-  wire [55:0]  scan_out;
+  wire [56:0]  scan_out;
 
   qee_top dut (
     .clk            (clk),

@@ -46,7 +46,7 @@ switch $level {
     qee_top {
         set ratio 1.6
         set utilization {}
-        set chain_clocks {clk {48 49 50 51 52 53 54} ring_clk {55}}
+        set chain_clocks {clk {48 49 50 51 52 53 54 55} ring_clk {56}}
         set supply_layer M9
     }
     default {

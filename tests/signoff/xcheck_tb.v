@@ -14,14 +14,14 @@ module xcheck_tb;
     reg [31:0] ring_in_data;
     reg scan_en;
     reg scan_mode;
-    reg [55:0] scan_in;
+    reg [56:0] scan_in;
 
     wire desc_ready;
     wire report_valid;
     wire [95:0] report_data;
     wire ring_out_valid;
     wire [31:0] ring_out_data;
-    wire [55:0] scan_out;
+    wire [56:0] scan_out;
 
     qee_top dut (
         .clk(clk),

@@ -29,8 +29,8 @@ module wheel_tb;
     wire        wheel_behind;
     wire        probe_credit;
     wire [3:0]  slice_probe_valid;
-    wire [2:0]  probe_bank;
-    wire [7:0]  probe_index;
+    wire [11:0] probe_bank;
+    wire [31:0] probe_index;
     wire        arm_ready;
     wire        wheel_read_done;
     wire [63:0] wheel_read_data;
@@ -241,7 +241,7 @@ module wheel_tb;
                         slice = s;
                     end
                 end
-                rule = {probe_bank, slice[1:0], probe_index};
+                rule = {probe_bank[3*slice +: 3], slice[1:0], probe_index[8*slice +: 8]};
                 now  = tick_count;
                 probes++;
 
