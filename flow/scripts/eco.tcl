@@ -225,6 +225,86 @@ if {$repair} {
     }
 
     global_route -start_incremental
+
+    # SRAM clock taps
+    # With ECO_TAP_TRIM=1 each SRAM whose inputs miss setup at SS may give its tap buffer another
+    # buffer cell, which moves the SRAM's clock against its registers. The cell chosen raises the
+    # lesser of the setup slack into the SRAM and that out of it plus the Vt room of the worst path
+    # out of it (a tenth of the delay of its RVT cells, which the Vt swaps below can take), keeps
+    # hold at FF into the SRAM at 5 ps or more and the slew at its clock pin at 55 ps or less. On
+    # run 48's second round (run 49) bank 0's counter SRAM missed by 5.8 ps into wd_in on a path of
+    # LVT cells only, which no swap could mend, with 10.1 ps to spare out of it over RVT cells.
+    if {[info exists ::env(ECO_TAP_TRIM)] && $::env(ECO_TAP_TRIM)} {
+        set tap_masters {}
+        foreach size {4 4f 5 6f 8 10 12f} {
+            foreach vt {L R} {
+                lappend tap_masters BUFx${size}_ASAP7_75t_$vt
+            }
+        }
+        proc tap_score {macro} {
+            set into [lindex [find_timing_paths -path_delay max -to [get_cells $macro] -scene ss] 0]
+            set out [lindex [find_timing_paths -path_delay max -from [get_cells $macro] -scene ss] 0]
+            set hold [lindex [find_timing_paths -path_delay min -to [get_cells $macro] -scene ff] 0]
+            set room 0.0
+            set previous ""
+            foreach point [get_property $out points] {
+                set pin [get_property $point pin]
+                set time [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"
+                        && [string match *_ASAP7_75t_R [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    set room [expr {$room + 0.1 * ($time - $previous)}]
+                }
+                set previous $time
+            }
+            set into_slack [get_property $into slack]
+            set out_slack [get_property $out slack]
+            set hold_slack [get_property $hold slack]
+            set slew [get_property [get_pins $macro/clk] slew_max]
+            set score [expr {min($into_slack, $out_slack + $room)}]
+            if {$hold_slack < 5.0 || $slew > 55.0} {
+                set score -1e9
+            }
+            return [list $score $into_slack $out_slack $room $hold_slack $slew]
+        }
+        foreach inst [$block getInsts] {
+            if {![string match fakeram_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set macro [$inst getName]
+            set tap ""
+            foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set tap [$iterm getInst]
+                }
+            }
+            if {$tap eq "" || ![string match *_clock [$tap getName]]} {
+                continue
+            }
+            set cell [get_cells [$tap getName]]
+            set current [[$tap getMaster] getName]
+            set scores [tap_score $macro]
+            if {[lindex $scores 1] >= $::env(SETUP_MARGIN)} {
+                continue
+            }
+            set best $current
+            set best_scores $scores
+            foreach master $tap_masters {
+                if {$master eq $current} {
+                    continue
+                }
+                replace_cell $cell $master
+                set trial [tap_score $macro]
+                if {[lindex $trial 0] > [lindex $best_scores 0]} {
+                    set best $master
+                    set best_scores $trial
+                }
+            }
+            replace_cell $cell $best
+            puts $summary [format "tap %s of %s: %s to %s, into %.1f out %.1f (room %.1f) hold %.1f slew %.1f ps, before into %.1f out %.1f hold %.1f" \
+                [$tap getName] $macro $current $best {*}[lrange $best_scores 1 end] {*}[lrange $scores 1 2] [lindex $scores 4]]
+            flush $summary
+        }
+    }
     for {set round 1} {$round <= 3 && $clock_slew_misses} {incr round} {
         set sized 0
         foreach cell $clock_drivers {
