@@ -241,10 +241,14 @@ if {$repair} {
                 lappend tap_masters BUFx${size}_ASAP7_75t_$vt
             }
         }
+        # A path end lasts only until the next search, so each is read before the next one.
         proc tap_score {macro} {
             set into [lindex [find_timing_paths -path_delay max -to [get_cells $macro] -scene ss] 0]
-            set out [lindex [find_timing_paths -path_delay max -from [get_cells $macro] -scene ss] 0]
+            set into_slack [get_property $into slack]
             set hold [lindex [find_timing_paths -path_delay min -to [get_cells $macro] -scene ff] 0]
+            set hold_slack [get_property $hold slack]
+            set out [lindex [find_timing_paths -path_delay max -from [get_cells $macro] -scene ss] 0]
+            set out_slack [get_property $out slack]
             set room 0.0
             set previous ""
             foreach point [get_property $out points] {
@@ -256,9 +260,6 @@ if {$repair} {
                 }
                 set previous $time
             }
-            set into_slack [get_property $into slack]
-            set out_slack [get_property $out slack]
-            set hold_slack [get_property $hold slack]
             set slew [get_property [get_pins $macro/clk] slew_max]
             set score [expr {min($into_slack, $out_slack + $room)}]
             if {$hold_slack < 5.0 || $slew > 55.0} {
