@@ -756,7 +756,13 @@ buffers.
 
 Clock slew is limited to 60 ps at every pin of the tree, in both modes and at
 every corner. The flow builds and repairs the tree against 50 ps on placement
-estimates, to leave room for the extracted wires.
+estimates, to leave room for the extracted wires. After the SRAM taps, every
+driver of a clock net with a pin over 50 ps takes the next larger cell of its
+kind (BUFx4, BUFx8, BUFx12f, BUFx16f; ICGx2 to ICGx5), in up to three rounds.
+A tap whose buffer input would be over the limit is chosen only if every
+candidate is. Nets that the largest driver cannot drive may be split in two,
+which the slice leaves off: on slice run 42's tree the splits widened the
+registers' spread from 95 to 134 ps.
 
 The top budgets the slice's clock pin with the insertion delay below, from the
 slice's pin to its registers' clock pins. It is the mean over the 11,302
