@@ -375,19 +375,21 @@ benches do not count in these checks.
      - control logic
      - survivors
    * - ``qee_slice``
-     - 25 of 30 (83%)
+     - 27 of 30 (90%)
      - 19 of 20 (95%)
-     - 1, 8, 11, 15, 16, 91
+     - 1, 8, 15, 91
    * - ``qee_top``
      - 27 of 30 (90%)
      - 15 of 20 (75%)
      - 23, 25, 27, 90, 99, 100, 104, 110
 
-The slice's figures are those of its check on the RTL of the ring queue with
-the timed rounds, before the prefilled stock rules and the round of queued
-events on two banks, which catch survivors 16 and 11 (section Runs). With those tests the same draw leaves 1, 8,
-15 and 91, 26 of 30, but the check has not been run on them, and the figure
-for all modules stays under the bar of 85%. Survivor 15 keeps entry 13 from
+Both rows are the checks of CI on a clean clone of 9e1c0b4, the RTL with the
+75-bit ring entries and the wheel's probe register for each slice. An earlier
+check of the slice, on the ring queue with the timed rounds and before the
+prefilled stock rules and the round of queued events on two banks, caught 25
+of 30, with survivors 11 and 16 besides those above; those tests catch them
+(section Runs), and the draw of 9e1c0b4 proved three other changes
+equivalent. Survivor 15 keeps entry 13 from
 becoming the head through its rank in a cycle after a new event was sent,
 and survivor 1 makes an entry older than a new event with an equal key,
 which needs two queued requests 16 descriptors apart. Neither case is

@@ -75,8 +75,14 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      splits (60785e7), discarded
 48   ECO of run 42, setup and hold only          final  -8.9      -17.2       9.7        --        0      --         55.0%   slice_route_eco
      (0dfab56), finish, sign-off run
-49   second round of Vt swaps on run 48,         eco    -5.9      -5.9        9.6        --        --     --         --      slice_route_eco
-     stopped before its reroute (estimates)
+49   second round of Vt swaps on run 48          final  -5.8      -6.6        9.8        --        0      --         55.0%   slice_route_eco
+     (3a7d037), routed, finish, no sign-off
+50   second round on run 48's first round with   final  +2.5      0.0         6.2        --        0      --         55.0%   slice_route_eco
+     the SRAM tap trim (747eb8a), sign-off run
+51   oldest-first event lane, 75-bit ring        place  -5.4      -110.2      -9.9       not run   --     8,047      54.2%   slice_oldest_first
+     entries, tree slew sizing (51bba9a)
+51   clock tree                                  cts    -14.7     -34.5       0.0        --        --     --         56.1%   slice_oldest_first
+51   global route                                grt    -29.9     -466.1      0.0        0         --     --         --      slice_oldest_first
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -229,6 +235,12 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 46   run 45's placement, registers north of the  cts    -83.2     -25,440.0   0.0        --        --      --         77.2%   top_input_dispatch
      strip on feeds, 515 hold buffers
 46   global route                                grt    -139.9    -13,026.2   -25.1      0         --      --         --      top_input_dispatch
+52   RTL of 1de39d3 (nine chains, a probe        place  -55.8     -3,544.6    -36.7      not run   --      --         76.8%   top_chains_probe
+     register a slice), slice run 42's views
+52   clock tree, driver sizing                   cts    -83.6     -14,394.4   0.0        --        --      --         77.2%   top_chains_probe
+52   global route                                grt    -598.1    -46,499.0   0.0        0         --      --         --      top_chains_probe
+53   detailed route of run 46, stopped in its    route  --        --          --         --        --      --         --      top_chains_probe
+     first pass (memory)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

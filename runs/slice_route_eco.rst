@@ -127,6 +127,79 @@ to reroute. It was stopped as well, since a router pass over the whole slice
 and a sign-off run could not end within the time left, and run 48 went to
 sign-off as it is.
 
+A third try of the same stage (the eco.tcl of 3a7d037) ran to the end: 34
+cells resized, 12 nets rerouted, and the router's passes left 621, 336, 336,
+then 1, 1 and 0 markers in about two hours, its first pass taking 40 minutes
+again. Read on its own extraction it ends at -5.8 ps of setup at SS (TNS
+-6.6 ps), +13.4 ps of hold at SS, +175.7 ps of setup and +9.8 ps of hold at
+FF, and finish and GDS followed. No sign-off run was made of it, since the
+flow's extraction had read run 48 within 0.1 ps of the sign-off's. Its worst
+path runs from bank 0's ``issue_counter_early`` into the counter SRAM's
+``wd_in[36]`` over LVT cells only (two OR5x2 gates of 88 and 95 ps at the
+end), which no Vt swap can speed up, while the paths out of the same SRAM
+keep +10.1 ps over many RVT cells. The SRAM's clock comes from its tap, a
+BUFx8 on 25.2 fF of wire. Trials of other cells for that tap on run 49's
+database and extraction, read in sta without new wires:
+
+================  =========  =========  ===========  ===============
+tap cell          into (ps)  out (ps)   hold FF      clock slew SS
+================  =========  =========  ===========  ===============
+BUFx8 LVT (run)   -5.8       +10.1      +9.8         38.5
+BUFx8 RVT         +15.4      -13.8      -1.0         45.6
+BUFx6f LVT        -13.8      +18.9      +16.4        44.7
+BUFx6f RVT        +5.8       -3.3       +7.1         53.9
+BUFx5 LVT         -0.4       +4.3       +8.6         53.4
+BUFx4 LVT         +10.7      -7.9       +2.5         64.9
+================  =========  =========  ===========  ===============
+
+Run 50: the SRAM tap trim
+-------------------------
+
+The ECO's second round now may give an SRAM's tap another buffer cell
+(``ECO_TAP_TRIM=1``, 6375eae and 747eb8a): the cell that raises the lesser of
+the setup slack into the SRAM and the slack out of it plus a tenth of the
+delay of the RVT cells on the worst path out of it, which the Vt swaps after
+it can take, with hold at FF of 5 ps or more and 55 ps of clock slew at
+most. Its first try stopped with a segmentation fault in sta, because a
+path end was read after the next search had freed it. On run 48's first
+round it takes bank 0's counter SRAM tap from BUFx8 LVT to BUFx6f RVT (into
+the SRAM -8.9 to +2.8 ps, out of it +9.3 to -4.2 ps with 41.0 ps of Vt room,
+hold 7.5 ps at FF, 53.9 ps of slew) and bank 1's counter SRAM tap to BUFx8
+RVT (into +2.5 to +15.1 ps, out +33.7 to +19.1 ps, hold 6.1 ps), read in sta
+on the extraction before the round. Run 50 is the stage 5_4_eco of 747eb8a
+on run 48's round-one database, on eight threads. The Vt swaps after the
+trim took setup to +2.8 ps on estimates, with 2 nets to reroute (bank 0's
+tap, whose cell changed its footprint; bank 1's changed only its Vt). The
+router's passes left 460, 332, 334, 1, 1 and 0 markers in about two hours.
+Read on its own extraction, run 50 ends at +2.5 ps of setup at SS, +13.4 ps
+of hold at SS, +175.7 ps of setup and +6.2 ps of hold at FF, with 49,009
+cells at 54.96%, and finish and GDS followed.
+
+Sign-off of run 50
+------------------
+
+The first whole ``signoff run --record`` of run 50 ended SIGNOFF FAIL with 26
+checks passed: slack passed at every mode and corner and failed only on its
+pending row, which the run asked to remove. With the row removed, the second
+whole run (``--record`` as well) ended SIGNOFF PASS with 27 checks passed.
+
+=====  ======  =============  ==========
+mode   corner  setup (ps)     hold (ps)
+=====  ======  =============  ==========
+func   SS      +2.5           +13.3
+func   TT      +124.5         +13.1
+func   FF      +175.2         +6.2
+shift  SS      +4,607.0       +13.3
+shift  FF      +4,776.9       +6.2
+=====  ======  =============  ==========
+
+Router markers and DRC are 0 (25,342 markers of stock-block rules not
+judged), IR drop 0.46% (2.9 mV) at 23.1 mW, coverage 100% of lines and
+98.7% of branches, mutants 28 of 30 and 19 of 20. The project's scan shift
+passes through all 12 chains. Its clock slew check still fails at the
+tree's own pins, on run 42's tree: 116 pins over 60 ps at SS, 71 at TT and
+32 at FF, worst 127.4 ps at the input of bank 0's counter SRAM tap buffer.
+
 What was not run
 ----------------
 

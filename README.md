@@ -12,44 +12,49 @@ slices.
 
 ![routed slice](doc/images/qee_slice_route.png)
 
-The picture is the finished slice of slice run 48 (run 42's route, commit
-9675d13 with the slice RTL of 316bef2, after the ECO of 0dfab56), routed
-clean, with the supply nets hidden. It was written from the final database by
-flow/scripts/route_picture.tcl and reduced to 16 colours with ImageMagick
-(`convert -colors 16`). The placed slice's picture of run 23 stays in
+The picture is the finished slice of slice run 50 (run 42's route, commit
+9675d13 with the slice RTL of 316bef2, after the ECO rounds of 0dfab56 and
+747eb8a), routed clean, with the supply nets hidden. It is the finish
+stage's own picture (6_final.png, 640 pixels wide), reduced to 400 pixels
+and 16 colours with ImageMagick (`convert -resize 400x -colors 16`);
+flow/scripts/route_picture.tcl stopped without writing it on this machine.
+The placed slice's picture of run 23 stays in
 doc/images/qee_slice_place.png.
 
 ## Targets and measured results
 
 Each figure names its run in runs/README.rst and the commit or working tree
-it ran on. The last slice layout with a whole sign-off run is run 48, the
-ECO of run 42's route (slice RTL of 316bef2) with setup and hold repair and
-the two scan nets renamed. Run 47, an ECO of the same route with clock
-repair, was discarded, and a second round of Vt swaps on run 48 (run 49) was
-stopped before its reroute. The top's latest runs are 45 (placement, RTL of
-aebb823 with the merger's change, on slice run 42's views) and 46 (clock
-tree with the spine's registers on feeds of their own, and global route).
-The scan output restitch of f0bfd88 has not been taken by a whole slice
-run; runs 47 and 48 rename the two joined nets instead.
+it ran on. The last slice layout with a whole sign-off run is run 50: the
+ECO of run 42's route with setup and hold repair (run 48) and a second round
+with the SRAM tap trim and Vt swaps (747eb8a), on the slice RTL of 316bef2,
+which has the former event queue. The RTL at this commit has the
+oldest-first event lane (merged in 9750aee, with 51bba9a), which closes the
+latency miss, and its first slice run (51) has reached global route. The
+top's latest runs are 52 (RTL of 1de39d3: nine chains of its own and a
+probe register for each slice, through global route on slice run 42's
+views) and 53 (detailed route of run 46's global route, stopped in its first
+pass).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS, 5% OCV | setup -8.9 ps at SS (TNS -17.2 ps, 5 endpoints, bank 0's `issue_counter_early` into the counter SRAM's `wd_in`), +123.2 ps at TT, +176.4 ps at FF; hold +13.5 ps at SS and +9.3 ps at FF; shift mode +4,606.9 ps at SS | sign-off run of slice run 48 |
-| core clock, top | 943 ps at SS | at global route -139.9 ps (TNS -13.0 ns), hold +16.4 ps at SS and -25.1 ps at FF, no overflow, on slice run 42's views; after the tree -83.2 ps (placement estimates, 515 hold buffers) | top run 46 |
+| core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
+| core clock, slice at this RTL | 943 ps at SS | at global route -29.9 ps (TNS -466.1 ps), hold met, no overflow; 32 of 34 failing endpoints are the write buffer's `drain_select` flops of banks 0 and 1 | slice run 51 |
+| core clock, top | 943 ps at SS | at global route -598.1 ps (TNS -46.5 ns) after the repair, hold met, no overflow, from detours around the full spine (run 52, RTL of 1de39d3); run 46 (RTL of aebb823) -139.9 ps there. After the tree -83.6 ps (run 52, placement estimates). Both on slice run 42's views | top runs 52 and 46 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
-| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, aebb823 |
-| latency | at most 12 cycles | at most 9 over all 12 runs of the bench; **missed** in the run `slice_events`, kept out of the bench's list: 14 edges with an event on 50 to 70% of one slice's references. The admission model, with drain bubbles in the bank queues, misses from a quarter (see Status) | bench and `tb/run.sh +test=slice_events` |
-| bench run time | under 40 s for all runs | 44 s for the twelve runs; **over** | CI of 0dfab56 |
-| slice utilization | 53% | 52.77% placed (run 42), 54.96% finished (run 48) | slice runs 42 and 48 |
+| throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
+| latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
+| bench run time | under 40 s for all runs | 68 s for the twelve runs beside a slice ECO on the machine (44 s in CI of 0dfab56); **over** | CI of 9e1c0b4 |
+| slice utilization | 53% | 54.20% placed at this RTL (run 51), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 51, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
-| top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.32% of the core | top run 17 |
-| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice run 42, top run 17 |
-| slice cells | about 26,000 as placed | 44,771 placed (run 42) and 49,009 finished (run 48), besides 3,909 taps; top 48,990 placed (run 45) | slice runs 42 and 48, top run 45 |
-| mutants | 85% caught | slice 28 of 30 (93%), control 19 of 20; top 28 of 30 (93%), control 15 of 20 (75%) | CI of 0dfab56, sign-off run of slice run 48 |
-| coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches; top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 48 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 48 |
-| clock slew | 60 ps at every tree pin | slice: 115 pins over at SS, 72 at TT and 32 at FF, worst 127.6 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes); the ECO's clock sizing and splits of run 47 broke timing and are off | project check on slice run 48 |
-| sign-off | SIGNOFF PASS at every level | **not reached**. Slice: SIGNOFF OPEN with 26 checks passed (structure, equiv, rtl, gatesim, routing, DRC, LVS, electrical, clocks, IR drop, power, coverage, mutants, bench, crossings and the rest); open: slack (-8.9 ps). The top has no run | second sign-off run of slice run 48 |
+| top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
+| SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
+| slice cells | about 26,000 as placed | 48,238 placed at this RTL (run 51), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 51, 42 and 50, top run 52 |
+| scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 51, top run 52 |
+| mutants | 85% caught | at this RTL: slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 15 of 20 (75%). Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | CI of 9e1c0b4, sign-off run of slice run 50 |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
+| clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
+| sign-off | SIGNOFF PASS at every level | slice: **SIGNOFF PASS** in the second whole run of slice run 50 (slice RTL of 316bef2, the former event queue); its first run ended SIGNOFF FAIL with 26 checks passed, on the stale pending row of its slack alone. The slice at this RTL and the top have no sign-off run | sign-off run of slice run 50 |
 
 ## Size and the bank count
 
@@ -71,83 +76,80 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 ## Status
 
-Nothing is signed off, and RTL freeze is not declared. The last whole
-sign-off run is that of slice run 48 (the ECO of run 42's route), which ends
-SIGNOFF OPEN with 26 checks passed and slack open; its open items stand in
-`signoff/pending` with their figures. Everything the sign-off command checks on the slice
-passes but setup, which misses by 8.9 ps at SS on 5 endpoints: routing, DRC,
-LVS, structure, equivalence with the synthesized netlist and the RTL, the
-gate-level bench, hold at every corner, the electrical limits, IR drop,
-power and the clock checks. The project's scan shift passes on all 12
-chains; its clock slew check fails at the tree's own pins. The top has a
-clock tree and a global route on slice run 42's views (run 46) and has never
-been routed in detail. CI (`bash .ci/run`) on a clean clone of 0dfab56 with
-an empty HOME ended 14 passed, 0 failed; the commits after it change the
-ECO and finish stages, documents, the pending list and runs/signoff.csv.
+The slice is signed off on the former event queue: the second whole sign-off
+run of slice run 50 (run 48's ECO with a second round that trims an SRAM's
+clock tap and swaps Vt) ends SIGNOFF PASS, with setup +2.5 ps at SS and hold
++6.2 ps at FF, routing and DRC clean, LVS, IR drop, power, equivalence with
+the RTL, gate-level bench, coverage and mutants passing. The project's scan
+shift passes through all 12 chains; its clock slew check fails at the tree's
+own pins (116 over 60 ps at SS, worst 127.4 ps at an SRAM tap buffer's
+input). The top is not signed off, and RTL freeze is not declared. The RTL
+at this commit differs from the signed-off layout's in the slice's event
+queue (the oldest-first event lane, which the latency bound needed) and, at
+the top, in the scan ports and the wheel's probe registers; its slice has
+reached global route (run 51) and its top global route (run 52). CI (`bash
+.ci/run`) on a clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0
+failed; the commits after it change only records, documents, the pending
+list, the picture and runs/signoff.csv.
 
 Done:
 - specification and interface manual (doc/), with the review table;
 - the full RTL at its built size, with unit benches for the slice, the data
   path and the control units, all passing and run by CI;
-- the reference model and a twelve-run top-level bench, all passing;
+- the reference model and a twelve-run top-level bench, all passing on this
+  RTL, the latency bound included (the traffic of `slice_events` runs
+  inside the bench run `slices`);
 - synthesis, floorplan with 0.48 um between the SRAM rows, power grid, scan
   swap, stitch and restitch with port buffers, and placement of both levels;
 - the slice's clock tree, global route, hold repair with the HB delay cells,
-  detailed routing to zero markers, an ECO, finish, GDS and a whole
-  sign-off run with `--record` (runs/signoff.csv, run 48);
+  detailed routing to zero markers, two ECO rounds (setup and hold repair,
+  then the SRAM tap trim and Vt swaps), finish, GDS and whole sign-off runs
+  with `--record` (runs/signoff.csv, runs 48 and 50);
+- the tree stage's clock slew repair by driver sizing (run 51: 371 clock
+  pins over 50 ps on estimates before it, 65 after);
 - the top's clock tree balanced to the slice views' register mean, with the
-  late register groups and the registers placed north of the slice strip on
-  feeds of their own (502.0 to 604.2 ps at SS), and its global route (run
-  46);
-- the merger's completion inputs meet only a short compare before a
-  register (aebb823), which cut the stand-alone depth from the `done_*`
-  inputs from 483.1 to 237.5 ps;
-- ECO with `repair_design` for slew, setup and hold repair, the renaming of
-  nets that bear a port's name, optional clock driver sizing and net splits
-  (`ECO_CLOCK_REPAIR=1`, which failed on run 47), extraction, finish and GDS
-  stages for both levels, the project's checks after sign-off (`make
-  signoff`) and their bad-input self-test.
+  late register groups and the registers north of the slice strip on feeds
+  of their own, and its global route (runs 46 and 52);
+- the top's nine chains of its own under 1,000 flops each (run 52), and a
+  probe bank and index register for each slice in the wheel;
+- ECO with `repair_design` for slew, setup and hold repair, the SRAM tap
+  trim, the renaming of nets that bear a port's name, optional clock driver
+  sizing and net splits (`ECO_CLOCK_REPAIR=1`, which failed on run 47),
+  extraction, finish and GDS stages for both levels, the project's checks
+  after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice's setup, -8.9 ps at SS in run 48's sign-off. Its ECO's setup
-  repair reached +0.1 ps on estimates, and the resized cells' nets came back
-  longer once routed and extracted (runs/slice_route_eco.rst). A second
-  round needs the router's sweep over the whole slice (40 minutes a pass)
-  for every changed net. Run 48 renames the two scan nets that run 42's
-  netlist joined to `scan_out[1]` and `scan_out[3]`, and structure,
-  equivalence, gatesim and the project's scan shift check pass on it;
-- the slice's clock slew at the tree's own pins: 116 pins over 60 ps at SS
-  in run 42, worst 127.6 ps at an SRAM tap buffer's input, none at a
-  register. The ECO's clock sizing and net splits (run 47) routed clean but
-  broke timing (-560.5 ps), with a copy of the clock port's buffer on the
-  port's net and long detours on rerouted nets, so run 48 leaves the tree as
-  routed;
-- a whole slice run with the output restitch of f0bfd88, and a `make
-  signoff` from a clean checkout, which would redo the slice from placement;
-- the latency bound: `tb/run.sh +test=slice_events` loads an event 14 edges
-  after acceptance when an event comes from half or more of one slice's
-  references. The fix (oldest hit event first from a 16-entry ring, and
-  `desc_ready` low on slice places) stands on the branch
-  `event-lane-oldest-first`: every bench passes with the run's traffic in
-  it, the queue takes 8,172 cells against 4,877 stand-alone, and its slice
-  mutant check caught 25 of 30 (83%), under the 85% bar, so it is not
-  merged. The slice's layout is built on the old queue;
-- the top's timing: -139.9 ps at global route (run 46), from the wheel's
-  `probe_rule` into the upper slices' `probe_bank` (one BUFx16f on 88.9 fF,
-  which needs a driver a slice), `desc_data` into the capture flops, a
-  slice's chain end into `scan_out[33]` (the slice's chain order or the
-  chain pins' edge must shorten it) and the capture flops into the
-  dispatcher's demand flops; hold -25.1 ps at FF;
-- the top's seven chains on `clk` hold 1,104 to 1,105 flops each since the
-  top's flops grew (runs 41 to 46), over the 1,000 of the specification; the
-  top needs more chain ports. The top's floorplan check, which CI does not
-  run, fails chains 48 to 54 on run 45's placement;
-- surviving mutants (doc/verification.rst): the top's 23, 25, 90, 99, 100,
-  104 and 109 and the slice's 8, 31 and 91 survive the sign-off check; all
-  of them but 90, 91 and 100 fail the unit benches, which the mutant check
-  does not run;
-- the top's detailed route, GDS, power, IR drop, DRC, LVS and sign-off run,
-  R10's combined IR drop, flat timing of both levels, and `make signoff` end
+- the signed-off slice is on the former event queue, on which the bench run
+  `slice_events` misses the latency bound; the slice must be routed and
+  signed off again at this RTL;
+- the slice at this RTL: run 51 misses by 29.9 ps at global route, 32 of
+  its 34 failing endpoints the write buffer's drain choice of banks 0 and 1
+  from `final_write_back` (23 cells, 42 ps of clock skew against it), which
+  had -2.6 ps in run 42; it has not been routed in detail, and its placed
+  utilization is 54.20% in the outline of run 28, over the 53% target;
+- the slice's clock slew at the tree's own pins on the signed-off layout:
+  116 pins over 60 ps at SS, worst 127.4 ps at an SRAM tap buffer's input,
+  none at a register. The tree stage's sizing leaves 65 pins over 50 ps on
+  run 51's estimates; the net splits widen the registers' spread (runs/
+  slice_oldest_first.rst) and are off;
+- the top's timing: -598.1 ps at global route in run 52, from detours around
+  the spine between the lower slices, which the per-slice probe registers
+  crowded (22 nets to the upper slices where 11 were); next, the long nets
+  to the upper slices on M7 over the lower slices, or one register for the
+  two upper slices. After the tree: the input's skid registers into the
+  dispatcher (-83.6 ps) and slice 2's chain end into `scan_out[33]` (-78.6
+  ps); hold at FF -25.1 ps at run 46's global route;
+- the top's detailed route: run 53 (run 46's global route) was stopped in
+  the router's first pass after about an hour, at 18 GB and growing, beside
+  the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
+  or sign-off run yet;
+- surviving mutants (doc/verification.rst): at this RTL the slice's 1, 8, 15
+  and 91 and the top's 23, 25, 27, 90, 99, 100, 104 and 110 survive the
+  sign-off command's mutant check (CI of 9e1c0b4); 8 fails the slice unit
+  bench, which the check does not run, and 1 and 15 need queue states that
+  no run reaches yet;
+- R10's combined IR drop, flat timing of both levels, the four-state check
+  and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
 - the bench's run time is over its 40 s;
 - the models of the ring handshake and the bank pipeline (`make model`) are
