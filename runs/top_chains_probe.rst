@@ -69,9 +69,15 @@ full over its length and the row channel's crossing with it crowded. The
 wheel's per-slice registers send 22 nets up that spine to the two upper
 slices where the shared register sent 11, so the change that removed run
 46's worst path has crowded the spine that the configuration chain and the
-slices' clock feeds share. Next: take the long nets to the upper slices
-onto M7 over the lower slices, or share one register between the two upper
-slices, and judge it at global route.
+slices' clock feeds share. All four register groups stand in the strip
+(``bank[0]`` of the four at x 80.1, 110.8, 183.6 and 184.9 um, y 85 to 88
+um, read from run 52's global-route database), since the spine and the row
+channel are kept from the placer, so each upper slice's 11 nets climb the
+whole spine from y 88 to the slices' pins at y 311. Next: take the long nets
+to the upper slices onto M7 over the lower slices (the global router has no
+layer range for single nets, so this needs a region adjustment or a route
+of their own), or let those registers stand in the row channel beside the
+upper slices' pins, and judge it at global route.
 
 Run 53
 ------
