@@ -134,11 +134,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   slice_oldest_first.rst) and are off;
 - the top's timing: -598.1 ps at global route in run 52, from detours around
   the spine between the lower slices, which the per-slice probe registers
-  crowded (22 nets to the upper slices where 11 were); next, the long nets
-  to the upper slices on M7 over the lower slices, or one register for the
-  two upper slices. After the tree: the input's skid registers into the
-  dispatcher (-83.6 ps) and slice 2's chain end into `scan_out[33]` (-78.6
-  ps); hold at FF -25.1 ps at run 46's global route;
+  crowded: they stand in the strip, since the spine and row channel are kept
+  from the placer, so 22 nets climb the spine to the upper slices where 11
+  did; next, let those registers stand beside the upper slices' pins or take
+  their nets onto M7 over the lower slices. After the tree: the input's skid
+  registers into the dispatcher (-83.6 ps) and slice 2's chain end into
+  `scan_out[33]` (-78.6 ps); hold at FF -25.1 ps at run 46's global route;
 - the top's detailed route: run 53 (run 46's global route) was stopped in
   the router's first pass after about an hour, at 18 GB and growing, beside
   the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
