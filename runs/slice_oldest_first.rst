@@ -81,6 +81,12 @@ issue rule), with the launching flop's clock 42 ps after the capturing one
 51 ps of skew, so the logic itself came out about 35 ps slower in this
 placement. The repair at global route ended on it twice (``RSZ-0062``).
 
-Not run: detailed route, ECO, finish and sign-off of run 51. The router
-takes about two and a half hours on this slice, and the ECO rounds after it
-have moved setup by a few picoseconds each (runs 48 to 50).
+Run 51's detailed route was started late, on fourteen threads with
+``ROUTE_ITERATIONS=12``, from the global route above (the slice.mk of
+6375eae differs from the one that built the earlier stages only in the ECO's
+second round, so those stages were kept with make's ``-o``). Its first two
+passes left 16,342 and 2,356 markers in about 85 minutes (run 42: 16,703 and
+2,236), and it could not end before the machine stopped. Not run: the rest
+of the route, the ECO, finish and sign-off of run 51. The ECO rounds have
+moved setup by a few picoseconds each (runs 48 to 50), short of the 29.9 ps
+missing here.
