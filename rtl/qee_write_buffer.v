@@ -49,7 +49,9 @@ module qee_write_buffer #(
     // the drain choice is made a cycle ahead from the next state, see below
     reg  [ENTRIES-1:0] drain_select;
 
-    wire [ENTRIES-1:0] write_match = {ENTRIES{write}} & valid & final_match;
+    wire [ENTRIES-1:0] match_valid = valid & final_match;
+    wire               merge_any = |match_valid;
+    wire [ENTRIES-1:0] write_match = {ENTRIES{write}} & match_valid;
     wire [ENTRIES-1:0] lookup_match = {ENTRIES{lookup}} & valid & issue_match;
 
     // merge into the rule's own entry, else take the lowest free one
@@ -57,7 +59,8 @@ module qee_write_buffer #(
     wire [ENTRIES-1:0] free_below;
     wire [ENTRIES-1:0] first_free = free & ~free_below;
     wire               merge = |write_match;
-    assign write_entry = {ENTRIES{write}} & (merge ? write_match : first_free);
+    wire [ENTRIES-1:0] write_candidate = merge_any ? match_valid : first_free;
+    assign write_entry = {ENTRIES{write}} & write_candidate;
 
     // one read port: an entry taken for forwarding is the one drained in that cycle
     wire [ENTRIES-1:0] read_select = lookup_take ? lookup_match : drain_select;
@@ -111,49 +114,80 @@ module qee_write_buffer #(
     // the flop: no entry taken, the drain entry taken, or the forwarded entry
     // taken. The issue hold behind the next lookup depends on the drain as well,
     // so the bank sends the next lookup for each case.
-    wire [ENTRIES-1:0] touched_early = ({ENTRIES{write_next}} & final_match_next)
-                                     | ({ENTRIES{lookup}} & access_match_next)
-                                     | ({ENTRIES{access_keep}} & sum_match_next);
     wire [3*ENTRIES-1:0] remaining = {valid & ~lookup_match, valid & ~drain_select, valid};
     wire [2:0]           lookup_next_case = {lookup_next_drain, lookup_next_drain, lookup_next_idle};
     wire [3*ENTRIES-1:0] choices;
     genvar c;
+    genvar w;
 
     // The forwarded entry is about to be touched by A, so its case keeps the
     // quiet entries of the case without a drain and shares their logic.
     wire [3*ENTRIES-1:0] quiet_remaining = {valid, valid & ~drain_select, valid};
 
-    // The compare with the next rule of I comes late from the queue head, so
-    // it only removes one entry from the quiet set. Valid entries hold distinct
-    // rules, so at most one quiet entry matches, and the choice falls to the
-    // second quiet entry when the match is on the first.
-    generate
-        for (c = 0; c < 3; c = c + 1) begin : case_loop
-            wire [ENTRIES-1:0] occupied = remaining[c*ENTRIES +: ENTRIES] | write_entry;
-            wire [ENTRIES-1:0] quiet = (quiet_remaining[c*ENTRIES +: ENTRIES] | write_entry) & ~touched_early;
-            wire [ENTRIES-1:0] quiet_below;
-            wire [ENTRIES-1:0] quiet_pair_below;
-            wire [ENTRIES-1:0] occupied_below;
+    // The write of this cycle comes from a register with a wide fanout, so the
+    // quiet and occupied sets are found for both of its values, and the write
+    // picks one of the two results at the end.
+    // The sets of the three cases without the write come first, those with it second.
+    wire [6*ENTRIES-1:0] lowest_quiet_of;
+    wire [6*ENTRIES-1:0] primary_of;
+    wire [6*ENTRIES-1:0] alternate_of;
 
-            for (k = 0; k < ENTRIES; k = k + 1) begin : below_loop
-                if (k == 0) begin : first
-                    assign quiet_below[k] = 1'b0;
-                    assign quiet_pair_below[k] = 1'b0;
-                    assign occupied_below[k] = 1'b0;
-                end else begin : other
-                    assign quiet_below[k] = |quiet[k-1:0];
-                    assign quiet_pair_below[k] = |(quiet[k-1:0] & quiet_below[k-1:0]);
-                    assign occupied_below[k] = |occupied[k-1:0];
-                end
+    generate
+        for (w = 0; w < 2; w = w + 1) begin : write_case_loop
+            wire [ENTRIES-1:0] entry = (w == 1) ? write_candidate : {ENTRIES{1'b0}};
+            wire [ENTRIES-1:0] access_next;
+            wire [ENTRIES-1:0] sum_next;
+            wire [ENTRIES-1:0] final_next;
+
+            for (k = 0; k < ENTRIES; k = k + 1) begin : next_loop
+                assign access_next[k] = entry[k] ? write_issue : issue_match[k];
+                assign sum_next[k] = entry[k] ? write_access : access_match[k];
+                assign final_next[k] = entry[k] ? write_sum : sum_match[k];
             end
 
-            wire [ENTRIES-1:0] lowest_quiet = quiet & ~quiet_below;
-            wire [ENTRIES-1:0] second_quiet = quiet & quiet_below & ~quiet_pair_below;
-            wire [ENTRIES-1:0] lowest_occupied = occupied & ~occupied_below;
-            wire               quiet_any = |quiet;
-            wire               quiet_pair = |(quiet & quiet_below);
-            wire [ENTRIES-1:0] primary = quiet_any ? lowest_quiet : lowest_occupied;
-            wire [ENTRIES-1:0] alternate = quiet_pair ? second_quiet : lowest_occupied;
+            wire [ENTRIES-1:0] touched_early = ({ENTRIES{write_next}} & final_next)
+                                             | ({ENTRIES{lookup}} & access_next)
+                                             | ({ENTRIES{access_keep}} & sum_next);
+
+            for (c = 0; c < 3; c = c + 1) begin : set_loop
+                wire [ENTRIES-1:0] occupied = remaining[c*ENTRIES +: ENTRIES] | entry;
+                wire [ENTRIES-1:0] quiet = (quiet_remaining[c*ENTRIES +: ENTRIES] | entry) & ~touched_early;
+                wire [ENTRIES-1:0] quiet_below;
+                wire [ENTRIES-1:0] quiet_pair_below;
+                wire [ENTRIES-1:0] occupied_below;
+
+                for (k = 0; k < ENTRIES; k = k + 1) begin : below_loop
+                    if (k == 0) begin : first
+                        assign quiet_below[k] = 1'b0;
+                        assign quiet_pair_below[k] = 1'b0;
+                        assign occupied_below[k] = 1'b0;
+                    end else begin : other
+                        assign quiet_below[k] = |quiet[k-1:0];
+                        assign quiet_pair_below[k] = |(quiet[k-1:0] & quiet_below[k-1:0]);
+                        assign occupied_below[k] = |occupied[k-1:0];
+                    end
+                end
+
+                wire [ENTRIES-1:0] lowest_quiet = quiet & ~quiet_below;
+                wire [ENTRIES-1:0] second_quiet = quiet & quiet_below & ~quiet_pair_below;
+                wire [ENTRIES-1:0] lowest_occupied = occupied & ~occupied_below;
+                wire               quiet_any = |quiet;
+                wire               quiet_pair = |(quiet & quiet_below);
+
+                assign lowest_quiet_of[(3*w+c)*ENTRIES +: ENTRIES] = lowest_quiet;
+                assign primary_of[(3*w+c)*ENTRIES +: ENTRIES] = quiet_any ? lowest_quiet : lowest_occupied;
+                assign alternate_of[(3*w+c)*ENTRIES +: ENTRIES] = quiet_pair ? second_quiet : lowest_occupied;
+            end
+        end
+
+        // The compare with the next rule of I comes late from the queue head, so
+        // it only removes one entry from the quiet set. Valid entries hold distinct
+        // rules, so at most one quiet entry matches, and the choice falls to the
+        // second quiet entry when the match is on the first.
+        for (c = 0; c < 3; c = c + 1) begin : case_loop
+            wire [ENTRIES-1:0] lowest_quiet = write ? lowest_quiet_of[(3+c)*ENTRIES +: ENTRIES] : lowest_quiet_of[c*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0] primary = write ? primary_of[(3+c)*ENTRIES +: ENTRIES] : primary_of[c*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0] alternate = write ? alternate_of[(3+c)*ENTRIES +: ENTRIES] : alternate_of[c*ENTRIES +: ENTRIES];
             wire               lookup_first = lookup_next_case[c] & |(issue_match_next & lowest_quiet);
 
             assign choices[c*ENTRIES +: ENTRIES] = lookup_first ? alternate : primary;
@@ -189,21 +223,37 @@ module qee_write_buffer #(
     // one-hot and-or select
     // The rule to the macro address is selected from both one-hot sets, and the
     // late forward take picks one of them, to keep it off the 16-entry select.
-    reg [7:0]   rule_taken;
-    reg [7:0]   rule_drained;
-    reg [127:0] word_or;
-    integer i;
+    // Each bit is an OR over the entries, written as a reduction so that it
+    // is built as a tree and not as a chain through the sixteen entries.
+    wire [7:0]   rule_taken;
+    wire [7:0]   rule_drained;
+    wire [127:0] word_or;
+    genvar b;
 
-    always @(*) begin
-        rule_taken = 8'd0;
-        rule_drained = 8'd0;
-        word_or = 128'd0;
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            rule_taken = rule_taken | ({8{valid[i] & issue_match[i]}} & rules[i*8 +: 8]);
-            rule_drained = rule_drained | ({8{drain_select[i]}} & rules[i*8 +: 8]);
-            word_or = word_or | ({128{read_select[i]}} & words[i*128 +: 128]);
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : rule_bit_loop
+            wire [ENTRIES-1:0] taken_terms;
+            wire [ENTRIES-1:0] drained_terms;
+
+            for (k = 0; k < ENTRIES; k = k + 1) begin : term_loop
+                assign taken_terms[k] = valid[k] & issue_match[k] & rules[k*8 + b];
+                assign drained_terms[k] = drain_select[k] & rules[k*8 + b];
+            end
+
+            assign rule_taken[b] = |taken_terms;
+            assign rule_drained[b] = |drained_terms;
         end
-    end
+
+        for (b = 0; b < 128; b = b + 1) begin : word_bit_loop
+            wire [ENTRIES-1:0] word_terms;
+
+            for (k = 0; k < ENTRIES; k = k + 1) begin : term_loop
+                assign word_terms[k] = read_select[k] & words[k*128 + b];
+            end
+
+            assign word_or[b] = |word_terms;
+        end
+    endgenerate
 
     assign lookup_hit = |lookup_match;
     assign drain_valid = |valid;
