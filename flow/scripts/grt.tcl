@@ -75,7 +75,13 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5 {*}$setup_moves
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose
+# The incremental router reroutes only the changed nets, and in slice run 54 it stopped with five
+# edges over (GRT-0116) beside the counter SRAMs' pins, where the hold repair had put 140 buffers.
+# A full route from the access points then clears them, and fails the stage if it cannot.
+if {[catch {global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose} message]} {
+    puts "incremental route: $message; routing every net again"
+    global_route -congestion_report_file $out/5_1_congestion_final_full.rpt -verbose
+}
 check_placement -verbose
 
 # antennas
