@@ -114,11 +114,13 @@ $(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
 
 # global route
 # Over the slices M7 is the only signal layer, so it keeps less in reserve than the layers below.
+# The full routes weigh each layer's resistance, which takes the long nets to the upper slices
+# onto M6 and M7 (flow/scripts/grt.tcl).
 $(TOP_LEVEL)/grt.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/grt.tcl
 
 $(TOP_LEVEL)/5_1_grt.odb: $(TOP_LEVEL)/4_cts.odb $(TOP_LEVEL)/grt.stamp
-	$(top_env) LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10" \
+	$(top_env) LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10" GRT_RESISTANCE_AWARE=1 \
 	    $(OPENROAD) -log $(TOP_LEVEL)/5_1_grt.log flow/scripts/grt.tcl
 
 # detailed route

@@ -18,10 +18,19 @@ if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
 }
 
+# full routes
+# At the top the long nets between the strip and the upper slices detoured round the full spine
+# on the lower layers (top run 52: -1,268.3 ps after the first route, the configuration chain on
+# 97.4 fF). Routed aware of each layer's resistance, run 52's tree read -56.9 ps there.
+set route_options {}
+if {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE)} {
+    lappend route_options -resistance_aware
+}
+
 # global route and repair at SS and FF together
 # Repair runs before pin access, because with the router's access points in the database every
 # trial move and undo recomputes them, and one pass took longer than the whole stage should.
-global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $out/5_1_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 # The port budgets count from the register nearest the mean clock arrival when the constraints are
 # read, so they are read again once the wires are known. Read before them, at the top's global
@@ -60,7 +69,7 @@ check_placement -verbose
 
 # the detailed router's guides, from its own access points
 pin_access
-global_route -congestion_report_file $out/5_1_congestion_final.rpt -verbose
+global_route -congestion_report_file $out/5_1_congestion_final.rpt -verbose {*}$route_options
 
 # repair on the final guides
 # Every net has new wires now. The access points make each trial move slower, so this round is
@@ -80,7 +89,7 @@ detailed_placement
 # A full route from the access points then clears them, and fails the stage if it cannot.
 if {[catch {global_route -end_incremental -congestion_report_file $out/5_1_congestion_final_repair.rpt -verbose} message]} {
     puts "incremental route: $message; routing every net again"
-    global_route -congestion_report_file $out/5_1_congestion_final_full.rpt -verbose
+    global_route -congestion_report_file $out/5_1_congestion_final_full.rpt -verbose {*}$route_options
 }
 check_placement -verbose
 
