@@ -83,6 +83,11 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      entries, tree slew sizing (51bba9a)
 51   clock tree                                  cts    -14.7     -34.5       0.0        --        --     --         56.1%   slice_oldest_first
 51   global route                                grt    -29.9     -466.1      0.0        0         --     --         --      slice_oldest_first
+54   drain choice for both write values, OR      place  -5.2      -15.7       -9.9       not run   --     8,059      54.2%   slice_write_choice
+     trees for the selects (a79d783)
+54   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         56.0%   slice_write_choice
+54   global route, every net routed again after  grt    -15.3     -600.0      10.1       0         --     --         --      slice_write_choice
+     the last repair (840b137)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -241,6 +246,12 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 52   global route                                grt    -598.1    -46,499.0   0.0        0         --      --         --      top_chains_probe
 53   detailed route of run 46, stopped in its    route  --        --          --         --        --      --         --      top_chains_probe
      first pass (memory)
+55   upper slices' probe registers in the row    place  -151.2    -70,074.6   -38.2      not run   --      --         76.8%   top_route_layers
+     channel (not kept)
+55   clock tree                                  cts    -181.7    -36,512.7   0.0        --        --      --         77.3%   top_route_layers
+55   first global route, stopped in repair       grt    -253.0    -122,734.1  --         0         --      --         --      top_route_layers
+56   run 52's tree, full routes that weigh each  grt    --        --          --         --        --      --         --      top_route_layers
+     layer's resistance (3613949)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

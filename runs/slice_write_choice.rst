@@ -1,0 +1,106 @@
+Slice: the write buffer's drain choice
+======================================
+
+Slice run 51 ended global route at -29.9 ps (TNS -466.1 ps) at SS, and 32
+of its 34 failing endpoints were the ``drain_select`` flops of banks 0 and 1,
+reached from ``final_write_back`` through 23 cells::
+
+     3    5.3   76.7   90.6  469.2 ^ bank_loop[0].u_bank.final_write_back$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+     8    9.4   27.8   36.6  505.9 ^ place15488/Y (BUFx6f_ASAP7_75t_L)
+     ...
+     1    0.7   28.1   15.8 1285.4 ^ _68875_/Y (AOI21x1_ASAP7_75t_L)
+                             -29.9   slack (VIOLATED)
+
+The write enters the choice as the entry it takes, which joins the occupied
+and quiet sets ahead of their priority chains, so the write register's wide
+fanout stood at the head of the deepest logic in the bank. Read on run 51's
+tree with placement estimates, the worst path into ``drain_select`` from any
+other register was -0.9 ps (from the queue head) and from ``valid`` +4.4 ps.
+
+The same reading showed the rule select behind ``drain_select`` as a chain
+of 15 OA21 cells into the counter SRAM's address (+2.2 ps in bank 0, whose
+SRAM is clocked 91 ps before the flops). The loop that ORs the sixteen
+entries into ``rule_taken``, ``rule_drained`` and ``word_or`` was built as a
+chain through the entries, and the mapper kept it so.
+
+Change
+------
+
+a79d783 finds the quiet and occupied sets, and from them the lowest and
+second quiet and the lowest occupied entry, once without the write's entry
+and once with it, and the write picks between the two results at the end.
+The three selects are written as OR reductions over the entries, which
+synthesis builds as trees.
+
+The module was synthesized alone with the flow's script and timed in sta at
+SS with ideal wires and clocks, the write arriving 130 ps after the edge and
+the next lookup rule, drain and forward take 200 ps after it:
+
+================================  ========  ===============  ========
+worst slack (ps)                  before    choice for both  and the
+                                            write values     OR trees
+================================  ========  ===============  ========
+write into ``drain_select``       +90.6     +276.0           +305.5
+``valid`` into ``drain_select``   +162.1    +237.9           +252.7
+next lookup rule into it          +279.7    +303.0           +312.0
+``drain_select`` to read outputs  -0.7      +10.3            +138.6
+cells                             6,632     7,443            7,349
+area (um2)                        1,104.7   1,175.8          1,166.3
+================================  ========  ===============  ========
+
+The OR trees alone (without the choice for both values) gave +101.1 ps for
+the write and +219.9 ps to the read outputs.
+
+Equivalence
+-----------
+
+Yosys (0.69) proved the new module equal to that of d5f695d
+(``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``,
+``equiv_status -assert``): 5,228 equivalence cells, all proven. For the
+proof each entry's clock gate was written in both modules as the enable it
+implements (the entry loads when its write is asserted or the test enable is
+high), since the gate cell has no model there. With the alternate choice
+made on any quiet entry instead of a quiet pair, the same script leaves 48
+cells unproven and fails. The slice unit bench at three banks (19 runs) and
+the bench keys of both levels pass on a79d783.
+
+Run 54
+------
+
+Run 54 takes a79d783 from synthesis on eight threads in a build folder of
+its own, with detailed routing on twelve.
+
+==============================  =============================================
+stage                           figures
+==============================  =============================================
+synthesis and placement         49,882 cells, 11,570 scan flops, 54.24%
+                                (run 51: 48,238 cells, 54.20%); setup -5.2 ps
+                                (TNS -15.7 ps) at SS on ideal clocks, into
+                                ``probe_rearm_tick`` (run 51: -5.4 ps, TNS
+                                -110.2 ps); 12 chains of 964 to 965 flops
+clock tree                      181 clock pins over 50 ps before the sizing,
+                                80 after; registers 292.9 to 375.2 ps at SS
+                                (spread 82.4 ps), 1,829 clock buffers, 1,368
+                                hold buffers, 57,219 instances, 55.98%; after
+                                the repair -1.5 ps (TNS -8.1 ps), hold met
+                                (run 51: -14.7 ps, -34.5 ps)
+global route                    overflow 0 after the full route below,
+                                553,491 um; -15.3 ps (TNS -600.0 ps) at SS,
+                                hold +25.2 ps at SS and +10.1 ps at FF (run
+                                51: -29.9 ps, -466.1 ps)
+==============================  =============================================
+
+No ``drain_select`` path is among the failing ones at global route. They
+now run from ``issue_counter_early`` into the counter SRAMs of banks 1 and
+2 (-15.3 ps and -14.4 ps).
+
+The stage's last repair, on the final guides, ended at +0.2 ps with hold
+met after 140 hold buffers at the counter SRAMs' ``wd_in`` pins, and the
+incremental route that follows it stopped with five edges over (four on M2,
+one on M3)::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage now catches that error and routes every net from the access
+points (840b137). That route ended with no overflow, and the repair's
++0.2 ps read -15.3 ps on its guides. Detailed routing started from it.

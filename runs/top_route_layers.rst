@@ -1,0 +1,58 @@
+Top: the long nets to the upper slices
+======================================
+
+Top run 52 fell apart at global route (-598.1 ps at SS after the repair,
+-1,268.3 ps after the first route) because the nets between the strip and
+the upper slices detoured round the spine between the lower slices, which
+was full over its length (runs/top_chains_probe.rst). Two remedies were
+tried, both on slice run 42's views and four threads.
+
+Probe registers in the row channel (run 55)
+-------------------------------------------
+
+The floorplan placed the probe bank and index registers of the two upper
+slices in the row channel under each slice's probe pins, each flop with the
+cells that served it alone (55 cells for slice 1 and 44 for slice 2), so
+that only the inputs that all four registers share climbed the spine. Two
+first attempts stopped: the floorplan did not find flops whose names the
+database had escaped, and the placement's check found a flop on a tap cell
+and a resized NAND2 on its neighbour (DPL-0033).
+
+=================  ===========================  ===========================
+stage              run 52                       run 55
+=================  ===========================  ===========================
+placement          -55.8 ps, TNS -3,544.6 ps    -151.2 ps, TNS -70,074.6 ps
+clock tree         -83.6 ps, TNS -14,394.4 ps   -181.7 ps, TNS -36,512.7 ps
+first global       -1,268.3 ps,                 -253.0 ps,
+route              TNS -258,200.4 ps            TNS -122,734.1 ps
+=================  ===========================  ===========================
+
+The spine was less crowded (the first route took 21 minutes against 36),
+but the wheel's next-probe select now had to reach the channel within the
+cycle. After the tree its paths from ``entry_valid`` into ``probe_rule`` and
+the lower slices' registers were the worst (-181.7 ps), and the placement's
+repair had stopped at -151.2 ps, with merger registers drawn into the spine
+above the row channel. Run 55 was stopped in the global route's repair, and
+the change was not kept.
+
+Routes that weigh each layer's resistance
+-----------------------------------------
+
+The first global route of run 52's tree was repeated in a session of its
+own with each of two options of the router, with the top's layer
+adjustments (0.25 on M2 to M6, 0.10 on M7) and no repair:
+
+===================================  ===========  =============  ==========  ======  ======
+route                                setup (ps)   TNS (ps)       wire (um)   M6      M7
+===================================  ===========  =============  ==========  ======  ======
+run 52 as routed                     -1,268.3     -258,200.4     786,442     10.2%   5.6%
+``-critical_nets_percentage 10``     -1,268.3     -258,200.4     786,442     --      --
+``-resistance_aware``                -56.9        -7,254.5       766,753     15.8%   11.5%
+===================================  ===========  =============  ==========  ======  ======
+
+With the resistance weighed, the router takes the long nets onto M6 and M7
+over the slices, and the worst path is again the input's skid register into
+the dispatcher's ``next_sequence`` (-56.9 ps), as after the tree. Neither
+route overflowed. The top's global route stage now routes so
+(``GRT_RESISTANCE_AWARE=1`` in its recipe, 3613949), and run 56 takes run
+52's placement and tree through it.
