@@ -1342,6 +1342,56 @@ module qee_tb;
       if (position % 3 == 0)
         check_counter(crossing[position]);
     drain_fallback_rounds();
+    full_buffer_rounds();
+  endtask
+
+  // write buffers filled up to the stop and drained
+  // Rule k and rule 15 - k have complementary indexes and each round runs in
+  // both orders, so that the upper entries hold both values of every index
+  // bit. The counter reads of a bank run beside the next bank's rounds.
+  int reads_left = 0;
+
+  task automatic full_buffer_rounds();
+    longint start_cycle;
+    start_cycle = cycle;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int rules [16];
+      for (int position = 0; position < 8; position++) begin
+        rules[position] = rule_of(bank, 1, 16 * position + 3);
+        rules[15 - position] = rule_of(bank, 1, 252 - 16 * position);
+      end
+      for (int order = 0; order < 2; order++)
+        for (int round = 0; round < 5; round++) begin
+          int ordered [16];
+          longint when;
+          foreach (ordered[position])
+            ordered[position] = rules[order == 0 ? position : 15 - position];
+          when = cycle + 2;
+          for (int count = 0; count < 8; count++)
+            send_at(descriptor(ordered[2 * count], 1, ordered[2 * count + 1], 1, random_range(64, 1500), count % 2 == 1),
+                    when + count + (round >= 1 && round <= 3 && count >= round + 4));
+          if (round == 4) begin
+            when += 8;
+            for (int count = 0; count < 6; count++) begin
+              when += random_range(1, 3);
+              send_at(descriptor(ordered[14 + random_below(2)], 1, 0, 0, random_range(64, 1500), 0), when);
+            end
+          end
+          settle();
+        end
+      reads_left++;
+      fork
+        automatic int checked [16] = rules;
+        begin
+          foreach (checked[position])
+            check_counter(checked[position]);
+          reads_left--;
+        end
+      join_none
+    end
+    while (reads_left != 0)
+      @(posedge clk);
+    $display("full buffers: %0d banks in %0d cycles", BANKS, cycle - start_cycle);
   endtask
 
   // event rules of slice 2, each good for two events: the threshold crossing
