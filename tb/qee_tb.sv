@@ -1825,8 +1825,12 @@ module qee_tb;
     write_limit(rule, limit_value(1, 1500, 0, 1, 1, 0));
   endtask
 
+  // rules of earlier rounds with their quota crossing left
+  int timed_spare [$];
+
   task automatic timed_round(int slice, string pattern, int loads [$]);
     int rules [$];
+    int written [$];
     bit enables [$];
     bit events [$];
     int first_sequence;
@@ -1836,11 +1840,22 @@ module qee_tb;
       for (int lane = 0; lane < 2; lane++) begin
         int bank;
         int rule;
+        int spare;
         rule = 0;
         if (pattern[position + 2 * lane] != "-") begin
           bank = int'(pattern[position + 2 * lane]) - 48;
           if (pattern[position + 2 * lane + 1] == "e") begin
-            timed_rule(slice, bank, rule);
+            spare = -1;
+            foreach (timed_spare[place])
+              if (spare < 0 && timed_spare[place] / 1024 == bank && (timed_spare[place] / 256) % 4 == slice)
+                spare = place;
+            if (spare >= 0) begin
+              rule = timed_spare[spare];
+              timed_spare.delete(spare);
+            end else begin
+              timed_rule(slice, bank, rule);
+              written.push_back(rule);
+            end
           end else begin
             rule = rule_of(bank, slice, 210);
           end
@@ -1867,6 +1882,8 @@ module qee_tb;
     if (exact_load.size() != 0)
       fail($sformatf("round %s: %0d events not loaded", pattern, exact_load.size()));
     exact_load.delete();
+    foreach (written[position])
+      timed_spare.push_back(written[position]);
   endtask
 
   // Lane 1 of the third descriptor compares two cycles ahead of its lane 0,
