@@ -77,21 +77,27 @@ Runs
 
 Each run is one entry of the bench's plusargs, and the sign-off command takes
 twelve at most, so new traffic joins a run of the list. The twelve runs
-simulate 524,282 ``clk`` cycles in all. The sign-off bench check of the RTL
-of caf7bf4 (432,575 cycles), four runs at a time on two cores, took 33.7 s
-when it was first recorded, and 49.4 s on a machine with a load of 14. The
-check of the RTL of c8913a4 (438,081 cycles) took 46.9 s in CI, and the
-working tree with the last rounds of ``slices`` and ``ring`` (445,768 cycles)
-took 49.3 s at a load of about 10. With the timed rounds, the probe rounds
-and the patterns at the end of ``slices`` (481,240 cycles) the runs took
-59.9 s at a load of about 14, and the nine runs that the slice's bench key
-shares (323,506 cycles) took 34.9 s in the slice's own bench check. The
-prefilled stock rules of the patterns and the queued and probe rounds on
-every slice bring the twelve runs to 524,282 cycles and the nine to 365,955,
-which took 74.9 s and 48.9 s at a load of about 15. The run time follows the
-machine's load, and the runs are over the limit of 40 s on a loaded machine. The longest are
-``reset_ring`` and ``reset_core`` (about 64,000 cycles each), since every step
-of their sweeps waits for ring transfers and the core's clearing sweep. The
+simulate 524,155 ``clk`` cycles in all and the nine of the slice's bench key
+365,828. The sign-off bench check of the RTL of caf7bf4 (432,575 cycles),
+four runs at a time on two cores, took 33.7 s when it was first recorded, and
+49.4 s on a machine with a load of 14. Later checks took 46.9 s (438,081
+cycles, CI of c8913a4), 59.9 s (481,240 cycles) and 74.9 s (524,282 cycles)
+at loads of 10 to 15. On this branch the twelve runs took 65 s at a79d783
+(524,282 cycles, one run at a time, load about 5) and 77 s at d56a7e8
+(524,155 cycles, two at a time, load about 8), and the nine runs took 53 s
+at a79d783 (365,955 cycles, one at a time, load about 5) and 51 s at d56a7e8
+(365,828 cycles, two at a time, load about 16). The run time follows the
+machine's load, and the runs are over the limit of 40 s.
+
+The longest run is ``slices`` (104,907 cycles), followed by ``reset_ring``
+and ``reset_core`` (about 64,000 cycles each), whose sweeps wait for ring
+transfers and the core's clearing sweep. Most cycles pass with a ring access
+outstanding: 109,973 of the 117,579 cycles of ``slices`` at a79d783 and
+40,617 of the 51,620 of ``buffers`` at d56a7e8 (counted in a copy of the
+bench), nearly all in limit writes and counter reads, each of which takes
+230 to 280 cycles. Since d56a7e8 the timed rounds of ``slices`` take each new
+rule for its threshold crossing in one round and its quota crossing in a
+later one, which saves 46 limit writes and 12,672 cycles. The
 workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
 each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
 the largest number of edges from acceptance to the load of the output
@@ -143,8 +149,8 @@ column of the table names the rows of the design review that a run covers.
      - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
      - R6
    * - buffers
-     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules, then 6 rounds on bank 1 of slice 2 of 5 to 10 new rules, a run of 15 hits on one rule with two new rules behind its first hit, and one new rule
-     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank
+     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules, then 6 rounds on bank 1 of slice 2 of 5 to 10 new rules, a run of 15 hits on one rule with two new rules behind its first hit, and one new rule, then on each bank of slice 1 ten rounds of eight descriptors, one a cycle, with both references on 16 new rules, in both orders, alone, with one idle cycle or with six hits on two of the rules behind
+     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank, the 48 counters of the rounds on slice 1
      - R4
    * - slices
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0, 2 timed rounds on slice 3, 2 rounds of events on two banks kept queued on every slice, 12 ticks that each probe an idle rule of one bank while 8 descriptors raise 16 events on the other two banks of its slice, then 5 patterns of the admission model of 11 to 15 descriptors, one a cycle, on new rules of slice 2 with an event on 15 to 21 of their references, each rule first taking 17 to 48 hits of 65,535 bytes
@@ -257,7 +263,7 @@ rounds has used, and a reference with an event is on a rule whose limits
 limit of 12, each of the five patterns alone loads an event 13 edges after
 acceptance.
 
-The last rounds of ``buffers`` reach the one state in which the write
+The drain fallback rounds of ``buffers`` reach the one state in which the write
 buffer's drain choice falls back on an entry in use while no entry is quiet.
 In bank 1 of slice 2, seven new rules fill entries 0 to 6, and a run of hits
 on one rule follows. A descriptor with two more new rules comes after the
@@ -364,49 +370,52 @@ The slice's mutants are drawn from ``qee_slice`` and its modules, and are
 tested where the slice stands by the nine runs of the slice's bench key,
 which are all runs of the top bench except ``reset_core``, ``reset_ring`` and
 ``event_lane``. The top's mutants are tested by all twelve runs. The unit
-benches do not count in these checks.
+benches do not count in these checks. The bars are 26 of 30 over all modules
+and 14 of 20 in control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 16 16 16 38
 
    * - level
+     - bench and RTL
      - all modules
      - control logic
      - survivors
    * - ``qee_slice``
-     - 27 of 30 (90%)
+     - a79d783
+     - 23 of 30 (77%)
      - 19 of 20 (95%)
-     - 1, 8, 15, 91
+     - 0, 2, 8, 11, 15, 19, 26, 91
+   * - ``qee_slice``
+     - d56a7e8
+     - 24 of 30 (80%)
+     - 19 of 20 (95%)
+     - 0, 2, 8, 11, 15, 19, 91
    * - ``qee_top``
-     - 27 of 30 (90%)
+     - a79d783
+     - 24 of 30 (80%)
      - 15 of 20 (75%)
-     - 23, 25, 27, 90, 99, 100, 104, 110
+     - 3, 23, 25, 26, 28, 29, 90, 99, 100, 104, 110
+   * - ``qee_top``
+     - d56a7e8
+     - 24 of 30 (80%)
+     - 15 of 20 (75%)
+     - 3, 23, 25, 26, 28, 29, 90, 99, 100, 104, 110
 
-Both rows are the checks of CI on a clean clone of 9e1c0b4, the RTL with the
-75-bit ring entries and the wheel's probe register for each slice. An earlier
-check of the slice, on the ring queue with the timed rounds and before the
-prefilled stock rules and the round of queued events on two banks, caught 25
-of 30, with survivors 11 and 16 besides those above; those tests catch them
-(section Runs), and the draw of 9e1c0b4 proved three other changes
-equivalent. Survivor 15 keeps entry 13 from
-becoming the head through its rank in a cycle after a new event was sent,
-and survivor 1 makes an entry older than a new event with an equal key,
-which needs two queued requests 16 descriptors apart. Neither case is
-reached by a run (section Not covered). The top's figures are those of its
-check on the bench with every test above. Its draw changes one slice
-instance at a time, so the queued rounds and the probe rounds run on every
-slice, which catch three changes of ``u_slice0`` and ``u_slice1`` that
-survived without them. Survivor 23 sends the held inactivity event of bank 1
-in ``u_slice2`` past queued hit events, which costs the hit events a cycle
-within the bound. Survivors 25, 27, 99, 104 and 110 are changes of the
-dispatcher's credits and bubble spacing of the kinds described below, 100 is
-the bank's hold at 16 entries and 90 the configuration block's load
-condition. The checks of the RTL of
-9675d13, before the change, caught 28 of 30 and 19 of 20 at the slice and
-28 of 30 and 15 of 20 at the top, with the survivors in the table below. The
-draw is made anew from the RTL, so the same change can carry another number
-after an RTL change.
+Each row is one run of ``signoff run CONFIG --only
+lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
+every row. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
+write buffer, whose drain choice is now found in six copies, one for each
+case of the cycle (no entry taken, the drain entry taken, the forwarded
+entry taken) and each value of the write. Each copy acts only in its own kind
+of cycle. The slice's survivors 0, 11 and 15 and the top's 25 lie in these
+copies, and the slice's 26 and the top's 3 and 29 in the buffer's selects and
+merge. The slice's 0, 11, 15 and 26 and the top's 3 were also made by hand in
+a copy of the RTL outside the repository and run in ``buffers``, and that
+copy counted the cycles in which the slice's 0, 2, 11, 15, 19 and 26 act. The
+other survivors were judged from the change and the specification. Both
+levels stay under the bar over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -415,101 +424,166 @@ after an RTL change.
    * - level
      - mutant
      - change
-     - caught by
+     - status
    * - slice
-     - 8
-     - bit 21 of the high half of bank 2's uplink adder read as set in its carry detect, so the uplink volume saturates early once bit 37 is clear and every other bit from 16 up is set
-     - slice unit bench, ``volumes near saturation``
+     - 26
+     - bit 7 of the rule of bank 0's entry 13 read as set when a drain writes the entry to the macro
+     - ``buffers``, the rounds that fill the buffers of slice 1 (counter read of index 35 of bank 0)
    * - slice
-     - 1
-     - an entry taken as older than a new event whose ``{tag, lane}`` equals its own
-     - none, since a queued entry is never 16 descriptors older than a new event
+     - 0
+     - in bank 2's drain choice for a cycle that drains without a write, entry 15 added to the lowest entry in use
+     - none, see below
    * - slice
      - 11
-     - bit 0 of the key registered for the entry after the head inverted
-     - ``slices``, events on two banks kept queued (an overdue event)
+     - in bank 2's drain choice for a cycle with a write and a forward from the buffer, entry 11 left out of the quiet entries below entry 15
+     - none, needs entry 15 in use
    * - slice
      - 15
-     - entry 13 never made the head through its rank in a cycle after a new event was sent
-     - none
+     - in bank 1's drain choice for a cycle without a write or a drain, the test for a quiet entry below entry 14 inverted
+     - none, needs entry 14 in use
    * - slice
-     - 16
-     - bit 20 of the word sent from the queue's head, its held events or its inactivity register held at 0
-     - ``slices``, the patterns on prefilled stock rules
+     - 19
+     - entry 13 of the event queue never made the head through its rank
+     - none, see below
    * - slice
-     - 29
-     - a count of two older held events read as none for bank 0, where the event stage picks the first held event to send
-     - ``slices``, rounds from an empty event queue
+     - 2
+     - an entry of the event queue taken as older than a new event whose ``{tag, lane}`` equals its own
+     - none, no such pair exists
    * - slice
-     - 31
-     - bit 0 of bank 2's ``write_demand`` register stuck at 1
-     - slice unit bench, idle ``write_demand``
+     - 8
+     - bit 21 of the high half of bank 2's uplink adder read as set in its carry detect
+     - slice unit bench, ``volumes near saturation``
    * - slice
      - 91
      - bank 0 holds issue at 17 entries instead of 16 when the access in I takes an entry and the cycle drains
-     - none
-   * - slice
-     - 92
-     - bank 1 loads its probe rule in every cycle without a probe request, and not in the cycle of the request
-     - ``ring``, a probe meeting the bubble of a counter read
+     - none, see below
+   * - top
+     - 3
+     - in bank 0 of ``u_slice2``, a merge into entry 11 counted as a new entry
+     - none, see below
    * - top
      - 23
-     - in bank 0's second bound, the slot that the bank takes counted as filled whatever it holds, in a cycle that pops the input register's descriptor and grants a bubble
-     - data-path unit bench, W with a reported demand
+     - the held inactivity event of bank 1 in ``u_slice2`` never sent from the bank's final register, so that it always waits a cycle in the queue's probe register
+     - none, no port rule tells
    * - top
      - 25
-     - bit 2 of the older hit's rule inverted in bank 7's credit for lane 1, in the same case of a pop and a grant
-     - data-path unit bench, W on four rules a bank
+     - in bank 2 of ``u_slice0``, the drain choice for a cycle with a write and a forward from the buffer reads entry 7 inverted in its test for an entry in use below entry 8
+     - none, see below
    * - top
-     - 30
-     - the release stage never retires two entries without events in one cycle
-     - ``slices``, the event after the event lane's backlog, and the data-path unit bench's release order
+     - 29
+     - bit 5 of the rule of entry 15 in bank 0 of ``u_slice0`` read as clear when a forward takes the entry
+     - none, needs entry 15 in use
+   * - top
+     - 26
+     - in bank 0's second bound, the slot that the bank takes counted as filled whatever it holds, in a cycle that pops the input register's descriptor and grants a bubble
+     - data-path unit bench's kind, see below
+   * - top
+     - 28
+     - bit 2 of the older hit's rule inverted in bank 7's credit for lane 1, in the same case of a pop and a grant
+     - data-path unit bench's kind
+   * - top
+     - 104
+     - bank 10's older slot marked as no hit after lane 1, in a pop of the skid queue's descriptor without a grant
+     - data-path unit bench's kind
+   * - top
+     - 110
+     - bit 6 of bank 8's last hit rule set, in a pop of the skid queue's descriptor without a grant
+     - data-path unit bench's kind
+   * - top
+     - 99
+     - bank 11's spacing of probe and configuration bubbles cleared in every cycle
+     - data-path unit bench's kind
    * - top
      - 90
      - the last load condition of the configuration block's data register (a finished wheel read) taken as always true
      - none, equivalent in functional mode
    * - top
-     - 99
-     - bank 11's spacing of probe and configuration bubbles cleared in every cycle
-     - data-path unit bench, bubble spacing
-   * - top
      - 100
-     - bank 1 of slice 2 holds issue at 16 entries instead of 17 when the access in I takes no entry and the cycle drains
-     - none
-   * - top
-     - 104
-     - bank 10's older slot marked as no hit after lane 1, in a pop of the skid queue's descriptor without a grant
-     - data-path unit bench, W on four rules of one bank
-   * - top
-     - 109
-     - bit 6 of bank 8's last hit rule set, in a pop of the skid queue's descriptor without a grant
-     - data-path unit bench, W on four rules of one bank
+     - bank 1 of ``u_slice2`` holds issue at 16 entries instead of 17 when the access in I takes no entry and the cycle drains
+     - none, see below
+
+The last rounds of ``buffers`` fill the write buffers of slice 1 up to the
+stop. Eight descriptors, one a cycle, put 16 new rules on one bank, two to a
+descriptor, so that no slot drains until the dispatcher stops the input. The
+five rounds of a bank run the whole set, the set with one idle cycle after
+the fifth, sixth or seventh descriptor, and the set followed by six hits on
+its last two rules, and each round runs with the rules in both orders. Rule k
+and rule 15 - k have complementary indexes, so that every upper entry holds
+both values of every index bit. The counter reads of all 48 rules, made while
+the next bank's rounds run, show every word that a drain lost or wrote to
+another address. With mutant 26 the word of entry 13 lands at its rule plus
+128.
+
+No run of the bench, and no pattern of a search of 600 random descriptors on
+new rules of one bank (in the copy of the RTL above), put more than 13
+entries of a buffer in use. The stop at 12 leaves four places for the input
+queue, and once the input stops, the bank's empty slots drain the lowest
+entries while the last words arrive. Entries 14 and 15 therefore never hold a
+word, and mutants 11, 15 and 29 need them. This was found by simulation and
+not proved.
+
+Mutant 0 acts in a cycle that drains without a write while every remaining
+entry is about to be used, and only when the next cycle drains with the
+choice. The search counted one such cycle in 600 patterns, and ``buffers``
+passes with the change made by hand. Mutant 25 needs entries 0 to 6 free
+below an entry in use at 8, in a cycle with a write and a forward from the
+buffer in which no entry is quiet. No test was written for either.
+
+Mutant 3 needs a run of hits on one rule while the rule sits in entry 11 of
+its bank, each hit forwarded from a stage, so that the merges into the entry
+each count as a new entry. The count of entries in use never falls back, and
+enough such merges hold the bank's issue for good. A first test filled every
+bank with 10 to 12 new rules, one a descriptor, ahead of a run of 20 hits.
+No bank held 12 entries in that test, since the dispatcher grants drain
+bubbles behind single references once W reaches 9, so the run's rule never
+reached entry 11, and ``buffers`` passed with the change made by hand. The
+test was taken out. Fills of two
+references a descriptor reach 13 entries, but by the specification's rules
+they stop the input, and a hit of the run that arrives after the stop takes
+the entry as a forward from the buffer and writes the rule into a lower one.
+That was not tried.
+
+Mutant 19 keeps entry 13 from becoming the head through its rank. It acts
+only in a cycle in which a stored entry at rank 0 is not sent because a new
+event older than it is, which needs a stored event written one or two cycles
+before and a request that waited two or three cycles longer in its bank
+queue. A search of 400 random patterns of three to seven descriptors on
+slice 2 did not reach that cycle at any entry.
+
+Mutant 2 counts an entry as older than a new event with an equal ``{tag,
+lane}``. The tag is the descriptor's reorder-buffer entry, which is retired
+only after its events have been released, so no descriptor with the same tag
+is in flight while an event of it waits in a slice, and the two
+lanes of one descriptor differ in the lane bit. No stored or held hit event
+can therefore meet a new one with its key. A counter in the copy of the RTL
+found no valid entry with the key of a held event in the runs ``banks``,
+``buffers`` and ``slices``.
+
+Mutant 23 delays an inactivity event of one bank by a cycle. An inactivity
+event takes any free slot of the report interface, hit events are sent ahead
+of it with or without the change, and the cycle shows at the ports only in
+the inactivity event's time, which the interface manual leaves free.
 
 Mutant 8 acts only once an uplink volume has reached about 3 x 2\ :sup:`37`
 bytes, more than six million hits of the longest packet, and a counter word
 can be cleared but not written, so no run of the top bench comes near it. The
-slice unit bench writes such words into the counter macros and fails with it.
-
-Mutant 31 reports one entry too many from an idle bank 2. The report only
-tightens the dispatcher's own bound, so at the top it costs at most a drain
-bubble or an early stop, and the interface manual gives no throughput for the
-traffic in which one entry more costs a cycle. The slice unit bench's check of
-``write_demand`` at rest fails with it in every run.
+slice unit bench's run ``volumes near saturation`` writes such words into the
+counter macros, and failed with the same change in the draw of 9e1c0b4.
 
 The dispatcher's W, its second bound and its bubble spacing show at the ports
-only as stalls, drain bubbles or, for a W too low, an issue hold. Mutants 23,
-104 and the missing credits of 25 and 109 raise W by one for a few cycles,
-and 99 grants a second bubble before the bank's request falls, which the bank
+only as stalls, drain bubbles or, for a W too low, an issue hold. Mutants 26,
+104 and 110 and a missing credit of 28 raise W by one for a few cycles, and
+99 grants a second bubble before the bank's request falls, which the bank
 takes as an empty slot that W counted as filled. These cost at most a stall
 or a drain bubble in traffic for which the interface manual gives no
-throughput. The false credits of 25 and 109 lower W by one, which takes one of
-the four places that the stop at 12 keeps for the two descriptors of the input
-queue, so only the bank's issue hold could show them, as an event later than
-the latency bound, and no run reaches that. The top bench therefore cannot
-judge these mutants. The data-path unit bench counts V and W by the
+throughput. A false credit of 28 lowers W by one, which takes one of the four
+places that the stop at 12 keeps for the two descriptors of the input queue,
+so only the bank's issue hold could show it, as an event later than the
+latency bound, and no run reaches that. The top bench therefore cannot judge
+these mutants. The data-path unit bench counts V and W by the
 specification's rules and checks the bubble spacing (section Data-path unit
-bench), and fails on each of them: mutants 23, 25, 104 and 109 on W of their
-bank, and 99 on two bubbles to bank 11 within seven cycles.
+bench), and the records of earlier draws have it failing on changes of these
+kinds. It has not been run with the changes of this draw.
 
 Mutant 90 changes no port in functional mode. The data register's clock gate
 opens only while one of its six load conditions holds or ``scan_en`` or
@@ -541,6 +615,17 @@ neither threshold is reached. W bounds the entries, so the state needs W at
 16 with the waiting hit credited as a forward. No run reaches it, and one lost
 cycle shows at the ports only as an event one edge later, so it survives.
 
+Earlier draws
+~~~~~~~~~~~~~
+
+CI on a clean clone of 9e1c0b4, with the 75-bit ring entries and the wheel's
+probe register for each slice, caught 27 of 30 and 19 of 20 at the slice
+(survivors 1, 8, 15 and 91) and 27 of 30 and 15 of 20 at the top (survivors
+23, 25, 27, 90, 99, 100, 104 and 110). The checks of the RTL of 9675d13
+caught 28 of 30 and 19 of 20 at the slice and 28 of 30 and 15 of 20 at the
+top. The draw is made anew from the RTL, so the same change can carry another
+number after an RTL change.
+
 Mutant 1 of an earlier draw made bank 2's write buffer keep the entry of the
 rule that would enter I even when I stays empty, so another entry drained in
 that cycle. The words reach the macro in another order and no run of the top
@@ -556,6 +641,8 @@ of new rules and pairs in ``buffers``: mutant 1 drops the credit of lane 1 on
 bank 0 when both references of the input register's descriptor name one
 rule, and mutant 26 makes bank 2's W the larger of its two bounds after a pop
 from the skid queue. Both stall the input in the first rounds on their bank.
+Mutants 11 and 16 of an earlier slice draw are caught by the round of queued
+events on two banks and by the prefilled stock rules of ``slices``.
 
 Checks after sign-off
 ---------------------
@@ -602,6 +689,9 @@ unknown.
 
 Not covered
 -----------
+
+No run fills more than 13 entries of a write buffer, so entries 14 and 15
+never hold a word (section Mutants).
 
 The saturation of the total volume, the uplink volume and the packet count
 needs 2\ :sup:`48` bytes, 2\ :sup:`39` bytes or 2\ :sup:`28` hits and is not

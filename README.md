@@ -43,14 +43,14 @@ pass).
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
-| bench run time | under 40 s for all runs | 68 s for the twelve runs beside a slice ECO on the machine (44 s in CI of 0dfab56); **over** | CI of 9e1c0b4 |
+| bench run time | under 40 s for all runs | 77 s for the twelve runs (524,155 cycles), two at a time at a load of about 8, and 51 s for the slice's nine at a load of about 16; 65 s and 53 s at a79d783 (524,282 cycles); **over** | mutant checks of d56a7e8 on this branch |
 | slice utilization | 53% | 54.20% placed at this RTL (run 51), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 51, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 48,238 placed at this RTL (run 51), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 51, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 51, top run 52 |
-| mutants | 85% caught | at this RTL: slice 27 of 30 (90%), control 19 of 20; top 27 of 30 (90%), control 15 of 20 (75%). Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | CI of 9e1c0b4, sign-off run of slice run 50 |
+| mutants | 85% caught | slice 24 of 30 (80%), control 19 of 20 (95%); top 24 of 30 (80%), control 15 of 20 (75%); **under** at both levels. At a79d783: slice 23 of 30, top 24 of 30. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | mutant checks of d56a7e8, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
@@ -144,11 +144,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the router's first pass after about an hour, at 18 GB and growing, beside
   the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
   or sign-off run yet;
-- surviving mutants (doc/verification.rst): at this RTL the slice's 1, 8, 15
-  and 91 and the top's 23, 25, 27, 90, 99, 100, 104 and 110 survive the
-  sign-off command's mutant check (CI of 9e1c0b4); 8 fails the slice unit
-  bench, which the check does not run, and 1 and 15 need queue states that
-  no run reaches yet;
+- surviving mutants (Verification of the quota enforcement engine, section
+  Mutants): on the RTL of a79d783 the slice's 0, 2, 8, 11, 15, 19 and 91 and
+  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 survive the
+  sign-off command's mutant check (bench of d56a7e8), which misses its bar
+  over all modules at both levels; the slice's 11 and 15 and the top's 29
+  need write-buffer entries that no run fills, and no test yet reaches the
+  slice's 0 and 19 or the top's 3 and 25;
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
