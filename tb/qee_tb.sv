@@ -1342,6 +1342,56 @@ module qee_tb;
       if (position % 3 == 0)
         check_counter(crossing[position]);
     drain_fallback_rounds();
+    full_buffer_rounds();
+  endtask
+
+  // write buffers filled up to the stop and drained
+  // Rule k and rule 15 - k have complementary indexes and each round runs in
+  // both orders, so that the upper entries hold both values of every index
+  // bit. The counter reads of a bank run beside the next bank's rounds.
+  int reads_left = 0;
+
+  task automatic full_buffer_rounds();
+    longint start_cycle;
+    start_cycle = cycle;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int rules [16];
+      for (int position = 0; position < 8; position++) begin
+        rules[position] = rule_of(bank, 1, 16 * position + 3);
+        rules[15 - position] = rule_of(bank, 1, 252 - 16 * position);
+      end
+      for (int order = 0; order < 2; order++)
+        for (int round = 0; round < 5; round++) begin
+          int ordered [16];
+          longint when;
+          foreach (ordered[position])
+            ordered[position] = rules[order == 0 ? position : 15 - position];
+          when = cycle + 2;
+          for (int count = 0; count < 8; count++)
+            send_at(descriptor(ordered[2 * count], 1, ordered[2 * count + 1], 1, random_range(64, 1500), count % 2 == 1),
+                    when + count + (round >= 1 && round <= 3 && count >= round + 4));
+          if (round == 4) begin
+            when += 8;
+            for (int count = 0; count < 6; count++) begin
+              when += random_range(1, 3);
+              send_at(descriptor(ordered[14 + random_below(2)], 1, 0, 0, random_range(64, 1500), 0), when);
+            end
+          end
+          settle();
+        end
+      reads_left++;
+      fork
+        automatic int checked [16] = rules;
+        begin
+          foreach (checked[position])
+            check_counter(checked[position]);
+          reads_left--;
+        end
+      join_none
+    end
+    while (reads_left != 0)
+      @(posedge clk);
+    $display("full buffers: %0d banks in %0d cycles", BANKS, cycle - start_cycle);
   endtask
 
   // event rules of slice 2, each good for two events: the threshold crossing
@@ -1775,8 +1825,12 @@ module qee_tb;
     write_limit(rule, limit_value(1, 1500, 0, 1, 1, 0));
   endtask
 
+  // rules of earlier rounds with their quota crossing left
+  int timed_spare [$];
+
   task automatic timed_round(int slice, string pattern, int loads [$]);
     int rules [$];
+    int written [$];
     bit enables [$];
     bit events [$];
     int first_sequence;
@@ -1786,11 +1840,22 @@ module qee_tb;
       for (int lane = 0; lane < 2; lane++) begin
         int bank;
         int rule;
+        int spare;
         rule = 0;
         if (pattern[position + 2 * lane] != "-") begin
           bank = int'(pattern[position + 2 * lane]) - 48;
           if (pattern[position + 2 * lane + 1] == "e") begin
-            timed_rule(slice, bank, rule);
+            spare = -1;
+            foreach (timed_spare[place])
+              if (spare < 0 && timed_spare[place] / 1024 == bank && (timed_spare[place] / 256) % 4 == slice)
+                spare = place;
+            if (spare >= 0) begin
+              rule = timed_spare[spare];
+              timed_spare.delete(spare);
+            end else begin
+              timed_rule(slice, bank, rule);
+              written.push_back(rule);
+            end
           end else begin
             rule = rule_of(bank, slice, 210);
           end
@@ -1817,6 +1882,8 @@ module qee_tb;
     if (exact_load.size() != 0)
       fail($sformatf("round %s: %0d events not loaded", pattern, exact_load.size()));
     exact_load.delete();
+    foreach (written[position])
+      timed_spare.push_back(written[position]);
   endtask
 
   // Lane 1 of the third descriptor compares two cycles ahead of its lane 0,
