@@ -56,3 +56,27 @@ the dispatcher's ``next_sequence`` (-56.9 ps), as after the tree. Neither
 route overflowed. The top's global route stage now routes so
 (``GRT_RESISTANCE_AWARE=1`` in its recipe, 3613949), and run 56 takes run
 52's placement and tree through it.
+
+The input's skid registers into the dispatcher
+----------------------------------------------
+
+After the tree and after the first route of run 56, the worst path runs from
+``u_input.skid_decode0`` into ``u_dispatch.next_sequence`` through 23 cells,
+launched at 591.8 ps and captured at 518.4 ps (with 38.4 ps of
+reconvergence pessimism back) at SS. Read on run 52's tree with placement
+estimates, the registers at either end have room on their other side:
+
+=========================  =====  ====================  ==================  ==================
+registers                  flops  late clock arrival    worst path from     worst path into
+                                  at SS (ps)            them, setup (ps)    them, setup / hold
+=========================  =====  ====================  ==================  ==================
+``next_sequence``          16     597.2 to 599.5        +429.6              -83.6 / +37.5
+``skid_decode0``           28     580.1 to 592.8        -83.6               +334.5 / +21.7
+``u_input.ready``          1      587.6                 +66.4               -63.6 / +116.8
+``bank_state``             504    577.9 to 598.9        -13.8               -74.9 / +31.0
+=========================  =====  ====================  ==================  ==================
+
+A later clock at ``next_sequence`` and an earlier one at ``skid_decode0``
+would each take some tens of picoseconds off the worst path without a new
+miss behind them. The tree stage does not yet move single registers, and
+the bank state registers have no such room.
