@@ -29,27 +29,28 @@ ECO of run 42's route with setup and hold repair (run 48) and a second round
 with the SRAM tap trim and Vt swaps (747eb8a), on the slice RTL of 316bef2,
 which has the former event queue. The RTL at this commit has the
 oldest-first event lane (merged in 9750aee, with 51bba9a), which closes the
-latency miss, and its first slice run (51) has reached global route. The
-top's latest runs are 52 (RTL of 1de39d3: nine chains of its own and a
-probe register for each slice, through global route on slice run 42's
-views) and 53 (detailed route of run 46's global route, stopped in its first
-pass).
+latency miss, and the write buffer's drain choice found for both values of
+the write (a79d783). Slice run 54 takes this RTL through global route and
+into detailed routing. The top's latest runs are 52 (RTL of 1de39d3: nine
+chains of its own and a probe register for each slice, through the tree on
+slice run 42's views) and 56 (run 52's tree through a global route that
+weighs each layer's resistance, 3613949).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
-| core clock, slice at this RTL | 943 ps at SS | at global route -29.9 ps (TNS -466.1 ps), hold met, no overflow; 32 of 34 failing endpoints are the write buffer's `drain_select` flops of banks 0 and 1 | slice run 51 |
-| core clock, top | 943 ps at SS | at global route -598.1 ps (TNS -46.5 ns) after the repair, hold met, no overflow, from detours around the full spine (run 52, RTL of 1de39d3); run 46 (RTL of aebb823) -139.9 ps there. After the tree -83.6 ps (run 52, placement estimates). Both on slice run 42's views | top runs 52 and 46 |
+| core clock, slice at this RTL | 943 ps at SS | at global route -15.3 ps (TNS -600.0 ps), hold +25.2 ps at SS and +10.1 ps at FF, no overflow; the failing paths run into the counter SRAMs of banks 1 and 2. Run 51, before a79d783, read -29.9 ps there, on the drain choice | slice runs 54 and 51 |
+| core clock, top | 943 ps at SS | after the first global route -56.9 ps (TNS -7.3 ns) with the layers' resistance weighed (run 56), against -1,268.3 ps without it (run 52, whose repair ended at -598.1 ps); the worst path is the input's skid register into the dispatcher, -83.6 ps after the tree. All on slice run 42's views | top runs 56 and 52 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
 | bench run time | under 40 s for all runs | 77 s for the twelve runs (524,155 cycles), two at a time at a load of about 8, and 51 s for the slice's nine at a load of about 16; 65 s and 53 s at a79d783 (524,282 cycles); **over** | mutant checks of d56a7e8 on this branch |
-| slice utilization | 53% | 54.20% placed at this RTL (run 51), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 51, 42 and 50 |
+| slice utilization | 53% | 54.24% placed at this RTL and 55.98% after the tree (run 54), 54.20% placed in run 51, 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 51, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
-| slice cells | about 26,000 as placed | 48,238 placed at this RTL (run 51), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 51, 42 and 50, top run 52 |
-| scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 51, top run 52 |
+| slice cells | about 26,000 as placed | 49,882 placed at this RTL (run 54), 48,238 in run 51, 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 51, 42 and 50, top run 52 |
+| scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
 | mutants | 85% caught | slice 24 of 30 (80%), control 19 of 20 (95%); top 24 of 30 (80%), control 15 of 20 (75%); **under** at both levels. At a79d783: slice 23 of 30, top 24 of 30. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | mutant checks of d56a7e8, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
@@ -85,12 +86,16 @@ shift passes through all 12 chains; its clock slew check fails at the tree's
 own pins (116 over 60 ps at SS, worst 127.4 ps at an SRAM tap buffer's
 input). The top is not signed off, and RTL freeze is not declared. The RTL
 at this commit differs from the signed-off layout's in the slice's event
-queue (the oldest-first event lane, which the latency bound needed) and, at
-the top, in the scan ports and the wheel's probe registers; its slice has
-reached global route (run 51) and its top global route (run 52). CI (`bash
-.ci/run`) on a clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0
-failed; the commits after it change only records, documents, the pending
-list, the picture and runs/signoff.csv.
+queue (the oldest-first event lane, which the latency bound needed), in the
+write buffer's drain choice (restructured in a79d783, proven equal to the
+former module) and, at the top, in the scan ports and the wheel's probe
+registers. Its slice has reached detailed routing (run 54) and its top
+global route (run 56). On this RTL the sign-off command's mutant check
+catches 24 of 30 at each level, under its 85%. CI (`bash .ci/run`) on a
+clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0 failed. Since
+then the RTL change above, the global route stage, the top bench and
+documents have changed, and CI has not run on them here; the slice unit
+bench at three banks and the bench keys of both levels pass on a79d783.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -122,24 +127,23 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the signed-off slice is on the former event queue, on which the bench run
   `slice_events` misses the latency bound; the slice must be routed and
   signed off again at this RTL;
-- the slice at this RTL: run 51 misses by 29.9 ps at global route, 32 of
-  its 34 failing endpoints the write buffer's drain choice of banks 0 and 1
-  from `final_write_back` (23 cells, 42 ps of clock skew against it), which
-  had -2.6 ps in run 42; it has not been routed in detail, and its placed
-  utilization is 54.20% in the outline of run 28, over the 53% target;
+- the slice at this RTL: run 54 reads -15.3 ps at global route (the
+  counter SRAMs' inputs of banks 1 and 2), and its detailed route, ECO
+  rounds, finish and sign-off run are still to come; its placed utilization
+  is 54.24% in the outline of run 28, over the 53% target;
 - the slice's clock slew at the tree's own pins on the signed-off layout:
   116 pins over 60 ps at SS, worst 127.4 ps at an SRAM tap buffer's input,
   none at a register. The tree stage's sizing leaves 65 pins over 50 ps on
   run 51's estimates; the net splits widen the registers' spread (runs/
   slice_oldest_first.rst) and are off;
-- the top's timing: -598.1 ps at global route in run 52, from detours around
-  the spine between the lower slices, which the per-slice probe registers
-  crowded: they stand in the strip, since the spine and row channel are kept
-  from the placer, so 22 nets climb the spine to the upper slices where 11
-  did; next, let those registers stand beside the upper slices' pins or take
-  their nets onto M7 over the lower slices. After the tree: the input's skid
-  registers into the dispatcher (-83.6 ps) and slice 2's chain end into
-  `scan_out[33]` (-78.6 ps); hold at FF -25.1 ps at run 46's global route;
+- the top's timing: the first global route that weighs each layer's
+  resistance reads -56.9 ps (run 56, run 52's tree), where run 52 read
+  -1,268.3 ps from detours round the full spine; run 56's repair and final
+  guides are still running. The worst path is the input's skid register into
+  the dispatcher (-83.6 ps after the tree), whose registers have room on
+  their other sides for useful skew (runs/top_route_layers.rst). Putting
+  the upper slices' probe registers in the row channel (run 55) made the
+  placement and the tree worse and was not kept;
 - the top's detailed route: run 53 (run 46's global route) was stopped in
   the router's first pass after about an hour, at 18 GB and growing, beside
   the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
