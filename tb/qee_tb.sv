@@ -1343,6 +1343,39 @@ module qee_tb;
         check_counter(crossing[position]);
     drain_fallback_rounds();
     full_buffer_rounds();
+    stale_entry_round();
+  endtask
+
+  // An entry's rule and word have no reset. A core reset with scan_mode high
+  // holds the entry clock gates open, so every entry of a bank takes the rule
+  // in C, which idles at the index of the bank's last configuration access.
+  // A drain must then never take an entry without a valid word, and a word
+  // drained with index 240 or'ed in lands at index 250 of bank 2.
+  task automatic stale_entry_round();
+    int target;
+    longint when;
+    target = rule_of(2, 1, 10);
+    check_counter(rule_of(2, 1, 240));
+    @(negedge clk);
+    scan_mode = 1;
+    core_reset_begin();
+    #(RESET_NS);
+    core_reset_end();
+    wait_core_started();
+    @(negedge clk);
+    scan_mode = 0;
+    wait_status_ready();
+
+    // four new rules, then two hits on the target three slots apart, so that
+    // the target's entry is the last one left when a cycle drains without a write
+    when = cycle + 4;
+    for (int count = 0; count < 4; count++)
+      send_at(descriptor(rule_of(2, 1, 1 + count), 1, 0, 0, random_range(64, 1500), 0), when + count);
+    send_at(descriptor(target, 1, 0, 0, random_range(64, 1500), 1), when + 4);
+    send_at(descriptor(target, 1, 0, 0, random_range(64, 1500), 0), when + 7);
+    settle();
+    check_counter(rule_of(2, 1, 250));
+    check_counter(target);
   endtask
 
   // write buffers filled up to the stop and drained
