@@ -1344,6 +1344,7 @@ module qee_tb;
     drain_fallback_rounds();
     full_buffer_rounds();
     stale_entry_round();
+    late_lane_rounds();
   endtask
 
   // An entry's rule and word have no reset. A core reset with scan_mode high
@@ -1376,6 +1377,39 @@ module qee_tb;
     settle();
     check_counter(rule_of(2, 1, 250));
     check_counter(target);
+  endtask
+
+  // Lane 0 of a descriptor waits two cycles behind two pairs in bank 0 of
+  // slice 3, while its lane 1 raises an event on bank 1 at once. The lane 1
+  // event meets the two older events of the second pair, so it is stored at the
+  // head, and lane 0's event, older again, is sent ahead of it in the next
+  // cycle. The head must then stay in place. Each round stores one event, so
+  // sixteen rounds put it at every place of the slice's event queue.
+  task automatic late_lane_rounds();
+    int pair [16];
+    int late [8];
+    int early [8];
+    longint when;
+    for (int round = 0; round < 16; round++) begin
+      pair[round] = rule_of(0, 3, 100 + round);
+      write_limit(pair[round], limit_value(1, 1500, 0, 1, 1, 0));
+      if (round % 2 == 0) begin
+        late[round / 2] = rule_of(0, 3, 120 + round / 2);
+        early[round / 2] = rule_of(1, 3, 120 + round / 2);
+        write_limit(late[round / 2], limit_value(1, 1500, 0, 1, 1, 0));
+        write_limit(early[round / 2], limit_value(1, 1500, 0, 1, 1, 0));
+      end
+    end
+    when = cycle + 2;
+    for (int round = 0; round < 16; round++) begin
+      send_at(descriptor(rule_of(0, 3, 2 * round), 1, rule_of(0, 3, 2 * round + 1), 1, random_range(64, 1500), 0), when);
+      send_at(descriptor(pair[round], 1, pair[round], 1, 1000, round % 2 == 1), when + 1);
+      send_at(descriptor(late[round / 2], 1, early[round / 2], 1, 1000, 0), when + 2);
+      when += 20;
+    end
+    settle();
+    check_counter(pair[15]);
+    check_counter(early[7]);
   endtask
 
   // write buffers filled up to the stop and drained
