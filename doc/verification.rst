@@ -149,8 +149,8 @@ column of the table names the rows of the design review that a run covers.
      - output low at once, descriptor and report traffic undisturbed, a cut clear not applied, a taken clear applied once, a limit write in the first ring cycle after the release served whole or not at all, no replayed write
      - R6
    * - buffers
-     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules, then 6 rounds on bank 1 of slice 2 of 5 to 10 new rules, a run of 15 hits on one rule with two new rules behind its first hit, and one new rule, then on each bank of slice 1 ten rounds of eight descriptors, one a cycle, with both references on 16 new rules, in both orders, alone, with one idle cycle or with six hits on two of the rules behind
-     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank, the 48 counters of the rounds on slice 1
+     - hits on rules 0, 1, 2 of one bank in the patterns 012, 0120 and 001122, one descriptor a cycle, with a threshold or quota crossing in another bank on lane 1 of every twelfth descriptor, descriptors whose two references cross on two banks of one slice, then on each of the 12 banks 12 rounds of eight new rules and three pairs of descriptors with both references on one rule, then 12 rules of each of the 12 banks in a random mix of single hits, double hits on one rule and double hits on two rules, then 6 rounds on bank 1 of slice 2 of 5 to 10 new rules, a run of 15 hits on one rule with two new rules behind its first hit, and one new rule, then on each bank of slice 1 ten rounds of eight descriptors, one a cycle, with both references on 16 new rules, in both orders, alone, with one idle cycle or with six hits on two of the rules behind, then a core reset with ``scan_mode`` high and four new rules on bank 2 of slice 1 followed by two hits on one rule three slots apart, then 16 rounds on slice 3 of a pair on bank 0 ahead of a descriptor whose lane 0 waits two cycles behind it while lane 1 raises an event on bank 1 at once
+     - no stall and every event loaded exactly 8 edges after acceptance in the patterns, the second event of a descriptor loaded one edge after the first, no stall in the rounds, a third of the counters after the mix, the counter of index 0 of bank 1 of slice 2 after the rounds on that bank, the 48 counters of the rounds on slice 1, the counter of index 250 of bank 2 of slice 1 left at zero after the reset, every event of the rounds on slice 3 within the latency bound
      - R4
    * - slices
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0, 2 timed rounds on slice 3, 2 rounds of events on two banks kept queued on every slice, 12 ticks that each probe an idle rule of one bank while 8 descriptors raise 16 events on the other two banks of its slice, then 5 patterns of the admission model of 11 to 15 descriptors, one a cycle, on new rules of slice 2 with an event on 15 to 21 of their references, each rule first taking 17 to 48 hits of 65,535 bytes
@@ -392,6 +392,11 @@ and 14 of 20 in control logic.
      - 24 of 30 (80%)
      - 19 of 20 (95%)
      - 0, 2, 8, 11, 15, 19, 91
+   * - ``qee_slice``
+     - 08a048f
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
+     - 2, 8, 11, 15, 19, 91
    * - ``qee_top``
      - a79d783
      - 24 of 30 (80%)
@@ -415,7 +420,12 @@ merge. The slice's 0, 11, 15 and 26 and the top's 3 were also made by hand in
 a copy of the RTL outside the repository and run in ``buffers``, and that
 copy counted the cycles in which the slice's 0, 2, 11, 15, 19 and 26 act. The
 other survivors were judged from the change and the specification. Both
-levels stay under the bar over all modules.
+levels stay under the bar over all modules. The draw of 08a048f is that of
+a79d783, since the RTL is the same. Slice mutant 19 is caught by the rounds
+of 7143fc0 in a copy of the RTL outside the repository with the change made
+by hand (``buffers``, seed 10, 9 hit events never arrive). The sign-off
+command's check of 7143fc0 had not finished when this table was written, and
+the top's check has not been run on either commit.
 
 .. list-table::
    :header-rows: 1
@@ -432,19 +442,19 @@ levels stay under the bar over all modules.
    * - slice
      - 0
      - in bank 2's drain choice for a cycle that drains without a write, entry 15 added to the lowest entry in use
-     - none, see below
+     - ``buffers``, the round after the reset in test mode (counter read of index 250 of bank 2 in slice 1)
    * - slice
      - 11
      - in bank 2's drain choice for a cycle with a write and a forward from the buffer, entry 11 left out of the quiet entries below entry 15
-     - none, needs entry 15 in use
+     - none, needs entry 15 in use, see below
    * - slice
      - 15
      - in bank 1's drain choice for a cycle without a write or a drain, the test for a quiet entry below entry 14 inverted
-     - none, needs entry 14 in use
+     - none, needs entry 14 in use, see below
    * - slice
      - 19
      - entry 13 of the event queue never made the head through its rank
-     - none, see below
+     - ``buffers``, the rounds on slice 3 (shown in the copy of the RTL only, see above)
    * - slice
      - 2
      - an entry of the event queue taken as older than a new event whose ``{tag, lane}`` equals its own
@@ -519,15 +529,42 @@ new rules of one bank (in the copy of the RTL above), put more than 13
 entries of a buffer in use. The stop at 12 leaves four places for the input
 queue, and once the input stops, the bank's empty slots drain the lowest
 entries while the last words arrive. Entries 14 and 15 therefore never hold a
-word, and mutants 11, 15 and 29 need them. This was found by simulation and
-not proved.
+word, and mutants 11, 15 and 29 need them.
+
+The same bound follows from the bank's rules. A cycle without a macro read
+drains a word whenever the buffer holds one, and a word reaches the buffer
+three cycles after its access leaves I, so the three cycles after the last
+access of a run of macro reads each drain a word before that access's word
+lands. The issue hold keeps the words in use or in flight at 16 or fewer
+whenever a hit enters I, so a run of hits leaves at most 13 words in the
+buffer. Only a probe or configuration access that reads the macro could take
+one of those three cycles, and a counter read would do so without adding a
+word. Such an access issues with at most 11 words in use or in flight (see
+mutant 91 below), and no drain falls between it and a hit issued up to three
+cycles before it, so it never follows a run that filled the buffer that far.
+A new word takes the lowest free entry, so entry 14 takes a word only with
+entries 0 to 13 in use. Slice mutants 11 and 15 and top mutant 29 act only on
+a valid entry 14 or 15 and are therefore out of reach of legal traffic. This
+argument was made from the RTL and was not proved formally.
 
 Mutant 0 acts in a cycle that drains without a write while every remaining
-entry is about to be used, and only when the next cycle drains with the
-choice. The search counted one such cycle in 600 patterns, and ``buffers``
-passes with the change made by hand. Mutant 25 needs entries 0 to 6 free
-below an entry in use at 8, in a cycle with a write and a forward from the
-buffer in which no entry is quiet. No test was written for either.
+entry is about to be used, and adds entry 15 to the next drain. Entry 15
+never takes a word, so its rule and word are those it held from the start,
+which are zero in the check's simulation, and the drain wrote the same
+address and word as the design's. The round after the reset in ``buffers``
+gives entry 15 other contents. A core reset with ``scan_mode`` high holds the
+entry clock gates open, and every entry takes the rule in C, which idles at
+index 240, the index of the bank's last configuration access before the
+reset. After the reset four new rules and a hit on index 10, one a slot, are
+followed three slots later by a second hit on index 10, which forwards from
+C. When the last of the new rules drains, the entry of index 10 is the only
+one left and is touched by the second hit, so no entry is quiet. The mutant
+then drains index 10 together with entry 15, and the word lands at index 250,
+whose counter read fails. The change was first made by hand in a copy of the
+RTL outside the repository, and the check of 08a048f then caught it.
+Mutant 25 needs entries 0 to 6 free below an entry in use at 8, in a cycle
+with a write and a forward from the buffer in which no entry is quiet. No
+test was written for it.
 
 Mutant 3 needs a run of hits on one rule while the rule sits in entry 11 of
 its bank, each hit forwarded from a stage, so that the merges into the entry
@@ -548,7 +585,18 @@ only in a cycle in which a stored entry at rank 0 is not sent because a new
 event older than it is, which needs a stored event written one or two cycles
 before and a request that waited two or three cycles longer in its bank
 queue. A search of 400 random patterns of three to seven descriptors on
-slice 2 did not reach that cycle at any entry.
+slice 2 did not reach that cycle at any entry. The 16 rounds on slice 3 at
+the end of ``buffers`` reach it. A pair on two new rules without limits and a
+pair with both references on one rule with limits go to bank 0 in
+consecutive cycles, and a descriptor with lane 0 on bank 0 and lane 1 on bank
+1 follows, which the dispatcher admits at a V of 3 on bank 0 since only one of
+its references names the bank. The event of lane 1 meets the threshold event
+of the second pair and is held, meets its quota event a cycle later and is
+stored at the head, and is passed once more by the event of lane 0, which is
+older by its lane. Each round stores that one event, so the 16 rounds put it
+at every entry, and a counter in the copy of the RTL counted the state once
+at each entry. With the mutant the event in entry 13 is never sent. The
+rounds take 32 limit writes and add 9,767 cycles to ``buffers``.
 
 Mutant 2 counts an entry as older than a new event with an equal ``{tag,
 lane}``. The tag is the descriptor's reorder-buffer entry, which is retired

@@ -50,7 +50,7 @@ pass).
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 48,238 placed at this RTL (run 51), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 51, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 51, top run 52 |
-| mutants | 85% caught | slice 24 of 30 (80%), control 19 of 20 (95%); top 24 of 30 (80%), control 15 of 20 (75%); **under** at both levels. At a79d783: slice 23 of 30, top 24 of 30. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | mutant checks of d56a7e8, sign-off run of slice run 50 |
+| mutants | 85% caught | slice 25 of 30 (83%), control 19 of 20 (95%) at 08a048f; top 24 of 30 (80%), control 15 of 20 (75%) at d56a7e8; **under** at both levels. Slice mutant 19 is caught in a copy of the RTL by the rounds of 7143fc0, whose check has not finished. At d56a7e8: slice 24 of 30. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 08a048f, top mutant check of d56a7e8, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
@@ -145,12 +145,15 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
   or sign-off run yet;
 - surviving mutants (Verification of the quota enforcement engine, section
-  Mutants): on the RTL of a79d783 the slice's 0, 2, 8, 11, 15, 19 and 91 and
-  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 survive the
-  sign-off command's mutant check (bench of d56a7e8), which misses its bar
-  over all modules at both levels; the slice's 11 and 15 and the top's 29
-  need write-buffer entries that no run fills, and no test yet reaches the
-  slice's 0 and 19 or the top's 3 and 25;
+  Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15, 19 and 91
+  survive the sign-off command's mutant check of 08a048f, and the top's 3,
+  23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of d56a7e8, so the check
+  misses its bar over all modules at both levels. The rounds of 7143fc0 catch
+  the slice's 19 in a copy of the RTL, which would bring the slice to 26 of
+  30, but the check of that commit has not finished and the top's check has
+  not been run on it. The slice's 11 and 15 and the top's 29 need
+  write-buffer entries 14 and 15, which by the argument in that section no
+  legal traffic fills, and no test yet reaches the top's 3 and 25;
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
