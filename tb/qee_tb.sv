@@ -1343,6 +1343,73 @@ module qee_tb;
         check_counter(crossing[position]);
     drain_fallback_rounds();
     full_buffer_rounds();
+    stale_entry_round();
+    late_lane_rounds();
+  endtask
+
+  // An entry's rule and word have no reset. A core reset with scan_mode high
+  // holds the entry clock gates open, so every entry of a bank takes the rule
+  // in C, which idles at the index of the bank's last configuration access.
+  // A drain must then never take an entry without a valid word, and a word
+  // drained with index 240 or'ed in lands at index 250 of bank 2.
+  task automatic stale_entry_round();
+    int target;
+    longint when;
+    target = rule_of(2, 1, 10);
+    check_counter(rule_of(2, 1, 240));
+    @(negedge clk);
+    scan_mode = 1;
+    core_reset_begin();
+    #(RESET_NS);
+    core_reset_end();
+    wait_core_started();
+    @(negedge clk);
+    scan_mode = 0;
+    wait_status_ready();
+
+    // four new rules, then two hits on the target three slots apart, so that
+    // the target's entry is the last one left when a cycle drains without a write
+    when = cycle + 4;
+    for (int count = 0; count < 4; count++)
+      send_at(descriptor(rule_of(2, 1, 1 + count), 1, 0, 0, random_range(64, 1500), 0), when + count);
+    send_at(descriptor(target, 1, 0, 0, random_range(64, 1500), 1), when + 4);
+    send_at(descriptor(target, 1, 0, 0, random_range(64, 1500), 0), when + 7);
+    settle();
+    check_counter(rule_of(2, 1, 250));
+    check_counter(target);
+  endtask
+
+  // Lane 0 of a descriptor waits two cycles behind two pairs in bank 0 of
+  // slice 3, while its lane 1 raises an event on bank 1 at once. The lane 1
+  // event meets the two older events of the second pair, so it is stored at the
+  // head, and lane 0's event, older again, is sent ahead of it in the next
+  // cycle. The head must then stay in place. Each round stores one event, so
+  // sixteen rounds put it at every place of the slice's event queue.
+  task automatic late_lane_rounds();
+    int pair [16];
+    int late [8];
+    int early [8];
+    longint when;
+    for (int round = 0; round < 16; round++) begin
+      pair[round] = rule_of(0, 3, 100 + round);
+      write_limit(pair[round], limit_value(1, 1500, 0, 1, 1, 0));
+      if (round % 2 == 0) begin
+        late[round / 2] = rule_of(0, 3, 120 + round / 2);
+        early[round / 2] = rule_of(1, 3, 120 + round / 2);
+        write_limit(late[round / 2], limit_value(1, 1500, 0, 1, 1, 0));
+        write_limit(early[round / 2], limit_value(1, 1500, 0, 1, 1, 0));
+      end
+    end
+    when = cycle + 2;
+    for (int round = 0; round < 16; round++) begin
+      send_at(descriptor(rule_of(0, 3, 2 * round), 1, rule_of(0, 3, 2 * round + 1), 1, random_range(64, 1500), 0), when);
+      send_at(descriptor(pair[round], 1, pair[round], 1, 1000, round % 2 == 1), when + 1);
+      send_at(descriptor(late[round / 2], 1, early[round / 2], 1, 1000, 0), when + 2);
+      when += 20;
+    end
+    settle();
+    check_counter(pair[15]);
+    check_counter(early[7]);
   endtask
 
   // write buffers filled up to the stop and drained
