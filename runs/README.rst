@@ -250,7 +250,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      channel (not kept)
 55   clock tree                                  cts    -181.7    -36,512.7   0.0        --        --      --         77.3%   top_route_layers
 55   first global route, stopped in repair       grt    -253.0    -122,734.1  --         0         --      --         --      top_route_layers
-56   run 52's tree, full routes that weigh each  grt    --        --          --         --        --      --         --      top_route_layers
+56   run 52's tree, full routes that weigh each  grt    -103.4    -7,145.9    -5.1       0         --      --         --      top_route_layers
      layer's resistance (3613949)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 

@@ -80,3 +80,33 @@ A later clock at ``next_sequence`` and an earlier one at ``skid_decode0``
 would each take some tens of picoseconds off the worst path without a new
 miss behind them. The tree stage does not yet move single registers, and
 the bank state registers have no such room.
+
+Run 56
+------
+
+Run 56 takes run 52's placement and tree (RTL of 1de39d3, slice run 42's
+views) through the global route stage of 3613949 on four threads.
+
+===================================  ================================  ==============
+step                                 setup at SS                       run 52
+===================================  ================================  ==============
+first route                          -56.9 ps, TNS -7,254.5 ps         -1,268.3 ps
+after the first repair               -43.2 ps                          -280.6 ps
+full route from the access points    -237.4 ps, TNS -25,486.8 ps       -1,690.5 ps
+after the last repair                -103.4 ps, TNS -7,145.9 ps        -598.1 ps
+===================================  ================================  ==============
+
+The stage ends with no overflow and 769,739 um of wire (M6 at 15.7%, M7 at
+11.4%), and hold at FF at -5.1 ps after 86 hold buffers. The last
+incremental route ended clean, so no net was routed again after the repair.
+The worst paths are one net and the input's skid registers::
+
+     4   98.3   21.3   38.9  752.8 v place16676/Y (BUFx24_ASAP7_75t_L)
+              1600.3  531.5 1284.4 v u_slice1/req_tag[2] (qee_slice)
+                            -103.4   slack (VIOLATED)
+
+The dispatcher's ``req_tag[6]`` reaches both upper slices through a BUFx24
+on 98.3 fF with 1.6 ns of slew, which the repair left (-103.4 ps into slice
+1, -103.0 ps into slice 2). Behind it come ``u_input.skid_word0`` into the
+dispatcher's bank demand registers (-73.2 ps) and the skid registers into
+``next_sequence``.

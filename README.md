@@ -33,14 +33,14 @@ latency miss, and the write buffer's drain choice found for both values of
 the write (a79d783). Slice run 54 takes this RTL through global route and
 into detailed routing. The top's latest runs are 52 (RTL of 1de39d3: nine
 chains of its own and a probe register for each slice, through the tree on
-slice run 42's views) and 56 (run 52's tree through a global route that
-weighs each layer's resistance, 3613949).
+slice run 42's views) and 56 (run 52's tree through the global route stage
+that weighs each layer's resistance, 3613949).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
 | core clock, slice at this RTL | 943 ps at SS | at global route -15.3 ps (TNS -600.0 ps), hold +25.2 ps at SS and +10.1 ps at FF, no overflow; the failing paths run into the counter SRAMs of banks 1 and 2. Run 51, before a79d783, read -29.9 ps there, on the drain choice | slice runs 54 and 51 |
-| core clock, top | 943 ps at SS | after the first global route -56.9 ps (TNS -7.3 ns) with the layers' resistance weighed (run 56), against -1,268.3 ps without it (run 52, whose repair ended at -598.1 ps); the worst path is the input's skid register into the dispatcher, -83.6 ps after the tree. All on slice run 42's views | top runs 56 and 52 |
+| core clock, top | 943 ps at SS | at global route -103.4 ps (TNS -7.1 ns) after the repair, hold -5.1 ps at FF, no overflow, with the layers' resistance weighed (run 56; run 52 without it: -598.1 ps). The worst net is the dispatcher's `req_tag[6]` into the upper slices (1.6 ns of slew), then the input's skid registers into the dispatcher (-73.2 ps). All on slice run 42's views | top runs 56 and 52 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
@@ -137,12 +137,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   none at a register. The tree stage's sizing leaves 65 pins over 50 ps on
   run 51's estimates; the net splits widen the registers' spread (runs/
   slice_oldest_first.rst) and are off;
-- the top's timing: the first global route that weighs each layer's
-  resistance reads -56.9 ps (run 56, run 52's tree), where run 52 read
-  -1,268.3 ps from detours round the full spine; run 56's repair and final
-  guides are still running. The worst path is the input's skid register into
-  the dispatcher (-83.6 ps after the tree), whose registers have room on
-  their other sides for useful skew (runs/top_route_layers.rst). Putting
+- the top's timing: the global route that weighs each layer's resistance
+  ends at -103.4 ps after its repair (run 56, run 52's tree), where run 52
+  ended at -598.1 ps from detours round the full spine. The worst net is the
+  dispatcher's `req_tag[6]` into the upper slices, a BUFx24 on 98.3 fF with
+  1.6 ns of slew that the repair left; behind it the input's skid registers
+  into the dispatcher (-73.2 ps, -83.6 ps after the tree), whose registers
+  have room on their other sides for useful skew (runs/top_route_layers.rst). Putting
   the upper slices' probe registers in the row channel (run 55) made the
   placement and the tree worse and was not kept;
 - the top's detailed route: run 53 (run 46's global route) was stopped in
