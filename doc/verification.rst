@@ -397,6 +397,11 @@ and 14 of 20 in control logic.
      - 25 of 30 (83%)
      - 19 of 20 (95%)
      - 2, 8, 11, 15, 19, 91
+   * - ``qee_slice``
+     - 424b77c
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - 2, 8, 11, 15, 91
    * - ``qee_top``
      - a79d783
      - 24 of 30 (80%)
@@ -423,9 +428,10 @@ other survivors were judged from the change and the specification. Both
 levels stay under the bar over all modules. The draw of 08a048f is that of
 a79d783, since the RTL is the same. Slice mutant 19 is caught by the rounds
 of 7143fc0 in a copy of the RTL outside the repository with the change made
-by hand (``buffers``, seed 10, 9 hit events never arrive). The sign-off
-command's check of 7143fc0 had not finished when this table was written, and
-the top's check has not been run on either commit.
+by hand (``buffers``, seed 10, 9 hit events never arrive), and the sign-off
+command's check of 424b77c, whose bench is that of 7143fc0, catches it: the
+slice meets the bar there, with 26 of 30. The top's check has not been run
+on the benches after d56a7e8.
 
 .. list-table::
    :header-rows: 1

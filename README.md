@@ -44,14 +44,14 @@ that weighs each layer's resistance, 3613949).
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
-| bench run time | under 40 s for all runs | 77 s for the twelve runs (524,155 cycles), two at a time at a load of about 8, and 51 s for the slice's nine at a load of about 16; 65 s and 53 s at a79d783 (524,282 cycles); **over** | mutant checks of d56a7e8 on this branch |
+| bench run time | under 40 s for all runs | 47 s for the twelve runs in the slice's mutant check of 424b77c, at a load of about 16; 77 s for the twelve runs (524,155 cycles), two at a time at a load of about 8, and 51 s for the slice's nine at a load of about 16; 65 s and 53 s at a79d783 (524,282 cycles); **over** | mutant checks of d56a7e8 on this branch |
 | slice utilization | 53% | 54.24% placed at this RTL and 55.98% after the tree (run 54), 54.20% placed in run 51, 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 51, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 49,882 placed at this RTL (run 54), 48,238 in run 51, 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 51, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
-| mutants | 85% caught | slice 25 of 30 (83%), control 19 of 20 (95%) at 08a048f; top 24 of 30 (80%), control 15 of 20 (75%) at d56a7e8; **under** at both levels. Slice mutant 19 is caught in a copy of the RTL by the rounds of 7143fc0, whose check has not finished. At d56a7e8: slice 24 of 30. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 08a048f, top mutant check of d56a7e8, sign-off run of slice run 50 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) at 424b77c; top 24 of 30 (80%), control 15 of 20 (75%) at d56a7e8, **under**. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 424b77c, top mutant check of d56a7e8, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
@@ -91,8 +91,8 @@ write buffer's drain choice (restructured in a79d783, proven equal to the
 former module) and, at the top, in the scan ports and the wheel's probe
 registers. Its slice has reached detailed routing (run 54) and its top
 global route (run 56). On this RTL the sign-off command's mutant check
-catches 25 of 30 at the slice (bench of 08a048f) and 24 of 30 at the top
-(bench of d56a7e8), under its 85%. CI (`bash .ci/run`) on a
+catches 26 of 30 at the slice (424b77c), which meets its 85%, and 24 of 30
+at the top (bench of d56a7e8), under it. CI (`bash .ci/run`) on a
 clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0 failed. Since
 then the RTL change above, the global route stage, the top bench and
 documents have changed, and CI has not run on them here; the slice unit
@@ -151,15 +151,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
   or sign-off run yet;
 - surviving mutants (Verification of the quota enforcement engine, section
-  Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15, 19 and 91
-  survive the sign-off command's mutant check of 08a048f, and the top's 3,
-  23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of d56a7e8, so the check
-  misses its bar over all modules at both levels. The rounds of 7143fc0 catch
-  the slice's 19 in a copy of the RTL, which would bring the slice to 26 of
-  30, but the check of that commit has not finished and the top's check has
-  not been run on it. The slice's 11 and 15 and the top's 29 need
-  write-buffer entries 14 and 15, which by the argument in that section no
-  legal traffic fills, and no test yet reaches the top's 3 and 25;
+  Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
+  the sign-off command's mutant check of 424b77c (26 of 30, at the bar), and
+  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of d56a7e8,
+  under the bar; the top's check has not been run on the later benches. The
+  slice's 11 and 15 and the top's 29 need write-buffer entries 14 and 15,
+  which by the argument in that section no legal traffic fills, and no test
+  yet reaches the top's 3 and 25;
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
