@@ -88,6 +88,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 54   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         56.0%   slice_write_choice
 54   global route, every net routed again after  grt    -15.3     -600.0      10.1       0         --     --         --      slice_write_choice
      the last repair (840b137)
+54   detailed route, seven passes, extracted     route  -22.0     --          4.1        --        0      --         --      slice_write_choice
+54   first ECO round, stopped in its route       eco    --        --          --         --        --     --         --      slice_write_choice
+     (DRT-1231)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

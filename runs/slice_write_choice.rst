@@ -104,3 +104,24 @@ one on M3)::
 The stage now catches that error and routes every net from the access
 points (840b137). That route ended with no overflow, and the repair's
 +0.2 ps read -15.3 ps on its guides. Detailed routing started from it.
+
+The detailed route on twelve threads took 2 h 14 min (25.5 GB at its
+peak), with 17,215, 2,300, 1,762, 63, 8, 8 and 0 router markers after its
+seven passes, 451,211 um of wire and no antenna violation. Extracted, the
+routed slice read -22.0 ps at SS and hold -1.5 ps at SS, +179.3 ps and
++4.1 ps at FF.
+
+ECO
+---
+
+The first ECO round repaired to +0.1 ps (hold +16.6 ps at SS, +8.2 ps at FF)
+on estimates for its 65 changed nets, renamed ``scan_out[3]``'s internal net
+and left 43 clock pins and 20 other pins over the slew limit on estimates.
+Its detailed route stopped in its third pass, after 1,269 and 620 markers::
+
+    [ERROR DRT-1231] Pin bank_loop\[0\].u_bank.u_buffer.entry_loop\[5\].word\[94\]$_DFF_P_/SI does not have access point
+
+The flop's SI net had not been touched by the repair. The ECO now also
+destroys the wires of every signal net of each cell in a changed cell's row
+within 0.5 um of it, clock nets excepted, and reports their count. The round
+was started again with that change, from the same routed database.

@@ -274,7 +274,45 @@ if {$repair} {
             incr changed
         }
     }
-    puts $summary "nets rerouted $changed"
+    # The router's access to a pin can fail beside a new or resized cell while the pin's own net
+    # keeps its old wire: run 54's first round stopped in its third pass with DRT-1231 on the SI
+    # pin of a flop that no repair had touched. The nets of every cell that abuts a changed one
+    # are therefore routed anew as well.
+    set changed_boxes {}
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] $inst
+        set name [$inst getName]
+        set now [footprint [list [[$inst getMaster] getName] {*}[$inst getLocation]]]
+        if {![dict exists $before $name] || [footprint [dict get $before $name]] ne $now} {
+            lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set reach [ord::microns_to_dbu 0.5]
+    set neighbour_nets 0
+    foreach taken $changed_boxes {
+        lassign $taken x0 y0 x1 y1
+        foreach inst [dict get $rows $y0] {
+            set box [$inst getBBox]
+            if {$x0 > [$box xMax] + $reach || $x1 < [$box xMin] - $reach} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                # clock nets keep their wires, so that the tree's delays stay as built
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr neighbour_nets
+                }
+            }
+        }
+    }
+    set changed [expr {$changed + $neighbour_nets}]
+    puts $summary "nets rerouted $changed, $neighbour_nets of them beside changed cells"
     puts $summary [slack_line "before reroute (estimates on changed nets)"]
     flush $summary
     # The repair's incremental route can leave overflow, which the detailed router clears.
