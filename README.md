@@ -30,8 +30,8 @@ with the SRAM tap trim and Vt swaps (747eb8a), on the slice RTL of 316bef2,
 which has the former event queue. The RTL at this commit has the
 oldest-first event lane (merged in 9750aee, with 51bba9a), which closes the
 latency miss, and the write buffer's drain choice found for both values of
-the write (a79d783). Slice run 54 takes this RTL through global route and
-into detailed routing. The top's latest runs are 52 (RTL of 1de39d3: nine
+the write (a79d783). Slice run 54 takes this RTL through detailed routing
+(0 router markers) and into its ECO rounds. The top's latest runs are 52 (RTL of 1de39d3: nine
 chains of its own and a probe register for each slice, through the tree on
 slice run 42's views) and 56 (run 52's tree through the global route stage
 that weighs each layer's resistance, 3613949).
@@ -89,8 +89,8 @@ at this commit differs from the signed-off layout's in the slice's event
 queue (the oldest-first event lane, which the latency bound needed), in the
 write buffer's drain choice (restructured in a79d783, proven equal to the
 former module) and, at the top, in the scan ports and the wheel's probe
-registers. Its slice has reached detailed routing (run 54) and its top
-global route (run 56). On this RTL the sign-off command's mutant check
+registers. Its slice has been routed in detail (run 54, in its ECO rounds)
+and its top globally (run 56). On this RTL the sign-off command's mutant check
 catches 26 of 30 at the slice (424b77c), which meets its 85%, and 24 of 30
 at the top (bench of d56a7e8), under it. CI (`bash .ci/run`) on a
 clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0 failed. Since
@@ -128,10 +128,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the signed-off slice is on the former event queue, on which the bench run
   `slice_events` misses the latency bound; the slice must be routed and
   signed off again at this RTL;
-- the slice at this RTL: run 54 reads -15.3 ps at global route (the
-  counter SRAMs' inputs of banks 1 and 2), and its detailed route, ECO
-  rounds, finish and sign-off run are still to come; its placed utilization
-  is 54.24% in the outline of run 28, over the 53% target;
+- the slice at this RTL: run 54 read -15.3 ps at global route and -22.0 ps
+  once routed in detail (0 router markers) and extracted. Its first ECO
+  round repaired to +0.1 ps on estimates, but its detailed route stopped on
+  a pin without access point (DRT-1231); the round was started again with
+  the neighbouring nets rerouted (1bcb7de). The second round, finish, GDS
+  and the sign-off run are still to come. Its placed utilization is 54.24%
+  in the outline of run 28, over the 53% target;
 - the slice's clock slew at the tree's own pins on the signed-off layout:
   116 pins over 60 ps at SS, worst 127.4 ps at an SRAM tap buffer's input,
   none at a register. The tree stage's sizing leaves 65 pins over 50 ps on
