@@ -476,7 +476,7 @@ on the benches after d56a7e8.
    * - top
      - 3
      - in bank 0 of ``u_slice2``, a merge into entry 11 counted as a new entry
-     - none, see below
+     - ``buffers``, the merge rounds on bank 0 of slice 2 (shown in the copy of the RTL only, see below)
    * - top
      - 23
      - the held inactivity event of bank 1 in ``u_slice2`` never sent from the bank's final register, so that it always waits a cycle in the queue's probe register
@@ -585,6 +585,20 @@ references a descriptor reach 13 entries, but by the specification's rules
 they stop the input, and a hit of the run that arrives after the stop takes
 the entry as a forward from the buffer and writes the rule into a lower one.
 That was not tried.
+
+The merge rounds at the end of ``buffers`` reach mutant 3. In bank 0 of slice
+2, eleven new rules in pairs, one a cycle, take entries 0 to 10, and the run's
+rule comes beside a twelfth and is written into entry 11. Two more new rules
+in one descriptor keep the macro busy until that write, so no drain frees a
+lower entry first, and the three hits on the rule that the input queue holds
+past the stop forward from C and the stages and merge into entry 11. With the
+change the bank then counts three entries that it does not hold, and in the
+next round of sixteen new rules it holds issue while the dispatcher keeps room
+for every entry, so the threshold event at the end of the round is taken 15
+edges after acceptance. The change was made by hand in a copy of the RTL
+outside the repository, where ``buffers`` (seed 10) fails on that latency and
+passes without it. The sign-off command's mutant check has not been run with
+these rounds. They take two limit writes and add 1,283 cycles to ``buffers``.
 
 Mutant 19 keeps entry 13 from becoming the head through its rank. It acts
 only in a cycle in which a stored entry at rank 0 is not sent because a new

@@ -1345,6 +1345,7 @@ module qee_tb;
     full_buffer_rounds();
     stale_entry_round();
     late_lane_rounds();
+    merge_entry_rounds();
   endtask
 
   // An entry's rule and word have no reset. A core reset with scan_mode high
@@ -1410,6 +1411,46 @@ module qee_tb;
     settle();
     check_counter(pair[15]);
     check_counter(early[7]);
+  endtask
+
+  // Bank 0 of slice 2 takes eleven new rules in pairs, then the run's rule
+  // beside a twelfth, so that the run's rule is written into entry 11. Two more
+  // new rules in one descriptor keep the macro busy until that write, and the
+  // three hits behind them, which the input queue holds past the stop, forward
+  // from C and the stages and merge into entry 11. Two rounds of sixteen new
+  // rules with two events at their end follow on the bank, whose issue must
+  // not wait while the dispatcher keeps room for every entry.
+  task automatic merge_entry_rounds();
+    int run_rule;
+    int events [2];
+    longint start_cycle;
+    longint when;
+    start_cycle = cycle;
+    events[0] = rule_of(0, 2, 200);
+    events[1] = rule_of(0, 2, 201);
+    foreach (events[lane])
+      write_limit(events[lane], limit_value(1, 1500, 0, 1, 1, 0));
+    settle();
+    run_rule = rule_of(0, 2, 133);
+    when = cycle + 2;
+    for (int count = 0; count < 5; count++)
+      send_at(descriptor(rule_of(0, 2, 120 + 2 * count), 1, rule_of(0, 2, 121 + 2 * count), 1, random_range(64, 1500), 0), when++);
+    send_at(descriptor(rule_of(0, 2, 130), 1, run_rule, 1, random_range(64, 1500), 0), when++);
+    send_at(descriptor(rule_of(0, 2, 131), 1, rule_of(0, 2, 132), 1, random_range(64, 1500), 0), when++);
+    send_at(descriptor(run_rule, 1, run_rule, 1, random_range(64, 1500), 1), when++);
+    send_at(descriptor(run_rule, 1, 0, 0, random_range(64, 1500), 0), when++);
+    settle();
+    for (int round = 0; round < 2; round++) begin
+      when = cycle + 2;
+      for (int count = 0; count < 7; count++)
+        send_at(descriptor(rule_of(0, 2, 140 + 14 * round + 2 * count), 1, rule_of(0, 2, 141 + 14 * round + 2 * count), 1,
+                           random_range(64, 1500), count % 2 == 1), when++);
+      send_at(descriptor(events[0], 1, events[1], 1, 1000, round == 1), when++);
+      settle();
+    end
+    check_counter(run_rule);
+    check_counter(events[1]);
+    $display("merge entry: %0d cycles", cycle - start_cycle);
   endtask
 
   // write buffers filled up to the stop and drained
