@@ -159,8 +159,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of d56a7e8,
   under the bar; the top's check has not been run on the later benches. The
   slice's 11 and 15 and the top's 29 need write-buffer entries 14 and 15,
-  which by the argument in that section no legal traffic fills, and no test
-  yet reaches the top's 3 and 25;
+  which by the argument in that section no legal traffic fills. The merge
+  rounds of fa5cbae catch the top's 3 in a hand-made copy of the RTL, which
+  the check has not confirmed, and no test yet reaches the top's 25; CI's
+  top mutant step fails until the top reaches 26 of 30;
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
