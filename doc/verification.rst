@@ -412,6 +412,11 @@ and 14 of 20 in control logic.
      - 24 of 30 (80%)
      - 15 of 20 (75%)
      - 3, 23, 25, 26, 28, 29, 90, 99, 100, 104, 110
+   * - ``qee_top``
+     - 5b34fee
+     - 24 of 30 (80%)
+     - 15 of 20 (75%)
+     - 3, 23, 25, 26, 28, 29, 90, 99, 100, 104, 110
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
@@ -430,8 +435,9 @@ a79d783, since the RTL is the same. Slice mutant 19 is caught by the rounds
 of 7143fc0 in a copy of the RTL outside the repository with the change made
 by hand (``buffers``, seed 10, 9 hit events never arrive), and the sign-off
 command's check of 424b77c, whose bench is that of 7143fc0, catches it: the
-slice meets the bar there, with 26 of 30. The top's check has not been run
-on the benches after d56a7e8.
+slice meets the bar there, with 26 of 30. The top's check of 5b34fee, whose bench
+has the rounds of 7143fc0 but not the merge rounds of fa5cbae, leaves the
+top at 24 of 30 with the same survivors.
 
 .. list-table::
    :header-rows: 1

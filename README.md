@@ -51,7 +51,7 @@ that weighs each layer's resistance, 3613949).
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 49,882 placed at this RTL (run 54), 48,238 in run 51, 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 51, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) at 424b77c; top 24 of 30 (80%), control 15 of 20 (75%) at d56a7e8, **under**. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 424b77c, top mutant check of d56a7e8, sign-off run of slice run 50 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) at 424b77c; top 24 of 30 (80%), control 15 of 20 (75%) at 5b34fee, **under**. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 424b77c, top mutant check of 5b34fee, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
@@ -92,7 +92,7 @@ former module) and, at the top, in the scan ports and the wheel's probe
 registers. Its slice has been routed in detail (run 54, in its ECO rounds)
 and its top globally (run 56). On this RTL the sign-off command's mutant check
 catches 26 of 30 at the slice (424b77c), which meets its 85%, and 24 of 30
-at the top (bench of d56a7e8), under it. CI (`bash .ci/run`) on a
+at the top (5b34fee), under it. CI (`bash .ci/run`) on a
 clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0 failed. Since
 then the RTL change above, the global route stage, the top bench and
 documents have changed, and CI has not run on them here; the slice unit
@@ -156,8 +156,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
   the sign-off command's mutant check of 424b77c (26 of 30, at the bar), and
-  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of d56a7e8,
-  under the bar; the top's check has not been run on the later benches. The
+  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of 5b34fee,
+  under the bar. The
   slice's 11 and 15 and the top's 29 need write-buffer entries 14 and 15,
   which by the argument in that section no legal traffic fills. The merge
   rounds of fa5cbae catch the top's 3 in a hand-made copy of the RTL, which
