@@ -114,8 +114,12 @@ $(SLICE)/extract.stamp: FORCE
 $(SLICE)/5_2_route.spef: $(SLICE)/5_2_route.odb $(SLICE)/extract.stamp
 	$(slice_env) $(OPENROAD) -log $(SLICE)/5_2_extract.log flow/scripts/extract.tcl
 
+# Run 54's first round stopped on DRT-1231 at this flop's SI pin, twice, while its nets kept their
+# wires (eco.tcl).
+SLICE_ECO_REROUTE := bank_loop[0].u_bank.u_buffer.entry_loop[5].word[94]$$_DFF_P_
+
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
-	$(slice_env) $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
+	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
 # A second round of Vt swaps on the first round's extraction, which needs no new wires. Run 48's
 # first round ended at +0.1 ps on estimates for its 102 rerouted nets and at -8.9 ps once they

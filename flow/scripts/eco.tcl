@@ -311,8 +311,31 @@ if {$repair} {
             }
         }
     }
+    # Run 54's first round stopped twice in the router's third pass with DRT-1231 on the SI pin
+    # of an untouched flop, whose net kept its wire and whose pin had its access point before the
+    # route. The nets of the cells named in ECO_REROUTE_INSTS are routed anew as well.
+    proc reroute_inst_nets {inst} {
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        return $count
+    }
+    if {[info exists ::env(ECO_REROUTE_INSTS)]} {
+        foreach name [split [string trim $::env(ECO_REROUTE_INSTS)]] {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL"} {
+                error "ECO_REROUTE_INSTS names $name, which is not in the database"
+            }
+            incr neighbour_nets [reroute_inst_nets $inst]
+        }
+    }
     set changed [expr {$changed + $neighbour_nets}]
-    puts $summary "nets rerouted $changed, $neighbour_nets of them beside changed cells"
+    puts $summary "nets rerouted $changed, $neighbour_nets of them beside changed or named cells"
     puts $summary [slack_line "before reroute (estimates on changed nets)"]
     flush $summary
     # The repair's incremental route can leave overflow, which the detailed router clears.
