@@ -45,8 +45,18 @@ report_tns -min -digits 1 >> $timing
 # The incremental router reroutes only the nets changed after -start_incremental, so each repair
 # goes between the two. Started after the repair, it left the repair's new nets on placement
 # estimates, and the full route below then read -129 ps where the repair had ended at -39.
+# scan_mode's case is lifted for the electrical repair, as in placement
+proc repair_electrical {} {
+    if {$::env(LEVEL) eq "qee_top"} {
+        unset_case_analysis [get_ports scan_mode]
+    }
+    repair_design
+    if {$::env(LEVEL) eq "qee_top"} {
+        set_case_analysis 0 [get_ports scan_mode]
+    }
+}
 global_route -start_incremental
-repair_design
+repair_electrical
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 
@@ -80,7 +90,7 @@ report_wns -digits 1 > $timing_final
 report_tns -digits 1 >> $timing_final
 report_wns -min -digits 1 >> $timing_final
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5 {*}$setup_moves
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement

@@ -89,9 +89,68 @@ if {[llength $front_end]} {
 
 source flow/scripts/scan_stitch.tcl
 
+# tie cells
+# Synthesis gives each constant one tie cell. At the top one TIELO drove 45 pins over 357 um,
+# 40 of them the report SRAM's unused write bits (top run 56: 3.2 ns of slew), so there each pin
+# gets a tie cell of its own beside it.
+if {$::env(LEVEL) eq "qee_top"} {
+    foreach tie [list $::env(TIEHI) $::env(TIELO)] {
+        repair_tie_fanout -separation 1 [lindex [get_lib_pins */[join $tie /]] 0]
+    }
+}
+
 # repair
+# The flow holds scan_mode low, and the resizer leaves a constant net alone, so at the top the
+# scan_mode net to the four slices kept 1.2 ns of slew (top run 56). Its case is lifted for the
+# electrical repair.
 estimate_parasitics -placement
+if {$::env(LEVEL) eq "qee_top"} {
+    unset_case_analysis [get_ports scan_mode]
+}
 repair_design
+if {$::env(LEVEL) eq "qee_top"} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# output port buffers
+# The top's scan chains end where the stitch leaves them, up to 200 um from their scan_out pins,
+# whose nets the repair does not split (top run 56: 400 ps of slew at the pin). A buffer beside
+# each distant output pin leaves the long wire on a net that the repair can split.
+if {$::env(LEVEL) eq "qee_top"} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+        set driver_box [$driver getBBox]
+        set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+        set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+        if {abs($driver_x - $x) + abs($driver_y - $y) < [ord::microns_to_dbu 60]} {
+            continue
+        }
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+        incr port_buffers
+    }
+    puts "output port buffers $port_buffers"
+    repair_design
+}
 repair_timing -setup
 
 detailed_placement

@@ -43,6 +43,11 @@ if {$sdc_mode eq "func"} {
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The slices' timing views carry no slew limit on their inputs, while the
+# cells behind those pins allow 320 ps. The same limit on every top net keeps
+# the long nets into the upper slices buffered (top run 56: 1.6 ns at
+# req_tag[2] of slices 1 and 2).
+set_max_transition 320 [current_design]
 
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
