@@ -121,7 +121,9 @@ if {$sdc_mode eq "flow"} {
 # A reset's assertion passes the synchronizer at once and reaches every flop
 # well inside the 50 ns minimum reset length, so only the release, from the
 # synchronizer's clock, is timed through it.
-set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_ring_reset.stage*}]
+# The cells come from their RESETN pins, since the tie cells that the flow
+# puts beside the synchronizers' first stages take those stages' names.
+set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {u_core_reset.stage*/RESETN u_ring_reset.stage*/RESETN}]]
 if {$sdc_mode eq "shift"} {
     # scan_mode bypasses the synchronizers, so each reset is an input of its
     # own clock. Its path into the other domain's reset synchronizer is timed
