@@ -121,7 +121,8 @@ SLICE_ECO_REROUTE := bank_loop[0].u_bank.u_buffer.entry_loop[5].word[94]$$_DFF_P
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
 	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
-# A second round of Vt swaps on the first round's extraction, which needs no new wires. Run 48's
+# A second round of Vt swaps on the first round's extraction, which routes only the nets of the
+# swapped cells, since they lose their wires on the way (eco.tcl). Run 48's
 # first round ended at +0.1 ps on estimates for its 102 rerouted nets and at -8.9 ps once they
 # were extracted. Its hold margin is zero, so that hold buffers come only where a swap needs them,
 # and its setup margin 3 ps. It may also give an SRAM's clock tap another buffer cell (eco.tcl).

@@ -340,6 +340,23 @@ if {$repair} {
     flush $summary
     # The repair's incremental route can leave overflow, which the detailed router clears.
     global_route -end_incremental -allow_congestion
+
+    # Nets of cells that only swapped Vt come out of the repair and the incremental route without
+    # their wires. Run 54's second round, all Vt swaps and SRAM tap trims, left 101 such nets,
+    # which extraction then skipped (-26.1 ps at SS on the finished slice, where the repair had
+    # read +2.7 ps). Every signal net without wires is routed.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    puts $summary "signal nets without wires $unrouted"
+    flush $summary
+    set changed [expr {$changed + $unrouted}]
     # The router sweeps the whole slice even for a few nets (40 minutes in run 48's first pass),
     # so a repair of Vt swaps alone skips it.
     if {$changed} {
