@@ -255,6 +255,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 55   first global route, stopped in repair       grt    -253.0    -122,734.1  --         0         --      --         --      top_route_layers
 56   run 52's tree, full routes that weigh each  grt    -103.4    -7,145.9    -5.1       0         --      --         --      top_route_layers
      layer's resistance (3613949)
+57   320 ps on every net, a tie cell for each    place  -80.5     -25,761.6   -37.5      not run   --      --         76.8%   top_slew_limits
+     constant pin, port buffers (fadc231)
+57   clock tree                                  cts    -134.8    -56,645.0   -82.4      --        --      --         77.3%   top_slew_limits
+57   first global route, stopped                 grt    --        --          --         --        --      --         --      top_slew_limits
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
