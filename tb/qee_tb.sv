@@ -1342,6 +1342,7 @@ module qee_tb;
       if (position % 3 == 0)
         check_counter(crossing[position]);
     drain_fallback_rounds();
+    taken_entry_rounds();
     full_buffer_rounds();
     stale_entry_round();
     late_lane_rounds();
@@ -1739,6 +1740,42 @@ module qee_tb;
       settle();
     end
     $display("drain fallback: %0d rounds in %0d cycles", 6, cycle - start_cycle);
+    check_counter(watched);
+  endtask
+
+  // Bank 2 of slice 0 takes eight new rules, the run's first hit and two
+  // more new rules, so that the run's rule is written into entry 8. The run
+  // drains the other entries from the lowest, and a second hit on the rule of
+  // entry 7 takes that entry for forwarding in the cycle in which it is the
+  // last one left beside the run's. The drain choice of that cycle must fall
+  // on entry 8, since a drain that selects no entry writes index 0 of the
+  // bank. Drain bubbles move that cycle, so the place of the second hit is
+  // swept.
+  task automatic taken_entry_rounds();
+    int watched;
+    int next_index;
+    watched = rule_of(2, 0, 0);
+    send(descriptor(watched, 1, 0, 0, 1000, 0));
+    send(descriptor(watched, 1, 0, 0, 700, 1));
+    settle();
+    next_index = 1;
+    for (int place = 6; place <= 8; place++) begin
+      int run_rule;
+      int last_fill;
+      for (int count = 0; count < 8; count++)
+        send(descriptor(rule_of(2, 0, next_index + count), 1, 0, 0, random_length(), 0));
+      last_fill = rule_of(2, 0, next_index + 7);
+      run_rule = rule_of(2, 0, next_index + 8);
+      send(descriptor(run_rule, 1, 0, 0, random_length(), 0));
+      send(descriptor(rule_of(2, 0, next_index + 9), 1, rule_of(2, 0, next_index + 10), 1, random_length(), 0));
+      next_index += 11;
+      for (int count = 0; count < place + 4; count++) begin
+        if (count == place)
+          send(descriptor(last_fill, 1, 0, 0, random_length(), 1));
+        send(descriptor(run_rule, 1, 0, 0, random_length(), count % 2 == 1));
+      end
+      settle();
+    end
     check_counter(watched);
   endtask
 
