@@ -1601,7 +1601,47 @@ module qee_tb;
     settle();
     $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
     slice_patterns(place_patterns);
+    probe_beside_hit_rounds();
     drain();
+  endtask
+
+  // An inactivity event leaves the slice only in a cycle without hit events,
+  // so one hit event on another bank of the slice takes at most one edge from
+  // it. Bank 1 of slice 2 is probed once alone, then beside a descriptor with
+  // an event on bank 0, sent so that the hit compares one cycle before the
+  // probe, in the probe's cycle and one cycle after.
+  task automatic probe_beside_hit_rounds();
+    int idle;
+    int alone;
+    idle = rule_of(1, 2, 231);
+    rule_locked[idle] = 1;
+    write_limit(idle, limit_value(0, 0, 1, 0, 0, 1));
+    alone = 0;
+    for (int round = 0; round < 4; round++) begin
+      int hit;
+      int taken;
+      longint pulse;
+      if (round != 0)
+        take_event_rule(0, 1, hit);
+      send(descriptor(idle, 1, 0, 0, 100, 0));
+      settle();
+      tick_pulse(1);
+      pulse = model.tick_cycle(model.tick_count());
+      if (round != 0)
+        send_at(descriptor(hit, 1, 0, 0, 1000, 0), pulse + 8 + round);
+      settle();
+      for (int waited = 0; waited < PROBE_WINDOW && model.idle_pending(idle); waited++)
+        @(posedge clk);
+      if (model.idle_pending(idle))
+        fail($sformatf("rule %0d was not reported idle beside a hit event", idle));
+      taken = int'(model.matched_cycle[idle] - pulse);
+      if (round == 0)
+        alone = taken;
+      else if (taken > alone + 1)
+        fail($sformatf("inactivity event beside a hit event taken %0d edges after the tick, %0d when alone",
+                       taken, alone));
+    end
+    rule_locked[idle] = 0;
   endtask
 
   // Patterns on slice 2 from the admission model, each sent one descriptor a
