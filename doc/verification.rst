@@ -417,6 +417,11 @@ and 14 of 20 in control logic.
      - 24 of 30 (80%)
      - 15 of 20 (75%)
      - 3, 23, 25, 26, 28, 29, 90, 99, 100, 104, 110
+   * - ``qee_top``
+     - fe4e87f
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 26, 28, 29, 90, 99, 100, 104, 110
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
@@ -437,7 +442,10 @@ by hand (``buffers``, seed 10, 9 hit events never arrive), and the sign-off
 command's check of 424b77c, whose bench is that of 7143fc0, catches it: the
 slice meets the bar there, with 26 of 30. The top's check of 5b34fee, whose bench
 has the rounds of 7143fc0 but not the merge rounds of fa5cbae, leaves the
-top at 24 of 30 with the same survivors.
+top at 24 of 30 with the same survivors. The top's check of fe4e87f, run as
+``signoff run signoff/qee_top.toml --only mutants`` with the same draw, has
+the merge rounds and the rounds of 6c46787 and fe4e87f for mutants 25 and
+23. It catches 3, 23 and 25 and puts the top over the bar with 27 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -482,15 +490,15 @@ top at 24 of 30 with the same survivors.
    * - top
      - 3
      - in bank 0 of ``u_slice2``, a merge into entry 11 counted as a new entry
-     - ``buffers``, the merge rounds on bank 0 of slice 2 (shown in the copy of the RTL only, see below)
+     - ``buffers``, the merge rounds on bank 0 of slice 2, see below
    * - top
      - 23
      - the held inactivity event of bank 1 in ``u_slice2`` never sent from the bank's final register, so that it always waits a cycle in the queue's probe register
-     - none, no port rule tells
+     - ``event_lane``, the probe rounds beside a hit event on slice 2 (inactivity event two edges later than alone), see below
    * - top
      - 25
      - in bank 2 of ``u_slice0``, the drain choice for a cycle with a write and a forward from the buffer reads entry 7 inverted in its test for an entry in use below entry 8
-     - none, see below
+     - ``buffers``, the rounds on bank 2 of slice 0 (counter read of index 0 of that bank), see below
    * - top
      - 29
      - bit 5 of the rule of entry 15 in bank 0 of ``u_slice0`` read as clear when a forward takes the entry
@@ -575,8 +583,21 @@ then drains index 10 together with entry 15, and the word lands at index 250,
 whose counter read fails. The change was first made by hand in a copy of the
 RTL outside the repository, and the check of 08a048f then caught it.
 Mutant 25 needs entries 0 to 6 free below an entry in use at 8, in a cycle
-with a write and a forward from the buffer in which no entry is quiet. No
-test was written for it.
+with a write and a forward from the buffer in which no entry is quiet. The
+rounds on bank 2 of slice 0 in ``buffers`` reach it. Eight new rules, one a
+descriptor, take entries 0 to 7, the first hit of a run takes entry 8, and
+two more new rules in one descriptor keep the macro busy until that write.
+The run's later hits forward from the stages, and each drains the lowest
+quiet entry while the run touches entry 8, so that entry 7 is the last one
+left beside it. A second hit on the rule of entry 7 then takes that entry for
+forwarding while C merges the run's word into entry 8, and no entry is
+quiet. With the change the drain of the next cycle selects no entry and
+writes a zero word to index 0 of the bank, whose counter read fails. Drain
+bubbles move that cycle, so the second hit follows the sixth, seventh or
+eighth hit of the run in three rounds, and the seventh reaches it. The change
+was made by hand in a copy of the RTL outside the repository, where
+``buffers`` (seed 10) fails on that read and passes without the change. The
+rounds add 520 cycles to ``buffers`` and need no limit write.
 
 Mutant 3 needs a run of hits on one rule while the rule sits in entry 11 of
 its bank, each hit forwarded from a stage, so that the merges into the entry
@@ -603,8 +624,8 @@ next round of sixteen new rules it holds issue while the dispatcher keeps room
 for every entry, so the threshold event at the end of the round is taken 15
 edges after acceptance. The change was made by hand in a copy of the RTL
 outside the repository, where ``buffers`` (seed 10) fails on that latency and
-passes without it. The sign-off command's mutant check has not been run with
-these rounds. They take two limit writes and add 1,283 cycles to ``buffers``.
+passes without it, and the sign-off command's check of fe4e87f catches it.
+They take two limit writes and add 1,283 cycles to ``buffers``.
 
 Mutant 19 keeps entry 13 from becoming the head through its rank. It acts
 only in a cycle in which a stored entry at rank 0 is not sent because a new
@@ -636,7 +657,22 @@ found no valid entry with the key of a held event in the runs ``banks``,
 Mutant 23 delays an inactivity event of one bank by a cycle. An inactivity
 event takes any free slot of the report interface, hit events are sent ahead
 of it with or without the change, and the cycle shows at the ports only in
-the inactivity event's time, which the interface manual leaves free.
+the inactivity event's time, which the interface manual leaves free. The
+specification's event queue sends a waiting inactivity event in a cycle in
+which no hit event is stored, held or arriving, so one hit event on its slice
+takes at most one edge from it, and the probe rounds at the end of
+``event_lane`` hold the implementation to that bound. Bank 1 of slice 2 is
+probed once alone, and then three times beside a descriptor with an event on
+bank 0, whose hit compares one cycle before the probe, in the probe's cycle
+and one cycle after. Each inactivity event beside a hit must be taken at most
+one edge later after its tick than the one alone, which is 21 edges. With the
+change the event of the probe that compares with the hit waits a cycle more
+in the slice and is taken 23 edges after the tick. The change was made by
+hand in a copy of the RTL outside the repository, where ``event_lane`` fails
+on that round with seeds 1, 2, 3 and 12 and passes without the change. The
+rounds take up to three limit writes and add about 1,200 cycles to
+``event_lane``. This is a check of the implementation, since the interface
+manual gives no time for an inactivity event.
 
 Mutant 8 acts only once an uplink volume has reached about 3 x 2\ :sup:`37`
 bytes, more than six million hits of the longest packet, and a counter word
@@ -654,10 +690,21 @@ throughput. A false credit of 28 lowers W by one, which takes one of the four
 places that the stop at 12 keeps for the two descriptors of the input queue,
 so only the bank's issue hold could show it, as an event later than the
 latency bound, and no run reaches that. The top bench therefore cannot judge
-these mutants. The data-path unit bench counts V and W by the
-specification's rules and checks the bubble spacing (section Data-path unit
-bench), and the records of earlier draws have it failing on changes of these
-kinds. It has not been run with the changes of this draw.
+these mutants. Copies of the RTL with 26 and 28 made by hand were run on
+traffic aimed at their case, a probe bubble of the bank granted in the cycle
+that pops the input register's descriptor. For 28, 104 rounds on bank 1 of
+slice 2, with lane 1 on the older hit's rule or on the rule that differs from
+it in bit 2, reached the changed credit in both directions. The missing
+credit changed nothing at the ports, since the bound from the reported demand
+took over, and the false credit let one descriptor in a cycle earlier,
+which no port rule forbids. For 26, 255 such pops on bank 0 of slice 0 after
+fills of 8 to 12 new rules never found a drain bubble at the head of the
+bank queue, and the ports did not differ. A run of 1,500 descriptors with
+lane 1 on two probed rules of bank 1 of slice 2 in turn met the case of 28
+twice, and the missing credits raised W from 4 to 7 without a stall. The
+data-path unit bench counts V and W by the specification's rules and checks
+the bubble spacing (section Data-path unit bench), and the records of
+earlier draws have it failing on changes of these kinds. It has not been run with the changes of this draw.
 
 Mutant 90 changes no port in functional mode. The data register's clock gate
 opens only while one of its six load conditions holds or ``scan_en`` or

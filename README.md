@@ -44,14 +44,14 @@ that weighs each layer's resistance, 3613949).
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
-| bench run time | under 40 s for all runs | 47 s for the twelve runs in the slice's mutant check of 424b77c, at a load of about 16; 77 s for the twelve runs (524,155 cycles), two at a time at a load of about 8, and 51 s for the slice's nine at a load of about 16; 65 s and 53 s at a79d783 (524,282 cycles); **over** | mutant checks of d56a7e8 on this branch |
+| bench run time | under 40 s for all runs | 76 s for the twelve runs one after another at fe4e87f (538,291 cycles), 80 s at e97a2f3 (536,562 cycles) at a load of about 4 to 6; 47 s for the twelve runs in the slice's mutant check of 424b77c, at a load of about 16; **over** | `tb/run.sh` runs of fe4e87f and e97a2f3, slice mutant check of 424b77c |
 | slice utilization | 53% | 54.24% placed at this RTL and 55.98% after the tree (run 54), 54.20% placed in run 51, 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 51, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 49,882 placed at this RTL (run 54), 48,238 in run 51, 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 51, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) at 424b77c; top 24 of 30 (80%), control 15 of 20 (75%) at 5b34fee, **under**. Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 424b77c, top mutant check of 5b34fee, sign-off run of slice run 50 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) at 424b77c; top 27 of 30 (90%), control 15 of 20 (75%) at fe4e87f (24 of 30 at 5b34fee). Run 50's sign-off (former queue): slice 28 of 30 (93%), control 19 of 20 | slice mutant check of 424b77c, top mutant check of fe4e87f, sign-off run of slice run 50 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.7% of branches (run 50's sign-off, former queue); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 50 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.9 mV) at 23.1 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 50 |
 | clock slew | 60 ps at every tree pin | slice: 116 pins over at SS, 71 at TT and 32 at FF on run 50 (run 42's tree as routed), worst 127.4 ps at an SRAM tap buffer's input, none at a register's clock pin (the sign-off command's own clock check passes). The tree stage now sizes the drivers: 371 pins over 50 ps on estimates before and 65 after in run 51, not yet routed | project check on slice run 50, slice run 51 |
@@ -91,8 +91,8 @@ write buffer's drain choice (restructured in a79d783, proven equal to the
 former module) and, at the top, in the scan ports and the wheel's probe
 registers. Its slice has been routed in detail (run 54, in its ECO rounds)
 and its top globally (run 56). On this RTL the sign-off command's mutant check
-catches 26 of 30 at the slice (424b77c), which meets its 85%, and 24 of 30
-at the top (5b34fee), under it. CI (`bash .ci/run`) on a
+catches 26 of 30 at the slice (424b77c) and 27 of 30 at the top (fe4e87f),
+which both meet the 85%. CI (`bash .ci/run`) on a
 clean clone of 9e1c0b4 with an empty HOME ended 14 passed, 0 failed. Since
 then the RTL change above, the global route stage, the top bench and
 documents have changed, and CI has not run on them here; the slice unit
@@ -156,13 +156,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
   the sign-off command's mutant check of 424b77c (26 of 30, at the bar), and
-  the top's 3, 23, 25, 26, 28, 29, 90, 99, 100, 104 and 110 that of 5b34fee,
-  under the bar. The
-  slice's 11 and 15 and the top's 29 need write-buffer entries 14 and 15,
-  which by the argument in that section no legal traffic fills. The merge
-  rounds of fa5cbae catch the top's 3 in a hand-made copy of the RTL, which
-  the check has not confirmed, and no test yet reaches the top's 25; CI's
-  top mutant step fails until the top reaches 26 of 30;
+  the top's 26, 28, 29, 90, 99, 100, 104 and 110 that of fe4e87f (27 of 30,
+  over the bar). The slice's 11 and 15 and the top's 29 need write-buffer
+  entries 14 and 15, which by the argument in that section no legal traffic
+  fills. The top's 26 and 28 change the dispatcher's W by one for a few
+  cycles in a pop with a bubble grant, which traffic aimed at them showed
+  only as a descriptor taken a cycle earlier, and no test of the top bench
+  catches them;
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
