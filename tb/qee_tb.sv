@@ -1342,6 +1342,7 @@ module qee_tb;
       if (position % 3 == 0)
         check_counter(crossing[position]);
     drain_fallback_rounds();
+    taken_entry_rounds();
     full_buffer_rounds();
     stale_entry_round();
     late_lane_rounds();
@@ -1600,7 +1601,47 @@ module qee_tb;
     settle();
     $display("event lane: %0d descriptors in %0d cycles", accepted - start_accepted, cycle - start_cycle);
     slice_patterns(place_patterns);
+    probe_beside_hit_rounds();
     drain();
+  endtask
+
+  // An inactivity event leaves the slice only in a cycle without hit events,
+  // so one hit event on another bank of the slice takes at most one edge from
+  // it. Bank 1 of slice 2 is probed once alone, then beside a descriptor with
+  // an event on bank 0, sent so that the hit compares one cycle before the
+  // probe, in the probe's cycle and one cycle after.
+  task automatic probe_beside_hit_rounds();
+    int idle;
+    int alone;
+    idle = rule_of(1, 2, 231);
+    rule_locked[idle] = 1;
+    write_limit(idle, limit_value(0, 0, 1, 0, 0, 1));
+    alone = 0;
+    for (int round = 0; round < 4; round++) begin
+      int hit;
+      int taken;
+      longint pulse;
+      if (round != 0)
+        take_event_rule(0, 1, hit);
+      send(descriptor(idle, 1, 0, 0, 100, 0));
+      settle();
+      tick_pulse(1);
+      pulse = model.tick_cycle(model.tick_count());
+      if (round != 0)
+        send_at(descriptor(hit, 1, 0, 0, 1000, 0), pulse + 8 + round);
+      settle();
+      for (int waited = 0; waited < PROBE_WINDOW && model.idle_pending(idle); waited++)
+        @(posedge clk);
+      if (model.idle_pending(idle))
+        fail($sformatf("rule %0d was not reported idle beside a hit event", idle));
+      taken = int'(model.matched_cycle[idle] - pulse);
+      if (round == 0)
+        alone = taken;
+      else if (taken > alone + 1)
+        fail($sformatf("inactivity event beside a hit event taken %0d edges after the tick, %0d when alone",
+                       taken, alone));
+    end
+    rule_locked[idle] = 0;
   endtask
 
   // Patterns on slice 2 from the admission model, each sent one descriptor a
@@ -1739,6 +1780,42 @@ module qee_tb;
       settle();
     end
     $display("drain fallback: %0d rounds in %0d cycles", 6, cycle - start_cycle);
+    check_counter(watched);
+  endtask
+
+  // Bank 2 of slice 0 takes eight new rules, the run's first hit and two
+  // more new rules, so that the run's rule is written into entry 8. The run
+  // drains the other entries from the lowest, and a second hit on the rule of
+  // entry 7 takes that entry for forwarding in the cycle in which it is the
+  // last one left beside the run's. The drain choice of that cycle must fall
+  // on entry 8, since a drain that selects no entry writes index 0 of the
+  // bank. Drain bubbles move that cycle, so the place of the second hit is
+  // swept.
+  task automatic taken_entry_rounds();
+    int watched;
+    int next_index;
+    watched = rule_of(2, 0, 0);
+    send(descriptor(watched, 1, 0, 0, 1000, 0));
+    send(descriptor(watched, 1, 0, 0, 700, 1));
+    settle();
+    next_index = 1;
+    for (int place = 6; place <= 8; place++) begin
+      int run_rule;
+      int last_fill;
+      for (int count = 0; count < 8; count++)
+        send(descriptor(rule_of(2, 0, next_index + count), 1, 0, 0, random_length(), 0));
+      last_fill = rule_of(2, 0, next_index + 7);
+      run_rule = rule_of(2, 0, next_index + 8);
+      send(descriptor(run_rule, 1, 0, 0, random_length(), 0));
+      send(descriptor(rule_of(2, 0, next_index + 9), 1, rule_of(2, 0, next_index + 10), 1, random_length(), 0));
+      next_index += 11;
+      for (int count = 0; count < place + 4; count++) begin
+        if (count == place)
+          send(descriptor(last_fill, 1, 0, 0, random_length(), 1));
+        send(descriptor(run_rule, 1, 0, 0, random_length(), count % 2 == 1));
+      end
+      settle();
+    end
     check_counter(watched);
   endtask
 
