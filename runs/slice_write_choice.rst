@@ -125,3 +125,25 @@ The flop's SI net had not been touched by the repair. The ECO now also
 destroys the wires of every signal net of each cell in a changed cell's row
 within 0.5 um of it, clock nets excepted, and reports their count. The round
 was started again with that change, from the same routed database.
+
+The second try (1bcb7de) rerouted 277 nets, 212 of them beside changed
+cells, and stopped at the same pin in the same pass. On the legalized
+database of that round, ``pin_access`` gave the SI pin one access point, its
+net (``_07554_``) still had its wire, and no cell within 1 um of the flop
+had changed. The ECO now takes a list of cells whose signal nets are routed
+anew as well (``ECO_REROUTE_INSTS``, 16c589c), and the slice's first round
+names that flop. The third try rerouted 281 nets and routed to 0 markers
+(2,137 markers after the first pass). Extracted, in that session and again
+in one of its own, the round read -18.0 ps at SS (hold +16.7 ps), +189.7 ps
+and +8.4 ps at FF, against +0.1 ps on the repair's estimates.
+
+The second round's first try swapped 34 cells to a faster Vt and gave the
+three counter SRAMs' clock taps the RVT BUFx8, moved no cell and skipped the
+detailed route. Its repair read +2.7 ps, yet the finished slice read -26.1
+ps at SS, into bank 1's counter SRAM with its clock 25.6 ps earlier than
+before the round. The finished slice's extraction held 101 fewer nets than
+the first round's: the nets of the swapped cells had come out of the repair
+and the incremental route without their wires, and the tap's input net was
+timed with its pins alone (5.9 fF against 24.9 fF). The ECO now routes every
+signal net that has no wires (6e913e2), and the second round was run again
+with that change.
