@@ -125,10 +125,11 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/ec
 # swapped cells, since they lose their wires on the way (eco.tcl). Run 48's
 # first round ended at +0.1 ps on estimates for its 102 rerouted nets and at -8.9 ps once they
 # were extracted. Its hold margin is zero, so that hold buffers come only where a swap needs them,
-# and its setup margin 3 ps. It may also give an SRAM's clock tap another buffer cell (eco.tcl).
+# and its setup margin 3 ps. It may also give an SRAM's clock tap another buffer cell, and an
+# input port that meets logic a buffer (eco.tcl).
 $(SLICE)/5_4_eco.odb: $(SLICE)/5_3_eco.odb $(SLICE)/eco.stamp
 	$(slice_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_SETUP_MOVES=vt_swap SETUP_MARGIN=3 HOLD_MARGIN=0 ECO_TAP_TRIM=1 \
-	    $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
+	    ECO_PORT_BUFFERS=1 $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports
 $(SLICE)/finish.stamp: FORCE

@@ -96,7 +96,28 @@ if {![info exists ::env(ECO_CLOCK_REPAIR)] || !$::env(ECO_CLOCK_REPAIR)} {
     set clock_slew_misses 0
     puts $summary "clock repair skipped without ECO_CLOCK_REPAIR=1"
 }
-set repair [expr {$setup_misses || $hold_misses || $slew_misses || $clock_slew_misses}]
+# input ports that meet logic
+# Sign-off wants a buffer or a register behind each switching input. In slice run 54 the
+# synchronous reset of chain_in_valid put an AND2 on cfg_in_valid itself. With ECO_PORT_BUFFERS=1
+# each such port gets a buffer beside its pin.
+set bare_ports {}
+if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![regexp {^(BUF|HB|SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+                lappend bare_ports $bterm
+                break
+            }
+        }
+    }
+    puts $summary "input ports without a buffer [llength $bare_ports]: [lmap bterm $bare_ports {$bterm getName}]"
+}
+set repair [expr {$setup_misses || $hold_misses || $slew_misses || $clock_slew_misses || [llength $bare_ports]}]
 if {$repair} {
     # cells and connections before the repair, to find the nets that need new wires
     set before [dict create]
@@ -197,6 +218,17 @@ if {$repair} {
 
     if {$clock_slew_misses} {
         set clock_slew_misses [repair_clock_slew $summary]
+    }
+
+    set core [$block getCoreArea]
+    foreach bterm $bare_ports {
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+        insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name [string map {[ _ ] _} [$bterm getName]]_port_buffer \
+            -net_name [string map {[ _ ] _} [$bterm getName]]_port_net
     }
 
     # Slew on the extracted wires is mended first, mostly on long scan hops into SI pins at SS.
