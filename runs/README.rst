@@ -91,6 +91,12 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 54   detailed route, seven passes, extracted     route  -22.0     --          4.1        --        0      --         --      slice_write_choice
 54   first ECO round, stopped in its route       eco    --        --          --         --        --     --         --      slice_write_choice
      (DRT-1231)
+54   first ECO round, the flop's nets routed     eco    -18.0     --          8.4        --        0      --         --      slice_write_choice
+     anew (16c589c), extracted
+54   second round, Vt swaps and tap trims, 101   final  -26.1     -1,580.5    8.4        --        --     --         56.5%   slice_write_choice
+     nets left without wires
+54   second round, those nets routed (6e913e2),  final  +2.9      0.0         7.7        --        0      8,645      56.5%   slice_write_choice
+     sign-off run (SIGNOFF FAIL, one port)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

@@ -147,3 +147,49 @@ and the incremental route without their wires, and the tap's input net was
 timed with its pins alone (5.9 fF against 24.9 fF). The ECO now routes every
 signal net that has no wires (6e913e2), and the second round was run again
 with that change.
+
+The second try of the second round routed the 101 nets to 0 markers and
+read +2.9 ps at SS (hold +16.6 ps), +189.6 ps and +8.1 ps at FF after
+extraction. The finish stage read setup and hold met at both corners, with
+54,906 cells, 56.54% of the core, and the clock pins of the registers at
+277.1 to 360.1 ps at SS.
+
+Sign-off
+--------
+
+The sign-off run of the finished slice (``signoff run`` with ``--record``,
+bench of fefc643, twelve threads, beside the new run of the second round
+below on ten) ended::
+
+    SIGNOFF FAIL qee_slice (not signed off): 26 passed; failed: electrical
+
+=====================  ==========================================
+check                  result
+=====================  ==========================================
+slack                  setup +2.9 ps at SS, +133.3 ps at TT,
+                       +189.7 ps at FF; hold +17.1, +13.1 and
+                       +7.7 ps; shift mode +4,568.7 ps at SS
+electrical             slew and capacitance pass at every mode
+                       and corner; port_buffers fails on
+                       ``cfg_in_valid``
+ir                     0.46% (2.91 mV) on VDD, 0.41% on VSS
+power                  23.571 mW
+mutants                26 of 30, control 19 of 20
+coverage               100% of lines, 98.9% of branches
+bench                  12 runs in 57 s
+=====================  ==========================================
+
+DRC, LVS, routing, equivalence, gate-level bench, crossings and the rest
+pass. ``cfg_in_valid`` drives the AND2 of ``chain_in_valid``'s synchronous
+reset, so the port meets logic with no buffer between; every other input
+reaches a buffer, an HB delay cell or a register. The ECO's second round now
+gives such an input a BUFx4 at its pin (``ECO_PORT_BUFFERS=1``, 6a98ec9),
+which on the first round's database finds ``cfg_in_valid`` and
+``scan_mode``. That round was started again from the first round's database,
+and its finish and sign-off had not ended when this record was written.
+
+The project's checks on this sign-off run: the scan shift passes through all
+12 chains, and the clock slew check fails at 24 pins over 60 ps at SS (5 at
+TT, 3 at FF), worst 86.6 ps at the input of bank 1's limits SRAM tap buffer,
+none at a register's clock pin.
+
