@@ -73,6 +73,10 @@ pins took a port buffer, and the worst paths stayed the dispatcher's own
 average with twice the spread, and its hold repair ended short. Run 57 was
 stopped in its first global route, since a tree this far behind run 52's
 could not be judged against run 56 there. Why the balancing moved 116
-groups where run 52's moved 5 was not found. The changes stay in the flow,
+groups where run 52's moved 5 was not found. The tree stage was run again
+on run 57's placement with the SDC's 320 ps limit taken out, and its
+balancing rounds repeated run 57's exactly (116, 92, 4 and 0 groups moved,
+mean 539.6 ps), so the limit does not act on the tree, and the difference
+lies in the placement. The changes stay in the flow,
 because the slews that they mend would fail the electrical check, and the
 top's next placement starts from them.
