@@ -265,6 +265,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      constant pin, port buffers (fadc231)
 57   clock tree                                  cts    -134.8    -56,645.0   -82.4      --        --      --         77.3%   top_slew_limits
 57   first global route, stopped                 grt    --        --          --         --        --      --         --      top_slew_limits
+58   run 57's tree without the SDC's limit       cts    --        --          --         --        --      --         --      top_slew_limits
+     (stopped after the balancing)
+59   ties and port buffers without the limit     place  -58.1     -6,524.9    -36.7      not run   --      --         --      top_slew_limits
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

@@ -77,6 +77,16 @@ groups where run 52's moved 5 was not found. The tree stage was run again
 on run 57's placement with the SDC's 320 ps limit taken out, and its
 balancing rounds repeated run 57's exactly (116, 92, 4 and 0 groups moved,
 mean 539.6 ps), so the limit does not act on the tree, and the difference
-lies in the placement. The changes stay in the flow,
+lies in the placement.
+
+Run 59 placed run 52's netlist again with the tie split, the lifted case and
+the port buffers (50 tie cells, 30 port buffers) but without the SDC's
+limit. It read -58.1 ps (TNS -6,524.9 ps) after placement, and its tree's
+balancing repeated run 52's exactly (5 groups moved, registers 529.8 to
+596.5 ps at SS, mean 556.5 ps). The limit at placement is therefore what
+took run 57's placement and tree back. How it did so was not traced: the
+placement's first repair found 1,079 slew misses with it and 998 without.
+The next top run is to keep the limit off in placement and hold the nets to
+it from the tree onward; the flow does not do so yet. The changes stay in the flow,
 because the slews that they mend would fail the electrical check, and the
 top's next placement starts from them.
