@@ -86,7 +86,9 @@ balancing repeated run 52's exactly (5 groups moved, registers 529.8 to
 596.5 ps at SS, mean 556.5 ps). The limit at placement is therefore what
 took run 57's placement and tree back. How it did so was not traced: the
 placement's first repair found 1,079 slew misses with it and 998 without.
-The next top run is to keep the limit off in placement and hold the nets to
-it from the tree onward; the flow does not do so yet. The changes stay in the flow,
+The flow now keeps the limit off in placement and holds the nets to it
+from the tree onward (the SDC skips it when the placement says so), which
+makes the placement that of run 59. No tree or global route has been run on
+that change yet. The changes stay in the flow,
 because the slews that they mend would fail the electrical check, and the
 top's next placement starts from them.

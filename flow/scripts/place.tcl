@@ -15,6 +15,7 @@ if {$::env(LEVEL) eq "qee_top"} {
     # The swap rebuilds every flop, and the top's exceptions name its crossing
     # registers, so its constraints are read only now. Read before the swap,
     # they would be lost with the old flops.
+    set ::place_without_slew_limit 1
     read_constraints $::env(SDC_FILE)
 }
 

@@ -46,8 +46,12 @@ set_load 10 [all_outputs]
 # The slices' timing views carry no slew limit on their inputs, while the
 # cells behind those pins allow 320 ps. The same limit on every top net keeps
 # the long nets into the upper slices buffered (top run 56: 1.6 ns at
-# req_tag[2] of slices 1 and 2).
-set_max_transition 320 [current_design]
+# req_tag[2] of slices 1 and 2). Placement goes without it, since there it
+# took the placement to -80.5 ps and the tree 40 ps later (top run 57),
+# where run 59 without it repeated run 52's tree.
+if {![info exists ::place_without_slew_limit]} {
+    set_max_transition 320 [current_design]
+}
 
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

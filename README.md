@@ -143,7 +143,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   its tree -134.8 ps with hold -82.4 ps, 40 ps later and twice as wide as
   run 52's, and it was stopped. Placed again without the SDC's limit (run
   59), the same changes gave -58.1 ps and run 52's tree exactly, so the
-  limit is to apply from the tree onward (runs/top_slew_limits.rst). The input's skid registers into the
+  flow now applies the limit from the tree onward, not yet run past
+  placement (runs/top_slew_limits.rst). The input's skid registers into the
   dispatcher have room on their other sides for useful skew
   (runs/top_route_layers.rst). Putting the upper slices' probe registers in
   the row channel (run 55) made the placement and the tree worse and was
