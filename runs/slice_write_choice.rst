@@ -185,8 +185,13 @@ reset, so the port meets logic with no buffer between; every other input
 reaches a buffer, an HB delay cell or a register. The ECO's second round now
 gives such an input a BUFx4 at its pin (``ECO_PORT_BUFFERS=1``, 6a98ec9),
 which on the first round's database finds ``cfg_in_valid`` and
-``scan_mode``. That round was started again from the first round's database,
-and its finish and sign-off had not ended when this record was written.
+``scan_mode``. That round was started again from the first round's database.
+It buffered both ports, rerouted 12 nets (8 beside changed cells) and the
+113 without wires, and routed to 0 markers at +2.9 ps at SS (hold +16.6 ps,
++8.1 ps at FF). The first sign-off run on it passed all 14 electrical items
+but failed the check on the pending row written for ``cfg_in_valid``, which
+no longer covered a failure, and was stopped; the row was removed and a
+second whole run started.
 
 The project's checks on this sign-off run: the scan shift passes through all
 12 chains, and the clock slew check fails at 24 pins over 60 ps at SS (5 at

@@ -82,8 +82,10 @@ with 26 checks passed: setup +2.9 ps at SS and hold +7.7 ps at FF, routing,
 DRC, LVS, IR drop (0.46%), power, equivalence with the RTL, gate-level
 bench, coverage and mutants all pass, and the electrical check fails on one
 input, `cfg_in_valid`, which drives an AND2 with no buffer between. The
-ECO's second round now buffers such inputs (6a98ec9); its run to a new
-sign-off had not ended when these figures were written. The project's scan
+ECO's second round now buffers such inputs (6a98ec9). Run again with them,
+it routed to 0 markers at +2.9 ps, and its first sign-off run passed every
+slew, capacitance and port buffer item, failed only on the pending row left
+for `cfg_in_valid`, and was stopped for a second whole run. The project's scan
 shift passes through all 12 chains of run 54, and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
@@ -123,9 +125,10 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice at this RTL: run 54's sign-off fails on the port buffer of
-  `cfg_in_valid` alone; its second ECO round with the input port buffers
-  (6a98ec9), finish and a new sign-off run are to come. Its placed
+- the slice at this RTL: run 54's sign-off failed on the port buffer of
+  `cfg_in_valid` alone; with its second ECO round run again with the input
+  port buffers (6a98ec9), a whole sign-off run without that pending row is
+  to end. Its placed
   utilization is 54.24% in the outline of run 28, over the 53% target;
 - the slice's clock slew at the tree's own pins on run 54: 24 pins over
   60 ps at SS, 5 at TT and 3 at FF, worst 86.6 ps at the limits SRAM's tap
