@@ -188,10 +188,11 @@ which on the first round's database finds ``cfg_in_valid`` and
 ``scan_mode``. That round was started again from the first round's database.
 It buffered both ports, rerouted 12 nets (8 beside changed cells) and the
 113 without wires, and routed to 0 markers at +2.9 ps at SS (hold +16.6 ps,
-+8.1 ps at FF). The first sign-off run on it passed all 14 electrical items
-but failed the check on the pending row written for ``cfg_in_valid``, which
-no longer covered a failure, and was stopped; the row was removed and a
-second whole run started.
++8.1 ps at FF). The first sign-off run on it passed the electrical
+check's 13 slew, capacitance and port buffer items but failed the check on
+the pending row written for ``cfg_in_valid``, which no longer covered a
+failure, and was stopped; the row was removed and a second whole run
+started.
 
 The project's checks on this sign-off run: the scan shift passes through all
 12 chains, and the clock slew check fails at 24 pins over 60 ps at SS (5 at
