@@ -97,6 +97,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      nets left without wires
 54   second round, those nets routed (6e913e2),  final  +2.9      0.0         7.7        --        0      8,645      56.5%   slice_write_choice
      sign-off run (SIGNOFF FAIL, one port)
+54   second round with input port buffers        final  +2.9      0.0         8.1        --        0      8,646      56.5%   slice_write_choice
+     (6a98ec9), sign-off run (SIGNOFF PASS)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

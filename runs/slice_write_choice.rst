@@ -199,3 +199,15 @@ The project's checks on this sign-off run: the scan shift passes through all
 TT, 3 at FF), worst 86.6 ps at the input of bank 1's limits SRAM tap buffer,
 none at a register's clock pin.
 
+The second whole run on the same database, with the row removed and
+fourteen threads, ended::
+
+    SIGNOFF PASS qee_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +2.9 ps at SS, +135.1 ps at TT and +189.2 ps at FF, hold +16.6
+ps at SS and +8.1 ps at FF, shift mode +4,569.2 ps at SS, IR drop 0.46%
+(2.91 mV), 23.571 mW, mutants 26 of 30 and control 19 of 20, coverage 100%
+of lines and 98.9% of branches. runs/signoff.csv holds its figures. The
+project's scan shift and clock slew checks were run on the first sign-off
+run's netlist (before the port buffers), not on this one.
+

@@ -38,7 +38,7 @@ stopped after its tree).
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
-| core clock, slice at this RTL | 943 ps at SS | setup +2.9 ps at SS, +133.3 ps at TT, +189.7 ps at FF; hold +17.1 ps at SS and +7.7 ps at FF; shift mode +4,568.7 ps at SS and +4,752.1 ps at FF (two ECO rounds on run 54's route, the second rerouting the 101 nets of its Vt swaps) | sign-off run of slice run 54 |
+| core clock, slice at this RTL | 943 ps at SS | setup +2.9 ps at SS, +135.1 ps at TT, +189.2 ps at FF; hold +16.6 ps at SS and +8.1 ps at FF; shift mode +4,569.2 ps at SS and +4,751.7 ps at FF (two ECO rounds on run 54's route, the second with the input port buffers and the nets of its Vt swaps routed) | second sign-off run of slice run 54 |
 | core clock, top | 943 ps at SS | at global route -103.4 ps (TNS -7.1 ns) after the repair, hold -5.1 ps at FF, no overflow, with the layers' resistance weighed (run 56; run 52 without it: -598.1 ps), on slice run 42's views. Run 56 left 48 pins over the cells' 320 ps, up to 3.2 ns on a shared tie net; run 57, with those mended, read -134.8 ps after a later and wider tree and was stopped | top runs 56, 57 and 52 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
@@ -54,7 +54,7 @@ stopped after its tree).
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 54 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 54 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
-| sign-off | SIGNOFF PASS at every level | slice at this RTL: SIGNOFF FAIL in the sign-off run of slice run 54, with 26 checks passed and the electrical check failed on one input, `cfg_in_valid`, which meets an AND2 with no buffer (the ECO's second round now gives it one, 6a98ec9, not yet run to sign-off). Slice on the former event queue: **SIGNOFF PASS** in the second whole run of slice run 50 (slice RTL of 316bef2). The top has no sign-off run | sign-off runs of slice runs 54 and 50 |
+| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). Its earlier run, before that round gave `cfg_in_valid` a buffer, ended SIGNOFF FAIL on the electrical check alone. Slice on the former event queue: SIGNOFF PASS in run 50. The top has no sign-off run | sign-off runs of slice runs 54 and 50 |
 
 ## Size and the bank count
 
@@ -76,17 +76,15 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 ## Status
 
-The slice at this RTL is laid out and nearly signed off. The sign-off run of
-slice run 54 (two ECO rounds on the route of a79d783) ends SIGNOFF FAIL
-with 26 checks passed: setup +2.9 ps at SS and hold +7.7 ps at FF, routing,
-DRC, LVS, IR drop (0.46%), power, equivalence with the RTL, gate-level
-bench, coverage and mutants all pass, and the electrical check fails on one
-input, `cfg_in_valid`, which drives an AND2 with no buffer between. The
-ECO's second round now buffers such inputs (6a98ec9). Run again with them,
-it routed to 0 markers at +2.9 ps, and its first sign-off run passed every
-slew, capacitance and port buffer item, failed only on the pending row left
-for `cfg_in_valid`, and was stopped for a second whole run. The project's scan
-shift passes through all 12 chains of run 54, and its clock slew check
+The slice at this RTL is signed off: the second whole sign-off run of slice
+run 54 (two ECO rounds on the route of a79d783, the second with the input
+port buffers of 6a98ec9) ends SIGNOFF PASS with 27 checks passed, setup
++2.9 ps at SS and hold +8.1 ps at FF, routing, DRC, LVS, IR drop (0.46%),
+power, equivalence with the RTL, gate-level bench, coverage and mutants
+passing. The sign-off run before that round ended SIGNOFF FAIL on one input,
+`cfg_in_valid`, which drove an AND2 with no buffer between. The project's scan
+shift passes through all 12 chains of run 54 (on the netlist before the port
+buffers), and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
 none at a register's clock pin. Slice run 50, on the former event queue, is
@@ -125,11 +123,8 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the slice at this RTL: run 54's sign-off failed on the port buffer of
-  `cfg_in_valid` alone; with its second ECO round run again with the input
-  port buffers (6a98ec9), a whole sign-off run without that pending row is
-  to end. Its placed
-  utilization is 54.24% in the outline of run 28, over the 53% target;
+- the slice's placed utilization: 54.24% in the outline of run 28 (run 54),
+  over the 53% target;
 - the slice's clock slew at the tree's own pins on run 54: 24 pins over
   60 ps at SS, 5 at TT and 3 at FF, worst 86.6 ps at the limits SRAM's tap
   buffer input, none at a register (the tree stage's driver sizing took
