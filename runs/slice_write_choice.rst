@@ -207,7 +207,8 @@ fourteen threads, ended::
 with setup +2.9 ps at SS, +135.1 ps at TT and +189.2 ps at FF, hold +16.6
 ps at SS and +8.1 ps at FF, shift mode +4,569.2 ps at SS, IR drop 0.46%
 (2.91 mV), 23.571 mW, mutants 26 of 30 and control 19 of 20, coverage 100%
-of lines and 98.9% of branches. runs/signoff.csv holds its figures. The
-project's scan shift and clock slew checks were run on the first sign-off
-run's netlist (before the port buffers), not on this one.
+of lines and 98.9% of branches. runs/signoff.csv holds its figures. On this
+run's netlist the project's scan shift passes through all 12 chains and the
+clock slew check at SS reads the same 24 pins over 60 ps (worst 86.6 ps);
+its TT and FF runs were made on the first sign-off run's netlist only.
 

@@ -83,8 +83,7 @@ port buffers of 6a98ec9) ends SIGNOFF PASS with 27 checks passed, setup
 power, equivalence with the RTL, gate-level bench, coverage and mutants
 passing. The sign-off run before that round ended SIGNOFF FAIL on one input,
 `cfg_in_valid`, which drove an AND2 with no buffer between. The project's scan
-shift passes through all 12 chains of run 54 (on the netlist before the port
-buffers), and its clock slew check
+shift passes through all 12 chains of run 54, and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
 none at a register's clock pin. Slice run 50, on the former event queue, is
