@@ -106,10 +106,10 @@ top-final: $(TOP_LEVEL)/6_final.odb $(TOP_LEVEL)/6_final.gds
 top-gds: $(TOP_LEVEL)/6_final.gds
 
 $(TOP_LEVEL)/cts.stamp: FORCE
-	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/cts.tcl flow/scripts/top_slice_clocks.tcl flow/scripts/clock_repair.tcl
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/cts.tcl flow/scripts/top_slice_clocks.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_repair.tcl
 
 $(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
-	$(top_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=80 SCAN_REORDER=0 \
+	$(top_env) MACRO_CLOCK_LEAD=30 MACRO_TAP_DISTANCE=80 SCAN_REORDER=1 SCAN_PORT_BUFFER=BUFx2_ASAP7_75t_R \
 	    $(OPENROAD) -log $(TOP_LEVEL)/4_cts.log flow/scripts/cts.tcl
 
 # global route

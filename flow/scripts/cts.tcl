@@ -274,7 +274,7 @@ if {$::env(LEVEL) eq "qee_top"} {
 
 # scan chains in clock arrival order
 # The chains were stitched by location before the tree existed, so neighbours sat on leaves tens of
-# ps apart and hold repair filled the scan paths with buffers. The slice restitches them here.
+# ps apart and hold repair filled the scan paths with buffers. Both levels restitch them here.
 if {$::env(SCAN_REORDER)} {
     source flow/scripts/scan_reorder.tcl
 }
