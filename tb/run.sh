@@ -12,7 +12,9 @@ cd "$root"
 command -v jq > /dev/null || { echo "tb/run.sh: jq is missing" >&2; exit 1; }
 rtl=$(jq -r '.files[]' design.json)
 
-verilator --binary --timing --timescale 1ns/1ps -j 4 \
+# -O1 as in the sign-off build, since verilator's default of -Os runs the
+# bench about a third slower
+verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-4}" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --top-module qee_tb -Mdir "$build" -o bench -Itb -Irtl \
     tests/unit/slice/fakeram_256x128.v tests/unit/control/fakeram_256x64.v tests/unit/slice/ICGx2_ASAP7_75t_R.v \
