@@ -77,32 +77,13 @@ Runs
 
 Each run is one entry of the bench's plusargs, and the sign-off command takes
 twelve at most, so new traffic joins a run of the list. The twelve runs
-simulate 524,155 ``clk`` cycles in all and the nine of the slice's bench key
-365,828. The sign-off bench check of the RTL of caf7bf4 (432,575 cycles),
-four runs at a time on two cores, took 33.7 s when it was first recorded, and
-49.4 s on a machine with a load of 14. Later checks took 46.9 s (438,081
-cycles, CI of c8913a4), 59.9 s (481,240 cycles) and 74.9 s (524,282 cycles)
-at loads of 10 to 15. On this branch the twelve runs took 65 s at a79d783
-(524,282 cycles, one run at a time, load about 5) and 77 s at d56a7e8
-(524,155 cycles, two at a time, load about 8), and the nine runs took 53 s
-at a79d783 (365,955 cycles, one at a time, load about 5) and 51 s at d56a7e8
-(365,828 cycles, two at a time, load about 16). The run time follows the
-machine's load, and the runs are over the limit of 40 s.
-
-The longest run is ``slices`` (104,907 cycles), followed by ``reset_ring``
-and ``reset_core`` (about 64,000 cycles each), whose sweeps wait for ring
-transfers and the core's clearing sweep. Most cycles pass with a ring access
-outstanding: 109,973 of the 117,579 cycles of ``slices`` at a79d783 and
-40,617 of the 51,620 of ``buffers`` at d56a7e8 (counted in a copy of the
-bench), nearly all in limit writes and counter reads, each of which takes
-230 to 280 cycles. Since d56a7e8 the timed rounds of ``slices`` take each new
-rule for its threshold crossing in one round and its quota crossing in a
-later one, which saves 46 limit writes and 12,672 cycles. The
-workload run prints ``FIGURE desc_per_kcycle``, the descriptors accepted in
-each 1,000 cycles of its measured window, and ``FIGURE report_latency_max``,
-the largest number of edges from acceptance to the load of the output
-register over its hit events, one less than to their transfer. The last
-column of the table names the rows of the design review that a run covers.
+simulate 538,291 ``clk`` cycles in all and the nine of the slice's bench key
+378,755. Their run times are given in section Run time. The workload run
+prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000
+cycles of its measured window, and ``FIGURE report_latency_max``, the largest
+number of edges from acceptance to the load of the output register over its
+hit events, one less than to their transfer. The last column of the table
+names the rows of the design review that a run covers.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +257,60 @@ new rules put the run's rule in other entries, and are kept because drain
 bubbles move the count. A choice of no entry there drains an empty select,
 which writes zero into index 0 of the bank, and the counter read of that
 rule at the end fails.
+
+Run time
+~~~~~~~~
+
+The run time follows the cycle count, since the model of the design takes
+nearly all of it. A callgrind count of ``hotspot`` (8,120 cycles, built at -O1
+as ``tb/run.sh`` builds it, in a copy of the bench that also counts ring
+accesses) gives 2.91 G instructions, about 358,000 a cycle. The design's own
+functions and Verilator's scheduling take 97.6% of them. The bench's processes
+and coroutines, the reference model, queues and string formatting take 2.2%
+together. The design alone, idle, with the bench's clocks and no checks, takes
+2.63 G instructions over the same cycles, and 2.38 G without the time step
+1 ps before each rising edge. That step costs about a tenth, because Verilator
+evaluates the combinational logic of the clock again in every time step in
+which a delay ends. The bench keeps it, so that no model of the design or of a
+netlist cell can change an output under the monitors.
+
+Most cycles wait for the configuration ring: 397,818 of the 538,291 pass with
+a ring access outstanding (counted in the same copy). An access takes 230 to
+280 cycles, of which the bench adds the wait for the next falling ``ring_clk``
+edge and one or two idle ring cycles before the header. A rule crosses its
+threshold and its quota once each until a clear, so the event rounds need a
+limit write for every two hit events, and the runs make 867 limit writes in
+all.
+
+============  =======  ================  ============  ========
+run           cycles   ring outstanding  limit writes  run time
+============  =======  ================  ============  ========
+workload       16,445       6,854               16      1.4 s
+hotspot         8,120       3,988                3      1.1 s
+banks          26,540      14,842               36      2.4 s
+crossings      52,267      13,130               22      5.2 s
+wheel          37,420      21,369               58      3.2 s
+ring           27,176      26,379               15      2.5 s
+backpressure   41,333      31,214               88      4.0 s
+reset_core     64,165      49,453               58      5.8 s
+reset_ring     64,600      53,726               65      6.1 s
+buffers        64,547      52,301               78      8.5 s
+slices        104,907      97,399              334     10.8 s
+event_lane     30,771      27,163               94      4.3 s
+total         538,291     397,818              867     55.2 s
+============  =======  ================  ============  ========
+
+The run times were taken one run after another from one build of ``tb/run.sh``
+at 879ccf0, at a load of about 5. The same runs took 70.5 s and 85.7 s when
+compiled at Verilator's default of -Os. The sign-off bench check builds at -O1
+and runs three at a time. On the bench of 879ccf0 it took 55 s for the twelve
+runs and 43 s for the slice's nine at a load of about 2. At 4732ac9, with the
+same bench, it took 77 s for the twelve at a load of about 5. The check itself
+takes about 400 s, most of it in compiling the model, and most of that in the
+generated code of the bench module. The runs are over the limit of 40 s. Under
+40 s in the sign-off check would take fewer than about 280,000 cycles at the
+higher load. With the 140,473 cycles outside ring accesses unchanged, that
+leaves room for about a third of today's ring accesses.
 
 Slice unit bench
 ----------------

@@ -43,7 +43,7 @@ stopped after its tree).
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
-| bench run time | under 40 s for all runs | 57 s for the twelve runs in the sign-off run of slice run 54 (fefc643), beside a detailed route on ten threads; 76 s for the twelve runs one after another at fe4e87f (538,291 cycles), 80 s at e97a2f3 (536,562 cycles), at a load of about 4 to 6; **over** | sign-off run of slice run 54, `tb/run.sh` runs of fe4e87f and e97a2f3 |
+| bench run time | under 40 s for all runs | 55 s for the twelve runs and 43 s for the slice's nine in the sign-off bench checks of 879ccf0's bench, three at a time at a load of about 2, and 77 s for the twelve at 4732ac9, with the same bench, at a load of about 5. 55.2 s for the twelve one after another from `tb/run.sh`'s build at 879ccf0 (538,291 cycles), which was 70.5 to 85.7 s at Verilator's default -Os. The design's model takes 98% of the time, and 74% of the cycles wait for ring accesses; **over** | sign-off bench checks of 879ccf0 and 4732ac9, `tb/run.sh` runs of 879ccf0 |
 | slice utilization | 53% | 54.24% placed at this RTL and 56.54% finished (run 54), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
@@ -164,7 +164,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
-- the bench's run time is over its 40 s;
+- the bench's run time is over its 40 s. The design's model takes 98% of
+  it, and three quarters of the cycles wait for configuration ring accesses,
+  most of them limit writes for the event rounds (Verification of the quota
+  enforcement engine, section Run time);
 - the models of the ring handshake and the bank pipeline (`make model`) are
   run outside CI.
 
