@@ -437,6 +437,11 @@ and 14 of 20 in control logic.
      - 26 of 30 (87%)
      - 19 of 20 (95%)
      - 2, 8, 11, 15, 91
+   * - ``qee_slice``
+     - 879ccf0
+     - 26 of 30 (87%)
+     - 19 of 20 (95%)
+     - 2, 8, 11, 15, 91
    * - ``qee_top``
      - a79d783
      - 24 of 30 (80%)
@@ -457,10 +462,16 @@ and 14 of 20 in control logic.
      - 27 of 30 (90%)
      - 15 of 20 (75%)
      - 26, 28, 29, 90, 99, 100, 104, 110
+   * - ``qee_top``
+     - 879ccf0
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 26, 28, 29, 90, 99, 100, 104, 110
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
-every row. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
+every row. The rows of 879ccf0, whose bench is that of fe4e87f, are runs of
+``--only mutants``. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
 write buffer, whose drain choice is now found in six copies, one for each
 case of the cycle (no entry taken, the drain entry taken, the forwarded
 entry taken) and each value of the write. Each copy acts only in its own kind

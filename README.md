@@ -50,8 +50,8 @@ stopped after its tree).
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 as placed | 49,882 placed at this RTL and 54,906 finished (run 54), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 42 and 50, top run 52 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) in the sign-off run of slice run 54 (bench of fefc643) and at 424b77c; top 27 of 30 (90%), control 15 of 20 (75%) at fe4e87f (24 of 30 at 5b34fee) | sign-off run of slice run 54, top mutant check of fe4e87f |
-| coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off); top 97.9% and 96.5% (bench of 93be23e) | sign-off run of slice run 54 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) in the sign-off run of slice run 54 (bench of fefc643), at 424b77c and at 879ccf0; top 27 of 30 (90%), control 15 of 20 (75%) at fe4e87f and at 879ccf0 (24 of 30 at 5b34fee) | sign-off run of slice run 54, mutant checks of fe4e87f and 879ccf0 |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 54, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 54 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
 | sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). Its earlier run, before that round gave `cfg_in_valid` a buffer, ended SIGNOFF FAIL on the electrical check alone. Slice on the former event queue: SIGNOFF PASS in run 50. The top has no sign-off run | sign-off runs of slice runs 54 and 50 |
