@@ -270,6 +270,13 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 58   run 57's tree without the SDC's limit       cts    --        --          --         --        --      --         --      top_slew_limits
      (stopped after the balancing)
 59   ties and port buffers without the limit     place  -58.1     -6,524.9    -36.7      not run   --      --         --      top_slew_limits
+60   clean build of 4732ac9 on slice run 54's    place  -100.0    -5,846.9    -20.7      not run   --      --         76.80%  top_scan_reorder
+     views
+60   clock tree, chains restitched               cts    -133.4    -9,110.1    -2.3       --        --      --         77.09%  top_scan_reorder
+60   global route                                grt    -126.4    -10,211.9   0.0        0         --      --         --      top_scan_reorder
+61   run 59's placement, slice run 54's views    cts    -114.7    -23,142.3   0.0        --        --      --         77.25%  top_scan_reorder
+63   run 61 with the chains restitched           cts    -114.7    -23,336.9   0.0        --        --      --         77.04%  top_scan_reorder
+63   global route                                grt    -121.3    -11,355.7   0.0        0         --      --         --      top_scan_reorder
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -356,3 +363,11 @@ runs/signoff.csv. The first folder went on into the ECO with repair on the
 same scripts. The placed area of 7,614 um2 is 7,499.9 um2 of cells and 114.0
 um2 of taps.
 
+
+Runs 60, 61 and 63 are on the views of slice run 54's finished database
+(slice RTL of a79d783), in build folders of their own on four threads.
+Run 60 is a clean top build of 4732ac9 from synthesis through global route.
+Runs 61 and 63 start from run 59's placement, made on slice run 42's views,
+whose abstract LEF is byte for byte that of run 54. Run 61 is the tree stage
+of 0994f82 and was stopped in its global route. Run 63 is the tree stage
+with the chains restitched and the global route of 4732ac9.

@@ -1,0 +1,72 @@
+Top: scan chains in clock arrival order
+=======================================
+
+The top's nine chains of its own are stitched by location after global
+placement, before the tree exists. On run 59's placement with slice run 54's
+views (run 61), the tree stage's hold repair found 4,531 endpoints short at
+the fast corner, down to -96.2 ps (TNS -13,217.7 ps), and put in 5,964
+delay cells. Read from the database after the stage, 4,376 of them drove SI
+pins and 1,391 fed further delay cells, so almost the whole repair sat on
+scan hops between flops on different leaves of the tree.
+
+The slice restitches its chains after the tree in clock arrival order
+(runs/slice_scan_reorder.rst). The top's chains run between the top's own
+scan ports and hold only the top's flops, so the same script serves them.
+The tree stage of the top now runs it too (4732ac9).
+
+=================================  ==================  ==================
+tree stage, run 59's placement     run 61              run 63
+=================================  ==================  ==================
+chains restitched                  no                  yes
+hops clocked later at capture      4,118 (14,709 ps)   4,493 (1,409 ps)
+scan wire, pin to pin              39,324 um           42,223 um
+hold misses at FF, tree built      4,531 (-13.2 ns)    664 (-2.7 ns)
+hold cells                         5,964               928
+setup after repair, WNS / TNS      -114.7 / -23.1 ns   -114.7 / -23.3 ns
+hold after repair                  met                 met
+instances                          70,714              65,735
+utilization                        77.25%              77.04%
+=================================  ==================  ==================
+
+Both runs are the tree stage of 0994f82 on run 59's placement, with the
+views of slice run 54 and four threads, and both build the same tree:
+registers 505.0 to 571.8 ps at SS (mean 531.7 ps) and the slices' registers
+-10.6 to +4.7 ps against that mean. Of run 63's 928 hold cells, 510 drive
+SI pins, 74 the report SRAM's write data and 47 D pins. The restitch
+removed 70 repair buffers that fed only old SI pins and gave 18 scan ports
+a buffer again. The worst path after the tree is the same in both, slice
+0's ``scan_out[2]`` (the slice's view gives 742.4 ps from its clock pin on
+23.8 fF), and the dispatcher's ``bank_state`` demand registers follow.
+
+Global route
+------------
+
+Run 63 carried its tree through the global route stage of 4732ac9 (four
+threads), and run 60 built the same commit from a clean top folder, from
+synthesis on, with slice run 54's views. Both end without overflow and with
+hold met at both corners.
+
+================================  ====================  ====================
+global route stage                run 63                run 60
+================================  ====================  ====================
+placement                         run 59's (slice run   its own, -100.0 ps
+                                  42's views)           at SS on estimates
+registers at SS, tree built       505.0 to 571.8 ps     518.6 to 590.7 ps
+hold cells in the tree stage      928                   923
+first route, after its repair     -70.7 ps              not read
+last route, before its repair     -106.7 ps             -932.1 ps
+after the last repair, SS         -121.3 ps, TNS        -126.4 ps, TNS
+                                  -11,355.7 ps          -10,211.9 ps
+hold, SS and FF                   +22.3 ps, +1.4 ps     +23.6 ps, +1.2 ps
+wire                              767,130 um            775,887 um
+================================  ====================  ====================
+
+The figure after the last repair is read on the final guides, after the
+incremental route of the repair's changes, which took run 63's repair from
+-94.8 ps back to -121.3 ps. Run 63's worst paths start at the input's skid
+registers and end at the dispatcher's ``bank_state`` demand registers. The
+tree clocks the launch at 558.5 ps and the capture at 484.1 ps at SS, so
+74.4 ps of skew (35.9 ps of it given back as common path) stand against a
+path of about 850 ps of logic through the fit decode. Run 60's worst path
+is the configuration unit's read of ``access_data`` from
+``access_address``, and the same dispatcher paths follow at -115.0 ps.

@@ -26,14 +26,11 @@ Each figure names its run in runs/README.rst and the commit or working tree
 it ran on. The RTL at this commit has the oldest-first event lane (merged in
 9750aee, with 51bba9a), which closes the latency miss, and the write
 buffer's drain choice found for both values of the write (a79d783). Slice
-run 54 takes this RTL to a finished layout with two ECO rounds, and its
-sign-off run fails on a single port buffer alone. The last slice layout with
-SIGNOFF PASS is run 50, on the slice RTL of 316bef2, which has the former
-event queue. The top's latest runs are 52 (RTL of 1de39d3: nine chains of
-its own and a probe register for each slice, through the tree on slice run
-42's views), 56 (run 52's tree through the global route stage that weighs
-each layer's resistance, 3613949) and 57 (the slew limit and port buffers,
-stopped after its tree).
+run 54 takes this RTL to a finished layout with two ECO rounds and SIGNOFF
+PASS. The top's latest runs are 63 (run 59's placement, the tree with the
+chains restitched in clock arrival order, global and detailed route, on
+slice run 54's views) and 60 (the same commit from a clean top folder,
+through global route).
 
 | target | required | measured | run |
 |---|---|---|---|
