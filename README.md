@@ -36,7 +36,7 @@ through global route).
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
 | core clock, slice at this RTL | 943 ps at SS | setup +2.9 ps at SS, +135.1 ps at TT, +189.2 ps at FF; hold +16.6 ps at SS and +8.1 ps at FF; shift mode +4,569.2 ps at SS and +4,751.7 ps at FF (two ECO rounds on run 54's route, the second with the input port buffers and the nets of its Vt swaps routed) | second sign-off run of slice run 54 |
-| core clock, top | 943 ps at SS | at global route -103.4 ps (TNS -7.1 ns) after the repair, hold -5.1 ps at FF, no overflow, with the layers' resistance weighed (run 56; run 52 without it: -598.1 ps), on slice run 42's views. Run 56 left 48 pins over the cells' 320 ps, up to 3.2 ns on a shared tie net; run 57, with those mended, read -134.8 ps after a later and wider tree and was stopped | top runs 56, 57 and 52 |
+| core clock, top | 943 ps at SS | at global route -121.3 ps (TNS -11.4 ns) after the repair, hold met at SS and FF, no overflow, on slice run 54's views with the chains restitched after the tree (run 63); -126.4 ps from a clean build of the same commit (run 60). Run 56 (slice run 42's views) read -103.4 ps but left 48 pins over the cells' 320 ps | top runs 63, 60 and 56 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
@@ -84,8 +84,8 @@ shift passes through all 12 chains of run 54, and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
 none at a register's clock pin. Slice run 50, on the former event queue, is
-the last SIGNOFF PASS. The top is not signed off and has no detailed route,
-and RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
+the last SIGNOFF PASS. The top is not signed off, its first detailed route
+(run 63) is under way, and RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
 fefc643 with an empty HOME ended 14 passed, 0 failed, the top's mutant
 step with 27 of 30.
 
@@ -126,27 +126,19 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   buffer input, none at a register (the tree stage's driver sizing took
   run 50's 116 to this); the net splits widen the registers' spread (runs/
   slice_oldest_first.rst) and are off;
-- the top's timing: the global route that weighs each layer's resistance
-  ends at -103.4 ps after its repair (run 56, run 52's tree), where run 52
-  ended at -598.1 ps from detours round the full spine. Run 56 left 48 pins
-  over the cells' 320 ps and the slices' inputs unlimited (1.6 ns at
-  `req_tag[2]` of slices 1 and 2, 3.2 ns on one tie net for 45 pins). The
-  flow now limits every top net to 320 ps, gives each constant pin its own
-  tie cell and buffers `scan_mode` and the distant `scan_out` pins (fadc231,
-  93f8718); with those, run 57's placement read -80.5 ps (TNS -25.8 ns) and
-  its tree -134.8 ps with hold -82.4 ps, 40 ps later and twice as wide as
-  run 52's, and it was stopped. Placed again without the SDC's limit (run
-  59), the same changes gave -58.1 ps and run 52's tree exactly, so the
-  flow now applies the limit from the tree onward, not yet run past
-  placement (runs/top_slew_limits.rst). The input's skid registers into the
-  dispatcher have room on their other sides for useful skew
-  (runs/top_route_layers.rst). Putting the upper slices' probe registers in
-  the row channel (run 55) made the placement and the tree worse and was
-  not kept;
-- the top's detailed route: run 53 (run 46's global route) was stopped in
-  the router's first pass after about an hour, at 18 GB and growing, beside
-  the slice's ECO, which needs 25 GB; no top GDS, power, IR drop, DRC, LVS
-  or sign-off run yet;
+- the top's timing: on slice run 54's views, with every top net held to
+  320 ps from the tree onward and the chains restitched after the tree, the
+  global route ends at -121.3 ps at SS (TNS -11.4 ns) after its repair with
+  hold met (run 63), and a clean build of the same commit at -126.4 ps (run
+  60). The worst paths run from the input's skid registers into the
+  dispatcher's `bank_state` demand registers, which the tree clocks 74.4 ps
+  earlier at SS; slice 0's `scan_out[2]` follows, since the slice's view
+  gives 742.4 ps from its clock pin on 23.8 fF (runs/top_scan_reorder.rst).
+  Putting the upper slices' probe registers in the row channel (run 55)
+  made the placement and the tree worse and was not kept;
+- the top's detailed route: run 63's router (twelve threads, at most 20
+  passes) went from 18,334 markers after its first pass to 1,992 after its
+  third; no top GDS, power, IR drop, DRC, LVS or sign-off run yet;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
   the sign-off command's mutant check of 424b77c and that of run 54's
