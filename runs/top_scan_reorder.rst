@@ -70,3 +70,24 @@ tree clocks the launch at 558.5 ps and the capture at 484.1 ps at SS, so
 path of about 850 ps of logic through the fit decode. Run 60's worst path
 is the configuration unit's read of ``access_data`` from
 ``access_address``, and the same dispatcher paths follow at -115.0 ps.
+
+Detailed route
+--------------
+
+Run 63's global route was routed in detail with the route stage of
+4732ac9 on twelve threads, with ``ROUTE_ITERATIONS=20``, in 2 h 58 min at
+a peak of 21.5 GB (run 53, beside the slice's ECO, had reached 20% of its
+first pass in an hour on six threads).
+
+==========  =======  =====  =====  =====  =====  =====  =====  ======
+pass        1        2      3      4      5      6      7      8 on
+==========  =======  =====  =====  =====  =====  =====  =====  ======
+markers     18,334   2,664  1,992  29     8      7      7      2
+minutes     34       52     42     21     4      1      1      19
+==========  =======  =====  =====  =====  =====  =====  =====  ======
+
+The eighth pass took 19 minutes and the rest about a minute each. The route has 657,661 um
+of wire and 655,921 vias, and check_antennas finds no violation. The two
+markers left are M4 spacing between the wheel SRAMs 0 and 2 and the nets
+that reach their pins (``u_wheel.entry_found_rule[52]`` and ``[156]``), at
+the macros' own pin edge, which the passes from the eighth on did not clear.
