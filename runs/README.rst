@@ -277,6 +277,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 61   run 59's placement, slice run 54's views    cts    -114.7    -23,142.3   0.0        --        --      --         77.25%  top_scan_reorder
 63   run 61 with the chains restitched           cts    -114.7    -23,336.9   0.0        --        --      --         77.04%  top_scan_reorder
 63   global route                                grt    -121.3    -11,355.7   0.0        0         --      --         --      top_scan_reorder
+63   detailed route, 20 passes, unrepaired ECO   final  -151.3    -21,559.1   -27.2      0         2       --         77.09%  top_scan_reorder
+     (``ECO_REPAIR=0``), finish and GDS
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

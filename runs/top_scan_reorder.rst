@@ -91,3 +91,26 @@ of wire and 655,921 vias, and check_antennas finds no violation. The two
 markers left are M4 spacing between the wheel SRAMs 0 and 2 and the nets
 that reach their pins (``u_wheel.entry_found_rule[52]`` and ``[156]``), at
 the macros' own pin edge, which the passes from the eighth on did not clear.
+
+Finish
+------
+
+The routed database went through the ECO unrepaired (``ECO_REPAIR=0``),
+then finish and GDS, on twelve threads. On its extracted wires:
+
+==========================  ================================  =================
+finished top, run 63        SS                                FF
+==========================  ================================  =================
+setup WNS / TNS             -151.3 / -21,559.1 ps             met
+hold WNS / TNS              -3.1 / -3.1 ps                    -27.2 / -71.3 ps
+registers' clock arrival    450.6 to 570.5 ps (mean 519.9)    273.4 to 356.7 ps
+==========================  ================================  =================
+
+The worst path is run 63's worst at global route, from ``skid_word0[18]``
+into ``bank_state[3].demand[3]``, now clocked 62.9 ps apart, and its last
+gate, an AOI21x1, drives 10.9 fF with 139.9 ps of slew. Slice 2's
+``scan_out[24]`` (-145.7 ps) and the merger's event input into the report
+output (-137.5 ps) follow. The ECO stage counted 127 nets over their slew
+limit and 147 clock pins over 55 ps, the worst 165.4 ps at
+``u_merger.event_input[1].captured[6]``. The finished top has 52,069 cells
+besides its taps and the slices, at 77.09% of the core.
