@@ -263,9 +263,23 @@ module qee_write_buffer #(
 
 
 `ifndef SYNTHESIS
+    // The checks start after the first reset. A gate-level run starts from
+    // random state, in which any entries can read valid before reset acts.
+    reg reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // a new rule must always find a free entry
     always @(posedge clk) begin
-        if (rst_n && write && !merge && !(|free)) begin
+        if (rst_n && reset_seen && write && !merge && !(|free)) begin
             $error("write buffer overflow");
         end
     end
@@ -277,7 +291,7 @@ module qee_write_buffer #(
     always @(posedge clk) begin
         for (first_entry = 0; first_entry < ENTRIES; first_entry = first_entry + 1) begin
             for (other_entry = first_entry + 1; other_entry < ENTRIES; other_entry = other_entry + 1) begin
-                if (rst_n && valid[first_entry] && valid[other_entry] && rules[first_entry*8 +: 8] == rules[other_entry*8 +: 8]) begin
+                if (rst_n && reset_seen && valid[first_entry] && valid[other_entry] && rules[first_entry*8 +: 8] == rules[other_entry*8 +: 8]) begin
                     $error("write buffer holds a rule twice");
                 end
             end

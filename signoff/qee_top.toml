@@ -51,6 +51,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# The descriptor format leaves these bits ignored.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[14]", "desc_data[15]", "desc_data[30]", "desc_data[31]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "descriptor bits 15:14, 31:30 and 63:49, which the descriptor format leaves ignored"
+
 # crossings
 [[crossing]]
 scheme = "reset"
