@@ -114,3 +114,47 @@ output (-137.5 ps) follow. The ECO stage counted 127 nets over their slew
 limit and 147 clock pins over 55 ps, the worst 165.4 ps at
 ``u_merger.event_input[1].captured[6]``. The finished top has 52,069 cells
 besides its taps and the slices, at 77.09% of the core.
+
+Sign-off checks
+---------------
+
+The sign-off command was run on run 63's finished top and slice run 54's
+views and GDS, group by group, each with a folder of its own (``--only``
+timing, layout, logic, decks and gatesim, then structure). No whole run was
+made, and the bench, coverage and mutant checks were not run on it.
+
+================  ===============================================================
+check             result on run 63
+================  ===============================================================
+size              pass, 43,629 synthesized cells
+equiv, rtl        pass
+crossings         pass
+structure         19 unread inputs, the descriptor's ignored bits 15:14, 31:30
+                  and 63:49; passes with them listed
+placement         pass
+macros, grid      pass
+antenna           pass
+power, ir         pass, drop 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV)
+lvs               pass (metal and vias traced to the cells' pins)
+corners, sdc      pass
+constrained       pass
+exceptions        pass
+parasitics        pass
+slack             setup -151.3 ps at SS (528 endpoints), scan_out ports
+                  -145.4 ps, hold -27.2 ps at FF; in shift ``ring_rst_n`` to
+                  ``ring_out_valid`` -1,176.9 ps and removal at the core reset
+                  synchronizer -76.9 ps
+clocks            55 clock pins over 60 ps at TT, worst 127.6 ps
+electrical        127 pins over their slew limit at SS, worst the upper slices'
+                  ``scan_mode`` at 565.5 ps; 37 input ports without a buffer
+gatesim           every run from the second random start and from all ones
+                  stopped at time 0 on the write buffer's duplicate-rule
+                  assertion in the slice's RTL model
+================  ===============================================================
+
+Each check that passed on its own items failed on the pending row that still
+stood for it, and those rows are gone. The gate-level failure came from the
+RTL model's own assertions, which the top's netlist runs with and which read
+the random start before the first reset. They now wait for a reset. The
+structure check's unread inputs are listed in the configuration with the
+descriptor format as reason.

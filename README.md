@@ -36,7 +36,7 @@ through global route).
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
 | core clock, slice at this RTL | 943 ps at SS | setup +2.9 ps at SS, +135.1 ps at TT, +189.2 ps at FF; hold +16.6 ps at SS and +8.1 ps at FF; shift mode +4,569.2 ps at SS and +4,751.7 ps at FF (two ECO rounds on run 54's route, the second with the input port buffers and the nets of its Vt swaps routed) | second sign-off run of slice run 54 |
-| core clock, top | 943 ps at SS | at global route -121.3 ps (TNS -11.4 ns) after the repair, hold met at SS and FF, no overflow, on slice run 54's views with the chains restitched after the tree (run 63); -126.4 ps from a clean build of the same commit (run 60). Run 56 (slice run 42's views) read -103.4 ps but left 48 pins over the cells' 320 ps | top runs 63, 60 and 56 |
+| core clock, top | 943 ps at SS | routed and extracted, with no ECO repair: setup -151.3 ps at SS (528 endpoints, TNS -19.7 ns), the slices' `scan_out` into the top's ports -145.4 ps, hold -27.2 ps at FF; in shift mode `ring_rst_n` to `ring_out_valid` -1,176.9 ps and the core reset synchronizer's removal -76.9 ps (run 63, sign-off command's timing check). At global route -121.3 ps after the repair, hold met (run 63); -126.4 ps from a clean build (run 60) | top runs 63 and 60 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
@@ -49,9 +49,9 @@ through global route).
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
 | mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) in the sign-off run of slice run 54 (bench of fefc643), at 424b77c and at 879ccf0; top 27 of 30 (90%), control 15 of 20 (75%) at fe4e87f and at 879ccf0 (24 of 30 at 5b34fee) | sign-off run of slice run 54, mutant checks of fe4e87f and 879ccf0 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 54, coverage checks of 879ccf0 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top not run | sign-off run of slice run 54 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 54, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
-| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). Its earlier run, before that round gave `cfg_in_valid` a buffer, ended SIGNOFF FAIL on the electrical check alone. Slice on the former event queue: SIGNOFF PASS in run 50. The top has no sign-off run | sign-off runs of slice runs 54 and 50 |
+| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions and parasitics, and fail slack, clocks, electrical and the gate-level runs | sign-off runs of slice run 54, checks on top run 63 |
 
 ## Size and the bank count
 
@@ -84,8 +84,10 @@ shift passes through all 12 chains of run 54, and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
 none at a register's clock pin. Slice run 50, on the former event queue, is
-the last SIGNOFF PASS. The top is not signed off, its first detailed route
-(run 63) is under way, and RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
+the last SIGNOFF PASS. The top is not signed off: run 63 is its first
+routed and finished layout with GDS, and the sign-off command's checks were
+run on it group by group (runs/top_scan_reorder.rst). RTL freeze is not
+declared. CI (`bash .ci/run`) on a clean clone of
 fefc643 with an empty HOME ended 14 passed, 0 failed, the top's mutant
 step with 27 of 30.
 
@@ -126,19 +128,24 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   buffer input, none at a register (the tree stage's driver sizing took
   run 50's 116 to this); the net splits widen the registers' spread (runs/
   slice_oldest_first.rst) and are off;
-- the top's timing: on slice run 54's views, with every top net held to
-  320 ps from the tree onward and the chains restitched after the tree, the
-  global route ends at -121.3 ps at SS (TNS -11.4 ns) after its repair with
-  hold met (run 63), and a clean build of the same commit at -126.4 ps (run
-  60). The worst paths run from the input's skid registers into the
-  dispatcher's `bank_state` demand registers, which the tree clocks 74.4 ps
-  earlier at SS; slice 0's `scan_out[2]` follows, since the slice's view
-  gives 742.4 ps from its clock pin on 23.8 fF (runs/top_scan_reorder.rst).
-  Putting the upper slices' probe registers in the row channel (run 55)
-  made the placement and the tree worse and was not kept;
-- the top's detailed route: run 63's router (twelve threads, at most 20
-  passes) went from 18,334 markers after its first pass to 1,992 after its
-  third; no top GDS, power, IR drop, DRC, LVS or sign-off run yet;
+- the top's timing on run 63, routed and extracted with no ECO repair:
+  setup -151.3 ps at SS, from the input's skid registers into the
+  dispatcher's `bank_state` demand registers, which the tree clocks 62.9 ps
+  earlier; slice 0's and slice 2's `scan_out` into the top's ports (the
+  slice's view gives 742.4 ps from its clock pin on 23.8 fF); hold -27.2 ps
+  at FF on a merger scan hop; in shift mode `ring_rst_n` to
+  `ring_out_valid` at -1,176.9 ps and the core reset synchronizer's
+  removal at -76.9 ps; 55 clock pins over 60 ps at TT, 127 slew misses at
+  SS (the upper slices' `scan_mode` at 565.5 ps) and 37 input ports
+  without a buffer (runs/top_scan_reorder.rst). The ECO with repair and
+  the input port buffers has not run on the top;
+- the top's gate-level runs on run 63 all stopped at time 0 on the write
+  buffer's duplicate-rule assertion in the slice's RTL model, which read
+  the random start before reset; the assertions now wait for a reset, and
+  the check has not been run again. The slice needs a whole sign-off run
+  on this RTL for the top's level check;
+- the top's routing and DRC checks had not finished on run 63, whose
+  router left 2 markers at two wheel SRAMs' pins;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
   the sign-off command's mutant check of 424b77c and that of run 54's
