@@ -155,6 +155,14 @@ gatesim           every run from the second random start and from all ones
 Each check that passed on its own items failed on the pending row that still
 stood for it, and those rows are gone. The gate-level failure came from the
 RTL model's own assertions, which the top's netlist runs with and which read
-the random start before the first reset. They now wait for a reset. The
-structure check's unread inputs are listed in the configuration with the
-descriptor format as reason.
+the random start before the first reset. They now wait for a reset, and the
+gate-level check run again on that RTL passes all 24 runs. The structure
+check's unread inputs are listed in the configuration with the descriptor
+format as reason.
+
+The project's scan shift passes through all 57 chains of run 63's netlist
+with the slice's (429 flops on ``ring_clk`` in chain 56, up to 972 on
+``clk``), and the four-state check passes (20,622 samples, no unknown
+control output after reset, ``desc_ready`` up 274 cycles after the
+release). Flat timing in func at SS reads -151.3 ps (TNS -24,671.0 ps) and
+hold -3.1 ps, with every endpoint constrained and every net annotated.
