@@ -164,5 +164,15 @@ The project's scan shift passes through all 57 chains of run 63's netlist
 with the slice's (429 flops on ``ring_clk`` in chain 56, up to 972 on
 ``clk``), and the four-state check passes (20,622 samples, no unknown
 control output after reset, ``desc_ready`` up 274 cycles after the
-release). Flat timing in func at SS reads -151.3 ps (TNS -24,671.0 ps) and
-hold -3.1 ps, with every endpoint constrained and every net annotated.
+release). Flat timing, with every endpoint constrained and every net annotated:
+
+=============  ===========================  ========================
+flat timing    setup WNS / TNS (ps)         hold WNS / TNS (ps)
+=============  ===========================  ========================
+func, SS       -151.3 / -24,671.0           -3.1 / -3.1
+func, FF       +75.6                        -27.2 / -27.5
+shift, SS      -1,176.9 / -2,146.2          -47.7 / -98.4
+shift, FF      -743.0 / -1,351.4            -27.2 / -55.8
+=============  ===========================  ========================
+
+The top's DRC deck had not finished when this record was written.
