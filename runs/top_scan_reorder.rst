@@ -175,4 +175,11 @@ shift, SS      -1,176.9 / -2,146.2          -47.7 / -98.4
 shift, FF      -743.0 / -1,351.4            -27.2 / -55.8
 =============  ===========================  ========================
 
-The top's DRC deck had not finished when this record was written.
+The sign-off command's DRC deck on run 63's GDS had finished 63 of its 368
+windows in an hour when the session's runs ended, with about 85,000 markers
+in them: V5.M6.AUX.2 (26,734), V7.M8.AUX.2 (13,776), V4.M5.AUX.2 (10,496),
+V6.M7.AUX.2 (7,259), V2.M3.AUX.2 (5,249), LIG.S.4-5 (4,748) and M4.S.5
+(4,610) lead. The slice's GDS passes the same deck, so the via rules point at
+the top's own layout or its GDS merge, which was not traced. The routing
+check reads 0 opens and 0 shorts in 53,308 nets, and only the router's two
+M4 spacing markers.
