@@ -51,7 +51,7 @@ through global route).
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 54, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 54, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
-| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions, parasitics and, with the write buffer's assertions waiting for a reset, the gate-level runs (24 of 24), and fail slack, clocks and electrical. The project's scan shift (57 chains) and four-state check pass on run 63's netlist | sign-off runs of slice run 54, checks on top run 63 |
+| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions, parasitics and, with the write buffer's assertions waiting for a reset, the gate-level runs (24 of 24), and fail slack, clocks, electrical and routing (the router's 2 M4 markers); the DRC deck did not finish. The project's scan shift (57 chains) and four-state check pass on run 63's netlist | sign-off runs of slice run 54, checks on top run 63 |
 
 ## Size and the bank count
 
