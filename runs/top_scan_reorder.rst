@@ -175,14 +175,15 @@ shift, SS      -1,176.9 / -2,146.2          -47.7 / -98.4
 shift, FF      -743.0 / -1,351.4            -27.2 / -55.8
 =============  ===========================  ========================
 
-The sign-off command's DRC deck on run 63's GDS had finished 63 of its 368
-windows in an hour when the session's runs ended, with about 85,000 markers
-in them: V5.M6.AUX.2 (26,734), V7.M8.AUX.2 (13,776), V4.M5.AUX.2 (10,496),
-V6.M7.AUX.2 (7,259), V2.M3.AUX.2 (5,249), LIG.S.4-5 (4,748) and M4.S.5
-(4,610) lead. The slice's GDS passes the same deck, so the via rules point at
-the top's own layout or its GDS merge. The first V5.M6.AUX.2 markers read
-lie in the strip under the power grid's 0.288 um M6 straps (V5 shapes of
-24 by 288 nm at about 239.1, 34.2 um), which suggests the grid's M5 to M6
-via arrays. This was not traced further. The routing
+The sign-off command's DRC deck on run 63's GDS had finished 66 of its 368
+windows in an hour when the session's runs ended, so the check has no
+verdict. Those windows hold about 85,000 markers. Most lie in rules that the
+slice's passing run also shows, 25,070 markers in 13 rules there, which the
+command does not judge since stock blocks break them (V4.M5.AUX.2,
+V5.M6.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5). V7.M8.AUX.2 (13,776) and
+V6.M7.AUX.2 (7,259) lie on the top's own grid layers, which the slice does
+not use, and whether the command judges them is not known yet. The routing
+check reads 0 opens and 0 shorts in 53,308 nets, and only the router's two
+M4 spacing markers. The routing
 check reads 0 opens and 0 shorts in 53,308 nets, and only the router's two
 M4 spacing markers.

@@ -144,10 +144,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   gate-level runs on run 63 had all stopped at time 0 on one of them, and
   pass with the change);
 - the top's DRC: on run 63's GDS the sign-off command's deck had finished
-  63 of 368 windows in an hour, with about 85,000 markers, mostly via rules
-  (V5.M6.AUX.2, V7.M8.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2), not
-  yet traced; the routing check finds 0 opens, 0 shorts and the router's 2
-  M4 spacing markers at two wheel SRAMs' pins;
+  66 of 368 windows in an hour, so there is no verdict. Most of their
+  markers are in rules that the slice's passing run also shows and that the
+  command does not judge, besides V7.M8.AUX.2 and V6.M7.AUX.2 on the top's
+  own grid layers. The routing check finds 0 opens, 0 shorts and the
+  router's 2 M4 spacing markers at two wheel SRAMs' pins;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): on the RTL of a79d783 the slice's 2, 8, 11, 15 and 91 survive
   the sign-off command's mutant check of 424b77c and that of run 54's
