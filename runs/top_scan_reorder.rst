@@ -187,3 +187,12 @@ check reads 0 opens and 0 shorts in 53,308 nets, and only the router's two
 M4 spacing markers. The routing
 check reads 0 opens and 0 shorts in 53,308 nets, and only the router's two
 M4 spacing markers.
+
+The project's target script ran on slice run 54 and top run 63. The
+outlines (1.400:1 and 1.600:1), the channels (12.000 and 11.928 um) and the
+SLVT share (0 of 271,701 cells) pass. The slice's utilization (56.54%
+finished) misses 53%. The upper slices' clock pins arrive at 266.9 and
+259.3 ps at SS, so the top's tree leaves their registers 253.0 and 260.6 ps
+where the slice's own tree takes 313.8 ps, and those two items fail. The
+step that adds the two levels' IR drop stopped, since the sign-off report
+it read was the timing group's, which holds no IR figure.
