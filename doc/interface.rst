@@ -67,8 +67,9 @@ bits     field   meaning
 A rule reference is ``{bank[2:0], slice[1:0], index[7:0]}``, which is also
 the rule number. Rules 0 to 3,071 exist. A reference with ``bank`` of 3 or
 more is out of range: it is counted in the ``RANGE_ERRORS`` register and
-makes no access and no event. Every accepted descriptor takes the next
-sequence number, whether or not it has an enabled reference in range.
+makes no access and no event. A disabled reference is never counted. Every
+accepted descriptor takes the next sequence number, whether or not it has an
+enabled reference in range.
 
 Both references of one descriptor may name the same rule. The rule is then
 counted twice, first for reference 0 and then for reference 1, and each
@@ -143,10 +144,10 @@ Throughput
 
 With ``desc_valid`` and ``report_ready`` held high, the engine takes one
 descriptor in every cycle when the references are spread evenly over the
-rules and few of them raise events. A run of hits on one rule, or hits
-alternating between two rules of one bank, also keeps one descriptor a
-cycle. Hits on many different rules of one bank are taken at a lower rate,
-about one every two cycles.
+rules and few of them raise events. A run of hits on one rule takes one hit
+a cycle, so it keeps one descriptor a cycle when one reference names the
+rule, and one every two cycles when both do. Hits on many different rules of
+one bank are taken at a lower rate, about one every two cycles.
 
 ``desc_ready`` falls only while a bank has too much work queued or too many
 counter words waiting to be written back, the reorder buffer is full, the
@@ -207,6 +208,9 @@ bits      field                     meaning
 127:107   reserved                  stored and read back, no effect
 ========  ========================  ========================================
 
+A write that sets the inactivity enable with a time of 0 returns the error
+status and changes nothing.
+
 After the core reset every counter word and limit word is zero, and the
 timing wheel is empty.
 
@@ -248,7 +252,11 @@ The wheel keeps up with one tick every 1,024 cycles when no slot overflows.
 Ticks that arrive faster, or while the wheel is held, are counted and the
 slots are processed later in order. The wheel holds its probes while the
 report queue has fewer than 16 free words. Probes then run late, and their
-inactivity events carry the tick count at which the probe ran.
+inactivity events carry the tick count at which the probe ran. A late probe
+judges its rule at the tick count at which it runs, and re-arms from that
+count. A rule idle for 512 ticks or more, which only a wheel held that long
+sees, is reported once the count next passes its last-hit tick plus its
+inactivity time.
 
 At most 4,096 rules may have the inactivity enable set, the wheel's
 capacity. A limit write that would set it on one more rule is refused with
@@ -282,10 +290,14 @@ bits     field     meaning
 
 A request frame whose hop count is zero when it arrives is for this engine:
 the engine takes it and sends nothing in its place. Any other request frame
-is passed on with its hop count lowered by one, two ``ring_clk`` cycles later. A response
-frame is passed on unchanged.
+is passed on with its hop count lowered by one, two ``ring_clk`` cycles later
+(a beat sampled at one ``ring_clk`` edge is sampled from ``ring_out`` at the
+second edge after it). A response frame is passed on unchanged.
 
-The engine serves one request at a time. Its response frame has the response
+The engine serves one request at a time. A request frame for this engine
+that arrives while another access is outstanding, or while its response
+waits, is answered with refused status at the end of the frame. A response
+frame has the response
 bit set, hop count zero, the request's opcode and address, the status, and
 the data. It is sent as soon as the ring output is free, ahead of frames that
 arrive while it is being sent, which wait in a buffer and follow.
@@ -304,7 +316,12 @@ opcode    access             data
 ========  =================  ===================================================
 
 A rule access to a rule number of 3,072 or more, an unknown register, and an
-opcode of 7 return the error status and change nothing.
+opcode of 7 return the error status and change nothing. A wheel read of an
+address of 1,024 or more returns the error status. Its response bits 63:0 hold
+four entries, entry e at bits 16e+15:16e with the rule in 12:0, valid in 13
+and bits 15:14 zero. An insertion takes the first free place, from macro 0
+entry 0 up. The data of a response to a write, and of a refused or error
+response, carry no meaning.
 
 A counter read, clear or limit write may meet hits on the same rule. Their
 order is free, and nothing is lost: a read returns the word after some prefix
@@ -316,16 +333,22 @@ Registers:
 ========  ====================  ======  =============================================
 address   name                  access  content
 ========  ====================  ======  =============================================
-0         ``STATUS``            read    bit 0: core ready; bit 1: wheel behind
+0         ``STATUS``            read    bit 0: core ready; bit 1: wheel behind,
+                                        more than one tick waits to be processed
 1         ``RANGE_ERRORS``      read,   out-of-range references, saturating at
                                 write   2\ :sup:`32` - 1; a write sets the value
 2         ``INACTIVE_RULES``    read    rules with the inactivity enable set
 3         ``TICK``              read    tick count
-4         ``SEQUENCE``          read    sequence number of the next descriptor
+4         ``SEQUENCE``          read    sequence number of the next descriptor,
+                                        bits 15:0 as in the event's sequence
+                                        field; bits 31:16 read zero
 5         ``WHEEL_DISPLACED``   read,   entries placed after their slot;
                                 write   a write sets the value
 6         ``BUILD``             read    bits 2:0: ``BANKS``
 ========  ====================  ======  =============================================
+
+A write to a read-only register returns the error status and changes
+nothing.
 
 An out-of-range reference enters ``RANGE_ERRORS`` two cycles after its
 descriptor leaves the input queue, one cycle later than its sequence number
@@ -361,7 +384,8 @@ Ring reset alone (``ring_rst_n`` low):
   that it did not receive whole.
 - Descriptor and report traffic go on undisturbed.
 - After the release the ring input is taken again from the first cycle
-  without a valid beat. A frame that began before that is ignored whole.
+  without a valid beat, counting from the second ``ring_clk`` edge at which
+  ``ring_rst_n`` is high. A frame that began before that is ignored whole.
 
 Both together behave as the core reset, with the ring node cleared as well.
 

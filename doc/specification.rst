@@ -300,7 +300,8 @@ the events held from the last compare in the banks' final registers, and the
 events of the compare in progress. Every held hit event that is not sent is
 stored. The wheel allows one inactivity event in the engine at a time. It
 waits in a register of its own and is sent only in a cycle in which no hit
-event is stored, held or arriving.
+event is stored, held or arriving. It is sent within two cycles after the
+first cycle in which no hit event is stored, held or arriving.
 
 Age follows the compare cycle and ``{tag, lane}``. A request waits at most
 three cycles in its bank queue (see Dispatcher), so an older request compares
@@ -360,6 +361,10 @@ that cycle hold the events of R's compare cycle and the four after it, at most
 15 with three banks, so the writes stop short of R. Requests that compare in
 five cycles were popped within eight, so with four or five banks there are at
 most 16 of them.
+
+At the slice's ports a request holds a place from its input register until
+its completion token without an event, or until its event leaves on the
+event lane. At most 16 places are held.
 
 The dispatcher counts for each slice the requests sent minus the completions
 without an event and the events that the merger has sent on, and holds this
@@ -600,7 +605,9 @@ Initialization
 ~~~~~~~~~~~~~~
 
 After the core reset a sweep writes zero into every address of every macro,
-256 cycles, while ``desc_ready`` is low and ring requests are refused.
+256 cycles, while ``desc_ready`` is low and ring requests are refused. Each
+slice writes zero into every address of its own macros in the 256 cycles
+after its ``rst_n`` is released, and is sent nothing until then.
 
 Slice ports
 -----------
@@ -676,6 +683,9 @@ bits     field      meaning
 30:28    opcode     0 counter read, 1 counter clear, 2 limit read, 3 limit write
 31       response   set in a response
 =======  =========  ==========================================================
+
+A request for a bank at or above ``BANKS`` returns the error status and
+changes nothing.
 
 Slice port budgets
 ------------------
