@@ -73,9 +73,11 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 ## Status
 
-The slice at this RTL is signed off: the second whole sign-off run of slice
-run 54 (two ECO rounds on the route of a79d783, the second with the input
-port buffers of 6a98ec9) ends SIGNOFF PASS with 27 checks passed, setup
+Neither level is signed off. A level is signed off when the sign-off
+command gives SIGNOFF PASS and the project's own sign-off scripts pass. The
+slice has SIGNOFF PASS from the command: the second whole sign-off run of
+slice run 54 (two ECO rounds on the route of a79d783, the second with the
+input port buffers of 6a98ec9) ends SIGNOFF PASS with 27 checks passed, setup
 +2.9 ps at SS and hold +8.1 ps at FF, routing, DRC, LVS, IR drop (0.46%),
 power, equivalence with the RTL, gate-level bench, coverage and mutants
 passing. The sign-off run before that round ended SIGNOFF FAIL on one input,
@@ -83,8 +85,9 @@ passing. The sign-off run before that round ended SIGNOFF FAIL on one input,
 shift passes through all 12 chains of run 54, and its clock slew check
 fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
 limits SRAM's tap buffer input, two of them at write-buffer clock gates and
-none at a register's clock pin. Slice run 50, on the former event queue, is
-the last SIGNOFF PASS. The top is not signed off: run 63 is its first
+none at a register's clock pin, and its finished utilization (56.54%)
+misses the 53% target, so the slice is not signed off. Slice run 50, on the
+former event queue, also ended SIGNOFF PASS. The top is not signed off: run 63 is its first
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst). RTL freeze is not
 declared. CI (`bash .ci/run`) on a clean clone of
@@ -163,6 +166,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - R10's combined IR drop, flat timing of both levels, the four-state check
   and the targets on final databases of both levels, and `make signoff` end
   to end have not run;
+- revision B has not started: the I/O ECO on the routed top that moves the
+  report event pins to the east edge and meets their revision-B budgets with
+  the clock tree frozen, with its own sign-off configuration and a list of
+  the instances that it touches;
 - the bench's run time is over its 40 s. The design's model takes 98% of
   it, and three quarters of the cycles wait for configuration ring accesses,
   most of them limit writes for the event rounds (Verification of the quota
