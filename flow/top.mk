@@ -140,8 +140,10 @@ $(TOP_LEVEL)/extract.stamp: FORCE
 $(TOP_LEVEL)/5_2_route.spef: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/extract.stamp
 	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_extract.log flow/scripts/extract.tcl
 
+# Run 63's 37 input ports met logic with no buffer between (desc_data among them), so the round
+# gives each such input a buffer at its pin.
 $(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/5_2_route.spef $(TOP_LEVEL)/eco.stamp
-	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
+	$(top_env) ECO_PORT_BUFFERS=1 $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports
 $(TOP_LEVEL)/finish.stamp: FORCE
