@@ -100,17 +100,17 @@ module qee_ring_node (
     reg        sending;
     reg        sending_refusal;
     reg [2:0]  send_beat;
-    reg        refusal_pending;
     reg [2:0]  refusal_opcode;
     reg [15:0] refusal_address;
     reg        frame_pass;
     reg        frame_take;
     reg        frame_refuse;
 
-    wire node_idle = ~outstanding & ~response_pending & ~sending;
+    wire sending_response = sending & ~sending_refusal;
+    wire node_idle        = ~outstanding & ~response_pending & ~sending_response;
 
     wire take_header   = header & header_local & node_idle;
-    wire refuse_header = header & header_local & ~node_idle & ~refusal_pending;
+    wire refuse_header = header & header_local & ~node_idle;
     wire take_beat     = data_beat & frame_take;
     wire take_done     = last_beat & frame_take;
     wire refuse_done   = last_beat & frame_refuse;
@@ -120,20 +120,30 @@ module qee_ring_node (
     wire core_lost        = ~core_rst_n & (outstanding | (response_pending & ~refused));
 
     // output arbitration
+    // A refusal is queued in the buffer among the passed beats, in the order of
+    // arrival, and the response goes out at the next frame boundary ahead of both.
     wire        pass_beat = (header & ~header_local) | (data_beat & frame_pass);
     wire [31:0] pass_word = header ? pass_header : input_data;
 
-    wire buffer_empty;
-    wire output_free    = ~sending & buffer_empty & ~(data_beat & frame_pass);
-    wire start_response = response_pending & (settle == 2'd0) & (core_rst_n | refused) & output_free;
-    wire start_refusal  = refusal_pending & output_free & ~start_response;
+    wire        buffer_empty;
+    wire [33:0] buffer_entry;
+    wire        buffer_refusal = buffer_entry[33];
+    wire        buffer_header  = buffer_entry[32];
+    wire [31:0] buffer_word    = buffer_entry[31:0];
+
+    wire frame_open     = buffer_empty ? data_beat & frame_pass : ~buffer_header;
+    wire start_response = response_pending & (settle == 2'd0) & (core_rst_n | refused) & ~sending & ~frame_open;
+    wire buffer_pop     = ~buffer_empty & ~sending & ~start_response;
+    wire start_refusal  = buffer_pop & buffer_refusal;
     wire start_frame    = start_response | start_refusal;
+    wire pass_direct    = pass_beat & buffer_empty & ~sending & ~start_response;
 
-    wire buffer_push = pass_beat & (start_frame | sending | ~buffer_empty);
-    wire buffer_pop  = ~buffer_empty & ~start_frame & ~sending;
-    wire pass_direct = pass_beat & ~buffer_push;
+    wire [31:0] refusal_header = {1'b1, 4'd0, refusal_opcode, STATUS_REFUSED, 5'd0, refusal_address};
 
-    wire shift_out = sending & ~sending_refusal;
+    wire        buffer_push = (pass_beat & ~pass_direct) | refuse_done;
+    wire [33:0] push_entry  = refuse_done ? {2'b11, refusal_header} : {1'b0, header, pass_word};
+
+    wire shift_out = sending_response;
 
     // frame kind
     always @(posedge ring_clk) begin
@@ -152,7 +162,7 @@ module qee_ring_node (
     // gated clock: its beats come from input_data, which changes at the same ring_clk
     // edge, and a gated clock arriving after that edge would capture the next beat.
     reg  [127:0] hold_data;
-    wire         hold_clear = ~rst_n | (~core_rst_n & ~sending);
+    wire         hold_clear = ~rst_n | (~core_rst_n & ~sending_response);
 
     always @(posedge ring_clk) begin
         if (hold_clear) begin
@@ -233,16 +243,6 @@ module qee_ring_node (
         end
     end
 
-    always @(posedge ring_clk) begin
-        if (!rst_n) begin
-            refusal_pending <= 1'b0;
-        end else if (refuse_done) begin
-            refusal_pending <= 1'b1;
-        end else if (start_refusal) begin
-            refusal_pending <= 1'b0;
-        end
-    end
-
     // response frame
     always @(posedge ring_clk) begin
         if (!rst_n) begin
@@ -262,19 +262,16 @@ module qee_ring_node (
     end
 
     wire [31:0] response_header = {1'b1, 4'd0, request_opcode, response_code, 5'd0, request_address};
-    wire [31:0] refusal_header  = {1'b1, 4'd0, refusal_opcode, STATUS_REFUSED, 5'd0, refusal_address};
     wire [31:0] send_word       = sending_refusal ? 32'd0 : hold_data[31:0];
 
-    // beats that arrive while a response is on the ring
-    wire [31:0] buffer_word;
-
+    // passed beats and refusals waiting for the output
     qee_ring_buffer u_buffer (
         .clk         (ring_clk),
         .rst_n       (rst_n),
         .push        (buffer_push),
-        .push_data   (pass_word),
+        .push_data   (push_entry),
         .pop         (buffer_pop),
-        .pop_data    (buffer_word),
+        .pop_data    (buffer_entry),
         .empty       (buffer_empty)
     );
 
@@ -287,11 +284,9 @@ module qee_ring_node (
             output_valid <= 1'b0;
             output_data  <= 32'd0;
         end else begin
-            output_valid <= start_frame | sending | buffer_pop | pass_direct;
+            output_valid <= start_response | sending | buffer_pop | pass_direct;
             if (start_response) begin
                 output_data <= response_header;
-            end else if (start_refusal) begin
-                output_data <= refusal_header;
             end else if (sending) begin
                 output_data <= send_word;
             end else if (buffer_pop) begin
