@@ -660,12 +660,123 @@ module ring_tb #(
         end
     endtask
 
+    // requests for this engine sent with no idle cycle between frames
+    logic [2:0]   local_opcode [$];
+    logic [15:0]  local_address [$];
+    logic [127:0] local_data [$];
+    int           buffer_fill = 0;
+
+    always @(posedge ring_clk) begin
+        if (monitor_on && ring_node_rst_n && u_node.u_buffer.count > buffer_fill) begin
+            buffer_fill = u_node.u_buffer.count;
+        end
+    end
+
+    task automatic send_local(input logic [2:0] opcode, input logic [15:0] address, input logic [127:0] data);
+        local_opcode.push_back(opcode);
+        local_address.push_back(address);
+        local_data.push_back(data);
+        send_request(opcode, address, data, 1'b0);
+    endtask
+
+    // a train of frames for other engines with limit reads of distinct rules among them
+    task automatic send_train(input int frames, input int local_percent);
+        int rule;
+        for (int n = 0; n < frames; n++) begin
+            if ($urandom_range(0, 99) < local_percent) begin
+                rule = $urandom_range(0, RULES - 1);
+                foreach (local_address[i]) begin
+                    if (local_address[i] == rule) begin
+                        rule = -1;
+                    end
+                end
+                if (rule >= 0) begin
+                    send_local(OP_LIMIT_READ, rule, 128'd0);
+                end else begin
+                    send_foreign(1'b0);
+                end
+            end else begin
+                send_foreign(1'b0);
+            end
+        end
+        ring_cycles(1);
+    endtask
+
+    // every request sent with send_local is answered exactly once
+    task automatic check_local(input string name, input int limit, output int done, output int refused);
+        int           waited;
+        int           answers [$];
+        logic [127:0] want;
+
+        waited = 0;
+        while (responses.size() < local_opcode.size() && waited < limit) begin
+            ring_cycles(1);
+            waited++;
+        end
+        ring_cycles(200);
+        foreach (local_opcode[i]) begin
+            answers.push_back(0);
+        end
+        done    = 0;
+        refused = 0;
+        while (responses.size() != 0) begin
+            frame_t       frame;
+            int           match;
+            logic [2:0]   status;
+            logic [127:0] data;
+            frame  = responses.pop_front();
+            status = frame.beats[23:21];
+            data   = frame.beats[159:32];
+            match  = -1;
+            foreach (local_opcode[i]) begin
+                if (frame.beats[26:24] == local_opcode[i] && frame.beats[15:0] == local_address[i]
+                    && (match < 0 || (answers[match] != 0 && answers[i] == 0))) begin
+                    match = i;
+                end
+            end
+            if (match < 0) begin
+                fail($sformatf("%s: response %h to no request", name, frame.beats[31:0]));
+            end else begin
+                answers[match]++;
+                case (local_opcode[match])
+                    OP_REG_READ: want = (local_address[match] == 16'd6) ? BANKS : {119'd0, tick_count};
+                    OP_LIMIT_READ: want = limit_word[local_address[match]];
+                    default: want = local_data[match];
+                endcase
+                if (status == DONE && data === want) begin
+                    done++;
+                end else if (status == REFUSED && data == 128'd0) begin
+                    refused++;
+                end else begin
+                    fail($sformatf("%s: opcode %0d address %0d answered %0d with %h",
+                                   name, local_opcode[match], local_address[match], status, data));
+                end
+            end
+        end
+        foreach (answers[i]) begin
+            if (answers[i] != 1) begin
+                fail($sformatf("%s: request %0d of %0d (opcode %0d address %0d) answered %0d times",
+                               name, i + 1, answers.size(), local_opcode[i], local_address[i], answers[i]));
+            end
+        end
+        if (pass_expected.size() != 0) begin
+            fail($sformatf("%s: %0d frames for other engines lost", name, pass_expected.size()));
+        end
+        $display("%s: %0d requests, %0d answered done, %0d refused", name, answers.size(), done, refused);
+        local_opcode.delete();
+        local_address.delete();
+        local_data.delete();
+    endtask
+
     initial begin
         logic [2:0]   status;
         logic [127:0] result;
         logic [127:0] word;
         int           rule;
         int           count;
+        int           done;
+        int           refused;
+        int           train_percent [4] = '{10, 30, 60, 90};
 
         clear_rules();
         reset_both();
@@ -784,6 +895,68 @@ module ring_tb #(
         if (delayed_frames == 0) begin
             fail("no frame waited behind a response");
         end
+
+        // three requests back to back, a register read served and two refused
+        rule = 77;
+        word = limit_word[rule];
+        send_local(OP_REG_READ, 16'd6, 128'd0);
+        send_local(OP_REG_READ, 16'd3, 128'd0);
+        send_local(OP_LIMIT_WRITE, rule, limit_value(1'b0, 8'd77));
+        ring_cycles(1);
+        check_local("three back to back", 400, done, refused);
+        if (done != 1 || refused != 2 || limit_word[rule] !== word) begin
+            fail($sformatf("three back to back: %0d done and %0d refused, limit word %s", done, refused,
+                           limit_word[rule] === word ? "kept" : "changed"));
+        end
+
+        // runs of two to eight requests back to back, between frames for other engines
+        for (int n = 0; n < 40; n++) begin
+            int length;
+            length = $urandom_range(2, 8);
+            repeat ($urandom_range(0, 3)) begin
+                send_foreign(1'b0);
+            end
+            for (int k = 0; k < length; k++) begin
+                case ($urandom_range(0, 3))
+                    0: send_local(OP_REG_READ, 16'd6 - 16'(3 * (k % 2)), 128'd0);
+                    1: send_local(OP_LIMIT_WRITE, 16'(1000 + 8 * n + k), limit_value(1'b0, 8'(k)));
+                    default: send_local(OP_LIMIT_READ, 16'(2000 + 8 * n + k), 128'd0);
+                endcase
+            end
+            repeat ($urandom_range(0, 12)) begin
+                send_foreign(1'b0);
+            end
+            ring_cycles(1);
+            check_local($sformatf("run %0d of %0d back to back", n, length), 600, done, refused);
+        end
+
+        // long trains of frames for other engines and requests, with no idle cycle
+        foreach (train_percent[i]) begin
+            send_train(300, train_percent[i]);
+            check_local($sformatf("train of 300 frames, %0d%% requests", train_percent[i]), 3000, done, refused);
+        end
+
+        // a ring reset under a train, then a train after it
+        for (int n = 0; n < 20; n++) begin
+            fork
+                send_train(20, 40);
+                begin
+                    #($urandom_range(50000, 1000000));
+                    ring_rst_n = 1'b0;
+                    #60000;
+                    ring_rst_n = 1'b1;
+                end
+            join
+            ring_cycles(20);
+            pass_expected.delete();
+            responses.delete();
+            local_opcode.delete();
+            local_address.delete();
+            local_data.delete();
+            send_train(60, 40);
+            check_local($sformatf("train after ring reset %0d", n), 3000, done, refused);
+        end
+        $display("deepest fill of the ring buffer: %0d entries", buffer_fill);
 
         // core reset alone, at every cycle of a register write and over a limit write
         for (int k = 0; k < 200; k++) begin
