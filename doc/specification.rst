@@ -581,8 +581,30 @@ and hands them to the core through a toggle handshake. The core's
 configuration block (``qee_config``) serves the request, from its registers,
 from the wheel, or from a bank over the configuration chain, and returns a
 held response with a toggle of its own. The ring node sends the response
-frame when its output is free, and frames that arrive meanwhile wait in a
-five-beat buffer.
+frame at the next frame boundary on its output, ahead of any passed beats
+that wait.
+
+A request frame for this engine that arrives while an access is outstanding,
+or while its response waits or is being sent, is refused. The refusal enters
+the ring buffer at the end of the frame as one entry, in order with the
+passed beats, and is sent as a five-beat frame when it reaches the head. The
+buffer holds ten entries of a beat or a refusal, each with a header flag, so
+that the response is never put into a passed frame. A ring reset clears the
+buffer with any refusal in it.
+
+Ten entries cover the most beats that the output can owe. The output sends
+a beat in every cycle in which it owes one. A passed beat adds one owed beat,
+and a request for this engine adds the five beats of its answer against its
+own five input cycles. Only two answers can add more over a stretch in which
+the output stays busy, because they pay with cycles before it. A refusal is
+known only at the end of its frame, so a refused frame that arrives on an
+idle output adds five beats at once, and the response to the access taken
+before that frame adds five more. With a continuous train of passed frames
+behind them the output stays ten beats behind, and once both answers have
+left, the ten owed beats are passed beats in the buffer. The same count
+allows at most two refusals in the buffer at once. A response waits at most
+four ring cycles for a frame boundary, and a refusal at most ten for the
+beats and the response ahead of it.
 
 The toggles, their synchronized copies and the held data are cleared by
 either reset. Both toggles take one stage more into the other domain than
