@@ -519,8 +519,8 @@ for each lane, whether a request was sent, whether its completion came, and
 whether an event follows. An arriving event waits in the event buffer of its
 slice, which has 16 places, one for each place that the dispatcher allows the
 slice, unless the release stage sends it on in the cycle of its arrival. The
-release stage retires up to two complete entries a cycle in sequence order
-and sends at most one event a cycle, lane 0 before lane 1.
+release stage retires complete entries in sequence order and sends at most
+one event a cycle, lane 0 before lane 1.
 
 The release stage sends the first due event of the head entry and the one
 after it. Its choice is made from two registered sets of flags for those two
@@ -533,6 +533,23 @@ A completion thus passes one tag compare and an OR over the 12 completion
 tokens before its first register, so that most of the cycle is left for the
 wire along the spine. The event of a completion that arrives in one cycle can
 still be sent in the next, as the pipeline table gives.
+
+Entries without events take no cycle of their own. A register holds the skip
+target, the first entry from the head's second successor on that is not
+known to be complete without events, as an offset of 2 to 16 from the head.
+When the head and the next entry retire in a cycle, every entry up to the
+skip target retires with them and the target becomes the head, so the event
+behind a run of such entries is sent in the next cycle. The target is worked
+out a cycle ahead for each of the three ways the head can move, by a priority
+search over the 16 entries turned to start at the head, and the move picks
+one at the register. An entry can be passed over from the second edge after
+its last completion enters the merger's input registers, one edge later than
+it can retire as the head.
+
+The dispatcher's count of entries in use falls by at most two a cycle, and
+the rest of a longer skip is counted over the next cycles. The dispatcher
+pops at most one descriptor a cycle, so this holds back no pop, but the
+entries still to be counted keep their room in the report queue until then.
 
 A released event goes straight into the output stage when the report queue is
 empty and no queue read is in flight, and is written into the queue otherwise.

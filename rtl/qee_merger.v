@@ -153,6 +153,12 @@ module qee_merger #(
     wire [15:0] following_sequence = release_sequence + 16'd1;
     wire [3:0]  head = release_sequence[3:0];
     wire [3:0]  next = following_sequence[3:0];
+    wire [3:0]  after = head + 4'd2;
+
+    // skip target, the first entry from head + 2 on not known to be complete without events
+    reg [4:0] skip_offset;
+    reg [3:0] skip_entry;
+    wire [3:0] skip_following = skip_entry + 4'd1;
 
     wire head_done = live[head] & ~waiting_now[{head, 1'b0}] & ~waiting_now[{head, 1'b1}];
     wire head_due0 = due_now[{head, 1'b0}];
@@ -199,11 +205,15 @@ module qee_merger #(
     wire [3:0] sent_entry = (choose[3] | choose[2]) ? next : head;
     wire [4:0] sent_slot = {sent_entry, sent_lane};
 
-    // held due flags of the four entries from the head on
-    wire [3:0] ahead0 = head + 4'd2;
-    wire [3:0] ahead1 = head + 4'd3;
-    wire [7:0] due_held = {due_now[{ahead1, 1'b1}], due_now[{ahead1, 1'b0}],
-                           due_now[{ahead0, 1'b1}], due_now[{ahead0, 1'b0}],
+    // held due flags of every entry that the window can move to
+    // A skip of 15 or 16 lands on an entry that retires in this cycle, so its stale flags are masked.
+    wire skip_wraps = skip_offset[4];
+    wire skip_following_wraps = skip_offset[4] | (skip_offset[3:0] == 4'd15);
+    wire [9:0] due_held = {due_now[{skip_following, 1'b1}] & ~skip_following_wraps,
+                           due_now[{skip_following, 1'b0}] & ~skip_following_wraps,
+                           due_now[{skip_entry, 1'b1}] & ~skip_wraps,
+                           due_now[{skip_entry, 1'b0}] & ~skip_wraps,
+                           due_now[{after, 1'b1}], due_now[{after, 1'b0}],
                            due_now[{next, 1'b1}], due_now[{next, 1'b0}],
                            due_now[{head, 1'b1}], due_now[{head, 1'b0}]};
 
@@ -216,7 +226,7 @@ module qee_merger #(
         end else if (next_split) begin
             due_ahead_next = 4'b0010;
         end else if (next_retire) begin
-            due_ahead_next = due_held[7:4];
+            due_ahead_next = due_held[9:6];
         end else if (head_retire) begin
             due_ahead_next = due_held[5:2];
         end else begin
@@ -225,8 +235,81 @@ module qee_merger #(
     end
 
     // head and next entries of the next cycle
-    wire [3:0] window_head = next_retire ? ahead0 : (head_retire ? next : head);
-    wire [3:0] window_next = next_retire ? ahead1 : (head_retire ? ahead0 : next);
+    wire [3:0] window_head = next_retire ? skip_entry : (head_retire ? next : head);
+    wire [3:0] window_next = next_retire ? skip_following : (head_retire ? after : next);
+
+    // skip target of the next cycle, for each way the head can move
+    // Each search stops short of the present head, whose entry may retire in this cycle.
+    wire [15:0] passable;
+
+    genvar p;
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : passable_entry
+            assign passable[p] = live[p] & ~waiting_now[2*p] & ~waiting_now[2*p+1]
+                                 & ~due_now[2*p] & ~due_now[2*p+1];
+        end
+    endgenerate
+
+    wire [31:0] passable_twice = {passable, passable} >> head;
+    wire [15:0] blocking = ~passable_twice[15:0];
+
+    function [4:0] lowest;
+        input [15:0] bits;
+        reg   [7:0]  half;
+        reg   [3:0]  quarter;
+        reg   [1:0]  pair;
+        begin
+            lowest[4] = ~|bits;
+            lowest[3] = ~|bits[7:0];
+            half = lowest[3] ? bits[15:8] : bits[7:0];
+            lowest[2] = ~|half[3:0];
+            quarter = lowest[2] ? half[7:4] : half[3:0];
+            lowest[1] = ~|quarter[1:0];
+            pair = lowest[1] ? quarter[3:2] : quarter[1:0];
+            lowest[0] = ~pair[0];
+            if (lowest[4]) begin
+                lowest[3:0] = 4'd0;
+            end
+        end
+    endfunction
+
+    wire [5:0]  jump_start = {1'b0, skip_offset} + 6'd2;
+    wire [15:0] jump_range = (jump_start > 6'd15) ? 16'd0 : ~((16'd1 << jump_start[3:0]) - 16'd1);
+
+    wire [4:0] stay_found = lowest(blocking & 16'hfffc);
+    wire [4:0] moved_found = lowest(blocking & 16'hfff8);
+    wire [4:0] jump_found = lowest(blocking & jump_range);
+    wire [4:0] jump_offset = jump_found - skip_offset;
+    wire       jump_short = (jump_start > 6'd15) | (jump_offset < 5'd2);
+
+    reg [4:0] skip_offset_next;
+    reg [3:0] skip_entry_next;
+
+    always @(*) begin
+        if (next_retire) begin
+            skip_offset_next = jump_short ? 5'd2 : jump_offset;
+            skip_entry_next = jump_short ? skip_entry + 4'd2 : head + jump_found[3:0];
+        end else if (head_retire) begin
+            skip_offset_next = moved_found - 5'd1;
+            skip_entry_next = head + moved_found[3:0];
+        end else begin
+            skip_offset_next = stay_found;
+            skip_entry_next = head + stay_found[3:0];
+        end
+    end
+
+    // entries retired in this cycle
+    wire [15:0] retiring;
+
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : retiring_entry
+            localparam [3:0] INDEX = p;
+            wire [3:0] distance = INDEX - head;
+
+            assign retiring[p] = (head_retire & (distance == 4'd0))
+                                 | (next_retire & ({1'b0, distance} < skip_offset));
+        end
+    endgenerate
 
     reg [3:0] due_arrived_next;
 
@@ -285,13 +368,16 @@ module qee_merger #(
 
                 // candidate flags of the next cycle, for each way the head can move
                 wire [4:0] owner_next = write ? event_slot[5*s+4:5*s] : owner;
-                wire [7:0] window;
+                wire [9:0] window;
 
-                for (c = 0; c < 8; c = c + 1) begin : window_match
-                    localparam [3:0] OFFSET = c / 2;
-                    localparam [0:0] LANE = (c % 2 == 1) ? 1'b1 : 1'b0;
+                for (c = 0; c < 2; c = c + 1) begin : window_match
+                    localparam [0:0] LANE = (c == 1) ? 1'b1 : 1'b0;
 
-                    assign window[c] = owner_next == {head + OFFSET, LANE};
+                    assign window[c] = owner_next == {head, LANE};
+                    assign window[c+2] = owner_next == {next, LANE};
+                    assign window[c+4] = owner_next == {after, LANE};
+                    assign window[c+6] = owner_next == {skip_entry, LANE};
+                    assign window[c+8] = owner_next == {skip_following, LANE};
                 end
 
                 qee_clock_gate u_entry_gate (
@@ -318,7 +404,7 @@ module qee_merger #(
                             valid <= 1'b0;
                         end
                         if (next_retire) begin
-                            candidate <= window[7:4];
+                            candidate <= window[9:6];
                         end else if (head_retire) begin
                             candidate <= window[5:2];
                         end else begin
@@ -415,6 +501,8 @@ module qee_merger #(
             due <= {SLOTS{1'b0}};
             have <= {SLOTS{1'b0}};
             release_sequence <= 16'd0;
+            skip_offset <= 5'd2;
+            skip_entry <= 4'd2;
             due_ahead <= 4'd0;
             due_arrived <= 4'd0;
             probe_valid <= 1'b0;
@@ -430,7 +518,7 @@ module qee_merger #(
                     have[2*entry] <= 1'b0;
                     have[2*entry+1] <= 1'b0;
                 end else begin
-                    if ((head_retire && head == entry[3:0]) || (next_retire && next == entry[3:0])) begin
+                    if (retiring[entry]) begin
                         live[entry] <= 1'b0;
                     end
                     waiting[2*entry] <= waiting_now[2*entry];
@@ -442,10 +530,12 @@ module qee_merger #(
                 end
             end
             if (next_retire) begin
-                release_sequence <= release_sequence + 16'd2;
+                release_sequence <= release_sequence + {11'd0, skip_offset};
             end else if (head_retire) begin
                 release_sequence <= following_sequence;
             end
+            skip_offset <= skip_offset_next;
+            skip_entry <= skip_entry_next;
             due_ahead <= due_ahead_next;
             due_arrived <= due_arrived_next;
             probe_valid <= probe_waiting;
@@ -455,6 +545,13 @@ module qee_merger #(
 
     // counts for the dispatcher and the wheel, a sent event counted one cycle late
     reg [3:0] sent_released;
+
+    // The dispatcher counts at most two retired entries a cycle, so the rest of a longer skip is
+    // owed to the cycles after.
+    reg  [4:0] retire_owed;
+    wire [4:0] retired_now = next_retire ? skip_offset : {4'd0, head_retire};
+    wire [5:0] retire_total = {1'b0, retire_owed} + {1'b0, retired_now};
+    wire [1:0] retire_counted = (retire_total > 6'd1) ? 2'd2 : retire_total[1:0];
 
     genvar f;
     generate
@@ -467,10 +564,12 @@ module qee_merger #(
         if (!rst_n) begin
             sent_released <= 4'd0;
             rob_retire <= 2'd0;
+            retire_owed <= 5'd0;
             probe_event_sent <= 1'b0;
         end else begin
             sent_released <= sent_from & {4{hit_taken}};
-            rob_retire <= {1'b0, head_retire} + {1'b0, next_retire};
+            rob_retire <= retire_counted;
+            retire_owed <= retire_total[4:0] - {3'd0, retire_counted};
             probe_event_sent <= probe_taken;
         end
     end
