@@ -552,9 +552,16 @@ pops at most one descriptor a cycle, so this holds back no pop, but the
 entries still to be counted keep their room in the report queue until then.
 
 A released event goes straight into the output stage when the report queue is
-empty and no queue read is in flight, and is written into the queue otherwise.
-The queue is a single-port 256x128 macro: a read has priority when the output
-stage has room, and a release waits a cycle for it. The output stage is the
+empty and no queue read is in flight, and into the queue's input register
+otherwise. The queue is a single-port 256x128 macro: a read has priority when
+the output stage has room, and a release waits a cycle for it. The input
+register writes its event into the macro, or passes it to the output stage
+without a write when the macro holds no word, no read is in flight and the
+second skid entry is free. While the last word read is on its way, the input
+register holds its event for one cycle, so that the event follows that word
+at the next edge. A backlog in the queue thus drains at one event a cycle,
+and releases behind it go on at that rate through the input register until a
+cycle without a release. The output stage is the
 output register with a two-entry skid buffer. ``report_ready`` drives the
 output register's load enable and the skid select directly, through a buffer
 tree, and ``report_valid`` is ANDed with the core reset synchronizer's output.

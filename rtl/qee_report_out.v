@@ -19,6 +19,7 @@ module qee_report_out (
     reg [7:0]  write_address;
     reg [7:0]  read_address;
     reg [8:0]  stored;
+    reg        macro_empty;
     reg        stage_valid;
     reg [95:0] stage_event;
     reg        reading;
@@ -34,14 +35,19 @@ module qee_report_out (
     reg [95:0] skid_event1;
 
     // this cycle
-    wire write_now = stage_valid & ~read_now;
+    // The staged event skips the macro while the macro is empty, and waits a cycle for the last
+    // word read, so that a queue that drains never sends it round through the macro.
+    wire stage_out = stage_valid & macro_empty & ~read_now & ~reading & ~skid_valid1;
+    wire stage_hold = stage_valid & macro_empty & ~read_now & reading;
+    wire write_now = stage_valid & ~read_now & ~stage_out & ~stage_hold;
     wire accepted = release_valid & release_ready;
     wire bypass = accepted & bypass_open;
     wire to_stage = accepted & ~bypass_open;
 
     wire [127:0] read_data;
-    wire        arrival_valid = reading | bypass;
-    wire [95:0] arrival = reading ? read_data[95:0] : release_event;
+    wire        arrival_valid = reading | stage_out | bypass;
+    wire [95:0] queued = reading ? read_data[95:0] : stage_event;
+    wire [95:0] arrival = (reading | stage_out) ? queued : release_event;
 
     // report_ready goes only to the load enables and valid bits, never through a register
     wire leave = report_ready & out_valid;
@@ -56,7 +62,7 @@ module qee_report_out (
 
     // next queue state
     wire [8:0] stored_next = stored + {8'd0, write_now} - {8'd0, read_now};
-    wire       stage_valid_next = to_stage | (stage_valid & ~write_now);
+    wire       stage_valid_next = to_stage | (stage_valid & ~write_now & ~stage_out);
     wire       sweeping_next = sweeping & (write_address != 8'd255);
     wire       empty_next = (stored_next == 9'd0) & ~stage_valid_next;
 
@@ -69,6 +75,7 @@ module qee_report_out (
             write_address <= 8'd0;
             read_address <= 8'd0;
             stored <= 9'd0;
+            macro_empty <= 1'b1;
             stage_valid <= 1'b0;
             reading <= 1'b0;
             read_now <= 1'b0;
@@ -87,12 +94,14 @@ module qee_report_out (
                 read_address <= read_address + 8'd1;
             end
             stored <= stored_next;
+            macro_empty <= stored_next == 9'd0;
             stage_valid <= stage_valid_next;
             reading <= read_now;
             read_now <= read_next;
             bypass_open <= empty_next & ~read_now & ~skid_valid1_next & ~sweeping_next;
             // hold a release for one cycle while the last read is in flight, so that it can bypass
-            release_ready <= ~read_next & ~sweeping_next & ~(read_now & empty_next);
+            // or the staged event can leave
+            release_ready <= ~read_next & ~sweeping_next & ~(read_now & (stored_next == 9'd0));
             queue_used <= stored_next + {8'd0, stage_valid_next};
             out_valid <= out_valid_next;
             skid_valid0 <= skid_valid0_next;
