@@ -20,6 +20,7 @@ module qee_report_out (
     reg [7:0]  read_address;
     reg [8:0]  stored;
     reg        macro_empty;
+    reg        macro_single;
     reg        stage_valid;
     reg [95:0] stage_event;
     reg        reading;
@@ -62,12 +63,13 @@ module qee_report_out (
 
     // next queue state
     wire [8:0] stored_next = stored + {8'd0, write_now} - {8'd0, read_now};
+    wire       macro_empty_next = ~write_now & (macro_empty | (macro_single & read_now));
     wire       stage_valid_next = to_stage | (stage_valid & ~write_now & ~stage_out);
     wire       sweeping_next = sweeping & (write_address != 8'd255);
-    wire       empty_next = (stored_next == 9'd0) & ~stage_valid_next;
+    wire       empty_next = macro_empty_next & ~stage_valid_next;
 
     // a read needs room for its word when it arrives two edges later
-    wire read_next = (stored_next != 9'd0) & ~skid_valid1_next & ~(skid_valid0_next & read_now) & ~sweeping_next;
+    wire read_next = ~macro_empty_next & ~skid_valid1_next & ~(skid_valid0_next & read_now) & ~sweeping_next;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -76,6 +78,7 @@ module qee_report_out (
             read_address <= 8'd0;
             stored <= 9'd0;
             macro_empty <= 1'b1;
+            macro_single <= 1'b0;
             stage_valid <= 1'b0;
             reading <= 1'b0;
             read_now <= 1'b0;
@@ -94,14 +97,15 @@ module qee_report_out (
                 read_address <= read_address + 8'd1;
             end
             stored <= stored_next;
-            macro_empty <= stored_next == 9'd0;
+            macro_empty <= macro_empty_next;
+            macro_single <= stored_next == 9'd1;
             stage_valid <= stage_valid_next;
             reading <= read_now;
             read_now <= read_next;
             bypass_open <= empty_next & ~read_now & ~skid_valid1_next & ~sweeping_next;
             // hold a release for one cycle while the last read is in flight, so that it can bypass
             // or the staged event can leave
-            release_ready <= ~read_next & ~sweeping_next & ~(read_now & (stored_next == 9'd0));
+            release_ready <= ~read_next & ~sweeping_next & ~(read_now & macro_empty_next);
             queue_used <= stored_next + {8'd0, stage_valid_next};
             out_valid <= out_valid_next;
             skid_valid0 <= skid_valid0_next;
