@@ -337,6 +337,7 @@ package qee_model_pkg;
       int field;
       int high;
       int latency;
+      longint bound;
       if (expected.size() == 0) begin
         fail($sformatf("hit event %h with none expected (rule %0d sequence %0d)",
                        data, data[60:48], data[95:80]));
@@ -374,10 +375,18 @@ package qee_model_pkg;
         if (latency_exact >= 0 && latency != latency_exact + (item.sequence_number == previous_sequence))
           fail($sformatf("latency: sequence %0d loaded %0d edges after acceptance, expected exactly %0d",
                          item.sequence_number, latency, latency_exact + (item.sequence_number == previous_sequence)));
-        if (cycle > item.accepted + 13 && cycle > previous_out + 2)
-          fail($sformatf("latency: sequence %0d accepted at %0d taken at %0d, previous event taken at %0d",
-                         item.sequence_number, item.accepted, cycle, previous_out));
       end
+
+      // t_out <= max(t_acc + 13, t_prev + 1, t_low + 4). a low report_ready
+      // before acceptance leaves t_low + 4 below t_acc + 13.
+      bound = item.accepted + 13;
+      if (previous_out + 1 > bound)
+        bound = previous_out + 1;
+      if (ready_low_last + 4 > bound)
+        bound = ready_low_last + 4;
+      if (cycle > bound)
+        fail($sformatf("latency: sequence %0d lane %0d accepted at %0d taken at %0d, %0d edges past max(t_acc + 13, t_prev + 1, t_low + 4) with the previous event taken at %0d and report_ready last low at %0d",
+                       item.sequence_number, item.lane, item.accepted, cycle, cycle - bound, previous_out, ready_low_last));
     endfunction
 
     function void fix_tick(int rule, int epoch, int tick);
