@@ -17,6 +17,11 @@ package qee_model_pkg;
   // a slot's probes finish within one tick interval of 1,024 cycles
   localparam int PROBE_WINDOW = 1024 + 64;
 
+  // longest wait of a ring response, from the last beat of its request, and
+  // of a probe on a bank that traffic keeps busy, beyond PROBE_WINDOW
+  localparam int RESPONSE_BOUND = 2000;
+  localparam int PROBE_BOUND = PROBE_WINDOW + 2000;
+
   localparam longint TOTAL_MAX = (64'd1 << 48) - 1;
   localparam longint UPLINK_MAX = (64'd1 << 39) - 1;
   localparam longint PACKETS_MAX = (64'd1 << 28) - 1;
@@ -82,6 +87,7 @@ package qee_model_pkg;
     longint     previous_out;
     bit         strict;
     longint     strict_from;
+    int         probe_window;
     int         wheel_late;
 
     int         errors;
@@ -144,6 +150,7 @@ package qee_model_pkg;
       previous_out = -1000;
       strict = 0;
       strict_from = 0;
+      probe_window = PROBE_WINDOW;
       wheel_late = 0;
       latency_exact = -1;
       this_sequence = -1;
@@ -506,7 +513,7 @@ package qee_model_pkg;
         edge_cycle = tick_cycle(due);
         if (edge_cycle < strict_from)
           continue;
-        if (cycle > edge_cycle + PROBE_WINDOW) begin
+        if (cycle > edge_cycle + probe_window) begin
           fail($sformatf("rule %0d idle since tick %0d (inactivity time %0d) not reported %0d cycles after tick %0d",
                          rule, state_hi(last), period, cycle - edge_cycle, due));
           matched_epoch[rule] = last.epoch;

@@ -442,9 +442,8 @@ module qee_tb;
   bit [159:0] local_response = 0;
   longint     local_answer_cycle = 0;
   longint     local_sent = 0;
-  int         local_opcode = 0;
-  int         local_address = 0;
   bit         stray_allowed = 0;
+  int         local_tag = 0;
 
   bit [159:0] tx_queue [$];
   int         tx_gap_queue [$];
@@ -525,6 +524,19 @@ module qee_tb;
   longint     ring_release = -100;
   bit         input_optional = 0;
   longint     input_idle = 0;
+  int         input_tag = 0;
+
+  // requests for this engine seen whole on ring_in and not yet answered
+  typedef struct {
+    bit [159:0] frame;
+    int         tag;
+    longint     ended;
+    bit         may_vanish;
+  } request_t;
+
+  request_t   requests [$];
+  bit         vanish_tag [int];
+  bit [159:0] response_of [int];
 
   always @(ring_sample) begin
     if (!ring_rst_n) begin
@@ -545,6 +557,7 @@ module qee_tb;
         input_frame = 0;
         input_header = ring_cycle;
         input_optional = input_idle - ring_release <= 4;
+        input_tag = tx_tag;
       end
       input_frame[32 * input_beat +: 32] = ring_in_data;
       input_beat++;
@@ -566,6 +579,12 @@ module qee_tb;
       item.frame[30:27] = frame[30:27] - 1;
       forward_queue.push_back(item);
     end else begin
+      request_t request;
+      request.frame = frame;
+      request.tag = input_tag;
+      request.ended = cycle;
+      request.may_vanish = optional || vanish_tag.exists(input_tag);
+      requests.push_back(request);
       local_received = 1;
     end
   endfunction
@@ -575,6 +594,7 @@ module qee_tb;
   bit [159:0] output_frame = 0;
   int         output_beat = 0;
   longint     output_header = 0;
+  longint     output_header_cycle = 0;
   bit         output_busy [256];
   longint     forwarded = 0;
 
@@ -589,6 +609,7 @@ module qee_tb;
         if (output_beat == 0) begin
           output_frame = 0;
           output_header = ring_cycle;
+          output_header_cycle = cycle;
         end
         output_frame[32 * output_beat +: 32] = ring_out_data;
         output_beat++;
@@ -599,6 +620,15 @@ module qee_tb;
       end else if (output_beat != 0) begin
         fail($sformatf("ring output frame cut after %0d beats", output_beat));
         output_beat = 0;
+      end
+
+      // a response must start within RESPONSE_BOUND cycles of its request's last beat
+      while (requests.size() != 0 && cycle - requests[0].ended > RESPONSE_BOUND
+             && (output_beat == 0 || output_header_cycle - requests[0].ended > RESPONSE_BOUND)) begin
+        if (!requests[0].may_vanish)
+          fail($sformatf("no response to opcode %0d address %0d within %0d cycles of the end of its request",
+                         requests[0].frame[26:24], requests[0].frame[15:0], RESPONSE_BOUND));
+        void'(requests.pop_front());
       end
     end
   end
@@ -631,26 +661,50 @@ module qee_tb;
       forwarded++;
       return;
     end
-    if (!local_waiting || local_answered || frame[31] != 1 || frame[30:27] != 0
-        || frame[26:24] != 3'(local_opcode) || frame[15:0] != 16'(local_address) || frame[20:16] != 0) begin
+
+    // each request gets exactly one response, matched by opcode and address
+    match = -1;
+    if (frame[31] && frame[30:27] == 0 && frame[20:16] == 0)
+      foreach (requests[position])
+        if (requests[position].frame[26:24] == frame[26:24] && requests[position].frame[15:0] == frame[15:0]) begin
+          match = position;
+          break;
+        end
+    if (match < 0) begin
       if (!stray_allowed)
-        fail($sformatf("ring frame %h on the output is neither passed on nor the response awaited (opcode %0d address %0d)",
-                       frame[31:0], local_opcode, local_address));
+        fail($sformatf("ring frame %h on the output is neither passed on nor the response to a request", frame[31:0]));
       return;
     end
-    local_answered = 1;
-    local_response = frame;
-    local_answer_cycle = cycle;
+    if (output_header_cycle - requests[match].ended > RESPONSE_BOUND && !requests[match].may_vanish)
+      fail($sformatf("response to opcode %0d address %0d started %0d cycles after the end of its request",
+                     frame[26:24], frame[15:0], output_header_cycle - requests[match].ended));
+    response_of[requests[match].tag] = frame;
+    if (local_waiting && requests[match].tag == local_tag) begin
+      local_answered = 1;
+      local_response = frame;
+      local_answer_cycle = cycle;
+    end
+    requests.delete(match);
   endfunction
 
   task automatic ring_flush();
     forward_queue.delete();
+    requests.delete();
     output_beat = 0;
   endtask
 
   // ring access: one request at a time, answered or timed out
 
   int response_wait = 400;
+
+  function automatic bit [159:0] request_frame(int opcode, int address, bit [127:0] data);
+    bit [159:0] frame;
+    frame = 0;
+    frame[15:0] = 16'(address);
+    frame[26:24] = 3'(opcode);
+    frame[159:32] = data;
+    return frame;
+  endfunction
 
   task automatic ring_access(input int opcode, input int address, input bit [127:0] data, input bit may_vanish,
                              output bit answered, output int status, output bit [127:0] answer,
@@ -660,19 +714,17 @@ module qee_tb;
     longint start;
     while (local_waiting)
       @(posedge ring_clk);
-    frame = 0;
-    frame[15:0] = 16'(address);
-    frame[26:24] = 3'(opcode);
-    frame[159:32] = data;
+    frame = request_frame(opcode, address, data);
     local_waiting = 1;
     local_started = 0;
     local_abandon = 0;
     local_answered = 0;
     local_received = 0;
-    local_opcode = opcode;
-    local_address = address;
     tag_counter++;
     tag = tag_counter;
+    local_tag = tag;
+    if (may_vanish)
+      vanish_tag[tag] = 1;
     tx_queue.push_back(frame);
     tx_gap_queue.push_back(gap >= 0 ? gap : random_range(1, 2));
     tx_tag_queue.push_back(tag);
@@ -681,16 +733,30 @@ module qee_tb;
     sent = local_sent;
     start = ring_cycle;
     while (!local_answered && !(may_vanish && local_abandon)
-           && ring_cycle - start < (may_vanish ? response_wait / 4 : response_wait))
+           && ring_cycle - start < (may_vanish ? response_wait / 4 : response_limit()))
       @(posedge ring_clk);
     answered = local_answered;
     status = local_response[23:21];
     answer = local_response[159:32];
     answered_at = local_answer_cycle;
     local_waiting = 0;
+    foreach (requests[position])
+      if (requests[position].tag == tag) begin
+        requests.delete(position);
+        break;
+      end
+    vanish_tag.delete(tag);
+    response_of.delete(tag);
     if (!answered && !may_vanish)
       fail($sformatf("no response to opcode %0d address %0d", opcode, address));
+    if (answered && status == REFUSED && !may_vanish && !stray_allowed && rst_n && core_ready)
+      refused_unchanged(opcode, address);
   endtask
+
+  // ring cycles past the response bound, after which a waiting access gives up
+  function automatic int response_limit();
+    return int'(RESPONSE_BOUND * period_ns / 10.0) + 20;
+  endfunction
 
   task automatic access(input int opcode, input int address, input bit [127:0] data,
                         output int status, output bit [127:0] answer, output longint sent, output longint answered_at);
@@ -761,6 +827,14 @@ module qee_tb;
   task automatic check_counter(int rule);
     bit [127:0] answer;
     read_counter(rule, answer);
+  endtask
+
+  // a refused write or clear leaves its word as it was
+  task automatic refused_unchanged(int opcode, int address);
+    if (opcode == LIMIT_WRITE && address < RULES)
+      read_limit(address);
+    else if (opcode == COUNTER_CLEAR && address < RULES)
+      check_counter(address);
   endtask
 
   // a racing clear may meet hits; a quiet one locks the rule
