@@ -758,6 +758,66 @@ module qee_tb;
     return int'(RESPONSE_BOUND * period_ns / 10.0) + 20;
   endfunction
 
+  // frames back to back on ring_in, each request for this engine with a tag
+  // of its own. returns when every request has its response or the bound has
+  // passed.
+  task automatic send_train(input bit [159:0] frames [$], output int tags [$]);
+    longint start;
+    bit waiting;
+    while (local_waiting)
+      @(posedge ring_clk);
+    local_waiting = 1;
+    tags.delete();
+    foreach (frames[position]) begin
+      int tag;
+      tag = 0;
+      if (!frames[position][31] && frames[position][30:27] == 0) begin
+        tag_counter++;
+        tag = tag_counter;
+      end
+      tags.push_back(tag);
+      tx_queue.push_back(frames[position]);
+      tx_gap_queue.push_back(position == 0 ? 1 : 0);
+      tx_tag_queue.push_back(tag);
+    end
+    while (tx_queue.size() != 0 || tx_beat >= 0)
+      @(posedge ring_clk);
+    start = ring_cycle;
+    do begin
+      @(posedge ring_clk);
+      waiting = 0;
+      foreach (tags[position])
+        if (tags[position] != 0 && !response_of.exists(tags[position]))
+          waiting = 1;
+    end while (waiting && ring_cycle - start < response_limit());
+    local_waiting = 0;
+  endtask
+
+  // status of a request of a train
+  function automatic int train_status(int tag, int opcode, int address);
+    int status;
+    if (!response_of.exists(tag)) begin
+      fail($sformatf("no response to opcode %0d address %0d of a train", opcode, address));
+      return -1;
+    end
+    status = response_of[tag][23:21];
+    if (opcode == REGISTER_READ && address == BUILD && status == DONE && response_of[tag][34:32] != BANKS)
+      fail($sformatf("BUILD reads %0d in a train", response_of[tag][34:32]));
+    if (status != DONE && status != REFUSED)
+      fail($sformatf("opcode %0d address %0d of a train answered status %0d", opcode, address, status));
+    return status;
+  endfunction
+
+  // its data, after which the response is forgotten
+  function automatic bit [127:0] train_answer(int tag);
+    bit [127:0] answer;
+    answer = 0;
+    if (response_of.exists(tag))
+      answer = response_of[tag][159:32];
+    response_of.delete(tag);
+    return answer;
+  endfunction
+
   task automatic access(input int opcode, input int address, input bit [127:0] data,
                         output int status, output bit [127:0] answer, output longint sent, output longint answered_at);
     bit answered;
@@ -3050,6 +3110,279 @@ module qee_tb;
     rule_locked[spare] = 0;
   endtask
 
+  // requests back to back and in trains
+
+  // three requests for this engine on 15 ring cycles: the first is served,
+  // and the two that arrive while it is outstanding are refused
+  task automatic back_to_back(int rule);
+    bit [159:0] frames [$];
+    int tags [$];
+    bit [127:0] answer;
+    frames.push_back(request_frame(REGISTER_READ, BUILD, 0));
+    frames.push_back(request_frame(REGISTER_READ, TICK, 0));
+    frames.push_back(request_frame(LIMIT_WRITE, rule, limit_value(1, 2, 3, 1, 1, 0)));
+    send_train(frames, tags);
+    if (train_status(tags[0], REGISTER_READ, BUILD) != DONE)
+      fail("BUILD read ahead of two requests was not served");
+    if (train_status(tags[1], REGISTER_READ, TICK) != REFUSED)
+      fail("TICK read behind an outstanding request was not refused");
+    if (train_status(tags[2], LIMIT_WRITE, rule) != REFUSED)
+      fail($sformatf("limit write of rule %0d behind an outstanding request was not refused", rule));
+    foreach (tags[position])
+      answer = train_answer(tags[position]);
+    read_limit(rule);
+  endtask
+
+  // a limit read, then frames for other engines back to back, among which
+  // come pairs of requests for this engine and single ones, spacing frames
+  // apart, so that a refusal waits for an output kept busy by passed frames
+  // while the next request arrives. whatever is served or refused, every
+  // request gets its response, and a refused write changes nothing.
+  task automatic train(int spacing, int rules [$], int read_rule);
+    bit [159:0] frames [$];
+    int tags [$];
+    int opcodes [$];
+    int addresses [$];
+    bit [127:0] words [$];
+    int registers [5] = '{BUILD, TICK, SEQUENCE, STATUS, INACTIVE_RULES};
+    int writes;
+    int reads;
+    frames.push_back(request_frame(LIMIT_READ, read_rule, 0));
+    opcodes.push_back(LIMIT_READ);
+    addresses.push_back(read_rule);
+    words.push_back(0);
+    writes = 0;
+    reads = 0;
+    for (int count = 0; count < 9; count++) begin
+      if (count % 3 != 1)
+        for (int other = 0; other < spacing; other++) begin
+          frames.push_back(passthrough_frame());
+          opcodes.push_back(-1);
+          addresses.push_back(0);
+          words.push_back(0);
+        end
+      if (count % 2 == 0 && writes < 4) begin
+        opcodes.push_back(LIMIT_WRITE);
+        addresses.push_back(rules[writes++]);
+        words.push_back(limit_value(random_range(1, 9000), random_range(9000, 20000), 0, 1, 1, 0));
+      end else begin
+        opcodes.push_back(REGISTER_READ);
+        addresses.push_back(registers[reads++]);
+        words.push_back(0);
+      end
+      frames.push_back(request_frame(opcodes[$], addresses[$], words[$]));
+    end
+    for (int other = 0; other < 4; other++) begin
+      frames.push_back(passthrough_frame());
+      opcodes.push_back(-1);
+      addresses.push_back(0);
+      words.push_back(0);
+    end
+    send_train(frames, tags);
+    foreach (tags[position]) begin
+      int status;
+      bit [127:0] answer;
+      if (opcodes[position] < 0)
+        continue;
+      status = train_status(tags[position], opcodes[position], addresses[position]);
+      answer = train_answer(tags[position]);
+      if (position == 0 && status != DONE)
+        fail($sformatf("limit read ahead of a train answered status %0d", status));
+      if (opcodes[position] == LIMIT_READ && status == DONE)
+        model.limit_read(addresses[position], answer);
+      if (opcodes[position] == LIMIT_WRITE && status == DONE)
+        model.limit_written(addresses[position], words[position], cycle);
+    end
+    for (int count = 0; count < 4; count++)
+      read_limit(rules[count]);
+  endtask
+
+  task automatic run_refusals();
+    int rules [$];
+    start_engine();
+    for (int index = 0; index < 8; index++) begin
+      rules.push_back(spread(index, 60));
+      write_limit(rules[index], limit_value(random_range(1000, 9000), random_range(9000, 20000), 0, 1, 1, 0));
+    end
+    for (int attempt = 0; attempt < 4; attempt++)
+      back_to_back(rules[attempt]);
+    for (int spacing = 1; spacing <= 4; spacing++)
+      train(spacing, rules, rules[7]);
+  endtask
+
+  // one bank kept busy, one descriptor offered every cycle, while a
+  // configuration access or a probe of that bank waits for a bubble
+
+  int busy_pattern = 0;
+  int busy_count = 0;
+  bit busy_on = 0;
+
+  function automatic bit [63:0] busy_descriptor();
+    busy_count++;
+    case (busy_pattern)
+
+      // both references on one bank, so V alternates between 2 and 3
+      0: return descriptor(rule_of(2, 2, 1), 1, rule_of(2, 2, 2), 1, 64, 0);
+
+      // two descriptors on two rules, then lane 0 alone on the first
+      1: return descriptor(rule_of(0, 3, 9), 1, rule_of(0, 3, 10), busy_count <= 2, 64, 0);
+
+      // two new rules of one bank in every descriptor keep W high
+      2: return descriptor(rule_of(1, 1, (2 * busy_count) % 200), 1, rule_of(1, 1, (2 * busy_count + 1) % 200), 1, 64, 0);
+
+      default: return descriptor(rule_of(2, 3, 1), 1, rule_of(2, 3, 2), 1, 64, 0);
+    endcase
+  endfunction
+
+  task automatic keep_busy(int pattern);
+    busy_pattern = pattern;
+    busy_count = 0;
+    busy_on = 1;
+    fork
+      while (busy_on) begin
+        while (directed_queue.size() < 2)
+          send(busy_descriptor());
+        @(posedge clk);
+      end
+    join_none
+    repeat (200) @(posedge clk);
+  endtask
+
+  task automatic stop_busy();
+    busy_on = 0;
+    settle();
+  endtask
+
+  // an armed idle rule must be reported within PROBE_BOUND of the tick at which it fell due
+  task automatic wait_reported(int rule, longint tick_edge);
+    while (model.idle_pending(rule) && cycle < tick_edge + PROBE_BOUND)
+      @(posedge clk);
+    if (model.idle_pending(rule))
+      fail($sformatf("rule %0d not reported idle %0d cycles after its tick", rule, PROBE_BOUND));
+  endtask
+
+  task automatic run_bubbles();
+    int read_rule;
+    int count_rule;
+    int fresh_idle;
+    int busy_idle;
+    int quiet_idle;
+    longint first_tick;
+    longint second_tick;
+    start_engine();
+    read_rule = rule_of(2, 2, 3);
+    count_rule = rule_of(0, 3, 11);
+    fresh_idle = rule_of(1, 1, 250);
+    busy_idle = rule_of(2, 3, 3);
+    quiet_idle = rule_of(0, 0, 7);
+    write_limit(read_rule, limit_value(random_range(1000, 9000), random_range(9000, 20000), 0, 1, 1, 0));
+    model.probe_window = PROBE_BOUND;
+
+    // a limit read of a bank whose V alternates between 2 and 3
+    keep_busy(0);
+    read_limit(read_rule);
+    stop_busy();
+
+    // a counter read behind lane 0 alone on one rule of the bank
+    keep_busy(1);
+    check_counter(count_rule);
+    stop_busy();
+
+    // a probe of a bank whose W new rules keep high
+    write_limit(fresh_idle, limit_value(0, 0, 1, 0, 0, 1));
+    model.strict = 1;
+    model.strict_from = cycle;
+    keep_busy(2);
+    tick_pulse(1);
+    first_tick = cycle;
+    wait_reported(fresh_idle, first_tick);
+    stop_busy();
+
+    // a probe of a bank whose V alternates, and an idle rule of a quiet bank
+    // one slot later that the wheel reaches only after it
+    write_limit(busy_idle, limit_value(0, 0, 1, 0, 0, 1));
+    write_limit(quiet_idle, limit_value(0, 0, 2, 0, 0, 1));
+    keep_busy(3);
+    while (cycle < first_tick + 1100)
+      @(posedge clk);
+    tick_pulse(1);
+    first_tick = cycle;
+    repeat (1100) @(posedge clk);
+    tick_pulse(1);
+    second_tick = cycle;
+    wait_reported(busy_idle, first_tick);
+    wait_reported(quiet_idle, second_tick);
+    stop_busy();
+    model.strict = 0;
+  endtask
+
+  // events queued on the report output, then descriptors without events, and
+  // one with an event behind them
+
+  int backlog_fresh = 0;
+  int backlog_first [$];
+  int backlog_second [$];
+
+  // rules whose first hit of 1,000 bytes crosses the threshold and second the quota
+  task automatic backlog_rules(int wanted);
+    while (backlog_first.size() + backlog_second.size() < wanted) begin
+      int rule;
+      rule = spread(backlog_fresh, 20);
+      backlog_fresh++;
+      write_limit(rule, limit_value(0, 1500, 0, 1, 1, 0));
+      backlog_first.push_back(rule);
+    end
+  endtask
+
+  function automatic int backlog_take(ref int seconds [$]);
+    int rule;
+    if (backlog_second.size() != 0) begin
+      rule = backlog_second.pop_front();
+    end else begin
+      rule = backlog_first.pop_front();
+      seconds.push_back(rule);
+    end
+    return rule;
+  endfunction
+
+  task automatic backlog_burst(int pairs, int quiet);
+    int seconds [$];
+    longint when;
+    backlog_rules(2 * pairs + 1);
+    settle();
+    when = cycle + 2;
+    for (int count = 0; count < pairs; count++) begin
+      int rule0;
+      int rule1;
+      rule0 = backlog_take(seconds);
+      rule1 = backlog_take(seconds);
+      send_at(descriptor(rule0, 1, rule1, 1, 1000, count % 2), when++);
+    end
+    for (int count = 0; count < quiet; count++)
+      send_at(descriptor(rule_of(count % BANKS, count % 4, 200 + random_below(56)), 1,
+                         rule_of((count + 1) % BANKS, (count + 2) % 4, 200 + random_below(56)), 1, 1000, 0), when++);
+    send_at(descriptor(backlog_take(seconds), 1, 0, 0, 1000, 1), when);
+    settle();
+    foreach (seconds[position])
+      backlog_second.push_back(seconds[position]);
+  endtask
+
+  task automatic run_backlog();
+    start_engine();
+
+    // 40 events, 6 descriptors without events, then one event
+    backlog_burst(20, 6);
+
+    // bursts of 6 to 24 with 0 to 14 without events, report_ready high, then
+    // in single-cycle low pulses and random
+    for (int burst = 0; burst < 4; burst++) begin
+      ready_mode = burst < 2 ? READY_HIGH : (burst == 2 ? READY_PULSE_LOW : READY_RANDOM);
+      ready_percent = burst == 2 ? 30 : 70;
+      backlog_burst(random_range(6, 24), random_range(0, 14));
+      ready_mode = READY_HIGH;
+    end
+  endtask
+
   // run selection
 
   initial begin
@@ -3089,6 +3422,9 @@ module qee_tb;
       "buffers": run_buffers();
       "slices": run_slices();
       "event_lane": run_event_lane();
+      "bubbles": run_bubbles();
+      "refusals": run_refusals();
+      "backlog": run_backlog();
       "slice_events": begin
         start_engine();
         slice_patterns(event_patterns);
