@@ -35,8 +35,11 @@ The following checks apply in every run:
   sequence number, and arrives in order;
 - its tick lies between the tick count 12 cycles before acceptance and the
   count at its release, and the bench keeps the exact tick for later checks;
-- it is taken at least 9 edges after acceptance, and, while ``report_ready``
-  has been high since acceptance, no later than max(t_acc + 13, t_prev + 2);
+- it is taken at least 9 edges after acceptance, and no later than
+  max(t_acc + 13, t_prev + 1) while ``report_ready`` has been high since
+  acceptance, or max(t_acc + 13, t_prev + 1, t_low + 4) otherwise, where
+  t_prev is the edge at which the event before it was taken and t_low the
+  last edge at which ``report_ready`` was low;
 - an inactivity event has kind 4, lane 0 and sequence 0, the total of the
   idle period that it reports, a tick at least the last hit tick plus the
   inactivity time, and a tick above that of the rule's previous event;
@@ -55,8 +58,11 @@ The following checks apply in every run:
 - every frame for another engine leaves whole, in order, with its hop count
   lowered by one (a response frame unchanged), two ring edges after it
   arrived, or later only while the output is busy;
-- every request to this engine gets one response with its opcode and
-  address, and no other frame appears.
+- every request to this engine that the bench sees whole on ``ring_in``
+  gets exactly one response with its opcode and address, whose header leaves
+  within 2,000 cycles of the request's last beat, and no other frame appears;
+- a limit write or counter clear answered with refused status while the core
+  is ready is followed by a read of its word, which must be unchanged.
 
 The bench reads the interface manual as follows where it leaves room:
 
@@ -64,7 +70,9 @@ The bench reads the interface manual as follows where it leaves room:
 question                                reading
 ======================================  ===============================================
 delay from ``tick`` to the tick count   at most 12 cycles
-second request before a response        never sent; the bench waits for each response
+second request before a response        sent only in ``refusals``; elsewhere the bench waits for each response
+wait of a ring response under traffic   at most 2,000 cycles, from the request's last beat to the response's header
+wait of a probe on a busy bank          at most 2,000 cycles beyond the 1,088 after its tick, in ``bubbles``
 disabled reference out of range         not counted in ``RANGE_ERRORS``
 sequence number after a core reset      starts at zero
 request before the core is ready        refused, STATUS included
@@ -75,8 +83,11 @@ core reset release with ``scan_mode``   two edges sooner than without, the synch
 Runs
 ----
 
-Each run is one entry of the bench's plusargs, and the sign-off command takes
-twelve at most, so new traffic joins a run of the list. The twelve runs
+Each run is one entry of the bench's plusargs. The sign-off command takes
+twelve at most, from the bench entry of ``design.json``, which lists the
+first twelve runs of the table below. The last three, ``bubbles``,
+``refusals`` and ``backlog``, follow them in ``tb/bench.json`` and are run
+with ``tb/run.sh``. The twelve runs
 simulate 538,291 ``clk`` cycles in all and the nine of the slice's bench key
 378,755. Their run times are given in section Run time. The workload run
 prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000
@@ -140,6 +151,18 @@ names the rows of the design review that a run covers.
    * - event_lane
      - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later; then 5 patterns of the admission model of 7 to 10 descriptors, one a cycle, with both references on new rules of slice 2 and an event on 4 to 7 of them
      - latency of every event, the lane-1 event behind a full skid and bank queue wait, the lane-0 event of the fresh descriptor at V of 3, and the events of the patterns while the limit of places on slice 2 refuses pops, among them
+     - R3
+   * - bubbles
+     - one descriptor offered every cycle: both references on rules 2561 and 2562 while a limit read of rule 2563 waits, two descriptors on rules 777 and 778 and then lane 0 alone on 777 while a counter read of 779 waits, two new rules of bank 1 of slice 1 in every descriptor while an idle rule of that bank is probed, and both references on rules 2817 and 2818 while rule 2819 (inactivity time 1) and rule 7 (time 2) fall due at two ticks 1,100 cycles apart
+     - each access answered within 2,000 cycles and each idle rule reported within 3,088 cycles of its tick while the traffic runs
+     - R15
+   * - refusals
+     - four times, three requests back to back on 15 ring cycles (a ``BUILD`` read, a ``TICK`` read and a limit write), then four trains of frames for other engines after a limit read, each with three pairs of requests back to back and three single requests, 1 to 4 frames apart
+     - the first of three served and the other two refused, the refused limit word unchanged, every request of a train answered once, a refused write without effect and a served one applied, frames passed
+     - none
+   * - backlog
+     - 41 rules with threshold 0, then one descriptor a cycle: 20 with events on both references, 6 without events and one with an event on lane 0, then four bursts of 6 to 24 such descriptors with 0 to 14 without events and one with an event, two with ``report_ready`` high, one with single-cycle low pulses and one with it random
+     - every event within max(t_acc + 13, t_prev + 1), or max(t_acc + 13, t_prev + 1, t_low + 4) behind a low ``report_ready``
      - R3
 
 In the patterns of ``buffers`` the bank's write buffer never holds more than
@@ -258,6 +281,47 @@ bubbles move the count. A choice of no entry there drains an empty select,
 which writes zero into index 0 of the bank, and the counter read of that
 rule at the end fails.
 
+In ``bubbles`` one descriptor is offered in every cycle, and the engine sets
+the rate with ``desc_ready``. Both references on one bank keep its V
+alternating between 2 and 3. Lane 0 alone on one rule, after two descriptors
+on two rules of the bank, also keeps the bank busy in every cycle, and new
+rules in every descriptor keep its W high. The access or probe must be
+served while the descriptors still arrive, so a bubble that waits for the
+traffic to stop fails the run at the bound. The interface manual gives no bound for either wait. The bench holds a
+response to 2,000 cycles from the last beat of its request
+(``RESPONSE_BOUND``) and an idle rule on a busy bank to 2,000 cycles beyond
+the 1,088 of a quiet one (``PROBE_BOUND``), both in ``tb/qee_model.sv``. Rule
+7 falls due one tick after rule 2819, whose bank is busy, and the wheel
+reaches it only after the probe of rule 2819.
+
+The trains of ``refusals`` put pairs of requests for this engine back to back
+and single ones between frames for other engines, so that a refusal waits
+for an output kept busy by passed frames while the next request arrives. A
+copy of the RTL outside the repository, whose ring node also takes a new
+refusal in the cycle in which the waiting one starts, answers the three
+requests back to back and loses a request of the first train.
+
+The first burst of ``backlog`` queues 40 events in the merger, which leave
+one an edge. Six descriptors without events follow, one a cycle, and the
+event of the last descriptor must leave at the edge after the last of the
+40. The later bursts vary the lengths and, with ``report_ready`` toggling,
+check the t_low + 4 form as well. On the RTL of bd4cf60, seeds 15 to 27 of
+the run take events up to 4 edges past max(t_acc + 13, t_prev + 1) with
+``report_ready`` high (seed 20, an event taken at t_prev + 5). In the bursts
+with ``report_ready`` toggling, events leave 1 edge past the bound, at every
+other edge while they pass through the report queue.
+
+On the RTL of bd4cf60 the twelve runs of the sign-off list pass with the
+checks above, and the three new runs fail:
+
+============  ==============================================================================
+run           first error
+============  ==============================================================================
+bubbles       no response to opcode 4 address 2563 within 2000 cycles of the end of its request
+refusals      no response to opcode 5 address 60 within 2000 cycles of the end of its request
+backlog       latency: sequence 26 lane 0 accepted at 12378 taken at 12401, 2 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
+============  ==============================================================================
+
 Run time
 ~~~~~~~~
 
@@ -311,6 +375,16 @@ generated code of the bench module. The runs are over the limit of 40 s. Under
 40 s in the sign-off check would take fewer than about 280,000 cycles at the
 higher load. With the 140,473 cycles outside ring accesses unchanged, that
 leaves room for about a third of today's ring accesses.
+
+The checks of t_prev + 1, t_low + 4 and the ring responses leave the cycles of
+the twelve runs unchanged. From one build of ``tb/run.sh`` at a load of about
+7, four runs at a time, the twelve took 52.9 s of processor time and 17.0 s
+of wall time. The three new runs stop at their first error on the RTL of
+bd4cf60, after 3,388, 5,255 and 12,401 cycles (0.4, 0.5 and 1.1 s). Run to
+their end in copies outside the repository in which they do not stop,
+``bubbles`` takes about 5,300 cycles, ``refusals`` about 15,900 and
+``backlog`` about 26,600, most of them in limit writes and reads. That adds
+about 48,000 cycles, 5 to 7 s of processor time, to the twelve.
 
 Slice unit bench
 ----------------
@@ -881,6 +955,11 @@ model with an event on most requests. With the event queue in compare order
 and no stop on places, the first of them loads an event 13 edges after
 acceptance. The run ``slice_events`` (``tb/run.sh +test=slice_events``)
 plays the same patterns alone from an idle engine.
+
+Responses are matched to outstanding requests by opcode and address, so the
+bench cannot tell apart the responses of two outstanding requests with the
+same ones. The trains of ``refusals`` use a different opcode or address for
+every request.
 
 The top bench sees the slice's event order only through the load edges of
 the events, since the merger restores descriptor order. Outside the timed
