@@ -17,6 +17,11 @@ package qee_model_pkg;
   // a slot's probes finish within one tick interval of 1,024 cycles
   localparam int PROBE_WINDOW = 1024 + 64;
 
+  // longest wait of a ring response, from the last beat of its request, and
+  // of a probe on a bank that traffic keeps busy, beyond PROBE_WINDOW
+  localparam int RESPONSE_BOUND = 2000;
+  localparam int PROBE_BOUND = PROBE_WINDOW + 2000;
+
   localparam longint TOTAL_MAX = (64'd1 << 48) - 1;
   localparam longint UPLINK_MAX = (64'd1 << 39) - 1;
   localparam longint PACKETS_MAX = (64'd1 << 28) - 1;
@@ -82,6 +87,7 @@ package qee_model_pkg;
     longint     previous_out;
     bit         strict;
     longint     strict_from;
+    int         probe_window;
     int         wheel_late;
 
     int         errors;
@@ -144,6 +150,7 @@ package qee_model_pkg;
       previous_out = -1000;
       strict = 0;
       strict_from = 0;
+      probe_window = PROBE_WINDOW;
       wheel_late = 0;
       latency_exact = -1;
       this_sequence = -1;
@@ -337,6 +344,7 @@ package qee_model_pkg;
       int field;
       int high;
       int latency;
+      longint bound;
       if (expected.size() == 0) begin
         fail($sformatf("hit event %h with none expected (rule %0d sequence %0d)",
                        data, data[60:48], data[95:80]));
@@ -374,10 +382,18 @@ package qee_model_pkg;
         if (latency_exact >= 0 && latency != latency_exact + (item.sequence_number == previous_sequence))
           fail($sformatf("latency: sequence %0d loaded %0d edges after acceptance, expected exactly %0d",
                          item.sequence_number, latency, latency_exact + (item.sequence_number == previous_sequence)));
-        if (cycle > item.accepted + 13 && cycle > previous_out + 2)
-          fail($sformatf("latency: sequence %0d accepted at %0d taken at %0d, previous event taken at %0d",
-                         item.sequence_number, item.accepted, cycle, previous_out));
       end
+
+      // t_out <= max(t_acc + 13, t_prev + 1, t_low + 4). a low report_ready
+      // before acceptance leaves t_low + 4 below t_acc + 13.
+      bound = item.accepted + 13;
+      if (previous_out + 1 > bound)
+        bound = previous_out + 1;
+      if (ready_low_last + 4 > bound)
+        bound = ready_low_last + 4;
+      if (cycle > bound)
+        fail($sformatf("latency: sequence %0d lane %0d accepted at %0d taken at %0d, %0d edges past max(t_acc + 13, t_prev + 1, t_low + 4) with the previous event taken at %0d and report_ready last low at %0d",
+                       item.sequence_number, item.lane, item.accepted, cycle, cycle - bound, previous_out, ready_low_last));
     endfunction
 
     function void fix_tick(int rule, int epoch, int tick);
@@ -497,7 +513,7 @@ package qee_model_pkg;
         edge_cycle = tick_cycle(due);
         if (edge_cycle < strict_from)
           continue;
-        if (cycle > edge_cycle + PROBE_WINDOW) begin
+        if (cycle > edge_cycle + probe_window) begin
           fail($sformatf("rule %0d idle since tick %0d (inactivity time %0d) not reported %0d cycles after tick %0d",
                          rule, state_hi(last), period, cycle - edge_cycle, due));
           matched_epoch[rule] = last.epoch;
