@@ -85,9 +85,10 @@ Runs
 
 Each run is one entry of the bench's plusargs. The sign-off command takes
 twelve at most, from the bench entry of ``design.json``, which lists the
-first twelve runs of the table below. The last three, ``bubbles``,
-``refusals`` and ``backlog``, follow them in ``tb/bench.json`` and are run
-with ``tb/run.sh``. The twelve runs
+first twelve runs of the table below. The last three rows, ``bubbles``,
+``refusals`` and ``backlog``, are sequences that end the runs ``wheel``,
+``ring`` and ``backpressure`` after a drain, and that ``tb/run.sh`` also runs
+alone from a reset (``+test=bubbles``). The twelve runs
 simulate 538,291 ``clk`` cycles in all and the nine of the slice's bench key
 378,755. Their run times are given in section Run time. The workload run
 prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000

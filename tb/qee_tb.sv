@@ -3197,9 +3197,12 @@ module qee_tb;
       read_limit(rules[count]);
   endtask
 
-  task automatic run_refusals();
+  task automatic run_refusals(bit fresh = 1);
     int rules [$];
-    start_engine();
+    if (fresh)
+      start_engine();
+    else
+      drain();
     for (int index = 0; index < 8; index++) begin
       rules.push_back(spread(index, 60));
       write_limit(rules[index], limit_value(random_range(1000, 9000), random_range(9000, 20000), 0, 1, 1, 0));
@@ -3261,7 +3264,7 @@ module qee_tb;
       fail($sformatf("rule %0d not reported idle %0d cycles after its tick", rule, PROBE_BOUND));
   endtask
 
-  task automatic run_bubbles();
+  task automatic run_bubbles(bit fresh = 1);
     int read_rule;
     int count_rule;
     int fresh_idle;
@@ -3269,7 +3272,10 @@ module qee_tb;
     int quiet_idle;
     longint first_tick;
     longint second_tick;
-    start_engine();
+    if (fresh)
+      start_engine();
+    else
+      drain();
     read_rule = rule_of(2, 2, 3);
     count_rule = rule_of(0, 3, 11);
     fresh_idle = rule_of(1, 1, 250);
@@ -3367,8 +3373,11 @@ module qee_tb;
       backlog_second.push_back(seconds[position]);
   endtask
 
-  task automatic run_backlog();
-    start_engine();
+  task automatic run_backlog(bit fresh = 1);
+    if (fresh)
+      start_engine();
+    else
+      drain();
 
     // 40 events, 6 descriptors without events, then one event
     backlog_burst(20, 6);
@@ -3414,9 +3423,18 @@ module qee_tb;
       "hotspot": run_hotspot();
       "banks": run_banks();
       "crossings": run_crossings();
-      "wheel": run_wheel();
-      "ring": run_ring();
-      "backpressure": run_backpressure();
+      "wheel": begin
+        run_wheel();
+        run_bubbles(0);
+      end
+      "ring": begin
+        run_ring();
+        run_refusals(0);
+      end
+      "backpressure": begin
+        run_backpressure();
+        run_backlog(0);
+      end
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "buffers": run_buffers();
