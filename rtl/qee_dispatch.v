@@ -54,6 +54,7 @@ module qee_dispatch #(
     localparam [4:0] SIDE_ROOM = ENTRIES - 5'd7;
     localparam [4:0] DRAIN_FROM = 5'd9;
     localparam [2:0] SIDE_SPACING = 3'd7;
+    localparam [3:0] BUBBLE_PATIENCE = 4'd15;
 
     // reference fields, {bank, slice, index}
     wire [2:0] bank0 = head_rule0[12:10];
@@ -126,10 +127,12 @@ module qee_dispatch #(
     wire range_error0 = head_enable0 & ~lane_valid0;
     wire range_error1 = head_enable1 & ~lane_valid1;
 
-    // desc_ready falls while a bank or a slice is short of places for the descriptors it may still take
+    // desc_ready falls while a bank or a slice is short of places for the descriptors it may still take, or a bubble is late
     wire [3:0] slice_stop;
+    wire [BANK_COUNT-1:0] late_next;
+    reg bubble_stop;
 
-    assign admit_stop = |bank_stop | |slice_stop;
+    assign admit_stop = |bank_stop | |slice_stop | bubble_stop;
 
     // virtual depth V, write demand W, bubbles
     wire [BANK_COUNT-1:0] grant;
@@ -327,11 +330,45 @@ module qee_dispatch #(
                 older_rule <= next_state[31:24];
             end
 
+            // A request that has waited 16 cycles outside the spacing after a grant is
+            // late, and clears desc_ready until it falls. Pops are never held for it, so
+            // only the two descriptors in the input queue still raise V and W.
+            reg [3:0] bubble_wait;
+            reg       bubble_late;
+
+            wire bubble_waiting = bubble_req_seen[k] & ~grant[k] & (side_spacing == 3'd0);
+
+            assign late_next[k] = bubble_req_seen[k] & (bubble_late | (bubble_waiting & (bubble_wait == BUBBLE_PATIENCE)));
+
+            always @(posedge clk) begin
+                if (!rst_n || !bubble_req_seen[k]) begin
+                    bubble_wait <= 4'd0;
+                end else if (bubble_waiting && bubble_wait != BUBBLE_PATIENCE) begin
+                    bubble_wait <= bubble_wait + 4'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    bubble_late <= 1'b0;
+                end else begin
+                    bubble_late <= late_next[k];
+                end
+            end
+
             assign bank_open[k] = open;
             assign bank_fits1[k] = fits1;
             assign bank_fits2[k] = fits2;
         end
     endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bubble_stop <= 1'b0;
+        end else begin
+            bubble_stop <= |late_next;
+        end
+    end
 
     // per-slice reservations
     genvar s;
