@@ -183,13 +183,32 @@ queue three cycles later in the same order. Because every cycle that a bank
 takes from its requests is charged in V when it is granted, V never falls
 behind the real queue.
 
+Pops are never held for a bubble, so traffic that keeps V at 3 or W above 9
+could hold a request without limit. A request is therefore late once it has
+been seen for 16 cycles without a grant, not counting the seven cycles after a
+grant to the bank. A late request clears the input's ready flop until the
+request falls (see Stop). The stop comes from a register, so the pop and grant
+logic is unchanged. The input queue then takes no descriptor and pops the two
+or fewer that it holds as usual. Those can still send four requests to the
+bank, but each raises W by one, and W falls by one in every empty slot and
+drain bubble, which come in at least every other cycle while V is below 3 and
+in every cycle once V is 0. The longest case starts from W at 12, with both
+descriptors naming the bank twice and popped as late as their other checks
+allow, each when W has come down to 10. W then reaches 9 and the grant is made
+16 cycles after the request turns late. A request is thus granted at most 32
+cycles after it is first counted, and the dispatcher sees it two cycles after
+the bank raises it. A late request that stays high after its grant, because
+the bank has a second access waiting, stays late and gets its next grant
+within 16 cycles as well, eight cycles later once the input queue is empty.
+
 Stop. The input's ready flop is cleared while, for some bank, W plus the
-requests and bubbles sent to it in the cycle is greater than 12, and while,
-for some slice, its outstanding count after the cycle (see Slice) is greater
-than 12. At most two descriptors are held in the input queue, so their four
-references still find places, and a descriptor that has been accepted is
-never refused for W or for the places of a slice. Both stops are worked out
-for a pop and for none, and the pop picks one, as for V and W below.
+requests and bubbles sent to it in the cycle is greater than 12, while, for
+some slice, its outstanding count after the cycle (see Slice) is greater than
+12, and while the bubble request of some bank is late (see Bubbles). At most
+two descriptors are held in the input queue, so their four references still
+find places, and a descriptor that has been accepted is never refused for W or
+for the places of a slice. Both stops are worked out for a pop and for none,
+and the pop picks one, as for V and W below.
 
 The pop decision settles late in the cycle, after the admission checks of
 both references, and the sums of W behind it are long. Each bank's next V,
