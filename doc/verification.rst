@@ -86,7 +86,7 @@ Runs
 Each run is one entry of the bench's plusargs. The sign-off command takes
 twelve at most, from the bench entry of ``design.json``, which lists the
 first twelve runs of the table below. The last three rows, ``bubbles``,
-``refusals`` and ``backlog``, are sequences that end the runs ``wheel``,
+``refusals`` and ``backlog``, are sequences that end the runs ``hotspot``,
 ``ring`` and ``backpressure`` after a drain, and that ``tb/run.sh`` also runs
 alone from a reset (``+test=bubbles``). The twelve runs
 simulate 538,291 ``clk`` cycles in all and the nine of the slice's bench key

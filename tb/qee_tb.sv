@@ -3420,13 +3420,13 @@ module qee_tb;
     #0.01;
     case (test_name)
       "workload": run_workload();
-      "hotspot": run_hotspot();
-      "banks": run_banks();
-      "crossings": run_crossings();
-      "wheel": begin
-        run_wheel();
+      "hotspot": begin
+        run_hotspot();
         run_bubbles(0);
       end
+      "banks": run_banks();
+      "crossings": run_crossings();
+      "wheel": run_wheel();
       "ring": begin
         run_ring();
         run_refusals(0);
