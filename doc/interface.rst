@@ -135,9 +135,13 @@ earlier events. Write t\ :sub:`prev` for the edge at which the event before it
 on the report interface was taken. While ``report_ready`` is high from
 t\ :sub:`acc` to t\ :sub:`out`::
 
-    t_out <= max(t_acc + 13, t_prev + 2)
+    t_out <= max(t_acc + 13, t_prev + 1)
 
-The second term covers an event that waits behind earlier ones.
+The second term covers an event that waits behind earlier ones, which the
+interface then takes at the edge after the event before it. Otherwise, with
+t\ :sub:`low` the last edge at which ``report_ready`` was low::
+
+    t_out <= max(t_acc + 13, t_prev + 1, t_low + 4)
 
 Throughput
 ~~~~~~~~~~
@@ -151,10 +155,11 @@ one bank are taken at a lower rate, about one every two cycles.
 
 ``desc_ready`` falls only while a bank has too much work queued or too many
 counter words waiting to be written back, the reorder buffer is full, the
-report queue cannot hold two events for each descriptor in flight, or a slice
+report queue cannot hold two events for each descriptor in flight, a slice
 would have more than 12 requests and events in flight after the cycle, as
 counted in the Specification of the quota enforcement engine (section
-Slice). It falls in the cycle after the first refused pop, or earlier when a
+Slice), or a probe or configuration access has waited 16 cycles for a slot
+in its bank. It falls in the cycle after the first refused pop, or earlier when a
 bank's write-back work or a slice's requests and events in flight leave room
 for no more than the descriptors already taken, so a descriptor that has been
 taken is never refused for either. Every descriptor taken before it fell is
@@ -250,7 +255,9 @@ entry back. The ``WHEEL_DISPLACED`` register counts displaced entries.
 
 The wheel keeps up with one tick every 1,024 cycles when no slot overflows.
 Ticks that arrive faster, or while the wheel is held, are counted and the
-slots are processed later in order. The wheel holds its probes while the
+slots are processed later in order. Whatever the descriptor traffic, a probe
+waits for its bank at most 36 cycles longer than on an idle engine. The
+wheel holds its probes while the
 report queue has fewer than 16 free words. Probes then run late, and their
 inactivity events carry the tick count at which the probe ran. A late probe
 judges its rule at the tick count at which it runs, and re-arms from that
@@ -292,15 +299,22 @@ A request frame whose hop count is zero when it arrives is for this engine:
 the engine takes it and sends nothing in its place. Any other request frame
 is passed on with its hop count lowered by one, two ``ring_clk`` cycles later
 (a beat sampled at one ``ring_clk`` edge is sampled from ``ring_out`` at the
-second edge after it). A response frame is passed on unchanged.
+second edge after it), or up to 15 cycles later when response frames go out
+ahead of it. A response frame is passed on unchanged.
 
 The engine serves one request at a time. A request frame for this engine
 that arrives while another access is outstanding, or while its response
-waits, is answered with refused status at the end of the frame. A response
-frame has the response
-bit set, hop count zero, the request's opcode and address, the status, and
-the data. It is sent as soon as the ring output is free, ahead of frames that
-arrive while it is being sent, which wait in a buffer and follow.
+waits, is answered with refused status at the end of the frame. Every request
+frame for this engine that arrives whole is answered by exactly one response
+frame. A response frame has the response bit set, hop count zero, the
+request's opcode and address, the status, and the data. It is sent at the
+next frame boundary on ``ring_out``, ahead of frames that wait in a buffer,
+which follow.
+
+Whatever the descriptor traffic, a rule access waits for a slot in its bank
+at most 36 ``clk`` cycles longer than on an idle engine, or 52 when a probe
+of the same bank is served first. The response header leaves ``ring_out``
+within 500 ``clk`` cycles of the last beat of the request.
 
 ========  =================  ===================================================
 opcode    access             data

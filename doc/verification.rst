@@ -60,7 +60,7 @@ The following checks apply in every run:
   arrived, or later only while the output is busy;
 - every request to this engine that the bench sees whole on ``ring_in``
   gets exactly one response with its opcode and address, whose header leaves
-  within 2,000 cycles of the request's last beat, and no other frame appears;
+  within 500 cycles of the request's last beat, and no other frame appears;
 - a limit write or counter clear answered with refused status while the core
   is ready is followed by a read of its word, which must be unchanged.
 
@@ -71,8 +71,8 @@ question                                reading
 ======================================  ===============================================
 delay from ``tick`` to the tick count   at most 12 cycles
 second request before a response        sent only in ``refusals``; elsewhere the bench waits for each response
-wait of a ring response under traffic   at most 2,000 cycles, from the request's last beat to the response's header
-wait of a probe on a busy bank          at most 2,000 cycles beyond the 1,088 after its tick, in ``bubbles``
+wait of a ring response under traffic   at most 500 cycles, from the request's last beat to the response's header
+wait of a probe on a busy bank          within the 1,088 cycles after its tick, in ``bubbles``
 disabled reference out of range         not counted in ``RANGE_ERRORS``
 sequence number after a core reset      starts at zero
 request before the core is ready        refused, STATUS included
@@ -88,9 +88,10 @@ twelve at most, from the bench entry of ``design.json``, which lists the
 first twelve runs of the table below. The last three rows, ``bubbles``,
 ``refusals`` and ``backlog``, are sequences that end the runs ``hotspot``,
 ``ring`` and ``backpressure`` after a drain, and that ``tb/run.sh`` also runs
-alone from a reset (``+test=bubbles``). The twelve runs
-simulate 538,291 ``clk`` cycles in all and the nine of the slice's bench key
-378,755. Their run times are given in section Run time. The workload run
+alone from a reset (``+test=bubbles``). The twelve runs simulate 577,666
+``clk`` cycles in all and the nine of the slice's bench key 418,130. The
+table of section Run time gives the runs before the three sequences were
+added (538,291 cycles). The workload run
 prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000
 cycles of its measured window, and ``FIGURE report_latency_max``, the largest
 number of edges from acceptance to the load of the output register over its
@@ -155,7 +156,7 @@ names the rows of the design review that a run covers.
      - R3
    * - bubbles
      - one descriptor offered every cycle: both references on rules 2561 and 2562 while a limit read of rule 2563 waits, two descriptors on rules 777 and 778 and then lane 0 alone on 777 while a counter read of 779 waits, two new rules of bank 1 of slice 1 in every descriptor while an idle rule of that bank is probed, and both references on rules 2817 and 2818 while rule 2819 (inactivity time 1) and rule 7 (time 2) fall due at two ticks 1,100 cycles apart
-     - each access answered within 2,000 cycles and each idle rule reported within 3,088 cycles of its tick while the traffic runs
+     - each access answered within 500 cycles of its request's last beat and each idle rule reported within 1,088 cycles of its tick while the traffic runs
      - R15
    * - refusals
      - four times, three requests back to back on 15 ring cycles (a ``BUILD`` read, a ``TICK`` read and a limit write), then four trains of frames for other engines after a limit read, each with three pairs of requests back to back and three single requests, 1 to 4 frames apart
@@ -288,10 +289,10 @@ alternating between 2 and 3. Lane 0 alone on one rule, after two descriptors
 on two rules of the bank, also keeps the bank busy in every cycle, and new
 rules in every descriptor keep its W high. The access or probe must be
 served while the descriptors still arrive, so a bubble that waits for the
-traffic to stop fails the run at the bound. The interface manual gives no bound for either wait. The bench holds a
-response to 2,000 cycles from the last beat of its request
-(``RESPONSE_BOUND``) and an idle rule on a busy bank to 2,000 cycles beyond
-the 1,088 of a quiet one (``PROBE_BOUND``), both in ``tb/qee_model.sv``. Rule
+traffic to stop fails the run at the bound. The bench holds a response to
+the interface manual's 500 cycles from the last beat of its request
+(``RESPONSE_BOUND``) and an idle rule on a busy bank to the 1,088 cycles of
+a quiet one (``PROBE_BOUND``), both in ``tb/qee_model.sv``. Rule
 7 falls due one tick after rule 2819, whose bank is busy, and the wheel
 reaches it only after the probe of rule 2819.
 
@@ -302,7 +303,9 @@ copy of the RTL outside the repository, whose ring node also takes a new
 refusal in the cycle in which the waiting one starts, answers the three
 requests back to back and loses a request of the first train.
 
-The first burst of ``backlog`` queues 40 events in the merger, which leave
+The rules of ``backlog`` lie apart from those of ``backpressure``, so that
+each of them still crosses its threshold and its quota when the sequence
+ends that run. The first burst queues 40 events in the merger, which leave
 one an edge. Six descriptors without events follow, one a cycle, and the
 event of the last descriptor must leave at the edge after the last of the
 40. The later bursts vary the lengths and, with ``report_ready`` toggling,
@@ -312,14 +315,19 @@ the run take events up to 4 edges past max(t_acc + 13, t_prev + 1) with
 with ``report_ready`` toggling, events leave 1 edge past the bound, at every
 other edge while they pass through the report queue.
 
-On the RTL of bd4cf60 the twelve runs of the sign-off list pass with the
-checks above, and the three new runs fail:
+On the RTL of bd4cf60, before the mends of the dispatcher's bubbles, the
+ring node's refusals and the merger's release stage, nine runs of the
+sign-off list pass with the checks above, and the three that end with the
+new sequences fail, as do those sequences run alone:
 
 ============  ==============================================================================
 run           first error
 ============  ==============================================================================
-bubbles       no response to opcode 4 address 2563 within 2000 cycles of the end of its request
-refusals      no response to opcode 5 address 60 within 2000 cycles of the end of its request
+hotspot       no response to opcode 4 address 2563 within 500 cycles of the end of its request
+ring          no response to opcode 5 address 60 within 500 cycles of the end of its request
+backpressure  latency: sequence 3156 lane 0 accepted at 52982 taken at 53005, 2 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
+bubbles       no response to opcode 4 address 2563 within 500 cycles of the end of its request
+refusals      no response to opcode 5 address 60 within 500 cycles of the end of its request
 backlog       latency: sequence 26 lane 0 accepted at 12378 taken at 12401, 2 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
 ============  ==============================================================================
 

@@ -17,10 +17,10 @@ package qee_model_pkg;
   // a slot's probes finish within one tick interval of 1,024 cycles
   localparam int PROBE_WINDOW = 1024 + 64;
 
-  // longest wait of a ring response, from the last beat of its request, and
-  // of a probe on a bank that traffic keeps busy, beyond PROBE_WINDOW
-  localparam int RESPONSE_BOUND = 2000;
-  localparam int PROBE_BOUND = PROBE_WINDOW + 2000;
+  // longest wait of a ring response, from the last beat of its request to its
+  // header, and of a probe on a bank that traffic keeps busy
+  localparam int RESPONSE_BOUND = 500;
+  localparam int PROBE_BOUND = PROBE_WINDOW;
 
   localparam longint TOTAL_MAX = (64'd1 << 48) - 1;
   localparam longint UPLINK_MAX = (64'd1 << 39) - 1;

@@ -3333,7 +3333,7 @@ module qee_tb;
   task automatic backlog_rules(int wanted);
     while (backlog_first.size() + backlog_second.size() < wanted) begin
       int rule;
-      rule = spread(backlog_fresh, 20);
+      rule = spread(backlog_fresh, 140);
       backlog_fresh++;
       write_limit(rule, limit_value(0, 1500, 0, 1, 1, 0));
       backlog_first.push_back(rule);
