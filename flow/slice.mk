@@ -106,7 +106,7 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(SLICE)/route.stamp
 
 # timing repair on the routed database
 $(SLICE)/eco.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl $(SLICE_ECO_REROUTE_LIST)
 
 $(SLICE)/extract.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/extract.tcl
@@ -114,9 +114,13 @@ $(SLICE)/extract.stamp: FORCE
 $(SLICE)/5_2_route.spef: $(SLICE)/5_2_route.odb $(SLICE)/extract.stamp
 	$(slice_env) $(OPENROAD) -log $(SLICE)/5_2_extract.log flow/scripts/extract.tcl
 
-# Run 54's first round stopped on DRT-1231 at this flop's SI pin, twice, while its nets kept their
-# wires (eco.tcl).
-SLICE_ECO_REROUTE := bank_loop[0].u_bank.u_buffer.entry_loop[5].word[94]$$_DFF_P_
+# Cells whose signal nets the first round routes anew (eco.tcl), one a line, kept in a file of
+# their own so that a new name redoes the ECO alone. Run 54's first round stopped on DRT-1231 at
+# the first flop's SI pin, twice, while its nets kept their wires. Run 64, a rebuild of run 54 whose
+# routed slice read -22.8 ps at SS against run 54's -22.0 ps, stopped the same way at the second
+# flop's SE pin.
+SLICE_ECO_REROUTE_LIST := flow/eco/qee_slice_reroute.txt
+SLICE_ECO_REROUTE = $(shell cat $(SLICE_ECO_REROUTE_LIST))
 
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
 	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl

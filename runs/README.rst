@@ -99,6 +99,13 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      sign-off run (SIGNOFF FAIL, one port)
 54   second round with input port buffers        final  +2.9      0.0         8.1        --        0      8,646      56.5%   slice_write_choice
      (6a98ec9), sign-off run (SIGNOFF PASS)
+64   clean build of run 54's RTL and scripts     place  -5.2      -15.7       -9.9       not run   --     --         54.24%  top_three_faults
+     on another machine (bd4cf60)
+64   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         55.98%  top_three_faults
+64   global route                                grt    -15.3     -233.4      10.1       0         --     --         --      top_three_faults
+64   detailed route, seven passes                route  --        --          --         --        0      --         --      top_three_faults
+64   first ECO round, stopped in its route       eco    --        --          --         --        --     --         --      top_three_faults
+     (DRT-1231 at another flop)
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -279,6 +286,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 63   global route                                grt    -121.3    -11,355.7   0.0        0         --      --         --      top_scan_reorder
 63   detailed route, 20 passes, unrepaired ECO   final  -151.3    -21,559.1   -27.2      0         2       --         77.09%  top_scan_reorder
      (``ECO_REPAIR=0``), finish and GDS
+65   the three faults of the top mended          place  -71.2     -15,413.8   -9.2       not run   --      --         76.97%  top_three_faults
+     (RTL of 4859b68), slice run 64's placed
+     views
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

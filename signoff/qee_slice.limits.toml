@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 26,000 cells a slice
-cells = 52000
+# the planned 26,000 cells a slice
+cells = 26000
 
 # 0.5% of the 2% static drop budget
 [limits]

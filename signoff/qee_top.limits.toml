@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 15,000 cells of the top's own logic
-cells = 30000
+# the planned 15,000 cells of the top's own logic
+cells = 15000
 
 # 1.5% of the 2% static drop budget
 [limits]

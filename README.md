@@ -39,13 +39,14 @@ through global route).
 | core clock, top | 943 ps at SS | routed and extracted, with no ECO repair: setup -151.3 ps at SS (528 endpoints, TNS -19.7 ns), the slices' `scan_out` into the top's ports -145.4 ps, hold -27.2 ps at FF; in shift mode `ring_rst_n` to `ring_out_valid` -1,176.9 ps and the core reset synchronizer's removal -76.9 ps (run 63, sign-off command's timing check). At global route -121.3 ps after the repair, hold met (run 63); -126.4 ps from a clean build (run 60) | top runs 63 and 60 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
-| latency | at most 12 cycles | at most 9 in the workload run; every run of the bench holds the 12-cycle bound as an assertion, `slices` with the traffic of `slice_events` in it, and `tb/run.sh +test=slice_events` passes | bench and `tb/run.sh +test=slice_events`, 9e1c0b4 |
+| latency | at most 12 cycles | at most 9 in the workload run (the figure that the sign-off reads). For every hit event of every one of the bench's twelve runs the bench asserts t_out <= max(t_acc + 13, t_prev + 1) while `report_ready` is high from t_acc to t_out, and t_out <= max(t_acc + 13, t_prev + 1, t_low + 4) otherwise (interface manual, Latency); all twelve pass at this RTL, and `backpressure` fails on the RTL before the merger's skip of event-less entries | bench at this commit |
 | bench run time | under 40 s for all runs | 55 s for the twelve runs and 43 s for the slice's nine in the sign-off bench checks of 879ccf0's bench, three at a time at a load of about 2, and 77 s for the twelve at 4732ac9, with the same bench, at a load of about 5. 55.2 s for the twelve one after another from `tb/run.sh`'s build at 879ccf0 (538,291 cycles), which was 70.5 to 85.7 s at Verilator's default -Os. The design's model takes 98% of the time, and 74% of the cycles wait for ring accesses; **over** | sign-off bench checks of 879ccf0 and 4732ac9, `tb/run.sh` runs of 879ccf0 |
 | slice utilization | 53% | 54.24% placed at this RTL and 56.54% finished (run 54), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
-| slice cells | about 26,000 as placed | 49,882 placed at this RTL and 54,906 finished (run 54), 44,771 placed (run 42) and 49,009 finished (run 50) on the former queue, besides 3,909 taps; top 48,800 placed (run 52) | slice runs 54, 42 and 50, top run 52 |
+| slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
+| top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
 | mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%) in the sign-off run of slice run 54 (bench of fefc643), at 424b77c and at 879ccf0; top 27 of 30 (90%), control 15 of 20 (75%) at fe4e87f and at 879ccf0 (24 of 30 at 5b34fee) | sign-off run of slice run 54, mutant checks of fe4e87f and 879ccf0 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 54, coverage checks of 879ccf0 |
