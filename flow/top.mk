@@ -131,8 +131,11 @@ $(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
 	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_route.log flow/scripts/route.tcl
 
 # timing repair on the routed database
+include flow/eco/qee_top.mk
+
 $(TOP_LEVEL)/eco.stamp: FORCE
-	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl flow/eco/qee_top.mk \
+	    $(TOP_ECO_REROUTE_LIST)
 
 $(TOP_LEVEL)/extract.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/extract.tcl
@@ -140,10 +143,9 @@ $(TOP_LEVEL)/extract.stamp: FORCE
 $(TOP_LEVEL)/5_2_route.spef: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/extract.stamp
 	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_extract.log flow/scripts/extract.tcl
 
-# Run 63's 37 input ports met logic with no buffer between (desc_data among them), so the round
-# gives each such input a buffer at its pin.
 $(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/5_2_route.spef $(TOP_LEVEL)/eco.stamp
-	$(top_env) ECO_PORT_BUFFERS=1 $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
+	$(top_env) $(TOP_ECO_ENV) ECO_REROUTE_INSTS='$(TOP_ECO_REROUTE)' \
+	    $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports
 $(TOP_LEVEL)/finish.stamp: FORCE
