@@ -127,8 +127,10 @@ $(TOP_LEVEL)/5_1_grt.odb: $(TOP_LEVEL)/4_cts.odb $(TOP_LEVEL)/grt.stamp
 $(TOP_LEVEL)/route.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/route.tcl
 
+# Run 63 reached 2 markers at its eighth pass, at two wheel SRAMs' pin edge, which the passes up to
+# the twentieth did not clear, so the route stops there.
 $(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
-	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_route.log flow/scripts/route.tcl
+	$(top_env) ROUTE_ITERATIONS=20 $(OPENROAD) -log $(TOP_LEVEL)/5_2_route.log flow/scripts/route.tcl
 
 # timing repair on the routed database
 include flow/eco/qee_top.mk
