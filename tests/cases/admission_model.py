@@ -10,6 +10,10 @@ INPUT_QUEUE_LIMIT = 2
 BANK_QUEUE_LIMIT = 8
 DEPTH_LIMIT = 3
 BUBBLE_SPACING = 2
+SIDE_SPACING = 7
+BUBBLE_PATIENCE = 16
+BUBBLE_BOUND = 32
+ACCESSES_WAITING = 2
 SLICE_BANKS = 3
 SLICE_COUNT = 4
 
@@ -32,7 +36,8 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
                           [--no-place-stop] [--pass-rule MODE]
                           [--compare-order] [--length N] [--bubbles N]
                           [--lane-length N] [--lane-gaps N] [--cycles N]
-                          [--seed N] [--only TEXT]
+                          [--seed N] [--only TEXT] [--event-gap N]
+                          [--free-release] [--one-cycle-requests]
 
   --entries N      write-buffer entries of a bank (default 16)
   --drain-from N   drain bubbles while W is N or more (default 9)
@@ -80,6 +85,16 @@ USAGE = """admission_model.py [--entries N] [--drain-from N] [--high N] [--rule 
                    (default 1000000)
   --seed N         seed of the random runs (default 1)
   --only TEXT      only the searches and runs whose label holds TEXT
+  --event-gap N    count an event's wait only when the output loaded nothing
+                   in the N cycles before it (default 1); 2 is the count of
+                   the bound with t_prev + 2
+  --free-release   the merger retires any run of descriptors without events
+                   at once, in place of the head, the next descriptor and
+                   the skip target
+  --one-cycle-requests
+                   a bubble request lasts one cycle and is dropped when it is
+                   not granted, with no spacing of seven cycles and no late
+                   stop, as the dispatcher was before the late rule
 
 The model follows the input queue, desc_ready, the dispatcher, the bank
 queues, the slices' event lanes and the merger's release cycle by cycle. Each
@@ -88,29 +103,38 @@ request and bubble as if it read the macro and took a new entry, and leaves
 out the bank's own report, which can only lower it. Every bubble is taken as
 used by a probe, and a bubble granted while no probe event is in flight
 raises one, which goes on the event lane behind the hit events of its
-cycle. A slot without a macro read (an empty slot, a drain bubble, or a
-hit on the rule of one of the two hits just before it) drains one buffered
-word, credited while W at the start of the cycle is above the filled slots
-among the three before it.
+cycle. A bubble request stays up from its arrival until its grant, and falls
+two cycles after the bubble issues, unless a second access waits. It is
+counted in every cycle in which it is seen without a grant, outside the seven
+cycles after a grant to its bank, and once counted for 16 cycles it is late
+and holds desc_ready low, a cycle later, until it falls. A slot without a
+macro read (an empty slot, a drain bubble, or a hit on the rule of one of the
+two hits just before it) drains one buffered word, credited while W at the
+start of the cycle is above the filled slots among the three before it.
 
 Banks 3s to 3s+2 form slice s. A slice's event lane takes the events of one
 compare cycle oldest first and sends one a cycle, its oldest hit event
 first, or in arrival order with --compare-order. Every bank queue entry takes an issue
 slot, drain bubbles included. The merger loads one event a cycle into the
 output register in descriptor order, lane 0 first, once both completions of
-the descriptor and those before it have come, and retires descriptors
-without events at no cost. In the runs with
+the descriptor and those before it have come. It sends from the head
+descriptor, or from the next one once the head retires without events in the
+cycle, and when the next one retires every following descriptor that was
+complete without events a cycle before retires with it. In the runs with
 slice places, a request holds a place of its slice from its pop until its
 completion reaches the dispatcher, or its event is loaded.
 
 The wait of a request is its cycles in the input queue and in the bank
 queue. The wait of an event is its load edge minus its acceptance minus 8,
-counted only when the output loaded nothing in the two cycles before it,
-since the interface lets an event follow an earlier one by two cycles.
+counted only when the output loaded nothing in the cycle before it, since
+the interface lets an event follow an earlier one at the next edge. The
+counted wait of a bubble request runs from its arrival, or from the end of
+the spacing after the grant before it, to its grant.
 
 Every pattern of up to N back-to-back descriptors over two banks A and B of
 one slice is tried, each reference on a new rule or the hot rule of A or B,
-or on neither, with every choice of bubble request in every cycle. A second
+or on neither, with a bubble request arriving at either bank in any cycle
+(in every cycle in which it can be granted with --one-cycle-requests). A second
 search starts from 0 to 3 descriptors with both references on bank A, the
 last of them with events on no lane, on lane 1 or on both, and tries every
 pattern of N descriptors and up to two idle cycles over the three banks of
@@ -118,8 +142,9 @@ the slice, each reference on a new rule of one bank or on none, with an
 event or without. Random runs follow: traffic on one bank, on one slice,
 clustered on three banks, and uniform mixes over 12 banks, which give the
 stall rates. The exit status is 1 when a request or an event waits more than
-4 cycles in a run or search, the input queue holds more than 2
-descriptors, V passes 3 or W passes the entries.
+4 cycles in a run or search, a bubble request more than 32 counted cycles,
+the input queue holds more than 2 descriptors, V passes 3 or W passes the
+entries.
 """
 
 
@@ -128,6 +153,10 @@ class Overflow(Exception):
 
 
 EMPTY_BANK = (0, 0, ("-", "-", "-"), 0)
+# accesses waiting, cycles left with the request seen after its last grant,
+# cycles left of the spacing after a grant, counted cycles, late, counted
+# cycles of the oldest access
+EMPTY_ASKING = (0, 0, 0, 0, False, 0)
 EMPTY_LANE = ((), ((),) * SLICE_COUNT, (), -3, (0,) * SLICE_COUNT, (), (0,) * SLICE_COUNT)
 
 
@@ -179,6 +208,34 @@ def set_lane(entries, age, lane, update):
     return tuple(changed)
 
 
+def finished(entry, lag):
+    """All completions of a descriptor have been in the merger's input
+    registers for `lag` cycles. A descriptor without requests is complete two
+    cycles after its pop."""
+    slots = entry[2:]
+    if all(slot is None for slot in slots):
+        return entry[0] <= -2 - lag
+    return all(slot is None or (slot[0] is not None and slot[0] <= -lag) for slot in slots)
+
+
+def pending_events(entry):
+    return [number for number, slot in enumerate(entry[2:]) if slot is not None and slot[1] and not slot[3]]
+
+
+def send_event(entries, index):
+    """Load the first pending event of entry `index` when it has reached the
+    merger. Returns its wait and slice, or None."""
+    entry = entries[index]
+    number = pending_events(entry)[0]
+    slot = entry[2 + number]
+    if slot[2] is None or slot[2] > 0:
+        return None
+    slots = list(entry[2:])
+    slots[number] = slot[:3] + (True, slot[4])
+    entries[index] = entry[:2] + tuple(slots)
+    return (-entry[1] - 8, slot[4])
+
+
 def step(state, offer, requests, settings, blocked=False):
     """One clk cycle. Returns the next state, the waits of the requests written
     into bank queues in this cycle, the waits of the events loaded in it,
@@ -199,9 +256,14 @@ def step(state, offer, requests, settings, blocked=False):
       hold     (the head was refused on arrival, slices whose split pairs
                are refused in this cycle)
     """
-    queue, ready, banks, near, far, lengths, lane, (chance, guards) = state
+    queue, ready, banks, near, far, lengths, lane, (chance, guards), (asking, stop) = state
     arrivals, lanes, entries, last_load, outstanding, returns, event_places = lane
     head = queue[0] if queue else None
+    if settings.late_bubbles:
+        asking = [list(ask) for ask in asking]
+        for number, ask in enumerate(asking):
+            if requests[number] and ask[0] < ACCESSES_WAITING:
+                ask[0] += 1
 
     crowded = False
     if head is not None and settings.slice_limit is not None:
@@ -251,14 +313,51 @@ def step(state, offer, requests, settings, blocked=False):
     probing = any(item[4] == "p" for item in arrivals) \
         or any(item[2] == "p" for queue_items in lanes for item in queue_items) \
         or any(item[1] is None and item[3] for item in near + far)
+    granted = [False] * len(banks)
+    bubble_waits = []
     for number, (level, demand, tail, cool) in enumerate(banks):
         room = demand <= settings.side_room
-        if requests[number] and cool == 0 and level <= 2 and room \
+        if settings.late_bubbles:
+            asked = asking[number][0] > 0 and asking[number][2] == 0
+        else:
+            asked = requests[number]
+        if asked and cool == 0 and level <= 2 and room \
                 and not (level == 2 and number == twice):
             probe = settings.probe_events and not probing
             probing = probing or probe
-            dispatched.append((number, None, None, probe))
+            dispatched.append((number, None, "b", probe))
             items[number].append("b")
+            granted[number] = True
+            if not settings.late_bubbles:
+                bubble_waits.append(0)
+
+    # late bubble requests: a request seen for 16 counted cycles without a
+    # grant, outside the spacing after a grant, stops desc_ready through a
+    # register until the request falls
+    late = False
+    if settings.late_bubbles:
+        for number, ask in enumerate(asking):
+            waiting, lowering, spacing, counted, overdue, oldest = ask
+            seen = waiting > 0 or lowering > 0
+            counting = seen and not granted[number] and spacing == 0
+            overdue = seen and (overdue or (counting and counted == BUBBLE_PATIENCE - 1))
+            late = late or overdue
+            if not seen:
+                counted = 0
+            elif counting and counted < BUBBLE_PATIENCE - 1:
+                counted += 1
+            if granted[number]:
+                bubble_waits.append(oldest)
+                waiting -= 1
+                lowering = SIDE_SPACING
+                spacing = SIDE_SPACING
+                oldest = 0
+            else:
+                if counting and waiting:
+                    oldest += 1
+                lowering = max(lowering - 1, 0)
+                spacing = max(spacing - 1, 0)
+            asking[number] = [waiting, lowering, spacing, counted, overdue, oldest]
 
     next_banks = []
     for number, (level, demand, tail, cool) in enumerate(banks):
@@ -292,7 +391,7 @@ def step(state, offer, requests, settings, blocked=False):
     remaining = queue[1:] if admit else queue
     next_queue = [(references, accepted - 1) for references, accepted in remaining]
     refused = head is not None and not admit
-    next_ready = not refused and not high and held - admit + ready < INPUT_QUEUE_LIMIT
+    next_ready = not refused and not high and not stop and held - admit + ready < INPUT_QUEUE_LIMIT
     if ready and offer is not None:
         next_queue.append((offer, 0))
     if len(next_queue) > INPUT_QUEUE_LIMIT:
@@ -318,6 +417,10 @@ def step(state, offer, requests, settings, blocked=False):
                         returns.append((wait + FREE_AFTER_COMPARE, slice_of(bank), 0))
             elif event and settings.event_lane:
                 arrivals.append((wait, slice_of(bank), -2, 0, "p"))
+            if skid is None and number == "b" and settings.late_bubbles:
+                # the bank takes its access when the bubble issues, and the
+                # request falls at the dispatcher two cycles after that
+                asking[bank][1] = wait + 2
             lengths[bank] += 1
         arrivals = tuple(arrivals)
     next_lengths = lengths
@@ -351,30 +454,65 @@ def step(state, offer, requests, settings, blocked=False):
                                            lambda slot: slot[:2] + (LOAD_AFTER_COMPARE,) + slot[3:])
 
         # merger release in descriptor order, one event load a cycle
-        loaded = False
-        while entries:
-            age, accepted = entries[0][:2]
-            slots = entries[0][2:]
-            if any(slot is not None and (slot[0] is None or slot[0] > 0) for slot in slots):
-                break
-            blocked_here = False
-            slots = list(slots)
-            for number, slot in enumerate(slots):
-                if slot is None or slot[3] or not slot[1]:
-                    continue
-                if loaded or slot[2] is None or slot[2] > 0:
-                    blocked_here = True
+        if settings.free_release:
+            loaded = False
+            while entries:
+                age, accepted = entries[0][:2]
+                slots = entries[0][2:]
+                if any(slot is not None and (slot[0] is None or slot[0] > 0) for slot in slots):
                     break
-                if last_load < -2:
-                    event_waits.append(-accepted - 8)
-                loaded = True
+                blocked_here = False
+                slots = list(slots)
+                for number, slot in enumerate(slots):
+                    if slot is None or slot[3] or not slot[1]:
+                        continue
+                    if loaded or slot[2] is None or slot[2] > 0:
+                        blocked_here = True
+                        break
+                    if last_load < -settings.event_gap:
+                        event_waits.append(-accepted - 8)
+                    loaded = True
+                    last_load = 0
+                    slots[number] = slot[:3] + (True, slot[4])
+                    returns.append((FREE_AFTER_LOAD, slot[4], 1))
+                if blocked_here:
+                    entries = (entries[0][:2] + tuple(slots),) + entries[1:]
+                    break
+                entries = entries[1:]
+        elif entries:
+            entries = list(entries)
+            head_clear = not pending_events(entries[0])
+            head_gone = False
+            sent = False
+            if finished(entries[0], 0):
+                if head_clear:
+                    head_gone = True
+                else:
+                    sent = send_event(entries, 0)
+                    head_gone = sent and not pending_events(entries[0])
+            next_gone = False
+            if head_gone and len(entries) > 1 and finished(entries[1], 0):
+                if not pending_events(entries[1]):
+                    next_gone = True
+                elif not sent:
+                    sent = send_event(entries, 1)
+                    next_gone = sent and not pending_events(entries[1])
+            if sent:
+                if last_load < -settings.event_gap:
+                    event_waits.append(sent[0])
                 last_load = 0
-                slots[number] = slot[:3] + (True, slot[4])
-                returns.append((FREE_AFTER_LOAD, slot[4], 1))
-            if blocked_here:
-                entries = (entries[0][:2] + tuple(slots),) + entries[1:]
-                break
-            entries = entries[1:]
+                returns.append((FREE_AFTER_LOAD, sent[1], 1))
+            if next_gone:
+                # the skip target passes over the entries that were complete
+                # without events a cycle before
+                following = 2
+                while following < len(entries) and finished(entries[following], 1) \
+                        and not pending_events(entries[following]):
+                    following += 1
+                entries = entries[following:]
+            elif head_gone:
+                entries = entries[1:]
+            entries = tuple(entries)
 
         # one cycle on
         arrivals = tuple((item[0] - 1, item[1], item[2] - 1) + item[3:] for item in arrivals)
@@ -387,7 +525,7 @@ def step(state, offer, requests, settings, blocked=False):
                           for slot in entry[2:])
             shifted.append((entry[0] - 1, entry[1] - 1) + slots)
         entries = tuple(shifted)
-        last_load = max(last_load - 1, -3)
+        last_load = max(last_load - 1, -settings.event_gap - 1)
     # place returns, and the merger's count of places held by events: a
     # completion with an event adds one, and the return of its place takes it
     next_returns = []
@@ -422,25 +560,33 @@ def step(state, offer, requests, settings, blocked=False):
         if first != second and slice_of(first) == slice_of(second) \
                 and (banks[first][0] == 3 or banks[second][0] == 3):
             next_guards[slice_of(first)] = True
+    if settings.late_bubbles:
+        asking = tuple(tuple(ask) for ask in asking)
     next_state = (tuple(next_queue), next_ready, tuple(next_banks), far, dispatched, next_lengths, lane,
-                  (next_chance, tuple(next_guards)))
-    return next_state, waits, event_waits, refused, high, crowded
+                  (next_chance, tuple(next_guards)), (asking, late))
+    return next_state, waits, event_waits, refused, high, crowded, stop, bubble_waits
 
 
 def initial_state(bank_count):
     zeros = (0,) * bank_count
-    return ((), True, (EMPTY_BANK,) * bank_count, (), (), zeros, EMPTY_LANE, (False, (False,) * SLICE_COUNT))
+    return ((), True, (EMPTY_BANK,) * bank_count, (), (), zeros, EMPTY_LANE, (False, (False,) * SLICE_COUNT),
+            ((EMPTY_ASKING,) * bank_count, False))
 
 
 def idle(state):
-    queue, _, banks, near, far, lengths, lane, _ = state
+    queue, _, banks, near, far, lengths, lane, _, (asking, stop) = state
     arrivals, lanes, entries, _, outstanding, _, _ = lane
     return not queue and not near and not far and not any(lengths) \
         and all(bank[1] == 0 and bank[3] == 0 for bank in banks) \
-        and not arrivals and not any(lanes) and not entries
+        and not arrivals and not any(lanes) and not entries \
+        and all(ask == EMPTY_ASKING for ask in asking) and not stop
 
 
-def request_choices(state, bank):
+def request_choices(state, bank, settings):
+    if settings.late_bubbles:
+        if state[8][0][bank][0] < ACCESSES_WAITING:
+            return (False, True)
+        return (False,)
     level, demand, tail, cool = state[2][bank]
     if cool == 0 and level <= 2:
         return (False, True)
@@ -448,10 +594,10 @@ def request_choices(state, bank):
 
 
 def exhaustive(settings, length, bubbles, bank_count=2, kinds="nz", events=(False,), gaps=0, prefixes=((),)):
-    """Largest wait over every pattern of up to `length` descriptors, `gaps`
-    idle cycles and `bubbles` bubble requests on the first `bank_count`
-    banks of slice 0, after each of the `prefixes`, descriptors sent back to
-    back from an idle engine."""
+    """Largest wait, and largest counted wait of a bubble request, over every
+    pattern of up to `length` descriptors, `gaps` idle cycles and `bubbles`
+    bubble requests on the first `bank_count` banks of slice 0, after each of
+    the `prefixes`, descriptors sent back to back from an idle engine."""
     references = [None] + [(bank, kind, event) for bank in range(bank_count)
                            for kind in kinds for event in events]
     offers_all = [(first, second) for first in references for second in references]
@@ -462,27 +608,28 @@ def exhaustive(settings, length, bubbles, bank_count=2, kinds="nz", events=(Fals
         if key in memo:
             return memo[key]
         if left == 0 and idle(state):
-            memo[key] = 0
-            return 0
-        best = -1
+            memo[key] = (0, 0)
+            return (0, 0)
+        best = (-1, 0)
         offers = [None]
         if state[1] and left > 0:
             offers = offers_all + ([None] if pause else [])
-        choices = [request_choices(state, bank) if spare else (False,) for bank in range(bank_count)]
+        choices = [request_choices(state, bank, settings) if spare else (False,) for bank in range(bank_count)]
         for offer in offers:
             for requests in product(choices):
                 used = sum(requests)
                 if used > spare:
                     continue
-                next_state, waits, event_waits, _, _, _ = step(state, offer, requests, settings)
+                next_state, waits, event_waits, _, _, _, _, bubble_waits = step(state, offer, requests, settings)
                 taken = 1 if offer is not None else 0
                 idle_offer = 1 if offer is None and state[1] and left > 0 else 0
-                value = max([worst(next_state, left - taken, spare - used, pause - idle_offer)] + waits + event_waits)
-                best = max(best, value)
+                wait, bubble_wait = worst(next_state, left - taken, spare - used, pause - idle_offer)
+                best = (max([best[0], wait] + waits + event_waits), max([best[1], bubble_wait] + bubble_waits))
         memo[key] = best
         return best
 
     largest = 0
+    largest_bubble = 0
     for prefix in prefixes:
         state = initial_state(bank_count)
         waiting = list(prefix)
@@ -490,10 +637,12 @@ def exhaustive(settings, length, bubbles, bank_count=2, kinds="nz", events=(Fals
             offer = waiting[0]
             if state[1]:
                 waiting.pop(0)
-            state, waits, event_waits, _, _, _ = step(state, offer, (False,) * bank_count, settings)
+            state, waits, event_waits, _, _, _, _, _ = step(state, offer, (False,) * bank_count, settings)
             largest = max([largest] + waits + event_waits)
-        largest = max(largest, worst(state, length, bubbles, gaps))
-    return largest, len(memo)
+        wait, bubble_wait = worst(state, length, bubbles, gaps)
+        largest = max(largest, wait)
+        largest_bubble = max(largest_bubble, bubble_wait)
+    return largest, largest_bubble, len(memo)
 
 
 def product(choices):
@@ -513,6 +662,10 @@ def random_run(settings, bank_count, cycles, seed, make_offer, request_rate, sli
     refusals = 0
     taken = 0
     slice_waits = 0
+    late_low = 0
+    grants = 0
+    largest_bubble = 0
+    largest_merger = 0
     if slice_limit is not None:
         settings = copy.copy(settings)
         settings.slice_limit = slice_limit
@@ -527,15 +680,22 @@ def random_run(settings, bank_count, cycles, seed, make_offer, request_rate, sli
             low += 1
         elif offer is not None:
             taken += 1
-        state, waits, event_waits, refused, high, crowded = step(state, offer, requests, settings)
+        state, waits, event_waits, refused, high, crowded, stopped, bubble_waits = step(state, offer, requests, settings)
         slice_waits += crowded
         refusals += refused
         low_high += high
+        late_low += stopped
+        grants += len(bubble_waits)
+        largest_merger = max(largest_merger, len(state[6][2]))
         if waits:
             largest = max(largest, max(waits))
         if event_waits:
             largest_event = max(largest_event, max(event_waits))
-    return largest, largest_event, low, low_high, refusals, taken, slice_waits
+        if bubble_waits:
+            largest_bubble = max(largest_bubble, max(bubble_waits))
+    return dict(wait=largest, event_wait=largest_event, low=low, low_high=low_high, refusals=refusals,
+                taken=taken, slice_refusals=slice_waits, late_low=late_low, grants=grants,
+                bubble_wait=largest_bubble, merger=largest_merger)
 
 
 def uniform(bank_count, one_reference=0.0):
@@ -605,6 +765,9 @@ class Settings:
         self.events = events
         self.slice_limit = None
         self.probe_events = event_lane
+        self.event_gap = 1
+        self.free_release = False
+        self.late_bubbles = True
 
 
 def main():
@@ -629,6 +792,9 @@ def main():
     parser.add_argument("--cycles", type=int, default=1000000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", default=None)
+    parser.add_argument("--event-gap", type=int, default=1)
+    parser.add_argument("--free-release", action="store_true")
+    parser.add_argument("--one-cycle-requests", action="store_true")
     arguments = parser.parse_args()
     settings = Settings(arguments.entries, arguments.rule, arguments.drain_from, arguments.high,
                         previous=arguments.previous_rule, event_lane=not arguments.no_event_lane,
@@ -640,6 +806,9 @@ def main():
         settings.place_stop = None
     settings.pass_rule = arguments.pass_rule
     settings.oldest_first = settings.oldest_first and not arguments.compare_order
+    settings.event_gap = arguments.event_gap
+    settings.free_release = arguments.free_release
+    settings.late_bubbles = not arguments.one_cycle_requests
 
     depth_rule = "V <= 2, or V = 3 for a bank named once by a fresh descriptor"
     if settings.hold:
@@ -662,9 +831,20 @@ def main():
     else:
         print("slice event queue sends in compare order")
     if settings.event_lane:
-        print("event lane counted; events on %.0f%% of random requests" % (100 * settings.events))
+        print("event lane counted; events on %.0f%% of random requests; an event's wait counted when the "
+              "output loaded nothing in the %d cycles before it" % (100 * settings.events, settings.event_gap))
+        if settings.free_release:
+            print("merger retires any run of descriptors without events at once")
+        else:
+            print("merger sends from the head and the next descriptor and skips descriptors complete "
+                  "without events a cycle before")
     else:
         print("event lane not counted")
+    if settings.late_bubbles:
+        print("bubble requests held until granted, %d cycles of spacing after a grant; a request counted "
+              "for %d cycles without a grant stops desc_ready" % (SIDE_SPACING, BUBBLE_PATIENCE))
+    else:
+        print("bubble requests last one cycle and are dropped when not granted")
 
     failed = False
     searches = [
@@ -687,9 +867,10 @@ def main():
             continue
         start = time.time()
         try:
-            largest, states = exhaustive(settings, **options)
-            print("%s: largest wait %d cycles (%d states, %.0f s)" % (label, largest, states, time.time() - start))
-            if largest > WAIT_LIMIT:
+            largest, bubble_wait, states = exhaustive(settings, **options)
+            print("%s: largest wait %d cycles, of a bubble request %d counted cycles (%d states, %.0f s)"
+                  % (label, largest, bubble_wait, states, time.time() - start))
+            if largest > WAIT_LIMIT or bubble_wait > BUBBLE_BOUND:
                 failed = True
         except Overflow as error:
             print("%s: %s" % (label, error))
@@ -717,25 +898,29 @@ def main():
         start = time.time()
         cycles = arguments.cycles // divisor
         try:
-            wait, event_wait, low, low_high, refusals, taken, slice_refusals = random_run(
-                settings, bank_count, cycles, arguments.seed, make, request_rate, slice_limit)
+            run = random_run(settings, bank_count, cycles, arguments.seed, make, request_rate, slice_limit)
         except Overflow as error:
             print("%s: %s" % (label, error))
             failed = True
             continue
         line = ("%s: %d cycles, largest wait %d, of an event %d, %d refused pops, desc_ready low in %d cycles "
-                "(%d for W), %d accepted, %.1f low a million, %d refused for the slice limit (%.0f s)"
-                % (label, cycles, wait, event_wait, refusals, low, low_high, taken, 1e6 * low / cycles,
-                   slice_refusals, time.time() - start))
+                "(%d for W, %d for late bubbles), %d accepted, %.1f low a million, %d refused for the slice "
+                "limit, %d bubbles granted, largest counted wait of a bubble request %d, at most %d "
+                "descriptors in the merger (%.0f s)"
+                % (label, cycles, run["wait"], run["event_wait"], run["refusals"], run["low"], run["low_high"],
+                   run["late_low"], run["taken"], 1e6 * run["low"] / cycles, run["slice_refusals"],
+                   run["grants"], run["bubble_wait"], run["merger"], time.time() - start))
         print(line)
         sys.stdout.flush()
-        if max(wait, event_wait) > WAIT_LIMIT:
+        if max(run["wait"], run["event_wait"]) > WAIT_LIMIT or run["bubble_wait"] > BUBBLE_BOUND:
             failed = True
 
     if failed:
-        print("FAIL: a request or an event waits more than %d cycles or a limit is passed" % WAIT_LIMIT)
+        print("FAIL: a request or an event waits more than %d cycles, a bubble request more than %d counted "
+              "cycles, or a limit is passed" % (WAIT_LIMIT, BUBBLE_BOUND))
         return 1
-    print("PASS: no request or event waits more than %d cycles" % WAIT_LIMIT)
+    print("PASS: no request or event waits more than %d cycles, and no bubble request more than %d counted "
+          "cycles" % (WAIT_LIMIT, BUBBLE_BOUND))
     return 0
 
 
