@@ -148,7 +148,7 @@ names the rows of the design review that a run covers.
      - R4
    * - slices
      - in each slice in turn, 240 descriptors with both references on two of its banks, three rules with limits in each bank, one descriptor offered every cycle, then 16 rounds in which all three banks of one slice raise events in one cycle behind queued events, 3 rounds in which they do so from an empty event queue, 6 descriptors with 12 events on slice 2 followed by 8 without events and one with an event on slice 0, 2 timed rounds on slice 3, 2 rounds of events on two banks kept queued on every slice, 12 ticks that each probe an idle rule of one bank while 8 descriptors raise 16 events on the other two banks of its slice, then 5 patterns of the admission model of 11 to 15 descriptors, one a cycle, on new rules of slice 2 with an event on 15 to 21 of their references, each rule first taking 17 to 48 hits of 65,535 bytes
-     - latency of every event while the stop on places and the limit of 16 outstanding requests on the slice hold the descriptors, every event of the rounds with its total and in order, the event on slice 0 within 12 edges of acceptance, the exact load edge of every event of the timed rounds, each inactivity event once, the events of the patterns within 12 edges of acceptance or 2 of the event before, counters
+     - latency of every event while the stop on places and the limit of 16 outstanding requests on the slice hold the descriptors, every event of the rounds with its total and in order, the event on slice 0 within 12 edges of acceptance, the exact load edge of every event of the timed rounds, each inactivity event once, the events of the patterns within 12 edges of acceptance or at the edge after the event before, counters
      - R12
    * - event_lane
      - in slice 2, 24 rounds of two or three descriptors with both references on bank 2 and no events, one with an event on lane 1 of bank 2 (lane 0 on the same rule, on another rule of the bank or disabled), and one or two descriptors with events on banks 0 and 1, one or two cycles later; then 8 rounds of a descriptor on bank 2 without events, one with an event on lane 1 or on both lanes of bank 2, a fresh one with events on bank 2 and on bank 0 or 1, and one with events on banks 0 and 1, one or two cycles later; then 5 patterns of the admission model of 7 to 10 descriptors, one a cycle, with both references on new rules of slice 2 and an event on 4 to 7 of them
@@ -480,6 +480,20 @@ indexes differ in bits 2 and 6, so that most hits follow one on the same or a
 near rule. The two references of a descriptor fall on any banks in the first
 mix and on one bank in the second, which refuses pops and so pops from the
 skid queue.
+
+Control unit benches
+--------------------
+
+The control unit benches (``tests/unit/control/run.sh``) drive the timing
+wheel alone and the ring node with the configuration block, with ``BANKS`` of
+3 and 5. Besides single accesses, resets and frames for other engines, the
+ring node's bench sends three requests back to back, which must be answered
+once with done status and twice refused with the limit word unchanged, 40
+runs of two to eight requests back to back among frames for other engines,
+four trains of 300 frames with 10% to 90% requests and no idle cycle, and 20
+trains that follow a ring reset in mid-traffic. In each, every request must
+be answered exactly once and every passed frame must leave in order. The
+ring buffer fills to its ten entries in both builds.
 
 Mutants
 -------
