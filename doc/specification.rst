@@ -230,58 +230,76 @@ therefore add up to at most four cycles.
 Event lane. The slice's event lane takes one event a cycle, and an event can
 also wait there. The slice sends its oldest hit event first (see Slice), so
 an event waits on the lane only behind older events, and the merger loads
-those before it. It is then loaded at most two edges after the event before
-it, within the second term of the interface's bound. With no older event on
-the lane it leaves the lane in its compare cycle, and the budget of four
-cycles in the skid and bank queues holds on its own. A request that waits in
-its bank queue still compares after younger requests of its slice, but
-their events do not go ahead of its own on the lane. The probe events of
-granted bubbles add at most one event, since at most one probe event is
-anywhere in the engine, and the slice sends it only when it holds no hit
-event. An event therefore leaves at most 12 cycles after acceptance, or at
-most two cycles after the event before it.
+those before it, one a cycle. The merger passes over descriptors without
+events at no cost (see Merger and report output), so the event is then loaded
+at the edge after the event before it, within the second term of the
+interface's bound. With no older event on the lane it leaves the lane in its
+compare cycle, and the budget of four cycles in the skid and bank queues
+holds on its own. A descriptor without events can be passed over only from
+the cycle after its last completion arrives, one cycle later than it can
+retire as the head. The events that it holds were accepted at least a cycle
+after it, so they still leave within 12 cycles of their own acceptance. A
+request that waits in its bank queue still compares after younger requests of
+its slice, but their events do not go ahead of its own on the lane. The probe
+events of granted bubbles add at most one event, since at most one probe
+event is anywhere in the engine, and the slice sends it only when it holds no
+hit event. The stop for a late bubble request only clears ``desc_ready`` and
+refuses no accepted descriptor, so it adds no wait. An event therefore leaves
+at most 12 cycles after acceptance, or at the edge after the event before it.
 
 A cycle-by-cycle model (``tests/cases/admission_model.py``) checks this. It
 follows the input queue, V, W, the issue slots, the bank queues, the slices'
-event lanes and the merger's release in descriptor order, one event a cycle,
-and counts an event's wait only when the output loaded nothing in the two
-cycles before it. Every bank-queue entry takes an issue slot, drain bubbles
-included. It counts W without the bank's report, which can only
-lower it, and takes every bubble as a probe, which raises an event unless
-another probe event is in flight. It tries every pattern of three
-descriptors and two bubble requests over two banks of a slice, each
-reference on a new rule, on one hot rule of the bank or on neither, and
-every pattern of two descriptors and two idle cycles over the three banks of
-a slice, with and without an event on each reference, after backlogs of up
-to three descriptors on one bank. Random traffic follows, with an event on a
-quarter of the requests, and in two runs the limit of places on a slice
-(see Slice). Its figures for 16 entries and 16 places:
+event lanes and the merger's release stage. The release stage loads one event
+a cycle from the head descriptor, or from the next one in a cycle in which
+the head retires without events, and passes over descriptors that were
+complete without events a cycle before. An event's wait is counted only when
+the output loaded nothing in the cycle before it. Every bank-queue entry
+takes an issue slot, drain bubbles included. The model counts W without the
+bank's report, which can only lower it, and takes every bubble as a probe,
+which raises an event unless another probe event is in flight. A bubble
+request stays up from the arrival of its access until its grant, and one
+that is counted for 16 cycles stops ``desc_ready`` until it falls, as in the
+dispatcher. The model tries every pattern of three descriptors and two
+bubble requests over two banks of a slice, each reference on a new rule, on
+one hot rule of the bank or on neither, and every pattern of two descriptors
+and two idle cycles over the three banks of a slice, with and without an
+event on each reference, after backlogs of up to three descriptors on one
+bank. Random traffic follows, with an event on a quarter of the requests,
+and in two runs the limit of places on a slice (see Slice). A rate of bubble
+requests is the chance that an access arrives at a bank in a cycle. The
+figures for 16 entries and 16 places, with the largest number of cycles for
+which a bubble request was counted before its grant:
 
-==============================================================  ==========  ====  ======================
-traffic                                                         cycles      wait  ``desc_ready`` low
-==============================================================  ==========  ====  ======================
-every pattern, two banks                                        all         4
+==============================================================  ==========  ====  ======  =====================================
+traffic                                                         cycles      wait  bubble  ``desc_ready`` low
+==============================================================  ==========  ====  ======  =====================================
+every pattern, two banks                                        all         4     4
 every pattern, one slice, after backlogs on one bank            all         4
-one bank, new and hot rules, 2% bubble requests                 100,000     4     74% of cycles
-one bank, hot rule on both lanes in every other cycle           100,000     3     25% of cycles
-one slice, new rules, 2% bubble requests                        100,000     4     40% of cycles
-one slice, backlogs on one bank, then pairs on the other two    100,000     4     17% of cycles
-three banks, new and hot rules, idle cycles, bubbles            100,000     4     20% of cycles
-uniform, 12 banks, two references                               1,000,000   3     16 cycles (11 for W)
-uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     31 cycles (13 for W)
-uniform, 12 banks, two references in 80% of descriptors         1,000,000   3     8 cycles (3 for W)
-two banks of one slice, hot rules, slice places                 100,000     0     24% of cycles
-one slice, new rules, 2% bubble requests, slice places          100,000     4     41% of cycles
-==============================================================  ==========  ====  ======================
+one bank, new and hot rules, 2% bubble requests                 100,000     4     30      75% of cycles (20% for late bubbles)
+one bank, hot rule on both lanes in every other cycle           100,000     3             25% of cycles
+one slice, new rules, 2% bubble requests                        100,000     4     28      45% of cycles (13% for late bubbles)
+one slice, backlogs on one bank, then pairs on the other two    100,000     4             17% of cycles
+three banks, new and hot rules, idle cycles, 30% bubbles        100,000     4     24      94% of cycles (93% for late bubbles)
+uniform, 12 banks, two references                               1,000,000   3             16 cycles (11 for W)
+uniform, 12 banks, two references, 1% bubble requests           1,000,000   3     14      38 cycles (18 for W)
+uniform, 12 banks, two references in 80% of descriptors         1,000,000   3             8 cycles (3 for W)
+two banks of one slice, hot rules, slice places                 100,000     0             24% of cycles
+one slice, new rules, 2% bubble requests, slice places          100,000     4     29      45% of cycles (10% for late bubbles)
+==============================================================  ==========  ====  ======  =====================================
 
 A wait is a request's cycles in the skid queue and its bank queue, and an
 event's load edge after acceptance less 8, and each search gives the larger
-of the two. The stop on places holds ``desc_ready`` low in the runs with
-slice places while a slice has more than 12 places taken, so no pop is
-refused for places there. The rule and event queue as they stood before the
-event lane was counted (``--previous-rule``: no stop on places, the event
-queue in compare order) fail the second search with a wait of 5, and the run
-with backlogs on one bank with an event loaded 13 edges after acceptance.
+of the two. No wait passes four cycles, and no bubble request is counted for
+more than 30 cycles before its grant, within the bound of 32 (see Bubbles).
+Seeds 2 to 5 of the runs on one bank and on one slice, the last with an
+event on half the requests, give the same largest waits. At 30% the bubble requests of the run on three banks keep every bank asking,
+so the late stop holds ``desc_ready`` low in most cycles. The stop on places
+holds ``desc_ready`` low in the runs with slice places while a slice has more
+than 12 places taken, so no pop is refused for places there. The rule and
+event queue as they stood before the event lane was counted
+(``--previous-rule``: no stop on places, the event queue in compare order)
+fail the second search with a wait of 6, and the run with backlogs on one
+bank with an event loaded 14 edges after acceptance.
 
 The other cycles with ``desc_ready`` low on the uniform mixes follow refused
 pops on V, which the size of the write buffer does not change. Smaller
@@ -292,16 +310,17 @@ on the uniform mixes, per million cycles:
 =======  ===============  ===============================  =================
 entries  two references   two references, 1% bubbles       80% two references
 =======  ===============  ===============================  =================
-16       11               13                               3
-14       50               97                               23
-12       338              529                              147
+16       11               18                               3
+14       50               108                              23
+12       338              561                              147
 =======  ===============  ===============================  =================
 
-Sixteen is the smallest buffer at which W adds no more than about a dozen
-stalls a million. The searches and runs also pass with the stop at 13,
-so the margin of 12 rests on the argument above rather than on a pattern
-that the model found. With no early stop (``--high 16``) one-bank traffic
-waits up to 8 cycles.
+Sixteen is the smallest buffer at which W adds fewer than 20 stalls a
+million. The searches pass with the stop at 13 (``--high 13``), but the runs
+with new rules on one bank and on one slice then wait 5 cycles. A pop takes W of the bank
+to 13 without stopping the input, the input queue fills behind it, and its
+second descriptor finds too few entries and waits in the skid queue. With no
+early stop (``--high 16``) one-bank traffic waits up to 8 cycles.
 
 Slice
 ~~~~~
@@ -417,15 +436,16 @@ before (``--compare-order --no-place-stop --hold``):
 =======  ===============  ==================================
 events   model defaults   compare order, no stop, hold
 =======  ===============  ==================================
-25%      4 / 4            5 / 5, 4 seeds fail
-30%      4 / 4            5 / 5, 4 seeds fail
-50%      4 / 4            5 / 7, all seeds fail
-70%      4 / 4            6 / 9, all seeds fail
-100%     4 / 1            6 / 11, all seeds fail
+25%      4 / 4            5 / 5, all seeds fail
+30%      4 / 4            5 / 6, all seeds fail
+50%      4 / 4            6 / 8, all seeds fail
+70%      4 / 4            6 / 11, all seeds fail
+100%     4 / 3            6 / 12, all seeds fail
 =======  ===============  ==================================
 
-Either change alone still leaves waits of 5 cycles or more from an event on
-a quarter of the requests on. No refusal at the dispatcher alone was found
+Either change alone still leaves waits of 5 cycles with an event on a
+quarter of the requests, in 6 of the 8 seeds with the event queue in compare
+order and in 2 with no stop. No refusal at the dispatcher alone was found
 that keeps the event lane in compare order within the bound without
 refusing pops on the uniform mix. The bench's run ``slices`` ends with five
 of the model's patterns of this kind, with an event on 15 to 21 of their 22
