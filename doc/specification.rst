@@ -635,10 +635,13 @@ The wheel starts a slot only while the report queue has 16 or more free words.
 A probe's result is a re-arm tick, or none when the rule left the wheel. A
 re-arm, like an arm from a limit write, is an insertion: read the target slot
 from all four macros, write the entry into the first free place, or try the
-next slot. Insertions are served before the next probe. The longest slot takes
-2 cycles, plus 16 probes of about 12 cycles, plus 16 insertions of 2 cycles,
-about 230 cycles, so the wheel keeps up with a tick every 1,024 cycles with
-margin.
+next slot. Insertions are served before the next probe. A probe takes about
+12 cycles on an idle engine, and its bubble can wait up to 36 cycles longer
+under descriptor traffic (interface manual, section Inactivity). The longest
+slot therefore takes 2 cycles, plus 16 probes of about 48 cycles, plus 16
+insertions of 2 cycles, about 800 cycles, so the wheel still keeps up with a
+tick every 1,024 cycles. This leaves out the wait of a probe's event for a
+cycle in which the merger sends no hit event.
 
 Configuration
 ~~~~~~~~~~~~~
