@@ -106,7 +106,8 @@ $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(SLICE)/route.stamp
 
 # timing repair on the routed database
 $(SLICE)/eco.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl $(SLICE_ECO_REROUTE_LIST)
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/clock_repair.tcl \
+	    $(SLICE_ECO_REROUTE_LIST)
 
 $(SLICE)/extract.stamp: FORCE
 	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/extract.tcl
@@ -117,13 +118,14 @@ $(SLICE)/5_2_route.spef: $(SLICE)/5_2_route.odb $(SLICE)/extract.stamp
 # Cells whose signal nets the first round routes anew (eco.tcl), one a line, kept in a file of
 # their own so that a new name redoes the ECO alone. Run 54's first round stopped on DRT-1231 at
 # the first flop's SI pin, twice, while its nets kept their wires. Run 64, a rebuild of run 54 whose
-# routed slice read -22.8 ps at SS against run 54's -22.0 ps, stopped the same way at the second
-# flop's SE pin.
+# routed slice read -22.8 ps at SS against run 54's -22.0 ps, stopped the same way at the SE pins
+# of the other two.
 SLICE_ECO_REROUTE_LIST := flow/eco/qee_slice_reroute.txt
 SLICE_ECO_REROUTE = $(shell cat $(SLICE_ECO_REROUTE_LIST))
 
 $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/eco.stamp
-	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
+	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' flow/scripts/eco_retry.sh $(SLICE) 5_3_eco \
+	    $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
 # A second round of Vt swaps on the first round's extraction, which routes only the nets of the
 # swapped cells, since they lose their wires on the way (eco.tcl). Run 48's
@@ -133,7 +135,7 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/ec
 # input port that meets logic a buffer (eco.tcl).
 $(SLICE)/5_4_eco.odb: $(SLICE)/5_3_eco.odb $(SLICE)/eco.stamp
 	$(slice_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_SETUP_MOVES=vt_swap SETUP_MARGIN=3 HOLD_MARGIN=0 ECO_TAP_TRIM=1 \
-	    ECO_PORT_BUFFERS=1 $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
+	    ECO_PORT_BUFFERS=1 flow/scripts/eco_retry.sh $(SLICE) 5_4_eco $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports
 $(SLICE)/finish.stamp: FORCE

@@ -136,7 +136,7 @@ $(TOP_LEVEL)/5_2_route.odb: $(TOP_LEVEL)/5_1_grt.odb $(TOP_LEVEL)/route.stamp
 include flow/eco/qee_top.mk
 
 $(TOP_LEVEL)/eco.stamp: FORCE
-	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_repair.tcl flow/eco/qee_top.mk \
+	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/clock_repair.tcl flow/eco/qee_top.mk \
 	    $(TOP_ECO_REROUTE_LIST)
 
 $(TOP_LEVEL)/extract.stamp: FORCE
@@ -146,7 +146,7 @@ $(TOP_LEVEL)/5_2_route.spef: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/extract.sta
 	$(top_env) $(OPENROAD) -log $(TOP_LEVEL)/5_2_extract.log flow/scripts/extract.tcl
 
 $(TOP_LEVEL)/5_3_eco.odb: $(TOP_LEVEL)/5_2_route.odb $(TOP_LEVEL)/5_2_route.spef $(TOP_LEVEL)/eco.stamp
-	$(top_env) $(TOP_ECO_ENV) ECO_REROUTE_INSTS='$(TOP_ECO_REROUTE)' \
+	$(top_env) $(TOP_ECO_ENV) ECO_REROUTE_INSTS='$(TOP_ECO_REROUTE)' flow/scripts/eco_retry.sh $(TOP_LEVEL) 5_3_eco \
 	    $(OPENROAD) -log $(TOP_LEVEL)/5_3_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports

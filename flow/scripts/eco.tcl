@@ -366,6 +366,21 @@ if {$repair} {
             incr neighbour_nets [reroute_inst_nets $inst]
         }
     }
+    # cells at which an earlier attempt of this stage stopped (eco_retry.sh)
+    set found_list $out/${target}_reroute_found.txt
+    if {[file exists $found_list]} {
+        set found [open $found_list]
+        set found_names [split [string trim [read $found]]]
+        close $found
+        foreach name $found_names {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL"} {
+                error "$found_list names $name, which is not in the database"
+            }
+            incr neighbour_nets [reroute_inst_nets $inst]
+        }
+        puts $summary "cells of earlier attempts routed anew [llength $found_names]"
+    }
     set changed [expr {$changed + $neighbour_nets}]
     puts $summary "nets rerouted $changed, $neighbour_nets of them beside changed or named cells"
     puts $summary [slack_line "before reroute (estimates on changed nets)"]
