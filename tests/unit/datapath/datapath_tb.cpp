@@ -293,11 +293,22 @@ static void event_arrived(long index, int lane, long edge) {
     d.event_edge[lane] = edge;
 }
 
-// release stage: in order, up to two descriptors retired and one event sent in a cycle
+// release stage: in order, one event a cycle from the head or the next entry, and a
+// registered skip target up to which entries without events retire with the next one
 static long model_head = 0;
+static long model_skip = 2;
 
 static bool arrived(long edge, long cycle) {
     return edge >= 0 && edge <= cycle;
+}
+
+static bool complete_without_events(long index, long cycle) {
+    if (index >= dispatched_count) {
+        return false;
+    }
+    const Descriptor &d = descriptor_at(index);
+    return d.dispatched + 1 <= cycle && arrived(d.token_edge[0], cycle) && arrived(d.token_edge[1], cycle)
+        && !(d.event[0] && !d.event_sent[0]) && !(d.event[1] && !d.event_sent[1]);
 }
 
 struct Release {
@@ -341,23 +352,17 @@ static Release release_model(long cycle) {
 }
 
 static void release_advance(const Release &release, bool taken) {
+    long cycle = edge_count;
+    long index = model_head;
+    bool head_clear = complete_without_events(index, cycle);
+    bool next_clear = complete_without_events(index + 1, cycle);
+
     bool head_retire = false;
     bool next_retire = false;
-    long index = model_head;
-    Descriptor *head = index < dispatched_count ? &descriptor_at(index) : nullptr;
-    Descriptor *next = index + 1 < dispatched_count ? &descriptor_at(index + 1) : nullptr;
-    auto clear = [&](Descriptor *d, long cycle) {
-        return d && d->dispatched + 1 <= cycle && arrived(d->token_edge[0], cycle) && arrived(d->token_edge[1], cycle)
-            && !(d->event[0] && !d->event_sent[0]) && !(d->event[1] && !d->event_sent[1]);
-    };
-    long cycle = edge_count;
-    bool head_clear = clear(head, cycle);
-    bool next_clear = clear(next, cycle);
     if (release.offer && taken) {
-        Descriptor &d = descriptor_at(release.descriptor);
-        d.event_sent[release.lane] = true;
-        d.released[release.lane] = cycle + 1;
-        bool finished = !(d.event[0] && !d.event_sent[0]) && !(d.event[1] && !d.event_sent[1]);
+        const Descriptor &d = descriptor_at(release.descriptor);
+        int other = 1 - release.lane;
+        bool finished = release.lane == 1 || !(d.event[other] && !d.event_sent[other]);
         if (release.descriptor == index) {
             head_retire = finished;
             next_retire = finished && next_clear;
@@ -369,7 +374,22 @@ static void release_advance(const Release &release, bool taken) {
         head_retire = head_clear;
         next_retire = head_clear && next_clear;
     }
-    model_head += (head_retire ? 1 : 0) + (next_retire ? 1 : 0);
+
+    // The next cycle's target is searched on this cycle's completions, as the merger registers it,
+    // so an entry is passed over one edge later than it could retire as the head.
+    long head = next_retire ? model_skip : index + (head_retire ? 1 : 0);
+    long target = head + 2;
+    while (target < head + 16 && complete_without_events(target, cycle)) {
+        target++;
+    }
+    model_head = head;
+    model_skip = target;
+
+    if (release.offer && taken) {
+        Descriptor &d = descriptor_at(release.descriptor);
+        d.event_sent[release.lane] = true;
+        d.released[release.lane] = cycle + 1;
+    }
 }
 
 // report side
@@ -850,6 +870,7 @@ static void reset_engine(const Mix &mix, int length) {
     first_descriptor = 0;
     dispatched_count = 0;
     model_head = 0;
+    model_skip = 2;
     for (long &bubble : last_bubble) {
         bubble = -100;
     }
