@@ -2622,11 +2622,12 @@ module qee_tb;
 
   // A probe that reaches bank 1 of slice 1 one cycle before the bubble
   // granted to a waiting counter read. Descriptors with both references on
-  // one rule of the bank keep its depth at 2 or 3, which holds the bubble back
-  // until they stop, and the tick that starts the probe is swept against that
-  // cycle. Two rules of the bank expire at every tick, so each probe follows
-  // one of another rule, and both are hit before each tick, so each probe
-  // must report its own rule.
+  // one rule of the bank keep V at 2 or 3, so the bubble is granted only once
+  // the read's request turns late and stops the input. The tick that starts
+  // the probe goes out 84 to 95 cycles after the read's header, which covers
+  // that cycle for the ring clock's phases and the read's wait. Two rules of
+  // the bank expire at every tick, so each probe follows one of another rule,
+  // and both are hit before each tick, so each probe must report its own rule.
   task automatic probe_meets_bubble();
     int idle [2];
     int busy;
@@ -2639,7 +2640,7 @@ module qee_tb;
     foreach (idle[position])
       write_limit(idle[position], limit_value(0, 0, 1, 0, 0, 1));
     tick_pulse(1);
-    for (int offset = -4; offset <= 0; offset++) begin
+    for (int offset = 84; offset <= 95; offset++) begin
       longint pulse;
       send(descriptor(idle[0], 1, idle[1], 1, 100, 0));
       wait_sent();
@@ -2657,7 +2658,7 @@ module qee_tb;
               wait_sent();
             end
             begin
-              while (cycle < stop + offset)
+              while (cycle < local_sent + offset)
                 @(posedge clk);
               @(negedge clk);
               tick_burst = 1;
