@@ -539,6 +539,11 @@ and 14 of 20 in control logic.
      - 26 of 30 (87%)
      - 19 of 20 (95%)
      - 2, 8, 11, 15, 91
+   * - ``qee_slice``
+     - 786639d
+     - 26 of 30 (87%)
+     - 18 of 20 (90%)
+     - 2, 8, 11, 15, 91, 93
    * - ``qee_top``
      - a79d783
      - 24 of 30 (80%)
@@ -564,10 +569,15 @@ and 14 of 20 in control logic.
      - 27 of 30 (90%)
      - 15 of 20 (75%)
      - 26, 28, 29, 90, 99, 100, 104, 110
+   * - ``qee_top``
+     - 786639d
+     - 27 of 30 (90%)
+     - 14 of 20 (70%)
+     - 26, 28, 29, 90, 98, 99, 102, 104, 110
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
-every row. The rows of 879ccf0, whose bench is that of fe4e87f, are runs of
+every row but those of 786639d. The rows of 879ccf0, whose bench is that of fe4e87f, are runs of
 ``--only mutants``. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
 write buffer, whose drain choice is now found in six copies, one for each
 case of the cycle (no entry taken, the drain entry taken, the forwarded
@@ -589,6 +599,12 @@ top at 24 of 30 with the same survivors. The top's check of fe4e87f, run as
 ``signoff run signoff/qee_top.toml --only mutants`` with the same draw, has
 the merge rounds and the rounds of 6c46787 and fe4e87f for mutants 25 and
 23. It catches 3, 23 and 25 and puts the top over the bar with 27 of 30.
+
+The rows of 786639d are CI's mutant check on the RTL with the late bubble
+stop of the dispatcher, which gives a new draw in the control logic. The
+top's 98 and 99 of that draw make the same changes as 99 and 100 of the
+earlier ones, and the numbers below are those of this draw. Top mutant 102
+and slice mutant 93 are new survivors.
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +646,10 @@ the merge rounds and the rounds of 6c46787 and fe4e87f for mutants 25 and
      - 91
      - bank 0 holds issue at 17 entries instead of 16 when the access in I takes an entry and the cycle drains
      - none, see below
+   * - slice
+     - 93
+     - bank 1's probe rule loaded in every cycle except that of a probe request
+     - ``ring``, the probe against a granted bubble, see below
    * - top
      - 3
      - in bank 0 of ``u_slice2``, a merge into entry 11 counted as a new entry
@@ -663,15 +683,19 @@ the merge rounds and the rounds of 6c46787 and fe4e87f for mutants 25 and
      - bit 6 of bank 8's last hit rule set, in a pop of the skid queue's descriptor without a grant
      - data-path unit bench's kind
    * - top
-     - 99
-     - bank 11's spacing of probe and configuration bubbles cleared in every cycle
-     - data-path unit bench's kind
+     - 98
+     - bank 11's spacing of probe and configuration bubbles kept at its reset value of zero while the core runs
+     - data-path unit bench, see below
+   * - top
+     - 102
+     - bank 8's wait count of a bubble request left out of the core reset
+     - none, equivalent behind the merger, see below
    * - top
      - 90
      - the last load condition of the configuration block's data register (a finished wheel read) taken as always true
      - none, equivalent in functional mode
    * - top
-     - 100
+     - 99
      - bank 1 of ``u_slice2`` holds issue at 16 entries instead of 17 when the access in I takes no entry and the cycle drains
      - none, see below
 
@@ -826,7 +850,7 @@ counter macros, and failed with the same change in the draw of 9e1c0b4.
 The dispatcher's W, its second bound and its bubble spacing show at the ports
 only as stalls, drain bubbles or, for a W too low, an issue hold. Mutants 26,
 104 and 110 and a missing credit of 28 raise W by one for a few cycles, and
-99 grants a second bubble before the bank's request falls, which the bank
+98 grants a second bubble before the bank's request falls, which the bank
 takes as an empty slot that W counted as filled. These cost at most a stall
 or a drain bubble in traffic for which the interface manual gives no
 throughput. A false credit of 28 lowers W by one, which takes one of the four
@@ -847,7 +871,9 @@ lane 1 on two probed rules of bank 1 of slice 2 in turn met the case of 28
 twice, and the missing credits raised W from 4 to 7 without a stall. The
 data-path unit bench counts V and W by the specification's rules and checks
 the bubble spacing (section Data-path unit bench), and the records of
-earlier draws have it failing on changes of these kinds. It has not been run with the changes of this draw.
+earlier draws have it failing on changes of these kinds. With mutant 98 made
+by hand it fails (seed 1) on probe or configuration bubbles to bank 11 two
+cycles apart. It has not been run with the other changes of this draw.
 
 Mutant 90 changes no port in functional mode. The data register's clock gate
 opens only while one of its six load conditions holds or ``scan_en`` or
@@ -871,13 +897,54 @@ the state four times on bank 0, but the drain in each cycle between frees an
 entry before each write, the buffer never holds more than 15 words, and the
 run passes with the mutant.
 
-Mutant 100 makes bank 1 of slice 2 hold issue for a cycle with 16 entries in
+Mutant 99 makes bank 1 of slice 2 hold issue for a cycle with 16 entries in
 use or in flight, I empty or forwarding from a stage, a drain, and a hit
 waiting. Its other change, for a cycle that neither takes an entry nor
 drains, acts only with the buffer empty or in the clearing sweep, where
 neither threshold is reached. W bounds the entries, so the state needs W at
 16 with the waiting hit credited as a forward. No run reaches it, and one lost
 cycle shows at the ports only as an event one edge later, so it survives.
+
+Mutant 98 also lets the cycles after a grant count towards the 16 after which
+bank 11's request is late, since the spacing no longer masks them. A request
+that waited long for its bubble can then turn late after its grant, and
+``desc_ready`` falls until the request is seen low, a fall for an access that
+has been served, which the interface manual does not list. The bench cannot
+see how long an access waited for its slot, and it does not predict the
+design's own late stops, so it does not check for such a fall. This was worked
+out from the RTL and not reproduced. The twelve runs pass with the change.
+
+Mutant 102 leaves bank 8's wait count of a bubble request out of the core
+reset. The count is cleared at every edge at which the merger's registered
+copy of the request (``bubble_req_seen``) is low, and it acts only together
+with that copy. The merger clears the copy at the first edge of a core reset,
+so the count is cleared at the second, and the copy is low between the two.
+Every core reset lasts far longer than two cycles, so the mutant leaves each
+reset in the design's state and changes no port. A proof that takes the copy
+as a free input cannot show this. In a copy of the RTL with the change made
+by hand, ``hotspot``, whose last rounds turn a request of bank 8 late, and
+``reset_core`` pass from an all-ones and from a random start, and
+``reset_ring`` and ``slices`` from a random start.
+
+Slice mutant 93 loads bank 1's probe rule from the slice's probe index in
+every cycle except that of a probe request, and keeps the old rule in that
+cycle. The slice's index register holds the rule of its last probe until the
+next one, so the rule is wrong only in the first cycle after the request. A
+probe issues in that cycle only when a bubble granted for a waiting
+configuration access reaches the head of the bank queue just then, and it
+then reads the rule of the slice's previous probe. The last rounds of
+``ring`` aim at that cycle with a counter read held back by descriptors with
+both references on one rule of bank 1 of slice 1, and two rules of the bank
+that expire at every tick. The read's bubble is granted once its request
+turns late, and the tick of each round now goes out 84 to 95 cycles after the
+read's header, one value in each of twelve rounds. Ticks sent just before the
+descriptors stop, as the rounds did before, reached the bank about 80 cycles
+after the bubble. In a copy of the RTL with the change made by hand, ``ring``
+(seed 6) fails with "rule 1480 was not reported idle at the tick after a
+probe met a counter read's bubble", since the probe read rule 1481, and it
+passes without the change. Seeds 1 to 12 catch the mutant, except seed 7. The
+twelve rounds make ``ring`` 45,109 cycles long, 2,408 more than the five
+rounds before.
 
 Earlier draws
 ~~~~~~~~~~~~~
