@@ -577,8 +577,8 @@ and 14 of 20 in control logic.
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
-every row but those of 786639d. The rows of 879ccf0, whose bench is that of fe4e87f, are runs of
-``--only mutants``. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
+every row but those of 786639d. The rows of 879ccf0, whose bench is that of
+fe4e87f, are runs of ``--only mutants``. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
 write buffer, whose drain choice is now found in six copies, one for each
 case of the cycle (no entry taken, the drain entry taken, the forwarded
 entry taken) and each value of the write. Each copy acts only in its own kind
@@ -907,12 +907,15 @@ cycle shows at the ports only as an event one edge later, so it survives.
 
 Mutant 98 also lets the cycles after a grant count towards the 16 after which
 bank 11's request is late, since the spacing no longer masks them. A request
-that waited long for its bubble can then turn late after its grant, and
-``desc_ready`` falls until the request is seen low, a fall for an access that
-has been served, which the interface manual does not list. The bench cannot
-see how long an access waited for its slot, and it does not predict the
-design's own late stops, so it does not check for such a fall. This was worked
-out from the RTL and not reproduced. The twelve runs pass with the change.
+that waited about ten cycles or more for its bubble can then turn late after
+its grant, and ``desc_ready`` falls until the request is seen low, although the
+access has been served. The design's own count is cleared only when the
+request falls, so with a second access waiting it also carries the first
+access's wait into the second's, and its stop can come before either has
+waited 16 cycles. The bench therefore cannot hold the stop to the wait of one
+access, and it does not predict the design's late stops, so it does not check
+for such a fall. This was worked out from the RTL and not reproduced. The
+twelve runs pass with the change.
 
 Mutant 102 leaves bank 8's wait count of a bubble request out of the core
 reset. The count is cleared at every edge at which the merger's registered
