@@ -1275,6 +1275,66 @@ module qee_tb;
     check_counter(hot);
     check_counter(first);
     check_counter(second);
+    served_read_rounds();
+  endtask
+
+  // Descriptors on one rule of bank 2 of slice 3 keep its V at 3 from 20
+  // cycles after a counter read's header, so the read's bubble waits. With
+  // gap_at set, one descriptor on another bank goes that many cycles after the
+  // header instead, and lets V fall to 2 for one grant.
+  task automatic stream_behind_read(int gap_at, output int first_stall);
+    int hot;
+    int read;
+    hot = rule_of(2, 3, 60);
+    read = rule_of(2, 3, 61);
+    first_stall = -1;
+    fork
+      check_counter(read);
+      begin
+        longint start;
+        longint held;
+        @(posedge clk);
+        while (!local_started)
+          @(posedge clk);
+        start = local_sent + 20;
+        held = stall_cycles;
+        stall_log.delete();
+        send_at(descriptor(hot, 1, hot, 1, 64, 0), start);
+        send(descriptor(hot, 1, hot, 1, 64, 0));
+        for (longint at = start + 2; at < local_sent + 160; at++)
+          if (at == local_sent + gap_at)
+            send(descriptor(rule_of(0, 0, 60), 1, 0, 0, 64, 0));
+          else
+            send(descriptor(hot, 1, 0, 0, 64, 0));
+        wait_sent();
+        if (stall_cycles != held)
+          first_stall = int'(stall_log[0] - local_sent);
+      end
+    join
+  endtask
+
+  // Without a gap the read waits until its request turns late and desc_ready
+  // falls, which times the request. In the later rounds the gap comes about
+  // 11 cycles into the wait, so the read is served before it has waited 16
+  // cycles, and V is back at 3 until its request falls. Nothing else may stop
+  // the input then, so desc_ready must stay high.
+  task automatic served_read_rounds();
+    int late_at;
+    int first_stall;
+    int interval;
+    interval = tick_interval;
+    tick_interval = 0;
+    stream_behind_read(-1, late_at);
+    if (late_at < 0)
+      fail("served read: a read held behind V of 3 never stopped the input");
+    for (int shift = -1; shift <= 1; shift++) begin
+      stream_behind_read(late_at - 7 + shift, first_stall);
+      if (first_stall >= 0)
+        fail($sformatf("served read: desc_ready fell %0d cycles after the read's header, its bubble granted about %0d cycles into a wait that stops the input at %0d",
+                       first_stall, 11 + shift, late_at));
+    end
+    if (interval > 0)
+      start_ticks(interval);
   endtask
 
   task automatic run_banks();
