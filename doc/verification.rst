@@ -685,7 +685,7 @@ and slice mutant 93 are new survivors.
    * - top
      - 98
      - bank 11's spacing of probe and configuration bubbles kept at its reset value of zero while the core runs
-     - data-path unit bench, see below
+     - ``hotspot``, the served read rounds, see below
    * - top
      - 102
      - bank 8's wait count of a bubble request left out of the core reset
@@ -857,7 +857,7 @@ throughput. A false credit of 28 lowers W by one, which takes one of the four
 places that the stop at 12 keeps for the two descriptors of the input queue,
 so only the bank's issue hold could show it, as an event later than the
 latency bound, and no run reaches that. The top bench therefore cannot judge
-these mutants. Copies of the RTL with 26 and 28 made by hand were run on
+these mutants by those effects. Copies of the RTL with 26 and 28 made by hand were run on
 traffic aimed at their case, a probe bubble of the bank granted in the cycle
 that pops the input register's descriptor. For 28, 104 rounds on bank 1 of
 slice 2, with lane 1 on the older hit's rule or on the rule that differs from
@@ -906,16 +906,25 @@ neither threshold is reached. W bounds the entries, so the state needs W at
 cycle shows at the ports only as an event one edge later, so it survives.
 
 Mutant 98 also lets the cycles after a grant count towards the 16 after which
-bank 11's request is late, since the spacing no longer masks them. A request
-that waited about ten cycles or more for its bubble can then turn late after
-its grant, and ``desc_ready`` falls until the request is seen low, although the
-access has been served. The design's own count is cleared only when the
-request falls, so with a second access waiting it also carries the first
-access's wait into the second's, and its stop can come before either has
-waited 16 cycles. The bench therefore cannot hold the stop to the wait of one
-access, and it does not predict the design's late stops, so it does not check
-for such a fall. This was worked out from the RTL and not reproduced. The
-twelve runs pass with the change.
+bank 11's request is late, since the spacing no longer masks them. A read
+that waited about eight cycles or more for its bubble then turns late after
+its grant, and ``desc_ready`` falls for an access that has been served, which
+the interface manual does not allow. The last rounds of ``hotspot`` catch it.
+Descriptors on one rule of bank 2 of slice 3, one a cycle, keep V at 3
+behind a counter read of that bank. In a first round the read's request
+turns late and ``desc_ready`` falls 99 cycles after the read's header. In
+three more rounds one descriptor on bank 0 goes 8, 7 or 6 cycles before that
+point, V falls to 2 for one grant, and the descriptors hold V at 3 again
+until the request falls, so ``desc_ready`` must stay high. The design's own
+count runs on from one access to the next while the request stays high, so
+the rounds hold one access alone. A copy of the bench that swept that
+descriptor from 84 to 97 cycles after the header, run on a copy of the RTL
+with the change made by hand, stalled the design from 95 cycles on and the
+mutant from 89 on. With the
+mutant ``hotspot`` (seed 2) fails in the first of the three rounds with
+"served read: desc_ready fell 100 cycles after the read's header", and seeds
+1 and 3 to 13 fail in the same way, while the design passes with all of them.
+The rounds add 1,040 cycles to ``hotspot``.
 
 Mutant 102 leaves bank 8's wait count of a bubble request out of the core
 reset. The count is cleared at every edge at which the merger's registered
@@ -926,8 +935,9 @@ Every core reset lasts far longer than two cycles, so the mutant leaves each
 reset in the design's state and changes no port. A proof that takes the copy
 as a free input cannot show this. In a copy of the RTL with the change made
 by hand, ``hotspot``, whose last rounds turn a request of bank 8 late, and
-``reset_core`` pass from an all-ones and from a random start, and
-``reset_ring`` and ``slices`` from a random start.
+``reset_core`` pass from an all-ones and from a random start,
+``reset_ring`` and ``slices`` from a random start, and all twelve runs from
+an all-ones start.
 
 Slice mutant 93 loads bank 1's probe rule from the slice's probe index in
 every cycle except that of a probe request, and keeps the old rule in that
