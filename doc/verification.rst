@@ -578,8 +578,8 @@ and 14 of 20 in control logic.
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
 every row but those of 786639d. The rows of 879ccf0, whose bench is that of
-fe4e87f, are runs of ``--only mutants``. The draw of a79d783 differs from that of 9e1c0b4 mainly in the
-write buffer, whose drain choice is now found in six copies, one for each
+fe4e87f, are runs of ``--only mutants``. The draw of a79d783 differs from
+that of 9e1c0b4 mainly in the write buffer, whose drain choice is now found in six copies, one for each
 case of the cycle (no entry taken, the drain entry taken, the forwarded
 entry taken) and each value of the write. Each copy acts only in its own kind
 of cycle. The slice's survivors 0, 11 and 15 and the top's 25 lie in these
@@ -857,8 +857,8 @@ throughput. A false credit of 28 lowers W by one, which takes one of the four
 places that the stop at 12 keeps for the two descriptors of the input queue,
 so only the bank's issue hold could show it, as an event later than the
 latency bound, and no run reaches that. The top bench therefore cannot judge
-these mutants by those effects. Copies of the RTL with 26 and 28 made by hand were run on
-traffic aimed at their case, a probe bubble of the bank granted in the cycle
+these mutants by those effects. Copies of the RTL with 26 and 28 made by hand
+were run on traffic aimed at their case, a probe bubble of the bank granted in the cycle
 that pops the input register's descriptor. For 28, 104 rounds on bank 1 of
 slice 2, with lane 1 on the older hit's rule or on the rule that differs from
 it in bit 2, reached the changed credit in both directions. The missing
@@ -920,8 +920,7 @@ count runs on from one access to the next while the request stays high, so
 the rounds hold one access alone. A copy of the bench that swept that
 descriptor from 84 to 97 cycles after the header, run on a copy of the RTL
 with the change made by hand, stalled the design from 95 cycles on and the
-mutant from 89 on. With the
-mutant ``hotspot`` (seed 2) fails in the first of the three rounds with
+mutant from 89 on. With the mutant ``hotspot`` (seed 2) fails in the first of the three rounds with
 "served read: desc_ready fell 100 cycles after the read's header", and seeds
 1 and 3 to 13 fail in the same way, while the design passes with all of them.
 The rounds add 1,040 cycles to ``hotspot``.
