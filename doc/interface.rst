@@ -158,8 +158,10 @@ counter words waiting to be written back, the reorder buffer is full, the
 report queue cannot hold two events for each descriptor in flight, a slice
 would have more than 12 requests and events in flight after the cycle, as
 counted in the Specification of the quota enforcement engine (section
-Slice), or a probe or configuration access has waited 16 cycles for a slot
-in its bank. It falls in the cycle after the first refused pop, or earlier when a
+Slice), or a bank's request for a slot for its probes and configuration
+accesses has been up 16 cycles without a grant, not counting the seven cycles
+after each grant (with a second access waiting, the count runs on from the
+first). It falls in the cycle after the first refused pop, or earlier when a
 bank's write-back work or a slice's requests and events in flight leave room
 for no more than the descriptors already taken, so a descriptor that has been
 taken is never refused for either. Every descriptor taken before it fell is

@@ -88,8 +88,8 @@ twelve at most, from the bench entry of ``design.json``, which lists the
 first twelve runs of the table below. The last three rows, ``bubbles``,
 ``refusals`` and ``backlog``, are sequences that end the runs ``hotspot``,
 ``ring`` and ``backpressure`` after a drain, and that ``tb/run.sh`` also runs
-alone from a reset (``+test=bubbles``). The twelve runs simulate 577,666
-``clk`` cycles in all and the nine of the slice's bench key 418,130. The
+alone from a reset (``+test=bubbles``). The twelve runs simulate 581,114
+``clk`` cycles in all and the nine of the slice's bench key 421,578. The
 table of section Run time gives the runs before the three sequences were
 added (538,291 cycles). The workload run
 prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000
@@ -111,8 +111,8 @@ names the rows of the design review that a run covers.
      - ``FIGURE desc_per_kcycle`` over an 8,192-cycle window with ``desc_valid`` and ``report_ready`` high, ``FIGURE report_latency_max``, events and counters
      - R3
    * - hotspot
-     - 1,200 hits on one rule, 1,000 hits on two rules of one bank in turn, 1,000 hits on one rule while the wheel probes it, the same rule beside uniform references, a counter read of a busy rule during each of the first two bursts
-     - no stall in the first three bursts, crossings inside the runs, counters, each read answered within 40 cycles of the slowest of four reads on a quiet bank
+     - 1,200 hits on one rule, 1,000 hits on two rules of one bank in turn, 1,000 hits on one rule while the wheel probes it, the same rule beside uniform references, a counter read of a busy rule during each of the first two bursts, then counter reads of a bank kept busy, one timed to its late stop and three granted 8 to 6 cycles before it
+     - no stall in the first three bursts, crossings inside the runs, counters, each read answered within 40 cycles of the slowest of four reads on a quiet bank, ``desc_ready`` high after a read served before its late stop
      - R2, R4
    * - banks
      - both references on one rule with a threshold crossing on lane 0 and a quota crossing on lane 1, one hit past both limits, both references on one bank, every reference to one bank of 16 rules with limits, then the same on each other bank with 8 rules with limits
@@ -127,7 +127,7 @@ names the rows of the design review that a run covers.
      - ``WHEEL_DISPLACED`` of 20 before and after two rewrites, the slot contents, no report early, repeated or late by more than two slots, all 20 rules with time 3 reported, ``TICK``
      - R8
    * - ring
-     - register reads and writes, error statuses, limit round trips, frames for other engines, reads and clears racing hits on 8 rules, limit writes during traffic, out-of-range references, then 5 ticks swept over the cycle in which bank 1 of slice 1 is granted the bubble of a waiting counter read, with two rules of the bank expiring at each tick
+     - register reads and writes, error statuses, limit round trips, frames for other engines, reads and clears racing hits on 8 rules, limit writes during traffic, out-of-range references, then 12 ticks swept over the cycle in which bank 1 of slice 1 is granted the bubble of a waiting counter read, with two rules of the bank expiring at each tick
      - register values and windows, ``RANGE_ERRORS`` counting and saturation, prefix reads, clears that remove exactly the hits before them, frames passed, both expiring rules reported at each swept tick
      - R6
    * - backpressure
@@ -252,10 +252,11 @@ bits 20 and 21 set.
 
 The last rounds of ``ring`` hold a counter read of bank 1 of slice 1 back
 behind descriptors with both references on one rule of that bank, which keep
-its V at 2 or 3, and send a tick 4 to 0 cycles before those descriptors stop.
+its V at 2 or 3, until its request turns late, and send a tick 84 to 95
+cycles after the read's header.
 Two rules of the bank with an inactivity time of 1 are hit before each tick,
 so both are probed and reported at every tick, the probe of one right after
-that of the other. In one of the five trials the probe request reaches the
+that of the other. In one of the twelve trials the probe request reaches the
 bank one cycle before the bubble that was granted for the read, and the probe
 takes that bubble. Its rule must then already be the one of the new request.
 
