@@ -30,7 +30,21 @@ endpoints, and its detailed route stopped in the first pass::
 as run 54's did at another flop's SI pin. The cells whose nets the round
 routes anew are now listed in a file of their own, which the ECO stage alone
 reads, and the list names that flop as well. The round was started again
-from the same routed database.
+from the same routed database, and stopped in its third pass at the SE pin
+of ``bank_loop[2].u_bank.issue_length[9]``. With that flop listed too, and
+the stage now run by ``eco_retry.sh``, which lists the cell of such a pin
+and runs the stage again, the third try stopped in its third pass at the SI
+pin of ``bank_loop[0].u_bank.sum_word[104]`` (1,722 and 651 markers after
+the first two passes), and the fourth began.
+
+A copy of the stage stopped before its detailed route shows what the router
+started from: 44 cells changed by the repair and legalization, 270 signal
+nets without wires, and the listed flops' nets among them. The flops at
+which the router stopped lie 2.3, 7.9 and 11.1 um from the nearest changed
+cell, and the last one's nets still had their wires, so neither the 0.5 um
+reach of the neighbour rule nor the repair explains them. Each stop came in
+the router's repair passes, on a pin of an untouched net that a pass had
+ripped up.
 
 Top run 65
 ----------

@@ -32,6 +32,17 @@ chains restitched in clock arrival order, global and detailed route, on
 slice run 54's views) and 60 (the same commit from a clean top folder,
 through global route).
 
+The top's RTL at this commit also mends three faults of its own logic
+(4859b68): the dispatcher grants a bank's bubble request within 32 counted
+cycles under any traffic, the ring node answers every request for this
+engine exactly once, and the merger passes over any run of entries without
+events in one cycle. Each has a bench sequence that fails on the RTL before
+(bd4cf60). The slice's RTL is unchanged. Runs 60 and 63 and every top figure
+below that names them are of the RTL before. The top's layout of this RTL
+has reached placement only (run 65, on slice run 64's placed views), and
+slice run 64, a clean rebuild of run 54 for the top's views, is in its ECO
+(runs/top_three_faults.rst).
+
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
@@ -90,8 +101,8 @@ none at a register's clock pin, and its finished utilization (56.54%)
 misses the 53% target, so the slice is not signed off. Slice run 50, on the
 former event queue, also ended SIGNOFF PASS. The top is not signed off: run 63 is its first
 routed and finished layout with GDS, and the sign-off command's checks were
-run on it group by group (runs/top_scan_reorder.rst). RTL freeze is not
-declared. CI (`bash .ci/run`) on a clean clone of
+run on it group by group (runs/top_scan_reorder.rst), on the RTL before
+the three faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
 fefc643 with an empty HOME ended 14 passed, 0 failed, the top's mutant
 step with 27 of 30.
 
@@ -125,6 +136,24 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
+- the top's layout and sign-off on this RTL: run 65 placed it (-71.2 ps at
+  SS on the slice's placed views); the clock tree and later stages wait for
+  slice run 64's finished views. Until then the top's routed figures below
+  are those of run 63, on the RTL before;
+- slice run 64's first ECO round stopped three times on DRT-1231, each at an
+  untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
+  (runs/top_three_faults.rst); the stage now lists such a cell and runs again
+  (`flow/scripts/eco_retry.sh`), which has not yet ended a round;
+- the size of both levels: 44,049 cells a slice and 42,819 of the top's own
+  logic, buffers and ties aside, against bars of 39,000 and 22,500
+  (estimates of about 26,000 and 15,000);
+- a probe's event leaves its slice only in a cycle in which the slice holds
+  no hit event, so sustained events from one slice delay it, and no bound
+  for it is stated or tested; the wheel's slot time in the specification
+  leaves that wait out;
+- the data-path unit bench never raises the dispatcher's late bubble stop and
+  reaches skip offsets of 11 at most (of 16); the top bench's rounds for
+  mutants 93 and 98 rest on timing with about two cycles of margin;
 - the slice's placed utilization: 54.24% in the outline of run 28 (run 54),
   over the 53% target;
 - the slice's clock slew at the tree's own pins on run 54: 24 pins over
