@@ -105,7 +105,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 64   global route                                grt    -15.3     -233.4      10.1       0         --     --         --      top_three_faults
 64   detailed route, seven passes                route  --        --          --         --        0      --         --      top_three_faults
 64   first ECO round, stopped in its route       eco    --        --          --         --        --     --         --      top_three_faults
-     (DRT-1231 at another flop)
+     three times (DRT-1231 at other flops)
+64   first ECO round, fourth try (6a5e1db),      eco    -21.8     --          9.9        --        0      --         --      top_three_faults
+     extracted
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

@@ -35,7 +35,11 @@ of ``bank_loop[2].u_bank.issue_length[9]``. With that flop listed too, and
 the stage now run by ``eco_retry.sh``, which lists the cell of such a pin
 and runs the stage again, the third try stopped in its third pass at the SI
 pin of ``bank_loop[0].u_bank.sum_word[104]`` (1,722 and 651 markers after
-the first two passes), and the fourth began.
+the first two passes). The fourth, with that flop listed, routed to 0
+markers in five passes (1,741, 651, 636, 8 and 0) in 1 h 28 min on twelve
+threads, beside a CI run at a lower priority. On its extracted wires it
+read -21.8 ps at SS and hold +22.3 ps, +179.9 ps and +9.9 ps at FF (run 54's
+first round: -18.0 ps and +8.4 ps). The second round started from it.
 
 A copy of the stage stopped before its detailed route shows what the router
 started from: 44 cells changed by the repair and legalization, 270 signal
