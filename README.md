@@ -40,8 +40,8 @@ events in one cycle. Each has a bench sequence that fails on the RTL before
 (bd4cf60). The slice's RTL is unchanged. Runs 60 and 63 and every top figure
 below that names them are of the RTL before. The top's layout of this RTL
 has reached placement only (run 65, on slice run 64's placed views), and
-slice run 64, a clean rebuild of run 54 for the top's views, is in its ECO
-(runs/top_three_faults.rst).
+slice run 64, a clean rebuild of run 54 for the top's views, has finished
+its first ECO round (runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -142,7 +142,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
-  (`flow/scripts/eco_retry.sh`), which has not yet ended a round;
+  (`flow/scripts/eco_retry.sh`), and the round routed clean on its fourth
+  try (-21.8 ps at SS, hold +9.9 ps at FF). The second round, finish and
+  the slice's whole sign-off run on its result have not ended;
 - the size of both levels: 44,049 cells a slice and 42,819 of the top's own
   logic, buffers and ties aside, against bars of 39,000 and 22,500
   (estimates of about 26,000 and 15,000);
