@@ -41,6 +41,13 @@ threads, beside a CI run at a lower priority. On its extracted wires it
 read -21.8 ps at SS and hold +22.3 ps, +179.9 ps and +9.9 ps at FF (run 54's
 first round: -18.0 ps and +8.4 ps). The second round started from it.
 
+The second round's Vt swaps (82 cells) and the three counter SRAMs' tap
+trims left -3.1 ps at SS on estimates, at ``event_data[10]`` (run 54's second
+round: +2.7 ps on estimates, +2.9 ps extracted), with 251 signal nets to
+route. Its detailed route was running on eight threads when this record was
+written, so the finished slice, its sign-off run and the views for the top
+are not here.
+
 A copy of the stage stopped before its detailed route shows what the router
 started from: 44 cells changed by the repair and legalization, 270 signal
 nets without wires, and the listed flops' nets among them. The flops at

@@ -143,8 +143,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
   (`flow/scripts/eco_retry.sh`), and the round routed clean on its fourth
-  try (-21.8 ps at SS, hold +9.9 ps at FF). The second round, finish and
-  the slice's whole sign-off run on its result have not ended;
+  try (-21.8 ps at SS, hold +9.9 ps at FF). The second round's Vt swaps
+  left -3.1 ps at SS on estimates (run 54's: +2.7 ps), so the rebuilt slice
+  may need more repair than run 54; its route, finish and whole sign-off
+  run have not ended;
 - the size of both levels: 44,049 cells a slice and 42,819 of the top's own
   logic, buffers and ties aside, against bars of 39,000 and 22,500
   (estimates of about 26,000 and 15,000);
