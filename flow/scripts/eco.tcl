@@ -404,6 +404,20 @@ if {$repair} {
     puts $summary "signal nets without wires $unrouted"
     flush $summary
     set changed [expr {$changed + $unrouted}]
+    # After a second DRT-1231 stop (eco_retry.sh), every signal net is routed anew on its guides;
+    # clock nets keep their wires, so that the tree's delays stay as built.
+    if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts $summary "every signal net routed anew, $destroyed more"
+        flush $summary
+        set changed [expr {$changed + $destroyed}]
+    }
     # The router sweeps the whole slice even for a few nets (40 minutes in run 48's first pass),
     # so a repair of Vt swaps alone skips it.
     if {$changed} {

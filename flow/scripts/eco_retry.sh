@@ -2,7 +2,8 @@
 # usage: eco_retry.sh LEVEL_DIR TARGET openroad ... -log LEVEL_DIR/TARGET.log flow/scripts/eco.tcl
 # The ECO's detailed route can stop on DRT-1231, a pin without access point, at a cell that no
 # repair touched (runs 54 and 64). The cell then goes on a list in the build folder, whose nets
-# eco.tcl routes anew, and the stage runs again from its input, at most five times.
+# eco.tcl routes anew, and the stage runs again from its input. Slice run 64 stopped at a new
+# flop each time, so after a second stop every signal net is routed anew on its guides.
 set -u
 
 dir=$1
@@ -27,12 +28,15 @@ while :; do
         echo "eco_retry.sh: $target stopped again at $pin, whose nets were routed anew" >&2
         exit 1
     fi
-    if [ "$attempt" -ge 5 ]; then
+    if [ "$attempt" -ge 3 ]; then
         echo "eco_retry.sh: $target stopped on DRT-1231 in $attempt attempts" >&2
         exit 1
     fi
     echo "eco_retry.sh: attempt $attempt of $target stopped on DRT-1231 at $pin" >&2
     printf '%s\n' "$cell" >> "$found"
+    if [ "$attempt" -ge 2 ]; then
+        export ECO_REROUTE_ALL=1
+    fi
     mv "$dir/$target.log" "$dir/$target.attempt$attempt.log"
     attempt=$((attempt + 1))
 done
