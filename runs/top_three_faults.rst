@@ -48,6 +48,12 @@ route. Its detailed route was running on eight threads when this record was
 written, so the finished slice, its sign-off run and the views for the top
 are not here.
 
+The fallback to a full reroute after a second stop (8cd83f0) came after the
+first round had ended with one stop under ``eco_retry.sh``, the path that
+the fallback leaves as it was, so the build folder's ECO stamp was written
+anew for the merged scripts by hand rather than running the rounds again.
+The second round ran on the script before it.
+
 A copy of the stage stopped before its detailed route shows what the router
 started from: 44 cells changed by the repair and legalization, 270 signal
 nets without wires, and the listed flops' nets among them. The flops at
