@@ -127,15 +127,16 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(SLICE)/5_2_route.spef $(SLICE)/ec
 	$(slice_env) ECO_REROUTE_INSTS='$(SLICE_ECO_REROUTE)' flow/scripts/eco_retry.sh $(SLICE) 5_3_eco \
 	    $(OPENROAD) -log $(SLICE)/5_3_eco.log flow/scripts/eco.tcl
 
-# A second round of Vt swaps on the first round's extraction, which routes only the nets of the
-# swapped cells, since they lose their wires on the way (eco.tcl). Run 48's
-# first round ended at +0.1 ps on estimates for its 102 rerouted nets and at -8.9 ps once they
-# were extracted. Its hold margin is zero, so that hold buffers come only where a swap needs them,
-# and its setup margin 3 ps. It may also give an SRAM's clock tap another buffer cell, and an
-# input port that meets logic a buffer (eco.tcl).
-$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_eco.odb $(SLICE)/eco.stamp
-	$(slice_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_SETUP_MOVES=vt_swap SETUP_MARGIN=3 HOLD_MARGIN=0 ECO_TAP_TRIM=1 \
-	    ECO_PORT_BUFFERS=1 flow/scripts/eco_retry.sh $(SLICE) 5_4_eco $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
+# A second round on the first round's extraction, with its settings in a file of their own.
+include flow/eco/qee_slice.mk
+
+$(SLICE)/eco2.stamp: FORCE
+	@$(STAMP) $@ $(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/eco_retry.sh flow/scripts/clock_repair.tcl \
+	    flow/eco/qee_slice.mk
+
+$(SLICE)/5_4_eco.odb: $(SLICE)/5_3_eco.odb $(SLICE)/eco2.stamp
+	$(slice_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco $(SLICE_ECO2_ENV) \
+	    flow/scripts/eco_retry.sh $(SLICE) 5_4_eco $(OPENROAD) -log $(SLICE)/5_4_eco.log flow/scripts/eco.tcl
 
 # fill, netlist, extraction and reports
 $(SLICE)/finish.stamp: FORCE
