@@ -7,5 +7,7 @@
 # zero, so that hold buffers come only where a change needs them, and its setup margin 3 ps. It may
 # also give an SRAM's clock tap another buffer cell, and an input port that meets logic a buffer
 # (eco.tcl). Vt swaps alone left run 64's second round at -3.1 ps at SS on event_data[10], where
-# the resizer found no further swap (RSZ-0062), so the round may also size cells up.
-SLICE_ECO2_ENV := ECO_SETUP_MOVES=vt_swap,sizeup SETUP_MARGIN=3 HOLD_MARGIN=0 ECO_TAP_TRIM=1 ECO_PORT_BUFFERS=1
+# the resizer found no further swap (RSZ-0062) and sizing found 4 cells to size up, on a path
+# whose capture clock came 60 ps before its launch. The round may therefore also swap the Vt of
+# the clock buffers above the worst registers (ECO_LEAF_TRIM, eco.tcl) and size cells up.
+SLICE_ECO2_ENV := ECO_SETUP_MOVES=vt_swap,sizeup SETUP_MARGIN=3 HOLD_MARGIN=0 ECO_TAP_TRIM=1 ECO_LEAF_TRIM=1 ECO_PORT_BUFFERS=1

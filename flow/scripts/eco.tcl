@@ -216,6 +216,127 @@ if {$repair} {
         }
     }
 
+    # Register clock branches
+    # With ECO_LEAF_TRIM=1 each of the 20 worst registers that miss setup at SS before the repair
+    # may have the buffer that drives its clock pin, or the buffer before that one, swapped to the kit's
+    # other Vt flavour of the same cell. The swap keeps the cell's layout and wires and moves the
+    # clock of every register and SRAM below that buffer against the rest. It stays only if it
+    # raises the worst setup slack at SS of the paths into and out of them, and keeps their hold
+    # slack at FF, in and out, at 5 ps or more (or no worse than before) and the slew at their
+    # clock pins at 55 ps or less. The Vt swaps and sizing that follow take the rest. In slice
+    # run 64's second round they alone left event_data[10] at -3.1 ps, on a path whose capture
+    # clock came 60 ps before its launch. On that round's input the swaps of this step alone took
+    # the worst slack from -21.8 to -4.0 ps, with hold at FF into and out of the branches at
+    # 15 ps or more.
+    if {[info exists ::env(ECO_LEAF_TRIM)] && $::env(ECO_LEAF_TRIM)} {
+        proc clock_pin_driver {iterm} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                return ""
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    return [$other getInst]
+                }
+            }
+            return ""
+        }
+        # the clock pins of the registers and SRAMs below a buffer, through buffers and gates
+        proc clock_sinks {inst} {
+            set sinks {}
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                    continue
+                }
+                foreach iterm [[$out getNet] getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {[regexp {^(BUF|INV|HB|ICG)} [[$load getMaster] getName]]} {
+                        lappend sinks {*}[clock_sinks $load]
+                    } else {
+                        # the database's names escape brackets, the timer's do not
+                        lappend sinks [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]
+                    }
+                }
+            }
+            return $sinks
+        }
+        proc branch_score {cells pins} {
+            set values {}
+            foreach {delay scene} {max ss max ss min ff min ff} direction {-to -from -to -from} {
+                set path [lindex [find_timing_paths -path_delay $delay $direction $cells -scene $scene] 0]
+                lappend values [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+            }
+            set slew 0.0
+            foreach pin $pins {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            lappend values $slew
+            return [linsert $values 0 [expr {min([lindex $values 0], [lindex $values 1])}]]
+        }
+        set tried {}
+        set ends {}
+        foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+        foreach end $ends {
+            set flop [sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]]
+            set ck ""
+            foreach iterm [$flop getITerms] {
+                if {[$iterm isClocked]} {
+                    set ck $iterm
+                }
+            }
+            if {$ck eq ""} {
+                continue
+            }
+            set leaf [clock_pin_driver $ck]
+            set candidates {}
+            if {$leaf ne ""} {
+                lappend candidates $leaf
+                foreach input [$leaf getITerms] {
+                    if {[$input isInputSignal]} {
+                        set parent [clock_pin_driver $input]
+                        if {$parent ne ""} {
+                            lappend candidates $parent
+                        }
+                        break
+                    }
+                }
+            }
+            foreach buffer $candidates {
+                set name [$buffer getName]
+                set current [[$buffer getMaster] getName]
+                if {$name in $tried || ![regexp {^(BUF[^_]*)_ASAP7_75t_([LR])$} $current -> base vt]} {
+                    continue
+                }
+                lappend tried $name
+                set twin ${base}_ASAP7_75t_[expr {$vt eq "L" ? "R" : "L"}]
+                set pins [lsort -unique [clock_sinks $buffer]]
+                set cells [lmap pin $pins {get_cells -of_objects [get_pins $pin]}]
+                set sta_pins [lmap pin $pins {get_pins $pin}]
+                set before [branch_score $cells $sta_pins]
+                replace_cell [get_cells $name] $twin
+                set after [branch_score $cells $sta_pins]
+                set keep [expr {[lindex $after 0] > [lindex $before 0] && [lindex $after 5] <= 55.0}]
+                foreach i {3 4} {
+                    if {[lindex $after $i] < min(5.0, [lindex $before $i])} {
+                        set keep 0
+                    }
+                }
+                if {!$keep} {
+                    replace_cell [get_cells $name] $current
+                }
+                puts $summary [format "branch %s (%d sinks, for %s): %s to %s %s, setup into %.1f out %.1f, hold into %.1f out %.1f, slew %.1f ps, before %.1f %.1f %.1f %.1f %.1f" \
+                    $name [llength $pins] $end $current $twin [expr {$keep ? "kept" : "undone"}] \
+                    {*}[lrange $after 1 end] {*}[lrange $before 1 end]]
+                flush $summary
+            }
+        }
+    }
+
     if {$clock_slew_misses} {
         set clock_slew_misses [repair_clock_slew $summary]
     }
