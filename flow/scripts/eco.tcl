@@ -276,6 +276,7 @@ if {$repair} {
             lappend values $slew
             return [linsert $values 0 [expr {min([lindex $values 0], [lindex $values 1])}]]
         }
+        # Its variables keep clear of the repair's own, such as "before", which are read later.
         set tried {}
         set ends {}
         foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
@@ -317,12 +318,12 @@ if {$repair} {
                 set pins [lsort -unique [clock_sinks $buffer]]
                 set cells [lmap pin $pins {get_cells -of_objects [get_pins $pin]}]
                 set sta_pins [lmap pin $pins {get_pins $pin}]
-                set before [branch_score $cells $sta_pins]
+                set score_before [branch_score $cells $sta_pins]
                 replace_cell [get_cells $name] $twin
-                set after [branch_score $cells $sta_pins]
-                set keep [expr {[lindex $after 0] > [lindex $before 0] && [lindex $after 5] <= 55.0}]
+                set score_after [branch_score $cells $sta_pins]
+                set keep [expr {[lindex $score_after 0] > [lindex $score_before 0] && [lindex $score_after 5] <= 55.0}]
                 foreach i {3 4} {
-                    if {[lindex $after $i] < min(5.0, [lindex $before $i])} {
+                    if {[lindex $score_after $i] < min(5.0, [lindex $score_before $i])} {
                         set keep 0
                     }
                 }
@@ -331,7 +332,7 @@ if {$repair} {
                 }
                 puts $summary [format "branch %s (%d sinks, for %s): %s to %s %s, setup into %.1f out %.1f, hold into %.1f out %.1f, slew %.1f ps, before %.1f %.1f %.1f %.1f %.1f" \
                     $name [llength $pins] $end $current $twin [expr {$keep ? "kept" : "undone"}] \
-                    {*}[lrange $after 1 end] {*}[lrange $before 1 end]]
+                    {*}[lrange $score_after 1 end] {*}[lrange $score_before 1 end]]
                 flush $summary
             }
         }
