@@ -108,6 +108,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      three times (DRT-1231 at other flops)
 64   first ECO round, fourth try (6a5e1db),      eco    -21.8     --          9.9        --        0      --         --      top_three_faults
      extracted
+64   second round, Vt swaps only, stopped in     eco    -3.1      --          7.5        --        --     --         --      top_three_faults
+     its route (estimates)
+64   second round with the clock branch step     final  +4.1      0.0         7.1        --        0      --         56.54%  top_three_faults
+     (c802c53), finish and GDS
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained

@@ -44,9 +44,60 @@ first round: -18.0 ps and +8.4 ps). The second round started from it.
 The second round's Vt swaps (82 cells) and the three counter SRAMs' tap
 trims left -3.1 ps at SS on estimates, at ``event_data[10]`` (run 54's second
 round: +2.7 ps on estimates, +2.9 ps extracted), with 251 signal nets to
-route. Its detailed route was running on eight threads when this record was
-written, so the finished slice, its sign-off run and the views for the top
-are not here.
+route. That route was stopped in its second pass. The resizer had reported
+that it could not repair the path (RSZ-0062). It runs from bank 0's
+``sum_word[31]`` through about twenty cells, most of them LVT already, and
+the tree clocks its capture 60 ps before its launch: 342.0 ps at the launch
+flop's clock pin against 282.3 ps at the capture flop's, which sits under
+the event registers' clock gate. A second try with sizing allowed as well
+(``vt_swap,sizeup``) sized four cells up and stayed at -3.1 ps, and was
+stopped before its route.
+
+The round's settings moved to a file of their own (flow/eco/qee_slice.mk),
+which only the round's own stamp reads, and the ECO got a step for register
+clock branches (``ECO_LEAF_TRIM``): for each of the 20 worst registers that
+miss setup before the repair, the buffer that drives its clock pin and the
+one before it may take the kit's other Vt of the same cell, and a swap stays
+only where the worst setup of the paths into and out of the registers and
+SRAMs below it rises, hold at FF in and out stays at 5 ps or more, and their
+clock pins' slew stays at 55 ps or less. On the round's input, the step
+swapped five event-register buffers from LVT to RVT (four leaves and the
+event clock's first buffer, 75 registers below it):
+
+=============================  ====================  ====================
+buffer                         setup into, before    setup into, after
+=============================  ====================  ====================
+``clkbuf_3_0__f_event_clk``    -21.8 ps              -13.4 ps
+``clkbuf_0_event_clk``         -19.4 ps              -10.3 ps
+``clkbuf_3_4__f_event_clk``    -10.3 ps              -1.3 ps
+``clkbuf_3_6__f_event_clk``    -8.8 ps               +0.9 ps
+``clkbuf_3_5__f_event_clk``    -3.4 ps               +6.3 ps
+=============================  ====================  ====================
+
+Setup out of those registers stayed at 70.1 ps or more, and hold at FF at
+15.1 ps or more. The resizer then took the rest with 15 Vt swaps (-4.0 to
++3.8 ps on estimates). The first try of this step wrote its scores into a
+variable that the repair reads afterwards, which took every net's wires
+(55,798 nets to route); it was stopped before its route and mended
+(c802c53). The round then routed 22 nets anew, 75 signal nets in all
+without wires, and routed clean in four passes (473, 356, 353 and 0
+markers) in about 1 h 10 min on twelve threads. On its extracted wires it
+reads +4.1 ps at SS, hold +15.7 ps at SS and +7.1 ps at FF, setup
++189.7 ps at FF, with the input port buffers of ``cfg_in_valid`` and
+``scan_mode``.
+
+Editing slice.mk changes every slice stage's stamp, though only the second
+round's recipe changed, and the ECO step is read only when
+``ECO_LEAF_TRIM`` is set, which the first round does not set. The build
+folder's stamps of the stages before the second round were therefore
+written anew for the edited files and given back their dates, rather than
+running those stages again.
+
+Finish and GDS followed on eight threads: 54,905 cells at 56.54% of the
+core, registers at 276.7 to 359.2 ps at SS (mean 313.8 ps), clock slew at
+most 86.8 ps at the limits SRAM's tap buffer input in bank 1 (finish
+report). The slice's views for the top were written from this database, one
+corner a session.
 
 The fallback to a full reroute after a second stop (8cd83f0) came after the
 first round had ended with one stop under ``eco_retry.sh``, the path that
