@@ -12,9 +12,9 @@ slices.
 
 ![routed slice](doc/images/qee_slice_route.png)
 
-The picture is the finished slice of slice run 54 (commit a79d783 from
-synthesis through detailed routing, with the ECO rounds of 16c589c and
-6e913e2), routed clean, with the supply nets hidden. It is the finish
+The picture is the finished slice of slice run 64 (a rebuild of run 54's
+RTL and scripts, with the second ECO round of c802c53), routed clean, with
+the supply nets hidden. It is the finish
 stage's own picture (6_final.png, 640 pixels wide), reduced to 400 pixels
 and 16 colours with ImageMagick (`convert -resize 400x -colors 16`).
 The placed slice's picture of run 23 stays in
@@ -26,8 +26,9 @@ Each figure names its run in runs/README.rst and the commit or working tree
 it ran on. The RTL at this commit has the oldest-first event lane (merged in
 9750aee, with 51bba9a), which closes the latency miss, and the write
 buffer's drain choice found for both values of the write (a79d783). Slice
-run 54 takes this RTL to a finished layout with two ECO rounds and SIGNOFF
-PASS. The top's latest runs are 63 (run 59's placement, the tree with the
+runs 54 and 64 take this RTL to a finished layout with two ECO rounds. Run
+54's whole sign-off run ended SIGNOFF PASS before the size limit came from
+the specification's lock, and run 64's ends SIGNOFF OPEN on size alone. The top's latest runs are 63 (run 59's placement, the tree with the
 chains restitched in clock arrival order, global and detailed route, on
 slice run 54's views) and 60 (the same commit from a clean top folder,
 through global route).
@@ -38,32 +39,32 @@ cycles under any traffic, the ring node answers every request for this
 engine exactly once, and the merger passes over any run of entries without
 events in one cycle. Each has a bench sequence that fails on the RTL before
 (bd4cf60). The slice's RTL is unchanged. Runs 60 and 63 and every top figure
-below that names them are of the RTL before. The top's layout of this RTL
-has reached placement only (run 65, on slice run 64's placed views), and
-slice run 64, a clean rebuild of run 54 for the top's views, has finished
-its first ECO round (runs/top_three_faults.rst).
+below that names them are of the RTL before. Slice run 64, a clean rebuild of run 54 for the top's views, is
+finished. The top's layout of
+this RTL (run 66, on slice run 64's finished views) has reached placement
+(runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS, 5% OCV | setup +2.5 ps at SS, +124.5 ps at TT, +175.2 ps at FF; hold +13.3 ps at SS and +6.2 ps at FF; shift mode +4,607.0 ps at SS and +4,776.9 ps at FF | sign-off run of slice run 50 |
-| core clock, slice at this RTL | 943 ps at SS | setup +2.9 ps at SS, +135.1 ps at TT, +189.2 ps at FF; hold +16.6 ps at SS and +8.1 ps at FF; shift mode +4,569.2 ps at SS and +4,751.7 ps at FF (two ECO rounds on run 54's route, the second with the input port buffers and the nets of its Vt swaps routed) | second sign-off run of slice run 54 |
+| core clock, slice at this RTL | 943 ps at SS | setup +4.1 ps at SS, +135.2 ps at TT, +191.9 ps at FF; hold +15.8 ps at SS, +14.6 ps at TT and +8.0 ps at FF; shift mode +4,651.8 ps at SS and +4,788.5 ps at FF (slice run 64, a rebuild of run 54: two ECO rounds, the second with the clock branch step, its Vt swaps and the input port buffers). Run 54 read +2.9 ps at SS and +8.1 ps hold at FF | whole sign-off run of slice run 64; second sign-off run of slice run 54 |
 | core clock, top | 943 ps at SS | routed and extracted, with no ECO repair: setup -151.3 ps at SS (528 endpoints, TNS -19.7 ns), the slices' `scan_out` into the top's ports -145.4 ps, hold -27.2 ps at FF; in shift mode `ring_rst_n` to `ring_out_valid` -1,176.9 ps and the core reset synchronizer's removal -76.9 ps (run 63, sign-off command's timing check). At global route -121.3 ps after the repair, hold met (run 63); -126.4 ps from a clean build (run 60) | top runs 63 and 60 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
 | latency | at most 12 cycles | at most 9 in the workload run (the figure that the sign-off reads). For every hit event of every one of the bench's twelve runs the bench asserts t_out <= max(t_acc + 13, t_prev + 1) while `report_ready` is high from t_acc to t_out, and t_out <= max(t_acc + 13, t_prev + 1, t_low + 4) otherwise (interface manual, Latency); all twelve pass at this RTL, and `backpressure` fails on the RTL before the merger's skip of event-less entries | bench at this commit |
 | bench run time | under 40 s for all runs | 65 s for the slice's nine and 90 s for the twelve in the sign-off bench checks of CI on 5a01a12, niced beside a layout run; 27 s for the twelve four at a time at a load of about 14 (581,114 cycles); 55.2 s for the twelve one after another from `tb/run.sh`'s build at 879ccf0 (538,291 cycles). The design's model takes 98% of the time, and most cycles wait for ring accesses; **over** | sign-off bench checks of 5a01a12, `tb/run.sh` runs of 5a01a12 and 879ccf0 |
-| slice utilization | 53% | 54.24% placed at this RTL and 56.54% finished (run 54), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 42 and 50 |
+| slice utilization | 53% | 54.24% placed at this RTL and 56.54% finished (runs 54 and 64), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
 | top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on a clean clone of 5a01a12 (the slice's 26 of 30 also in the sign-off run of slice run 54) | mutant checks of 5a01a12 |
-| coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 54's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 54, coverage checks of 879ccf0 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% (2.91 mV) at 23.6 mW (SS, workload run), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 54, sign-off command's ir check on top run 63 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on a clean clone of 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of 5a01a12, sign-off run of slice run 64 |
+| coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 64's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 64, coverage checks of 879ccf0 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD (2.91 mV) and 0.41% on VSS at 23.6 mW (SS, workload run; run 64), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 64, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
-| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF PASS** in the second whole run on slice run 54's second ECO round with the input port buffers (27 checks passed). The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions, parasitics and, with the write buffer's assertions waiting for a reset, the gate-level runs (24 of 24), and fail slack, clocks, electrical and routing (the router's 2 M4 markers); the DRC deck did not finish. The project's scan shift (57 chains) and four-state check pass on run 63's netlist | sign-off runs of slice run 54, checks on top run 63 |
+| sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF OPEN** in the whole run on slice run 64 (26 checks passed; size open, the miss above); the second whole run on slice run 54 ended SIGNOFF PASS with 27 checks passed, before the size limit came from the lock. The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions, parasitics and, with the write buffer's assertions waiting for a reset, the gate-level runs (24 of 24), and fail slack, clocks, electrical and routing (the router's 2 M4 markers); the DRC deck did not finish. The project's scan shift (57 chains) and four-state check pass on run 63's netlist | sign-off runs of slice runs 64 and 54, checks on top run 63 |
 
 ## Size and the bank count
 
@@ -87,19 +88,21 @@ limit word, which take the three-bank slice to 41,543 placed cells (slice run
 
 Neither level is signed off. A level is signed off when the sign-off
 command gives SIGNOFF PASS and the project's own sign-off scripts pass. The
-slice has SIGNOFF PASS from the command: the second whole sign-off run of
-slice run 54 (two ECO rounds on the route of a79d783, the second with the
-input port buffers of 6a98ec9) ends SIGNOFF PASS with 27 checks passed, setup
-+2.9 ps at SS and hold +8.1 ps at FF, routing, DRC, LVS, IR drop (0.46%),
-power, equivalence with the RTL, gate-level bench, coverage and mutants
-passing. The sign-off run before that round ended SIGNOFF FAIL on one input,
-`cfg_in_valid`, which drove an AND2 with no buffer between. The project's scan
-shift passes through all 12 chains of run 54, and its clock slew check
-fails at 24 tree pins over 60 ps at SS (116 on run 50), worst 86.6 ps at the
-limits SRAM's tap buffer input, two of them at write-buffer clock gates and
-none at a register's clock pin, and its finished utilization (56.54%)
-misses the 53% target, so the slice is not signed off. Slice run 50, on the
-former event queue, also ended SIGNOFF PASS. The top is not signed off: run 63 is its first
+slice's latest whole sign-off run, on slice run 64 (a rebuild of run 54 from
+committed files, with the second ECO round's clock branch step of c802c53),
+ends SIGNOFF OPEN with 26 checks passed and one open: size, 44,049 cells
+against the bar of 39,000, which stands as a miss in the pending list.
+Setup +4.1 ps at SS and hold +8.0 ps at FF, routing, DRC, LVS, IR drop
+(0.46%), power, equivalence with the RTL, gate-level bench, coverage and
+mutants pass there. The second whole sign-off run of slice run 54 ended
+SIGNOFF PASS with 27 checks passed, before the size limit was copied from
+the specification's lock. The project's scan shift passed through all 12
+chains of run 54 and has not run on run 64; its clock slew check failed on
+run 54 at 24 tree pins over 60 ps at SS, worst 86.6 ps at the limits SRAM's
+tap buffer input, two of them at write-buffer clock gates and none at a
+register's clock pin (run 64's finish report reads 86.8 ps at the same kind
+of pin in bank 1), and the finished utilization (56.54%) misses the 53%
+target, so the slice is not signed off. The top is not signed off: run 63 is its first
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
 the three faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
@@ -118,7 +121,7 @@ Done:
   detailed routing to zero markers, two ECO rounds (setup and hold repair,
   then the SRAM tap trim and Vt swaps, each routed to zero markers), finish,
   GDS and whole sign-off runs with `--record` (runs/signoff.csv holds run
-  54's; runs 48 and 50 before it);
+  64's; runs 48, 50 and 54 before it);
 - the tree stage's clock slew repair by driver sizing (run 51: 371 clock
   pins over 50 ps on estimates before it, 65 after);
 - the top's clock tree balanced to the slice views' register mean, with the
@@ -135,18 +138,16 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the top's layout and sign-off on this RTL: run 65 placed it (-71.2 ps at
-  SS on the slice's placed views); the clock tree and later stages wait for
-  slice run 64's finished views. Until then the top's routed figures below
-  are those of run 63, on the RTL before;
+- the top's layout and sign-off on this RTL: run 66, on slice run 64's
+  finished views, has reached placement (-94.5 ps at SS, hold -32.4 ps,
+  before the tree); its tree, routes, ECO, finish and sign-off have not
+  ended. Until then the top's routed figures below are those of run 63, on
+  the RTL before;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
   (`flow/scripts/eco_retry.sh`), and the round routed clean on its fourth
-  try (-21.8 ps at SS, hold +9.9 ps at FF). The second round's Vt swaps
-  left -3.1 ps at SS on estimates (run 54's: +2.7 ps), so the rebuilt slice
-  may need more repair than run 54; its route, finish and whole sign-off
-  run have not ended;
+  try. Why the router loses those pins' access is not known;
 - the size of both levels: 44,049 cells a slice and 42,819 of the top's own
   logic, buffers and ties aside, against bars of 39,000 and 22,500
   (estimates of about 26,000 and 15,000);
@@ -175,10 +176,6 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   SS (the upper slices' `scan_mode` at 565.5 ps) and 37 input ports
   without a buffer (runs/top_scan_reorder.rst). The ECO with repair and
   the input port buffers has not run on the top;
-- the slice needs a whole sign-off run on this RTL for the top's level
-  check, since the write buffer's assertions now wait for a reset (the top's
-  gate-level runs on run 63 had all stopped at time 0 on one of them, and
-  pass with the change);
 - the top's DRC: on run 63's GDS the sign-off command's deck had finished
   66 of 368 windows in an hour, so there is no verdict. Most of their
   markers are in rules that the slice's passing run also shows and that the
