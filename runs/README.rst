@@ -295,6 +295,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 65   the three faults of the top mended          place  -71.2     -15,413.8   -9.2       not run   --      --         76.97%  top_three_faults
      (RTL of 4859b68), slice run 64's placed
      views
+66   RTL of 4859b68 on slice run 64's          place  -94.5     -19,488.9   -32.4      not run   --      --         77.00%  top_three_faults
+     finished views
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

@@ -99,6 +99,15 @@ most 86.8 ps at the limits SRAM's tap buffer input in bank 1 (finish
 report). The slice's views for the top were written from this database, one
 corner a session.
 
+The sign-off command's whole run with ``--record`` on this database ended
+SIGNOFF OPEN with 26 checks passed and size open (44,049 cells against the
+bar of 39,000, a listed miss). Setup read +4.1 ps at SS, +135.2 ps at TT and
++191.9 ps at FF, hold +15.8 ps at SS and +8.0 ps at FF, shift mode
++4,651.8 ps at SS; IR drop 0.46% on VDD and 0.41% on VSS; 23.57 mW on the
+workload run at SS; mutants 26 of 30 and 19 of 20; coverage 100% of lines
+and 98.9% of branches. DRC, LVS, routing, equivalence and the 18 gate-level
+runs passed.
+
 The fallback to a full reroute after a second stop (8cd83f0) came after the
 first round had ended with one stop under ``eco_retry.sh``, the path that
 the fallback leaves as it was, so the build folder's ECO stamp was written
@@ -127,3 +136,17 @@ dispatcher's ``bank_state`` and ``next_sequence``, and, new, from the
 merger's ``due_arrived`` into the report output's ``out_event`` (-66.0 ps).
 The sign-off command's size check read 42,819 cells of the top's own logic,
 buffers and ties aside (46,033 synthesized), against a bar of 22,500.
+
+Top run 66
+----------
+
+Run 66 is the top's flow on the RTL of 4859b68 from synthesis, on slice run
+64's finished views, eight threads up to global route and twelve in
+detailed routing. It placed 51,721 cells at 77.00% of the core (LVT 31.1%,
+RVT 68.9%, no SLVT). Setup read -94.5 ps at SS after placement (TNS
+-19,488.9 ps), hold -32.4 ps, with ideal clocks against the slice views'
+latency; run 65, on the placed slice's views, had read -71.2 ps. The worst
+paths end at the merger's ``done_hit`` registers from slice 2's outputs
+(-94.5 ps and -88.0 ps) and at the wheel's ``slice_probe_valid``
+(-87.6 ps).
+
