@@ -59,11 +59,11 @@ this RTL (run 66, on slice run 64's finished views) has reached placement
 | SLVT share | at most 28% of cells | 0% (LVT and RVT only) | slice runs 50 and 51, top run 52 |
 | slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
 | top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
-| scan chains | at most 1,000 flops | slice 12 chains of 964 to 965; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice run 54, top run 52 |
+| scan chains | at most 1,000 flops | slice 12 chains of 964 to 965, shifted through in the project's scan check; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice runs 54 and 64, top run 52 |
 | mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on a clean clone of 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of 5a01a12, sign-off run of slice run 64 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 64's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 64, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD (2.91 mV) and 0.41% on VSS at 23.6 mW (SS, workload run; run 64), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 64, sign-off command's ir check on top run 63 |
-| clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 5 at TT and 3 at FF on run 54, worst 86.6 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off run of slice run 54 |
+| clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 3 at TT and 3 at FF on run 64 (run 54: 24, 5 and 3), worst 86.8 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off runs of slice runs 64 and 54 |
 | sign-off | SIGNOFF PASS at every level | slice at this RTL: **SIGNOFF OPEN** in the whole run on slice run 64 (26 checks passed; size open, the miss above); the second whole run on slice run 54 ended SIGNOFF PASS with 27 checks passed, before the size limit came from the lock. The top has no whole run. On top run 63 (routed, unrepaired) the command's checks by group pass size, equivalence, RTL match, crossings, structure (with the descriptor's ignored bits listed), placement, macros, grid, antennas, power, IR drop, LVS, corners, SDC, constraints, exceptions, parasitics and, with the write buffer's assertions waiting for a reset, the gate-level runs (24 of 24), and fail slack, clocks, electrical and routing (the router's 2 M4 markers); the DRC deck did not finish. The project's scan shift (57 chains) and four-state check pass on run 63's netlist | sign-off runs of slice runs 64 and 54, checks on top run 63 |
 
 ## Size and the bank count
@@ -96,12 +96,11 @@ Setup +4.1 ps at SS and hold +8.0 ps at FF, routing, DRC, LVS, IR drop
 (0.46%), power, equivalence with the RTL, gate-level bench, coverage and
 mutants pass there. The second whole sign-off run of slice run 54 ended
 SIGNOFF PASS with 27 checks passed, before the size limit was copied from
-the specification's lock. The project's scan shift passed through all 12
-chains of run 54 and has not run on run 64; its clock slew check failed on
-run 54 at 24 tree pins over 60 ps at SS, worst 86.6 ps at the limits SRAM's
-tap buffer input, two of them at write-buffer clock gates and none at a
-register's clock pin (run 64's finish report reads 86.8 ps at the same kind
-of pin in bank 1), and the finished utilization (56.54%) misses the 53%
+the specification's lock. The project's scan shift passes through all 12
+chains of run 64, its clock slew check fails on run 64 at 24 tree pins over
+60 ps at SS (3 at TT and 3 at FF), worst 86.8 ps at the limits SRAM's tap
+buffer input, two of them at write-buffer clock gates and none at a
+register's clock pin, and the finished utilization (56.54%) misses the 53%
 target, so the slice is not signed off. The top is not signed off: run 63 is its first
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
@@ -160,10 +159,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   mutants 93 and 98 rest on timing with about two cycles of margin;
 - the slice's placed utilization: 54.24% in the outline of run 28 (run 54),
   over the 53% target;
-- the slice's clock slew at the tree's own pins on run 54: 24 pins over
-  60 ps at SS, 5 at TT and 3 at FF, worst 86.6 ps at the limits SRAM's tap
+- the slice's clock slew at the tree's own pins on run 64: 24 pins over
+  60 ps at SS, 3 at TT and 3 at FF, worst 86.8 ps at the limits SRAM's tap
   buffer input, none at a register (the tree stage's driver sizing took
-  run 50's 116 to this); the net splits widen the registers' spread (runs/
+  run 50's 116 to run 54's 24, 5 and 3); the net splits widen the registers' spread (runs/
   slice_oldest_first.rst) and are off;
 - the top's timing on run 63, routed and extracted with no ECO repair:
   setup -151.3 ps at SS, from the input's skid registers into the
