@@ -150,3 +150,15 @@ paths end at the merger's ``done_hit`` registers from slice 2's outputs
 (-94.5 ps and -88.0 ps) and at the wheel's ``slice_probe_valid``
 (-87.6 ps).
 
+The tree stage (chains restitched in clock arrival order, SRAM clock pins
+hung 30 ps ahead, clock driver sizing) put the top's 7,850 registers at
+503.7 to 589.5 ps at SS (mean 546.2 ps) and the slices' registers, through
+their views' 304.5 ps, 10.8 ps early to 6.5 ps late against that mean
+(cts_slices.txt). Its clock slew repair left 105 clock pins over the
+stage's limit after sizing 72 drivers. After the stage's repair setup read
+-106.9 ps at SS (TNS -20,370.0 ps; run 63's tree: -114.7 ps) with hold met.
+The ten worst endpoints are the slices' ``scan_out`` into the top's
+``scan_out`` ports (-106.9 to -75.9 ps, slice 3's ``scan_out[36]`` the
+worst), as in run 63; the worst register is the dispatcher's
+``bank_state[0].demand[0]`` at -65.1 ps. 68,602 instances at 77.29%.
+
