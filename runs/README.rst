@@ -295,9 +295,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 65   the three faults of the top mended          place  -71.2     -15,413.8   -9.2       not run   --      --         76.97%  top_three_faults
      (RTL of 4859b68), slice run 64's placed
      views
-66   RTL of 4859b68 on slice run 64's          place  -94.5     -19,488.9   -32.4      not run   --      --         77.00%  top_three_faults
+66   RTL of 4859b68 on slice run 64's            place  -94.5     -19,488.9   -32.4      not run   --      --         77.00%  top_three_faults
      finished views
-66   clock tree, chains restitched             cts    -106.9    -20,370.0   0.0        --        --      --         77.29%  top_three_faults
+66   clock tree, chains restitched               cts    -106.9    -20,370.0   0.0        --        --      --         77.29%  top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
