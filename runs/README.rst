@@ -298,6 +298,9 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 66   RTL of 4859b68 on slice run 64's            place  -94.5     -19,488.9   -32.4      not run   --      --         77.00%  top_three_faults
      finished views
 66   clock tree, chains restitched               cts    -106.9    -20,370.0   0.0        --        --      --         77.29%  top_three_faults
+66   global route, stopped on GRT-0116           grt    --        --          --         839       --      --         --      top_three_faults
+     (overflow where the spine meets the row
+     channel)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the

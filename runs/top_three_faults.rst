@@ -162,3 +162,19 @@ The ten worst endpoints are the slices' ``scan_out`` into the top's
 worst), as in run 63; the worst register is the dispatcher's
 ``bank_state[0].demand[0]`` at -65.1 ps. 68,602 instances at 77.29%.
 
+The global route stage stopped on GRT-0116 after the first route's 50
+extra iterations (about an hour): 839 gcells of overflow in all, 603 of them
+on M6 (at most 7 in one gcell), 108 on M5, 85 on M7 and 43 on M3, with
+824,105 um of wire (run 63's route: 0 overflow, 767,130 um). Usage is
+15.8% over the whole die, so the overflow is local: the stage's congestion
+report puts 105 of its 141 listed gcells' vertical overflow between
+x = 160 and 180 um and y = 280 and 300 um, where the spine between the
+slice columns crosses the row channel between the slice rows, and 35
+listed gcells have no capacity at all (two of slice 0's configuration chain
+nets, ``cfg_out_data[16]`` and ``[18]``, routed over a slice). The nets named
+most often there are those chain nets, slice 2's chain data, the
+dispatcher's ``bubble_req[6]`` and the merger's ``done_tag``. Why this RTL
+needs more than run 63's crossing could carry has not been worked out, and
+no setting has been changed for it. The stage's repair, the detailed route
+and the later stages have not run.
+

@@ -42,8 +42,8 @@ events in one cycle. Each has a bench sequence that fails on the RTL before
 below that names them are of the RTL before. Slice run 64, a clean rebuild of run 54 for the top's views, is
 finished. The top's layout of
 this RTL (run 66, on slice run 64's finished views) has passed its clock
-tree stage, and its global route was running at this commit
-(runs/top_three_faults.rst).
+tree stage, and its global route stopped on congestion where the spine
+between the slice columns meets the row channel (runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -142,8 +142,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the top's layout and sign-off on this RTL: run 66, on slice run 64's
   finished views, has passed placement (-94.5 ps at SS before the tree) and
   the tree stage (-106.9 ps at SS, hold met, the slices' `scan_out` into the
-  top's ports worst, the dispatcher's `bank_state` at -65.1 ps); its routes,
-  ECO, finish and sign-off have not ended. Until then the top's routed figures below are those of run 63, on
+  top's ports worst, the dispatcher's `bank_state` at -65.1 ps). Its global
+  route stopped on GRT-0116 with 839 gcells of overflow (603 on M6), most of
+  it between x = 160 and 180 um and y = 280 and 300 um, where the spine
+  meets the row channel; run 63 routed the RTL before with none. The cause
+  has not been found, and the detailed route, ECO, finish and sign-off have
+  not run. Until then the top's routed figures below are those of run 63, on
   the RTL before;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
