@@ -182,8 +182,8 @@ Two probes (runs/probes) read the tree stage's database. The spine holds
 7,177 standard cells after the tree (6,694 placed; run 65's placement
 6,576), the row channel 388, their crossing 29, and the area of
 x = 150 to 182 um and y = 270 to 320 um around it 289 (246 placed; run 65:
-275). 607 signal nets have pins on both sides of the overflowing area (their
-pins' bounding box covers it), 234 of them with pins on an upper slice.
+275). 607 signal nets have a pins' bounding box that covers the overflowing
+area, 234 of them with pins on an upper slice.
 Run 63's database is gone, so neither figure has been set against the RTL
 before.
 
