@@ -184,6 +184,24 @@ Two probes (runs/probes) read the tree stage's database. The spine holds
 x = 150 to 182 um and y = 270 to 320 um around it 289 (246 placed; run 65:
 275). 607 signal nets have a pins' bounding box that covers the overflowing
 area, 234 of them with pins on an upper slice.
-Run 63's database is gone, so neither figure has been set against the RTL
-before.
+Run 63's database is gone. To set the figures against the RTL before, the
+five top RTL files of bd4cf60 were placed with the flow of this commit on
+the same slice views (a build folder of its own, six threads): 48,934
+cells at 76.79%, -105.8 ps at SS. At placement the two are alike:
+
+===========================================  ==========  ==========
+placed top, slice run 64's views             bd4cf60     run 66
+===========================================  ==========  ==========
+cells                                        48,934      51,721
+cells in the spine                           6,690       6,694
+cells within x 150-182 um, y 270-320 um      234         246
+nets whose pins' box covers the hot area     574         575
+===========================================  ==========  ==========
+
+So the mended RTL brings no more nets or cells to the crossing at
+placement. Run 66's tree stage added 483 cells to the spine and 43 around
+the crossing. Whether the tree stage's cells, the routes of slice run 64's
+views or something else fills the crossing has not been found; the RTL
+before has not been taken through the tree and global route on these
+views.
 

@@ -1,7 +1,7 @@
 # Counts the signal nets of a top database whose pins' bounding box covers x 160-180 um,
 # y 280-300 um, where top run 66's global route overflowed, and prints the hard macros.
-# Usage: LEVEL_DIR=<top build folder> NETS=<output file> openroad -exit runs/probes/top_crossing_nets.tcl
-read_db $::env(LEVEL_DIR)/4_cts.odb
+# Usage: DB=<database> NETS=<output file> openroad -exit runs/probes/top_crossing_nets.tcl
+read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
