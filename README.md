@@ -145,9 +145,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   top's ports worst, the dispatcher's `bank_state` at -65.1 ps). Its global
   route stopped on GRT-0116 with 839 gcells of overflow (603 on M6), most of
   it between x = 160 and 180 um and y = 280 and 300 um, where the spine
-  meets the row channel; run 63 routed the RTL before with none. The cause
-  has not been found, and the detailed route, ECO, finish and sign-off have
-  not run. Until then the top's routed figures below are those of run 63, on
+  meets the row channel; run 63 routed the RTL before with none. Placed on
+  the same views, the RTL before brings as many nets and cells to that area
+  (574 nets and 234 cells against 575 and 246). The cause has not been
+  found, and the detailed route, ECO, finish and sign-off have not run. Until then the top's routed figures below are those of run 63, on
   the RTL before;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
