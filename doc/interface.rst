@@ -154,18 +154,20 @@ rule, and one every two cycles when both do. Hits on many different rules of
 one bank are taken at a lower rate, about one every two cycles.
 
 ``desc_ready`` falls only while a bank has too much work queued or too many
-counter words waiting to be written back, the reorder buffer is full, the
-report queue cannot hold two events for each descriptor in flight, a slice
-would have more than 12 requests and events in flight after the cycle, as
-counted in the Specification of the quota enforcement engine (section
-Slice), or a bank's request for a slot for its probes and configuration
-accesses has been up 16 cycles without a grant, not counting the seven cycles
-after each grant (with a second access waiting, the count runs on from the
-first). It falls in the cycle after the first refused pop, or earlier when a
-bank's write-back work or a slice's requests and events in flight leave room
-for no more than the descriptors already taken, so a descriptor that has been
-taken is never refused for either. Every descriptor taken before it fell is
-still counted within the latency bound.
+counter words waiting to be written back, 13 or more reorder-buffer entries
+are in use, the report queue has less than 12 words of room beside two for
+each descriptor in flight, a slice would have more than 12 requests and
+events in flight after the cycle, as counted in the Specification of the
+quota enforcement engine (section Slice), or a bank's request for a slot for
+its probes and configuration accesses has been up 16 cycles without a grant,
+not counting the seven cycles after each grant (with a second access
+waiting, the count runs on from the first). For a bank's queued work it
+falls in the cycle after the first refused pop. The other limits leave room
+for the descriptors already taken, so a descriptor that has been taken is
+never refused for write-back work, places of a slice, a reorder-buffer entry
+or report-queue room. Every
+descriptor taken before ``desc_ready`` fell is still counted within the
+latency bound.
 
 The limit on a slice lowers the rate of two references a cycle that all fall
 on one slice, even without events. With both references of every descriptor

@@ -210,6 +210,20 @@ find places, and a descriptor that has been accepted is never refused for W or
 for the places of a slice. Both stops are worked out for a pop and for none,
 and the pop picks one, as for V and W below.
 
+Two more stops cover the reorder buffer and the report queue. They are
+registered from the counts after the cycle, so they clear the ready flop a
+cycle later, when one more descriptor may be popped besides the two in the
+input queue. The entry stop is raised while 13 or more reorder-buffer entries
+are in use after the cycle, which leaves an entry for each of those three.
+The room stop is raised while the report queue's free room after the cycle,
+counted as for the pop, is under 12 words. That leaves two words for each of
+the three descriptors, one for a credit that the wheel may take, one for the
+credit of a probe event that is counted in the queue and as a credit in the
+cycle after the event is sent, and one for the head entry's first event,
+which is counted in the queue and in flight until its entry retires. A
+descriptor that has been accepted is thus never refused for a reorder-buffer
+entry or for report-queue room either.
+
 The pop decision settles late in the cycle, after the admission checks of
 both references, and the sums of W behind it are long. Each bank's next V,
 W and slot history are therefore worked out both for a pop and for none, and
@@ -222,8 +236,8 @@ descriptor that has not waited uses the cycle of skid waiting that it did not
 need. ``desc_ready`` falls in the cycle after a refused pop, so a descriptor
 waits in the skid queue only behind one that was refused, and a refusal on V
 lasts at most one cycle longer than the V of that bank needs to fall to 2.
-The stops on W and on places keep both from refusing any accepted
-descriptor, and since W is an upper bound on the bank's real demand, the bank
+The stops keep W, places, reorder-buffer entries and report-queue room from
+refusing any accepted descriptor, and since W is an upper bound on the bank's real demand, the bank
 never holds issue. The waits in the skid queue and in the bank queue
 therefore add up to at most four cycles.
 

@@ -49,6 +49,8 @@ module qee_dispatch #(
     localparam STOP_PLACES = SLICE_LIMIT - 4;
     localparam ROB_ENTRIES = 16;
     localparam QUEUE_WORDS = 256;
+    localparam ENTRY_STOP = ROB_ENTRIES - 3;
+    localparam ROOM_STOP = 12;
     localparam [4:0] ENTRIES = 5'd16;
     localparam [4:0] STOP_ABOVE = ENTRIES - 5'd4;
     localparam [4:0] SIDE_ROOM = ENTRIES - 5'd7;
@@ -127,12 +129,15 @@ module qee_dispatch #(
     wire range_error0 = head_enable0 & ~lane_valid0;
     wire range_error1 = head_enable1 & ~lane_valid1;
 
-    // desc_ready falls while a bank or a slice is short of places for the descriptors it may still take, or a bubble is late
+    // desc_ready falls while a bank, a slice, the reorder buffer or the report queue is short
+    // of room for the descriptors it may still take, or a bubble is late
     wire [3:0] slice_stop;
     wire [BANK_COUNT-1:0] late_next;
     reg bubble_stop;
+    reg entry_stop;
+    reg room_stop;
 
-    assign admit_stop = |bank_stop | |slice_stop | bubble_stop;
+    assign admit_stop = |bank_stop | |slice_stop | bubble_stop | entry_stop | room_stop;
 
     // virtual depth V, write demand W, bubbles
     wire [BANK_COUNT-1:0] grant;
@@ -407,6 +412,11 @@ module qee_dispatch #(
     endgenerate
 
     // reorder buffer and report queue room
+    // The entry and room stops are registered, so a descriptor may still be popped in the cycle
+    // after them, and the input queue may hold two more. 13 entries leave one for each of the
+    // three. 12 words leave two for each, one for a wheel credit, one for a probe event counted
+    // both in the queue and as a credit for a cycle, and one for the head entry's first event,
+    // counted in the queue and in flight until the entry retires.
     reg [4:0] in_flight;
 
     wire [4:0] in_flight_kept = in_flight - {3'b0, rob_retire};
@@ -418,14 +428,20 @@ module qee_dispatch #(
             in_flight <= 5'd0;
             admit_room <= 1'b0;
             report_room <= 10'd0;
+            entry_stop <= 1'b0;
+            room_stop <= 1'b0;
         end else if (head_pop) begin
             in_flight <= in_flight_kept + 5'd1;
             admit_room <= core_ready & (in_flight_kept < ROB_ENTRIES - 1) & (room_after_pop >= 12'sd2);
             report_room <= room_after_pop < 12'sd0 ? 10'd0 : room_after_pop[9:0];
+            entry_stop <= in_flight_kept >= ENTRY_STOP - 1;
+            room_stop <= room_after_pop < ROOM_STOP;
         end else begin
             in_flight <= in_flight_kept;
             admit_room <= core_ready & (in_flight_kept < ROB_ENTRIES) & (room_kept >= 12'sd2);
             report_room <= room_kept < 12'sd0 ? 10'd0 : room_kept[9:0];
+            entry_stop <= in_flight_kept >= ENTRY_STOP;
+            room_stop <= room_kept < ROOM_STOP;
         end
     end
 
