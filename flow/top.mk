@@ -115,12 +115,14 @@ $(TOP_LEVEL)/4_cts.odb: $(TOP_LEVEL)/3_place.odb $(TOP_LEVEL)/cts.stamp
 # global route
 # Over the slices M7 is the only signal layer, so it keeps less in reserve than the layers below.
 # The full routes weigh each layer's resistance, which takes the long nets to the upper slices
-# onto M6 and M7 (flow/scripts/grt.tcl).
+# onto M6 and M7 (flow/scripts/grt.tcl). M7 is the global router's top layer unless M8 stands
+# above it as a guard without capacity, and as its top layer M7 had no capacity over the slices,
+# so every net to an upper slice went up the spine (top run 66: 839 gcells of overflow there).
 $(TOP_LEVEL)/grt.stamp: FORCE
 	@$(STAMP) $@ $(TOP_SETTINGS) flow/scripts/grt.tcl
 
 $(TOP_LEVEL)/5_1_grt.odb: $(TOP_LEVEL)/4_cts.odb $(TOP_LEVEL)/grt.stamp
-	$(top_env) LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10" GRT_RESISTANCE_AWARE=1 \
+	$(top_env) LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10" GRT_RESISTANCE_AWARE=1 GRT_GUARD_LAYER=M8 \
 	    $(OPENROAD) -log $(TOP_LEVEL)/5_1_grt.log flow/scripts/grt.tcl
 
 # detailed route

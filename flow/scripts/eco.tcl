@@ -13,7 +13,15 @@ read_db $out/$source.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+# the global router's guard layer, as in the global route stage
+set signal_layers $::env(ROUTING_LAYERS)
+if {[info exists ::env(GRT_GUARD_LAYER)]} {
+    set signal_layers [lindex [split $signal_layers -] 0]-$::env(GRT_GUARD_LAYER)
+}
+set_routing_layers -signal $signal_layers -clock $::env(CLOCK_LAYERS)
+if {[info exists ::env(GRT_GUARD_LAYER)]} {
+    set_global_routing_layer_adjustment $::env(GRT_GUARD_LAYER) 1.0
+}
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed database
@@ -547,6 +555,7 @@ if {$repair} {
         if {[info exists ::env(ROUTE_ITERATIONS)]} {
             set iterations $::env(ROUTE_ITERATIONS)
         }
+        set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
         detailed_route -output_drc $out/${target}_drc.rpt -droute_end_iter $iterations -verbose 1
 
         # router markers left, one a line in the report

@@ -4,7 +4,16 @@ read_db $out/4_cts.odb
 source flow/scripts/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+# The global router gives its top layer no capacity over a hard macro. A lone net from the strip
+# to the row channel, routed with M2-M7, crossed slice 0 on its blocked M3 and left M7 above it
+# empty, and with M8 added it went straight up M7. A level that sets GRT_GUARD_LAYER therefore
+# routes up to that layer with all of its capacity taken away, and detailed routing stays within
+# ROUTING_LAYERS.
+set signal_layers $::env(ROUTING_LAYERS)
+if {[info exists ::env(GRT_GUARD_LAYER)]} {
+    set signal_layers [lindex [split $signal_layers -] 0]-$::env(GRT_GUARD_LAYER)
+}
+set_routing_layers -signal $signal_layers -clock $::env(CLOCK_LAYERS)
 
 # layer adjustment
 # A level can give each layer its own share. Above the slice's SRAMs only M5 and M6 are free, so
@@ -16,6 +25,9 @@ if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
     }
 } else {
     set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(LAYER_ADJUSTMENT)
+}
+if {[info exists ::env(GRT_GUARD_LAYER)]} {
+    set_global_routing_layer_adjustment $::env(GRT_GUARD_LAYER) 1.0
 }
 
 # full routes
