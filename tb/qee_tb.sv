@@ -206,6 +206,8 @@ module qee_tb;
   longint stall_log [$];
   longint idle_offers = 0;
   longint stuck_cycles = 0;
+  longint input_low_edges = 0;
+  longint input_low_first = -1;
   bit     offer_taken = 0;
   int     released_ready_min = 256;
   int     released_ready_max = 301;
@@ -275,6 +277,11 @@ module qee_tb;
         end
         if (core_ready && !desc_valid)
           idle_offers++;
+        if (core_ready && !desc_ready) begin
+          input_low_edges++;
+          if (input_low_first < 0)
+            input_low_first = cycle;
+        end
         if (model.expected.size() != 0 && cycle - model.expected[0].accepted > 6000
             && cycle - model.ready_low_last > 2000)
           fail($sformatf("hit event of sequence %0d overdue", model.expected[0].sequence_number));
@@ -3453,6 +3460,144 @@ module qee_tb;
     end
   endtask
 
+  // events queued behind a low report_ready, then one descriptor a cycle from
+  // its rise: an event, a run without events and two more events, so that the
+  // reorder buffer or the report queue's room stops the input right after them
+
+  int entry_idle [$];
+  int entry_fresh = 0;
+  int entry_first [$];
+  int entry_second [$];
+
+  // rules whose next hit of 1,000 bytes crosses the threshold and the one
+  // after it the quota. The limits start from the total that uniform traffic
+  // earlier in the run left, so that every hit gives its event.
+  task automatic entry_rules(int wanted);
+    while (entry_first.size() + entry_second.size() < wanted) begin
+      int rule;
+      longint total;
+      rule = spread(entry_fresh, 170);
+      entry_fresh++;
+      total = model.history[rule][$].total;
+      write_limit(rule, limit_value(total, total + 1500, 0, 1, 1, 0));
+      entry_first.push_back(rule);
+    end
+  endtask
+
+  function automatic int entry_take(ref int seconds [$]);
+    int rule;
+    if (entry_second.size() != 0) begin
+      rule = entry_second.pop_front();
+    end else begin
+      rule = entry_first.pop_front();
+      seconds.push_back(rule);
+    end
+    return rule;
+  endfunction
+
+  // rules without limits and an inactivity time of 1, the same as the idle
+  // rules of backpressure
+  task automatic entry_idle_rules();
+    for (int index = 0; index < 16; index++) begin
+      int rule;
+      rule = spread(index, 120);
+      if (!model.inactive_enable(rule) || model.inactive_time(rule) != 1)
+        write_limit(rule, limit_value(0, 0, 1, 0, 0, 1));
+      entry_idle.push_back(rule);
+    end
+  endtask
+
+  task automatic entry_stop_round(int pairs, int quiet, int fill_ticks);
+    int seconds [$];
+    int first;
+    int inactive_before;
+    longint held_accepted;
+    longint taken_low;
+    longint low_before;
+    longint rise;
+    longint last_accepted;
+    longint low_edges;
+    longint low_first;
+    entry_rules(2 * pairs + 3);
+    if (fill_ticks > 0 && entry_idle.size() == 0)
+      entry_idle_rules();
+    settle();
+    ready_mode = READY_LOW;
+    repeat (2) @(posedge clk);
+
+    // 16 inactivity events a tick from idle rules hit once in between. The
+    // wheel probes a slot's rules one at a time, about 16 cycles each, so the
+    // next hits wait until the last of them has been probed.
+    inactive_before = model.inactive_events;
+    for (int step = 0; step < fill_ticks; step++) begin
+      for (int index = 0; index < entry_idle.size(); index += 2)
+        send(descriptor(entry_idle[index], 1, entry_idle[index + 1], 1, 100, 0));
+      wait_sent();
+      repeat (40) @(posedge clk);
+      tick_pulse(1);
+      repeat (320) @(posedge clk);
+    end
+
+    // events held in the report queue
+    first = model.next_sequence;
+    held_accepted = accepted;
+    low_before = input_low_edges;
+    for (int count = 0; count < pairs; count++) begin
+      int rule0;
+      int rule1;
+      rule0 = entry_take(seconds);
+      rule1 = entry_take(seconds);
+      send(descriptor(rule0, 1, rule1, 1, 1000, count % 2));
+    end
+    if (fill_ticks == 0)
+      wait_sent();
+    else
+      repeat (pairs + 2) @(posedge clk);
+    taken_low = accepted - held_accepted;
+    repeat (40) @(posedge clk);
+    if (fill_ticks > 0 && input_low_edges == low_before)
+      fail("bench: the report queue never stopped the input");
+
+    // E at the rise, the run, then D and one more like it
+    @(posedge clk);
+    rise = cycle + 1;
+    ready_mode = READY_HIGH;
+    low_before = input_low_edges;
+    input_low_first = -1;
+    send_at(descriptor(entry_take(seconds), 1, 0, 0, 1000, 1), rise - 1);
+    for (int count = 0; count < quiet; count++)
+      send(descriptor(rule_of(count % BANKS, count % 4, 224 + random_below(32)), 1,
+                      rule_of((count + 1) % BANKS, (count + 2) % 4, 224 + random_below(32)), 1, 1000, 0));
+    send(descriptor(entry_take(seconds), 1, 0, 0, 1000, 0));
+    send(descriptor(entry_take(seconds), 1, 0, 0, 1000, 1));
+    wait_sent();
+    last_accepted = accepted_at[(first + pairs + quiet + 1) & 16'hffff];
+    repeat (30) @(posedge clk);
+    low_edges = input_low_edges - low_before;
+    low_first = input_low_first - rise;
+    if (low_edges == 0)
+      fail($sformatf("bench: desc_ready never fell after report_ready rose with %0d queued and %0d without events", pairs, quiet));
+    settle();
+    $display("entry stop: %0d inactivity events and %0d of %0d descriptors with events taken before R, %0d without events, D taken at R+%0d, desc_ready low at %0d edges from R+%0d",
+             model.inactive_events - inactive_before, taken_low, pairs, quiet, last_accepted - rise, low_edges, low_first);
+    foreach (seconds[position])
+      entry_second.push_back(seconds[position]);
+  endtask
+
+  task automatic run_entry_stop(bit fresh = 1);
+    if (fresh)
+      start_engine();
+    else
+      drain();
+
+    // the case of 17 and 16, then two drawn, then one behind a report queue
+    // filled close to its room by inactivity events
+    entry_stop_round(17, 16, 0);
+    for (int round = 0; round < 2; round++)
+      entry_stop_round(random_range(16, 24), random_range(15, 20), 0);
+    entry_stop_round(random_range(20, 24), random_range(15, 20), 14);
+  endtask
+
   // run selection
 
   initial begin
@@ -3495,6 +3640,7 @@ module qee_tb;
       "backpressure": begin
         run_backpressure();
         run_backlog(0);
+        run_entry_stop(0);
       end
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
@@ -3504,6 +3650,7 @@ module qee_tb;
       "bubbles": run_bubbles();
       "refusals": run_refusals();
       "backlog": run_backlog();
+      "entry_stop": run_entry_stop();
       "slice_events": begin
         start_engine();
         slice_patterns(event_patterns);
