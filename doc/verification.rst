@@ -85,12 +85,13 @@ Runs
 
 Each run is one entry of the bench's plusargs. The sign-off command takes
 twelve at most, from the bench entry of ``design.json``, which lists the
-first twelve runs of the table below. The last three rows, ``bubbles``,
-``refusals`` and ``backlog``, are sequences that end the runs ``hotspot``,
-``ring`` and ``backpressure`` after a drain, and that ``tb/run.sh`` also runs
-alone from a reset (``+test=bubbles``). The twelve runs simulate 581,114
-``clk`` cycles in all and the nine of the slice's bench key 421,578. The
-table of section Run time gives the runs before the three sequences were
+first twelve runs of the table below. The last four rows, ``bubbles``,
+``refusals``, ``backlog`` and ``entry_stop``, are sequences that end the runs
+``hotspot``, ``ring`` and ``backpressure`` after a drain (``backpressure``
+with ``backlog`` and then ``entry_stop``), and that ``tb/run.sh`` also runs
+alone from a reset (``+test=bubbles``). The twelve runs simulate 623,892
+``clk`` cycles in all and the nine of the slice's bench key 464,356. The
+table of section Run time gives the runs before these sequences were
 added (538,291 cycles). The workload run
 prints ``FIGURE desc_per_kcycle``, the descriptors accepted in each 1,000
 cycles of its measured window, and ``FIGURE report_latency_max``, the largest
@@ -165,6 +166,10 @@ names the rows of the design review that a run covers.
    * - backlog
      - 41 rules with threshold 0, then one descriptor a cycle: 20 with events on both references, 6 without events and one with an event on lane 0, then four bursts of 6 to 24 such descriptors with 0 to 14 without events and one with an event, two with ``report_ready`` high, one with single-cycle low pulses and one with it random
      - every event within max(t_acc + 13, t_prev + 1), or max(t_acc + 13, t_prev + 1, t_low + 4) behind a low ``report_ready``
+     - R3
+   * - entry_stop
+     - four rounds of 17 to 24 descriptors with events on both references taken while ``report_ready`` is low, 40 idle cycles, then from the rise one descriptor a cycle: one with an event, 15 to 20 without events and two with an event, the last round after 224 inactivity events from 16 rules hit between 14 ticks
+     - every event within max(t_acc + 13, t_prev + 1) from the rise, ``desc_ready`` falling after the rise in every round and before it in the last, when the report queue is close to full
      - R3
 
 In the patterns of ``buffers`` the bank's write buffer never holds more than
@@ -332,6 +337,45 @@ refusals      no response to opcode 5 address 60 within 500 cycles of the end of
 backlog       latency: sequence 26 lane 0 accepted at 12378 taken at 12401, 2 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
 ============  ==============================================================================
 
+A round of ``entry_stop`` takes 17 to 24 descriptors with an event on each
+reference while ``report_ready`` is low, and leaves the input idle for 40
+cycles. From the edge R at which ``report_ready`` rises, one descriptor is
+offered in every cycle: E with an event on lane 0, 15 to 20 descriptors on
+rules without limits, D with an event on lane 0 and one more like D. E's
+event leaves behind the queued ones, and the input stops near D, whose event
+must still leave by max(t_acc + 13, t_prev + 1) with E's event as the one
+before. The first round is the case of 17 descriptors and 16 without events,
+and the other three draw their lengths from the seed. In the last round the
+report queue first takes 224 inactivity events. Sixteen rules with an
+inactivity time of 1 and no other limits are hit once before each of 14
+ticks, and the next hits wait 320 cycles after the tick, since the wheel
+probes the rules one at a time. Of the 20 to 24 descriptors with events that
+follow, 14 are taken before the queue's room stops the input and the rest
+after R. A round fails the run unless ``desc_ready`` falls after R, and the
+last one also unless it falls before R. Each round prints D's acceptance and
+the edges at which ``desc_ready`` was low after R. The uniform traffic of
+``backpressure`` has hit most rules, so the limits of the rules with events
+start from the total that the model holds for each, and every hit gives its
+event. The idle rules are those of ``backpressure``, written only when the
+sequence runs alone.
+
+On the RTL of fedd0b6, before the mend of the dispatcher's stop, D of the
+first round is taken 27 edges after its acceptance and 10 edges after E's
+event, and the output is idle for the 9 edges between. ``backpressure``
+fails there, as does the sequence alone:
+
+============  ==================================================================================================================
+run           first error
+============  ==================================================================================================================
+backpressure  latency: sequence 3266 lane 0 accepted at 71142 taken at 71169, 9 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
+entry_stop    latency: sequence 34 lane 0 accepted at 11365 taken at 11392, 9 edges past max(t_acc + 13, t_prev + 1, t_low + 4)
+============  ==================================================================================================================
+
+With the mend, ``desc_ready`` falls 15 edges after R in the first three
+rounds, before D, and D is taken 39 to 57 edges after R once it rises again.
+In the last round it is low from R on, for about 250 edges while the queue
+drains. The twelve runs pass.
+
 Run time
 ~~~~~~~~
 
@@ -395,6 +439,14 @@ their end in copies outside the repository in which they do not stop,
 ``bubbles`` takes about 5,300 cycles, ``refusals`` about 15,900 and
 ``backlog`` about 26,600, most of them in limit writes and reads. That adds
 about 48,000 cycles, 5 to 7 s of processor time, to the twelve.
+
+``entry_stop`` adds 33,712 cycles to ``backpressure``, which takes 103,433
+cycles against 69,721 without it. Most of them wait for 96 limit writes. The
+run took 14.0 s at a load of about 6, four runs at a time, so the sequence
+costs about 4.6 s of processor time. Alone from a reset it takes 38,523
+cycles (4.6 s), with 112 limit writes.
+On the RTL of fedd0b6 ``backpressure`` stops at its first error after 71,169
+cycles (9.7 s) and the sequence alone after 11,392 (1.8 s).
 
 Slice unit bench
 ----------------
