@@ -627,6 +627,11 @@ and 14 of 20 in control logic.
      - 27 of 30 (90%)
      - 14 of 20 (70%)
      - 26, 28, 29, 90, 98, 99, 102, 104, 110
+   * - ``qee_top``
+     - a80a790
+     - 27 of 30 (90%)
+     - 15 of 20 (75%)
+     - 26, 28, 29, 90, 99, 102, 104, 109
 
 Each row is one run of ``signoff run CONFIG --only
 lock,design,bench,mutants`` on the commit named, with the RTL of a79d783 in
@@ -657,7 +662,10 @@ The rows of 786639d are CI's mutant check on the RTL with the late bubble
 stop of the dispatcher, which gives a new draw in the control logic. The
 top's 98 and 99 of that draw make the same changes as 99 and 100 of the
 earlier ones, and the numbers below are those of this draw. Top mutant 102
-and slice mutant 93 are new survivors.
+and slice mutant 93 are new survivors. The top's row of a80a790 is CI's
+mutant check on the RTL with the dispatcher's entry and room stops. Its
+control draw has 20 mutants, 90 to 109, so 110 of the draws before is not in
+it, and 109 is a new survivor.
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +751,10 @@ and slice mutant 93 are new survivors.
      - 102
      - bank 8's wait count of a bubble request left out of the core reset
      - none, equivalent behind the merger, see below
+   * - top
+     - 109
+     - the report output's ``release_ready`` left out of the core reset
+     - none, equivalent from the first edge of a reset, see below
    * - top
      - 90
      - the last load condition of the configuration block's data register (a finished wheel read) taken as always true
@@ -990,6 +1002,16 @@ by hand, ``hotspot``, whose last rounds turn a request of bank 8 late, and
 ``reset_core`` pass from an all-ones and from a random start,
 ``reset_ring`` and ``slices`` from a random start, and all twelve runs from
 an all-ones start.
+
+Mutant 109 leaves the report output's ``release_ready`` out of the core
+reset. Its next value is the complement of the sweep flag's next value among
+others, and the sweep flag is set by the reset and stays set while the write
+address is below 255, so ``release_ready`` is loaded low at every edge of a
+reset, as in the design. The mutant differs only before the first edge of a
+reset and changes no port after it. In a copy of the RTL with the change made
+by hand, ``reset_core``, ``reset_ring``, ``workload`` and ``backpressure``
+pass from a zero start, and ``reset_core`` and ``backpressure`` from an
+all-ones and from a random start.
 
 Slice mutant 93 loads bank 1's probe rule from the slice's probe index in
 every cycle except that of a probe request, and keeps the old rule in that

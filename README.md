@@ -33,12 +33,15 @@ chains restitched in clock arrival order, global and detailed route, on
 slice run 54's views) and 60 (the same commit from a clean top folder,
 through global route).
 
-The top's RTL at this commit also mends three faults of its own logic
-(4859b68): the dispatcher grants a bank's bubble request within 32 counted
+The top's RTL at this commit also mends four faults of its own logic. In
+4859b68 the dispatcher grants a bank's bubble request within 32 counted
 cycles under any traffic, the ring node answers every request for this
 engine exactly once, and the merger passes over any run of entries without
-events in one cycle. Each has a bench sequence that fails on the RTL before
-(bd4cf60). The slice's RTL is unchanged. Runs 60 and 63 and every top figure
+events in one cycle; each has a bench sequence that fails on the RTL before
+(bd4cf60). In b2ea2c2 `desc_ready` also falls for reorder-buffer entries and
+report-queue room early enough that no accepted descriptor is refused a pop
+(runs/top_accepted_latency.rst); its sequence `entry_stop` fails on
+fedd0b6. The slice's RTL is unchanged. Runs 60 and 63 and every top figure
 below that names them are of the RTL before. Slice run 64, a clean rebuild of run 54 for the top's views, is
 finished. The top's layout of
 this RTL (run 66, on slice run 64's finished views) has passed its clock
@@ -52,8 +55,8 @@ between the slice columns meets the row channel (runs/top_three_faults.rst).
 | core clock, top | 943 ps at SS | routed and extracted, with no ECO repair: setup -151.3 ps at SS (528 endpoints, TNS -19.7 ns), the slices' `scan_out` into the top's ports -145.4 ps, hold -27.2 ps at FF; in shift mode `ring_rst_n` to `ring_out_valid` -1,176.9 ps and the core reset synchronizer's removal -76.9 ps (run 63, sign-off command's timing check). At global route -121.3 ps after the repair, hold met (run 63); -126.4 ps from a clean build (run 60) | top runs 63 and 60 |
 | `report_ready` at 472 ps | closed | -106.5 ps after the tree of run 43, whose hold repair put an HB4xp67 (156 ps) on the input; +29.2 ps in run 39 without it. Hold repair at the top keeps to the buffers since 1b49e7f | top runs 43 and 39 |
 | throughput | 1000 descriptors a kilocycle | 1000 (8,192 in 8,192 cycles) | bench `test=workload`, 9e1c0b4 |
-| latency | at most 12 cycles | at most 9 in the workload run (the figure that the sign-off reads). For every hit event of every one of the bench's twelve runs the bench asserts t_out <= max(t_acc + 13, t_prev + 1) while `report_ready` is high from t_acc to t_out, and t_out <= max(t_acc + 13, t_prev + 1, t_low + 4) otherwise (interface manual, Latency); all twelve pass at this RTL, and `backpressure` fails on the RTL before the merger's skip of event-less entries | bench at this commit |
-| bench run time | under 40 s for all runs | 65 s for the slice's nine and 85 s for the twelve in the sign-off bench checks of CI on dce5757 (65 s and 90 s on 5a01a12), niced beside a layout run; 27 s for the twelve four at a time at a load of about 14 (581,114 cycles); 55.2 s for the twelve one after another from `tb/run.sh`'s build at 879ccf0 (538,291 cycles). The design's model takes 98% of the time, and most cycles wait for ring accesses; **over** | sign-off bench checks of dce5757 and 5a01a12, `tb/run.sh` runs of 5a01a12 and 879ccf0 |
+| latency | at most 12 cycles | at most 9 in the workload run (the figure that the sign-off reads). For every hit event of every one of the bench's twelve runs the bench asserts t_out <= max(t_acc + 13, t_prev + 1) while `report_ready` is high from t_acc to t_out, and t_out <= max(t_acc + 13, t_prev + 1, t_low + 4) otherwise (interface manual, Latency); all twelve pass at this RTL, and `backpressure` fails on the RTL before the merger's skip of event-less entries and on fedd0b6, before the dispatcher's entry and room stops | bench at this commit |
+| bench run time | under 40 s for all runs | 69 s for the slice's nine and 88 s for the twelve in the sign-off bench checks of CI on a80a790 (623,892 cycles for the twelve), niced beside a layout run (65 s and 85 s on dce5757); 27 s for the twelve four at a time at a load of about 14 at 5a01a12 (581,114 cycles); 55.2 s for the twelve one after another from `tb/run.sh`'s build at 879ccf0 (538,291 cycles). The design's model takes 98% of the time, and most cycles wait for ring accesses; **over** | sign-off bench checks of a80a790 and dce5757, `tb/run.sh` runs of 5a01a12 and 879ccf0 |
 | slice utilization | 53% | 54.24% placed at this RTL and 56.54% finished (runs 54 and 64), 52.77% placed and 55.0% finished on the former event queue (runs 42 and 50) | slice runs 54, 42 and 50 |
 | slice outline | 1.4:1 portrait | 147.744 x 206.82 um (1.400:1) | slice run 28 |
 | top outline | 1.6:1 portrait, channels at most 12 um | 332.1 x 531.36 um (1.600:1), spine 11.93 um, row channel 12.00 um, 76.78% of the core placed | top runs 17 and 52 |
@@ -61,7 +64,7 @@ between the slice columns meets the row channel (runs/top_three_faults.rst).
 | slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
 | top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965, shifted through in the project's scan check; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice runs 54 and 64, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of dce5757 and 5a01a12, sign-off run of slice run 64 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of a80a790, dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of a80a790, dce5757 and 5a01a12, sign-off run of slice run 64 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 64's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 64, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD (2.91 mV) and 0.41% on VSS at 23.6 mW (SS, workload run; run 64), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 64, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 3 at TT and 3 at FF on run 64 (run 54: 24, 5 and 3), worst 86.8 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off runs of slice runs 64 and 54 |
@@ -106,8 +109,9 @@ target, so the slice is not signed off. The top is not signed off: run 63 is its
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
 the three faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
-dce5757 with an empty HOME ended 14 passed, 0 failed (the commits after it
-change only the run records, the README and the pending list).
+a80a790 with an empty HOME ended 14 passed, 0 failed (the commits after it
+change the flow's global route and ECO stages, which CI does not run, the
+records and the documents).
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -165,6 +169,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 - the data-path unit bench never raises the dispatcher's late bubble stop and
   reaches skip offsets of 11 at most (of 16); the top bench's rounds for
   mutants 93 and 98 rest on timing with about two cycles of margin;
+- `entry_stop`'s rounds 2 to 4 have run only on the mended RTL, since the
+  bench stops at its first error, so whether each alone breaks the bound on
+  fedd0b6 is not known. The verification document says every `backlog` rule
+  still crosses its threshold and its quota, but the uniform traffic of
+  `backpressure` before it has already hit most of those rules, so some
+  cross both in one hit and the sequence raises fewer events than it says;
+  that text has not been corrected;
 - the slice's placed utilization: 54.24% in the outline of run 28 (run 54),
   over the 53% target;
 - the slice's clock slew at the tree's own pins on run 64: 24 pins over
@@ -191,10 +202,13 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   router's 2 M4 spacing markers at two wheel SRAMs' pins;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): the slice's 2, 8, 11, 15 and 91 and the top's 26, 28, 29, 90,
-  99, 102, 104 and 110 survive the mutant checks of CI on dce5757 and 5a01a12. The
+  99, 102, 104 and 109 survive the mutant checks of CI on a80a790 (on
+  dce5757 and 5a01a12 the top's draw had 110 in place of 109). The
   top's 102 leaves the late-wait counter without a reset, which the merger's
-  copy of the request clears in the second cycle of a reset, so by the
-  argument in that section no port differs. The slice's 11 and 15 and the top's 29 need write-buffer
+  copy of the request clears in the second cycle of a reset, and 109 leaves
+  the report output's `release_ready` without a reset, which the held sweep
+  flag loads low at every edge of a reset, so by the argument in that section
+  no port differs. The slice's 11 and 15 and the top's 29 need write-buffer
   entries 14 and 15, which by the argument in that section no legal traffic
   fills. The top's 26 and 28 change the dispatcher's W by one for a few
   cycles in a pop with a bubble grant, which traffic aimed at them showed
