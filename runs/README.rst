@@ -301,6 +301,11 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 66   global route, stopped on GRT-0116           grt    --        --          --         839       --      --         --      top_three_faults
      (overflow where the spine meets the row
      channel)
+67   RTL of b2ea2c2 (entry and room stops) on    place  -122.7    -42,654.7   -26.7      not run   --      --         76.96%  top_three_faults
+     slice run 64's finished views
+67   clock tree, chains restitched               cts    -229.8    -87,466.6   0.0        --        --      --         77.24%  top_three_faults
+67   global route, M8 guard without capacity     grt    --        --          --         905       --      --         --      top_three_faults
+     (d4be60a), stopped on GRT-0116
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -395,3 +400,9 @@ Runs 61 and 63 start from run 59's placement, made on slice run 42's views,
 whose abstract LEF is byte for byte that of run 54. Run 61 is the tree stage
 of 0994f82 and was stopped in its global route. Run 63 is the tree stage
 with the chains restitched and the global route of 4732ac9.
+
+Runs 65 to 67 are on slice run 64's views, in build folders of their own on
+eight threads up to global route. Run 67 is the RTL of b2ea2c2 from
+synthesis through its tree stage, and its global route ran on the scripts of
+d4be60a, for which its earlier stages' stamps were written again (record
+top_three_faults).

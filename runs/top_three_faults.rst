@@ -205,3 +205,111 @@ views or something else fills the crossing has not been found; the RTL
 before has not been taken through the tree and global route on these
 views.
 
+
+Top run 67
+----------
+
+Run 67 is the top's flow on the RTL of b2ea2c2, which adds the dispatcher's
+entry and room stops (runs/top_accepted_latency.rst) to the three mends, from
+synthesis, on slice run 64's finished views and eight threads. It placed
+52,224 cells at 76.96% (LVT 30.3%), -122.7 ps at SS before the tree (TNS
+-42,654.7 ps), hold -26.7 ps. The tree put the top's registers at 469.3 to
+600.1 ps at SS (mean 551.9 ps) and the slices' registers 24.8 to 2.6 ps
+early against that mean. After the stage's repair setup read -229.8 ps at SS
+(TNS -87,466.6 ps), with hold met, 69,565 instances at 77.24% and 90 clock
+pins over the stage's slew limit after sizing 86 drivers. The worst paths are
+``scan_in[49]`` into the merger's ``event_input[1].captured`` (-229.8 ps)
+and the wheel's ``entry_valid[14]`` into its per-slice probe registers
+(-190.1 ps and on), then the input's ``capture_decode`` into the
+dispatcher's ``bank_state`` demand (-162.4 ps). Whether the stops or the
+placement's spread make it worse than run 66, on the same RTL but for the
+stops (-94.5 ps and TNS -19,488.9 ps placed, -106.9 ps after its tree), has
+not been traced.
+
+Its first global route on M2 to M7 was stopped in its extra iterations, once
+the probes below had found why the spine fills.
+
+The spine is the top layer's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guides of a first route of run 66's tree (three congestion iterations)
+carry no wire at all over the slices, on any layer, while the spine's
+vertical layers are over their capacity along its whole length. A lone net
+from a buffer in the strip at (120, 60.48) um to one in the row channel at
+(120, 304.56) um, with every other signal net removed
+(runs/probes/top_lone_net.tcl on run 67's tree), shows the cause::
+
+    M2-M7:                  M3 119.70 60.42 - 126.54 304.95, 362 gcells of overflow on M3
+    M2-M8, M8 at no capacity: M7 119.70 60.42 - 120.27 304.95, no overflow
+
+With M7 as its top layer, the global router gives M7 no capacity over the
+slices (1,309,201 tracks' worth of M7 in the stage's resource table against
+2,563,893 with M8 above it), so the lone net went over slice 0 on its
+obstructed M3 rather than on M7. With the slice's master typed as a core
+cell instead of a block, or with M8 in the range, it went straight up M7.
+Removing the master's M5 or M6 obstructions or its supply pins in the same
+session changed nothing. The slice's abstract obstructs M1 to M6 only, and
+the top's M7 straps take about a tenth of M7 over it.
+
+So every net between the hub and the upper slices went up the spine, and
+run 66's overflow at the crossing with the row channel was the end of that
+queue. The global route and ECO stages now route up to a guard layer with
+all of its capacity taken away (``GRT_GUARD_LAYER=M8`` for the top, d4be60a),
+while detailed routing stays on M2 to M7, so that no signal reaches M8. The
+earlier stages' stamps of run 67's build folder were written again for the
+edited top.mk, whose change touches only the global route and ECO recipes,
+and given back their dates, so that run 67's tree went on into the new
+stage.
+
+Global route with the guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 67's global route stage with the guard (eight threads, 1 h 57 min
+beside CI and the probes) stopped on GRT-0116 after its 50 extra
+iterations:
+
+============  ========  ========  ========  ========  ========  ========
+route         M3        M4        M5        M6        M7        total
+============  ========  ========  ========  ========  ========  ========
+run 66        43        --        108       603       85        839
+run 67        1         4         43        856       1         905
+============  ========  ========  ========  ========  ========  ========
+
+The spine's own vertical layers no longer overflow. Its congestion report lists 68 gcells, all but one of them
+horizontal edges of no capacity just inside the slices, within 10 um of the
+spine, between y = 90 and 300 um, and 44 nets. The nets that cross them
+start or end at buffers that the placement's repair put in the spine, such
+as ``wire22731``, which stands in the spine at y = 224.8 um and drives slice
+0's ``req_length[2]`` at its south edge and a buffer in the strip. Such a net
+must leave the spine for an M7 track over a slice, and the only horizontal
+layers there are obstructed. A route of run 67's tree with twelve
+iterations and the guard counted about 475 nets across the spine at every
+height between y = 120 and 280 um, 209 to 225 of them on M3, 153 to 160 on
+M5 and 108 to 117 on M7, close to the spine's capacity of about 250, 187
+and 140 tracks, while only 19 nets crossed y = 200 um on M7 over the lower
+slices.
+
+After the tree 851 buffers stand in the spine between the lower slices (y =
+106 to 285 um), 665 of them the repair's long-wire buffers (``wire``), 139
+timing repair buffers and 38 clock delay cells, beside 33 of the merger's
+cells and the rows' 1,322 tap cells (runs/probes/top_spine_cells.tcl). The same route of run 67's tree with the 812 data buffers of the
+spine between y = 100 and 290 um removed (runs/probes/top_spine_buffers.tcl,
+clock buffers and chain repeaters kept) ends without overflow:
+
+==================================  ===============  ===============
+route of run 67's tree, 12 passes   as built         buffers removed
+==================================  ===============  ===============
+overflow, M4 / M5 / M6 / M7         53 / 28 / 847 /  0
+                                    3
+nets across the spine, y = 200 um   475              369
+of them on M3 / M5 / M7             225 / 159 / 108  142 / 95 / 132
+nets on M7 over the lower slices    19               108
+M3 demand                           430,628          280,561
+==================================  ===============  ===============
+
+So the spine is full of the nets that the placement's repair buffered there:
+its Steiner estimates cross the slices, and the buffers that it puts on them
+are legalized into the spine, whose wires then stay in it. Nothing was
+repaired in the probe, so the timing of the nets without their buffers is
+not known. The detailed route, ECO, finish and sign-off of the top have not
+run on this RTL.

@@ -44,9 +44,9 @@ report-queue room early enough that no accepted descriptor is refused a pop
 fedd0b6. The slice's RTL is unchanged. Runs 60 and 63 and every top figure
 below that names them are of the RTL before. Slice run 64, a clean rebuild of run 54 for the top's views, is
 finished. The top's layout of
-this RTL (run 66, on slice run 64's finished views) has passed its clock
-tree stage, and its global route stopped on congestion where the spine
-between the slice columns meets the row channel (runs/top_three_faults.rst).
+this RTL (run 67, on slice run 64's finished views) has passed its clock
+tree stage, and its global route stopped on congestion beside the spine
+(runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -143,17 +143,20 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the top's layout and sign-off on this RTL: run 66, on slice run 64's
-  finished views, has passed placement (-94.5 ps at SS before the tree) and
-  the tree stage (-106.9 ps at SS, hold met, the slices' `scan_out` into the
-  top's ports worst, the dispatcher's `bank_state` at -65.1 ps). Its global
-  route stopped on GRT-0116 with 839 gcells of overflow (603 on M6), most of
-  it between x = 160 and 180 um and y = 280 and 300 um, where the spine
-  meets the row channel; run 63 routed the RTL before with none. Placed on
-  the same views, the RTL before brings as many nets and cells to that area
-  (574 nets and 234 cells against 575 and 246). The cause has not been
-  found, and the detailed route, ECO, finish and sign-off have not run. Until then the top's routed figures below are those of run 63, on
-  the RTL before;
+- the top's layout and sign-off on this RTL: run 67 (RTL of b2ea2c2, on
+  slice run 64's finished views) has passed placement (-122.7 ps at SS) and
+  its tree stage (-229.8 ps at SS, hold met), and its global route stopped
+  on GRT-0116 with 905 gcells of overflow (856 on M6). The router gave its
+  top layer, M7, no capacity over the slices, so every net to an upper slice
+  climbed the spine (run 66's 839 gcells at the crossing with the row
+  channel); the global route and ECO stages now keep M8 above M7 as a guard
+  without capacity (d4be60a), and with it the remaining overflow lies on 44
+  nets that leave buffers in the spine's middle for M7 over a slice. A
+  route of the same tree without the spine's 812 data buffers has none
+  (runs/top_three_faults.rst). Keeping the placement's repair buffers out
+  of the spine's middle, and its timing, are not worked out, and the
+  detailed route, ECO, finish and sign-off have not run. Until then the
+  top's routed figures below are those of run 63, on the RTL before;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
