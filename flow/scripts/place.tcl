@@ -50,13 +50,6 @@ if {$::env(LEVEL) eq "qee_top"} {
         u_dispatch [expr {$wheel_east + $halo}] $core_bottom [expr {2 * $center - $wheel_east - $halo}] $strip_middle]
 }
 
-# The global placer's own repair keeps the default long-wire limit, so with WIRE_LIMIT_LAYER its
-# changes only steer the placement, and the repair below buffers the nets.
-set timing_options {}
-if {[info exists ::env(WIRE_LIMIT_LAYER)]} {
-    set timing_options [list -keep_resize_below_overflow 0]
-}
-
 if {[llength $front_end]} {
     global_placement -skip_nesterov_place
 
@@ -86,13 +79,13 @@ if {[llength $front_end]} {
             {*}[lmap value [list $left $bottom $right $top] {ord::dbu_to_microns $value}]]
     }
 
-    global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) {*}$timing_options
+    global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY)
 
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
 } else {
-    global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$timing_options
+    global_placement -timing_driven -density $::env(PLACE_DENSITY)
 }
 
 source flow/scripts/scan_stitch.tcl
