@@ -20,9 +20,8 @@ TOP_SCAN_CHAINS := clk 48 49 50 51 52 53 54 55 ring_clk 56
 # the top maps without the slice's AND-OR cells that the detailed router cannot reach
 TOP_DONT_USE := $(SLICE_DONT_USE)
 
-# the resizer's long-wire limit follows M7, which the nets to the upper slices take over the lower ones
 top_env := LEVEL=qee_top LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
-    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 WIRE_LIMIT_LAYER=M7 DONT_USE="$(TOP_DONT_USE)" \
+    ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 DONT_USE="$(TOP_DONT_USE)" \
     LIB_SS="$(LIB_SS) $(SLICE_LIB_SS)" LIB_FF="$(LIB_FF) $(SLICE_LIB_FF)" \
     MACRO_LEFS="$(MACRO_LEFS) $(SLICE_LEF)"
 

@@ -292,7 +292,7 @@ report_tns -min -digits 1 >> $timing
 
 # repair at SS and FF
 # The hold margin covers the step from placement estimates to extracted wires, and flat timing at the top.
-repair_design {*}[repair_wire_options]
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement

@@ -363,7 +363,7 @@ if {$repair} {
 
     # Slew on the extracted wires is mended first, mostly on long scan hops into SI pins at SS.
     if {$slew_misses} {
-        repair_design {*}[repair_wire_options]
+        repair_design
     }
     # Setup is repaired by Vt swap, sizing and pin swap only. On the routed slice the
     # buffer-removal move crashed the resizer (signal 11 in estimateSlewsAfterBufferRemoval), and

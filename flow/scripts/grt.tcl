@@ -62,7 +62,7 @@ proc repair_electrical {} {
     if {$::env(LEVEL) eq "qee_top"} {
         unset_case_analysis [get_ports scan_mode]
     }
-    repair_design {*}[repair_wire_options]
+    repair_design
     if {$::env(LEVEL) eq "qee_top"} {
         set_case_analysis 0 [get_ports scan_mode]
     }

@@ -108,7 +108,7 @@ estimate_parasitics -placement
 if {$::env(LEVEL) eq "qee_top"} {
     unset_case_analysis [get_ports scan_mode]
 }
-repair_design {*}[repair_wire_options]
+repair_design
 if {$::env(LEVEL) eq "qee_top"} {
     set_case_analysis 0 [get_ports scan_mode]
 }
@@ -150,7 +150,7 @@ if {$::env(LEVEL) eq "qee_top"} {
         incr port_buffers
     }
     puts "output port buffers $port_buffers"
-    repair_design {*}[repair_wire_options]
+    repair_design
 }
 repair_timing -setup
 

@@ -27,23 +27,6 @@ source $::env(PLATFORM_RC)
 # the platform gives clock wires 51 ohm/um; a tree routed on M5 sees about 19
 set_wire_rc -clock -layer M5
 
-# The resizer buffers any net longer than a limit worked out from the signal RC above, 178 um at
-# the top. A level whose long nets run on an upper layer names it in WIRE_LIMIT_LAYER, and the
-# limit then follows that layer's RC. At the top the nets to the upper slices cross the lower
-# slices on M7, and the buffers that the shorter limit put on them could only stand in the spine
-# (top run 67: 665 of them between the lower slices), whose wires then filled it.
-proc repair_wire_options {} {
-    if {![info exists ::env(WIRE_LIMIT_LAYER)]} {
-        return {}
-    }
-    set_wire_rc -signal -layer $::env(WIRE_LIMIT_LAYER)
-    set length [rsz::find_max_wire_length]
-    source $::env(PLATFORM_RC)
-    set_wire_rc -clock -layer M5
-    puts [format "long-wire limit %.1f um from %s" [expr {$length * 1e6}] $::env(WIRE_LIMIT_LAYER)]
-    return [list -max_wire_length [expr {$length * 1e6}]]
-}
-
 set_dont_use $::env(DONT_USE)
 
 # Hold repair in the slice may use the kit's HB delay cells, which DONT_USE bars from the rest of
