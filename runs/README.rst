@@ -306,6 +306,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 67   clock tree, chains restitched               cts    -229.8    -87,466.6   0.0        --        --      --         77.24%  top_three_faults
 67   global route, M8 guard without capacity     grt    --        --          --         905       --      --         --      top_three_faults
      (d4be60a), stopped on GRT-0116
+68   long-wire limit from M7, the global         place  -272.6    -185,485.1  -34.6      not run   --      --         76.91%  top_three_faults
+     placer's repair virtual (not kept)        
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
@@ -401,8 +403,9 @@ whose abstract LEF is byte for byte that of run 54. Run 61 is the tree stage
 of 0994f82 and was stopped in its global route. Run 63 is the tree stage
 with the chains restitched and the global route of 4732ac9.
 
-Runs 65 to 67 are on slice run 64's views, in build folders of their own on
+Runs 65 to 68 are on slice run 64's views, in build folders of their own on
 eight threads up to global route. Run 67 is the RTL of b2ea2c2 from
 synthesis through its tree stage, and its global route ran on the scripts of
 d4be60a, for which its earlier stages' stamps were written again (record
-top_three_faults).
+top_three_faults). Run 68 is the RTL of b2ea2c2 placed with the scripts of
+208a387, which were then reverted.

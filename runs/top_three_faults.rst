@@ -313,3 +313,35 @@ are legalized into the spine, whose wires then stay in it. Nothing was
 repaired in the probe, so the timing of the nets without their buffers is
 not known. The detailed route, ECO, finish and sign-off of the top have not
 run on this RTL.
+
+Top run 68: a long-wire limit from M7 (not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resizer buffers every net longer than a limit that it works out from the
+platform's signal RC, 178.0 um at the top, against 316.1 um from M7's. Run
+68 placed the RTL of b2ea2c2 with every repair's limit taken from M7
+(0b6c9f5) and with the global placer's own repair, which keeps the default
+limit, left virtual (208a387), on eight threads:
+
+======================================  ================  ================
+placement                               run 67            run 68
+======================================  ================  ================
+long wires, repair whose buffers stay   445, 433 in the   199, after
+                                        placer's passes   placement
+buffers in the spine, y = 106-285 um    660 (514 wire)    848 (820 wire)
+setup at SS, WNS / TNS (ps)             -122.7 /          -272.6 /
+                                        -42,654.7         -185,485.1
+cells                                   52,224            48,059
+======================================  ================  ================
+
+The buffers that stay in the spine are the repair's answer to slew on those
+nets at the signal RC (965 slew violations before it), not to their length,
+and with its repair kept out of the global placement the timing of the
+placed design fell to -272.6 ps, led by the merger's ``release_sequence``
+into ``due_arrived``. Run 68 was stopped after placement and both changes
+were reverted (ac116fa, c72281e). How to keep the spine's middle free of
+buffers that the nets over the slices do not need, whether at placement or
+at the global route, is still open. A global route stage of run 67's tree
+with the spine's data buffers removed before its first route and its repair
+working on the global route's parasitics was started at the end of this
+work and had not finished.

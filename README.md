@@ -153,8 +153,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   without capacity (d4be60a), and with it the remaining overflow lies on 44
   nets that leave buffers in the spine's middle for M7 over a slice. A
   route of the same tree without the spine's 812 data buffers has none
-  (runs/top_three_faults.rst). Keeping the placement's repair buffers out
-  of the spine's middle, and its timing, are not worked out, and the
+  (runs/top_three_faults.rst). A long-wire limit from M7's RC (run 68)
+  still left 820 buffers there, for slew at the signal RC, and placed at
+  -272.6 ps, so it was reverted. Keeping the repair's buffers out of the
+  spine's middle, and its timing, are not worked out, and the
   detailed route, ECO, finish and sign-off have not run. Until then the
   top's routed figures below are those of run 63, on the RTL before;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
