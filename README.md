@@ -108,7 +108,7 @@ register's clock pin, and the finished utilization (56.54%) misses the 53%
 target, so the slice is not signed off. The top is not signed off: run 63 is its first
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
-the three faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
+the four faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
 a80a790 with an empty HOME ended 14 passed, 0 failed (the commits after it
 change the flow's global route and ECO stages, which CI does not run, the
 records and the documents).
