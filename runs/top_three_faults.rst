@@ -292,12 +292,15 @@ slices.
 After the tree 851 buffers stand in the spine between the lower slices (y =
 106 to 285 um), 665 of them the repair's long-wire buffers (``wire``), 139
 timing repair buffers and 38 clock delay cells, beside 33 of the merger's
-cells and the rows' 1,322 tap cells (runs/probes/top_spine_cells.tcl). The same route of run 67's tree with the 812 data buffers of the
-spine between y = 100 and 290 um removed (runs/probes/top_spine_buffers.tcl,
-clock buffers and chain repeaters kept) ends without overflow:
+cells and the rows' 1,322 tap cells (runs/probes/top_spine_cells.tcl).
+The probe runs/probes/top_spine_buffers.tcl was meant to route run 67's tree
+with only the 812 data buffers of the spine between y = 100 and 290 um
+removed, but ``remove_buffers`` took every buffer that it could from the
+design (``RSZ-0026 Removed 12124 buffers``), so its route is that of the
+tree without the repair's buffers anywhere, and it ends without overflow:
 
 ==================================  ===============  ===============
-route of run 67's tree, 12 passes   as built         buffers removed
+route of run 67's tree, 12 passes   as built         12,124 removed
 ==================================  ===============  ===============
 overflow, M4 / M5 / M6 / M7         53 / 28 / 847 /  0
                                     3
@@ -307,11 +310,13 @@ nets on M7 over the lower slices    19               108
 M3 demand                           430,628          280,561
 ==================================  ===============  ===============
 
-So the spine is full of the nets that the placement's repair buffered there:
-its Steiner estimates cross the slices, and the buffers that it puts on them
-are legalized into the spine, whose wires then stay in it. Nothing was
-repaired in the probe, so the timing of the nets without their buffers is
-not known. The detailed route, ECO, finish and sign-off of the top have not
+This shows that the repair's buffers bring the overflow, but not that the
+spine's own 812 bring all of it, since the probe removed the buffers of the
+strip and the channel as well. The likely reading is that the placement's
+Steiner estimates cross the slices and the buffers put on those nets are
+legalized into the spine, whose wires then stay in it; a route without the
+spine's buffers alone has not been made. Nothing was repaired in the probe,
+so the timing of the nets without their buffers is not known. The detailed route, ECO, finish and sign-off of the top have not
 run on this RTL.
 
 Top run 68: a long-wire limit from M7 (not kept)
@@ -342,6 +347,7 @@ into ``due_arrived``. Run 68 was stopped after placement and both changes
 were reverted (ac116fa, c72281e). How to keep the spine's middle free of
 buffers that the nets over the slices do not need, whether at placement or
 at the global route, is still open. A global route stage of run 67's tree
-with the spine's data buffers removed before its first route and its repair
-working on the global route's parasitics was started at the end of this
-work and had not finished.
+with the same removal before its first route (12,124 buffers, the same
+``remove_buffers`` call) routed without overflow after nine extra
+iterations (713,743 um), with setup at -63,521.8 ps at SS on the unbuffered
+nets before its repair, and was stopped there.

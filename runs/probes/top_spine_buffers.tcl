@@ -1,5 +1,7 @@
-# global route of a tree-stage top with the buffers of the spine's middle (y 100-290 um) removed,
-# to count how much of the spine's demand they bring
+# Global route of a tree-stage top after remove_buffers on the data buffers of the spine's middle
+# (y 100-290 um). The command removed every buffer that it could from the design, not only the
+# listed ones (12,124 on top run 67's tree, RSZ-0026), so the route is that of the tree without the
+# repair's buffers.
 # Usage: DB=<database> OUT=<folder> SDC_FILE=flow/sdc/qee_top.sdc LEVEL=qee_top LEVEL_DIR=<folder> CLOCK_LAYERS=M4-M7
 #     LAYER_ADJUSTMENTS="M2-M6 0.25 M7 0.10 M8 1.0" ITERATIONS=12 THREADS=4 openroad -exit runs/probes/top_spine_buffers.tcl
 read_db $::env(DB)

@@ -152,8 +152,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   channel); the global route and ECO stages now keep M8 above M7 as a guard
   without capacity (d4be60a), and with it the remaining overflow lies on 44
   nets that leave buffers in the spine's middle for M7 over a slice. A
-  route of the same tree without the spine's 812 data buffers has none
-  (runs/top_three_faults.rst). A long-wire limit from M7's RC (run 68)
+  route of the same tree without the repair's buffers has none; the probe
+  meant to remove only the spine's 812, but `remove_buffers` removed all
+  12,124, so the spine's share is not measured (runs/top_three_faults.rst). A long-wire limit from M7's RC (run 68)
   still left 820 buffers there, for slew at the signal RC, and placed at
   -272.6 ps, so it was reverted. Keeping the repair's buffers out of the
   spine's middle, and its timing, are not worked out, and the
