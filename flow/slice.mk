@@ -4,14 +4,25 @@ SLICE_SDC := flow/sdc/qee_slice.sdc
 SLICE_SETTINGS := $(FLOW_SETTINGS) flow/slice.mk flow/scripts/platform.tcl $(SLICE_SDC)
 
 # views of the slice for the top
+# The views come from the placed slice by default, which is as far as CI builds it, and from the
+# routed one with its extracted wires when SLICE_ABSTRACT_STAGE is final. With committed, they come
+# from the copies of a finished slice's views in flow/views/qee_slice (slice-views-save), so that the
+# top's tree and later stages can run while the slice is built again for its GDS and netlist.
+SLICE_ABSTRACT_STAGE ?= place
+SLICE_VIEW_DIR := flow/views/qee_slice
+SLICE_SAVED_VIEWS := $(addprefix $(SLICE_VIEW_DIR)/,qee_slice.lef qee_slice_ss.lib qee_slice_tt.lib qee_slice_ff.lib)
+ifeq ($(SLICE_ABSTRACT_STAGE),committed)
+SLICE_LEF := $(SLICE_VIEW_DIR)/qee_slice.lef
+SLICE_LIB_SS := $(SLICE_VIEW_DIR)/qee_slice_ss.lib
+SLICE_LIB_FF := $(SLICE_VIEW_DIR)/qee_slice_ff.lib
+SLICE_LIB_TT := $(SLICE_VIEW_DIR)/qee_slice_tt.lib
+SLICE_ABSTRACT_SOURCE := $(SLICE)/6_final.odb
+SLICE_ABSTRACT_SPEF := $(SLICE)/6_final.spef
+else
 SLICE_LEF := $(SLICE)/abstract/qee_slice.lef
 SLICE_LIB_SS := $(SLICE)/abstract/qee_slice_ss.lib
 SLICE_LIB_FF := $(SLICE)/abstract/qee_slice_ff.lib
 SLICE_LIB_TT := $(SLICE)/abstract/qee_slice_tt.lib
-
-# The views come from the placed slice by default, which is as far as CI builds it, and from the
-# routed one with its extracted wires when SLICE_ABSTRACT_STAGE is final.
-SLICE_ABSTRACT_STAGE ?= place
 ifeq ($(SLICE_ABSTRACT_STAGE),final)
 SLICE_ABSTRACT_SOURCE := $(SLICE)/6_final.odb
 SLICE_ABSTRACT_SPEF := $(SLICE)/6_final.spef
@@ -19,7 +30,8 @@ else ifeq ($(SLICE_ABSTRACT_STAGE),place)
 SLICE_ABSTRACT_SOURCE := $(SLICE)/3_place.odb
 SLICE_ABSTRACT_SPEF :=
 else
-$(error SLICE_ABSTRACT_STAGE is place or final, not $(SLICE_ABSTRACT_STAGE))
+$(error SLICE_ABSTRACT_STAGE is place, final or committed, not $(SLICE_ABSTRACT_STAGE))
+endif
 endif
 
 # The detailed router cannot reach the M1 pins of these AND-OR cells without an end-of-line conflict
@@ -164,3 +176,13 @@ $(SLICE)/abstract/qee_slice.lef: $(SLICE_ABSTRACT_SOURCE) $(SLICE)/abstract.stam
 $(SLICE)/abstract/qee_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE)/abstract.stamp
 	$(slice_env) SOURCE_DB=$< SOURCE_SPEF=$(SLICE_ABSTRACT_SPEF) VIEW=$* \
 	    $(OPENROAD) -log $(SLICE)/abstract_$*.log flow/scripts/abstract.tcl
+
+# The finished slice's views, written as above, are saved into the tree with a line that names
+# their generator and source (flow/scripts/slice_views.sh), and compared with a rebuilt slice's.
+SLICE_BUILT_VIEWS := $(addprefix $(SLICE)/abstract/,qee_slice.lef qee_slice_ss.lib qee_slice_tt.lib qee_slice_ff.lib)
+.PHONY: slice-views-save check-slice-views
+slice-views-save:
+	flow/scripts/slice_views.sh save "$(SLICE_VIEW_SOURCE)" $(SLICE)/abstract $(SLICE_VIEW_DIR)
+
+check-slice-views:
+	flow/scripts/slice_views.sh check "" $(SLICE)/abstract $(SLICE_VIEW_DIR)

@@ -7,7 +7,6 @@ TOP_SETTINGS := $(FLOW_SETTINGS) flow/top.mk flow/scripts/platform.tcl $(TOP_SDC
 # the top's synthesis while the wrappers that both levels use stay in
 WRAPPER_RTL := rtl/qee_sram_256x128.v rtl/qee_sram_256x64.v rtl/qee_clock_gate.v rtl/qee_sync.v rtl/qee_reset_sync.v
 TOP_SYNTH_RTL := $(filter-out $(filter-out $(WRAPPER_RTL),$(SLICE_RTL)),$(TOP_RTL))
-SLICE_LIB_TT := $(SLICE)/abstract/qee_slice_tt.lib
 SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 
 # sign-off times the typical corner too, so the slice also gets a typical view
@@ -94,8 +93,8 @@ $(TOP_LEVEL)/views/%.lib: $(LIB_DIR)/%.lib
 TOP_TREE_GOALS := top-cts top-grt top-route top-eco top-final top-gds \
     $(addprefix $(TOP_LEVEL)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb 6_final.gds)
 ifneq ($(filter $(TOP_TREE_GOALS),$(MAKECMDGOALS)),)
-ifneq ($(SLICE_ABSTRACT_STAGE),final)
-$(error the top's clock tree and later stages need the routed slice's views: add SLICE_ABSTRACT_STAGE=final)
+ifeq ($(filter final committed,$(SLICE_ABSTRACT_STAGE)),)
+$(error the top's clock tree and later stages need the routed slice's views: add SLICE_ABSTRACT_STAGE=final or committed)
 endif
 endif
 top-cts: $(TOP_LEVEL)/4_cts.odb
