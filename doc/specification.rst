@@ -940,14 +940,27 @@ state for both, and picks one at its flops. The descriptor's path to its first
 flop stays at the west edge.
 
 The ring node stands at the hub with the configuration block, at the foot of
-the spine. Only the ring pins' 66 nets, with budgets of 5 ns, then run the
-length of the spine, while the 260 bits of held request and response data
-between the two domains stay short. The tick is captured beside its pin at the
+the spine. Only the ring pins' 67 nets (data, valid and ``ring_rst_n``), with
+budgets of 5 ns, then run the height of the die, while the 260 bits of held
+request and response data between the two domains stay short. The tick is captured beside its pin at the
 north edge, and its middle pipeline stage stands in the spine at the row
 channel. Both flops are fixed by the floorplan, and the wheel holds the last
-stage. The spine and the row channel carry every net between the hub and the
+stage. The spine and the row channel carry the nets between the hub and the
 upper slices, so the global placer is kept out of them and they are left to
 repair buffers.
+
+Over a slice the only signal layer is M7, which runs north-south, so a net
+crosses a slice straight up or down, and a buffer on it can stand only in the
+spine, a channel or the strip. Two groups of nets therefore run over the
+slices between fixed repeaters instead of up the spine. Each bit of the
+configuration chain between the two slices of a column has a repeater beside
+its source pin and one beside its load pin, in the strip's top rows under a
+lower slice and in the row channel under an upper one, so that it runs
+straight over the lower slice. Each ring net has a repeater beside its pin in
+the north band and one in the row channel below it, west of the spine for the
+inputs and east of it for the outputs, so that it runs over an upper and a
+lower slice. The repeaters (BUFx4f) and their nets are kept from the repair,
+since a repair buffer on them could stand only in the spine.
 
 The units in the strip are held by their pins, their macros and the slices'
 pin clusters, not by placement regions. The one exception is the front end.

@@ -23,9 +23,29 @@ foreach corner $corners {
 }
 
 # parasitic estimates
-source $::env(PLATFORM_RC)
-# the platform gives clock wires 51 ohm/um; a tree routed on M5 sees about 19
-set_wire_rc -clock -layer M5
+# The platform gives clock wires 51 ohm/um; a tree routed on M5 sees about 19.
+# At the top every long vertical run between the strip and the upper slices crosses a lower slice
+# or the spine, and over a slice M7 is the only signal layer. The platform's signal resistance,
+# 2.6 times M7's, had the repair buffer those runs every 178 um and for slew, and legalization put
+# the buffers in the spine, whose vertical tracks the nets of its buffers then filled (top run 67:
+# 851 buffers there, 905 gcells of overflow beside it). Vertical wires of the top therefore take
+# M7's resistance, and every wire keeps the platform's signal capacitance.
+proc set_level_wire_rc {} {
+    source $::env(PLATFORM_RC)
+    set_wire_rc -clock -layer M5
+    if {$::env(LEVEL) ne "qee_top"} {
+        return
+    }
+    set rc_file [open $::env(PLATFORM_RC)]
+    set rc_text [read $rc_file]
+    close $rc_file
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $rc_text -> signal_r signal_c]
+            || ![regexp -line {^set_layer_rc -layer M7 -resistance (\S+) } $rc_text -> m7_r]} {
+        error "$::env(PLATFORM_RC): no signal or M7 wire values"
+    }
+    set_wire_rc -signal -h_resistance $signal_r -h_capacitance $signal_c -v_resistance $m7_r -v_capacitance $signal_c
+}
+set_level_wire_rc
 
 set_dont_use $::env(DONT_USE)
 

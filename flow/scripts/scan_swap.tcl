@@ -9,16 +9,26 @@ foreach inst [$block getInsts] {
     }
     set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
+    # A dont_touch net (a fixed repeater's, at the top) is let go while its flop is rebuilt.
     set nets {}
+    set kept {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] $net
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend kept $net
+            }
         }
     }
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $name]
     foreach {pin net} $nets {
         [$scan_flop findITerm $pin] connect $net
+    }
+    foreach net $kept {
+        $net setDoNotTouch 1
     }
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped

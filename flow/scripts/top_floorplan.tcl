@@ -210,20 +210,29 @@ proc fix_flop {name x y} {
 fix_flop u_wheel.tick_capture [expr {$spine_center - 4}] [expr {$core_top - 2}]
 fix_flop u_wheel.tick_middle [expr {$spine_left + 3}] [expr {$channel_bottom + $gap / 2}]
 
-# chain repeaters
-# The configuration chain from each column's lower slice to its upper one
-# (u_slice0 to u_slice1, u_slice2 to u_slice3) joins pins on the two slices'
-# south edges, so its nets look like straight runs over the lower slice. The
-# global router takes them through the spine on M2 and M3 instead, and the
-# repair, which cannot place a buffer over a slice, left one BUFx3 driving
-# 86 fF with 2.2 ns of slew. Each bit therefore gets two fixed repeaters in
-# the spine, one at each row's end, so that every leg lies where buffers can
-# stand. The power grid stage makes them dont_touch.
-set spine_cells {}
+# repeaters over the slices
+# Over a slice M7 is the only signal layer, and it runs north-south, so a net
+# can cross a slice only straight up or down, and only where no buffer stands
+# in its way. A repair buffer on such a net has no place over the slice and is
+# legalized into the spine, whose vertical tracks the net then takes (top run
+# 67: 905 gcells of overflow beside the spine after the tree). The
+# configuration chain between the slices of a column and the ring pins' nets
+# therefore get fixed repeaters at each end of their run over a slice, in the
+# rows beside the pins that they serve: the strip's top rows under a lower
+# slice, the row channel, and the north band. The power grid stage makes the
+# repeaters and their nets dont_touch, so that the repair leaves the runs
+# between them alone. The chain's repeaters stood in the spine up to run 67,
+# and took 66 nets of its tracks.
+set channel_band [list [expr {$channel_bottom + 0.3}] [expr {$channel_top - 0.3}]]
+set strip_band [list [expr {$strip - 6.5}] [expr {$strip - 0.3}]]
+set north_band [list [expr {$channel_top + $slice_height + 0.3}] [expr {$core_top - 0.3}]]
+
+# cells already placed (taps, fixed flops), which the repeaters keep clear of
+set placed_cells {}
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isPlaced] && [microns [$box xMax]] > $spine_left && [microns [$box xMin]] < $spine_right} {
-        lappend spine_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend placed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
@@ -231,6 +240,15 @@ proc place_in_box {inst left bottom right top} {
     set block [ord::get_db_block]
     set width [[$inst getMaster] getWidth]
     lassign [lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}] left bottom right top
+    # only the cells that reach into the box, with a margin of a micron, can be in the way
+    set margin [ord::microns_to_dbu 1]
+    set near {}
+    foreach taken $::placed_cells {
+        lassign $taken x0 y0 x1 y1
+        if {$x1 > $left - $margin && $x0 < $right + $margin && $y1 > $bottom && $y0 < $top} {
+            lappend near $taken
+        }
+    }
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] < $bottom || [$box yMax] > $top || [$box xMax] <= $left || [$box xMin] >= $right} {
@@ -241,7 +259,7 @@ proc place_in_box {inst left bottom right top} {
         while {$x + $width <= min($right, [$box xMax])} {
             # one free site either side keeps the pins reachable
             set clear 1
-            foreach taken $::spine_cells {
+            foreach taken $near {
                 lassign $taken x0 y0 x1 y1
                 if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < $x + $width + $site && $x1 > $x - $site} {
                     set clear 0
@@ -252,22 +270,35 @@ proc place_in_box {inst left bottom right top} {
                 $inst setOrient [$row getOrient]
                 $inst setLocation $x [$box yMin]
                 $inst setPlacementStatus FIRM
-                lappend ::spine_cells [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+                lappend ::placed_cells [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
                 return
             }
             incr x $site
         }
     }
-    error "no free site for [$inst getName] in the spine"
+    error "no free site for [$inst getName] in ([ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom])\
+        ([ord::dbu_to_microns $right] [ord::dbu_to_microns $top])"
 }
 
+# a repeater in the given band, within 6 um of x
 set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set lower_end [list [expr {$strip + 1}] [expr {$strip + 12}]]
-set upper_end [list [expr {$channel_bottom - 12}] [expr {$channel_bottom - 1}]]
-foreach {from to half ends} [list \
-    u_slice0 u_slice1 [list [expr {$spine_left + 0.2}] $spine_center] [list $lower_end $upper_end] \
-    u_slice2 u_slice3 [list $spine_center [expr {$spine_right - 0.2}]] [list $upper_end $lower_end]] {
-    lassign $half left right
+proc place_repeater {inst x band} {
+    place_in_box $inst [expr {$x - 6}] [lindex $band 0] [expr {$x + 6}] [lindex $band 1]
+}
+
+# the band beside a slice pin: the strip under a lower slice, the row channel under an upper one
+proc pin_band {iterm} {
+    set box [$iterm getBBox]
+    if {[microns [$box yMin]] < $::channel_bottom} {
+        return $::strip_band
+    }
+    return $::channel_band
+}
+
+# configuration chain: u_slice0 to u_slice1 up the left column, u_slice2 to
+# u_slice3 down the right one, between pins on the slices' south edges; the
+# first repeater stands beside the source pin, the second beside the load pin
+foreach {from to} {u_slice0 u_slice1 u_slice2 u_slice3} {
     set source [$block findInst $from]
     set sink [$block findInst $to]
     set pins {}
@@ -285,12 +316,13 @@ foreach {from to half ends} [list \
         }
         set name chain_[string map {[ _ ] {}} $from$pin]
         $load disconnect
-        foreach step {0 1} {
+        foreach step {0 1} beside [list $iterm $load] {
             set buffer [odb::dbInst_create $block $repeater ${name}_$step]
             [$buffer findITerm A] connect $net
             set net [odb::dbNet_create $block ${name}_${step}_net]
             [$buffer findITerm Y] connect $net
-            place_in_box $buffer $left [lindex $ends $step 0] $right [lindex $ends $step 1]
+            set box [$beside getBBox]
+            place_repeater $buffer [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [pin_band $beside]
         }
         $load connect $net
     }
@@ -337,5 +369,56 @@ foreach {patterns edge from to} [list \
     set_io_pin_constraint -pin_names [ports $patterns] -region $region -group -order
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ring repeaters
+# The ring pins stand on the north edge over the upper slices, and the ring
+# node at the hub. Each ring data, valid and reset net gets a repeater beside
+# its pin in the north band, one in the row channel and one in the strip's top
+# rows, the last two 15 um or more from the spine, west of it for the inputs
+# and east of it for the outputs, so that the net runs straight over the upper
+# and the lower slice on M7 and reaches the hub through the strip. With the
+# lower two beside the spine, the router took the run to the hub down the
+# spine. The ring's budgets are 5 ns, so the runs of about 215 um between the
+# repeaters need no repair.
+foreach port [ports {ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}] {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$x < $spine_center} {
+        set run_x [expr {min($x, $spine_left - 15)}]
+    } else {
+        set run_x [expr {max($x, $spine_right + 15)}]
+    }
+    set name ring_rep_[string map {[ _ ] {}} $port]
+    set net [$bterm getNet]
+    set steps [list $north_band $x $channel_band $run_x $strip_band $run_x]
+    if {[$bterm getIoType] eq "INPUT"} {
+        # pin, north band, row channel, strip, loads
+        set loads [$net getITerms]
+        foreach iterm $loads {
+            $iterm disconnect
+        }
+    } else {
+        # driver, strip, row channel, north band, pin
+        set steps [list $strip_band $run_x $channel_band $run_x $north_band $x]
+        $bterm disconnect
+    }
+    set step 0
+    foreach {band place_x} $steps {
+        set buffer [odb::dbInst_create $block $repeater ${name}_$step]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_${step}_net]
+        [$buffer findITerm Y] connect $net
+        place_repeater $buffer $place_x $band
+        incr step
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    } else {
+        $bterm connect $net
+    }
+}
 
 write_db $out/1_floorplan.odb

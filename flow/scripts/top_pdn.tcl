@@ -8,13 +8,13 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
-# The chain repeaters that the floorplan fixed in the spine become dont_touch
+# The chain and ring repeaters that the floorplan fixed become dont_touch
 # only now, because global_connect passes over dont_touch cells. The placement's
 # remove_buffers would take them out otherwise. Their nets are kept as they are
 # too, since the timing-driven placement stops on a buffer that it cannot put
 # in front of a dont_touch load.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match chain_* [$inst getName]]} {
+    if {[string match chain_* [$inst getName]] || [string match ring_rep_* [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
