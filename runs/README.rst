@@ -112,6 +112,10 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      its route (estimates)
 64   second round with the clock branch step     final  +4.1      0.0         7.1        --        0      --         56.54%  top_three_faults
      (c802c53), finish and GDS
+69   clean build of run 64's flow (ac71bc5) on   place  -5.2      -15.7       -9.9       not run   --     --         54.24%  top_three_faults
+     another machine
+69   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         --      top_three_faults
+69   global route                                grt    -15.3     -600.0      10.1       0         --     --         --      top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -308,7 +312,23 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      (d4be60a), stopped on GRT-0116
 68   long-wire limit from M7, the global         place  -272.6    -185,485.1  -34.6      not run   --      --         76.91%  top_three_faults
      placer's repair virtual (not kept)        
+70   flow of ac71bc5, RTL of b2ea2c2, placed     place  -121.1    -24,041.8   -9.2       0 *       --      --         76.96%  top_three_faults
+     slice views (slice run 69)
+71   vertical wires estimated on M7              place  -95.0     -24,171.4   -9.2       0 *       --      --         76.93%  top_three_faults
+72   run 71 with the long-wire limit from M7,    place  -1,243.4  --          --         not run   --      --         --      top_three_faults
+     the global placer's repair virtual,
+     stopped in the setup repair
+73   chain repeaters beside the slices' pins,    place  -123.3    -16,764.4   -9.2       0 *       --      --         76.92%  top_three_faults
+     two repeaters for each ring net
+74   three repeaters for each ring net           place  -47.3     -5,679.9    -9.2       0 *       --      --         76.91%  top_three_faults
+     (2617db7)
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
+
+Runs 70 to 74 are placements on the placed slice's views of slice run 69,
+on three or four threads beside the slice's route. Their overflow (*) is
+that of a first global route of the placed top with the clock nets left out
+(runs/probes/top_placed_route.tcl), and run 72's WNS is where its setup
+repair began.
 
 Run 1 is working tree a2da752 with the top's floorplan edits, and run 2 the
 same tree with the changes of its record. Run 2 repeats exactly from a fresh

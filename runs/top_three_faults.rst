@@ -351,3 +351,99 @@ with the same removal before its first route (12,124 buffers, the same
 ``remove_buffers`` call) routed without overflow after nine extra
 iterations (713,743 um), with setup at -63,521.8 ps at SS on the unbuffered
 nets before its repair, and was stopped there.
+
+A new machine: slice run 69 and top runs 70 to 74
+-------------------------------------------------
+
+The build folders of runs 64 to 68 were gone with the machine, so the slice
+was built again from committed files (slice run 69, the flow of ac71bc5 in a
+worktree of its own, eight threads through global route and twelve in
+detailed routing). Its placement, tree and global route gave slice run 64's
+figures: -5.2 ps at SS placed (TNS -15.7 ps, 49,882 cells, 54.24%), -1.5 ps
+after the tree with the registers at 292.9 to 375.2 ps, and -15.3 ps after
+the global route stage's repair. Its detailed route did not repeat run 64's:
+12,217 and 1,912 markers after the first two passes (run 64: 12,059 and
+1,698).
+
+The top's runs below are placements of the RTL of b2ea2c2 on the placed
+slice's views, three or four threads each beside the slice's route, to
+judge the spine before the finished slice's views exist. Each first global
+route is runs/probes/top_placed_route.tcl: M2 to M8 with the M8 guard at no
+capacity, the global route stage's adjustments, 12 congestion iterations,
+no repair, and the clock nets left out, since the placed top has no tree.
+The nets across the spine are counted by runs/probes/spine_guides.py and
+sorted by runs/probes/spine_net_kinds.py with runs/probes/top_net_ends.tcl.
+
+=======================================  ==========  ==========  ==========
+placed top, placed slice views           run 70      run 71      run 74
+=======================================  ==========  ==========  ==========
+flow                                     ac71bc5     vertical    2617db7
+                                                     wires on    (both
+                                                     M7          changes)
+setup at SS, WNS (ps)                    -121.1      -95.0       -47.3
+setup at SS, TNS (ps)                    -24,041.8   -24,171.4   -5,679.9
+cells                                    52,178      51,264      51,355
+buffers in the spine, y = 106-285 um     636         449         396
+first route: overflow                    0           0           0
+nets across the spine at y = 200 um      436         424         363
+of them the configuration chain          66          66          0
+of them ring nets                        67          67          57
+of them to or from the upper slices      186         176         195
+of them the top's own logic              112         108         105
+nets on M7 over the lower slices         31          48          103
+=======================================  ==========  ==========  ==========
+
+Run 71 gives the top's vertical wires M7's resistance in the parasitic
+estimates, with the platform's signal capacitance kept. The placement's
+repair then put 187 fewer buffers in the spine, and its long-wire limit
+rose from 178.0 to 215.7 um. The global route stage's steps on run 70's and
+run 71's placements (runs/probes/top_grt_steps.tcl, ideal clocks, clock
+nets left out) read:
+
+==========================================  ==============  ==============
+global route stage's steps, ideal clocks    run 70          run 71
+==========================================  ==============  ==============
+first route, WNS / TNS (ps)                 -110.7 /        -101.3 /
+                                            -26,853.8       -34,142.1
+after the electrical repair                 -139.1 /        -125.2 /
+                                            -28,845.9       -38,248.4
+after the setup repair                      -43.4 / -445.9  -61.0 /
+                                                            -2,234.3
+data buffers in the spine, before / after   636 / 707       449 / 577
+overflow after each incremental route       0               0
+==========================================  ==============  ==============
+
+So run 71's estimate is optimistic against the routed wires (TNS
+-24,171.4 ps placed, -34,142.1 ps at the first route, where run 70 read
+-24,041.8 and -26,853.8 ps), and its stage ended 17.6 ps worse. A third
+probe removed the 449 spine buffers of run 71 one by name before the first
+route and gave the electrical repair M7's long-wire limit (316.1 um): the
+unbuffered nets read -320.3 ps at the first route, and the repair put 828
+buffers in 409 nets for 383 slew violations on the routed wires, 481 of
+them in the spine at the end (-59.5 ps, TNS -2,165.9 ps). These nets need
+their buffers; only where the buffers stand can change. Run 72 took run 71
+with every repair's long-wire limit from M7 and the global placer's repair
+left virtual, as run 68 had, and was stopped at -1,243.4 ps when its setup
+repair began.
+
+Run 73 moved the chain's repeaters from the spine to the strip's top rows
+and the row channel beside the slices' pins, and gave each ring net two
+repeaters, in the north band and in the row channel beside the spine. The
+chain then left the spine, but the ring nets still ran to the hub down the
+spine (58 of them). Run 74 gives each ring net a third repeater in the
+strip, with the two lower ones 15 um or more from the spine (2617db7). The
+chain's nets and half of the ring's middle legs then run straight over the
+slices on M7, but 57 ring legs still took the spine. The one traced,
+``ring_in_data[0]``'s middle leg, went 23 um east along M6 in the strip, up
+M7 in the spine and 23 um back west along M6 in the row channel, where the
+next leg of the same kind went straight up M7 over slice 0. Why the router
+takes the spine for them has not been found. Run 74's placement reads better than run
+70's by 73.8 ps; its worst paths have not been compared with run 70's.
+
+Trials of the tree stage on run 70's and run 74's placements use views
+written from slice run 69's global route stage with its built tree and
+placement estimates (runs/probes/slice_tree_views.tcl: registers at
+322.6 ps mean at SS, against 313.8 ps in slice run 64's finished views),
+since the finished slice's views do not exist yet on this machine. The
+flow's own tree stage refuses views that do not come from a finished
+slice.
