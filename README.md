@@ -143,23 +143,26 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the top's layout and sign-off on this RTL: run 67 (RTL of b2ea2c2, on
-  slice run 64's finished views) has passed placement (-122.7 ps at SS) and
-  its tree stage (-229.8 ps at SS, hold met), and its global route stopped
-  on GRT-0116 with 905 gcells of overflow (856 on M6). The router gave its
-  top layer, M7, no capacity over the slices, so every net to an upper slice
-  climbed the spine (run 66's 839 gcells at the crossing with the row
-  channel); the global route and ECO stages now keep M8 above M7 as a guard
-  without capacity (d4be60a), and with it the remaining overflow lies on 44
-  nets that leave buffers in the spine's middle for M7 over a slice. A
-  route of the same tree without the repair's buffers has none; the probe
-  meant to remove only the spine's 812, but `remove_buffers` removed all
-  12,124, so the spine's share is not measured (runs/top_three_faults.rst). A long-wire limit from M7's RC (run 68)
-  still left 820 buffers there, for slew at the signal RC, and placed at
-  -272.6 ps, so it was reverted. Keeping the repair's buffers out of the
-  spine's middle, and its timing, are not worked out, and the
-  detailed route, ECO, finish and sign-off have not run. Until then the
-  top's routed figures below are those of run 63, on the RTL before;
+- the top's layout and sign-off on this RTL. Run 67 (RTL of b2ea2c2, on
+  slice run 64's finished views) passed placement (-122.7 ps at SS) and its
+  tree stage (-229.8 ps at SS, hold met), and its global route stopped on
+  GRT-0116 with 905 gcells of overflow beside the spine, where the repair's
+  buffers hold the nets of the upper slices, the configuration chain and
+  the ring (the M8 guard of d4be60a already gives M7 its capacity over the
+  slices). Since 2617db7 the chain and the ring nets cross the slices
+  between fixed repeaters beside the spine's ends, and the top's estimates
+  take M7's resistance for vertical wires: on the placed slice's views
+  (runs 70 and 74) the first global route of the placed top carries 363
+  nets across the spine instead of 436, none of them the chain's, and the
+  placement reads -47.3 ps instead of -121.1 ps. 57 ring legs still take
+  the spine, for a reason not found. None of this has run through the tree
+  and global route stages with the finished slice's views, which this
+  machine does not have yet: the slice is being rebuilt (slice run 69,
+  placement, tree and global route equal to run 64's), and
+  `SLICE_ABSTRACT_STAGE=committed` lets the top start from its views once
+  they are saved in the tree. The detailed route, ECO, finish and sign-off
+  of the top have not run on this RTL, so the top's routed figures below
+  are those of run 63, on the RTL before (runs/top_three_faults.rst);
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
@@ -240,6 +243,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
     make slice-final          # slice through clock tree, routing and finish
     make top-place            # top through placement, on the slice's views
     make top-final            # top through routing and finish
+    make slice-views-save SLICE_ABSTRACT_STAGE=final SLICE_VIEW_SOURCE="slice run N (commit)"
+                              # the finished slice's views into flow/views/qee_slice
+    make check-slice-views SLICE_ABSTRACT_STAGE=final
+                              # saved views against a rebuilt slice's
+    make top-cts SLICE_ABSTRACT_STAGE=committed
+                              # top's tree and later stages on the saved views
     make signoff              # both levels to GDS, sign-off and the project's checks
     make signoff-selftest     # the project's checks on broken copies of the signed-off files
     make model                # protocol models (rumur), outside CI
@@ -250,7 +259,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
 runs `signoff run --only lock,design,bench` on both levels, both levels'
 mutants beside the unit benches and the slice's placement (a level whose
 bench fails counts as a failure there), the unit benches of the slice at 3,
-4 and 5 banks, the data path and the control units, the slice's flow
+4 and 5 banks, the data path and the control units, the comparison of
+saved slice views on bad inputs, the slice's flow
 through placement, `signoff run --early` on both levels and the floorplan
 and scan check, and ends with a line `N passed, N failed`.
 
