@@ -158,9 +158,15 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the spine, for a reason not found. None of this has run through the tree
   and global route stages with the finished slice's views, which this
   machine does not have yet: the slice is being rebuilt (slice run 69,
-  placement, tree and global route equal to run 64's), and
-  `SLICE_ABSTRACT_STAGE=committed` lets the top start from its views once
-  they are saved in the tree. The detailed route, ECO, finish and sign-off
+  placement, tree and global route equal to run 64's). The views saved in
+  flow/views/qee_slice are trial views: the LEF of run 69's placement and
+  timing views of its global route stage, with the built tree and
+  placement estimates (registers at 322.6 ps mean at SS, against 313.8 ps
+  in run 64's finished views), so that the top's stages can run with
+  `SLICE_ABSTRACT_STAGE=committed` while the slice is finished. They are
+  not the finished slice's views, `make check-slice-views` fails against
+  those until they are saved again, and the top's sign-off reads the slice
+  flat in any case. The detailed route, ECO, finish and sign-off
   of the top have not run on this RTL, so the top's routed figures below
   are those of run 63, on the RTL before (runs/top_three_faults.rst);
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
@@ -243,7 +249,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
     make slice-final          # slice through clock tree, routing and finish
     make top-place            # top through placement, on the slice's views
     make top-final            # top through routing and finish
-    make slice-views-save SLICE_ABSTRACT_STAGE=final SLICE_VIEW_SOURCE="slice run N (commit)"
+    make slice-views-save SLICE_ABSTRACT_STAGE=final SLICE_VIEW_SOURCE="flow/scripts/abstract.tcl, slice run N (commit)"
                               # the finished slice's views into flow/views/qee_slice
     make check-slice-views SLICE_ABSTRACT_STAGE=final
                               # saved views against a rebuilt slice's
