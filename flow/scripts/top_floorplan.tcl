@@ -280,10 +280,10 @@ proc place_in_box {inst left bottom right top} {
         ([ord::dbu_to_microns $right] [ord::dbu_to_microns $top])"
 }
 
-# a repeater in the given band, within 6 um of x
+# a repeater in the given band, within 6 um of x or the given reach
 set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-proc place_repeater {inst x band} {
-    place_in_box $inst [expr {$x - 6}] [lindex $band 0] [expr {$x + 6}] [lindex $band 1]
+proc place_repeater {inst x band {reach 6}} {
+    place_in_box $inst [expr {$x - $reach}] [lindex $band 0] [expr {$x + $reach}] [lindex $band 1]
 }
 
 # the band beside a slice pin: the strip under a lower slice, the row channel under an upper one
@@ -380,18 +380,25 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # lower two beside the spine, the router took the run to the hub down the
 # spine. The ring's budgets are 5 ns, so the runs of about 215 um between the
 # repeaters need no repair.
+# Packed into 12 um beside the spine, half of run 74's lower repeaters' nets
+# went up the spine in the first global route, though alone each went
+# straight up M7, so each net's run has a column of its own, 1.2 um from the
+# next, going away from the spine.
+set run_index [dict create west 0 east 0]
 foreach port [ports {ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}] {
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {$x < $spine_center} {
-        set run_x [expr {min($x, $spine_left - 15)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set run_x [expr {$spine_left - 15 - 1.2 * [dict get $run_index west]}]
+        dict incr run_index west
     } else {
-        set run_x [expr {max($x, $spine_right + 15)}]
+        set run_x [expr {$spine_right + 15 + 1.2 * [dict get $run_index east]}]
+        dict incr run_index east
     }
     set name ring_rep_[string map {[ _ ] {}} $port]
     set net [$bterm getNet]
-    set steps [list $north_band $x $channel_band $run_x $strip_band $run_x]
+    set steps [list $north_band $x 6 $channel_band $run_x 0.6 $strip_band $run_x 0.6]
     if {[$bterm getIoType] eq "INPUT"} {
         # pin, north band, row channel, strip, loads
         set loads [$net getITerms]
@@ -400,16 +407,16 @@ foreach port [ports {ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid rin
         }
     } else {
         # driver, strip, row channel, north band, pin
-        set steps [list $strip_band $run_x $channel_band $run_x $north_band $x]
+        set steps [list $strip_band $run_x 0.6 $channel_band $run_x 0.6 $north_band $x 6]
         $bterm disconnect
     }
     set step 0
-    foreach {band place_x} $steps {
+    foreach {band place_x reach} $steps {
         set buffer [odb::dbInst_create $block $repeater ${name}_$step]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block ${name}_${step}_net]
         [$buffer findITerm Y] connect $net
-        place_repeater $buffer $place_x $band
+        place_repeater $buffer $place_x $band $reach
         incr step
     }
     if {[$bterm getIoType] eq "INPUT"} {
