@@ -436,14 +436,25 @@ chain's nets and half of the ring's middle legs then run straight over the
 slices on M7, but 57 ring legs still took the spine. The one traced,
 ``ring_in_data[0]``'s middle leg, went 23 um east along M6 in the strip, up
 M7 in the spine and 23 um back west along M6 in the row channel, where the
-next leg of the same kind went straight up M7 over slice 0. Why the router
-takes the spine for them has not been found. Run 74's placement reads better than run
+next leg of the same kind went straight up M7 over slice 0. On the same
+placement with every signal net removed but the ring repeaters' own
+(runs/probes/top_ring_alone.tcl), that leg and every other ring run went
+straight over the slices and none entered the spine, so the detours come
+from the competition for tracks near the repeaters, which stood packed in
+12 um beside the spine. Since 934cde1 each ring net's lower two repeaters
+stand in a column of their own, 1.2 um from the next (inputs from x = 145
+to 106 um, outputs from 187 to 225 um); this floorplan has not been placed
+or routed yet. Run 74's placement reads better than run
 70's by 73.8 ps; its worst paths have not been compared with run 70's.
 
-Trials of the tree stage on run 70's and run 74's placements use views
-written from slice run 69's global route stage with its built tree and
-placement estimates (runs/probes/slice_tree_views.tcl: registers at
+Trials of the tree stage on run 70's and run 74's placements used timing
+views written from slice run 69's global route stage with its built tree
+and placement estimates (runs/probes/slice_tree_views.tcl: registers at
 322.6 ps mean at SS, against 313.8 ps in slice run 64's finished views),
-since the finished slice's views do not exist yet on this machine. The
-flow's own tree stage refuses views that do not come from a finished
-slice.
+since the finished slice's views do not exist yet on this machine. They were
+stopped in the tree stage (run 70's in its setup repair, which began at
+-336.0 ps, run 74's before it),
+when those views, with the LEF of run 69's placement, were saved in the
+tree (a2d9b4e) so that the flow's own stages can use them
+(``SLICE_ABSTRACT_STAGE=committed``). Top run 75 is the flow of 934cde1 on
+those views from synthesis, four threads.
