@@ -957,9 +957,11 @@ configuration chain between the two slices of a column has a repeater beside
 its source pin and one beside its load pin, in the strip's top rows under a
 lower slice and in the row channel under an upper one, so that it runs
 straight over the lower slice. Each ring net has a repeater beside its pin in
-the north band and one in the row channel below it, west of the spine for the
-inputs and east of it for the outputs, so that it runs over an upper and a
-lower slice. The repeaters (BUFx4f) and their nets are kept from the repair,
+the north band, and one in the row channel and one in the strip's top rows,
+both in a column of the net's own, 15 um or more from the spine and 1.2 um
+from the next net's, west of the spine for the inputs and east of it for the
+outputs, so that it runs straight over an upper and a lower slice and reaches
+the hub through the strip. The repeaters (BUFx4f) and their nets are kept from the repair,
 since a repair buffer on them could stand only in the spine.
 
 The units in the strip are held by their pins, their macros and the slices'
