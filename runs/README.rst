@@ -116,6 +116,7 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      another machine
 69   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         --      top_three_faults
 69   global route                                grt    -15.3     -600.0      10.1       0         --     --         --      top_three_faults
+69   detailed route, seven passes, extracted     route  -22.0     --          4.1        --        0      --         --      top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -322,10 +323,13 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      two repeaters for each ring net
 74   three repeaters for each ring net           place  -47.3     -5,679.9    -9.2       0 *       --      --         76.91%  top_three_faults
      (2617db7)
+75   a column for each ring run (934cde1), on    place  -121.3    -21,814.5   -15.2      1,136 *   --      --         76.92%  top_three_faults
+     the saved trial slice views
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Runs 70 to 74 are placements on the placed slice's views of slice run 69,
-on three or four threads beside the slice's route. Their overflow (*) is
+and run 75 on the trial views saved from its global route stage, on three
+or four threads beside the slice's route. Their overflow (*) is
 that of a first global route of the placed top with the clock nets left out
 (runs/probes/top_placed_route.tcl), and run 72's WNS is where its setup
 repair began.

@@ -361,9 +361,14 @@ worktree of its own, eight threads through global route and twelve in
 detailed routing). Its placement, tree and global route gave slice run 64's
 figures: -5.2 ps at SS placed (TNS -15.7 ps, 49,882 cells, 54.24%), -1.5 ps
 after the tree with the registers at 292.9 to 375.2 ps, and -15.3 ps after
-the global route stage's repair. Its detailed route did not repeat run 64's:
-12,217 and 1,912 markers after the first two passes (run 64: 12,059 and
-1,698).
+the global route stage's repair. Its detailed route did not repeat run 64's
+exactly: seven passes with 12,217, 1,912, 1,489, 60, 8, 8 and 0 markers
+after them and 449,142 um of wire (run 64: 12,059 to 0, 449,136 um), in
+2 h 47 min on twelve threads beside the top's runs and CI. Extracted, it
+reads -22.0 ps at SS and +4.1 ps of hold at FF before the ECO (run 54's
+figures). Its first ECO round then routed 289 nets anew (330 signal nets
+without wires) from -22.0 ps to +0.1 ps on estimates, and was in its
+detailed route when this record was written.
 
 The top's runs below are placements of the RTL of b2ea2c2 on the placed
 slice's views, three or four threads each beside the slice's route, to
@@ -458,3 +463,36 @@ when those views, with the LEF of run 69's placement, were saved in the
 tree (a2d9b4e) so that the flow's own stages can use them
 (``SLICE_ABSTRACT_STAGE=committed``). Top run 75 is the flow of 934cde1 on
 those views from synthesis, four threads.
+
+Run 75 placed 51,484 cells at 76.92% with -121.3 ps at SS (TNS
+-21,814.5 ps) on the trial views, whose timing differs from the placed
+slice's views of runs 70 to 74, and 353 buffers in the spine's middle. The
+first global route of the placed top:
+
+=======================================  ==========
+first route, placed top                  run 75
+=======================================  ==========
+overflow (M5 / M6)                       52 / 1,084
+nets across the spine at y = 200 um      338
+of them the configuration chain          0
+of them ring nets                        34
+of them to or from the upper slices      205
+of them the top's own logic              92
+nets on M7 over the lower slices         124
+=======================================  ==========
+
+The spine has room to spare, but this route overflows where run 74's did
+not: counted from its M6 guides, the gcells with seven or more M6 wires
+lie along the south edge across the wheel's macros (x = 80 to 140 um,
+y = 0 to 20 um) and in the strip's top rows above them (x = 100 to 160 um,
+y = 80 to 100 um). The nets with long M6 runs in the first area are the
+lower slices' scan ports, the input's request fields into the dispatcher
+(``req_length``, ``req_bank``) and wheel logic, which cross the wheel's
+macros on M6 since the macros block the layers below. The second area
+holds the chain's and the ring's strip repeaters and slice 0's pins; run
+74 had 58 such gcells there and none along the south edge. What moved the
+south edge's demand between runs 74 and 75 (the trial views' timing, or
+the ring node's flops, which spread from x = 83 to x = 70 um) has not been
+found. Run 75's tree stage was still running when this record was written;
+its global route stage will show whether the overflow stays once the
+congestion iterations of the stage itself run.

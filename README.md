@@ -154,11 +154,18 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   take M7's resistance for vertical wires: on the placed slice's views
   (runs 70 and 74) the first global route of the placed top carries 363
   nets across the spine instead of 436, none of them the chain's, and the
-  placement reads -47.3 ps instead of -121.1 ps. 57 ring legs still take
-  the spine, for a reason not found. None of this has run through the tree
-  and global route stages with the finished slice's views, which this
-  machine does not have yet: the slice is being rebuilt (slice run 69,
-  placement, tree and global route equal to run 64's). The views saved in
+  placement reads -47.3 ps instead of -121.1 ps. 57 ring legs still took
+  the spine there, though alone each goes straight over its slice, so since
+  934cde1 each ring net's run has a column of its own. Run 75 (934cde1, on
+  the trial views below) carries 338 nets across the spine in that first
+  route, 34 of them ring nets, but overflows by 1,136 gcells, mostly on M6
+  along the south edge across the wheel's macros and in the strip's top
+  rows above them, where run 74 had none; the cause is not found. Run 75's
+  tree stage was running when this README was written, and no run has
+  passed the tree and global route stages since run 67. This machine does
+  not have the finished slice's views yet: the slice is being rebuilt
+  (slice run 69: placement, tree and global route equal to run 64's,
+  routed clean, first ECO round running). The views saved in
   flow/views/qee_slice are trial views: the LEF of run 69's placement and
   timing views of its global route stage, with the built tree and
   placement estimates (registers at 322.6 ps mean at SS, against 313.8 ps
