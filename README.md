@@ -64,7 +64,7 @@ tree stage, and its global route stopped on congestion beside the spine
 | slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
 | top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965, shifted through in the project's scan check; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice runs 54 and 64, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of a80a790, dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of a80a790, dce5757 and 5a01a12, sign-off run of slice run 64 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of edce237, a80a790, dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of edce237, a80a790, dce5757 and 5a01a12, sign-off run of slice run 64 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 64's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 64, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD (2.91 mV) and 0.41% on VSS at 23.6 mW (SS, workload run; run 64), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 64, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 3 at TT and 3 at FF on run 64 (run 54: 24, 5 and 3), worst 86.8 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off runs of slice runs 64 and 54 |
@@ -109,9 +109,12 @@ target, so the slice is not signed off. The top is not signed off: run 63 is its
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
 the four faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
-a80a790 with an empty HOME ended 14 passed, 0 failed (the commits after it
-change the flow's global route and ECO stages, which CI does not run, the
-records and the documents).
+edce237 with an empty HOME ended 15 passed, 0 failed, with the mutants of
+a80a790's run (slice 26 of 30 and 19 of 20, top 27 of 30 and 15 of 20, the
+same survivors). The commits after it change the saved views' first line
+and the check's pattern for it (whose self-test passed by hand on
+a2d9b4e), the top's floorplan, which CI does not run, the saved trial
+views, the records and the documents.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -224,7 +227,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   router's 2 M4 spacing markers at two wheel SRAMs' pins;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): the slice's 2, 8, 11, 15 and 91 and the top's 26, 28, 29, 90,
-  99, 102, 104 and 109 survive the mutant checks of CI on a80a790 (on
+  99, 102, 104 and 109 survive the mutant checks of CI on edce237 and a80a790 (on
   dce5757 and 5a01a12 the top's draw had 110 in place of 109). The
   top's 102 leaves the late-wait counter without a reset, which the merger's
   copy of the request clears in the second cycle of a reset, and 109 leaves
