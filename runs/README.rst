@@ -325,6 +325,8 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      (2617db7)
 75   a column for each ring run (934cde1), on    place  -121.3    -21,814.5   -15.2      1,136 *   --      --         76.92%  top_three_faults
      the saved trial slice views
+75   clock tree                                  cts    -154.3    -4,642.1    0.0        --        --      --         --      top_three_faults
+75   global route, M8 guard                      grt    -124.8    -3,970.9    10.2       0         --      --         --      top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Runs 70 to 74 are placements on the placed slice's views of slice run 69,

@@ -496,3 +496,12 @@ the ring node's flops, which spread from x = 83 to x = 70 um) has not been
 found. Run 75's tree stage was still running when this record was written;
 its global route stage will show whether the overflow stays once the
 congestion iterations of the stage itself run.
+
+Run 75's tree stage read -154.3 ps at SS after its repair (TNS -4,642.1 ps,
+hold met), and its global route stage, with the M8 guard and the stage's
+own congestion iterations, ended without overflow (GRT-0116 did not stop
+it), 801,551 um of wire, -124.8 ps at SS (TNS -3,970.9 ps) and hold
++22.7 ps at SS and +10.2 ps at FF after its repair. So the overflow of the
+placed top's first route did not survive the stage. This is the first
+global route of the top on this RTL to pass since run 66, on the trial
+slice views; its detailed route has not started.

@@ -163,9 +163,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   the trial views below) carries 338 nets across the spine in that first
   route, 34 of them ring nets, but overflows by 1,136 gcells, mostly on M6
   along the south edge across the wheel's macros and in the strip's top
-  rows above them, where run 74 had none; the cause is not found. Run 75's
-  tree stage was running when this README was written, and no run has
-  passed the tree and global route stages since run 67. This machine does
+  rows above them, where run 74 had none; the cause is not found. Run
+  75's tree stage (-154.3 ps at SS, hold met) and global route stage then
+  passed without overflow (-124.8 ps at SS after its repair), the first
+  global route of this RTL to pass; its detailed route has not started. This machine does
   not have the finished slice's views yet: the slice is being rebuilt
   (slice run 69: placement, tree and global route equal to run 64's,
   routed clean, first ECO round running). The views saved in
