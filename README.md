@@ -28,10 +28,7 @@ it ran on. The RTL at this commit has the oldest-first event lane (merged in
 buffer's drain choice found for both values of the write (a79d783). Slice
 runs 54 and 64 take this RTL to a finished layout with two ECO rounds. Run
 54's whole sign-off run ended SIGNOFF PASS before the size limit came from
-the specification's lock, and run 64's ends SIGNOFF OPEN on size alone. The top's latest runs are 63 (run 59's placement, the tree with the
-chains restitched in clock arrival order, global and detailed route, on
-slice run 54's views) and 60 (the same commit from a clean top folder,
-through global route).
+the specification's lock, and run 64's ends SIGNOFF OPEN on size alone.
 
 The top's RTL at this commit also mends four faults of its own logic. In
 4859b68 the dispatcher grants a bank's bubble request within 32 counted
@@ -41,12 +38,15 @@ events in one cycle; each has a bench sequence that fails on the RTL before
 (bd4cf60). In b2ea2c2 `desc_ready` also falls for reorder-buffer entries and
 report-queue room early enough that no accepted descriptor is refused a pop
 (runs/top_accepted_latency.rst); its sequence `entry_stop` fails on
-fedd0b6. The slice's RTL is unchanged. Runs 60 and 63 and every top figure
-below that names them are of the RTL before. Slice run 64, a clean rebuild of run 54 for the top's views, is
-finished. The top's layout of
-this RTL (run 67, on slice run 64's finished views) has passed its clock
-tree stage, and its global route stopped on congestion beside the spine
-(runs/top_three_faults.rst).
+fedd0b6. The slice's RTL is unchanged.
+
+The last finished top is run 63 (run 59's placement, 4732ac9's global and
+detailed route stages, on slice run 54's views), and it holds the RTL
+before the four mends: every routed top figure below is of that RTL. The
+top's layout of this RTL has got as far as run 75's global route stage
+(934cde1, on the trial slice views in flow/views/qee_slice), which ended
+without overflow at -124.8 ps at SS after its repair; its detailed route,
+ECO, finish, GDS and sign-off have not run (runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -146,40 +146,21 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the top's layout and sign-off on this RTL. Run 67 (RTL of b2ea2c2, on
-  slice run 64's finished views) passed placement (-122.7 ps at SS) and its
-  tree stage (-229.8 ps at SS, hold met), and its global route stopped on
-  GRT-0116 with 905 gcells of overflow beside the spine, where the repair's
-  buffers hold the nets of the upper slices, the configuration chain and
-  the ring (the M8 guard of d4be60a already gives M7 its capacity over the
-  slices). Since 2617db7 the chain and the ring nets cross the slices
-  between fixed repeaters beside the spine's ends, and the top's estimates
-  take M7's resistance for vertical wires: on the placed slice's views
-  (runs 70 and 74) the first global route of the placed top carries 363
-  nets across the spine instead of 436, none of them the chain's, and the
-  placement reads -47.3 ps instead of -121.1 ps. 57 ring legs still took
-  the spine there, though alone each goes straight over its slice, so since
-  934cde1 each ring net's run has a column of its own. Run 75 (934cde1, on
-  the trial views below) carries 338 nets across the spine in that first
-  route, 34 of them ring nets, but overflows by 1,136 gcells, mostly on M6
-  along the south edge across the wheel's macros and in the strip's top
-  rows above them, where run 74 had none; the cause is not found. Run
-  75's tree stage (-154.3 ps at SS, hold met) and global route stage then
-  passed without overflow (-124.8 ps at SS after its repair), the first
-  global route of this RTL to pass; its detailed route has not started. This machine does
-  not have the finished slice's views yet: the slice is being rebuilt
-  (slice run 69: placement, tree and global route equal to run 64's,
-  routed clean, first ECO round running). The views saved in
-  flow/views/qee_slice are trial views: the LEF of run 69's placement and
-  timing views of its global route stage, with the built tree and
-  placement estimates (registers at 322.6 ps mean at SS, against 313.8 ps
-  in run 64's finished views), so that the top's stages can run with
-  `SLICE_ABSTRACT_STAGE=committed` while the slice is finished. They are
-  not the finished slice's views, `make check-slice-views` fails against
-  those until they are saved again, and the top's sign-off reads the slice
-  flat in any case. The detailed route, ECO, finish and sign-off
-  of the top have not run on this RTL, so the top's routed figures below
-  are those of run 63, on the RTL before (runs/top_three_faults.rst);
+- the top's layout and sign-off on this RTL. The furthest run is 75 (flow
+  of 934cde1, on the trial slice views): placed at -121.3 ps at SS, tree
+  stage -154.3 ps with hold met, global route stage without overflow at
+  -124.8 ps after its repair. Its detailed route, ECO, finish, GDS and
+  sign-off have not run, so the top's routed figures below are run 63's, on
+  the RTL before the mends. The first global route of run 75's placed top
+  (no tree, clock nets left out) overflowed by 1,136 gcells along the south
+  edge over the wheel's macros, and the cause is not found
+  (runs/top_three_faults.rst);
+- the views in flow/views/qee_slice are trial views: the LEF of slice run
+  69's placement and timing views of its global route stage, with the built
+  tree and placement estimates (registers at 322.6 ps mean at SS, against
+  313.8 ps in slice run 64's finished views). `make check-slice-views`
+  fails against the finished slice's views until those are saved in their
+  place, and the slice's rebuild on this machine has not reached its finish;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
