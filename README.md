@@ -44,7 +44,7 @@ The last finished top is run 63 (run 59's placement, 4732ac9's global and
 detailed route stages, on slice run 54's views), and it holds the RTL
 before the four mends: every routed top figure below is of that RTL. The
 top's layout of this RTL has got as far as run 75's global route stage
-(934cde1, on the trial slice views in flow/views/qee_slice), which ended
+(934cde1, on the trial slice views now in flow/views/qee_slice_trial), which ended
 without overflow at -124.8 ps at SS after its repair; its detailed route,
 ECO, finish, GDS and sign-off have not run (runs/top_three_faults.rst).
 
@@ -155,12 +155,15 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   (no tree, clock nets left out) overflowed by 1,136 gcells along the south
   edge over the wheel's macros, and the cause is not found
   (runs/top_three_faults.rst);
-- the views in flow/views/qee_slice are trial views: the LEF of slice run
-  69's placement and timing views of its global route stage, with the built
-  tree and placement estimates (registers at 322.6 ps mean at SS, against
-  313.8 ps in slice run 64's finished views). `make check-slice-views`
-  fails against the finished slice's views until those are saved in their
-  place, and the slice's rebuild on this machine has not reached its finish;
+- the finished slice's views are not in the tree: flow/views/qee_slice,
+  which `SLICE_ABSTRACT_STAGE=committed` reads, is empty until they are
+  saved, and `make check-slice-views` fails. flow/views/qee_slice_trial
+  holds trial views, the LEF of slice run 69's placement and timing views
+  of its global route stage with the built tree and placement estimates
+  (registers at 322.6 ps mean at SS, against 313.8 ps in slice run 64's
+  finished views), which the top's stages through detailed route read
+  with `TOP_ROUTE_SLICE_VIEWS`; the top's ECO and finish read the
+  finished slice's views;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
@@ -247,6 +250,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
                               # saved views against a rebuilt slice's
     make top-cts SLICE_ABSTRACT_STAGE=committed
                               # top's tree and later stages on the saved views
+    make top-route TOP_ROUTE_SLICE_VIEWS=flow/views/qee_slice_trial
+                              # top through detailed route on the trial views
+    make top-final TOP_ROUTE_SLICE_VIEWS=flow/views/qee_slice_trial SLICE_ABSTRACT_STAGE=committed
+                              # ECO and finish of that top on the saved finished views
     make signoff              # both levels to GDS, sign-off and the project's checks
     make signoff-selftest     # the project's checks on broken copies of the signed-off files
     make model                # protocol models (rumur), outside CI
