@@ -117,6 +117,11 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
 69   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         --      top_three_faults
 69   global route                                grt    -15.3     -600.0      10.1       0         --     --         --      top_three_faults
 69   detailed route, seven passes, extracted     route  -22.0     --          4.1        --        0      --         --      top_three_faults
+70   clean build of run 64's flow (ac71bc5) on   place  -5.2      -15.7       -9.9       not run   --     --         54.24%  top_three_faults
+     a third machine, eight threads
+70   clock tree                                  cts    -1.5      -8.1        0.0        --        --     --         --      top_three_faults
+70   global route                                grt    -15.3     -600.0      10.1       0         --     --         --      top_three_faults
+70   detailed route, seven passes, extracted     route  -22.0     --          4.1        --        0      --         --      top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  =====  =========  ======  ==========================
 
 Run 7 stopped at the constraint check after placement, on three unconstrained
@@ -327,6 +332,12 @@ run  change                                      stage  WNS (ps)  TNS (ps)    ho
      the saved trial slice views
 75   clock tree                                  cts    -154.3    -4,642.1    0.0        --        --      --         --      top_three_faults
 75   global route, M8 guard                      grt    -124.8    -3,970.9    10.2       0         --      --         --      top_three_faults
+76   flow of cc81f7a (the scripts of 934cde1)    place  -80.6     -7,575.2    -9.2       0 *       --      --         76.91%  top_three_faults
+     on slice run 70's placed views
+77   run 75 again: flow of cc81f7a on the        place  -121.3    -21,814.5   -15.2      1,136 *   --      --         76.92%  top_three_faults
+     trial views, four threads
+77   clock tree                                  cts    -154.3    -4,642.1    0.0        --        --      --         --      top_three_faults
+77   global route, M8 guard                      grt    -124.8    -3,970.9    10.2       0         --      --         --      top_three_faults
 ===  ==========================================  =====  ========  ==========  =========  ========  ======  =========  ======  ==========================
 
 Runs 70 to 74 are placements on the placed slice's views of slice run 69,

@@ -505,3 +505,52 @@ it), 801,551 um of wire, -124.8 ps at SS (TNS -3,970.9 ps) and hold
 placed top's first route did not survive the stage. This is the first
 global route of the top on this RTL to pass since run 66, on the trial
 slice views; its detailed route has not started.
+
+A third machine: slice run 70 and top runs 76 and 77
+----------------------------------------------------
+
+The build folders of slice run 69 and top run 75 were gone again with the
+machine. Slice run 70 is the flow of ac71bc5 again, in a worktree of its own,
+on eight threads through detailed route (run 69 had twelve in detailed
+route). It gave run 69's figures at every stage: -5.2 ps at SS placed (TNS
+-15.7 ps, 49,882 cells, 54.24%), -1.5 ps after the tree, -15.3 ps after the
+global route stage's repair (hold +10.1 ps at FF). Its detailed route took
+2 h 49 min, with 17,215, 2,300, 1,762, 63, 8, 8 and 0 markers after its seven
+passes (the first as in run 54), and ended at run 69's 449,142 um of wire;
+extracted, it reads -22.0 ps at SS and +4.1 ps of hold at FF, and its first
+ECO round again routed 289 nets anew (+0.1 ps at SS on estimates). The ECO
+rounds were running when this record was written.
+
+Since cc81f7a the top's stages through detailed route read the slice views
+in the folder named by ``TOP_ROUTE_SLICE_VIEWS``, and its ECO and finish
+those of ``SLICE_ABSTRACT_STAGE``, so that a top placed and routed on the
+trial views (now in flow/views/qee_slice_trial) can be repaired and finished
+on the finished slice's views without a new placement and route. Top run 77
+is the flow of cc81f7a on the trial views, four threads, beside the slice.
+It repeats run 75 exactly: 51,484 cells at 76.92% and -121.3 ps at SS
+placed (13 minutes), -154.3 ps after the tree stage with hold met (77
+minutes), and a global route stage (82 minutes) without overflow, 801,551
+um, -124.8 ps at SS (TNS -3,970.9 ps) and hold +22.7 ps at SS and +10.2 ps
+at FF after its repair. The first global route of its placed top
+(runs/probes/top_placed_route.tcl, three threads) also repeats run 75's:
+1,136 gcells of overflow (M5 52, M6 1,084), 338 nets across the spine at
+y = 200 um, 124 on M7 over the lower slices.
+
+Top run 76 is the same flow on views written by flow/scripts/abstract.tcl
+from slice run 70's placement, whose LEF equals the trial LEF line for line.
+It placed 51,359 cells at 76.91% with -80.6 ps at SS (TNS -7,575.2 ps), and
+the first global route of its placed top has no overflow, with 328 nets
+across the spine at y = 200 um and 136 on M7 over the lower slices. So the
+columns of 934cde1 do not cause the south-edge overflow of run 75's first
+route: it comes with the trial views, whose timing, with the slices' built
+tree, moves the placement of the top's logic. Which nets it moves has not
+been traced (the standard cells of the south-edge area, x = 80 to 140 um,
+y = 0 to 20 um, are 881 in run 77 against 794 in run 76). Run 74, the flow
+of 2617db7 on run 69's placed views, had placed at -47.3 ps; the 33.3 ps
+between runs 74 and 76 have not been read path by path.
+
+The top's detailed route did not run on this machine. The slice's route
+peaked at 24.1 GB on eight threads and run 63's top route at 21.5 GB on
+twelve, against 47 GB, and at the rate of run 63 (2 h 58 min on twelve
+threads) a top route started beside the slice's would not have ended before
+the session did.

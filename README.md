@@ -43,10 +43,11 @@ fedd0b6. The slice's RTL is unchanged.
 The last finished top is run 63 (run 59's placement, 4732ac9's global and
 detailed route stages, on slice run 54's views), and it holds the RTL
 before the four mends: every routed top figure below is of that RTL. The
-top's layout of this RTL has got as far as run 75's global route stage
-(934cde1, on the trial slice views now in flow/views/qee_slice_trial), which ended
-without overflow at -124.8 ps at SS after its repair; its detailed route,
-ECO, finish, GDS and sign-off have not run (runs/top_three_faults.rst).
+top's layout of this RTL has got as far as the global route stage of runs
+75 and 77 (run 77 repeats run 75 exactly with the flow of cc81f7a, on the
+trial slice views in flow/views/qee_slice_trial), which ends without
+overflow at -124.8 ps at SS after its repair; its detailed route, ECO,
+finish, GDS and sign-off have not run (runs/top_three_faults.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -64,7 +65,7 @@ ECO, finish, GDS and sign-off have not run (runs/top_three_faults.rst).
 | slice cells | about 26,000 (the sign-off size check's bar is 39,000, buffers and ties aside) | **miss**: 44,049 cells buffers and ties aside, 47,814 synthesized, in the size check of the slice at this RTL; 49,882 placed and 54,906 finished (run 54) besides 3,909 taps | size check on slice run 64's synthesis (the netlist of run 54), slice run 54 |
 | top cells | about 15,000 of the top's own logic (bar 22,500, buffers and ties aside) | **miss**: 42,819 cells buffers and ties aside, 46,033 synthesized, in the size check of the top at this RTL; 51,445 placed (run 65) | size check on top run 65's synthesis, top run 65 |
 | scan chains | at most 1,000 flops | slice 12 chains of 964 to 965, shifted through in the project's scan check; top 8 chains on `clk` of 971 to 972 and one on `ring_clk` of 429 | slice runs 54 and 64, top run 52 |
-| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of edce237, a80a790, dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of edce237, a80a790, dce5757 and 5a01a12, sign-off run of slice run 64 |
+| mutants | 85% caught | slice 26 of 30 (87%), control 19 of 20 (95%); top 27 of 30 (90%), control 15 of 20 (75%), in the mutant checks of CI on clean clones of cc81f7a, edce237, a80a790, dce5757 and 5a01a12 (the slice's 26 of 30 and 19 of 20 also in the sign-off run of slice run 64) | mutant checks of cc81f7a, edce237, a80a790, dce5757 and 5a01a12, sign-off run of slice run 64 |
 | coverage | 90% of lines and branches | slice 100% of lines and 98.9% of branches (run 64's sign-off, and the coverage check of 879ccf0); top 98.1% and 96.6% at 879ccf0 (97.9% and 96.5% on the bench of 93be23e) | sign-off run of slice run 64, coverage checks of 879ccf0 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.46% on VDD (2.91 mV) and 0.41% on VSS at 23.6 mW (SS, workload run; run 64), supplies ideal at the slice's M6 pins; top 1.11% on VDD (6.96 mV) and 1.37% on VSS (8.62 mV) from the bump points, each level alone; their sum not run | sign-off run of slice run 64, sign-off command's ir check on top run 63 |
 | clock slew | 60 ps at every tree pin | slice at this RTL: 24 pins over at SS, 3 at TT and 3 at FF on run 64 (run 54: 24, 5 and 3), worst 86.8 ps at the limits SRAM's tap buffer input, two at write-buffer clock gates and none at a register's clock pin (the sign-off command's own clock check passes); run 50 had 116, 71 and 32, before the tree stage's driver sizing | project check on the sign-off runs of slice runs 64 and 54 |
@@ -109,12 +110,10 @@ target, so the slice is not signed off. The top is not signed off: run 63 is its
 routed and finished layout with GDS, and the sign-off command's checks were
 run on it group by group (runs/top_scan_reorder.rst), on the RTL before
 the four faults of the top were mended. RTL freeze is not declared. CI (`bash .ci/run`) on a clean clone of
-edce237 with an empty HOME ended 15 passed, 0 failed, with the mutants of
-a80a790's run (slice 26 of 30 and 19 of 20, top 27 of 30 and 15 of 20, the
-same survivors). The commits after it change the saved views' first line
-and the check's pattern for it (whose self-test passed by hand on
-a2d9b4e), the top's floorplan, which CI does not run, the saved trial
-views, the records and the documents.
+cc81f7a with an empty HOME ended 15 passed, 0 failed, its mutant checks at
+slice 26 of 30 and 19 of 20 and top 27 of 30 and 15 of 20, with the same
+survivors as before; the commits after it change the records and the
+documents.
 
 Done:
 - specification and interface manual (doc/), with the review table;
@@ -146,14 +145,16 @@ Done:
   after sign-off (`make signoff`) and their bad-input self-test.
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
-- the top's layout and sign-off on this RTL. The furthest run is 75 (flow
-  of 934cde1, on the trial slice views): placed at -121.3 ps at SS, tree
-  stage -154.3 ps with hold met, global route stage without overflow at
-  -124.8 ps after its repair. Its detailed route, ECO, finish, GDS and
-  sign-off have not run, so the top's routed figures below are run 63's, on
-  the RTL before the mends. The first global route of run 75's placed top
-  (no tree, clock nets left out) overflowed by 1,136 gcells along the south
-  edge over the wheel's macros, and the cause is not found
+- the top's layout and sign-off on this RTL. The furthest runs are 75 and
+  77 (the same flow, the same figures, on the trial slice views): placed
+  at -121.3 ps at SS, tree stage -154.3 ps with hold met, global route
+  stage without overflow at -124.8 ps after its repair. Their detailed
+  route, ECO, finish, GDS and sign-off have not run, so the top's routed
+  figures below are run 63's, on the RTL before the mends. The first
+  global route of their placed top (no tree, clock nets left out)
+  overflows by 1,136 gcells along the south edge over the wheel's macros;
+  on the placed slice's views the same flow (run 76) has none, so the
+  trial views' timing brings it, but which nets it moves is not traced
   (runs/top_three_faults.rst);
 - the finished slice's views are not in the tree: flow/views/qee_slice,
   which `SLICE_ABSTRACT_STAGE=committed` reads, is empty until they are
@@ -163,7 +164,8 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   (registers at 322.6 ps mean at SS, against 313.8 ps in slice run 64's
   finished views), which the top's stages through detailed route read
   with `TOP_ROUTE_SLICE_VIEWS`; the top's ECO and finish read the
-  finished slice's views;
+  finished slice's views. The slice's latest rebuild (slice run 70, run
+  69's figures through its extracted route) has not reached its finish;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
@@ -212,7 +214,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   router's 2 M4 spacing markers at two wheel SRAMs' pins;
 - surviving mutants (Verification of the quota enforcement engine, section
   Mutants): the slice's 2, 8, 11, 15 and 91 and the top's 26, 28, 29, 90,
-  99, 102, 104 and 109 survive the mutant checks of CI on edce237 and a80a790 (on
+  99, 102, 104 and 109 survive the mutant checks of CI on cc81f7a, edce237 and a80a790 (on
   dce5757 and 5a01a12 the top's draw had 110 in place of 109). The
   top's 102 leaves the late-wait counter without a reset, which the merger's
   copy of the request clears in the second cycle of a reset, and 109 leaves
