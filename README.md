@@ -156,16 +156,12 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   on the placed slice's views the same flow (run 76) has none, so the
   trial views' timing brings it, but which nets it moves is not traced
   (runs/top_three_faults.rst);
-- the finished slice's views are not in the tree: flow/views/qee_slice,
-  which `SLICE_ABSTRACT_STAGE=committed` reads, is empty until they are
-  saved, and `make check-slice-views` fails. flow/views/qee_slice_trial
-  holds trial views, the LEF of slice run 69's placement and timing views
-  of its global route stage with the built tree and placement estimates
-  (registers at 322.6 ps mean at SS, against 313.8 ps in slice run 64's
-  finished views), which the top's stages through detailed route read
-  with `TOP_ROUTE_SLICE_VIEWS`; the top's ECO and finish read the
-  finished slice's views. The slice's latest rebuild (slice run 70, run
-  69's figures through its extracted route) has not reached its finish;
+- flow/views/qee_slice holds the finished views of slice run 70 (a
+  rebuild of run 64's flow: two ECO rounds and finish, setup and hold met
+  at SS and FF in its finish report, registers at 314.0 ps mean at SS),
+  which no top run has used yet; flow/views/qee_slice_trial holds the
+  trial views (LEF equal to the finished one) that the top's stages
+  through detailed route read with `TOP_ROUTE_SLICE_VIEWS`;
 - slice run 64's first ECO round stopped three times on DRT-1231, each at an
   untouched flop's SI or SE pin 2 to 11 um from the nearest changed cell
   (runs/top_three_faults.rst); the stage now lists such a cell and runs again
